@@ -1,0 +1,566 @@
+=======================
+Interface specification
+=======================
+
+This is what a testbench sees at the ports of ``mud_node`` and ``mud_top``. Every port is synchronous to
+the clock named in its row. A stream beat moves on a rising edge at which ``valid`` and ``ready`` are both
+high, and a source keeps ``valid`` and its payload steady until the beat moves. The SerDes ports have no
+``ready``, and a word moves on every edge at which ``valid`` is high. Arithmetic and sizes are derived in
+the Detector plan.
+
+Node ports
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 12 48
+
+   * - name
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 723.38 ps
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - reset, active low
+   * - ``node_id``
+     - in
+     - 3
+     - static
+     - ``{chip_index, position}``, compared with the node ID of configuration packets
+   * - ``fft_tdata``
+     - in
+     - 64
+     - core
+     - FFT beat, two antennas
+   * - ``fft_tvalid``
+     - in
+     - 1
+     - core
+     -
+   * - ``fft_tready``
+     - out
+     - 1
+     - core
+     -
+   * - ``fft_tlast``
+     - in
+     - 1
+     - core
+     - last beat of a symbol
+   * - ``fft_tuser``
+     - in
+     - 2
+     - core
+     - [0] first symbol of a slot, [1] last data symbol of a slot
+   * - ``coef_tdata``
+     - in
+     - 64
+     - core
+     - coefficient word or header word
+   * - ``coef_tvalid``
+     - in
+     - 1
+     - core
+     -
+   * - ``coef_tready``
+     - out
+     - 1
+     - core
+     -
+   * - ``coef_tlast``
+     - in
+     - 1
+     - core
+     - last word of the node's slot data
+   * - ``chain_in_data``
+     - in
+     - 64
+     - core
+     - chain beat from the west
+   * - ``chain_in_valid``
+     - in
+     - 1
+     - core
+     -
+   * - ``chain_in_ready``
+     - out
+     - 1
+     - core
+     - a register
+   * - ``chain_in_kind``
+     - in
+     - 2
+     - core
+     - 0 data, 1 data of a slot-start subcarrier, 2 configuration, 3 void
+   * - ``chain_in_last``
+     - in
+     - 1
+     - core
+     - last beat of a subcarrier or of a packet
+   * - ``chain_out_data``, ``_valid``, ``_kind``, ``_last``
+     - out
+     - 64, 1, 2, 1
+     - core
+     - chain beat to the east, from registers
+   * - ``chain_out_ready``
+     - in
+     - 1
+     - core
+     -
+   * - ``scan_en``
+     - in
+     - 1
+     - core
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - bypasses the reset synchronizer
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - core
+     - scan chains; ``scan_out`` is low in the RTL until the chains are stitched
+
+Top ports
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 12 48
+
+   * - name
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1, 1
+     - , async
+     - core clock and its reset
+   * - ``link_rx_clk``, ``link_rx_rst_n``
+     - in
+     - 1, 1
+     - , async
+     - SerDes receive clock (1280 ps) and its reset
+   * - ``link_tx_clk``, ``link_tx_rst_n``
+     - in
+     - 1, 1
+     - , async
+     - SerDes transmit clock (1280 ps) and its reset
+   * - ``chain_head``
+     - in
+     - 1
+     - static
+     - this chip starts the chain and has no upstream
+   * - ``chain_tail``
+     - in
+     - 1
+     - static
+     - this chip ends the chain and drives the LLR stream
+   * - ``chip_index``
+     - in
+     - 1
+     - static
+     - high bit of the four node IDs
+   * - ``fft0_*`` to ``fft3_*``
+     - as the node
+     - 
+     - core
+     - FFT stream of ``u_node0`` to ``u_node3``, the node's five signals
+   * - ``coef_tdata``, ``_tvalid``, ``_tlast``
+     - in
+     - 64, 1, 1
+     - core
+     - coefficient stream of the chip; ``tlast`` on each node's last word
+   * - ``coef_tready``
+     - out
+     - 1
+     - core
+     -
+   * - ``coef_tuser``
+     - in
+     - 3
+     - core
+     - [1:0] node, [2] configuration word
+   * - ``serdes_rx_data``
+     - in
+     - 128
+     - link_rx
+     - two chain data beats
+   * - ``serdes_rx_valid``, ``_sop``, ``_sos``
+     - in
+     - 1, 1, 1
+     - link_rx
+     - word present, first word of a subcarrier, slot header word
+   * - ``serdes_tx_data``
+     - out
+     - 128
+     - link_tx
+     - as ``serdes_rx_data``
+   * - ``serdes_tx_valid``, ``_sop``, ``_sos``
+     - out
+     - 1, 1, 1
+     - link_tx
+     - as ``serdes_rx_*``
+   * - ``llr_tdata``
+     - out
+     - 64
+     - core
+     - eight LLRs of one user
+   * - ``llr_tvalid``, ``llr_tlast``
+     - out
+     - 1, 1
+     - core
+     - ``tlast`` on the last user of a subcarrier
+   * - ``llr_tready``
+     - in
+     - 1
+     - core
+     -
+   * - ``llr_tuser``
+     - out
+     - 3
+     - core
+     - user
+   * - ``status_*``
+     - out
+     - 1 each
+     - core
+     - see Status outputs
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - core, static
+     - as the node
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20, 20
+     - see meaning
+     - bits 0 to 15 run through the four nodes, 16 and 17 are top ``core_clk`` chains, 18 is
+       ``link_rx_clk`` and 19 ``link_tx_clk``
+
+Streams
+=======
+
+FFT stream
+----------
+
+A subcarrier is four beats. Beat b carries antennas 2b and 2b + 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - ``[15:0]``
+     - ``[31:16]``
+     - ``[47:32]``
+     - ``[63:48]``
+   * - content
+     - I of antenna 2b
+     - Q of antenna 2b
+     - I of antenna 2b + 1
+     - Q of antenna 2b + 1
+
+``fft_tuser`` is constant over a symbol, and ``fft_tlast`` marks the last beat of a symbol. Subcarrier k of
+a symbol (from 0) uses PRB pair min(first + k div 24, last) of the active configuration. A symbol must
+carry at least 24 (last - first) + 1 subcarriers, so that every pair of the range is loaded once in each
+symbol. The four FFT streams of a chip carry the same sequence of symbols, with the same lengths and flags.
+
+Node coefficient stream
+-----------------------
+
+A node's data for one slot is a header word followed by 44 words for each pair of its range, in pair
+order, with ``coef_tlast`` on the last word. The header carries the first pair of the range in bits
+[7:0], and its other bits are zero and ignored. The words that follow belong to pairs first, first + 1
+and so on. The first word after reset, and the first word after a ``tlast``, is a header. The entry
+layout of the 44 words is in the Detector plan, section Coefficient store.
+
+Top coefficient stream
+----------------------
+
+``coef_tuser[2]`` marks a configuration word, which goes to the chain source and whose ``[1:0]`` are
+ignored. Other words go to the node named by ``coef_tuser[1:0]`` as that node's coefficient stream, with
+``coef_tlast`` on each node's last word. The four nodes of a chip share one PRB range. A slot is sent in
+this order:
+
+#. the configuration words for nodes 3, 2, 1 and 0,
+#. the header words of nodes 0 to 3,
+#. for each pair p of the range, the 44 words of node 0, then of nodes 1, 2 and 3, before any word of
+   pair p + 1.
+
+The stream is held while the addressed node or the chain source is not ready, so one blocked node holds
+all four.
+
+Chain beats
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - kind
+     - unit
+     - ``data``
+   * - 0
+     - eight beats, user 0 first, ``last`` on user 7
+     - ``[63:40]`` I, ``[39:16]`` Q (24-bit signed), ``[15:0]`` weight sum (unsigned)
+   * - 1
+     - the same, for a subcarrier that starts a slot
+     - as kind 0
+   * - 2
+     - one beat, ``last`` high
+     - configuration packet or slot marker, below
+   * - 3
+     - one beat, ``last`` high
+     - void subcarrier; data is ignored
+
+The beats of a unit are never interleaved with another unit. A kind 1 subcarrier is always directly
+preceded by a slot marker.
+
+Configuration and marker beats
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - bits
+     - meaning
+   * - ``[63:62]``
+     - type: 0 node configuration, 1 slot marker, 2 and 3 reserved (forwarded, otherwise ignored)
+   * - ``[61:59]``
+     - node ID ``{chip_index, position}`` (type 0)
+   * - ``[58:55]``
+     - slot number, counted modulo 16 (types 0 and 1)
+   * - ``[54:51]``
+     - user count, 0 to 8 (type 0)
+   * - ``[50:27]``
+     - modulation of user u at ``[27 + 3u +: 3]``: 1 QPSK, 2 16-QAM, 3 64-QAM, 4 256-QAM, any other code
+       gives zero LLRs (type 0)
+   * - ``[26:19]``, ``[18:11]``
+     - first and last PRB pair, 0 to 136, first <= last (type 0)
+   * - ``[10:1]``
+     - zero
+   * - ``[0]``
+     - dropped: set by the addressed node when its pending configuration was full (type 0)
+
+Slot a is later than slot b when (a - b) mod 16 is 1 to 7, and earlier when it is 8 to 15. Configuration
+words on the top coefficient stream have this layout with bit [0] clear.
+
+SerDes words
+------------
+
+A subcarrier is four words. Word j (0 to 3) carries data beat 2j in ``[63:0]`` and beat 2j + 1 in
+``[127:64]``, with ``sop`` on word 0. A subcarrier that starts a slot is directly preceded by a header word
+with ``sos`` high and ``sop`` low, whose ``[3:0]`` hold the slot number and whose other bits are zero. A
+word with ``valid`` low carries nothing, and gaps may fall anywhere. Only whole slots are sent: after a
+reset or an overflow the transmit side resumes with a header word.
+
+LLR stream
+----------
+
+On the tail chip each subcarrier gives one beat for each user u below the user count, in user order, with
+``llr_tuser`` = u and ``llr_tlast`` on the last. For m bits a dimension (modulation code m), LLR i lies in
+``llr_tdata[8i +: 8]`` for i below 2m, and the other bytes are zero. A positive LLR means bit 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LLR i
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - value
+     - L0(I)
+     - L0(Q)
+     - L1(I)
+     - L1(Q)
+     - L2(I)
+     - L2(Q)
+     - L3(I)
+     - L3(Q)
+
+A beat whose weight sum is zero carries zero LLRs. A chip with ``chain_tail`` low keeps ``llr_tvalid`` low.
+
+Status outputs
+==============
+
+All are registered in ``core_clk`` and stay set until a core reset, except ``status_rx_lost``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - output
+     - set when
+   * - ``status_rx_overflow``
+     - the deskew buffer was full at the start of a subcarrier
+   * - ``status_rx_lost``
+     - (level) the chain source treats the upstream as lost and sends void beats
+   * - ``status_cfg_dropped``
+     - a configuration packet with its dropped bit set reached the chain sink
+   * - ``status_tx_overflow``
+     - the transmit FIFO was full when the sink had a beat for it
+   * - ``status_wsum_zero``
+     - a tail estimate had a weight sum of zero
+
+Where requests meet
+===================
+
+Coefficient store
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - a bank load and a coefficient write address the same macro in one cycle
+     - the load reads, and the write waits with ``coef_tready`` low in that cycle
+   * - a word of pair p arrives while p is FULL
+     - it is held with ``coef_tready`` low until p becomes EMPTY
+   * - a bank load of pair p while p is EMPTY
+     - the load waits, and the FFT ingress stalls, until p is FULL
+   * - pair p becomes FULL
+     - when its 44th word is written
+   * - pair p becomes EMPTY
+     - when the first subcarrier of a symbol with ``fft_tuser[1]`` high loads it
+   * - after reset
+     - every pair is EMPTY, and the stored words are not used again
+
+A word of a pair that the running slot does not use is accepted at once, so a wider or moved range and the
+first slot after reset never wait. A pair that is written but never loaded by a last data symbol stays
+FULL, and the next words for it are held until such a load.
+
+Configuration packets
+---------------------
+
+The addressed node copies a type 0 packet into its pending configuration when the pending configuration is
+empty. When it is full, the packet is dropped and forwarded with bit [0] set. Either way the packet leaves
+on ``chain_out`` unchanged otherwise, between subcarriers. The pending configuration becomes active, and
+empty, at the first beat of a symbol with ``fft_tuser[0]`` high. The FFT ingress holds that beat until the
+pending configuration is valid.
+
+Slot alignment
+--------------
+
+The join looks at one chain unit and at most one complete local estimate (eight beats, with its slot-start
+flag and slot number). It keeps the slot number of the last marker (``chain_slot``), whether one has been
+seen since reset (``known``), and whether the chain is being discarded (``drop``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - chain unit at the head
+     - outcome
+   * - slot marker
+     - consumed, not forwarded; ``chain_slot`` takes its number, ``known`` is set, ``drop`` cleared
+   * - configuration packet or reserved type
+     - forwarded between subcarriers
+   * - void beat, local estimate complete
+     - the local estimate goes out alone, and the void is consumed
+   * - void beat, no local estimate
+     - the void is discarded
+   * - data, with ``known`` clear or ``drop`` set
+     - the chain subcarrier is discarded
+   * - data, no local estimate
+     - the join waits
+   * - data, chain slot later than local slot
+     - the local estimate goes out alone, and the chain subcarrier stays at the head
+   * - data, chain slot earlier than local slot
+     - the chain subcarrier is discarded and ``drop`` is set
+   * - data, same slot, both start a slot or neither does
+     - the sum goes out, and both are consumed
+   * - data, same slot, only one of them starts the slot
+     - the chain subcarrier is discarded and ``drop`` is set
+
+Every output subcarrier whose local estimate starts a slot is preceded by a marker with the local slot
+number, and its beats have kind 1, whether it goes out alone or as a sum. Reset clears ``known`` and
+``drop``.
+
+Deskew buffer and chain source
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - the buffer is full when a subcarrier's first word arrives
+     - overflow: ``status_rx_overflow`` is set, and words are discarded up to the next header word
+   * - the buffer is empty and the chain source is in normal state
+     - the chain source waits, and the nodes' joins wait with it
+   * - the buffer is empty on the head chip or in the lost state
+     - the chain source sends a void beat
+   * - a configuration word and a chain unit are both ready
+     - the configuration packet goes first, between units
+   * - an upstream slot start of slot s on a non-head chip
+     - forwarded only after the chain source has inserted the node 0 packet of slot s
+   * - the head chip
+     - the deskew buffer is drained and its data discarded
+
+The chain source of a non-head chip leaves reset in the lost state. It enters the lost state on a deskew
+overflow, on a receive-side reset, or when the local slot has started and the upstream start of that slot
+has not arrived within 2,048 core cycles. The local slot starts at the first beat of a slot-start symbol on
+``fft0``, and its number is that of the last node 0 packet inserted. In the lost state the chain source
+sends void beats and discards deskew entries that do not start a slot. It returns to the normal state when
+a slot-start entry reaches the head of the buffer.
+
+Chain sink and SerDes transmit
+------------------------------
+
+The sink copies type 0 packets for node ``{chip_index, 3}`` into its pending configuration and consumes
+every configuration and marker beat. The pending configuration becomes active on the first beat of a
+subcarrier of kind 1. On a non-tail chip data goes to the transmit FIFO, with a header word before each
+kind 1 subcarrier. When that FIFO is full the beat is dropped, ``status_tx_overflow`` is set, and the FIFO
+takes nothing more until the next slot start.
+
+Resets
+======
+
+Each reset is active low and asserted asynchronously. It must be held for at least 24 ns. No port accepts
+or offers a transfer while the logic behind it is in reset, so ``ready`` and ``valid`` outputs are low
+from the edge at which the reset is asserted until the synchronizer has released it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - reset alone
+     - effect
+   * - ``core_rst_n`` at the node
+     - clears every FULL bit, both banks' validity, the ``y`` buffers, the local FIFO, the pending and
+       active configuration and the join's ``known`` and ``drop``. The next coefficient word is a header,
+       and the next symbol must start a slot
+   * - ``core_rst_n`` at the top
+     - resets all four nodes as above, the slices, the distributor, the chain source (lost state), the
+       chain sink, the normalizer and the demapper, and with them both pointers of the deskew buffer and
+       of the transmit FIFO
+   * - ``link_rx_rst_n``
+     - clears both pointers of the deskew buffer and puts the chain source into the lost state. The write
+       side then discards words up to the next header word
+   * - ``link_tx_rst_n``
+     - clears both pointers of the transmit FIFO. The core side discards beats up to the next slot start,
+       and the link resumes with a header word
+
+Every stream source must start again at a unit boundary after a reset of its receiver: an FFT source at a
+slot start, the coefficient source with a header word.

@@ -1,0 +1,656 @@
+=============
+Detector plan
+=============
+
+nampa-mud is the uplink detector of a massive-MIMO radio unit. It combines 64 antennas for eight users
+(layers) across two chained chips. Each chip holds four node partitions, one for each cluster of eight
+antennas, and a fusion top. A node equalizes its own cluster for every subcarrier, weights each user's
+estimate by its SINR weight and adds it to the partial sum that arrives on the chain from the node to its
+west. The last node of a chip hands the sum to the downstream chip over the SerDes. On the tail chip the
+top divides the sum by the weight sum and soft-demaps it into LLRs for the LDPC decoder.
+
+We close the design on ASAP7 at the long-life grade, with the core clock at 1382.4 MHz (45 x 30.72 MHz).
+The ports, stream formats and the outcome of every collision are specified in the Interface
+specification. This plan gives the architecture, the arithmetic, the floorplan and clocking, and derives
+the main sizes and margins.
+
+Levels and clocks
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - item
+     - value
+   * - partition
+     - ``mud_node``, hardened once and placed four times as ``u_node0`` to ``u_node3``, west to east in
+       chain order
+   * - top
+     - ``mud_top``
+   * - sizing parameter
+     - ``LANES`` (L) in ``mud_pkg``, 12 planned, every value from 6 to 13 supported
+   * - core clock
+     - ``core_clk``, 723.38 ps, at both levels
+   * - link clocks
+     - ``link_rx_clk`` and ``link_tx_clk``, 1280 ps (781.25 MHz), top only, asynchronous to the core and to
+       each other
+   * - scan shift
+     - mode ``shift``, every clock at 10 ns from its own port, ``scan_en`` and ``test_mode`` high
+   * - resets
+     - ``core_rst_n``, ``link_rx_rst_n``, ``link_tx_rst_n``, active low
+
+The SerDes gives separate receive and transmit parallel clocks, so the top has two link clocks, each local
+to its own edge of the die. A node has only ``core_clk``.
+
+Node
+====
+
+Data flow
+---------
+
+A subcarrier arrives as four beats of the node's FFT stream, two antennas a beat. The node performs 128
+complex MACs on it: 64 for the matched filter ``z = H^H y`` and 64 for the Gram inverse ``x = G^-1 z``.
+With L lanes a subcarrier takes a window of W = ceil(128/L) cycles.
+
+We order the MACs term-major. Op ``o = 16 t + s`` has term ``t`` (0 to 7) and sum ``s`` (0 to 15). Sums 0
+to 7 are ``z`` of subcarrier n, and sums 8 to 15 are ``x`` of subcarrier n - 2. Op ``o`` runs in cycle
+``o div L`` of the window on lane ``o mod L``. For L up to 16 the L ops of one cycle belong to L different
+sums, so each of the 16 accumulators takes at most one product a cycle through an L-to-16 select. The
+inverse uses ``z`` of subcarrier n - 2, because ``z`` of n - 1 is still in the multiplier pipeline when
+window n starts, and ``z`` is double-buffered for that reason.
+
+Every op carries a conjugate bit. It is set for every H product and for Gram-inverse products whose entry
+lies in the lower triangle, which is not stored. A window runs whenever a new ``y`` is ready and a local
+estimate slot is free, or whenever inverse or weighting work is still pending. The last two subcarriers of
+a symbol therefore leave without waiting for the next symbol.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - unit
+     - module
+     - function
+   * - FFT ingress
+     - ``mud_fft_ingress``
+     - accepts the FFT stream, builds ``y`` (double-buffered), counts symbol, subcarrier and PRB pair,
+       loads the pair's coefficients into a bank and stalls until they are there
+   * - coefficient store
+     - ``mud_coef_store``
+     - 24 ``mud_sram_256x64`` wrappers, write packer, two-cycle pair reader, per-pair FULL state
+   * - coefficient bank
+     - ``mud_coef_bank``
+     - two 2,816-bit banks (ping-pong), read directly by the lanes and the weighting
+   * - sequencer
+     - ``mud_sequencer``
+     - window counter, static schedule for L, local FIFO credits
+   * - lanes
+     - ``mud_lane_array``, ``mud_cmac_lane``
+     - L complex MAC lanes, 16-bit coefficient by 18-bit data, conjugate on the coefficient operand
+   * - accumulators
+     - ``mud_accumulate``
+     - 16 complex accumulators, rounding and saturation of ``z`` and ``x``
+   * - weighting
+     - ``mud_weight``
+     - ``wt_u x_u`` for the eight users, passes ``wt_u`` on
+   * - chain join
+     - ``mud_chain_join``
+     - chain input skid buffer, local estimate FIFO of four subcarriers, slot alignment, adder, output
+       register, configuration forwarding and slot markers
+   * - configuration
+     - ``mud_node_config``
+     - pending and active configuration, node ID compare
+
+At a PRB-pair boundary the matched filter already uses the new pair while the inverse and the weighting
+still use the old one. H, the Gram inverse and the weights therefore carry separate bank selects, and a
+bank is reloaded only after the last stage that reads it has left its pair. A pair covers 24 subcarriers,
+so a bank is free for at least 12 windows before its next load is due, against the two cycles that a load
+takes.
+
+Throughput
+----------
+
+A node finishes one subcarrier every W = ceil(128/L) cycles in steady state. The table gives the rate
+for each accepted L at 1382.4 MHz. A 100 MHz carrier at 30 kHz spacing needs 3,276 subcarriers in each of
+28,000 symbols a second, which is 91.7 M subcarriers/s. A 60 MHz carrier needs 54.4 M.
+
+.. list-table::
+   :header-rows: 1
+
+   * - L
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+   * - W (cycles)
+     - 22
+     - 19
+     - 16
+     - 15
+     - 13
+     - 12
+     - 11
+     - 10
+   * - M subcarriers/s
+     - 62.8
+     - 72.8
+     - 86.4
+     - 92.2
+     - 106.3
+     - 115.2
+     - 125.7
+     - 138.2
+
+At L = 12 the chain carries eight data beats in every 11 cycles. The three idle beats carry slot markers
+and configuration packets. The SerDes moves two beats a word at 781.25 MHz, which is 1,562.5 M beats/s
+against at most 1,382.4 M on the chain.
+
+Arithmetic
+----------
+
+The formats below are bit-exact, and the model implements exactly them. rnd(a, k) is (a + 2^(k-1)) >> k
+with an arithmetic shift, and sat(a, n) clamps to the signed n-bit range. I and Q are treated alike.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - quantity
+     - format
+     - rule
+   * - ``y_t``, antenna t
+     - 16-bit signed
+     - from the FFT stream
+   * - ``H[t][s]``
+     - 12-bit signed
+     - antenna t, user s
+   * - ``G[k]``
+     - 16-bit signed
+     - upper triangle of the Hermitian inverse, k(i, j) row-major over i = 0..7, j = i..7, so k(0,0) = 0,
+       k(0,7) = 7, k(1,1) = 8 and k(7,7) = 35
+   * - ``w_s``
+     - 16-bit unsigned
+     - SINR weight; the node uses only ``wt_s = w_s >> 3`` (0 to 8,191)
+   * - ``z_s``
+     - 18-bit signed
+     - sat(rnd(sum over t of conj(H[t][s]) y_t, 11), 18)
+   * - ``x_i``
+     - 18-bit signed
+     - sat(rnd(sum over j of C(i, j) z_j, 13), 18), with C(i, j) = G[k(i, j)] for j >= i and
+       conj(G[k(j, i)]) for j < i; diagonal entries are used as stored
+   * - ``e_i``
+     - 21-bit signed in a 24-bit field
+     - rnd(wt_i x_i, 10), never saturated
+   * - chain I and Q
+     - 24-bit two's complement
+     - I_out = I_chain + e_I, wrapping
+   * - weight sum
+     - 16-bit unsigned
+     - wsum_out = wsum_chain + wt, wrapping
+
+The lanes take a 16-bit coefficient operand (H sign-extended from 12 bits) and an 18-bit data operand
+(``y`` sign-extended from 16 bits). Product sums are exact, and the accumulators are 38 bits wide, which
+holds eight products of 16 by 18 bits with a sign to spare.
+
+The ranges close without saturation at the chain. Since ``wt`` is below 2^13 and ``|x|`` at most 2^17,
+``|e|`` is at most 1,048,448, inside 21 bits. Eight nodes give at most 8,387,584, inside 24 bits, and
+weight sums of at most 8 x 8,191 = 65,528, inside 16 bits. A local estimate that leaves alone is added to
+zero.
+
+Coefficient store
+-----------------
+
+One PRB pair's entry is 2,816 bits, sent as 44 words of 64 bits. Word w is bits ``[64w +: 64]`` of the
+entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 46
+
+   * - field
+     - words
+     - bits
+     - contents
+   * - H
+     - 0 to 23
+     - ``[0 +: 1536]``
+     - element e = 8t + s at ``[24e +: 24]``, I in ``[11:0]``, Q in ``[23:12]``
+   * - G
+     - 24 to 41
+     - ``[1536 +: 1152]``
+     - entry k at ``[1536 + 32k +: 32]``, I in ``[15:0]``, Q in ``[31:16]``
+   * - weights
+     - 42 and 43
+     - ``[2688 +: 128]``
+     - ``w_s`` at ``[2688 + 16s +: 16]``
+
+The store holds one slot of up to 137 pairs, 6,028 words in the 6,144 of 24 macros of 256 x 64 bits.
+Word g = 44p + w of pair p lies in macro g mod 24 at row g div 24, so rows reach 251. The 44 words of a
+pair fall into 24 consecutive macros and then 20 more, and one pair is read in two cycles with each macro
+at its own address. Each macro output is registered beside the macro before it reaches the bank.
+
+The preprocessing engine writes the next slot's entries behind the sweep of the current slot's last data
+symbol. Each pair has a FULL bit. A pair becomes FULL when its 44th word is written, and becomes EMPTY when
+the first subcarrier of a last data symbol loads it into a bank. Words of a pair are accepted only while
+the pair is EMPTY, and a bank load waits until its pair is FULL. A write therefore never overtakes the
+sweep that still needs the old entry, and a pair that the current slot does not use is written at once.
+The exact outcomes are in the Interface specification, section Coefficient store.
+
+Chain link and join
+-------------------
+
+A chain beat is one user's partial sum (24-bit I, 24-bit Q, 16-bit weight sum), and eight beats make a
+subcarrier. Idle beats carry one-beat configuration packets, slot markers and, on the head chip, void
+beats. Both ends of every chain port are registered and the receiver holds a two-entry skid buffer, so
+``ready`` is a register too.
+
+The join pairs each subcarrier on the chain with the local estimate of the same subcarrier. The pairing
+cannot rely on counting, because an upstream loss, a reset of one chip or a dropped deskew entry shifts
+the chain against the local stream. We carry the slot instead. Every node emits a slot marker with its
+local slot number just before each subcarrier that starts a slot, and the downstream join keeps the
+number of the last marker it consumed. A chain subcarrier is added to a local one only when the slot
+numbers and the slot-start flags agree. A chain slot that is ahead waits while the local estimates go out
+alone, and a chain subcarrier that is behind, or that starts a slot the local side has already begun, is
+discarded together with the rest of its slot. A void beat lets one complete local estimate out alone and
+is discarded when none is waiting, so a void can never stand in front of a configuration packet. The rules
+and their outcomes are listed in the Interface specification, section Slot alignment.
+
+Configuration packets carry the node ID, the slot number, the user count, the modulation of each user and
+the PRB range of one slot. Each node copies the packet addressed to it into its pending configuration and
+forwards every packet. A node never stalls the chain for a packet, so one that finds the pending
+configuration still full is forwarded with its dropped bit set. The pending configuration becomes active
+at the first beat of a symbol that starts a slot, and the FFT ingress waits there until it has one. The
+node uses only the PRB range and the slot number. The user count and the modulations serve the tail
+chip's demapper.
+
+A data beat that enters ``chain_in`` appears at ``chain_out`` three cycles later (input register, join,
+output register) when its local estimate is already waiting. The nodes face each other across 12 um
+channels, and only wire and buffers lie between one node's ``chain_out`` and the next node's
+``chain_in``, so a hop is three cycles against the limit of four.
+
+Top
+===
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - unit
+     - module
+     - function
+   * - stream slices
+     - ``mud_axis_slice``
+     - two-entry register slice on each FFT stream, the coefficient stream and the LLR stream, beside the
+       pins
+   * - coefficient distributor
+     - ``mud_coef_distributor``
+     - routes coefficient words to the node named by ``coef_tuser[1:0]`` and configuration words to the
+       chain source
+   * - deskew buffer
+     - ``mud_deskew``
+     - SerDes receive side in ``link_rx_clk``, 8 ``mud_sram_2c_128x64`` wrappers, Gray pointers, read side
+       in ``core_clk``
+   * - chain source
+     - ``mud_chain_source``
+     - feeds ``u_node0`` from the deskew buffer, or with void beats on the head chip and after a loss, and
+       inserts configuration packets
+   * - chain sink
+     - ``mud_chain_sink``
+     - takes ``u_node3``'s output, keeps the tail configuration, sends data to the SerDes or to the
+       normalizer
+   * - SerDes transmit
+     - ``mud_serdes_tx``
+     - core-to-link FIFO of flops, two beats to a 128-bit word, header words
+   * - normalizer
+     - ``mud_normalize``
+     - divides I and Q by the weight sum
+   * - demapper
+     - ``mud_demap``
+     - max-log LLRs for QPSK to 256-QAM
+
+The deskew buffer holds 128 subcarriers, subcarrier k at address k mod 128 and beat b in macro b, with its
+slot-start flag and slot number in a 128 x 5-bit array of flops. It absorbs 1.0 us of skew between the
+chips at W = 11. Configuration packets do not cross chips, because each chip takes its own from its
+coefficient stream. The straps ``chain_head``, ``chain_tail`` and ``chip_index`` set the chip's role, and
+node k gets the ID ``{chip_index, k}``.
+
+The SerDes has no back pressure. A deskew overflow is flagged and discarded up to the next slot header. In
+normal operation the chain source waits for upstream data, because the upstream copy of a subcarrier
+always arrives after the local one. It declares the upstream lost, and sends void beats, after an
+overflow, after a reset of the receive side, or when the upstream start of the local slot has not arrived
+2,048 cycles (1.48 us) after the local slot began. It leaves that state at the next upstream slot start.
+On a tail chip it forwards an upstream slot only after inserting that slot's configuration packet for
+node 0, which it inserts last of the chip's four.
+
+Normalizer and demapper
+-----------------------
+
+For a weight sum of zero the beat's LLRs are all zero. Otherwise the normalizer forms
+``q = floor(|v| * 1024 / wsum)`` for I and Q, clamps it to 131,071 and restores the sign. The product
+``wt x`` in every node and ``wt`` in the weight sum carry the same factor, so no rescaling is needed.
+
+The demapper is max-log with the Gray mapping of 3GPP TS 38.211 clause 5.1. For m bits a dimension
+(1 for QPSK up to 4 for 256-QAM) it uses D = 5793, 2591, 1264 and 628 (8192 / sqrt(E), E = 2, 10, 42, 170).
+For each dimension with value v it forms ``L0 = v``, ``L1 = 2^(m-1) D - |L0|`` (m >= 2),
+``L2 = 2^(m-2) D - |L1|`` (m >= 3) and ``L3 = 2^(m-3) D - |L2|`` (m = 4). Each LLR is
+``clamp(rnd(L_k, 9 - m), -127, 127)``. The bit
+order and the beat layout are in the Interface specification, section LLR stream.
+
+Timing
+======
+
+Stage budget
+------------
+
+The grade is applied by one script that every SDC and the flow source, keyed on the corner's role. Each
+derate is set once with its whole factor, because a second derate on the same objects replaces the first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - cells late
+     - cells early
+     - SRAMs late
+     - SRAMs early
+     - nets late
+     - nets early
+   * - SS, 0.63 V, 100 C (setup)
+     - 1.113
+     - 0.95
+     - 1.166
+     - 0.90
+     - 1.05
+     - 0.95
+   * - FF (hold)
+     - 1.05
+     - 0.95
+     - 1.10
+     - 0.90
+     - 1.05
+     - 0.95
+
+At SS the cell factor is the 5% OCV times the 6% aging derate (1.05 x 1.06), and it applies to clock
+cells as well as data cells. The SRAMs have only a typical view, so they carry 10% times 6%.
+
+A stage has the period less the setup uncertainty, 723.38 - 21.7 = 701.7 ps. The clock network takes its
+share where the launch and capture branches part, because the launch branch is derated late and the
+capture branch early. For a non-common clock latency ``Lnc`` the library delay left for data is
+
+    B = (701.7 - (1.113 - 0.95) Lnc) / 1.113
+
+Inside a node the worst pairs of registers share the tree down to its last levels, and we take
+``Lnc`` = 175 ps, which gives B = 605 ps. Across a node boundary the two nodes share only the top's trunk,
+and with ``Lnc`` = 310 ps (a node's insertion delay and the top's branch) B is 585 ps. At about 20 to
+25 ps a gate at SS, a stage holds 20 to 25 gate levels. An SRAM read stage spends 218 x 1.166 = 254 ps in
+the macro, and the output register beside the macro leaves the rest for a short wire.
+
+Transitions are limited to 60 ps on data nets and 35 ps on clock nets. The coefficient banks feed every
+lane, so their outputs and the lanes' operand selects are buffered as trees from the start.
+
+Node port budgets
+-----------------
+
+``chain_out`` is driven from a register and ``chain_in`` lands in a register, so a hop is one stage from
+node to node. We give each side 60% of the period (434 ps) as its outside delay on every chain and scan
+port, in both directions, with a minimum of 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - share of the hop stage
+     - derated ps
+     - contents
+   * - sending node, register to ``chain_out`` pin
+     - 267.7
+     - 0.4 T less the setup uncertainty
+   * - receiving node, ``chain_in`` pin to register
+     - 267.7
+     - the same
+   * - clock derate across the boundary
+     - 50.5
+     - (1.113 - 0.95) x 310 ps
+   * - channel, wire and buffers
+     - 115.8
+     - the rest of 701.7 ps
+
+A 12 um wire on M4 or M5 costs a few picoseconds and a buffer about 25 ps, so the channel budget holds
+three or four buffers and the skew between the two nodes' port registers. Each node's own run checks its
+side, and flat timing of the whole chip checks the hop.
+
+The FFT and coefficient ports of the node come from register slices in the top's south strip. We give
+them 50% of the period outside the node, and the same to the ``ready`` outputs. ``node_id``, ``scan_en``
+and ``test_mode`` get 50% too. At the top the ports carry the specification's shares: 45% on the FFT
+streams, 40% on the coefficient stream, 50% on the LLR stream and 40% each way on the SerDes ports. The
+SerDes ports count from the clock at the pin, since the SerDes launches and captures on its own clock, and
+every other port counts from the mean register arrival.
+
+Floorplan
+=========
+
+Utilization counts standard cells, taps, end caps and macros over the core area, at the final layout.
+
+Node outline
+------------
+
+The node is 1:1.15 (width to height) at 62% utilization. For an area A of cells, macros and taps the
+core is
+
+    W = sqrt(A / (0.62 x 1.15)), H = 1.15 W
+
+rounded up to the placement grid (0.054 um sites, 0.27 um rows).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 22 28
+
+   * - term
+     - um2
+     - source
+   * - standard cells, 75,000 at 0.147 um2
+     - 11,000
+     - estimate, to be replaced by the first synthesis
+   * - 24 ``fakeram_256x64``, 16.72 x 42.0 um
+     - 16,854
+     - macro view
+   * - taps and end caps, about 12,000 of 0.029 um2
+     - 360
+     - one tap per 25 um a row, end caps at row ends and macro edges
+   * - total A
+     - 28,214
+     -
+   * - W x H at 62%
+     - 199 x 229
+     - formula above
+   * - outline
+     - 200 x 230 um
+     - rounded up, 61.3% at the estimate
+
+The cell figure is the one to update. Synthesis gives the cell area, to which we add the scan flops' extra
+area, the clock tree and the repair buffers (about 15% together until a placed run measures them), and
+the outline is then recomputed with the same formula before RTL freeze.
+
+The 24 macros stand in R0 or MY only, so their pins on the left edge (M4) always face the logic. We place a
+column of five on the west edge (MY), five on the east edge (R0), and two rows of seven along the north
+edge in facing pairs with a pin channel between them. The lanes, banks and accumulators fill the centre.
+The FFT ingress and the coefficient writer sit at the south edge beside their pins. The chain runs from
+the west edge along the south half to the join at the east edge, so the chain pins lie in the south half,
+below the macro columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - west
+     - ``chain_in_*``, ``scan_in[15:0]``
+   * - east
+     - ``chain_out_*`` and ``scan_out[15:0]``, at the same heights as their west partners
+   * - south
+     - ``fft_*``, ``coef_*``, ``core_clk`` (at the middle), ``core_rst_n``, ``node_id``, ``scan_en``,
+       ``test_mode``
+
+Top outline
+-----------
+
+The top is 3:1, and its width is set by the row of nodes:
+
+    W_top = 48 + 4 x (12 + W_node) + 64, H_top = W_top / 3
+
+The 48 um west strip holds the deskew column (eight macros of 8.36 x 33.6 um, 269 um tall) and its logic.
+Each node follows a 12 um channel. The 64 um east strip holds the SerDes transmit path, the normalizer and
+the demapper below the keep-out. The nodes sit 12 um below the north edge, and the south strip below them
+takes what is left of the height after a 12 um channel. It holds the stream slices and the coefficient
+distributor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - x (um)
+     - y (um)
+     - size (um)
+   * - die
+     - 0
+     - 0
+     - 960 x 320
+   * - west strip
+     - 0
+     - 0
+     - 48 x 320
+   * - ``u_node0`` to ``u_node3``
+     - 60, 272, 484, 696
+     - 78
+     - 200 x 230 each
+   * - south strip
+     - 48
+     - 0
+     - 848 x 66
+   * - east strip
+     - 896
+     - 0
+     - 64 x 260
+   * - keep-out
+     - 900
+     - 260
+     - 60 x 60
+
+Every gap between two nodes, or between a node and the die edge or a strip, is 12 um, and only the strips
+hold top logic. The keep-out blocks placement and M1 to M7, and no pin lies along it. ``u_node3`` ends at
+x = 896, 4 um clear of it. Because the node's chain pins lie in its south half (below y = 193 at the
+top), the last hop from ``u_node3`` to the chain sink runs well below the keep-out and needs no jog.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - west
+     - ``serdes_rx_*``, ``link_rx_clk``, ``link_rx_rst_n``
+   * - east, below the keep-out
+     - ``serdes_tx_*``, ``link_tx_clk``, ``link_tx_rst_n``, ``llr_*``
+   * - south
+     - ``fft0_*`` to ``fft3_*`` (each under its node), ``coef_*``, ``core_clk``, ``core_rst_n``, straps,
+       test ports, ``status_*``
+
+Routing layers
+--------------
+
+The node routes M1 to M6 with its supply pins on M6. The top routes M1 to M7 with its power mesh on M8
+and M9, and reaches the nodes' M6 pins through M7. Clock trunks, every clock net above the last buffer
+level, use only M5 and M6 in the node and M6 and M7 at the top.
+
+Power
+=====
+
+The static IR drop limit of 2.5% of the supply on each rail is shared between the levels, because their
+drops add. The node takes 0.7% (4.9 mV at 0.7 V), measured from its M6 pins. The top takes 1.8%
+(12.6 mV), measured from feed points that stand for the chip's bumps. At the top each node draws its own
+sign-off run's power through its pins. SRAM power is 2.5 mW for each 256x64 and 2.0 mW for each 128x64.
+
+The bumps form a checkerboard. VDD bumps lie on a 40 um grid at x = 20 + 40i and y = 20 + 40j, and VSS
+bumps on the same grid shifted by 20 um in x and y, so each rail's bumps are 40 um apart and neighbouring
+bumps 28 um. Each bump has a 16 um pad. We feed the top's IR analysis at every point where an M9 strap of
+the bump's own net crosses the pad's horizontal centre line inside the pad. Bumps whose pads touch the
+keep-out are left out.
+
+The pitch comes from the top's power density. At about 2.8 W/mm2 for the whole die (estimate: four
+nodes at 200 mW and 60 mW of top) a mesh of M8 and M9 fed at a 50 um pitch per rail drops about 2.3%,
+and the drop falls with the square of the pitch. 40 um gives about 1.5% against the 1.8% share.
+
+Clocks
+======
+
+The node's ``core_clk`` pin is at the middle of its south edge, and its tree is built with trunks on M5
+and M6 to meet 35 ps at every clock pin at SS. The SRAMs' clock pins hang on the register tree and not on
+a tree of their own, so the macros are clocked with the registers that talk to them. At the top,
+``core_clk`` enters at the south edge and its tree is balanced to the insertion delay that the nodes'
+timing views give. ``link_rx_clk`` enters on the west edge and stays in the west strip, and
+``link_tx_clk`` enters on the east edge and stays in the east strip.
+
+The only paths between clocks are the Gray pointers of the deskew buffer and of the transmit FIFO, and the
+flag toggles beside them. Each crosses through a two-flop ``mud_sync`` and is bounded by a maximum delay of
+one period of the faster clock, without a hold check.
+
+Resets
+======
+
+Each reset is asserted asynchronously at its port and released through a two-flop ``mud_reset_sync`` in its
+domain, which ``test_mode`` bypasses. ASAP7 has no scan flop with an asynchronous reset, so every other
+flop takes a synchronous reset from its domain's synchronized reset. Every port's ``ready`` and ``valid``
+is gated by the asserted reset, so no port accepts or offers a transfer in reset. Every clock-gate enable
+is forced on in reset, so every flop sees clock edges while reset is held.
+
+The two sides of an asynchronous FIFO are reset together. Each side's synchronizer takes the AND of its own
+port and the other side's port, so a reset of either side clears both pointers.
+
+A reset must last 24 ns. A flop behind a clock gate needs two edges in reset, one for the gate's latch to
+open and one for its synchronous clear. The AND across domains asserts both synchronizers at once, so no
+edge of the other clock is spent on the crossing. Two edges take 2.56 ns at the slowest functional clock
+and 20 ns at the 10 ns shift clock, where ``test_mode`` passes the port straight to the flops. 24 ns
+covers both with margin, and is 33 core cycles and 18 link cycles in mission mode. What each reset does
+alone is given in the Interface specification, section Resets.
+
+Test
+====
+
+We use full scan with clock gating. A chain stays in one clock domain and one level. A node has 16 chains
+on ``core_clk``. At the top, ``scan_in[15:0]`` run through the four nodes in chain order, and
+``scan_in[16]`` and ``scan_in[17]`` are the top's own ``core_clk`` chains, ``scan_in[18]`` its
+``link_rx_clk`` chain and ``scan_in[19]`` its ``link_tx_clk`` chain. The ports stand in the RTL with
+``scan_out`` tied low, and the chains are stitched by location after the first global placement. No chain
+ends on the first stage of a synchronizer. Clock gates are ICG cells behind ``mud_clock_gate`` with
+``scan_en`` on their test enable.
+
+Verification
+============
+
+The bit-exact Python model comes first and writes the test cases. Each level has a self-checking
+testbench, written from the Interface specification by an engineer other than the RTL's author. Its
+workload run prints ``FIGURE subcarrier_cycles`` (mean cycles between subcarriers at the output, in
+steady state) and, at the node, ``FIGURE chain_hop_cycles``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - target
+     - judged by
+   * - 723.38 ps at SS with aging, hold at FF, both modes
+     - sign-off timing at each level, flat timing of the whole chip
+   * - W = ceil(128/L) cycles a subcarrier
+     - ``bench_subcarrier_cycles`` at both levels
+   * - chain hop at most 4 cycles
+     - ``bench_chain_hop_cycles`` at the node
+   * - 60 ps data transition
+     - sign-off ``max_slew_ns``
+   * - 35 ps clock transition, trunk layers, SLVT at most 32%, utilization 62%, channels at most 12 um
+     - the project's own checks in ``make signoff``
+   * - IR drop 0.7% node, 1.8% top
+     - sign-off ``ir_drop_pct``
