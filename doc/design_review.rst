@@ -5,7 +5,9 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each
 fault below was shown with a concrete failing case and then fixed in the plan. A second review of the
 revised plan found six more. The architecture changes made during implementation were reviewed the same
-way. A row is marked covered only once its test exists and passes.
+way, by working a failing case through the changed plan. A row is marked covered only once its test exists
+and passes. Node bench runs are named by their case (``case=node_dr1``) and top bench runs by their test
+(``test=overflow``).
 
 First review
 ============
@@ -26,52 +28,52 @@ First review
      - high
      - A window also runs when inverse or weighting work is pending. Configuration words precede the
        slot's coefficients, and the tail chip forwards an upstream slot only after its packet.
-     - planned: node bench, FFT pause after a symbol; top bench, late configuration words
+     - planned: node bench ``case=node_dr1``, top bench ``test=normal``
    * - DR-2
      - A write to pair p waited for the last symbol to sweep p. With slot s on pairs 50 to 136 and slot
        s + 1 on 0 to 136, pair 0 was never swept, and the shared stream stopped every node. The first
        slot after reset stopped the same way.
      - high
-     - A write waits only for a pair that the running slot still has to sweep (now the FULL bit, see
-       R2-2).
-     - planned: node bench, range grows, range moves, first slot after reset
+     - A write waits only for a pair that the running slot still has to sweep, now kept as a FULL bit
+       (R2-2).
+     - planned: node bench ``case=node_dr2``
    * - DR-3
      - Neither the chain nor the SerDes carried a slot boundary. One deskew overflow shifted every later
        upstream subcarrier by one, and a receive-side reset left the read side with stale entries.
      - high
-     - Slot-start kind on the chain, ``sos`` on the SerDes, realignment at slot starts, discard to the next
-       slot start after a loss, both FIFO pointers cleared by either side's reset.
-     - planned: top bench, LLR stall to overflow, each reset alone in traffic
+     - Slot-start kind on the chain and ``sos`` on the SerDes, realignment at slot starts, discard to the
+       next slot start after a loss, and both FIFO pointers cleared by either side's reset.
+     - planned: top bench ``test=overflow``, ``test=resets_tail``, ``test=resets_head``
    * - DR-4
      - Only 36 of the 64 inverse entries are stored, but every coefficient was conjugated, so 28 of the 64
        inverse products were wrong whenever an entry had an imaginary part.
      - high
-     - A conjugate bit for each op: set for H and for lower-triangle inverse entries.
-     - planned: model cases with complex off-diagonal entries in both benches
+     - A conjugate bit for each op, set for H and for inverse entries of the lower triangle.
+     - planned: node bench ``case=node_dr4``
    * - DR-5
      - A 16-bit weight sum over eight nodes saturated at 65,535 for weights of 16,384, and the normalized
        value came out twice too large.
      - high
-     - Each node adds ``w >> 3``, the estimate is kept to 21 bits (now A-3).
-     - planned: top bench, two chips at full-scale weights and estimates
+     - Each node adds ``w >> 3``, and the estimate is kept to 21 bits (A-3).
+     - planned: top bench, full-scale case of two chips
    * - DR-6
      - A registered ``ready`` accepted a beat in the cycle that reset arrived, and a flop behind a clock
        gate held its power-up value through reset.
      - medium
-     - ``ready`` and ``valid`` gated by the asserted reset, clock-gate enables forced on in reset, minimum
-       reset length counted from the edges needed.
-     - planned: reset just before an accepting edge, at 24 ns from a random state; four-state run
+     - ``ready`` and ``valid`` are gated by the asserted reset, clock-gate enables are forced on in reset,
+       and the minimum reset length counts the edges needed.
+     - planned: reset runs of both benches at 24 ns from a random state, four-state simulation
    * - DR-7
      - The stage budget of 630 ps left out the clock network's aging and the SRAMs' typical-only derate,
        and a derate set twice would not stack.
      - high
      - One grade script sets each derate once per corner role. The budget is 605 ps in a node and 585 ps
        across a boundary.
-     - planned: first placed timing run at SS and FF; sign-off timing in both modes
+     - planned: first placed timing run at SS and FF, sign-off timing in both modes
    * - DR-8
      - Sized from cells and macros alone, the node came out above 62% once taps and end caps were counted.
      - medium
-     - Utilization counts taps and end caps at the final layout, and the outline is derived with them.
+     - Utilization counts taps and end caps at the final layout, and the outline is sized with them.
      - planned: floorplan check on the placed and final node
    * - DR-9
      - A 3:1 top left an empty 56 um band above the nodes, wider than the 12 um channel limit.
@@ -97,46 +99,45 @@ Second review
        before the packet behind the void activates a configuration, so the chip never starts.
      - high
      - A void with no complete local estimate is discarded.
-     - planned: node bench, voids and a packet at a slot start
+     - planned: node bench ``case=node_join``, top bench ``test=resets_head``
    * - R2-2
      - Slots s and s + 1 both use pairs 0 to 136. Slot s + 1 starts while its last pairs are still being
        written, so those pairs lie in the new active range and are held until the new slot's last symbol
        sweeps them, while that symbol waits for them.
      - high
-     - A FULL bit for each pair: words are held only while the pair is FULL, and loads wait until it is.
-       This needs every last data symbol to load every pair of its range, which the FFT stream rules now
-       require.
-     - planned: node bench, back-to-back slots on the full range with coefficients written behind the
-       sweep
+     - A FULL bit for each pair. Words are held only while the pair is FULL, and loads wait until it is.
+       Every last data symbol must then load every pair of its range, which is now a rule of the FFT
+       stream.
+     - planned: node bench ``case=node_dr2``, ``case=node_coef``
    * - R2-3
      - After a deskew overflow the upstream resumes at slot s while the local side is 300 subcarriers into
        slot s. The slot-start subcarrier is held until the local start of slot s + 1 and added to it, so a
-       whole slot is summed with the wrong slot and the deskew overflows again while it waits.
+       whole slot is summed with the wrong slot, and the deskew overflows again while it waits.
      - high
-     - Slot numbers in markers and SerDes header words; the join adds only equal slots and discards a late
+     - Slot numbers in markers and SerDes header words. The join adds only equal slots and discards a late
        start with the rest of its slot.
-     - planned: top bench, LLR stall to overflow, recovery at the next slot
+     - planned: top bench ``test=overflow``
    * - R2-4
      - The estimate was weighted by w and the weight sum by ``w >> 3``. For w = 15 the ratio is 15/8
        instead of 1, and with every weight below 8 the weight sum is zero while the estimates are not.
      - medium
      - The product uses the truncated weight (A-3).
-     - planned: model cases with small weights; top bench with ``status_wsum_zero``
+     - planned: model cases with small weights, top bench ``status_wsum_zero``
    * - R2-5
-     - On a tail chip the upstream copy of a subcarrier always arrives after the local copy. A chain
-       source that sends a void whenever the buffer is empty lets every local estimate leave alone, so the
-       two chips are never combined.
+     - On a tail chip the upstream copy of a subcarrier always arrives after the local copy. A chain source
+       that sends a void whenever its buffer is empty lets a local estimate leave alone, and the join then
+       pairs upstream subcarrier n with local n + 1 for the rest of the slot.
      - high
-     - The chain source waits in normal state and declares the upstream lost only after 2,048 cycles past
+     - The chain source waits in the normal state and declares the upstream lost only 2,048 cycles after
        the local slot start (A-4).
-     - planned: top bench, tail chip with upstream delay; upstream stopped
+     - planned: top bench ``test=upstream``. The chain source RTL still sends voids in the normal state.
    * - R2-6
      - The order of the four nodes on the shared coefficient stream was free. Node by node, node 0's words
-       follow its own sweep (36,036 cycles at W = 11), and the 18,087 words of nodes 1 to 3 come after,
-       so the next slot starts about 4,750 cycles late and every FFT stream stalls.
+       follow its own sweep (36,036 cycles at W = 11), and the 18,087 words of nodes 1 to 3 come after, so
+       the next slot starts about 4,750 cycles late and every FFT stream stalls.
      - medium
      - Configuration words first (nodes 3 to 0), then headers, then pair-major order across the nodes.
-     - planned: top bench, back-to-back slots at full rate
+     - planned: top bench ``test=workload``
 
 Architecture changes in the implementation
 ==========================================
@@ -154,38 +155,38 @@ Architecture changes in the implementation
    * - A-1
      - slot number in configuration packets, slot markers on the chain, header words on the SerDes
      - Overflow on the tail chip in slot 5. The deskew discards to the header of slot 6, the chain source
-       sends voids and local slot 5 leaves alone. Marker 6 arrives while the local side is still in slot
+       sends voids, and local slot 5 leaves alone. Marker 6 arrives while the local side is still in slot
        5, so the chain waits at the head, and the two meet at the local start of slot 6. The rule holds
        when the upstream is early. It also needs both chips to number slots alike, because an offset of
        eight or more reads as earlier and never realigns.
      - none
-     - equal numbering is a rule of the coefficient stream
-     - planned: top bench, overflow and recovery
+     - equal numbering on both chips' coefficient streams
+     - planned: top bench ``test=overflow``
    * - A-2
      - header word on the node coefficient stream
      - A chip reset in the middle of a slot's coefficient words, with the source not reset. Each node
-       takes the next H word as a header, writes the rest of the slot into wrong pairs and marks them
+       takes the next H word as a header, writes the rest of the slot into the wrong pairs and marks them
        FULL. Pairs that no later slot loads stay FULL, their next words are held, and the shared stream
-       stops. It shows that framing rests on the source restarting with a header after any reset.
+       stops. Framing rests on the source restarting with a header after every reset.
      - medium
      - restart rule stated for every stream source
-     - planned: top bench, core reset in mid-slot with the source restarted
+     - planned: top bench ``test=resets_tail`` with the source restarted
    * - A-3
      - truncated weight ``wt = w >> 3`` in the product
      - Eight nodes at ``wt`` = 8,191 and ``x`` = -131,072 give e = -1,048,448 each, a sum of -8,387,584
        inside 24 bits and a weight sum of 65,528. The normalizer gives 131,072, clamped to 131,071. At
-       ``w`` = 16,384 and ``x`` = 100,000 it returns 100,000 exactly. It shows no overflow, one LSB of
-       clamp at negative full scale, and three bits of weight resolution lost: a weight below 8 adds
-       nothing.
+       ``w`` = 16,384 and ``x`` = 100,000 it returns 100,000 exactly. Nothing overflows, negative full
+       scale loses one LSB to the clamp, and three bits of weight resolution are lost, so a weight below 8
+       adds nothing.
      - none
      - the engine scales weights into the upper range
      - planned: top bench, full-scale case
    * - A-4
      - loss rule, lost after 2,048 cycles without the upstream slot start
-     - The upstream start of slot s arrives 2,100 cycles after the local start. The chain source has gone
-       lost and returns to normal at that start. The join finds the same slot with only the chain
-       starting, discards it and sets ``drop``. While ``drop`` is set no local estimate leaves, so the
-       FFT streams stall until the upstream's marker of slot s + 1, nearly a slot later.
+     - The upstream start of slot s arrives 2,600 cycles after the local start. The chain source has gone
+       lost, and it rejoins at that start without comparing slots. The join finds the same slot with only
+       the chain starting it, discards it and sets ``drop``. While ``drop`` is set no local estimate
+       leaves, so the FFT streams stall until the upstream's marker of slot s + 1, nearly a slot later.
      - high
-     - open
-     - planned: top bench, upstream start just past the timeout
+     - open. The chain source should rejoin only at a slot later than the local one
+     - planned: top bench ``test=upstream``

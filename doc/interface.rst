@@ -129,7 +129,7 @@ Node ports
      - in, out
      - 16, 16
      - core
-     - scan chains; ``scan_out`` is low in the RTL until the chains are stitched
+     - scan chains, whose ``scan_out`` is low in the RTL until the chains are stitched
 
 Top ports
 =========
@@ -182,7 +182,7 @@ Top ports
      - in
      - 64, 1, 1
      - core
-     - coefficient stream of the chip; ``tlast`` on each node's last word
+     - coefficient stream of the chip, ``tlast`` on each node's last word
    * - ``coef_tready``
      - out
      - 1
@@ -323,7 +323,7 @@ Chain beats
      - configuration packet or slot marker, below
    * - 3
      - one beat, ``last`` high
-     - void subcarrier; data is ignored
+     - void subcarrier, whose data is ignored
 
 The beats of a unit are never interleaved with another unit. A kind 1 subcarrier is always directly
 preceded by a slot marker.
@@ -410,13 +410,13 @@ All are registered in ``core_clk`` and stay set until a core reset, except ``sta
    * - output
      - set when
    * - ``status_rx_overflow``
-     - the deskew buffer was full at the start of a subcarrier
+     - the first word of a subcarrier found the deskew buffer full
    * - ``status_rx_lost``
      - (level) the chain source treats the upstream as lost and sends void beats
    * - ``status_cfg_dropped``
      - a configuration packet with its dropped bit set reached the chain sink
    * - ``status_tx_overflow``
-     - the transmit FIFO was full when the sink had a beat for it
+     - the transmit FIFO had no room for a whole subcarrier outside a discard
    * - ``status_wsum_zero``
      - a tail estimate had a weight sum of zero
 
@@ -432,8 +432,10 @@ Coefficient store
 
    * - case
      - outcome
-   * - a bank load and a coefficient write address the same macro in one cycle
-     - the load reads, and the write waits with ``coef_tready`` low in that cycle
+   * - a bank load and a coefficient write meet on one macro
+     - the load reads and the write waits. In the load's first cycle every macro reads, and in its second
+       only writes to the four macros that are not read go ahead. A waiting word stays in the store's
+       two-word input buffer, and ``coef_tready`` falls only when that buffer is full
    * - a word of pair p arrives while p is FULL
      - it is held with ``coef_tready`` low until p becomes EMPTY
    * - a bank load of pair p while p is EMPTY
@@ -453,10 +455,11 @@ Configuration packets
 ---------------------
 
 The addressed node copies a type 0 packet into its pending configuration when the pending configuration is
-empty. When it is full, the packet is dropped and forwarded with bit [0] set. Either way the packet leaves
-on ``chain_out`` unchanged otherwise, between subcarriers. The pending configuration becomes active, and
-empty, at the first beat of a symbol with ``fft_tuser[0]`` high. The FFT ingress holds that beat until the
-pending configuration is valid.
+empty. When it is full, the packet is dropped and forwarded with bit [0] set. A packet that arrives in the
+cycle in which the pending configuration becomes active still finds it full and is dropped. Either way
+the packet leaves on ``chain_out`` otherwise unchanged, between subcarriers. The pending configuration
+becomes active, and empty, at the first beat of a symbol with ``fft_tuser[0]`` high. The FFT ingress holds
+that beat until the pending configuration is valid.
 
 Slot alignment
 --------------
@@ -472,7 +475,7 @@ seen since reset (``known``), and whether the chain is being discarded (``drop``
    * - chain unit at the head
      - outcome
    * - slot marker
-     - consumed, not forwarded; ``chain_slot`` takes its number, ``known`` is set, ``drop`` cleared
+     - consumed and not forwarded. ``chain_slot`` takes its number, ``known`` is set and ``drop`` cleared
    * - configuration packet or reserved type
      - forwarded between subcarriers
    * - void beat, local estimate complete
@@ -507,6 +510,10 @@ Deskew buffer and chain source
      - outcome
    * - the buffer is full when a subcarrier's first word arrives
      - overflow: ``status_rx_overflow`` is set, and words are discarded up to the next header word
+   * - a header word, or a first word, arrives before the current subcarrier's fourth word
+     - the incomplete subcarrier is abandoned and the new one takes its place
+   * - a word that is neither a header nor a first word arrives outside a subcarrier
+     - it is ignored
    * - the buffer is empty and the chain source is in normal state
      - the chain source waits, and the nodes' joins wait with it
    * - the buffer is empty on the head chip or in the lost state
@@ -517,6 +524,8 @@ Deskew buffer and chain source
      - forwarded only after the chain source has inserted the node 0 packet of slot s
    * - the head chip
      - the deskew buffer is drained and its data discarded
+   * - the receive side is reset while a subcarrier is being forwarded
+     - the rest of that subcarrier is sent as zero beats, so node 0 sees only whole subcarriers
 
 The chain source of a non-head chip leaves reset in the lost state. It enters the lost state on a deskew
 overflow, on a receive-side reset, or when the local slot has started and the upstream start of that slot
@@ -528,11 +537,15 @@ a slot-start entry reaches the head of the buffer.
 Chain sink and SerDes transmit
 ------------------------------
 
-The sink copies type 0 packets for node ``{chip_index, 3}`` into its pending configuration and consumes
-every configuration and marker beat. The pending configuration becomes active on the first beat of a
-subcarrier of kind 1. On a non-tail chip data goes to the transmit FIFO, with a header word before each
-kind 1 subcarrier. When that FIFO is full the beat is dropped, ``status_tx_overflow`` is set, and the FIFO
-takes nothing more until the next slot start.
+The sink consumes every configuration and marker beat. Each type 0 packet for node ``{chip_index, 3}``
+overwrites its pending configuration, and the pending configuration becomes active on the first beat of a
+kind 1 subcarrier. On the tail chip the beats of users at or above the active user count are consumed
+without an LLR beat.
+
+On a non-tail chip data goes to the transmit FIFO of 16 words. A subcarrier is taken only when all its
+words fit, four or, with its header, five. A subcarrier that does not fit is dropped whole and sets
+``status_tx_overflow``, and the FIFO then takes nothing until a kind 1 subcarrier finds room. The link
+side sends a word on every edge at which the FIFO holds one.
 
 Resets
 ======
@@ -556,8 +569,9 @@ from the edge at which the reset is asserted until the synchronizer has released
        chain sink, the normalizer and the demapper, and with them both pointers of the deskew buffer and
        of the transmit FIFO
    * - ``link_rx_rst_n``
-     - clears both pointers of the deskew buffer and puts the chain source into the lost state. The write
-       side then discards words up to the next header word
+     - clears both pointers of the deskew buffer and puts the chain source into the lost state, which
+       completes a subcarrier in flight with zero beats. The write side then discards words up to the next
+       header word
    * - ``link_tx_rst_n``
      - clears both pointers of the transmit FIFO. The core side discards beats up to the next slot start,
        and the link resumes with a header word

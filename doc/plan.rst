@@ -61,9 +61,12 @@ inverse uses ``z`` of subcarrier n - 2, because ``z`` of n - 1 is still in the m
 window n starts, and ``z`` is double-buffered for that reason.
 
 Every op carries a conjugate bit. It is set for every H product and for Gram-inverse products whose entry
-lies in the lower triangle, which is not stored. A window runs whenever a new ``y`` is ready and a local
-estimate slot is free, or whenever inverse or weighting work is still pending. The last two subcarriers of
-a symbol therefore leave without waiting for the next symbol.
+lies in the lower triangle, which is not stored. A window runs whenever a new ``y`` is ready or inverse
+and weighting work is still pending, so the last two subcarriers of a symbol leave without waiting for the
+next symbol. The estimate output has no back pressure, so a window that carries a subcarrier's inverse
+starts only with a free place for its estimate in the join's local FIFO of four subcarriers. Taking that
+credit at the inverse window and not when ``y`` is taken keeps it held for about W + 26 cycles, which four
+credits cover at W = 11.
 
 .. list-table::
    :header-rows: 1
@@ -175,14 +178,14 @@ with an arithmetic shift, and sat(a, n) clamps to the signed n-bit range. I and 
        k(0,7) = 7, k(1,1) = 8 and k(7,7) = 35
    * - ``w_s``
      - 16-bit unsigned
-     - SINR weight; the node uses only ``wt_s = w_s >> 3`` (0 to 8,191)
+     - SINR weight, of which the node uses only ``wt_s = w_s >> 3`` (0 to 8,191)
    * - ``z_s``
      - 18-bit signed
      - sat(rnd(sum over t of conj(H[t][s]) y_t, 11), 18)
    * - ``x_i``
      - 18-bit signed
      - sat(rnd(sum over j of C(i, j) z_j, 13), 18), with C(i, j) = G[k(i, j)] for j >= i and
-       conj(G[k(j, i)]) for j < i; diagonal entries are used as stored
+       conj(G[k(j, i)]) for j < i, diagonal entries used as stored
    * - ``e_i``
      - 21-bit signed in a 24-bit field
      - rnd(wt_i x_i, 10), never saturated
@@ -382,6 +385,8 @@ A stage has the period less the setup uncertainty, 723.38 - 21.7 = 701.7 ps. The
 share where the launch and capture branches part, because the launch branch is derated late and the
 capture branch early. For a non-common clock latency ``Lnc`` the library delay left for data is
 
+::
+
     B = (701.7 - (1.113 - 0.95) Lnc) / 1.113
 
 Inside a node the worst pairs of registers share the tree down to its last levels, and we take
@@ -439,49 +444,54 @@ Utilization counts standard cells, taps, end caps and macros over the core area,
 Node outline
 ------------
 
-The node is 1:1.15 (width to height) at 62% utilization. For an area A of cells, macros and taps the
-core is
+The node is 1:1.15 (width to height) at 62% utilization. Repair and the clock tree add cells after the
+floorplan is made, so the scan netlist's cell area is scaled by 1.08. For a total area A of cells, macros,
+taps and end caps the outline is
 
-    W = sqrt(A / (0.62 x 1.15)), H = 1.15 W
+::
 
-rounded up to the placement grid (0.054 um sites, 0.27 um rows).
+    A = 1.08 A_scan + A_macros + A_taps
+    W = sqrt(A / (0.62 x 1.15)),  H = 1.15 W
+
+with W snapped to 8 sites (0.432 um) and H to 8 rows (2.16 um). The core fills the outline. The taps are
+counted after a first placement of the rows and the outline is sized again with them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 22 28
+   :widths: 52 20 28
 
    * - term
      - um2
      - source
-   * - standard cells, 75,000 at 0.147 um2
+   * - standard cells at the final layout, about 75,000 at 0.147 um2
      - 11,000
-     - estimate, to be replaced by the first synthesis
-   * - 24 ``fakeram_256x64``, 16.72 x 42.0 um
+     - estimate, replaced by 1.08 times the first scan netlist
+   * - 24 ``fakeram_256x64`` of 16.72 x 42.0 um
      - 16,854
      - macro view
    * - taps and end caps, about 12,000 of 0.029 um2
-     - 360
-     - one tap per 25 um a row, end caps at row ends and macro edges
-   * - total A
-     - 28,214
+     - 357
+     - one tap per 25 um of row, end caps at row ends and macro halos
+   * - A
+     - 28,211
      -
-   * - W x H at 62%
-     - 199 x 229
-     - formula above
-   * - outline
-     - 200 x 230 um
-     - rounded up, 61.3% at the estimate
+   * - outline at the estimate
+     - 198.72 x 228.96 um
+     - 62.0%
 
-The cell figure is the one to update. Synthesis gives the cell area, to which we add the scan flops' extra
-area, the clock tree and the repair buffers (about 15% together until a placed run measures them), and
-the outline is then recomputed with the same formula before RTL freeze.
+The 24 macros stand in R0 or MY only, so their pins on the left edge (M4) always face the logic. A column
+of five stands on the west edge (MY) and another on the east edge (R0), each stacked down from the north
+edge over 210 um. Between them two rows of seven stand along the north edge. The first macro of each row
+faces the west column across a pin channel, the others stand back to back in pairs with a channel between
+facing pin edges, and the last channel serves the east column. The channels carry a partial placement
+blockage of 40%, which keeps room for the pins' wires and hold buffers. The lanes, banks and accumulators
+fill the centre, and the FFT ingress and coefficient writer sit at the south edge beside their pins.
 
-The 24 macros stand in R0 or MY only, so their pins on the left edge (M4) always face the logic. We place a
-column of five on the west edge (MY), five on the east edge (R0), and two rows of seven along the north
-edge in facing pairs with a pin channel between them. The lanes, banks and accumulators fill the centre.
-The FFT ingress and the coefficient writer sit at the south edge beside their pins. The chain runs from
-the west edge along the south half to the join at the east edge, so the chain pins lie in the south half,
-below the macro columns.
+The chain runs from the west edge along the south of the node to the join at the east edge. Its pins and
+the scan pins share one band under the macro columns, from 1.0 um up at a pitch of 0.192 um on M4, so the
+85 pairs reach 17.3 um. Each ``chain_out`` or ``scan_out`` pin lies on the same track as its
+``chain_in`` or ``scan_in`` partner, and in the top the pins of neighbouring nodes face each other straight
+across the channel.
 
 .. list-table::
    :header-rows: 1
@@ -491,9 +501,9 @@ below the macro columns.
    * - west
      - ``chain_in_*``, ``scan_in[15:0]``
    * - east
-     - ``chain_out_*`` and ``scan_out[15:0]``, at the same heights as their west partners
+     - ``chain_out_*``, ``scan_out[15:0]``
    * - south
-     - ``fft_*``, ``coef_*``, ``core_clk`` (at the middle), ``core_rst_n``, ``node_id``, ``scan_en``,
+     - ``core_clk`` (at the middle, M5), ``fft_*``, ``coef_*``, ``core_rst_n``, ``node_id``, ``scan_en``,
        ``test_mode``
 
 Top outline
@@ -501,13 +511,17 @@ Top outline
 
 The top is 3:1, and its width is set by the row of nodes:
 
-    W_top = 48 + 4 x (12 + W_node) + 64, H_top = W_top / 3
+::
+
+    W_top = 48 + 4 (12 + W_node) + 64
+    H_top = W_top / 3
+    south strip = H_top - 12 - H_node - 12
 
 The 48 um west strip holds the deskew column (eight macros of 8.36 x 33.6 um, 269 um tall) and its logic.
-Each node follows a 12 um channel. The 64 um east strip holds the SerDes transmit path, the normalizer and
-the demapper below the keep-out. The nodes sit 12 um below the north edge, and the south strip below them
-takes what is left of the height after a 12 um channel. It holds the stream slices and the coefficient
-distributor.
+Each node follows a 12 um channel. The 64 um east strip holds the SerDes transmit path, the chain sink, the
+normalizer and the demapper below the keep-out. The nodes sit 12 um below the north edge, and the south
+strip takes the rest of the height below a 12 um channel. It holds the stream slices and the coefficient
+distributor. At the estimated node outline the top is as below, and it is recomputed with the node.
 
 .. list-table::
    :header-rows: 1
@@ -519,32 +533,32 @@ distributor.
    * - die
      - 0
      - 0
-     - 960 x 320
+     - 954.9 x 318.3
    * - west strip
      - 0
      - 0
-     - 48 x 320
+     - 48 x 318.3
    * - ``u_node0`` to ``u_node3``
-     - 60, 272, 484, 696
-     - 78
-     - 200 x 230 each
+     - 60.0, 270.7, 481.4, 692.2
+     - 77.3
+     - 198.7 x 229.0 each
    * - south strip
      - 48
      - 0
-     - 848 x 66
+     - 842.9 x 65.3
    * - east strip
-     - 896
+     - 890.9
      - 0
-     - 64 x 260
+     - 64 x 258.3
    * - keep-out
-     - 900
-     - 260
+     - 894.9
+     - 258.3
      - 60 x 60
 
 Every gap between two nodes, or between a node and the die edge or a strip, is 12 um, and only the strips
-hold top logic. The keep-out blocks placement and M1 to M7, and no pin lies along it. ``u_node3`` ends at
-x = 896, 4 um clear of it. Because the node's chain pins lie in its south half (below y = 193 at the
-top), the last hop from ``u_node3`` to the chain sink runs well below the keep-out and needs no jog.
+hold top logic. The keep-out blocks placement and M1 to M7, and no pin lies along it. ``u_node3`` ends
+4 um short of it. The chain pins lie between 78 and 95 um above the die's south edge, so the last hop from
+``u_node3`` to the chain sink runs 160 um below the keep-out and needs no jog.
 
 .. list-table::
    :header-rows: 1
@@ -580,9 +594,11 @@ bumps 28 um. Each bump has a 16 um pad. We feed the top's IR analysis at every p
 the bump's own net crosses the pad's horizontal centre line inside the pad. Bumps whose pads touch the
 keep-out are left out.
 
-The pitch comes from the top's power density. At about 2.8 W/mm2 for the whole die (estimate: four
-nodes at 200 mW and 60 mW of top) a mesh of M8 and M9 fed at a 50 um pitch per rail drops about 2.3%,
-and the drop falls with the square of the pitch. 40 um gives about 1.5% against the 1.8% share.
+The pitch comes from the power density. We estimate 2.8 W/mm2 over the die (four nodes at 200 mW and
+60 mW of top logic, to be replaced by the first power run). The sign-off command's notes for this kit give
+1.3% of drop at 1.6 W/mm2 for one rail's bumps 50 um apart, fed on the straps under 16 um pads, which
+scales to 2.3% at our density. The drop falls roughly with the square of the pitch, so 40 um gives about
+1.5% against the top's 1.8%.
 
 Clocks
 ======
@@ -595,8 +611,10 @@ timing views give. ``link_rx_clk`` enters on the west edge and stays in the west
 ``link_tx_clk`` enters on the east edge and stays in the east strip.
 
 The only paths between clocks are the Gray pointers of the deskew buffer and of the transmit FIFO, and the
-flag toggles beside them. Each crosses through a two-flop ``mud_sync`` and is bounded by a maximum delay of
-one period of the faster clock, without a hold check.
+overflow toggle of the deskew buffer. Each crosses through a two-flop ``mud_sync``. The data words are read
+only once a pointer shows them written, so every crossing is bounded by one core period (723.38 ps) in
+place of a setup check, and has no hold check. Reset assertion is bounded by one core period in the same
+way, and its release is timed from each synchronizer's last stage.
 
 Resets
 ======
