@@ -355,8 +355,9 @@ Configuration and marker beats
    * - ``[0]``
      - dropped: set by the addressed node when its pending configuration was full (type 0)
 
-Slot a is later than slot b when (a - b) mod 16 is 1 to 7, and earlier when it is 8 to 15. Configuration
-words on the top coefficient stream have this layout with bit [0] clear.
+A slot marker has zero in every bit but its type and slot number. Slot a is later than slot b when
+(a - b) mod 16 is 1 to 7, and earlier when it is 8 to 15. Configuration words on the top coefficient
+stream have this layout with bit [0] clear.
 
 SerDes words
 ------------
@@ -364,7 +365,7 @@ SerDes words
 A subcarrier is four words. Word j (0 to 3) carries data beat 2j in ``[63:0]`` and beat 2j + 1 in
 ``[127:64]``, with ``sop`` on word 0. A subcarrier that starts a slot is directly preceded by a header word
 with ``sos`` high and ``sop`` low, whose ``[3:0]`` hold the slot number and whose other bits are zero. A
-word with ``valid`` low carries nothing, and gaps may fall anywhere. Only whole slots are sent: after a
+word with ``valid`` low carries nothing, and gaps may fall anywhere. Only whole slots are sent, so after a
 reset or an overflow the transmit side resumes with a header word.
 
 LLR stream
@@ -412,7 +413,7 @@ All are registered in ``core_clk`` and stay set until a core reset, except ``sta
    * - ``status_rx_overflow``
      - the first word of a subcarrier found the deskew buffer full
    * - ``status_rx_lost``
-     - (level) the chain source treats the upstream as lost and sends void beats
+     - (level) the chain source of a non-head chip treats the upstream as lost and sends void beats
    * - ``status_cfg_dropped``
      - a configuration packet with its dropped bit set reached the chain sink
    * - ``status_tx_overflow``
@@ -443,7 +444,8 @@ Coefficient store
    * - pair p becomes FULL
      - when its 44th word is written
    * - pair p becomes EMPTY
-     - when the first subcarrier of a symbol with ``fft_tuser[1]`` high loads it
+     - once it has been loaded into a bank for a symbol with ``fft_tuser[1]`` high, at the latest when
+       that symbol's first subcarrier of pair p is taken
    * - after reset
      - every pair is EMPTY, and the stored words are not used again
 
@@ -563,7 +565,7 @@ from the edge at which the reset is asserted until the synchronizer has released
    * - ``core_rst_n`` at the node
      - clears every FULL bit, both banks' validity, the ``y`` buffers, the local FIFO, the pending and
        active configuration and the join's ``known`` and ``drop``. The next coefficient word is a header,
-       and the next symbol must start a slot
+       and FFT symbols are taken and discarded up to the first that starts a slot
    * - ``core_rst_n`` at the top
      - resets all four nodes as above, the slices, the distributor, the chain source (lost state), the
        chain sink, the normalizer and the demapper, and with them both pointers of the deskew buffer and

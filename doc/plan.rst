@@ -238,8 +238,9 @@ pair fall into 24 consecutive macros and then 20 more, and one pair is read in t
 at its own address. Each macro output is registered beside the macro before it reaches the bank.
 
 The preprocessing engine writes the next slot's entries behind the sweep of the current slot's last data
-symbol. Each pair has a FULL bit. A pair becomes FULL when its 44th word is written, and becomes EMPTY when
-the first subcarrier of a last data symbol loads it into a bank. Words of a pair are accepted only while
+symbol. Each pair has a FULL bit. A pair becomes FULL when its 44th word is written, and becomes EMPTY once it
+has been loaded into a bank for the slot's last data symbol. The ingress loads the first pair of the next
+symbol ahead of time, and releases it only when that symbol turns out to be the last data symbol. Words of a pair are accepted only while
 the pair is EMPTY, and a bank load waits until its pair is FULL. A write therefore never overtakes the
 sweep that still needs the old entry, and a pair that the current slot does not use is written at once.
 The exact outcomes are in the Interface specification, section Coefficient store.
@@ -248,8 +249,8 @@ Chain link and join
 -------------------
 
 A chain beat is one user's partial sum (24-bit I, 24-bit Q, 16-bit weight sum), and eight beats make a
-subcarrier. Idle beats carry one-beat configuration packets, slot markers and, on the head chip, void
-beats. Both ends of every chain port are registered and the receiver holds a two-entry skid buffer, so
+subcarrier. Idle beats carry one-beat configuration packets and slot markers. Void beats come only from
+the chain source of a head chip or of a chip that has lost its upstream. Both ends of every chain port are registered and the receiver holds a two-entry skid buffer, so
 ``ready`` is a register too.
 
 The join pairs each subcarrier on the chain with the local estimate of the same subcarrier. The pairing
@@ -260,8 +261,10 @@ number of the last marker it consumed. A chain subcarrier is added to a local on
 numbers and the slot-start flags agree. A chain slot that is ahead waits while the local estimates go out
 alone, and a chain subcarrier that is behind, or that starts a slot the local side has already begun, is
 discarded together with the rest of its slot. A void beat lets one complete local estimate out alone and
-is discarded when none is waiting, so a void can never stand in front of a configuration packet. The rules
-and their outcomes are listed in the Interface specification, section Slot alignment.
+is discarded when none is waiting, so a void can never stand in front of a configuration packet. Because
+the join matches slots and not subcarriers, a void must never stand for a subcarrier whose upstream copy
+is still coming, or every later sum of that slot would pair neighbours. The rules and their outcomes are
+listed in the Interface specification, section Slot alignment.
 
 Configuration packets carry the node ID, the slot number, the user count, the modulation of each user and
 the PRB range of one slot. Each node copies the packet addressed to it into its pending configuration and
