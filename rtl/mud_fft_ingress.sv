@@ -1,0 +1,437 @@
+// FFT ingress: builds the antenna vector of each subcarrier and keeps its PRB pair loaded in a bank.
+module mud_fft_ingress
+  import mud_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // FFT stream, valid already gated by reset
+  input  logic [63:0]  fft_tdata,
+  input  logic         fft_tvalid,
+  input  logic         fft_tlast,
+  input  logic [1:0]   fft_tuser,
+  output logic         fft_tready,
+
+  // slot configuration
+  input  logic         pend_valid,
+  input  logic [7:0]   pend_first,
+  input  logic [7:0]   pend_last,
+  input  logic [3:0]   pend_slot,
+  output logic         activate,
+  input  logic         act_valid,
+  input  logic [7:0]   act_first,
+  input  logic [7:0]   act_last,
+  input  logic [3:0]   act_slot,
+
+  // pair fetches to the coefficient store
+  output logic         fetch_request,
+  output logic [7:0]   fetch_pair,
+  output logic         fetch_bank,
+  output logic         fetch_release,
+  input  logic         fetch_grant,
+  input  logic         fetch_done,
+  output logic         release_valid,
+  output logic [7:0]   release_pair,
+
+  // vectors to the sequencer
+  output logic         y_valid,
+  input  logic         y_take,
+  output logic [255:0] y_vector,
+  output logic         y_bank,
+  output logic         y_sos,
+  output logic [3:0]   y_slot,
+  input  logic [1:0]   bank_busy
+);
+
+  localparam int SUBCARRIERS_PER_PAIR = 24;
+
+  typedef enum logic [1:0] {
+    BANK_WAIT,
+    BANK_READ,
+    BANK_LOADED
+  } bank_state_t;
+
+  // INPUT BUFFER
+  logic        head_valid;
+  logic [63:0] head_data;
+  logic        head_last;
+  logic [1:0]  head_user;
+  logic        spare_valid;
+  logic [63:0] spare_data;
+  logic        spare_last;
+  logic [1:0]  spare_user;
+  logic        ready_q;
+  logic        push;
+  logic        pop;
+
+  assign push = fft_tvalid && ready_q;
+  assign fft_tready = ready_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      spare_valid <= 1'b0;
+      ready_q <= 1'b0;
+    end else begin
+      if (pop) begin
+        head_valid <= spare_valid || push;
+        spare_valid <= spare_valid && push;
+      end else if (push) begin
+        head_valid <= 1'b1;
+        spare_valid <= head_valid;
+      end
+      ready_q <= !(pop ? (spare_valid && push) : (head_valid && (spare_valid || push)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop ? !spare_valid : !head_valid) begin
+      head_data <= fft_tdata;
+      head_last <= fft_tlast;
+      head_user <= fft_tuser;
+    end else if (pop) begin
+      head_data <= spare_data;
+      head_last <= spare_last;
+      head_user <= spare_user;
+    end
+    if (push && (pop ? spare_valid : head_valid)) begin
+      spare_data <= fft_tdata;
+      spare_last <= fft_tlast;
+      spare_user <= fft_tuser;
+    end
+  end
+
+  // STATE
+  logic        fetch_choice_valid;
+  logic        fetch_choice;
+  logic        release_choice_valid;
+  logic        release_choice;
+  logic        fetch_reading;
+
+  logic        symbol_open;
+  logic        symbol_discard;
+  logic        symbol_starting;
+  logic [7:0]  start_first;
+  logic [7:0]  start_last;
+  logic [3:0]  start_slot;
+  logic        start_last_data;
+  logic        start_sos;
+  logic [7:0]  symbol_first;
+  logic [7:0]  symbol_last;
+  logic [3:0]  symbol_slot;
+  logic        symbol_last_data;
+  logic        sos_pending;
+  logic [1:0]  beat;
+  logic [4:0]  pair_count;
+  logic [7:0]  current_pair;
+  logic        current_bank;
+  logic        have_use;
+
+  bank_state_t [1:0] bank_state;
+  logic [1:0]        bank_retired;
+  logic [1:0]        bank_spec;
+  logic [1:0]        bank_owed;
+  logic [1:0]        bank_release;
+  logic [1:0][7:0]   bank_pair;
+
+  logic [1:0]        buffer_full;
+  logic [1:0]        buffer_bank;
+  logic [1:0]        buffer_sos;
+  logic [1:0][3:0]   buffer_slot;
+  logic              fill_pointer;
+  logic              read_pointer;
+  logic              filling;
+  logic [1:0]        take_hold;
+  logic [1:0]        take_hold_late;
+
+  // BANK USE
+  // Uses of PRB pairs alternate between the banks. The bank that is not current is retired once the
+  // builder leaves it, and is reassigned only when nothing still reads it.
+  logic       next_bank;
+  logic [1:0] bank_referenced;
+  logic [1:0] bank_free;
+  logic       reassign_ready;
+
+  assign next_bank = !current_bank;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      bank_referenced[b] = take_hold[b] || take_hold_late[b];
+      for (int k = 0; k < 2; k++) begin
+        bank_referenced[b] = bank_referenced[b] || ((buffer_full[k] || (filling && fill_pointer == k[0])) && buffer_bank[k] == b[0]);
+      end
+      bank_free[b] = !bank_busy[b] && !bank_referenced[b];
+    end
+  end
+
+  assign reassign_ready = bank_retired[next_bank] && bank_free[next_bank];
+
+  // SYMBOL START
+  // The first beat of a symbol stays in the buffer until its configuration is active and its first
+  // pair has a bank. A pair loaded ahead that the symbol does not start with is retired once loaded.
+  logic symbol_head;
+  logic start_spec_match;
+  logic start_spec_stale;
+  logic start_assign;
+  logic start_take_spec;
+  logic start_done;
+
+  assign symbol_head = head_valid && !symbol_open && !symbol_discard && !symbol_starting;
+  assign activate = symbol_head && head_user[0] && pend_valid;
+  assign start_spec_match = bank_spec[next_bank] && bank_pair[next_bank] == start_first && !start_sos;
+  assign start_spec_stale = !bank_retired[next_bank] && !start_spec_match;
+  assign start_take_spec = symbol_starting && start_spec_match;
+  assign start_assign = symbol_starting && reassign_ready;
+  assign start_done = start_take_spec || start_assign;
+
+  // BUILDER
+  logic builder_pop;
+  logic discard_pop;
+  logic subcarrier_start;
+  logic pair_change;
+  logic need_next;
+  logic subcarrier_end;
+  logic write_bank;
+
+  assign need_next = pair_count == 5'(SUBCARRIERS_PER_PAIR) && current_pair != symbol_last;
+  assign subcarrier_start = symbol_open && head_valid && beat == 2'd0 && !buffer_full[fill_pointer] && (!need_next || (!bank_retired[next_bank] && !bank_spec[next_bank]));
+  assign pair_change = subcarrier_start && need_next;
+  assign builder_pop = subcarrier_start || (symbol_open && head_valid && beat != 2'd0);
+  assign discard_pop = symbol_discard && head_valid;
+  assign subcarrier_end = builder_pop && (beat == 2'd3 || head_last);
+  assign write_bank = pair_change ? next_bank : current_bank;
+  assign pop = builder_pop || discard_pop;
+
+  // PLANNER
+  // Within a symbol the next pair is loaded as soon as the other bank is free. At the last pair the
+  // first pair of the next symbol is loaded ahead, unless this is the slot's last data symbol; the
+  // next symbol confirms that guess or retires it.
+  logic plan_enable;
+  logic plan_next;
+  logic plan_spec;
+
+  assign plan_enable = have_use && !symbol_starting && reassign_ready;
+  assign plan_next = plan_enable && symbol_open && current_pair != symbol_last;
+  assign plan_spec = plan_enable && (!symbol_open || current_pair == symbol_last) && !symbol_last_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      symbol_open <= 1'b0;
+      symbol_discard <= 1'b0;
+      symbol_starting <= 1'b0;
+      start_first <= '0;
+      start_last <= '0;
+      start_slot <= '0;
+      start_last_data <= 1'b0;
+      start_sos <= 1'b0;
+      symbol_first <= '0;
+      symbol_last <= '0;
+      symbol_slot <= '0;
+      symbol_last_data <= 1'b0;
+      sos_pending <= 1'b0;
+      beat <= '0;
+      pair_count <= '0;
+      current_pair <= '0;
+      current_bank <= 1'b0;
+      have_use <= 1'b0;
+      bank_state <= {BANK_LOADED, BANK_LOADED};
+      bank_retired <= 2'b11;
+      bank_spec <= '0;
+      bank_owed <= '0;
+      bank_release <= '0;
+      bank_pair <= '0;
+    end else begin
+      // configuration of the coming symbol
+      if (symbol_head) begin
+        start_last_data <= head_user[1];
+        start_sos <= head_user[0];
+        if (head_user[0]) begin
+          symbol_starting <= pend_valid;
+          start_first <= pend_first;
+          start_last <= pend_last;
+          start_slot <= pend_slot;
+        end else begin
+          symbol_starting <= act_valid;
+          symbol_discard <= !act_valid;
+          start_first <= act_first;
+          start_last <= act_last;
+          start_slot <= act_slot;
+        end
+      end
+
+      // first pair of the symbol
+      if (symbol_starting && start_spec_stale && bank_state[next_bank] == BANK_LOADED) begin
+        bank_spec[next_bank] <= 1'b0;
+        bank_retired[next_bank] <= 1'b1;
+      end
+      if (start_take_spec) begin
+        bank_spec[next_bank] <= 1'b0;
+        bank_owed[next_bank] <= start_last_data;
+      end
+      if (start_assign) begin
+        bank_state[next_bank] <= BANK_WAIT;
+        bank_retired[next_bank] <= 1'b0;
+        bank_pair[next_bank] <= start_first;
+        bank_release[next_bank] <= start_last_data;
+      end
+      if (start_done) begin
+        symbol_starting <= 1'b0;
+        symbol_open <= 1'b1;
+        symbol_first <= start_first;
+        symbol_last <= start_last;
+        symbol_slot <= start_slot;
+        symbol_last_data <= start_last_data;
+        sos_pending <= start_sos;
+        current_pair <= start_first;
+        current_bank <= next_bank;
+        bank_retired[current_bank] <= 1'b1;
+        have_use <= 1'b1;
+        pair_count <= '0;
+        beat <= '0;
+      end
+
+      // building
+      if (subcarrier_start) begin
+        sos_pending <= 1'b0;
+        if (pair_change) begin
+          current_bank <= next_bank;
+          bank_retired[current_bank] <= 1'b1;
+          current_pair <= current_pair + 8'd1;
+          pair_count <= 5'd1;
+        end else if (pair_count != 5'(SUBCARRIERS_PER_PAIR)) begin
+          pair_count <= pair_count + 5'd1;
+        end
+      end
+      if (builder_pop) begin
+        beat <= subcarrier_end ? 2'd0 : beat + 2'd1;
+        if (head_last) begin
+          symbol_open <= 1'b0;
+        end
+      end
+      if (discard_pop && head_last) begin
+        symbol_discard <= 1'b0;
+      end
+
+      // planning
+      if (plan_next || plan_spec) begin
+        bank_state[next_bank] <= BANK_WAIT;
+        bank_retired[next_bank] <= 1'b0;
+        bank_spec[next_bank] <= !plan_next;
+        bank_pair[next_bank] <= plan_next ? current_pair + 8'd1 : symbol_first;
+        bank_release[next_bank] <= plan_next && symbol_last_data;
+      end
+
+      // fetches
+      if (fetch_grant) begin
+        bank_state[fetch_bank] <= BANK_READ;
+      end
+      if (fetch_done) begin
+        bank_state[fetch_bank] <= BANK_LOADED;
+      end
+      if (release_choice_valid) begin
+        bank_owed[release_choice] <= 1'b0;
+      end
+    end
+  end
+
+  // FETCH AND RELEASE REQUESTS
+  // A pair that was loaded ahead without its release, and then found to belong to the slot's last
+  // data symbol, is released once its load has completed.
+  assign fetch_reading = bank_state[0] == BANK_READ || bank_state[1] == BANK_READ;
+  assign fetch_choice = bank_state[current_bank] == BANK_WAIT ? current_bank : next_bank;
+  assign fetch_choice_valid = !fetch_request && !fetch_reading && (bank_state[0] == BANK_WAIT || bank_state[1] == BANK_WAIT);
+  assign release_choice = !(bank_owed[0] && bank_state[0] == BANK_LOADED);
+  assign release_choice_valid = bank_owed[release_choice] && bank_state[release_choice] == BANK_LOADED;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_request <= 1'b0;
+      fetch_pair <= '0;
+      fetch_bank <= 1'b0;
+      fetch_release <= 1'b0;
+      release_valid <= 1'b0;
+      release_pair <= '0;
+    end else begin
+      if (fetch_grant) begin
+        fetch_request <= 1'b0;
+      end else if (fetch_choice_valid) begin
+        fetch_request <= 1'b1;
+        fetch_pair <= bank_pair[fetch_choice];
+        fetch_bank <= fetch_choice;
+        fetch_release <= bank_release[fetch_choice];
+      end
+      release_valid <= release_choice_valid;
+      if (release_choice_valid) begin
+        release_pair <= bank_pair[release_choice];
+      end
+    end
+  end
+
+  // VECTOR BUFFERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_full <= '0;
+      buffer_bank <= '0;
+      buffer_sos <= '0;
+      buffer_slot <= '0;
+      fill_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+      filling <= 1'b0;
+      take_hold <= '0;
+      take_hold_late <= '0;
+    end else begin
+      if (subcarrier_start) begin
+        buffer_bank[fill_pointer] <= write_bank;
+        buffer_sos[fill_pointer] <= sos_pending;
+        buffer_slot[fill_pointer] <= symbol_slot;
+        filling <= 1'b1;
+      end
+      if (subcarrier_end) begin
+        buffer_full[fill_pointer] <= 1'b1;
+        fill_pointer <= !fill_pointer;
+        filling <= 1'b0;
+      end
+      if (y_take) begin
+        buffer_full[read_pointer] <= 1'b0;
+        read_pointer <= !read_pointer;
+      end
+      take_hold <= {y_take && y_bank, y_take && !y_bank};
+      take_hold_late <= take_hold;
+    end
+  end
+
+  // One clock gate per buffer and beat, so each beat loads its 64 bits without a hold mux.
+  logic [1:0][3:0]         slice_enable;
+  logic [1:0][3:0]         slice_clk;
+  logic [1:0][255:0]       buffer_data;
+
+  for (genvar k = 0; k < 2; k++) begin : g_buffer
+    for (genvar s = 0; s < 4; s++) begin : g_slice
+      assign slice_enable[k][s] = (builder_pop && fill_pointer == k[0] && beat == s[1:0]) || !rst_n;
+
+      mud_clock_gate u_gate (
+        .clk      (clk),
+        .enable   (slice_enable[k][s]),
+        .scan_en  (scan_en),
+        .gated_clk(slice_clk[k][s])
+      );
+
+      logic [63:0] slice_data;
+
+      always_ff @(posedge slice_clk[k][s]) begin
+        slice_data <= head_data;
+      end
+
+      assign buffer_data[k][64*s +: 64] = slice_data;
+    end
+  end
+
+  // VECTOR OUTPUT
+  assign y_valid = buffer_full[read_pointer] && bank_state[buffer_bank[read_pointer]] == BANK_LOADED;
+  assign y_vector = buffer_data[read_pointer];
+  assign y_bank = buffer_bank[read_pointer];
+  assign y_sos = buffer_sos[read_pointer];
+  assign y_slot = buffer_slot[read_pointer];
+
+endmodule
