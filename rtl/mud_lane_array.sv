@@ -1,0 +1,154 @@
+// Complex MAC lanes with their static operand selection for the term-major schedule.
+module mud_lane_array
+  import mud_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  // The weight field of each bank is read by the weighting, not here
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [ENTRY_BITS-1:0]   bank0,
+  input  logic [ENTRY_BITS-1:0]   bank1,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [255:0]            y_operand,
+  input  logic [287:0]            z_operand,
+
+  input  logic [WINDOW-1:0]       cycle_select,
+  // Which cycles hold H or G products depends on LANES, so some select bits may go unused
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [WINDOW-1:0]       h_select_bank0,
+  input  logic [WINDOW-1:0]       h_select_bank1,
+  input  logic [WINDOW-1:0]       g_select_bank0,
+  input  logic [WINDOW-1:0]       g_select_bank1,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                    window_parity,
+
+  output logic [LANES*70-1:0]     products,
+  output logic [WINDOW-1:0]       product_cycle,
+  output logic                    product_parity
+);
+
+  localparam int PIPE_STAGES = 3;   // operand register and two multiplier stages
+
+  // Conjugate mask of one lane: H products and inverse products from the lower triangle
+  function automatic logic [WINDOW-1:0] conj_mask(input int lane);
+    int op;
+    conj_mask = '0;
+    for (int c = 0; c < WINDOW; c++) begin
+      op = c * LANES + lane;
+      if (op < OPS) begin
+        if (op % 16 < 8)
+          conj_mask[c] = 1'b1;
+        else if (op / 16 < op % 16 - 8)
+          conj_mask[c] = 1'b1;
+      end
+    end
+  endfunction
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [31:0]       coef_bank0 [WINDOW];
+    logic [31:0]       coef_bank1 [WINDOW];
+    logic [35:0]       data_source [WINDOW];
+    logic [WINDOW-1:0] select_bank0;
+    logic [WINDOW-1:0] select_bank1;
+    logic [WINDOW-1:0] data_select;
+
+    // OPERAND SOURCES BY CYCLE
+    for (genvar c = 0; c < WINDOW; c++) begin : g_cycle
+      localparam int OP = c * LANES + lane;
+      localparam int TERM = OP / 16;
+      localparam int SUM = OP % 16;
+      localparam int USER = SUM - 8;
+      localparam bit LOWER = TERM < USER;
+      localparam int ROW = LOWER ? TERM : USER;
+      localparam int COLUMN = LOWER ? USER : TERM;
+      localparam int H_BIT = H_BASE + 24 * (8 * TERM + SUM);
+      localparam int G_BIT = G_BASE + 32 * (ROW * 8 - ROW * (ROW - 1) / 2 + COLUMN - ROW);
+
+      if (OP >= OPS) begin : g_idle
+        assign coef_bank0[c] = '0;
+        assign coef_bank1[c] = '0;
+        assign data_source[c] = '0;
+        assign select_bank0[c] = 1'b0;
+        assign select_bank1[c] = 1'b0;
+        assign data_select[c] = 1'b0;
+      end else if (SUM < 8) begin : g_matched
+        assign coef_bank0[c] = {{4{bank0[H_BIT+23]}}, bank0[H_BIT+12 +: 12], {4{bank0[H_BIT+11]}}, bank0[H_BIT +: 12]};
+        assign coef_bank1[c] = {{4{bank1[H_BIT+23]}}, bank1[H_BIT+12 +: 12], {4{bank1[H_BIT+11]}}, bank1[H_BIT +: 12]};
+        assign data_source[c] = {{2{y_operand[32*TERM+31]}}, y_operand[32*TERM+16 +: 16], {2{y_operand[32*TERM+15]}}, y_operand[32*TERM +: 16]};
+        assign select_bank0[c] = h_select_bank0[c];
+        assign select_bank1[c] = h_select_bank1[c];
+        assign data_select[c] = cycle_select[c];
+      end else begin : g_inverse
+        assign coef_bank0[c] = bank0[G_BIT +: 32];
+        assign coef_bank1[c] = bank1[G_BIT +: 32];
+        assign data_source[c] = z_operand[36*TERM +: 36];
+        assign select_bank0[c] = g_select_bank0[c];
+        assign select_bank1[c] = g_select_bank1[c];
+        assign data_select[c] = cycle_select[c];
+      end
+    end
+
+    // OPERAND SELECT
+    logic [31:0] coef_next;
+    logic [35:0] data_next;
+    logic        conj_next;
+
+    always_comb begin
+      coef_next = '0;
+      data_next = '0;
+      for (int c = 0; c < WINDOW; c++) begin
+        coef_next = coef_next | ({32{select_bank0[c]}} & coef_bank0[c]) | ({32{select_bank1[c]}} & coef_bank1[c]);
+        data_next = data_next | ({36{data_select[c]}} & data_source[c]);
+      end
+    end
+
+    assign conj_next = |(cycle_select & conj_mask(lane));
+
+    // OPERAND REGISTERS
+    logic [31:0] coef;
+    logic [35:0] data;
+    logic        conj;
+
+    always_ff @(posedge clk) begin
+      coef <= coef_next;
+      data <= data_next;
+      conj <= conj_next;
+    end
+
+    mud_cmac_lane u_lane (
+      .clk      (clk),
+      .coef_i   (coef[15:0]),
+      .coef_q   (coef[31:16]),
+      .conj     (conj),
+      .data_i   (data[17:0]),
+      .data_q   (data[35:18]),
+      .product_i(products[70*lane +: 35]),
+      .product_q(products[70*lane+35 +: 35])
+    );
+  end
+
+  // SCHEDULE ALONG THE LANE PIPELINE
+  logic [WINDOW-1:0] cycle_pipe [PIPE_STAGES];
+  logic              parity_pipe [PIPE_STAGES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < PIPE_STAGES; i++) begin
+        cycle_pipe[i] <= '0;
+        parity_pipe[i] <= 1'b0;
+      end
+    end else begin
+      cycle_pipe[0] <= cycle_select;
+      parity_pipe[0] <= window_parity;
+      for (int i = 1; i < PIPE_STAGES; i++) begin
+        cycle_pipe[i] <= cycle_pipe[i-1];
+        parity_pipe[i] <= parity_pipe[i-1];
+      end
+    end
+  end
+
+  assign product_cycle = cycle_pipe[PIPE_STAGES-1];
+  assign product_parity = parity_pipe[PIPE_STAGES-1];
+
+endmodule

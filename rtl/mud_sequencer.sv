@@ -1,0 +1,215 @@
+// Window sequencer of the MAC engine: window timing, subcarrier records, credits and bank use.
+module mud_sequencer
+  import mud_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+
+  // y vectors from the FFT ingress
+  input  logic                y_valid,
+  output logic                y_take,
+  input  logic [255:0]        y_vector,
+  input  logic                y_bank,
+  input  logic                y_sos,
+  input  logic [3:0]          y_slot,
+  output logic [1:0]          bank_busy,
+
+  // credits and bank release
+  input  logic                est_release,
+  input  logic                weight_release,
+  input  logic                weight_release_bank,
+
+  // schedule to the lanes
+  output logic [255:0]        y_operand,
+  output logic [WINDOW-1:0]   cycle_select,
+  output logic [WINDOW-1:0]   h_select_bank0,
+  output logic [WINDOW-1:0]   h_select_bank1,
+  output logic [WINDOW-1:0]   g_select_bank0,
+  output logic [WINDOW-1:0]   g_select_bank1,
+  output logic                window_parity,
+
+  // record of the subcarrier whose x finishes next
+  output logic                inverse_valid,
+  output logic                inverse_bank,
+  output logic                inverse_sos,
+  output logic [3:0]          inverse_slot
+);
+
+  localparam int CREDIT_BITS = $clog2(LOCAL_DEPTH + 1);
+
+  // SUBCARRIER RECORDS
+  // Window k runs the matched filter of the current record and the inverse of the record two windows
+  // back.
+  logic       current_valid;
+  logic       current_bank;
+  logic       current_sos;
+  logic [3:0] current_slot;
+  logic       previous_valid;
+  logic       previous_bank;
+  logic       previous_sos;
+  logic [3:0] previous_slot;
+  logic       oldest_valid;
+  logic       oldest_bank;
+  logic       oldest_sos;
+  logic [3:0] oldest_slot;
+
+  logic [CREDIT_BITS-1:0] credits;
+  logic [2:0]             bank0_users;     // subcarriers taken and not yet weighted
+  logic [2:0]             bank1_users;
+
+  logic                   window_free;
+  logic                   window_last;
+  logic                   inverse_next;
+  logic                   credit_free;
+  logic                   window_start;
+  logic                   credit_take;
+  logic [WINDOW-1:0]      cycle_next;
+  logic                   h_bank_next;
+  logic                   g_bank_next;
+
+  // WINDOW START
+  // A window may start in its predecessor's last cycle or when idle. It needs a free credit only when
+  // its inverse part is valid, because from there on the estimate leaves without back pressure.
+  assign window_last = cycle_select[WINDOW-1];
+  assign window_free = window_last | ~(|cycle_select);
+  assign inverse_next = previous_valid;
+  assign credit_free = credits != '0;
+  assign window_start = rst_n & window_free & (credit_free | ~inverse_next) & (y_valid | current_valid | previous_valid);
+  assign y_take = window_start & y_valid;
+  assign credit_take = window_start & inverse_next;
+
+  // WINDOW CYCLE
+  always_comb begin
+    cycle_next = cycle_select << 1;
+    if (window_start)
+      cycle_next = WINDOW'(1);
+  end
+
+  assign h_bank_next = window_start ? y_bank : current_bank;
+  assign g_bank_next = window_start ? previous_bank : oldest_bank;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cycle_select <= '0;
+      h_select_bank0 <= '0;
+      h_select_bank1 <= '0;
+      g_select_bank0 <= '0;
+      g_select_bank1 <= '0;
+    end else begin
+      cycle_select <= cycle_next;
+      h_select_bank0 <= h_bank_next ? '0 : cycle_next;
+      h_select_bank1 <= h_bank_next ? cycle_next : '0;
+      g_select_bank0 <= g_bank_next ? '0 : cycle_next;
+      g_select_bank1 <= g_bank_next ? cycle_next : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      window_parity <= 1'b0;
+    else if (window_start)
+      window_parity <= ~window_parity;
+  end
+
+  // RECORD SHIFT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      current_valid <= 1'b0;
+      previous_valid <= 1'b0;
+      oldest_valid <= 1'b0;
+    end else if (window_start) begin
+      current_valid <= y_valid;
+      previous_valid <= current_valid;
+      oldest_valid <= previous_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (window_start) begin
+      current_bank <= y_bank;
+      current_sos <= y_sos;
+      current_slot <= y_slot;
+      previous_bank <= current_bank;
+      previous_sos <= current_sos;
+      previous_slot <= current_slot;
+      oldest_bank <= previous_bank;
+      oldest_sos <= previous_sos;
+      oldest_slot <= previous_slot;
+    end
+  end
+
+  // Hand the inverse record to the weighting at the end of its window, so it stays valid until the
+  // x results are ready even when the next window starts at once.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      inverse_valid <= 1'b0;
+    else if (window_last)
+      inverse_valid <= oldest_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (window_last) begin
+      inverse_bank <= oldest_bank;
+      inverse_sos <= oldest_sos;
+      inverse_slot <= oldest_slot;
+    end
+  end
+
+  // Y OPERAND
+  logic y_clock;
+
+  mud_clock_gate u_y_gate (
+    .clk      (clk),
+    .enable   (y_take | ~rst_n),
+    .scan_en  (scan_en),
+    .gated_clk(y_clock)
+  );
+
+  always_ff @(posedge y_clock) begin
+    y_operand <= y_vector;
+  end
+
+  // CREDITS
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      credits <= CREDIT_BITS'(LOCAL_DEPTH);
+    else if (credit_take & ~est_release)
+      credits <= credits - 1'b1;
+    else if (est_release & ~credit_take)
+      credits <= credits + 1'b1;
+  end
+
+  // BANK USE
+  logic bank0_take;
+  logic bank1_take;
+  logic bank0_release;
+  logic bank1_release;
+
+  assign bank0_take = y_take & ~y_bank;
+  assign bank1_take = y_take & y_bank;
+  assign bank0_release = weight_release & ~weight_release_bank;
+  assign bank1_release = weight_release & weight_release_bank;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      bank0_users <= '0;
+    else if (bank0_take & ~bank0_release)
+      bank0_users <= bank0_users + 1'b1;
+    else if (bank0_release & ~bank0_take)
+      bank0_users <= bank0_users - 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      bank1_users <= '0;
+    else if (bank1_take & ~bank1_release)
+      bank1_users <= bank1_users + 1'b1;
+    else if (bank1_release & ~bank1_take)
+      bank1_users <= bank1_users - 1'b1;
+  end
+
+  assign bank_busy[0] = bank0_users != '0;
+  assign bank_busy[1] = bank1_users != '0;
+
+endmodule

@@ -1,0 +1,198 @@
+// Weighting of the eight user estimates by their truncated SINR weights, one user a cycle.
+module mud_weight
+  import mud_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  // Only the weight field of each bank is read here
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [ENTRY_BITS-1:0] bank0,
+  input  logic [ENTRY_BITS-1:0] bank1,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [287:0]          x_result,
+  input  logic                  x_ready,
+  input  logic                  inverse_valid,
+  input  logic                  inverse_bank,
+  input  logic                  inverse_sos,
+  input  logic [3:0]            inverse_slot,
+
+  output logic                  weight_release,
+  output logic                  weight_release_bank,
+
+  output logic                  est_valid,
+  output logic [63:0]           est_data,
+  output logic [2:0]            est_user,
+  output logic                  est_sos,
+  output logic [3:0]            est_slot
+);
+
+  // USER SEQUENCE
+  // User 0 is selected in the cycle of x_ready, users 1 to 7 in the seven cycles that follow.
+  logic       start;
+  logic       active;
+  logic [2:0] user;
+  logic       record_bank;
+  logic       record_sos;
+  logic [3:0] record_slot;
+  logic       issue;
+  logic [2:0] issue_user;
+  logic       issue_bank;
+  logic       issue_sos;
+  logic [3:0] issue_slot;
+
+  assign start = x_ready & inverse_valid;
+  assign issue = start | active;
+  assign issue_user = start ? 3'd0 : user;
+  assign issue_bank = start ? inverse_bank : record_bank;
+  assign issue_sos = start ? inverse_sos : record_sos;
+  assign issue_slot = start ? inverse_slot : record_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      user <= '0;
+    end else if (start) begin
+      active <= 1'b1;
+      user <= 3'd1;
+    end else if (active) begin
+      active <= user != 3'd7;
+      user <= user + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      record_bank <= inverse_bank;
+      record_sos <= inverse_sos;
+      record_slot <= inverse_slot;
+    end
+  end
+
+  // The bank can be reloaded once the last weight has been read
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      weight_release <= 1'b0;
+    else
+      weight_release <= issue & (issue_user == 3'd7);
+  end
+
+  always_ff @(posedge clk) begin
+    weight_release_bank <= issue_bank;
+  end
+
+  // OPERAND SELECT
+  logic [127:0] weights;
+  logic [12:0]  weight;
+  logic [35:0]  x_selected;
+
+  assign weights = issue_bank ? bank1[W_BASE +: 128] : bank0[W_BASE +: 128];
+  assign weight = weights[16*issue_user+3 +: 13];
+  assign x_selected = x_result[36*issue_user +: 36];
+
+  logic               operand_valid;
+  logic [12:0]        operand_weight;
+  logic signed [17:0] operand_i;
+  logic signed [17:0] operand_q;
+  logic [2:0]         operand_user;
+  logic               operand_sos;
+  logic [3:0]         operand_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      operand_valid <= 1'b0;
+    else
+      operand_valid <= issue;
+  end
+
+  always_ff @(posedge clk) begin
+    operand_weight <= weight;
+    operand_i <= x_selected[17:0];
+    operand_q <= x_selected[35:18];
+    operand_user <= issue_user;
+    operand_sos <= issue_sos;
+    operand_slot <= issue_slot;
+  end
+
+  // HALF PRODUCTS
+  logic signed [13:0] weight_signed;
+  logic signed [9:0]  i_low;
+  logic signed [9:0]  q_low;
+  logic signed [8:0]  i_high;
+  logic signed [8:0]  q_high;
+
+  assign weight_signed = {1'b0, operand_weight};
+  assign i_low = {1'b0, operand_i[8:0]};
+  assign q_low = {1'b0, operand_q[8:0]};
+  assign i_high = operand_i[17:9];
+  assign q_high = operand_q[17:9];
+
+  /* verilator lint_off WIDTHEXPAND */
+  // The operands extend to the 23-bit products by the signed rules, as intended
+  logic signed [22:0] i_low_next;
+  logic signed [22:0] i_high_next;
+  logic signed [22:0] q_low_next;
+  logic signed [22:0] q_high_next;
+
+  assign i_low_next = weight_signed * i_low;
+  assign i_high_next = weight_signed * i_high;
+  assign q_low_next = weight_signed * q_low;
+  assign q_high_next = weight_signed * q_high;
+  /* verilator lint_on WIDTHEXPAND */
+
+  logic               partial_valid;
+  logic signed [22:0] partial_i_low;
+  logic signed [22:0] partial_i_high;
+  logic signed [22:0] partial_q_low;
+  logic signed [22:0] partial_q_high;
+  logic [12:0]        partial_weight;
+  logic [2:0]         partial_user;
+  logic               partial_sos;
+  logic [3:0]         partial_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      partial_valid <= 1'b0;
+    else
+      partial_valid <= operand_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    partial_i_low <= i_low_next;
+    partial_i_high <= i_high_next;
+    partial_q_low <= q_low_next;
+    partial_q_high <= q_high_next;
+    partial_weight <= operand_weight;
+    partial_user <= operand_user;
+    partial_sos <= operand_sos;
+    partial_slot <= operand_slot;
+  end
+
+  // ROUNDING
+  // rnd(wt * x, 10) always fits 21 bits, so the result is only sign-extended into the 24-bit field.
+  localparam logic signed [31:0] HALF = 32'sd512;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  // The low ten bits are rounded off and bit 31 equals bit 30
+  logic signed [31:0] full_i;
+  logic signed [31:0] full_q;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign full_i = {partial_i_high, 9'd0} + 32'(partial_i_low) + HALF;
+  assign full_q = {partial_q_high, 9'd0} + 32'(partial_q_low) + HALF;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      est_valid <= 1'b0;
+    else
+      est_valid <= partial_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    est_data <= {{3{full_i[30]}}, full_i[30:10], {3{full_q[30]}}, full_q[30:10], 3'd0, partial_weight};
+    est_user <= partial_user;
+    est_sos <= partial_sos;
+    est_slot <= partial_slot;
+  end
+
+endmodule
