@@ -1,0 +1,52 @@
+// Two-entry register slice for a valid/ready stream, with a registered ready.
+module mud_axis_slice #(
+  parameter int WIDTH = 64
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic             main_valid;
+  logic [WIDTH-1:0] main_data;
+  logic             skid_valid;
+  logic [WIDTH-1:0] skid_data;
+  logic             main_free;
+  logic             in_fire;
+
+  assign main_free = !main_valid || out_ready;
+  assign in_fire = in_valid && !skid_valid;
+
+  // CONTROL
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      main_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (main_free) begin
+      main_valid <= skid_valid || in_fire;
+      skid_valid <= 1'b0;
+    end else if (in_fire) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  // DATA
+  always_ff @(posedge clk) begin
+    if (main_free) begin
+      main_data <= skid_valid ? skid_data : in_data;
+    end
+    if (!main_free && in_fire) begin
+      skid_data <= in_data;
+    end
+  end
+
+  assign in_ready = !skid_valid;
+  assign out_valid = main_valid;
+  assign out_data = main_data;
+
+endmodule

@@ -1,0 +1,149 @@
+// Chain sink: takes node 3's output, keeps the tail configuration, and sends data to the SerDes or the normalizer.
+module mud_chain_sink
+  import mud_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        chain_tail,
+  input  logic        chip_index,
+
+  // chain output of node 3
+  input  logic        chain_valid,
+  output logic        chain_ready,
+  input  logic [63:0] chain_data,
+  input  logic [1:0]  chain_kind,
+  input  logic        chain_last,
+
+  // to the SerDes transmit FIFO
+  output logic        tx_valid,
+  output logic [63:0] tx_data,
+  output logic [2:0]  tx_index,
+  output logic        tx_sos,
+  output logic [3:0]  tx_slot,
+
+  // to the normalizer
+  input  logic        norm_advance,
+  output logic        norm_valid,
+  output logic [63:0] norm_data,
+  output logic [2:0]  norm_user,
+  output logic [2:0]  norm_modulation,
+  output logic        norm_last,
+
+  output logic        config_dropped     // one cycle per packet seen with its dropped bit
+);
+
+  // INPUT SKID BUFFER
+  logic        head_valid;
+  logic        head_ready;
+  logic [66:0] head;
+  logic        slice_ready;
+  logic [63:0] head_data;
+  logic [1:0]  head_kind;
+  logic        head_last;
+
+  mud_axis_slice #(
+    .WIDTH(67)
+  ) u_input (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .in_valid (chain_valid),
+    .in_ready (slice_ready),
+    .in_data  ({chain_last, chain_kind, chain_data}),
+    .out_valid(head_valid),
+    .out_ready(head_ready),
+    .out_data (head)
+  );
+
+  assign chain_ready = slice_ready && rst_n;
+  assign head_data = head[63:0];
+  assign head_kind = head[65:64];
+  assign head_last = head[66];
+
+  // CONFIGURATION
+  logic [3:0]  pending_users;
+  logic [23:0] pending_modulation;
+  logic [3:0]  active_users;
+  logic [23:0] active_modulation;
+  logic [3:0]  marker_slot;
+  logic [2:0]  user;
+
+  // BEAT DECODE
+  logic        is_config;
+  logic        is_data;
+  logic        switch_now;
+  logic [3:0]  users_now;
+  logic [23:0] modulation_now;
+  logic        wanted;
+  logic        take;
+  logic        is_node_config;
+  logic        for_this_node;
+
+  assign is_config = head_kind == KIND_CONFIG;
+  assign is_data = !head_kind[1];
+  assign switch_now = is_data && head_kind == KIND_SOS && user == 3'd0;
+  assign users_now = switch_now ? pending_users : active_users;
+  assign modulation_now = switch_now ? pending_modulation : active_modulation;
+  assign wanted = chain_tail && is_data && ({1'b0, user} < users_now);
+  assign head_ready = wanted ? norm_advance : 1'b1;
+  assign take = head_valid && head_ready;
+  assign is_node_config = is_config && head_data[63:62] == CFG_NODE;
+  assign for_this_node = head_data[61:59] == {chip_index, 2'd3};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_users <= '0;
+      pending_modulation <= '0;
+      active_users <= '0;
+      active_modulation <= '0;
+      marker_slot <= '0;
+      user <= '0;
+    end else if (take) begin
+      if (is_node_config && for_this_node) begin
+        pending_users <= head_data[54:51];
+        pending_modulation <= head_data[50:27];
+      end
+      if (is_config && head_data[63:62] == CFG_MARKER) begin
+        marker_slot <= head_data[58:55];
+      end
+      if (switch_now) begin
+        active_users <= pending_users;
+        active_modulation <= pending_modulation;
+      end
+      if (is_data) begin
+        user <= head_last ? 3'd0 : user + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      config_dropped <= 1'b0;
+    end else begin
+      config_dropped <= take && is_node_config && head_data[0];
+    end
+  end
+
+  // TO THE NORMALIZER
+  assign norm_valid = head_valid && wanted;
+  assign norm_data = head_data;
+  assign norm_user = user;
+  assign norm_modulation = modulation_now[3*user +: 3];
+  assign norm_last = {1'b0, user} == users_now - 4'd1;
+
+  // TO THE SERDES
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_valid <= 1'b0;
+    end else begin
+      tx_valid <= take && is_data && !chain_tail;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tx_data <= head_data;
+    tx_index <= user;
+    tx_sos <= head_kind == KIND_SOS;
+    tx_slot <= marker_slot;
+  end
+
+endmodule

@@ -1,0 +1,252 @@
+// Chain source: feeds node 0 with deskewed upstream subcarriers, configuration packets, slot markers and void beats.
+module mud_chain_source
+  import mud_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        chain_head,
+  input  logic        chip_index,
+
+  // deskewed upstream beats
+  input  logic        beat_valid,
+  output logic        beat_ready,
+  input  logic [63:0] beat_data,
+  input  logic        beat_first,
+  input  logic        beat_last,
+  input  logic        beat_sos,
+  input  logic [3:0]  beat_slot,
+  input  logic        deskew_rst_n,     // read side of the deskew buffer out of reset
+  input  logic        deskew_overflow,
+
+  // configuration words from the coefficient stream
+  input  logic        config_valid,
+  output logic        config_ready,
+  input  logic [63:0] config_data,
+
+  // transfers on the fft0 stream
+  input  logic        fft_fire,
+  input  logic        fft_last,
+  input  logic        fft_slot_start,
+
+  // chain input of node 0
+  output logic        chain_valid,
+  input  logic        chain_ready,
+  output logic [63:0] chain_data,
+  output logic [1:0]  chain_kind,
+  output logic        chain_last,
+
+  output logic        lost
+);
+
+  localparam int TIMEOUT = 2048;
+
+  // Slot numbers count modulo 16; a slot is later than another when the difference is 1 to 7.
+  function automatic logic not_earlier(input logic [3:0] slot, input logic [3:0] reference);
+    return 4'(slot - reference) < 4'd8;
+  endfunction
+
+  // OUTPUT REGISTER
+  logic        out_valid;
+  logic [63:0] out_data;
+  logic [1:0]  out_kind;
+  logic        out_last;
+  logic        load;
+
+  assign load = !out_valid || chain_ready;
+
+  // STATE
+  logic       lost_state;       // upstream data is not trusted until the next slot start
+  logic       unit_active;      // between the first and the last beat of a forwarded subcarrier
+  logic       unit_padding;     // the rest of the unit is sent as zero beats
+  logic       unit_sos;
+  logic [2:0] unit_beat;
+  logic       marker_sent;      // the slot marker for the head subcarrier has gone out
+  logic       node0_known;
+  logic [3:0] node0_slot;       // slot of the last configuration packet for node 0
+
+  // CHOICE AT A UNIT BOUNDARY
+  logic head_starts_slot;
+  logic slot_open;
+  logic config_for_node0;
+  logic send_pad;
+  logic send_unit_beat;
+  logic send_marked_beat;
+  logic send_config;
+  logic send_marker;
+  logic send_plain_beat;
+  logic drop_beat;
+  logic send_void;
+  logic rejoin;
+  logic forward_beat;
+
+  assign head_starts_slot = beat_valid && beat_first && beat_sos;
+  assign slot_open = node0_known && not_earlier(node0_slot, beat_slot);
+  assign config_for_node0 = config_data[63:62] == CFG_NODE && config_data[61:59] == {chip_index, 2'd0};
+
+  assign send_pad = unit_active && unit_padding;
+  assign send_unit_beat = unit_active && !unit_padding && beat_valid;
+  assign send_marked_beat = !unit_active && marker_sent && beat_valid;
+  assign send_config = !unit_active && !marker_sent && config_valid;
+  assign send_marker = !unit_active && !marker_sent && !config_valid && !chain_head && !lost_state && head_starts_slot && slot_open;
+  assign send_plain_beat = !unit_active && !marker_sent && !config_valid && !chain_head && !lost_state && beat_valid && !(beat_first && beat_sos);
+  assign send_void = !unit_active && !send_marked_beat && !send_config && !send_marker && !send_plain_beat;
+  assign forward_beat = send_unit_beat || send_marked_beat || send_plain_beat;
+
+  // The head chip drains the buffer, and a lost chain drops whole subcarriers until one starts a slot.
+  assign drop_beat = beat_valid && !unit_active && (chain_head || (lost_state && !head_starts_slot));
+  assign rejoin = lost_state && !unit_active && head_starts_slot;
+
+  assign beat_ready = rst_n && ((load && forward_beat) || drop_beat);
+  assign config_ready = rst_n && load && send_config;
+
+  // LOSS DETECTION
+  logic       fft_first;
+  logic       local_start;
+  logic       upstream_known;
+  logic [3:0] upstream_slot;    // slot of the last forwarded upstream slot start
+  logic       wait_active;
+  logic [3:0] wait_slot;
+  logic [10:0] wait_count;
+  logic       timeout;
+  logic       forwarded_start;
+  logic       lose;
+
+  assign local_start = fft_fire && fft_first && fft_slot_start;
+  assign forwarded_start = load && send_marked_beat;
+  assign timeout = wait_active && wait_count == 11'(TIMEOUT - 1);
+  assign lose = deskew_overflow || !deskew_rst_n || timeout;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fft_first <= 1'b1;
+    end else if (fft_fire) begin
+      fft_first <= fft_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      upstream_known <= 1'b0;
+      upstream_slot <= '0;
+    end else if (forwarded_start) begin
+      upstream_known <= 1'b1;
+      upstream_slot <= beat_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_active <= 1'b0;
+      wait_slot <= '0;
+      wait_count <= '0;
+    end else if (chain_head || lost_state || timeout) begin
+      wait_active <= 1'b0;
+    end else if (local_start) begin
+      wait_active <= !(upstream_known && not_earlier(upstream_slot, node0_slot));
+      wait_slot <= node0_slot;
+      wait_count <= '0;
+    end else if (forwarded_start && not_earlier(beat_slot, wait_slot)) begin
+      wait_active <= 1'b0;
+    end else if (wait_active) begin
+      wait_count <= wait_count + 11'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost_state <= 1'b1;
+    end else if (lose) begin
+      lost_state <= 1'b1;
+    end else if (rejoin) begin
+      lost_state <= 1'b0;
+    end
+  end
+
+  // UNIT AND MARKER STATE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unit_active <= 1'b0;
+      unit_padding <= 1'b0;
+      unit_sos <= 1'b0;
+      unit_beat <= '0;
+      marker_sent <= 1'b0;
+    end else begin
+      if (unit_active && !deskew_rst_n) begin
+        unit_padding <= 1'b1;
+      end
+      if (load && (send_pad || send_unit_beat)) begin
+        unit_beat <= unit_beat + 3'd1;
+        if ((send_pad && unit_beat == 3'd7) || (send_unit_beat && beat_last)) begin
+          unit_active <= 1'b0;
+          unit_padding <= 1'b0;
+        end
+      end
+      if (load && (send_marked_beat || send_plain_beat) && !beat_last) begin
+        unit_active <= 1'b1;
+        unit_padding <= !deskew_rst_n;
+        unit_sos <= beat_sos;
+        unit_beat <= 3'd1;
+      end
+      if (lose) begin
+        marker_sent <= 1'b0;
+      end else if (load && send_marker) begin
+        marker_sent <= 1'b1;
+      end else if (load && send_marked_beat) begin
+        marker_sent <= 1'b0;
+      end
+    end
+  end
+
+  // NODE 0 CONFIGURATION
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      node0_known <= 1'b0;
+      node0_slot <= '0;
+    end else if (load && send_config && config_for_node0) begin
+      node0_known <= 1'b1;
+      node0_slot <= config_data[58:55];
+    end
+  end
+
+  // OUTPUT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (load) begin
+      out_valid <= send_pad || send_void || send_config || send_marker || forward_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      if (send_pad) begin
+        out_data <= '0;
+        out_kind <= unit_sos ? KIND_SOS : KIND_DATA;
+        out_last <= unit_beat == 3'd7;
+      end else if (forward_beat) begin
+        out_data <= beat_data;
+        out_kind <= beat_sos ? KIND_SOS : KIND_DATA;
+        out_last <= beat_last;
+      end else if (send_config) begin
+        out_data <= config_data;
+        out_kind <= KIND_CONFIG;
+        out_last <= 1'b1;
+      end else if (send_marker) begin
+        out_data <= {CFG_MARKER, 3'd0, beat_slot, 55'd0};
+        out_kind <= KIND_CONFIG;
+        out_last <= 1'b1;
+      end else begin
+        out_data <= '0;
+        out_kind <= KIND_VOID;
+        out_last <= 1'b1;
+      end
+    end
+  end
+
+  assign chain_valid = out_valid && rst_n;
+  assign chain_data = out_data;
+  assign chain_kind = out_kind;
+  assign chain_last = out_last;
+  assign lost = lost_state && !chain_head;
+
+endmodule

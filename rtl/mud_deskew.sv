@@ -1,0 +1,362 @@
+// Deskew buffer: SerDes words in the link receive clock, whole subcarriers out as chain beats in the core clock.
+module mud_deskew (
+  // LINK SIDE
+  input  logic         link_clk,
+  input  logic         link_rst_n,     // link_rx and core resets together
+  input  logic         serdes_valid,
+  input  logic         serdes_sop,
+  input  logic         serdes_sos,
+  input  logic [127:0] serdes_data,
+
+  // CORE SIDE
+  input  logic         core_clk,
+  input  logic         core_rst_n,     // core and link_rx resets together
+  output logic         beat_valid,
+  input  logic         beat_ready,
+  output logic [63:0]  beat_data,
+  output logic         beat_first,
+  output logic         beat_last,
+  output logic         beat_sos,
+  output logic [3:0]   beat_slot,
+  output logic         overflow        // one cycle per lost subcarrier start
+);
+
+  function automatic logic [7:0] to_gray(input logic [7:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [7:0] from_gray(input logic [7:0] gray);
+    logic [7:0] value;
+    value[7] = gray[7];
+    for (int i = 6; i >= 0; i--) begin
+      value[i] = value[i+1] ^ gray[i];
+    end
+    return value;
+  endfunction
+
+  // MEMORY PORTS
+  logic [7:0]        memory_write;
+  logic [6:0]        memory_write_address;
+  logic [127:0]      memory_write_data;
+  logic [7:0]        memory_read;
+  logic [6:0]        memory_read_address;
+  logic [7:0][63:0]  memory_read_data;
+
+  for (genvar b = 0; b < 8; b++) begin : g_memory
+    mud_sram_2c_128x64 u_memory (
+      .write_clk    (link_clk),
+      .write_enable (memory_write[b]),
+      .write_address(memory_write_address),
+      .write_data   (memory_write_data[64*(b%2) +: 64]),
+      .read_clk     (core_clk),
+      .read_enable  (memory_read[b]),
+      .read_address (memory_read_address),
+      .read_data    (memory_read_data[b])
+    );
+  end
+
+  // FLAG ARRAY
+  // Written in the link clock and read in the core clock only once the published write pointer covers the entry.
+  logic [4:0] flags [128];    // {sos, slot}
+
+  // ---------------------------------------------------------------- LINK SIDE
+
+  // INPUT REGISTER
+  logic         rx_valid;
+  logic         rx_sop;
+  logic         rx_sos;
+  logic [127:0] rx_data;
+
+  always_ff @(posedge link_clk) begin
+    if (!link_rst_n) begin
+      rx_valid <= 1'b0;
+    end else begin
+      rx_valid <= serdes_valid;
+    end
+  end
+
+  always_ff @(posedge link_clk) begin
+    rx_sop <= serdes_sop;
+    rx_sos <= serdes_sos;
+    rx_data <= serdes_data;
+  end
+
+  // READ POINTER FROM THE CORE SIDE
+  logic [7:0] read_gray;
+  logic [7:0] read_gray_link;
+  logic [7:0] read_pointer_link;
+
+  mud_sync #(
+    .WIDTH(8)
+  ) u_read_gray_sync (
+    .clk     (link_clk),
+    .rst_n   (link_rst_n),
+    .async_in(read_gray),
+    .sync_out(read_gray_link)
+  );
+
+  always_ff @(posedge link_clk) begin
+    if (!link_rst_n) begin
+      read_pointer_link <= '0;
+    end else begin
+      read_pointer_link <= from_gray(read_gray_link);
+    end
+  end
+
+  // WORD DECODE
+  logic [7:0] write_pointer;     // subcarrier being filled
+  logic       discard;           // dropping words until the next header
+  logic       header_pending;
+  logic [3:0] slot;
+  logic       filling;
+  logic [1:0] word_index;
+  logic       overflow_toggle;
+  logic       is_header;
+  logic       is_start;
+  logic       is_continue;
+  logic       full;
+  logic       accept_start;
+  logic       accept_word;
+  logic       lose_start;
+
+  assign is_header = rx_valid && rx_sos && !rx_sop;
+  assign is_start = rx_valid && rx_sop;
+  assign is_continue = rx_valid && !rx_sop && !rx_sos;
+  assign full = (write_pointer[7] != read_pointer_link[7]) && (write_pointer[6:0] == read_pointer_link[6:0]);
+  assign accept_start = is_start && !discard && !full;
+  assign lose_start = is_start && !discard && full;
+  assign accept_word = is_continue && filling;
+
+  // WRITE CONTROL
+  always_ff @(posedge link_clk) begin
+    if (!link_rst_n) begin
+      write_pointer <= '0;
+      discard <= 1'b1;
+      header_pending <= 1'b0;
+      slot <= '0;
+      filling <= 1'b0;
+      word_index <= '0;
+      overflow_toggle <= 1'b0;
+    end else if (is_header) begin
+      discard <= 1'b0;
+      header_pending <= 1'b1;
+      slot <= rx_data[3:0];
+      filling <= 1'b0;
+    end else if (lose_start) begin
+      discard <= 1'b1;
+      header_pending <= 1'b0;
+      filling <= 1'b0;
+      overflow_toggle <= !overflow_toggle;
+    end else if (accept_start) begin
+      header_pending <= 1'b0;
+      filling <= 1'b1;
+      word_index <= 2'd1;
+    end else if (accept_word) begin
+      word_index <= word_index + 2'd1;
+      if (word_index == 2'd3) begin
+        filling <= 1'b0;
+        write_pointer <= write_pointer + 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge link_clk) begin
+    if (accept_start) begin
+      flags[write_pointer[6:0]] <= {header_pending, slot};
+    end
+  end
+
+  // MEMORY WRITE REGISTERS
+  always_ff @(posedge link_clk) begin
+    if (!link_rst_n) begin
+      memory_write <= '0;
+    end else begin
+      for (int j = 0; j < 4; j++) begin
+        memory_write[2*j] <= (accept_start && j == 0) || (accept_word && word_index == j[1:0]);
+        memory_write[2*j+1] <= (accept_start && j == 0) || (accept_word && word_index == j[1:0]);
+      end
+    end
+  end
+
+  always_ff @(posedge link_clk) begin
+    memory_write_address <= write_pointer[6:0];
+    memory_write_data <= rx_data;
+  end
+
+  // PUBLISHED WRITE POINTER
+  // One cycle behind write_pointer, so it moves with the memory write of the subcarrier's last word.
+  logic [7:0] write_gray;
+
+  always_ff @(posedge link_clk) begin
+    if (!link_rst_n) begin
+      write_gray <= '0;
+    end else begin
+      write_gray <= to_gray(write_pointer);
+    end
+  end
+
+  // ---------------------------------------------------------------- CORE SIDE
+
+  // WRITE POINTER FROM THE LINK SIDE
+  logic [7:0] write_gray_core;
+  logic [7:0] write_pointer_core;
+
+  mud_sync #(
+    .WIDTH(8)
+  ) u_write_gray_sync (
+    .clk     (core_clk),
+    .rst_n   (core_rst_n),
+    .async_in(write_gray),
+    .sync_out(write_gray_core)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      write_pointer_core <= '0;
+    end else begin
+      write_pointer_core <= from_gray(write_gray_core);
+    end
+  end
+
+  // OVERFLOW EVENT
+  logic overflow_core;
+  logic overflow_seen;
+
+  mud_sync #(
+    .WIDTH(1)
+  ) u_overflow_sync (
+    .clk     (core_clk),
+    .rst_n   (core_rst_n),
+    .async_in(overflow_toggle),
+    .sync_out(overflow_core)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      overflow_seen <= 1'b0;
+      overflow <= 1'b0;
+    end else begin
+      overflow_seen <= overflow_core;
+      overflow <= overflow_core ^ overflow_seen;
+    end
+  end
+
+  // READ ISSUE
+  // One beat a cycle, beat b from memory b, while the beats in flight and in the output queue number fewer than 8.
+  logic [7:0] read_pointer;
+  logic [2:0] issue_beat;
+  logic [3:0] outstanding;
+  logic       issue;
+  logic       pop;
+  logic [4:0] issue_flags;
+
+  assign issue = (write_pointer_core != read_pointer) && !outstanding[3];
+  assign pop = beat_valid && beat_ready;
+  assign issue_flags = flags[read_pointer[6:0]];
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      read_pointer <= '0;
+      issue_beat <= '0;
+      outstanding <= '0;
+    end else begin
+      if (issue) begin
+        issue_beat <= issue_beat + 3'd1;
+        if (issue_beat == 3'd7) begin
+          read_pointer <= read_pointer + 8'd1;
+        end
+      end
+      outstanding <= outstanding + {3'd0, issue} - {3'd0, pop};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      read_gray <= '0;
+    end else begin
+      read_gray <= to_gray(read_pointer);
+    end
+  end
+
+  // READ PIPELINE
+  logic       request_valid;
+  logic [2:0] request_beat;
+  logic [4:0] request_flags;
+  logic       data_valid;
+  logic [2:0] data_beat;
+  logic [4:0] data_flags;
+  logic       held_valid;
+  logic [2:0] held_beat;
+  logic [4:0] held_flags;
+  logic [7:0][63:0] memory_held;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      memory_read <= '0;
+      request_valid <= 1'b0;
+      data_valid <= 1'b0;
+      held_valid <= 1'b0;
+    end else begin
+      for (int b = 0; b < 8; b++) begin
+        memory_read[b] <= issue && (issue_beat == b[2:0]);
+      end
+      request_valid <= issue;
+      data_valid <= request_valid;
+      held_valid <= data_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    memory_read_address <= read_pointer[6:0];
+    request_beat <= issue_beat;
+    request_flags <= issue_flags;
+    data_beat <= request_beat;
+    data_flags <= request_flags;
+    held_beat <= data_beat;
+    held_flags <= data_flags;
+  end
+
+  // Macro outputs are registered beside the macros.
+  always_ff @(posedge core_clk) begin
+    for (int b = 0; b < 8; b++) begin
+      if (data_valid && data_beat == b[2:0]) begin
+        memory_held[b] <= memory_read_data[b];
+      end
+    end
+  end
+
+  // OUTPUT QUEUE
+  logic [71:0] queue [8];    // {beat, sos, slot, data}
+  logic [3:0]  queue_write;
+  logic [3:0]  queue_read;
+  logic [71:0] queue_head;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      queue_write <= '0;
+      queue_read <= '0;
+    end else begin
+      if (held_valid) begin
+        queue_write <= queue_write + 4'd1;
+      end
+      if (pop) begin
+        queue_read <= queue_read + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (held_valid) begin
+      queue[queue_write[2:0]] <= {held_beat, held_flags, memory_held[held_beat]};
+    end
+  end
+
+  assign queue_head = queue[queue_read[2:0]];
+  assign beat_valid = queue_write != queue_read;
+  assign beat_data = queue_head[63:0];
+  assign beat_slot = queue_head[67:64];
+  assign beat_sos = queue_head[68];
+  assign beat_first = queue_head[71:69] == 3'd0;
+  assign beat_last = queue_head[71:69] == 3'd7;
+
+endmodule
