@@ -10,70 +10,64 @@ module mud_cmac_lane (
   output logic signed [34:0] product_q
 );
 
-  // SIGN OF THE QUADRATURE TERMS
-  // The real part takes -coef_q * data_q without conjugate, the imaginary part -coef_q * data_i with it.
-  // Each negation is done as the one's complement of coef_q plus one times the data half, which keeps
-  // coef_q at 16 bits even for -32768.
-  logic               negate_real;
-  logic               negate_imag;
-  logic signed [15:0] coef_q_real;
-  logic signed [15:0] coef_q_imag;
-
-  assign negate_real = ~conj;
-  assign negate_imag = conj;
-  assign coef_q_real = coef_q ^ {16{negate_real}};
-  assign coef_q_imag = coef_q ^ {16{negate_imag}};
-
   // DATA HALVES
-  // The data operands are split at bit 9: an unsigned low half and a signed high half.
+  // Each data operand is split at bit 9 into an unsigned low half and a signed high half.
   logic signed [9:0] data_i_low;
   logic signed [9:0] data_q_low;
   logic signed [8:0] data_i_high;
   logic signed [8:0] data_q_high;
-  logic signed [9:0] carry_real_low;
-  logic signed [9:0] carry_imag_low;
-  logic signed [8:0] carry_real_high;
-  logic signed [8:0] carry_imag_high;
 
   assign data_i_low = {1'b0, data_i[8:0]};
   assign data_q_low = {1'b0, data_q[8:0]};
   assign data_i_high = data_i[17:9];
   assign data_q_high = data_q[17:9];
-  assign carry_real_low = negate_real ? data_q_low : 10'sd0;
-  assign carry_imag_low = negate_imag ? data_i_low : 10'sd0;
-  assign carry_real_high = negate_real ? data_q_high : 9'sd0;
-  assign carry_imag_high = negate_imag ? data_i_high : 9'sd0;
 
   // HALF PRODUCTS
   /* verilator lint_off WIDTHEXPAND */
-  // The operands extend to the 26-bit sums by the signed rules, as intended
-  logic signed [25:0] real_low_next;
-  logic signed [25:0] real_high_next;
-  logic signed [25:0] imag_low_next;
-  logic signed [25:0] imag_high_next;
+  // The operands extend to the 25-bit products by the signed rules, as intended
+  logic signed [24:0] ii_low;
+  logic signed [24:0] ii_high;
+  logic signed [24:0] qq_low;
+  logic signed [24:0] qq_high;
+  logic signed [24:0] iq_low;
+  logic signed [24:0] iq_high;
+  logic signed [24:0] qi_low;
+  logic signed [24:0] qi_high;
+  logic               negate_qq;
 
-  assign real_low_next = coef_i * data_i_low + coef_q_real * data_q_low + carry_real_low;
-  assign real_high_next = coef_i * data_i_high + coef_q_real * data_q_high + carry_real_high;
-  assign imag_low_next = coef_i * data_q_low + coef_q_imag * data_i_low + carry_imag_low;
-  assign imag_high_next = coef_i * data_q_high + coef_q_imag * data_i_high + carry_imag_high;
+  always_ff @(posedge clk) begin
+    ii_low <= coef_i * data_i_low;
+    ii_high <= coef_i * data_i_high;
+    qq_low <= coef_q * data_q_low;
+    qq_high <= coef_q * data_q_high;
+    iq_low <= coef_i * data_q_low;
+    iq_high <= coef_i * data_q_high;
+    qi_low <= coef_q * data_i_low;
+    qi_high <= coef_q * data_i_high;
+    negate_qq <= ~conj;
+  end
   /* verilator lint_on WIDTHEXPAND */
 
-  logic signed [25:0] real_low;
-  logic signed [25:0] real_high;
-  logic signed [25:0] imag_low;
-  logic signed [25:0] imag_high;
-
-  always_ff @(posedge clk) begin
-    real_low <= real_low_next;
-    real_high <= real_high_next;
-    imag_low <= imag_low_next;
-    imag_high <= imag_high_next;
-  end
-
   // RECOMBINATION
+  // Without conjugate the real part subtracts coef_q * data_q, with it the imaginary part subtracts
+  // coef_q * data_i. Each subtraction inverts the two half products and adds one for each of them.
+  logic signed [34:0] qq_term_high;
+  logic signed [34:0] qq_term_low;
+  logic signed [34:0] qi_term_high;
+  logic signed [34:0] qi_term_low;
+  logic [34:0]        qq_carry;
+  logic [34:0]        qi_carry;
+
+  assign qq_term_high = {qq_high[24], qq_high, 9'd0} ^ {35{negate_qq}};
+  assign qq_term_low = 35'(qq_low) ^ {35{negate_qq}};
+  assign qi_term_high = {qi_high[24], qi_high, 9'd0} ^ {35{~negate_qq}};
+  assign qi_term_low = 35'(qi_low) ^ {35{~negate_qq}};
+  assign qq_carry = {33'd0, negate_qq, 1'b0};
+  assign qi_carry = {33'd0, ~negate_qq, 1'b0};
+
   always_ff @(posedge clk) begin
-    product_i <= {real_high, 9'd0} + 35'(real_low);
-    product_q <= {imag_high, 9'd0} + 35'(imag_low);
+    product_i <= {ii_high[24], ii_high, 9'd0} + 35'(ii_low) + qq_term_high + qq_term_low + qq_carry;
+    product_q <= {iq_high[24], iq_high, 9'd0} + 35'(iq_low) + qi_term_high + qi_term_low + qi_carry;
   end
 
 endmodule
