@@ -1,0 +1,90 @@
+include tools/tools.mk
+
+export FLOW_HOME
+export FLOW_THREADS := $(THREADS)
+BUILD := build
+LEVELS := mud_node mud_top
+TIMEOUT := timeout 7200
+
+.PHONY: all synth floorplan place report pictures abstract check-floorplan versions clean-flow FORCE
+all: place
+
+# RTL of a level, as its design file lists it
+rtl_of = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+
+# A stamp holds the hash of its inputs and is rewritten only when that changes, so that a stage is redone
+# when its inputs' content changes and not when their dates do.
+define stamp
+@mkdir -p $(@D)
+@sha256sum $(filter-out FORCE,$^) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FLOW_COMMON := flow/common.tcl flow/platform.tcl constraints/grade.tcl
+NODE_ABSTRACT := $(BUILD)/mud_node/mud_node.lef $(BUILD)/mud_node/mud_node_slow.lib $(BUILD)/mud_node/mud_node_fast.lib
+
+# SYNTHESIS
+$(BUILD)/%/synth.sha: tools/synth.tcl flow/platform.tcl constraints/grade.tcl constraints/%.sdc designs/%.json FORCE
+	$(stamp)
+$(BUILD)/mud_node/synth.sha: $(call rtl_of,mud_node)
+$(BUILD)/mud_top/synth.sha: $(call rtl_of,mud_top)
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.sha
+	$(TIMEOUT) $(SYNTH_RUN) $* $(@D) $(call rtl_of,$*) > $(@D)/synth.log 2>&1
+	-python3 scripts/cell_counts.py $@ > $(@D)/cell_counts.txt; cat $(@D)/cell_counts.txt
+
+# FLOORPLAN
+$(BUILD)/%/floorplan.sha: $(BUILD)/%/synth.v flow/floorplan.tcl flow/scan.tcl flow/%/setup.tcl flow/%/floorplan.tcl constraints/%.sdc $(FLOW_COMMON) FORCE
+	$(stamp)
+$(BUILD)/mud_top/floorplan.sha: $(NODE_ABSTRACT)
+
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.sha
+	FLOW_BLOCK=$* FLOW_BUILD=$(@D) $(TIMEOUT) $(PNR_RUN) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1
+
+# PLACEMENT
+$(BUILD)/%/placed.sha: $(BUILD)/%/floorplan.odb flow/place.tcl flow/scan.tcl flow/%/setup.tcl constraints/%.sdc $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(BUILD)/%/placed.odb: $(BUILD)/%/placed.sha
+	FLOW_BLOCK=$* FLOW_BUILD=$(@D) $(TIMEOUT) $(PNR_RUN) flow/place.tcl > $(@D)/place.log 2>&1
+
+# REPORTS AND PICTURES
+$(BUILD)/%/placed.rpt: $(BUILD)/%/placed.odb flow/report.tcl
+	FLOW_BLOCK=$* FLOW_BUILD=$(@D) $(TIMEOUT) $(PNR_RUN) flow/report.tcl > $@.log 2>&1
+	mv $@.log $@
+
+$(BUILD)/%/placed.png: $(BUILD)/%/placed.odb flow/image.tcl
+	FLOW_BLOCK=$* FLOW_BUILD=$(@D) QT_QPA_PLATFORM=offscreen $(TIMEOUT) openroad -exit -no_init flow/image.tcl > $(@D)/image.log 2>&1
+
+# NODE ABSTRACT
+# The top takes the placed node as a hardened block: its LEF and a timing view for each corner role.
+$(BUILD)/mud_node/mud_node.lef: $(BUILD)/mud_node/placed.odb flow/abstract.tcl
+	FLOW_BLOCK=mud_node FLOW_BUILD=$(@D) FLOW_ROLE=slow $(TIMEOUT) $(PNR_RUN) flow/abstract.tcl > $(@D)/abstract_slow.log 2>&1
+$(BUILD)/mud_node/mud_node_slow.lib: $(BUILD)/mud_node/mud_node.lef
+$(BUILD)/mud_node/mud_node_fast.lib: $(BUILD)/mud_node/placed.odb flow/abstract.tcl
+	FLOW_BLOCK=mud_node FLOW_BUILD=$(@D) FLOW_ROLE=fast $(TIMEOUT) $(PNR_RUN) flow/abstract.tcl > $(@D)/abstract_fast.log 2>&1
+
+# LEVEL TARGETS
+synth: $(LEVELS:%=$(BUILD)/%/synth.v)
+floorplan: $(LEVELS:%=$(BUILD)/%/floorplan.odb)
+place: $(LEVELS:%=$(BUILD)/%/placed.odb)
+report: $(LEVELS:%=$(BUILD)/%/placed.rpt)
+pictures: $(LEVELS:%=$(BUILD)/%/placed.png)
+abstract: $(NODE_ABSTRACT)
+
+$(foreach level,$(LEVELS),$(eval $(level)-synth: $(BUILD)/$(level)/synth.v))
+$(foreach level,$(LEVELS),$(eval $(level)-floorplan: $(BUILD)/$(level)/floorplan.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-place: $(BUILD)/$(level)/placed.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-report: $(BUILD)/$(level)/placed.rpt))
+$(foreach level,$(LEVELS),$(eval $(level)-picture: $(BUILD)/$(level)/placed.png))
+
+# CHECKS
+check-floorplan: $(LEVELS:%=$(BUILD)/%/placed.odb)
+	python3 scripts/check_floorplan.py mud_node $(BUILD)/mud_node/placed.def
+	python3 scripts/check_floorplan.py mud_top $(BUILD)/mud_top/placed.def
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean-flow:
+	rm -rf $(LEVELS:%=$(BUILD)/%)

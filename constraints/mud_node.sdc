@@ -1,0 +1,78 @@
+# MODE
+if {![info exists SIGNOFF_MODE]} {
+  set SIGNOFF_MODE func
+}
+if {$SIGNOFF_MODE ni {func shift}} {
+  error "mud_node.sdc: unknown mode '$SIGNOFF_MODE'"
+}
+set core_period [expr {$SIGNOFF_MODE eq "shift" ? 10000.0 : 723.38}]
+
+# CORE CLOCK
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+if {$SIGNOFF_MODE eq "shift"} {
+  set_clock_uncertainty -setup 300 [get_clocks core_clk]
+} else {
+  set_clock_uncertainty -setup 21.7 [get_clocks core_clk]
+}
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# TEST CONTROLS
+# The flow sets free_test_ports so that repair sees the shift paths beside the functional ones.
+if {![info exists free_test_ports] || !$free_test_ports} {
+  if {$SIGNOFF_MODE eq "shift"} {
+    # Scan shift: the tester holds the scan enable and the reset bypass high
+    set_case_analysis 1 [get_ports {scan_en test_mode}]
+  } else {
+    # Mission mode: the tester holds both test controls low
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+  }
+}
+
+# GRADE
+set grade_sram_masters {fakeram_256x64}
+source [file join [file dirname [info script]] grade.tcl]
+
+# DRIVERS AND LOADS
+# Timing views are written without the driver, which would be counted into every arc.
+if {![info exists port_drivers] || $port_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# Chain link and scan chains
+# Both ends of a hop are registers in neighbouring nodes. Each node keeps 40% of the period for its own
+# side, which leaves 20% for the wire and buffers of the 12 um channel and the skew between the nodes.
+set hop_share 0.60
+set hop_inputs [get_ports {chain_in_data* chain_in_valid chain_in_kind* chain_in_last chain_out_ready scan_in*}]
+set hop_outputs [get_ports {chain_out_data* chain_out_valid chain_out_kind* chain_out_last chain_in_ready scan_out*}]
+set_input_delay {*}$outside -max [expr {$hop_share * $core_period}] $hop_inputs
+set_input_delay {*}$outside -min 0 $hop_inputs
+set_output_delay {*}$outside -max [expr {$hop_share * $core_period}] $hop_outputs
+set_output_delay {*}$outside -min 0 $hop_outputs
+
+# FFT and coefficient streams
+# Each stream comes from a register slice of the top, south of the node.
+set stream_share 0.50
+set stream_inputs [get_ports {fft_tdata* fft_tvalid fft_tlast fft_tuser* coef_tdata* coef_tvalid coef_tlast}]
+set stream_outputs [get_ports {fft_tready coef_tready}]
+set_input_delay {*}$outside -max [expr {$stream_share * $core_period}] $stream_inputs
+set_input_delay {*}$outside -min 0 $stream_inputs
+set_output_delay {*}$outside -max [expr {$stream_share * $core_period}] $stream_outputs
+set_output_delay {*}$outside -min 0 $stream_outputs
+
+# Node identity and test controls
+set control_inputs [get_ports {node_id* scan_en test_mode}]
+set_input_delay {*}$outside -max [expr {0.50 * $core_period}] $control_inputs
+set_input_delay {*}$outside -min 0 $control_inputs
+
+# CORE RESET
+# Its release is timed from the synchronizer's last stage.
+set_input_delay {*}$outside 0 [get_ports core_rst_n]
+# The reset asserts asynchronously through the synchronizer's clear and the port gates: one core cycle
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 723.38
+# Asynchronous assertion has no hold relation to the clock
+set_false_path -hold -from [get_ports core_rst_n]

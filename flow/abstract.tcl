@@ -1,0 +1,15 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# One session for each corner role, because with several corners loaded every view takes the slow
+# clock-to-output. The view carries neither the port driver, which would be counted into every arc, nor
+# the grade's derates, which the level above applies to the block as a cell.
+set role $::env(FLOW_ROLE)
+set port_drivers 0
+set grade_view 1
+flow_load placed $role
+estimate_parasitics -placement
+
+write_timing_model -library_name ${flow_block}_$role [file join $flow_build ${flow_block}_$role.lib]
+if {$role eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers [file join $flow_build $flow_block.lef]
+}

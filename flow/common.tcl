@@ -1,0 +1,65 @@
+# SESSION
+set flow_dir [file dirname [info script]]
+source [file join $flow_dir platform.tcl]
+set flow_block $::env(FLOW_BLOCK)
+set flow_build $::env(FLOW_BUILD)
+set_thread_count $::env(FLOW_THREADS)
+source [file join $flow_dir $flow_block setup.tcl]
+
+# VIEWS
+proc flow_read_lefs {} {
+  read_lef $::platform_tech_lef
+  foreach lef $::platform_cell_lefs {
+    read_lef $lef
+  }
+  foreach master $::block_srams {
+    read_lef [platform_macro_lef $master]
+  }
+  dict for {master views} $::block_hardened {
+    read_lef [dict get $views lef]
+  }
+}
+
+# Liberty of one corner role: cells, then this level's SRAMs and hardened blocks
+proc flow_read_libs {role} {
+  foreach lib [platform_libs $role] {
+    read_liberty $lib
+  }
+  foreach master $::block_srams {
+    read_liberty [platform_macro_lib $master]
+  }
+  dict for {master views} $::block_hardened {
+    read_liberty [dict get $views $role]
+  }
+}
+
+# CONSTRAINTS
+# The functional mode, with the test controls left free so that repair sees the shift paths too
+proc flow_read_constraints {role} {
+  set ::SIGNOFF_ROLE $role
+  set ::SIGNOFF_MODE func
+  set ::free_test_ports 1
+  read_sdc [file join constraints $::flow_block.sdc]
+  source [file join $::platform_dir setRC.tcl]
+  set_dont_use $::platform_dont_use
+}
+
+# STAGES
+proc flow_start {netlist role} {
+  flow_read_lefs
+  flow_read_libs $role
+  read_verilog $netlist
+  link_design $::flow_block
+  flow_read_constraints $role
+}
+
+proc flow_load {stage role} {
+  flow_read_libs $role
+  read_db [file join $::flow_build $stage.odb]
+  flow_read_constraints $role
+}
+
+proc flow_save {stage} {
+  write_db [file join $::flow_build $stage.odb]
+  write_def [file join $::flow_build $stage.def]
+}

@@ -1,0 +1,160 @@
+# AREAS
+# Cell and macro areas come from the scan netlist; taps and end caps are counted once they are placed,
+# and the outline is sized again with them.
+set block [ord::get_db_block]
+set sram_master [[ord::get_db] findMaster [lindex $block_srams 0]]
+set macro_width [ord::dbu_to_microns [$sram_master getWidth]]
+set macro_height [ord::dbu_to_microns [$sram_master getHeight]]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set macro_names {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_names [$inst getName]
+  }
+}
+set macros [lmap name [lsort -dictionary $macro_names] { $block findInst $name }]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2 (%d)" $cell_area $macro_area [llength $macros]]
+
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $platform_site]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set row_height [ord::dbu_to_microns [$site getHeight]]
+proc snap {value step} {
+  expr {round($value / $step) * $step}
+}
+
+# OUTLINE, MACROS AND TAPS
+set tap_area 0.0
+foreach pass {1 2} {
+  set core_area [expr {($cell_area * $block_growth + $macro_area + $tap_area) / $block_utilization}]
+  set width [snap [expr {sqrt($core_area / $block_aspect)}] [expr {8 * $site_width}]]
+  set height [snap [expr {$width * $block_aspect}] [expr {8 * $row_height}]]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $platform_tap} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach inst $macros {
+    $inst setPlacementStatus NONE
+  }
+  initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] \
+    -site $platform_site
+  source [file join $platform_dir openRoad make_tracks.tcl]
+
+  # West and east columns, stacked down from the north edge, pins towards the logic
+  set column_macros [concat [lrange $macros 0 [expr {$block_column_macros - 1}]] \
+    [lrange $macros end-[expr {$block_column_macros - 1}] end]]
+  for {set k 0} {$k < $block_column_macros} {incr k} {
+    set y [snap [expr {$height - ($k + 1) * $macro_height}] 0.048]
+    place_macro -macro_name [[lindex $column_macros $k] getName] -location [list 0 $y] -orientation MY -exact -allow_overlap
+    place_macro -macro_name [[lindex $column_macros end-$k] getName] \
+      -location [list [expr {$width - $macro_width}] $y] -orientation R0 -exact -allow_overlap
+  }
+
+  # Two north rows between the columns. Channels open on the pin edges: the first macro faces the west
+  # column, the others stand back to back in pairs, and the last channel serves the east column alone.
+  set row_macros [lrange $macros $block_column_macros end-$block_column_macros]
+  set channel [expr {floor(1000 * ($width - ($block_row_macros + 2) * $macro_width) / ($block_row_macros / 2 + 2)) / 1000}]
+  set channel_starts {}
+  for {set row 0} {$row < 2} {incr row} {
+    set y [snap [expr {$height - ($row + 1) * $macro_height}] 0.048]
+    set x $macro_width
+    for {set k 0} {$k < $block_row_macros} {incr k} {
+      if {$k % 2 == 0} {
+        lappend channel_starts $x
+        set x [expr {$x + $channel}]
+      }
+      set inst [lindex $row_macros [expr {$row * $block_row_macros + $k}]]
+      set orient [expr {$k % 2 ? "MY" : "R0"}]
+      place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact -allow_overlap
+      set x [expr {$x + $macro_width}]
+    }
+    lappend channel_starts $x
+  }
+  set row_bottom [expr {$height - 2 * $macro_height}]
+  foreach inst $macros {
+    $inst setPlacementStatus FIRM
+  }
+
+  tapcell -distance $block_tap_distance -tapcell_master $platform_tap -endcap_master $platform_tap \
+    -halo_width_x $block_macro_halo -halo_width_y $block_macro_halo
+  set tap_master [[ord::get_db] findMaster $platform_tap]
+  set tap_count 0
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $tap_master} {
+      incr tap_count
+    }
+  }
+  set tap_area [expr {$tap_count * [ord::dbu_to_microns [$tap_master getWidth]] * [ord::dbu_to_microns [$tap_master getHeight]]}]
+  puts [format "floorplan pass %d: %.3f x %.3f um, channel %.2f um, %d taps" $pass $width $height $channel $tap_count]
+}
+set utilization [expr {($cell_area + $macro_area + $tap_area) / ($width * $height)}]
+puts [format "floorplan: %.3f x %.3f um, utilization %.1f%% now, %.1f%% with growth" $width $height \
+  [expr {100 * $utilization}] [expr {100 * $block_utilization}]]
+
+# PIN CHANNELS
+# Partial blockages keep the channels between facing pin edges thin enough for the pins' wires and
+# their hold buffers.
+# They stop short of the end caps, which are fixed cells.
+set inset [expr {$block_macro_halo + 1.0}]
+foreach x [lsort -unique -real $channel_starts] {
+  create_blockage -region [list [expr {$x + $inset}] $row_bottom [expr {$x + $channel - $inset}] $height] \
+    -max_density $block_channel_density
+}
+
+# POWER GRID
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+define_pdn_grid -name core -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+define_pdn_grid -name srams -macro -cells $block_srams -halo [lrepeat 4 $block_macro_halo]
+add_pdn_connect -grid srams -layers {M4 M5}
+pdngen
+
+# PINS
+# Chain and scan pins: one M4 track set for both edges, so that chain_out of one node faces chain_in of
+# the next across the channel.
+set side_ports {}
+for {set bit 0} {$bit < $block_scan_chains} {incr bit} {
+  lappend side_ports "scan_in\[$bit\]" "scan_out\[$bit\]"
+}
+for {set bit 0} {$bit < 64} {incr bit} {
+  lappend side_ports "chain_in_data\[$bit\]" "chain_out_data\[$bit\]"
+}
+lappend side_ports chain_in_valid chain_out_valid chain_in_kind\[0\] chain_out_kind\[0\] \
+  chain_in_kind\[1\] chain_out_kind\[1\] chain_in_last chain_out_last chain_in_ready chain_out_ready
+set y $block_band_start
+foreach {west east} $side_ports {
+  set track [expr {0.012 + 0.048 * round(($y - 0.012) / 0.048)}]
+  place_pin -pin_name $west -layer $block_side_layer -location [list 0 $track] -force_to_die_boundary
+  place_pin -pin_name $east -layer $block_side_layer -location [list $width $track] -force_to_die_boundary
+  set y [expr {$y + $block_pin_pitch}]
+}
+puts [format "pins: chain and scan band from %.2f to %.2f um" $block_band_start $y]
+
+# The clock enters at the middle of the south edge, the streams and controls along the rest of it.
+place_pin -pin_name core_clk -layer $block_bottom_layer -location [list [expr {$width / 2}] 0] -force_to_die_boundary
+set_io_pin_constraint -region bottom:* -pin_names [lmap port [get_ports {fft_* coef_* core_rst_n node_id* scan_en test_mode}] { get_full_name $port }]
+place_pins -hor_layers $block_side_layer -ver_layers $block_bottom_layer
