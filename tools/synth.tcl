@@ -1,0 +1,52 @@
+# gatesyn tools/synth.tcl LEVEL OUT_DIR SOURCES..
+lassign $argv level out_dir
+set sources [lrange $argv 2 end]
+source flow/platform.tcl
+
+# CORNER AND MODE
+# The constraints see these globals. Test controls stay free so that no scan or bypass logic is
+# optimised against a mode's constants.
+set SIGNOFF_ROLE slow
+set SIGNOFF_MODE func
+set free_test_ports 1
+set_thread_count [expr {[info exists env(FLOW_THREADS)] ? $env(FLOW_THREADS) : 8}]
+
+# LIBRARIES
+# The first Liberty sets the time unit (ps), so the macro views, in ns, come last.
+read_liberty [platform_libs slow]
+set macro_masters [dict get {mud_node {fakeram_256x64} mud_top {fakeregfile_128x64}} $level]
+foreach master $macro_masters {
+  read_liberty [platform_macro_lib $master]
+}
+read_lef $platform_tech_lef
+read_lef $platform_cell_lefs
+foreach master $macro_masters {
+  read_lef [platform_macro_lef $master]
+}
+
+# Scan flops come in only by the swap after the floorplan.
+set_dont_use [concat $platform_dont_use {SDF*}]
+set_tie_cells -high $platform_tie_high -low $platform_tie_low
+
+# REGISTERS
+# Registers keep their RTL names and polarity for equivalence and for timing reports in RTL terms.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# DESIGN
+if {$level eq "mud_top"} {
+  read_rtl -top $level -blackbox mud_node $sources
+} else {
+  read_rtl -top $level $sources
+}
+read_sdc -read_dir /opt/signoff constraints/$level.sdc
+
+# BUILD
+file mkdir $out_dir
+synthesize -stages [file join $out_dir stages]
+report_results
+report_cell_usage > [file join $out_dir cells.rpt]
+report_estimate -path_count 20 > [file join $out_dir estimate.rpt]
+report_checks -path_count 20 > [file join $out_dir timing.rpt]
+write_netlist [file join $out_dir synth.v]
