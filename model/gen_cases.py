@@ -1,0 +1,414 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import shutil
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+
+from model.harness import NodeBench, TopBench
+from model.node import USERS, ChainUnit, ModelError
+from model.scenario import (Scenario, SlotPlan, beat_payload, chain_lines, config_unit,
+                            gated, llr_payload, marker_unit, rx_payload, write_file)
+from model.sim import Line, Policy
+from model.top import STATUS_CFG_DROPPED
+
+RANDOM_RUNS = 10
+RESERVED_TYPE2 = 2 << 62 | 0x123456789A
+RESERVED_TYPE3 = 3 << 62 | 0x0FEDCBA987654
+
+
+class NodeCase:
+    def __init__(self, name, node_id, plans, fft, coef, chain_in, workload=False):
+        self.name = name
+        self.node_id = node_id
+        self.plans = plans
+        self.fft = fft
+        self.coef = coef
+        self.chain_in = chain_in
+        self.workload = workload
+
+
+class TopCase:
+    def __init__(self, name, chip_index, chain_head, chain_tail, plans, fft, coef, serdes_rx=(), workload=False):
+        self.name = name
+        self.chip_index = chip_index
+        self.chain_head = chain_head
+        self.chain_tail = chain_tail
+        self.plans = plans
+        self.fft = fft
+        self.coef = coef
+        self.serdes_rx = list(serdes_rx)
+        self.workload = workload
+
+
+# STRUCTURAL COUNTS (every local subcarrier leaves exactly once, a slot start behind its marker)
+
+def data_lines_before(plans, j):
+    return sum(p.total() * USERS + 1 for p in plans[:j])
+
+
+def after_marker(plans, j):
+    return data_lines_before(plans, j) + 1
+
+
+def end_of_slot(plans, j):
+    return data_lines_before(plans, j + 1)
+
+
+def fft_first_line(plans, j):
+    return sum(p.total() * 4 for p in plans[:j])
+
+
+def llr_before(plans, j):
+    return sum(p.total() * p.users for p in plans[:j])
+
+
+def tx_before(plans, j):
+    return sum(p.total() * 4 + 1 for p in plans[:j])
+
+
+def gate_line(lines, index, source, count):
+    lines[index].source = source
+    lines[index].count = count
+
+
+# NODE CASES
+
+def node_coef_lines(scenario, cluster):
+    lines = []
+    for index in range(len(scenario.slots)):
+        for tlast, word in scenario.coef_words(cluster, index):
+            lines.append(Line((0, tlast, word)))
+    return lines
+
+
+def slot_configs(scenario, index, chip, extra=()):
+    units = [config_unit(scenario.config(index, chip << 2 | position)) for position in (3, 2, 1, 0)]
+    return units + [config_unit(word) for word in extra]
+
+
+def gated_units(units, source, count):
+    return [(unit, source, count) if n == 0 else (unit, 0, 0) for n, unit in enumerate(units)]
+
+
+def lines_from_items(items):
+    lines = []
+    for unit, source, count in items:
+        lines += chain_lines([unit], source, count)
+    return lines
+
+
+def standard_chain(scenario, plans, upstream, chip, extras=None):
+    """Configuration for slot j+1 inside slot j's chain data, once slot j's marker has left the node."""
+    extras = extras or {}
+    items = gated_units(slot_configs(scenario, 0, chip, extras.get(0, ())), 0, 0)
+    for j in range(len(plans)):
+        data = scenario.partial_sums(upstream, j)
+        split = len(data) // 3
+        items.append((marker_unit(plans[j].slot), 0, 0))
+        items += [(u, 0, 0) for u in data[:split]]
+        if j + 1 < len(plans):
+            items += gated_units(slot_configs(scenario, j + 1, chip, extras.get(j + 1, ())), 4, after_marker(plans, j))
+        items += [(u, 0, 0) for u in data[split:]]
+    return lines_from_items(items)
+
+
+def node_basic():
+    plans = [SlotPlan(3, 10, 11, 3), SlotPlan(4, 20, 21, 2, modulation=[4, 4, 3, 3, 2, 2, 1, 1])]
+    scenario = Scenario(101, [0, 1], plans)
+    extras = {0: [RESERVED_TYPE2, scenario.config(0, 5)], 1: [RESERVED_TYPE3]}
+    chain = standard_chain(scenario, plans, [0], 0, extras)
+    return NodeCase('node_basic', 1, plans, scenario.fft_lines(1), node_coef_lines(scenario, 1), chain)
+
+
+def node_dr4():
+    plans = [SlotPlan(9, 0, 1, 2, mode='full_scale')]
+    scenario = Scenario(102, [4, 5, 6], plans)
+    chain = standard_chain(scenario, plans, [4, 5], 1)
+    return NodeCase('node_dr4', 6, plans, scenario.fft_lines(6), node_coef_lines(scenario, 6), chain)
+
+
+def node_range_grow():
+    plans = [SlotPlan(14, 134, 136, 2), SlotPlan(15, 3, 5, 2), SlotPlan(0, 0, 5, 1)]
+    scenario = Scenario(103, [0, 1, 2], plans)
+    chain = standard_chain(scenario, plans, [0, 1], 0)
+    return NodeCase('node_range_grow', 2, plans, scenario.fft_lines(2), node_coef_lines(scenario, 2), chain)
+
+
+def node_range_move():
+    plans = [SlotPlan(5, 0, 2, 2), SlotPlan(6, 4, 6, 2), SlotPlan(7, 2, 4, 1)]
+    scenario = Scenario(104, [0, 1, 2, 3], plans)
+    chain = standard_chain(scenario, plans, [0, 1, 2], 0)
+    return NodeCase('node_range_move', 3, plans, scenario.fft_lines(3), node_coef_lines(scenario, 3), chain)
+
+
+def node_config():
+    """Head position: configuration and void beats only. Slot 1 to 2 pauses the FFT stream until slot 1 has
+    left, slot 2 to 3 sends the configuration at the latest time, slot 3 to 4 sends a second packet that must
+    be dropped."""
+    plans = [SlotPlan(1, 30, 31, 1), SlotPlan(2, 30, 31, 1), SlotPlan(3, 32, 33, 1), SlotPlan(4, 31, 32, 1)]
+    scenario = Scenario(105, [0], plans)
+    void = ChainUnit('void', [0])
+    duplicate = scenario.config(3, 0, first=40, last=41)
+    items = gated_units(slot_configs(scenario, 0, 0, [RESERVED_TYPE2]), 0, 0)
+    items += [(void, 0, 0)] * 3
+    items += gated_units(slot_configs(scenario, 1, 0), 4, after_marker(plans, 0))
+    items += gated_units(slot_configs(scenario, 2, 0), 4, after_marker(plans, 1))
+    items += [(void, 0, 0)] * 2
+    items += gated_units(slot_configs(scenario, 3, 0, [duplicate]), 4, end_of_slot(plans, 2))
+    chain = lines_from_items(items)
+    fft = scenario.fft_lines(0)
+    gate_line(fft, fft_first_line(plans, 2), 4, end_of_slot(plans, 1))
+    configs_out = sum(1 for _, line in enumerate(chain) if line.payload[0] == 2)
+    gate_line(fft, fft_first_line(plans, 3), 5, configs_out)
+    return NodeCase('node_config', 0, plans, fft, node_coef_lines(scenario, 0), chain)
+
+
+def node_join():
+    """Chain alignment: void only, chain later (held), stale chain data (earlier, dropped), a slot start
+    missing on the chain, and a repeated chain slot start (late)."""
+    plans = [SlotPlan(s, 50, 50, 1) for s in range(6)]
+    scenario = Scenario(106, [0, 1], plans)
+    up = [scenario.partial_sums([0], j) for j in range(6)]
+    stale = [ChainUnit('data', unit.words, False) for unit in scenario.partial_sums([0], 3)[5:9]]
+    void = ChainUnit('void', [0])
+    items = gated_units(slot_configs(scenario, 0, 0), 0, 0)
+    items += [(void, 0, 0)] * 4
+    items += gated_units(slot_configs(scenario, 1, 0), 4, after_marker(plans, 0))
+    items += gated_units(slot_configs(scenario, 2, 0), 4, after_marker(plans, 1))
+    items += [(marker_unit(2), 0, 0)] + [(u, 0, 0) for u in up[2][:3]]
+    items += gated_units(slot_configs(scenario, 3, 0), 4, after_marker(plans, 2))
+    items += [(u, 0, 0) for u in up[2][3:] + stale]
+    items += [(marker_unit(3), 0, 0)] + [(u, 0, 0) for u in up[3][:3]]
+    items += gated_units(slot_configs(scenario, 4, 0), 4, after_marker(plans, 3))
+    items += [(u, 0, 0) for u in up[3][3:]]
+    items += [(marker_unit(4), 0, 0)] + [(u, 0, 0) for u in up[4][1:]]
+    items += gated_units(slot_configs(scenario, 5, 0), 4, after_marker(plans, 4))
+    items += [(marker_unit(5), 0, 0)] + [(u, 0, 0) for u in up[5][:3]]
+    items += [(marker_unit(5), 0, 0)] + [(u, 0, 0) for u in up[5][:6]]
+    return NodeCase('node_join', 1, plans, scenario.fft_lines(1), node_coef_lines(scenario, 1),
+                    lines_from_items(items))
+
+
+def node_workload():
+    plans = [SlotPlan(8, 60, 64, 2)]
+    scenario = Scenario(107, [0, 1, 2, 3], plans)
+    chain = standard_chain(scenario, plans, [0, 1, 2], 0)
+    return NodeCase('node_workload', 3, plans, scenario.fft_lines(3), node_coef_lines(scenario, 3), chain,
+                    workload=True)
+
+
+# TOP CASES
+
+def top_coef_lines(scenario, chip, plans, tail, latest=(), duplicates=None):
+    """Configuration words (nodes 3 to 0), then headers and pair-major entries, slot after slot."""
+    duplicates = duplicates or {}
+    lines = []
+    for j, plan in enumerate(plans):
+        configs = [scenario.config(j, chip << 2 | position) for position in (3, 2, 1, 0)]
+        configs += duplicates.get(j, [])
+        if j == 0:
+            source, count = 0, 0
+        elif tail:
+            source = 4
+            count = llr_before(plans, j) if j in latest else llr_before(plans, j - 1) + 1
+        else:
+            source = 5
+            count = tx_before(plans, j) if j in latest else tx_before(plans, j - 1) + 1
+        for n, word in enumerate(configs):
+            lines.append(Line((4, 0, word), source if n == 0 else 0, count if n == 0 else 0))
+        clusters = [chip * 4 + k for k in range(4)]
+        streams = [scenario.coef_words(c, j) for c in clusters]
+        for k in range(4):
+            tlast, word = streams[k][0]
+            lines.append(Line((k, tlast, word)))
+        pairs = plan.last - plan.first + 1
+        for p in range(pairs):
+            for k in range(4):
+                for tlast, word in streams[k][1 + 44 * p: 1 + 44 * (p + 1)]:
+                    lines.append(Line((k, tlast, word)))
+    return lines
+
+
+def top_case(name, scenario, chip, head, tail, latest=(), duplicates=None, workload=False):
+    plans = scenario.plans
+    fft = [scenario.fft_lines(chip * 4 + k) for k in range(4)]
+    coef = top_coef_lines(scenario, chip, plans, tail, latest, duplicates)
+    for j in (duplicates or {}):
+        for stream in fft:
+            gate_line(stream, fft_first_line(plans, j), 6, STATUS_CFG_DROPPED)
+    return TopCase(name, chip, head, tail, plans, fft, coef, workload=workload)
+
+
+def attach_upstream(case, tx_words):
+    """Tail side: each upstream subcarrier at most 32 subcarriers ahead of the local FFT streams."""
+    lines = []
+    subcarrier = 0
+    opened = False
+    for sos, sop, data in tx_words:
+        source, count = 0, 0
+        if not opened and (sos or sop):
+            if subcarrier >= 32:
+                source, count = 1, 4 * (subcarrier - 32)
+            opened = True
+        if sop:
+            subcarrier += 1
+            opened = False
+        lines.append(Line((sos, sop, data), source, count))
+    case.serdes_rx = lines
+    for stream in case.fft:
+        gate_line(stream, 0, 2, 5)
+
+
+def top_pair():
+    plans = [SlotPlan(0, 20, 21, 2),
+             SlotPlan(1, 20, 22, 2, modulation=[2, 2, 2, 2, 4, 4, 4, 4]),
+             SlotPlan(2, 21, 22, 2, modulation=[3, 1, 3, 1, 3, 1, 3, 1])]
+    scenario = Scenario(201, list(range(8)), plans)
+    head = top_case('top_pair_head', scenario, 0, True, False, latest={2})
+    tail = top_case('top_pair_tail', scenario, 1, False, True, latest={2})
+    return head, tail
+
+
+def top_dr5():
+    plans = [SlotPlan(12, 0, 0, 2, modulation=[4, 4, 4, 4, 3, 2, 1, 4], mode='coherent')]
+    scenario = Scenario(202, list(range(8)), plans)
+    return top_case('top_dr5_head', scenario, 0, True, False), top_case('top_dr5_tail', scenario, 1, False, True)
+
+
+def top_short():
+    plans = [SlotPlan(0, 40, 40, 2), SlotPlan(1, 40, 40, 2, modulation=[1] * 8), SlotPlan(2, 41, 41, 2)]
+    scenario = Scenario(203, list(range(8)), plans)
+    return top_case('top_short_head', scenario, 0, True, False), top_case('top_short_tail', scenario, 1, False, True)
+
+
+def top_alone():
+    """One chip as head and tail: a user with weight sum zero, a user-count change and a dropped packet."""
+    plans = [SlotPlan(7, 5, 6, 1, zero_weight_users=[6]),
+             SlotPlan(8, 0, 2, 1, users=5, modulation=[4, 3, 2, 1, 4, 0, 0, 0]),
+             SlotPlan(9, 134, 136, 1, modulation=[2, 4, 2, 4, 2, 4, 2, 4])]
+    scenario = Scenario(204, [0, 1, 2, 3], plans)
+    duplicate = scenario.config(2, 2, first=100, last=101)
+    return top_case('top_alone', scenario, 0, True, True, duplicates={2: [duplicate]})
+
+
+def top_workload():
+    plans = [SlotPlan(3, 70, 74, 2)]
+    scenario = Scenario(205, [0, 1, 2, 3], plans)
+    return top_case('top_workload', scenario, 0, True, True, workload=True)
+
+
+# RUNS
+
+def policies():
+    return [Policy('eager'), Policy('lazy')] + [Policy('random', seed) for seed in range(RANDOM_RUNS)]
+
+
+def run_node(case):
+    results = []
+    for policy in policies():
+        results.append(NodeBench(case).run(policy))
+    for other in results[1:]:
+        if other != results[0]:
+            raise ModelError("%s: the expected output depends on timing" % case.name)
+    return results[0]
+
+
+def run_top(case, alone=False):
+    results = []
+    for policy in policies():
+        results.append(TopBench(case, alone).run(policy))
+    for other in results[1:]:
+        if other != results[0]:
+            raise ModelError("%s: the expected output depends on timing" % case.name)
+    return results[0]
+
+
+# FILES
+
+def header_rows(words):
+    return ["%08x" % w for w in words]
+
+
+def steady(count):
+    margin = min(16, count // 4)
+    return margin, count - 1 - margin
+
+
+def write_node(root, case, data_out, config_out):
+    folder = os.path.join(root, case.name)
+    os.makedirs(folder)
+    subcarriers = sum(p.total() for p in case.plans)
+    first, last = steady(subcarriers)
+    header = [1, case.node_id, len(case.fft), len(case.coef), len(case.chain_in), len(data_out), len(config_out),
+              int(case.workload), subcarriers, first, last]
+    write_file(folder, 'header.hex', header_rows(header), 8)
+    write_file(folder, 'fft.hex', gated(case.fft, 17, beat_payload), 24)
+    write_file(folder, 'coef.hex', gated(case.coef, 17, beat_payload), 24)
+    write_file(folder, 'chain_in.hex', gated(case.chain_in, 17, beat_payload), 24)
+    write_file(folder, 'expect_data.hex', ["%017x" % beat_payload(b) for b in data_out], 17)
+    write_file(folder, 'expect_config.hex', ["%017x" % beat_payload(b) for b in config_out], 17)
+
+
+def write_top(root, case, llr, tx, status, llr_alone):
+    folder = os.path.join(root, case.name)
+    os.makedirs(folder)
+    straps = int(case.chain_head) | int(case.chain_tail) << 1 | case.chip_index << 2
+    subcarriers = sum(p.total() for p in case.plans)
+    first, last = steady(subcarriers)
+    header = [2, straps] + [len(s) for s in case.fft] + [len(case.coef), len(case.serdes_rx), len(llr), len(tx),
+                                                        status, 0x1F, int(case.workload), subcarriers, first, last,
+                                                        len(llr_alone)]
+    write_file(folder, 'header.hex', header_rows(header), 8)
+    for k in range(4):
+        write_file(folder, 'fft%d.hex' % k, gated(case.fft[k], 17, beat_payload), 24)
+    write_file(folder, 'coef.hex', gated(case.coef, 17, beat_payload), 24)
+    write_file(folder, 'serdes_rx.hex', gated(case.serdes_rx, 33, rx_payload), 40)
+    write_file(folder, 'expect_llr.hex', ["%017x" % llr_payload(b) for b in llr], 17)
+    write_file(folder, 'expect_llr_alone.hex', ["%017x" % llr_payload(b) for b in llr_alone], 17)
+    write_file(folder, 'expect_serdes_tx.hex', ["%033x" % rx_payload(w) for w in tx], 33)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--out', default=os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
+                                                      'tests', 'cases'))
+    parser.add_argument('--only', default=None, help='generate only the cases whose names contain this text')
+    args = parser.parse_args()
+
+    node_cases = [node_basic, node_dr4, node_range_grow, node_range_move, node_config, node_join, node_workload]
+    top_builders = [top_pair, top_dr5, top_short, top_alone, top_workload]
+
+    if args.only is None and os.path.isdir(args.out):
+        shutil.rmtree(args.out)
+    os.makedirs(args.out, exist_ok=True)
+
+    for build in node_cases:
+        case = build()
+        if args.only and args.only not in case.name:
+            continue
+        data_out, config_out = run_node(case)
+        write_node(args.out, case, data_out, config_out)
+        print("%-18s %5d data lines, %3d configuration lines" % (case.name, len(data_out), len(config_out)))
+
+    for build in top_builders:
+        built = build()
+        cases = built if isinstance(built, tuple) else (built,)
+        upstream = None
+        for case in cases:
+            if not case.chain_head:
+                attach_upstream(case, upstream)
+            if args.only and args.only not in case.name and case.chain_tail:
+                continue
+            llr, tx, status = run_top(case)
+            llr_alone = [] if case.chain_head else run_top(case, alone=True)[0]
+            upstream = tx
+            if args.only and args.only not in case.name:
+                continue
+            write_top(args.out, case, llr, tx, status, llr_alone)
+            print("%-18s %5d LLR lines, %4d SerDes words, status %02x" % (case.name, len(llr), len(tx), status))
+
+
+if __name__ == '__main__':
+    main()

@@ -1,0 +1,204 @@
+from model.fixed import clamp, rnd, unsigned
+from model.node import (CFG_MARKER, CFG_NODE, ModelError, USERS, beat_fields, config_modulation, config_node,
+                        config_slot, config_type, config_users, marker_word)
+from model.sim import Action
+
+DESKEW_SUBCARRIERS = 128
+NORMALIZED_MAX = 131071
+DEMAP_STEP = {1: 5793, 2: 2591, 3: 1264, 4: 628}
+
+STATUS_RX_OVERFLOW = 0
+STATUS_RX_LOST = 1
+STATUS_CFG_DROPPED = 2
+STATUS_TX_OVERFLOW = 3
+STATUS_WSUM_ZERO = 4
+
+
+# NORMALIZER AND DEMAPPER
+
+def normalize(value, wsum):
+    quotient = min(abs(value) * 1024 // wsum, NORMALIZED_MAX)
+    return quotient if value >= 0 else -quotient
+
+
+def demap_dimension(value, bits):
+    levels = [value]
+    step = DEMAP_STEP[bits]
+    for k in range(1, bits):
+        levels.append((1 << (bits - k)) * step - abs(levels[-1]))
+    return [clamp(rnd(level, 9 - bits), -127, 127) for level in levels]
+
+
+def demap(i, q, code):
+    if code not in DEMAP_STEP:
+        return [0] * 8
+    bits = code
+    llr_i = demap_dimension(i, bits)
+    llr_q = demap_dimension(q, bits)
+    llrs = []
+    for k in range(bits):
+        llrs += [llr_i[k], llr_q[k]]
+    return llrs + [0] * (8 - len(llrs))
+
+
+def llr_word(llrs):
+    word = 0
+    for k, llr in enumerate(llrs):
+        word |= unsigned(llr, 8) << (8 * k)
+    return word
+
+
+def llr_beat(beat, code):
+    """Normalizer and demapper for one data beat; None when the weight sum is zero."""
+    i, q, wsum = beat_fields(beat)
+    if wsum == 0:
+        return None
+    return llr_word(demap(normalize(i, wsum), normalize(q, wsum), code))
+
+
+# SERDES FRAMING
+
+def header_word(slot):
+    return (1, 0, slot & 15)
+
+
+def subcarrier_words(beats):
+    return [(0, int(j == 0), beats[2 * j] | beats[2 * j + 1] << 64) for j in range(4)]
+
+
+class Deskew:
+    """Receive side: header words and four-word subcarriers into entries of eight beats."""
+
+    def __init__(self):
+        self.entries = []
+        self.synchronized = False
+        self.next_sos = False
+        self.slot = 0
+        self.words = []
+
+    def write(self, payload):
+        sos, sop, data = payload
+        if sos:
+            if sop or self.words:
+                raise ModelError("header word inside a subcarrier")
+            self.synchronized = True
+            self.next_sos = True
+            self.slot = data & 15
+            return
+        if not self.synchronized:
+            return
+        if sop != (not self.words):
+            raise ModelError("sop out of place on the SerDes receive side")
+        self.words.append(data)
+        if len(self.words) == 4:
+            beats = []
+            for word in self.words:
+                beats += [word & (2 ** 64 - 1), word >> 64]
+            self.entries.append((self.next_sos, self.slot, beats))
+            self.next_sos = False
+            self.words = []
+            if len(self.entries) > DESKEW_SUBCARRIERS:
+                raise ModelError("deskew overflow")
+
+
+# CHAIN SOURCE
+
+class ChainSource:
+    def __init__(self, head, chip):
+        self.head = head
+        self.chip = chip
+        self.configs = []
+        self.lost = True
+        self.node0_slot = None
+
+    def insert_config(self, port):
+        word = self.configs.pop(0)
+        if config_type(word) == CFG_NODE and config_node(word) == self.chip << 2:
+            self.node0_slot = config_slot(word)
+        port.push((2, 1, word))
+
+    def slot_open(self, slot):
+        return self.node0_slot is not None and (self.node0_slot - slot) % 16 < 8
+
+    def forward(self, deskew, port):
+        sos, slot, beats = deskew.entries.pop(0)
+        if sos:
+            port.push((2, 1, marker_word(slot)))
+        for u, word in enumerate(beats):
+            port.push((int(sos), int(u == USERS - 1), word))
+
+    def actions(self, deskew, port):
+        if not port.has_room() or not port.at_boundary():
+            return []
+        if self.configs:
+            return [Action('chain', lambda: self.insert_config(port), 'source config')]
+        if self.head:
+            if deskew.entries:
+                return [Action('chain', lambda: deskew.entries.pop(0), 'source drain')]
+            return [Action('idle', lambda: port.push((3, 1, 0)), 'source void')]
+        if self.lost:
+            if deskew.entries and deskew.entries[0][0]:
+                def rejoin():
+                    self.lost = False
+                return [Action('chain', rejoin, 'source rejoin')]
+            if deskew.entries:
+                return [Action('chain', lambda: deskew.entries.pop(0), 'source discard')]
+            return [Action('idle', lambda: port.push((3, 1, 0)), 'source void')]
+        if deskew.entries:
+            sos, slot, _ = deskew.entries[0]
+            if not sos or self.slot_open(slot):
+                return [Action('chain', lambda: self.forward(deskew, port), 'source forward')]
+        return []
+
+    def done(self, deskew):
+        return not self.configs and (self.head or not deskew.entries)
+
+    def describe(self, deskew):
+        return "source: %d configs, %d deskew entries, %s" % (
+            len(self.configs), len(deskew.entries), 'lost' if self.lost else 'normal')
+
+
+# CHAIN SINK
+
+class ChainSink:
+    def __init__(self, tail, chip):
+        self.tail = tail
+        self.chip = chip
+        self.pending_users = 0
+        self.pending_modulation = [0] * USERS
+        self.active_users = 0
+        self.active_modulation = [0] * USERS
+        self.marker_slot = 0
+        self.status = 0
+        self.llr = []
+        self.tx = []
+
+    def take(self, unit):
+        if unit.kind == 'void':
+            raise ModelError("void beat at the chain sink")
+        if unit.kind == 'config':
+            word = unit.words[0]
+            if config_type(word) == CFG_NODE:
+                if config_node(word) == (self.chip << 2 | 3):
+                    self.pending_users = config_users(word)
+                    self.pending_modulation = config_modulation(word)
+                if word & 1:
+                    self.status |= 1 << STATUS_CFG_DROPPED
+            elif config_type(word) == CFG_MARKER:
+                self.marker_slot = config_slot(word)
+            return
+        if unit.sos:
+            self.active_users = self.pending_users
+            self.active_modulation = list(self.pending_modulation)
+        if not self.tail:
+            if unit.sos:
+                self.tx.append(header_word(self.marker_slot))
+            self.tx.extend(subcarrier_words(unit.words))
+            return
+        users = min(self.active_users, USERS)
+        for u in range(users):
+            word = llr_beat(unit.words[u], self.active_modulation[u])
+            if word is None:
+                self.status |= 1 << STATUS_WSUM_ZERO
+                word = 0
+            self.llr.append((int(u == users - 1), u, word))

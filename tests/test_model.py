@@ -1,0 +1,136 @@
+import os
+import sys
+
+import numpy as np
+import pytest
+
+sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+
+from model import channel
+from model.fixed import rnd
+from model.node import (USERS, Entry, beat_fields, data_beat, gram_index, inverse,
+                        join_beat, local_estimate, store_location)
+from model.top import NORMALIZED_MAX, llr_beat, normalize
+
+NODES = 8
+
+
+def chain_sum(estimates_per_node):
+    """Beats leaving the last of eight nodes, each adding its estimate to the chain."""
+    words = [0] * USERS
+    for estimates in estimates_per_node:
+        words = [join_beat(words[u], estimates[u]) for u in range(USERS)]
+    return words
+
+
+def detect(seed, snr_db, code, subcarriers):
+    """Transmitted bits and points, the bit-exact chain output and the floating-point detector output."""
+    rng = np.random.default_rng(seed)
+    results = []
+    entries = [channel.channel_entry(rng, snr_db) for _ in range(NODES)]
+    for _ in range(subcarriers):
+        bits = [[int(b) for b in rng.integers(0, 2, 2 * code)] for _ in range(USERS)]
+        points = [channel.modulate(b, code) for b in bits]
+        samples = [channel.receive(e, points, rng, snr_db) for e in entries]
+        words = chain_sum([local_estimate(e, y) for e, y in zip(entries, samples)])
+        reference = channel.float_combined([channel.float_estimate(e, y) for e, y in zip(entries, samples)])
+        results.append((bits, points, words, reference))
+    return results
+
+
+def normalized(word):
+    i, q, wsum = beat_fields(word)
+    return complex(normalize(i, wsum), normalize(q, wsum))
+
+
+def llr_bits(word, code):
+    return [int(((word >> (8 * k)) & 0xFF) >= 0x80) for k in range(2 * code)]
+
+
+# AGAINST FLOATING POINT
+
+def test_detector_matches_floating_point():
+    worst = 0.0
+    for bits, points, words, reference in detect(1, 30.0, 2, 40):
+        for u in range(USERS):
+            worst = max(worst, abs(normalized(words[u]) - reference[u]))
+    assert worst < 16.0, "bit-exact output is %.1f from the floating-point detector" % worst
+
+
+def test_detector_approximates_symbols_at_high_snr():
+    errors = []
+    for bits, points, words, reference in detect(2, 40.0, 1, 40):
+        for u in range(USERS):
+            errors.append(abs(normalized(words[u]) - complex(*points[u])) ** 2 / channel.UNIT ** 2)
+    assert 10 * np.log10(np.mean(errors)) < -12.0
+
+
+@pytest.mark.parametrize("code", [1, 2])
+def test_llr_signs_match_bits_at_high_snr(code):
+    wrong = 0
+    total = 0
+    for bits, points, words, reference in detect(3 + code, 40.0, code, 40):
+        for u in range(USERS):
+            got = llr_bits(llr_beat(words[u], code), code)
+            wrong += sum(g != b for g, b in zip(got[:2], bits[u][:2]))
+            total += 2
+    limit = 0 if code == 1 else total // 50
+    assert wrong <= limit, "%d of %d sign bits wrong" % (wrong, total)
+
+
+@pytest.mark.parametrize("code", [1, 2, 3, 4])
+def test_llr_signs_on_exact_points(code):
+    rng = np.random.default_rng(10 + code)
+    for _ in range(200):
+        bits = [int(b) for b in rng.integers(0, 2, 2 * code)]
+        i, q = channel.modulate(bits, code)
+        wt = int(rng.integers(1, 8192))
+        e_i, e_q = rnd(wt * i, 10), rnd(wt * q, 10)
+        word = data_beat(NODES * e_i, NODES * e_q, NODES * wt)
+        assert llr_bits(llr_beat(word, code), code) == bits
+
+
+# PROPERTIES
+
+def test_conjugate_rule_for_both_triangles():
+    rng = np.random.default_rng(20)
+    g = [(int(rng.integers(-4000, 4000)), int(rng.integers(-4000, 4000))) for _ in range(36)]
+    full = np.zeros((USERS, USERS), dtype=complex)
+    for i in range(USERS):
+        for j in range(i, USERS):
+            full[i, j] = complex(*g[gram_index(i, j)])
+            full[j, i] = np.conj(full[i, j]) if j > i else full[i, j]
+    assert any(v[1] != 0 for v in g)
+    for _ in range(20):
+        z = [(int(rng.integers(-8000, 8000)), int(rng.integers(-8000, 8000))) for _ in range(USERS)]
+        x = inverse(g, z)
+        expected = full @ np.array([complex(*v) for v in z]) / 2 ** 13
+        for i in range(USERS):
+            assert abs(complex(*x[i]) - expected[i]) <= 1.0
+
+
+def test_weight_sum_never_saturates_over_eight_nodes():
+    h = [[(2047, 0)] * USERS for _ in range(8)]
+    for sign in (1, -1):
+        g = [(sign * 32767, 0) if k in [gram_index(i, i) for i in range(USERS)] else (0, 0) for k in range(36)]
+        entry = Entry(h, g, [65535] * USERS)
+        y = [(32767, 32767)] * 8
+        estimates = local_estimate(entry, y)
+        assert all(abs(e[0]) >= 1048000 for e in estimates)
+        words = chain_sum([estimates] * NODES)
+        for u in range(USERS):
+            i, q, wsum = beat_fields(words[u])
+            assert wsum == NODES * 8191
+            assert i == NODES * estimates[u][0] and q == NODES * estimates[u][1]
+            assert abs(normalize(i, wsum)) >= NORMALIZED_MAX - 1
+
+
+def test_entry_packing_and_memory_map():
+    rng = np.random.default_rng(30)
+    entry = channel.full_scale_entry(rng)
+    assert Entry.from_words(entry.words()).h == entry.h
+    assert Entry.from_words(entry.words()).g == entry.g
+    rows = {store_location(136, w)[1] for w in range(44)}
+    assert max(rows) <= 251
+    cells = {store_location(p, w) for p in range(137) for w in range(44)}
+    assert len(cells) == 137 * 44
