@@ -8,7 +8,7 @@ module mud_accumulate
 
   input  logic                  window_parity,    // window in the operand select stage
   input  logic [LANES*70-1:0]   products,
-  input  logic [WINDOW-1:0]     product_cycle,
+  input  logic [WINDOW-1:0]     product_cycle,    // one cycle ahead of products
   input  logic                  product_parity,
 
   output logic [287:0]          z_operand,
@@ -28,6 +28,12 @@ module mud_accumulate
     op_lane = (16 * t + s) % LANES;
   endfunction
 
+  // Schedule bits of the eight terms of sum s
+  function automatic logic [7:0] schedule_terms(input logic [WINDOW-1:0] cycle, input int s);
+    for (int t = 0; t < 8; t++)
+      schedule_terms[t] = cycle[op_cycle(s, t)];
+  endfunction
+
   logic [SUMS-1:0] finish;           // sum complete in its accumulator
   logic            finish_parity;
 
@@ -37,22 +43,29 @@ module mud_accumulate
     localparam logic [ACC_BITS-1:0] BIAS = ACC_BITS'(1) << (SHIFT - 1);
 
     // LANE SELECT
+    // The select of term t is registered from the schedule one cycle ahead of the products.
+    logic [7:0]  term_select;
     logic [69:0] product;
     logic        enable;
     logic        first;
     logic        last;
 
-    always_comb begin
-      product = '0;
-      enable = 1'b0;
-      for (int t = 0; t < 8; t++) begin
-        product = product | ({70{product_cycle[op_cycle(s, t)]}} & products[70*op_lane(s, t) +: 70]);
-        enable = enable | product_cycle[op_cycle(s, t)];
-      end
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        term_select <= '0;
+      else
+        term_select <= schedule_terms(product_cycle, s);
     end
 
-    assign first = product_cycle[op_cycle(s, 0)];
-    assign last = product_cycle[op_cycle(s, 7)];
+    always_comb begin
+      product = '0;
+      for (int t = 0; t < 8; t++)
+        product = product | ({70{term_select[t]}} & products[70*op_lane(s, t) +: 70]);
+    end
+
+    assign enable = |term_select;
+    assign first = term_select[0];
+    assign last = term_select[7];
 
     // ACCUMULATORS
     logic                       acc_clock;
@@ -142,8 +155,11 @@ module mud_accumulate
     end
   end
 
+  logic sum_parity;
+
   always_ff @(posedge clk) begin
-    finish_parity <= product_parity;
+    sum_parity <= product_parity;
+    finish_parity <= sum_parity;
   end
 
   // Sum 15 holds op 127, the last of the window, so its finish marks every x as written

@@ -24,11 +24,9 @@ module mud_lane_array
   input  logic                    window_parity,
 
   output logic [LANES*70-1:0]     products,
-  output logic [WINDOW-1:0]       product_cycle,
+  output logic [WINDOW-1:0]       product_cycle,      // one cycle ahead of products
   output logic                    product_parity
 );
-
-  localparam int PIPE_STAGES = 3;   // operand register and two multiplier stages
 
   // Conjugate mask of one lane: H products and inverse products from the lower triangle
   function automatic logic [WINDOW-1:0] conj_mask(input int lane);
@@ -129,26 +127,23 @@ module mud_lane_array
   end
 
   // SCHEDULE ALONG THE LANE PIPELINE
-  logic [WINDOW-1:0] cycle_pipe [PIPE_STAGES];
-  logic              parity_pipe [PIPE_STAGES];
+  // The schedule leaves one cycle ahead of the products, so the accumulators can register their lane
+  // selects instead of fanning the window cycle out to every product bit.
+  logic [WINDOW-1:0] cycle_pipe;
+  logic              parity_pipe;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int i = 0; i < PIPE_STAGES; i++) begin
-        cycle_pipe[i] <= '0;
-        parity_pipe[i] <= 1'b0;
-      end
+      cycle_pipe <= '0;
+      parity_pipe <= 1'b0;
+      product_cycle <= '0;
+      product_parity <= 1'b0;
     end else begin
-      cycle_pipe[0] <= cycle_select;
-      parity_pipe[0] <= window_parity;
-      for (int i = 1; i < PIPE_STAGES; i++) begin
-        cycle_pipe[i] <= cycle_pipe[i-1];
-        parity_pipe[i] <= parity_pipe[i-1];
-      end
+      cycle_pipe <= cycle_select;
+      parity_pipe <= window_parity;
+      product_cycle <= cycle_pipe;
+      product_parity <= parity_pipe;
     end
   end
-
-  assign product_cycle = cycle_pipe[PIPE_STAGES-1];
-  assign product_parity = parity_pipe[PIPE_STAGES-1];
 
 endmodule
