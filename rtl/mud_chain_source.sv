@@ -247,6 +247,14 @@ module mud_chain_source
   assign chain_data = out_data;
   assign chain_kind = out_kind;
   assign chain_last = out_last;
-  assign lost = lost_state && !chain_head;
+
+  // STATUS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost <= 1'b0;
+    end else begin
+      lost <= lost_state && !chain_head;
+    end
+  end
 
 endmodule

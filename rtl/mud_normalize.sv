@@ -11,33 +11,29 @@ module mud_normalize (
   output logic        out_valid,
   output logic [17:0] out_i,
   output logic [17:0] out_q,
+  output logic [16:0] out_magnitude_i,  // |out_i|
+  output logic [16:0] out_magnitude_q,
   output logic        out_zero,         // the weight sum was zero
   output logic [6:0]  out_side,
 
   output logic        wsum_zero         // one cycle per beat with a zero weight sum
 );
 
-  // The quotient floor(|v| * 1024 / wsum) is clamped to 17 bits, so only quotient bits 16..0 are formed.
+  // The quotient floor(|v| * 1024 / wsum) is clamped to 17 bits, so only quotient bits 16..0 are formed,
+  // one a stage.
   localparam int QUOTIENT_BITS = 17;
-  localparam int STEPS_PER_STAGE = 2;
-  localparam int DIVIDE_STAGES = (QUOTIENT_BITS + STEPS_PER_STAGE - 1) / STEPS_PER_STAGE;
   localparam logic [16:0] QUOTIENT_MAX = 17'h1FFFF;
 
   // One restoring step: returns {quotient bit, new remainder}.
-  function automatic logic [16:0] divide_step(input logic [15:0] remainder, input logic next_bit, input logic [15:0] divisor);
+  // The remainder is always below the divisor, so a difference that did not borrow fits 16 bits.
+  function automatic logic [16:0] divide_one(input logic [15:0] remainder, input logic next_bit, input logic [15:0] divisor);
     logic [16:0] trial;
+    // verilator lint_off UNUSEDSIGNAL
     logic [17:0] difference;
+    // verilator lint_on UNUSEDSIGNAL
     trial = {remainder, next_bit};
     difference = {1'b0, trial} - {2'b00, divisor};
     return difference[17] ? {1'b0, trial[15:0]} : {1'b1, difference[15:0]};
-  endfunction
-
-  // Dividend bit j of |v| * 1024.
-  function automatic logic dividend_bit(input logic [6:0] magnitude_low, input int j);
-    if (j >= 10) begin
-      return magnitude_low[j-10];
-    end
-    return 1'b0;
   endfunction
 
   // INPUT REGISTER
@@ -138,26 +134,23 @@ module mud_normalize (
   end
 
   // DIVISION STAGES
-  logic        d_valid [DIVIDE_STAGES+1];
-  logic [15:0] d_remainder_i [DIVIDE_STAGES+1];
-  logic [15:0] d_remainder_q [DIVIDE_STAGES+1];
-  logic [16:0] d_quotient_i [DIVIDE_STAGES+1];
-  logic [16:0] d_quotient_q [DIVIDE_STAGES+1];
-  logic [6:0]  d_low_i [DIVIDE_STAGES+1];
-  logic [6:0]  d_low_q [DIVIDE_STAGES+1];
-  logic        d_clamp_i [DIVIDE_STAGES+1];
-  logic        d_clamp_q [DIVIDE_STAGES+1];
-  logic        d_negative_i [DIVIDE_STAGES+1];
-  logic        d_negative_q [DIVIDE_STAGES+1];
-  logic [15:0] d_wsum [DIVIDE_STAGES+1];
-  logic        d_zero [DIVIDE_STAGES+1];
-  logic [6:0]  d_side [DIVIDE_STAGES+1];
+  // Stage s brings down dividend bit 16 - s: the magnitude's bits 6..0 in stages 0 to 6, zeros after them.
+  logic        d_valid [QUOTIENT_BITS+1];
+  logic [15:0] d_remainder_i [QUOTIENT_BITS+1];
+  logic [15:0] d_remainder_q [QUOTIENT_BITS+1];
+  logic [6:0]  d_low_i [7];
+  logic [6:0]  d_low_q [7];
+  logic        d_clamp_i [QUOTIENT_BITS+1];
+  logic        d_clamp_q [QUOTIENT_BITS+1];
+  logic        d_negative_i [QUOTIENT_BITS+1];
+  logic        d_negative_q [QUOTIENT_BITS+1];
+  logic [15:0] d_wsum [QUOTIENT_BITS+1];
+  logic        d_zero [QUOTIENT_BITS+1];
+  logic [6:0]  d_side [QUOTIENT_BITS+1];
 
   assign d_valid[0] = c_valid;
   assign d_remainder_i[0] = c_remainder_i;
   assign d_remainder_q[0] = c_remainder_q;
-  assign d_quotient_i[0] = '0;
-  assign d_quotient_q[0] = '0;
   assign d_low_i[0] = c_low_i;
   assign d_low_q[0] = c_low_q;
   assign d_clamp_i[0] = c_clamp_i;
@@ -168,35 +161,48 @@ module mud_normalize (
   assign d_zero[0] = c_zero;
   assign d_side[0] = c_side;
 
-  for (genvar s = 0; s < DIVIDE_STAGES; s++) begin : g_divide
-    localparam int FIRST_BIT = QUOTIENT_BITS - 1 - STEPS_PER_STAGE * s;
-    localparam int SECOND_BIT = FIRST_BIT - 1;
+  for (genvar s = 0; s < QUOTIENT_BITS; s++) begin : g_divide
+    logic [s:0]  quotient_i;    // quotient bits 16 down to 16 - s
+    logic [s:0]  quotient_q;
+    logic        next_i;
+    logic        next_q;
+    logic [16:0] step_i;
+    logic [16:0] step_q;
 
-    logic [16:0] first_i;
-    logic [16:0] first_q;
-    logic [15:0] remainder_i;
-    logic [15:0] remainder_q;
-    logic [16:0] quotient_i;
-    logic [16:0] quotient_q;
+    if (s < 7) begin : g_magnitude
+      assign next_i = d_low_i[s][6-s];
+      assign next_q = d_low_q[s][6-s];
+    end else begin : g_scale
+      assign next_i = 1'b0;
+      assign next_q = 1'b0;
+    end
 
-    assign first_i = divide_step(d_remainder_i[s], dividend_bit(d_low_i[s], FIRST_BIT), d_wsum[s]);
-    assign first_q = divide_step(d_remainder_q[s], dividend_bit(d_low_q[s], FIRST_BIT), d_wsum[s]);
+    if (s < 6) begin : g_low
+      always_ff @(posedge clk) begin
+        if (advance) begin
+          d_low_i[s+1] <= d_low_i[s];
+          d_low_q[s+1] <= d_low_q[s];
+        end
+      end
+    end
 
-    if (SECOND_BIT >= 0) begin : g_second
-      logic [16:0] second_i;
-      logic [16:0] second_q;
+    assign step_i = divide_one(d_remainder_i[s], next_i, d_wsum[s]);
+    assign step_q = divide_one(d_remainder_q[s], next_q, d_wsum[s]);
 
-      assign second_i = divide_step(first_i[15:0], dividend_bit(d_low_i[s], SECOND_BIT), d_wsum[s]);
-      assign second_q = divide_step(first_q[15:0], dividend_bit(d_low_q[s], SECOND_BIT), d_wsum[s]);
-      assign remainder_i = second_i[15:0];
-      assign remainder_q = second_q[15:0];
-      assign quotient_i = {d_quotient_i[s][14:0], first_i[16], second_i[16]};
-      assign quotient_q = {d_quotient_q[s][14:0], first_q[16], second_q[16]};
-    end else begin : g_last
-      assign remainder_i = first_i[15:0];
-      assign remainder_q = first_q[15:0];
-      assign quotient_i = {d_quotient_i[s][15:0], first_i[16]};
-      assign quotient_q = {d_quotient_q[s][15:0], first_q[16]};
+    if (s == 0) begin : g_first
+      always_ff @(posedge clk) begin
+        if (advance) begin
+          quotient_i <= step_i[16];
+          quotient_q <= step_q[16];
+        end
+      end
+    end else begin : g_next
+      always_ff @(posedge clk) begin
+        if (advance) begin
+          quotient_i <= {g_divide[s-1].quotient_i, step_i[16]};
+          quotient_q <= {g_divide[s-1].quotient_q, step_q[16]};
+        end
+      end
     end
 
     always_ff @(posedge clk) begin
@@ -209,12 +215,8 @@ module mud_normalize (
 
     always_ff @(posedge clk) begin
       if (advance) begin
-        d_remainder_i[s+1] <= remainder_i;
-        d_remainder_q[s+1] <= remainder_q;
-        d_quotient_i[s+1] <= quotient_i;
-        d_quotient_q[s+1] <= quotient_q;
-        d_low_i[s+1] <= d_low_i[s];
-        d_low_q[s+1] <= d_low_q[s];
+        d_remainder_i[s+1] <= step_i[15:0];
+        d_remainder_q[s+1] <= step_q[15:0];
         d_clamp_i[s+1] <= d_clamp_i[s];
         d_clamp_q[s+1] <= d_clamp_q[s];
         d_negative_i[s+1] <= d_negative_i[s];
@@ -230,23 +232,25 @@ module mud_normalize (
   logic [16:0] magnitude_i;
   logic [16:0] magnitude_q;
 
-  assign magnitude_i = d_clamp_i[DIVIDE_STAGES] ? QUOTIENT_MAX : d_quotient_i[DIVIDE_STAGES];
-  assign magnitude_q = d_clamp_q[DIVIDE_STAGES] ? QUOTIENT_MAX : d_quotient_q[DIVIDE_STAGES];
+  assign magnitude_i = d_clamp_i[QUOTIENT_BITS] ? QUOTIENT_MAX : g_divide[QUOTIENT_BITS-1].quotient_i;
+  assign magnitude_q = d_clamp_q[QUOTIENT_BITS] ? QUOTIENT_MAX : g_divide[QUOTIENT_BITS-1].quotient_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else if (advance) begin
-      out_valid <= d_valid[DIVIDE_STAGES];
+      out_valid <= d_valid[QUOTIENT_BITS];
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      out_i <= d_negative_i[DIVIDE_STAGES] ? -{1'b0, magnitude_i} : {1'b0, magnitude_i};
-      out_q <= d_negative_q[DIVIDE_STAGES] ? -{1'b0, magnitude_q} : {1'b0, magnitude_q};
-      out_zero <= d_zero[DIVIDE_STAGES];
-      out_side <= d_side[DIVIDE_STAGES];
+      out_i <= d_negative_i[QUOTIENT_BITS] ? -{1'b0, magnitude_i} : {1'b0, magnitude_i};
+      out_q <= d_negative_q[QUOTIENT_BITS] ? -{1'b0, magnitude_q} : {1'b0, magnitude_q};
+      out_magnitude_i <= magnitude_i;
+      out_magnitude_q <= magnitude_q;
+      out_zero <= d_zero[QUOTIENT_BITS];
+      out_side <= d_side[QUOTIENT_BITS];
     end
   end
 

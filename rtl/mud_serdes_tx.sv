@@ -64,6 +64,7 @@ module mud_serdes_tx (
 
   // ROOM CHECK
   // A subcarrier is taken only if all its words fit, header included, so the link carries whole subcarriers.
+  // The fill count is one cycle old, so it is taken as one word fuller than it was.
   logic [4:0] write_pointer;
   logic [4:0] used;
   logic       room;
@@ -73,8 +74,7 @@ module mud_serdes_tx (
   logic       accept;
   logic [63:0] low_half;
 
-  assign used = write_pointer - read_pointer_core;
-  assign room = beat_sos ? (used <= 5'(DEPTH - 5)) : (used <= 5'(DEPTH - 4));
+  assign room = beat_sos ? (used <= 5'(DEPTH - 6)) : (used <= 5'(DEPTH - 5));
   assign start = beat_valid && beat_index == 3'd0;
   assign accept = start && room && (!discard || beat_sos);
 
@@ -88,10 +88,12 @@ module mud_serdes_tx (
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       write_pointer <= '0;
+      used <= '0;
       discard <= 1'b1;
       taking <= 1'b0;
       overflow <= 1'b0;
     end else begin
+      used <= write_pointer - read_pointer_core;
       overflow <= start && !room && !discard;
       if (start) begin
         taking <= accept;
@@ -111,8 +113,27 @@ module mud_serdes_tx (
     if (beat_valid && !beat_index[0]) begin
       low_half <= beat_data;
     end
-    if (write) begin
-      storage[write_pointer[3:0]] <= write_word;
+  end
+
+  // WRITE REGISTER
+  // The storage is written one cycle after the word is formed, at the same edge that publishes the pointer.
+  logic         stored_write;
+  logic [3:0]   stored_address;
+  logic [129:0] stored_word;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      stored_write <= 1'b0;
+    end else begin
+      stored_write <= write;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    stored_address <= write_pointer[3:0];
+    stored_word <= write_word;
+    if (stored_write) begin
+      storage[stored_address] <= stored_word;
     end
   end
 

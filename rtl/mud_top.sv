@@ -69,7 +69,9 @@ module mud_top (
   // TEST
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [19:0]  scan_in,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [19:0]  scan_in,         // bits 16 to 19 are stitched after placement
+  // verilator lint_on UNUSEDSIGNAL
   output logic [19:0]  scan_out
 );
 
@@ -121,6 +123,19 @@ module mud_top (
     .test_mode(test_mode),
     .rst_n    (tx_link_rst_n)
   );
+
+  // ---------------------------------------------------------------- STRAPS
+
+  // The straps are static, so they are sampled every cycle to keep their port timing off the core paths.
+  logic head;
+  logic tail;
+  logic chip;
+
+  always_ff @(posedge core_clk) begin
+    head <= chain_head;
+    tail <= chain_tail;
+    chip <= chip_index;
+  end
 
   // ---------------------------------------------------------------- FFT STREAMS
 
@@ -252,8 +267,8 @@ module mud_top (
   mud_chain_source u_chain_source (
     .clk            (core_clk),
     .rst_n          (core_rst_sync_n),
-    .chain_head     (chain_head),
-    .chip_index     (chip_index),
+    .chain_head     (head),
+    .chip_index     (chip),
     .beat_valid     (deskew_valid),
     .beat_ready     (deskew_ready),
     .beat_data      (deskew_data),
@@ -289,7 +304,7 @@ module mud_top (
     mud_node u_node (
       .core_clk       (core_clk),
       .core_rst_n     (core_rst_n),
-      .node_id        ({chip_index, k[1:0]}),
+      .node_id        ({chip, k[1:0]}),
       .scan_en        (scan_en),
       .test_mode      (test_mode),
       .scan_in        (scan_chain[k]),
@@ -341,8 +356,8 @@ module mud_top (
   mud_chain_sink u_chain_sink (
     .clk            (core_clk),
     .rst_n          (core_rst_sync_n),
-    .chain_tail     (chain_tail),
-    .chip_index     (chip_index),
+    .chain_tail     (tail),
+    .chip_index     (chip),
     .chain_valid    (chain_valid[4]),
     .chain_ready    (chain_ready[4]),
     .chain_data     (chain_data[4]),
@@ -391,6 +406,8 @@ module mud_top (
   logic        norm_out_valid;
   logic [17:0] norm_out_i;
   logic [17:0] norm_out_q;
+  logic [16:0] norm_out_magnitude_i;
+  logic [16:0] norm_out_magnitude_q;
   logic        norm_out_zero;
   logic [6:0]  norm_out_side;
   logic        wsum_zero_event;
@@ -405,33 +422,37 @@ module mud_top (
   assign pipe_advance = !demap_valid || llr_slice_ready;
 
   mud_normalize u_normalize (
-    .clk      (core_clk),
-    .rst_n    (core_rst_sync_n),
-    .advance  (pipe_advance),
-    .in_valid (norm_in_valid),
-    .in_data  (norm_in_data),
-    .in_side  ({norm_in_user, norm_in_modulation, norm_in_last}),
-    .out_valid(norm_out_valid),
-    .out_i    (norm_out_i),
-    .out_q    (norm_out_q),
-    .out_zero (norm_out_zero),
-    .out_side (norm_out_side),
-    .wsum_zero(wsum_zero_event)
+    .clk            (core_clk),
+    .rst_n          (core_rst_sync_n),
+    .advance        (pipe_advance),
+    .in_valid       (norm_in_valid),
+    .in_data        (norm_in_data),
+    .in_side        ({norm_in_user, norm_in_modulation, norm_in_last}),
+    .out_valid      (norm_out_valid),
+    .out_i          (norm_out_i),
+    .out_q          (norm_out_q),
+    .out_magnitude_i(norm_out_magnitude_i),
+    .out_magnitude_q(norm_out_magnitude_q),
+    .out_zero       (norm_out_zero),
+    .out_side       (norm_out_side),
+    .wsum_zero      (wsum_zero_event)
   );
 
   mud_demap u_demap (
-    .clk          (core_clk),
-    .rst_n        (core_rst_sync_n),
-    .advance      (pipe_advance),
-    .in_valid     (norm_out_valid),
-    .in_i         (norm_out_i),
-    .in_q         (norm_out_q),
-    .in_zero      (norm_out_zero),
-    .in_modulation(norm_out_side[3:1]),
-    .in_side      ({norm_out_side[6:4], norm_out_side[0]}),
-    .out_valid    (demap_valid),
-    .out_llr      (demap_llr),
-    .out_side     (demap_side)
+    .clk           (core_clk),
+    .rst_n         (core_rst_sync_n),
+    .advance       (pipe_advance),
+    .in_valid      (norm_out_valid),
+    .in_i          (norm_out_i),
+    .in_q          (norm_out_q),
+    .in_magnitude_i(norm_out_magnitude_i),
+    .in_magnitude_q(norm_out_magnitude_q),
+    .in_zero       (norm_out_zero),
+    .in_modulation (norm_out_side[3:1]),
+    .in_side       ({norm_out_side[6:4], norm_out_side[0]}),
+    .out_valid     (demap_valid),
+    .out_llr       (demap_llr),
+    .out_side      (demap_side)
   );
 
   mud_axis_slice #(
