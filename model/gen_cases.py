@@ -27,6 +27,7 @@ class NodeCase:
         self.coef = coef
         self.chain_in = chain_in
         self.workload = workload
+        self.steady = None
 
 
 class TopCase:
@@ -109,7 +110,8 @@ def standard_chain(scenario, plans, upstream, chip, extras=None):
         items.append((marker_unit(plans[j].slot), 0, 0))
         items += [(u, 0, 0) for u in data[:split]]
         if j + 1 < len(plans):
-            items += gated_units(slot_configs(scenario, j + 1, chip, extras.get(j + 1, ())), 4, after_marker(plans, j))
+            configs = slot_configs(scenario, j + 1, chip, extras.get(j + 1, ()))
+            items += gated_units(configs, 4, after_marker(plans, j))
         items += [(u, 0, 0) for u in data[split:]]
     return lines_from_items(items)
 
@@ -166,23 +168,24 @@ def node_config():
 
 
 def node_join():
-    """Chain alignment: void only, chain later (held), stale chain data (earlier, dropped), a slot start
-    missing on the chain, and a repeated chain slot start (late)."""
+    """Chain alignment: data before any marker, voids only, chain later (held), stale chain data (earlier),
+    a slot start missing on the chain, and a repeated chain slot start (late). Every discard takes a waiting
+    local subcarrier with it, so a slot that loses its alignment goes out alone."""
     plans = [SlotPlan(s, 50, 50, 1) for s in range(6)]
     scenario = Scenario(106, [0, 1], plans)
     up = [scenario.partial_sums([0], j) for j in range(6)]
-    stale = [ChainUnit('data', unit.words, False) for unit in scenario.partial_sums([0], 3)[5:9]]
+    stale = [ChainUnit('data', unit.words, False) for unit in scenario.partial_sums([0], 3)[5:7]]
     void = ChainUnit('void', [0])
-    items = gated_units(slot_configs(scenario, 0, 0), 0, 0)
+    items = [(u, 0, 0) for u in up[1][3:5]]
+    items += gated_units(slot_configs(scenario, 0, 0), 0, 0)
     items += [(void, 0, 0)] * 4
     items += gated_units(slot_configs(scenario, 1, 0), 4, after_marker(plans, 0))
     items += gated_units(slot_configs(scenario, 2, 0), 4, after_marker(plans, 1))
     items += [(marker_unit(2), 0, 0)] + [(u, 0, 0) for u in up[2][:3]]
     items += gated_units(slot_configs(scenario, 3, 0), 4, after_marker(plans, 2))
     items += [(u, 0, 0) for u in up[2][3:] + stale]
-    items += [(marker_unit(3), 0, 0)] + [(u, 0, 0) for u in up[3][:3]]
+    items += [(marker_unit(3), 0, 0)] + [(u, 0, 0) for u in up[3]]
     items += gated_units(slot_configs(scenario, 4, 0), 4, after_marker(plans, 3))
-    items += [(u, 0, 0) for u in up[3][3:]]
     items += [(marker_unit(4), 0, 0)] + [(u, 0, 0) for u in up[4][1:]]
     items += gated_units(slot_configs(scenario, 5, 0), 4, after_marker(plans, 4))
     items += [(marker_unit(5), 0, 0)] + [(u, 0, 0) for u in up[5][:3]]
@@ -192,11 +195,38 @@ def node_join():
 
 
 def node_workload():
-    plans = [SlotPlan(8, 60, 64, 2)]
+    """Three slots (numbers wrap from 15 to 0) of two 72-subcarrier symbols at a mid-chain node. The last
+    three chain subcarriers are held without voids until everything ahead has left, for the hop figure."""
+    plans = [SlotPlan(15, 60, 62, 2), SlotPlan(0, 60, 62, 2, modulation=[4] * 8), SlotPlan(1, 60, 62, 2)]
     scenario = Scenario(107, [0, 1, 2, 3], plans)
-    chain = standard_chain(scenario, plans, [0, 1, 2], 0)
-    return NodeCase('node_workload', 3, plans, scenario.fft_lines(3), node_coef_lines(scenario, 3), chain,
+    extras = {0: [scenario.config(0, 6), RESERVED_TYPE2], 1: [RESERVED_TYPE3], 2: [scenario.config(2, 5)]}
+    chain = standard_chain(scenario, plans, [0, 1, 2], 0, extras)
+    total = sum(p.total() for p in plans)
+    starts = [n for n, line in enumerate(chain)
+              if line.payload[0] in (0, 1) and (n == 0 or chain[n - 1].payload[1])]
+    for n in starts[-3:]:
+        subcarrier = starts.index(n)
+        gate_line(chain, n, 6, subcarrier * USERS + len(plans))
+    assert len(starts) == total
+    case = NodeCase('node_workload', 3, plans, scenario.fft_lines(3), node_coef_lines(scenario, 3), chain,
                     workload=True)
+    case.steady = (plans[0].total() + 8, plans[0].total() + plans[1].subcarriers() - 9)
+    return case
+
+
+def node_short(name, seed):
+    plans = [SlotPlan(seed % 16, 90, 90, 2)]
+    scenario = Scenario(seed, [0, 1, 2], plans)
+    chain = standard_chain(scenario, plans, [0, 1], 0)
+    return NodeCase(name, 2, plans, scenario.fft_lines(2), node_coef_lines(scenario, 2), chain)
+
+
+def node_short_a():
+    return node_short('node_short_a', 108)
+
+
+def node_short_b():
+    return node_short('node_short_b', 109)
 
 
 # TOP CASES
@@ -340,7 +370,7 @@ def write_node(root, case, data_out, config_out):
     folder = os.path.join(root, case.name)
     os.makedirs(folder)
     subcarriers = sum(p.total() for p in case.plans)
-    first, last = steady(subcarriers)
+    first, last = case.steady or steady(subcarriers)
     header = [1, case.node_id, len(case.fft), len(case.coef), len(case.chain_in), len(data_out), len(config_out),
               int(case.workload), subcarriers, first, last]
     write_file(folder, 'header.hex', header_rows(header), 8)
@@ -377,7 +407,8 @@ def main():
     parser.add_argument('--only', default=None, help='generate only the cases whose names contain this text')
     args = parser.parse_args()
 
-    node_cases = [node_basic, node_dr4, node_range_grow, node_range_move, node_config, node_join, node_workload]
+    node_cases = [node_basic, node_dr4, node_range_grow, node_range_move, node_config, node_join, node_workload,
+                  node_short_a, node_short_b]
     top_builders = [top_pair, top_dr5, top_short, top_alone, top_workload]
 
     if args.only is None and os.path.isdir(args.out):
@@ -385,27 +416,25 @@ def main():
     os.makedirs(args.out, exist_ok=True)
 
     for build in node_cases:
-        case = build()
-        if args.only and args.only not in case.name:
+        if args.only and args.only not in build.__name__:
             continue
+        case = build()
         data_out, config_out = run_node(case)
         write_node(args.out, case, data_out, config_out)
         print("%-18s %5d data lines, %3d configuration lines" % (case.name, len(data_out), len(config_out)))
 
     for build in top_builders:
+        if args.only and args.only not in build.__name__:
+            continue
         built = build()
         cases = built if isinstance(built, tuple) else (built,)
         upstream = None
         for case in cases:
             if not case.chain_head:
                 attach_upstream(case, upstream)
-            if args.only and args.only not in case.name and case.chain_tail:
-                continue
             llr, tx, status = run_top(case)
             llr_alone = [] if case.chain_head else run_top(case, alone=True)[0]
             upstream = tx
-            if args.only and args.only not in case.name:
-                continue
             write_top(args.out, case, llr, tx, status, llr_alone)
             print("%-18s %5d LLR lines, %4d SerDes words, status %02x" % (case.name, len(llr), len(tx), status))
 

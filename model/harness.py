@@ -7,6 +7,8 @@ from model import top
 NODE_CAPACITY = 10
 # Chain units a receiving port can hold.
 PORT_UNITS = 2
+# Node gate source that holds a chain line without void fill (the bench's chain hop measurement).
+HOLD_WITHOUT_VOIDS = 6
 
 
 class BeatAssembler:
@@ -111,6 +113,7 @@ class NodeBench:
             3: lambda: self.counters.get('coef'),
             4: lambda: self.counters.get('data_out'),
             5: lambda: self.counters.get('config_out'),
+            6: lambda: self.counters.get('data_out'),
         })
         self.data_out = []
         self.config_out = []
@@ -133,7 +136,10 @@ class NodeBench:
     def void_fill(self):
         if not self.node.chain_in.at_boundary() or not self.node.chain_in.has_room():
             return []
-        if self.chain.done() or not self.counters.gate_open(self.case.chain_in[self.chain.index]):
+        if self.chain.done():
+            return [Action('idle', lambda: self.node.chain_in.push((KIND_VOID, 1, 0)), 'void')]
+        line = self.case.chain_in[self.chain.index]
+        if line.source != HOLD_WITHOUT_VOIDS and not self.counters.gate_open(line):
             return [Action('idle', lambda: self.node.chain_in.push((KIND_VOID, 1, 0)), 'void')]
         return []
 
@@ -215,7 +221,8 @@ class TopBench:
 
     def done(self):
         drivers = all(d.done() for d in self.ffts + [self.coef, self.rx])
-        return drivers and all(n.done() for n in self.nodes) and self.source.done(self.deskew) and not self.sink_in.units
+        nodes = all(n.done() for n in self.nodes)
+        return drivers and nodes and self.source.done(self.deskew) and not self.sink_in.units
 
     def describe(self):
         parts = [d.describe() for d in self.ffts + [self.coef, self.rx]]

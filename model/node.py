@@ -448,10 +448,15 @@ class ChainJoin:
             self.count('alone against void')
             return True, self.output_local(local, None)
 
+        # A discarded chain subcarrier counts as a void: a complete local subcarrier leaves with it.
         if not self.chain_known or self.chain_drop:
             chain_queue.pop(0)
             self.count('chain discarded, dropping' if self.chain_known else 'chain discarded, slot unknown')
-            return True, []
+            if local is None:
+                return True, []
+            local_queue.pop(0)
+            self.count('alone against discard')
+            return True, self.output_local(local, None)
         if local is None:
             return False, []
         if slot_later(self.chain_slot, local.slot):
@@ -466,8 +471,10 @@ class ChainJoin:
             else:
                 self.count('chain slot start missing, dropped')
             chain_queue.pop(0)
+            local_queue.pop(0)
             self.chain_drop = True
-            return True, []
+            self.count('alone against discard')
+            return True, self.output_local(local, None)
         chain_queue.pop(0)
         local_queue.pop(0)
         self.count('added')

@@ -27,7 +27,7 @@ class Counters:
     def gate_open(self, line):
         if line.source == 0:
             return True
-        if line.source == 6:
+        if line.source == 6 and self.status is not None:
             return bool(self.status(line.count))
         return self.sources[line.source]() >= line.count
 

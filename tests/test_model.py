@@ -1,4 +1,5 @@
 import os
+import subprocess
 import sys
 
 import numpy as np
@@ -134,3 +135,18 @@ def test_entry_packing_and_memory_map():
     assert max(rows) <= 251
     cells = {store_location(p, w) for p in range(137) for w in range(44)}
     assert len(cells) == 137 * 44
+
+
+# GENERATED CASES
+
+def test_committed_cases_match_the_model(tmp_path):
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    subprocess.run([sys.executable, os.path.join(root, 'model', 'gen_cases.py'), '--out', str(tmp_path),
+                    '--only', 'dr'], check=True, capture_output=True)
+    folders = sorted(os.listdir(tmp_path))
+    assert folders == ['node_dr4', 'top_dr5_head', 'top_dr5_tail']
+    for folder in folders:
+        for name in sorted(os.listdir(tmp_path / folder)):
+            kept = os.path.join(root, 'tests', 'cases', folder, name)
+            with open(tmp_path / folder / name) as new, open(kept) as old:
+                assert new.read() == old.read(), "tests/cases/%s/%s differs from the model" % (folder, name)
