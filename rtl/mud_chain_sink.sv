@@ -128,7 +128,8 @@ module mud_chain_sink
   assign norm_data = head_data;
   assign norm_user = user;
   assign norm_modulation = modulation_now[3*user +: 3];
-  assign norm_last = {1'b0, user} == users_now - 4'd1;
+  // A user count above 8 sends all eight users.
+  assign norm_last = user == 3'd7 || {1'b0, user} == users_now - 4'd1;
 
   // TO THE SERDES
   always_ff @(posedge clk) begin

@@ -306,10 +306,13 @@ module mud_deskew (
     end
   end
 
+  // The flags are taken only when a read issues, that is, behind the synchronized write pointer.
   always_ff @(posedge core_clk) begin
-    memory_read_address <= read_pointer[6:0];
-    request_beat <= issue_beat;
-    request_flags <= issue_flags;
+    if (issue) begin
+      memory_read_address <= read_pointer[6:0];
+      request_beat <= issue_beat;
+      request_flags <= issue_flags;
+    end
     data_beat <= request_beat;
     data_flags <= request_flags;
     held_beat <= data_beat;
