@@ -161,6 +161,8 @@ module mud_node_tb;
   bit     pair_full [0:255];
   bit     pair_swept [0:255];
   bit     fft_symbol_start;
+  int     last_symbol_line;   // first FFT line of the last data symbol on offer
+  int     last_symbol_until;  // its last subcarrier, counted as output subcarriers
 
   // REPORTING
   function automatic void fail(string message);
@@ -290,6 +292,8 @@ module mud_node_tb;
     coef_pair = 0;
     coef_word = 0;
     fft_symbol_start = 1'b1;
+    last_symbol_line = -1;
+    last_symbol_until = -1;
     for (int p = 0; p < 256; p++) begin
       pair_full[p] = 1'b0;
       pair_swept[p] = 1'b0;
@@ -381,8 +385,10 @@ module mud_node_tb;
   endfunction
 
   // COEFFICIENT WRITE HOLD
-  // A word of a FULL pair may move only after a last data symbol has begun, since only such a
-  // symbol's loads empty a pair.
+  // Only the loads of a last data symbol empty a pair, so the third word of a FULL pair may move only
+  // after such a symbol has been offered, or while one is still in progress when the pair fills. The
+  // first two words may wait in the store's input buffer. Local subcarriers leave in FFT order, one
+  // output subcarrier each, which tells when a symbol is done.
   function automatic void note_coef_word(logic [63:0] data, logic last);
     if (coef_header_next) begin
       coef_pair = int'(data[7:0]);
@@ -390,12 +396,12 @@ module mud_node_tb;
       coef_header_next = last;
       return;
     end
-    if (coef_word == 0 && pair_full[coef_pair] && !pair_swept[coef_pair])
-      fail($sformatf("word of pair %0d accepted while the pair is FULL and no last data symbol has begun", coef_pair));
+    if (coef_word == 2 && pair_full[coef_pair] && !pair_swept[coef_pair])
+      fail($sformatf("third word of pair %0d accepted while the pair is FULL and no last data symbol has begun", coef_pair));
     coef_word++;
     if (coef_word == ENTRY_WORDS) begin
       pair_full[coef_pair] = 1'b1;
-      pair_swept[coef_pair] = 1'b0;
+      pair_swept[coef_pair] = out_subcarriers <= last_symbol_until;
       coef_word = 0;
       coef_pair++;
     end
@@ -429,6 +435,19 @@ module mud_node_tb;
       reset_seen = 1'b1;
     if (core_rst_n && edges_since_release < 1000)
       edges_since_release++;
+
+    // a last data symbol on offer may empty every pair, until its last subcarrier has left
+    if (fft_tvalid && fft_symbol_start && fft_tuser[1] && !fresh && last_symbol_line != fft_next) begin
+      last_symbol_line = fft_next;
+      for (int p = 0; p < 256; p++)
+        pair_swept[p] = 1'b1;
+      for (int line = fft_next; line < fft_count; line++)
+        if (fft_line[line][64]) begin
+          if (line / 4 > last_symbol_until)
+            last_symbol_until = line / 4;
+          break;
+        end
+    end
 
     // transfers at this edge
     fft_moved = core_rst_n && fft_tvalid && fft_tready;
@@ -472,11 +491,6 @@ module mud_node_tb;
     end
     if (core_rst_n && chain_out_valid && chain_out_ready)
       check_output(chain_out_kind, chain_out_last, chain_out_data);
-
-    // a last data symbol about to begin lets held words of FULL pairs move
-    if (fft_tvalid && fft_symbol_start && fft_tuser[1])
-      for (int p = 0; p < 256; p++)
-        pair_swept[p] = 1'b1;
 
     // next FFT beat
     if (fft_tvalid && !fft_moved && !fresh) begin
@@ -679,6 +693,7 @@ module mud_node_tb;
   // Each case of the list is played after a reset of its own.
   task automatic run_play();
     for (int i = 0; i < list_size(case_list); i++) begin
+      #0.2;
       hold_reset(30.0, list_item(case_list, i));
       wait_case_done();
     end
@@ -703,7 +718,7 @@ module mud_node_tb;
     hold_reset(24.0, list_item(case_list, 0));
     for (int i = 1; i < count; i++) begin
       wait_cycles(200 + below(1500));
-      #(below(700) / 1000.0);
+      #(0.05 + below(600) / 1000.0);
       $display("reset in mid-traffic at cycle %0d", cycle);
       hold_reset(24.0, list_item(case_list, i));
     end
