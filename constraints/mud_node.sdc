@@ -64,10 +64,13 @@ set_input_delay {*}$outside -min 0 $stream_inputs
 set_output_delay {*}$outside -max [expr {$stream_share * $core_period}] $stream_outputs
 set_output_delay {*}$outside -min 0 $stream_outputs
 
-# Node identity and test controls
-set control_inputs [get_ports {node_id* scan_en test_mode}]
-set_input_delay {*}$outside -max [expr {0.50 * $core_period}] $control_inputs
-set_input_delay {*}$outside -min 0 $control_inputs
+# Node identity
+set_input_delay {*}$outside -max [expr {0.50 * $core_period}] [get_ports node_id*]
+set_input_delay {*}$outside -min 0 [get_ports node_id*]
+
+# Test controls
+# They are static in mission mode and change between shift cycles, so their trees get the whole cycle.
+set_input_delay {*}$outside 0 [get_ports {scan_en test_mode}]
 
 # CORE RESET
 # Its release is timed from the synchronizer's last stage.

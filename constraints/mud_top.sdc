@@ -82,9 +82,13 @@ set serdes_outputs [get_ports serdes_tx_*]
 set_output_delay -clock link_tx_clk -max [expr {0.40 * $link_period}] $serdes_outputs
 set_output_delay -clock link_tx_clk -min 0 $serdes_outputs
 
-# Straps, status and test ports of the core domain
+# Test controls
+# They are static in mission mode and change between shift cycles, so their trees get the whole cycle.
+set_input_delay {*}$core_outside 0 [get_ports {scan_en test_mode}]
+
+# Straps, status and scan ports of the core domain
 # Scan chains 0 to 17 shift in core_clk, 18 in link_rx_clk and 19 in link_tx_clk.
-set core_inputs [get_ports {chain_head chain_tail chip_index scan_en test_mode}]
+set core_inputs [get_ports {chain_head chain_tail chip_index}]
 set core_outputs [get_ports status_*]
 for {set chain 0} {$chain < 18} {incr chain} {
   lappend core_inputs [get_ports "scan_in\[$chain\]"]

@@ -1,0 +1,137 @@
+# BLOCKS
+# Nodes and deskew SRAMs are found by their masters and taken in name order, which is chain order.
+set block [ord::get_db_block]
+proc instances_of {master_name} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend names [$inst getName]
+    }
+  }
+  lmap name [lsort -dictionary $names] { [ord::get_db_block] findInst $name }
+}
+set nodes [instances_of mud_node]
+set srams [instances_of [lindex $block_srams 0]]
+set node_master [[lindex $nodes 0] getMaster]
+set node_width [ord::dbu_to_microns [$node_master getWidth]]
+set node_height [ord::dbu_to_microns [$node_master getHeight]]
+set sram_master [[lindex $srams 0] getMaster]
+set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
+set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
+
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $platform_site]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set row_height [ord::dbu_to_microns [$site getHeight]]
+
+# Block origins stay on the 0.048 um grid of M4 and M5, so that the pins of every block sit on tracks.
+proc grid_down {value} {
+  expr {floor($value / 0.048 + 1e-6) * 0.048}
+}
+proc grid_up {value} {
+  expr {ceil($value / 0.048 - 1e-6) * 0.048}
+}
+
+# OUTLINE
+# The row of nodes sets the width; the south strip takes what the 3:1 height leaves below the nodes.
+set width [expr {ceil(($block_west_strip + 4 * ($block_gap + $node_width) + $block_east_strip) / (8 * $site_width)) * 8 * $site_width}]
+set height [expr {round($width / $block_aspect / (8 * $row_height)) * 8 * $row_height}]
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $platform_site
+source [file join $platform_dir openRoad make_tracks.tcl]
+
+# NODES
+# West to east in chain order, 12 um apart and 12 um below the north edge
+set node_pitch [grid_down [expr {$node_width + $block_gap}]]
+set node_x [grid_up [expr {$block_west_strip + $block_gap}]]
+set node_y [grid_up [expr {$height - $block_gap - $node_height}]]
+foreach inst $nodes {
+  place_macro -macro_name [$inst getName] -location [list $node_x $node_y] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+  set node_x [expr {$node_x + $node_pitch}]
+}
+set nodes_east [expr {$node_x - $node_pitch + $node_width}]
+set south_strip [expr {$node_y - $block_gap}]
+puts [format "floorplan: %.3f x %.3f um, nodes at y %.3f, south strip %.2f um, u_node3 ends at %.3f um" \
+  $width $height $node_y $south_strip $nodes_east]
+
+# DESKEW COLUMN
+# Stacked down from the north edge on the west edge, pins towards the strip's logic
+set y $height
+foreach inst $srams {
+  set y [grid_down [expr {$y - $sram_height}]]
+  place_macro -macro_name [$inst getName] -location [list 0 $y] -orientation MY -exact
+  $inst setPlacementStatus FIRM
+}
+set deskew_bottom $y
+
+# KEEP-OUT
+# The aging and process monitor's corner takes no cells and no wires on M1 to M7.
+set keepout_x [expr {$width - $block_keepout}]
+set keepout_y [expr {$height - $block_keepout}]
+create_blockage -region [list $keepout_x $keepout_y $width $height]
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    [ord::microns_to_dbu $keepout_x] [ord::microns_to_dbu $keepout_y] \
+    [ord::microns_to_dbu $width] [ord::microns_to_dbu $height]
+}
+
+# CHANNELS
+# Only the strips hold top logic. A soft blockage over the row of nodes keeps the placer out of the
+# channels and leaves room for the buffers that repair puts on the wires across them.
+create_blockage -soft -region [list $block_west_strip $south_strip [expr {$width - $block_east_strip}] $height]
+
+tapcell -distance $block_tap_distance -tapcell_master $platform_tap -endcap_master $platform_tap \
+  -halo_width_x $block_macro_halo -halo_width_y $block_macro_halo
+
+# POWER GRID
+# Rails and M5 and M6 straps under the strips' cells, a mesh on M8 and M9 over the die, and M7 straps
+# over each node that reach down to its M6 pins.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+define_pdn_grid -name core
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+define_pdn_grid -name nodes -macro -cells mud_node
+add_pdn_stripe -grid nodes -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
+add_pdn_connect -grid nodes -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid nodes -layers {M7 M8}
+define_pdn_grid -name srams -macro -cells $block_srams -halo [lrepeat 4 $block_macro_halo]
+add_pdn_connect -grid srams -layers {M4 M5}
+pdngen
+
+# PINS
+# SerDes receive pins on the west edge below the deskew column, SerDes transmit and LLR pins on the east
+# edge below the keep-out, every stream and control on the south edge, each FFT stream under its node.
+place_pin -pin_name core_clk -layer $block_bottom_layer -location [list [expr {$width / 2}] 0] -force_to_die_boundary
+proc port_names {patterns} {
+  lmap port [get_ports $patterns] { get_full_name $port }
+}
+set_io_pin_constraint -region left:0-[expr {$deskew_bottom - $block_macro_halo}] \
+  -pin_names [port_names {serdes_rx_* link_rx_clk link_rx_rst_n}]
+set_io_pin_constraint -region right:0-[expr {$keepout_y - $block_gap}] \
+  -pin_names [port_names {serdes_tx_* link_tx_clk link_tx_rst_n llr_*}]
+set node_x [grid_up [expr {$block_west_strip + $block_gap}]]
+foreach inst $nodes {
+  set stream fft[lsearch $nodes $inst]_*
+  set_io_pin_constraint -region bottom:$node_x-[expr {$node_x + $node_width}] -pin_names [port_names $stream]
+  set node_x [expr {$node_x + $node_pitch}]
+}
+set_io_pin_constraint -region bottom:* \
+  -pin_names [port_names {coef_* core_rst_n chain_head chain_tail chip_index scan_en test_mode scan_in* scan_out* status_*}]
+place_pins -hor_layers $block_side_layer -ver_layers $block_bottom_layer \
+  -exclude top:* -exclude right:$keepout_y-$height
