@@ -108,6 +108,7 @@ module mud_node_tb;
   string   case_list;
   longint  seed;
   int      busy_percent;  // chance that a source offers, or chain_out_ready is high, in a cycle
+  bit      gaps;          // random gaps in a workload case too
   longint  max_cycles;
   longint unsigned prng;
 
@@ -247,7 +248,7 @@ module mud_node_tb;
     chain_count = int'(header[4]);
     data_count = int'(header[5]);
     config_count = int'(header[6]);
-    workload = header[7][0];
+    workload = header[7][0] && !gaps;
     steady_first = int'(header[9]);
     steady_last = int'(header[10]);
     if (fft_count > LINES || coef_count > LINES || chain_count > LINES || data_count > LINES || config_count > LINES)
@@ -778,11 +779,13 @@ module mud_node_tb;
     case_list = "node_short";
     seed = 1;
     busy_percent = 70;
+    gaps = 1'b0;
     max_cycles = 400000;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_list));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("busy=%d", busy_percent));
+    gaps = $test$plusargs("gaps");
     void'($value$plusargs("max_cycles=%d", max_cycles));
     prng = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'h0000_0100_0000_01B3);
     if (prng == 0)
