@@ -1,4 +1,4 @@
-// Complex multiplier of one lane, 16-bit coefficient by 18-bit data, in two register stages.
+// Complex multiplier of one lane, 16-bit coefficient by 18-bit data, three register stages deep.
 module mud_cmac_lane (
   input  logic               clk,
   input  logic signed [15:0] coef_i,
@@ -10,6 +10,23 @@ module mud_cmac_lane (
   output logic signed [34:0] product_q
 );
 
+  // OPERAND REGISTERS
+  // The operands are registered here rather than in the lane array, so that every path of the
+  // multiplier stays inside this module when synthesis builds the lanes apart.
+  logic signed [15:0] operand_coef_i;
+  logic signed [15:0] operand_coef_q;
+  logic               operand_conj;
+  logic signed [17:0] operand_data_i;
+  logic signed [17:0] operand_data_q;
+
+  always_ff @(posedge clk) begin
+    operand_coef_i <= coef_i;
+    operand_coef_q <= coef_q;
+    operand_conj <= conj;
+    operand_data_i <= data_i;
+    operand_data_q <= data_q;
+  end
+
   // DATA HALVES
   // Each data operand is split at bit 9 into an unsigned low half and a signed high half.
   logic signed [9:0] data_i_low;
@@ -17,10 +34,10 @@ module mud_cmac_lane (
   logic signed [8:0] data_i_high;
   logic signed [8:0] data_q_high;
 
-  assign data_i_low = {1'b0, data_i[8:0]};
-  assign data_q_low = {1'b0, data_q[8:0]};
-  assign data_i_high = data_i[17:9];
-  assign data_q_high = data_q[17:9];
+  assign data_i_low = {1'b0, operand_data_i[8:0]};
+  assign data_q_low = {1'b0, operand_data_q[8:0]};
+  assign data_i_high = operand_data_i[17:9];
+  assign data_q_high = operand_data_q[17:9];
 
   // HALF PRODUCTS
   /* verilator lint_off WIDTHEXPAND */
@@ -36,15 +53,15 @@ module mud_cmac_lane (
   logic               negate_qq;
 
   always_ff @(posedge clk) begin
-    ii_low <= coef_i * data_i_low;
-    ii_high <= coef_i * data_i_high;
-    qq_low <= coef_q * data_q_low;
-    qq_high <= coef_q * data_q_high;
-    iq_low <= coef_i * data_q_low;
-    iq_high <= coef_i * data_q_high;
-    qi_low <= coef_q * data_i_low;
-    qi_high <= coef_q * data_i_high;
-    negate_qq <= ~conj;
+    ii_low <= operand_coef_i * data_i_low;
+    ii_high <= operand_coef_i * data_i_high;
+    qq_low <= operand_coef_q * data_q_low;
+    qq_high <= operand_coef_q * data_q_high;
+    iq_low <= operand_coef_i * data_q_low;
+    iq_high <= operand_coef_i * data_q_high;
+    qi_low <= operand_coef_q * data_i_low;
+    qi_high <= operand_coef_q * data_i_high;
+    negate_qq <= ~operand_conj;
   end
   /* verilator lint_on WIDTHEXPAND */
 

@@ -88,39 +88,28 @@ module mud_lane_array
     end
 
     // OPERAND SELECT
-    logic [31:0] coef_next;
-    logic [35:0] data_next;
-    logic        conj_next;
+    logic [31:0] coef_selected;
+    logic [35:0] data_selected;
+    logic        conj_selected;
 
     always_comb begin
-      coef_next = '0;
-      data_next = '0;
+      coef_selected = '0;
+      data_selected = '0;
       for (int c = 0; c < WINDOW; c++) begin
-        coef_next = coef_next | ({32{select_bank0[c]}} & coef_bank0[c]) | ({32{select_bank1[c]}} & coef_bank1[c]);
-        data_next = data_next | ({36{data_select[c]}} & data_source[c]);
+        coef_selected = coef_selected | ({32{select_bank0[c]}} & coef_bank0[c]) | ({32{select_bank1[c]}} & coef_bank1[c]);
+        data_selected = data_selected | ({36{data_select[c]}} & data_source[c]);
       end
     end
 
-    assign conj_next = |(cycle_select & conj_mask(lane));
-
-    // OPERAND REGISTERS
-    logic [31:0] coef;
-    logic [35:0] data;
-    logic        conj;
-
-    always_ff @(posedge clk) begin
-      coef <= coef_next;
-      data <= data_next;
-      conj <= conj_next;
-    end
+    assign conj_selected = |(cycle_select & conj_mask(lane));
 
     mud_cmac_lane u_lane (
       .clk      (clk),
-      .coef_i   (coef[15:0]),
-      .coef_q   (coef[31:16]),
-      .conj     (conj),
-      .data_i   (data[17:0]),
-      .data_q   (data[35:18]),
+      .coef_i   (coef_selected[15:0]),
+      .coef_q   (coef_selected[31:16]),
+      .conj     (conj_selected),
+      .data_i   (data_selected[17:0]),
+      .data_q   (data_selected[35:18]),
       .product_i(products[70*lane +: 35]),
       .product_q(products[70*lane+35 +: 35])
     );
