@@ -184,9 +184,13 @@ Architecture changes in the implementation
    * - A-4
      - loss rule, lost after 2,048 cycles without the upstream slot start
      - The upstream start of slot s arrives 2,600 cycles after the local start. The chain source has gone
-       lost, and it rejoins at that start without comparing slots. The join finds the same slot with only
-       the chain starting it, discards it and sets ``drop``. While ``drop`` is set no local estimate
-       leaves, so the FFT streams stall until the upstream's marker of slot s + 1, nearly a slot later.
+       lost and rejoins at that start. The join finds the same slot with only the chain starting it,
+       discards it and sets ``drop``. As first written, no local estimate could leave while ``drop`` was
+       set, so the FFT streams stalled until the upstream's marker of slot s + 1, nearly a slot later. With
+       the fix the local side moves at the upstream's pace, and the upstream, draining its own backlog at W
+       cycles a subcarrier, gains on the local side, which is held to the air rate (15 cycles at 100 MHz).
+       The chips combine again at the first slot whose upstream start reaches node 0 first, so recovery
+       relies on the node being faster than the air rate.
      - high
-     - open. The chain source should rejoin only at a slot later than the local one
-     - planned: top bench ``test=upstream``
+     - a discarded chain subcarrier counts as a void and lets a waiting local estimate out alone
+     - planned: node bench ``case=node_join``, top bench ``test=upstream``

@@ -437,8 +437,9 @@ Coefficient store
      - the load reads and the write waits. In the load's first cycle every macro reads, and in its second
        only writes to the four macros that are not read go ahead. A waiting word stays in the store's
        two-word input buffer, and ``coef_tready`` falls only when that buffer is full
-   * - a word of pair p arrives while p is FULL
-     - it is held with ``coef_tready`` low until p becomes EMPTY
+   * - words of pair p arrive while p is FULL
+     - at most two of them wait in the input buffer, and ``coef_tready`` is low for the rest until p
+       becomes EMPTY
    * - a bank load of pair p while p is EMPTY
      - the load waits, and the FFT ingress stalls, until p is FULL
    * - pair p becomes FULL
@@ -485,21 +486,22 @@ seen since reset (``known``), and whether the chain is being discarded (``drop``
    * - void beat, no local estimate
      - the void is discarded
    * - data, with ``known`` clear or ``drop`` set
-     - the chain subcarrier is discarded
+     - the chain subcarrier is discarded, and a complete local estimate goes out alone with it
    * - data, no local estimate
      - the join waits
    * - data, chain slot later than local slot
      - the local estimate goes out alone, and the chain subcarrier stays at the head
    * - data, chain slot earlier than local slot
-     - the chain subcarrier is discarded and ``drop`` is set
+     - the chain subcarrier is discarded, ``drop`` is set, and the local estimate goes out alone
    * - data, same slot, both start a slot or neither does
      - the sum goes out, and both are consumed
    * - data, same slot, only one of them starts the slot
-     - the chain subcarrier is discarded and ``drop`` is set
+     - the chain subcarrier is discarded, ``drop`` is set, and the local estimate goes out alone
 
-Every output subcarrier whose local estimate starts a slot is preceded by a marker with the local slot
-number, and its beats have kind 1, whether it goes out alone or as a sum. Reset clears ``known`` and
-``drop``.
+A discarded chain subcarrier thus counts as a void, and the local side never waits for a chain that it
+cannot use. Every output subcarrier whose local estimate starts a slot is preceded by a marker with the
+local slot number, and its beats have kind 1, whether it goes out alone or as a sum. Reset clears
+``known`` and ``drop``.
 
 Deskew buffer and chain source
 ------------------------------
@@ -523,11 +525,14 @@ Deskew buffer and chain source
    * - a configuration word and a chain unit are both ready
      - the configuration packet goes first, between units
    * - an upstream slot start of slot s on a non-head chip
-     - forwarded only after the chain source has inserted the node 0 packet of slot s
+     - forwarded only once the last node 0 packet inserted is for slot s or later. Until then the chain
+       source waits
    * - the head chip
      - the deskew buffer is drained and its data discarded
    * - the receive side is reset while a subcarrier is being forwarded
-     - the rest of that subcarrier is sent as zero beats, so node 0 sees only whole subcarriers
+     - the rest of that subcarrier is sent as zero beats, so node 0 sees only whole subcarriers. On the tail
+       chip the first users of that subcarrier carry the upstream sum and the rest the local estimate
+       alone, each with its own weight sum
 
 The chain source of a non-head chip leaves reset in the lost state. It enters the lost state on a deskew
 overflow, on a receive-side reset, or when the local slot has started and the upstream start of that slot
@@ -553,8 +558,10 @@ Resets
 ======
 
 Each reset is active low and asserted asynchronously. It must be held for at least 24 ns. No port accepts
-or offers a transfer while the logic behind it is in reset, so ``ready`` and ``valid`` outputs are low
-from the edge at which the reset is asserted until the synchronizer has released it.
+or offers a transfer while the logic behind it is in reset. Every ``ready`` and ``valid`` output is gated
+by the synchronized reset, so it falls as soon as the reset port falls and stays low until the second
+rising edge of its clock after the port rises. A source may offer a beat in any cycle after that, and the
+port's ``ready`` tells when it is taken.
 
 .. list-table::
    :header-rows: 1

@@ -260,7 +260,8 @@ local slot number just before each subcarrier that starts a slot, and the downst
 number of the last marker it consumed. A chain subcarrier is added to a local one only when the slot
 numbers and the slot-start flags agree. A chain slot that is ahead waits while the local estimates go out
 alone, and a chain subcarrier that is behind, or that starts a slot the local side has already begun, is
-discarded together with the rest of its slot. A void beat lets one complete local estimate out alone and
+discarded together with the rest of its slot. Each discarded chain subcarrier lets one waiting local
+estimate out alone, so the local side never stalls behind a chain that it cannot use. A void beat lets one complete local estimate out alone and
 is discarded when none is waiting, so a void can never stand in front of a configuration packet. Because
 the join matches slots and not subcarriers, a void must never stand for a subcarrier whose upstream copy
 is still coming, or every later sum of that slot would pair neighbours. The rules and their outcomes are
@@ -520,11 +521,18 @@ The top is 3:1, and its width is set by the row of nodes:
     H_top = W_top / 3
     south strip = H_top - 12 - H_node - 12
 
-The 48 um west strip holds the deskew column (eight macros of 8.36 x 33.6 um, 269 um tall) and its logic.
-Each node follows a 12 um channel. The 64 um east strip holds the SerDes transmit path, the chain sink, the
-normalizer and the demapper below the keep-out. The nodes sit 12 um below the north edge, and the south
-strip takes the rest of the height below a 12 um channel. It holds the stream slices and the coefficient
-distributor. At the estimated node outline the top is as below, and it is recomputed with the node.
+The width is rounded up to 8 sites and the height to 8 rows, and the node origins lie on the 0.048 um
+grid of M4 and M5 so that every node pin sits on a track. The node pitch is rounded down to that grid,
+which keeps each channel at 12 um or less.
+
+The 48 um west strip holds the deskew column and its logic. Its eight macros of 8.36 x 33.6 um stand in
+MY, stacked down from the north edge over 269 um with their pins towards the strip's logic. The nodes
+follow in R0, each after a 12 um channel. The east strip holds the chain sink, the SerDes transmit FIFO,
+the normalizer and the demapper below the keep-out. The nodes sit 12 um below the north edge, and the
+south strip takes the rest of the height below a 12 um channel. It holds the stream slices and the
+coefficient distributor. A soft placement blockage over the row of nodes keeps top logic out of the
+channels and leaves them to the buffers that repair puts on the wires across them. At the estimated node
+outline the top comes out as below, and it is recomputed with the node.
 
 .. list-table::
    :header-rows: 1
@@ -536,52 +544,54 @@ distributor. At the estimated node outline the top is as below, and it is recomp
    * - die
      - 0
      - 0
-     - 954.9 x 318.3
+     - 955.15 x 317.52
    * - west strip
      - 0
      - 0
-     - 48 x 318.3
+     - 48 x 317.52
    * - ``u_node0`` to ``u_node3``
-     - 60.0, 270.7, 481.4, 692.2
-     - 77.3
-     - 198.7 x 229.0 each
+     - 60.00, 270.72, 481.44, 692.16
+     - 76.56
+     - 198.72 x 228.96 each
    * - south strip
      - 48
      - 0
-     - 842.9 x 65.3
+     - 842.88 x 64.56
    * - east strip
-     - 890.9
+     - 890.88
      - 0
-     - 64 x 258.3
+     - 64.27 x 257.52
    * - keep-out
-     - 894.9
-     - 258.3
+     - 895.15
+     - 257.52
      - 60 x 60
 
 Every gap between two nodes, or between a node and the die edge or a strip, is 12 um, and only the strips
-hold top logic. The keep-out blocks placement and M1 to M7, and no pin lies along it. ``u_node3`` ends
-4 um short of it. The chain pins lie between 78 and 95 um above the die's south edge, so the last hop from
-``u_node3`` to the chain sink runs 160 um below the keep-out and needs no jog.
+hold top logic. The keep-out blocks placement and carries obstructions on M1 to M7, and no pin lies along
+it. ``u_node3`` ends 4.27 um short of it. The chain pins lie between 77.6 and 93.9 um above the die's
+south edge, so the last hop from ``u_node3`` to the chain sink runs 160 um below the keep-out and needs no
+jog.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
      - pins
-   * - west
+   * - west, below the deskew column
      - ``serdes_rx_*``, ``link_rx_clk``, ``link_rx_rst_n``
-   * - east, below the keep-out
+   * - east, below the keep-out less 12 um
      - ``serdes_tx_*``, ``link_tx_clk``, ``link_tx_rst_n``, ``llr_*``
    * - south
-     - ``fft0_*`` to ``fft3_*`` (each under its node), ``coef_*``, ``core_clk``, ``core_rst_n``, straps,
-       test ports, ``status_*``
+     - ``fft0_*`` to ``fft3_*`` (each under its node), ``core_clk`` (at the middle), ``coef_*``,
+       ``core_rst_n``, straps, test ports, ``status_*``
 
 Routing layers
 --------------
 
-The node routes M1 to M6 with its supply pins on M6. The top routes M1 to M7 with its power mesh on M8
-and M9, and reaches the nodes' M6 pins through M7. Clock trunks, every clock net above the last buffer
-level, use only M5 and M6 in the node and M6 and M7 at the top.
+The node routes M1 to M6 with its supply pins on M6. The top routes M1 to M7. Its supply mesh is on M8
+(east to west) and M9 (north to south), 1.6 um straps with each net's straps 10 um apart, and it reaches
+each node's M6 pins through M7 straps over the node at a 10.8 um pitch. Clock trunks, every clock net
+above the last buffer level, use only M5 and M6 in the node and M6 and M7 at the top.
 
 Power
 =====
@@ -594,8 +604,8 @@ sign-off run's power through its pins. SRAM power is 2.5 mW for each 256x64 and 
 The bumps form a checkerboard. VDD bumps lie on a 40 um grid at x = 20 + 40i and y = 20 + 40j, and VSS
 bumps on the same grid shifted by 20 um in x and y, so each rail's bumps are 40 um apart and neighbouring
 bumps 28 um. Each bump has a 16 um pad. We feed the top's IR analysis at every point where an M9 strap of
-the bump's own net crosses the pad's horizontal centre line inside the pad. Bumps whose pads touch the
-keep-out are left out.
+the bump's own net crosses the pad's horizontal centre line inside the pad. With the straps of a net 10 um
+apart, every pad covers two of them. Bumps whose pads touch the keep-out are left out.
 
 The pitch comes from the power density. We estimate 2.8 W/mm2 over the die (four nodes at 200 mW and
 60 mW of top logic, to be replaced by the first power run). The sign-off command's notes for this kit give
