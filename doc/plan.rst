@@ -641,12 +641,15 @@ is forced on in reset, so every flop sees clock edges while reset is held.
 The two sides of an asynchronous FIFO are reset together. Each side's synchronizer takes the AND of its own
 port and the other side's port, so a reset of either side clears both pointers.
 
-A reset must last 24 ns. A flop behind a clock gate needs two edges in reset, one for the gate's latch to
-open and one for its synchronous clear. The AND across domains asserts both synchronizers at once, so no
-edge of the other clock is spent on the crossing. Two edges take 2.56 ns at the slowest functional clock
-and 20 ns at the 10 ns shift clock, where ``test_mode`` passes the port straight to the flops. 24 ns
-covers both with margin, and is 33 core cycles and 18 link cycles in mission mode. What each reset does
-alone is given in the Interface specification, section Resets.
+A reset must last 24 ns. In mission mode the port falls asynchronously, and the slowest way to a cleared
+flop takes three edges of its clock. In the first, a unit's registered copy of the synchronized reset may
+still settle. The second clears the flops, and the third clears a flop behind a clock gate, whose latch
+takes the forced enable only in the low phase. The AND across the two sides of an asynchronous FIFO
+asserts both synchronizers at once, so no edge is spent on the crossing. Three edges take 3.84 ns at the
+link clocks. In test mode ``test_mode`` passes the port straight to the registered copies, and the two
+edges then needed take 20 ns at the 10 ns shift clock. 24 ns covers both, and is 33 core cycles and 18
+link cycles in mission mode. What each reset does alone is given in the Interface specification, section
+Resets.
 
 Test
 ====
