@@ -559,8 +559,8 @@ Resets
 
 Each reset is active low and asserted asynchronously. It must be held for at least 24 ns. No port accepts
 or offers a transfer while the logic behind it is in reset. Every ``ready`` and ``valid`` output is gated
-by the synchronized reset, so it falls as soon as the reset port falls and stays low until the second
-rising edge of its clock after the port rises. A source may offer a beat in any cycle after that, and the
+by the synchronized reset, so it falls as soon as the reset port falls and stays low at least until the
+second rising edge of its clock after the port rises. A source may offer a beat in any cycle after that, and the
 port's ``ready`` tells when it is taken.
 
 .. list-table::
