@@ -341,7 +341,9 @@ For a weight sum of zero the beat's LLRs are all zero. Otherwise the normalizer 
 ``q = floor(|v| * 1024 / wsum)`` for I and Q, clamps it to 131,071 and restores the sign. The product
 ``wt x`` in every node and ``wt`` in the weight sum carry the same factor, so no rescaling is needed.
 
-The demapper is max-log with the Gray mapping of 3GPP TS 38.211 clause 5.1. For m bits a dimension
+The demapper takes 8192 as the amplitude of a unit-energy symbol, so the preprocessing engine scales H
+and the Gram inverse such that ``x`` comes out in that unit. The demapper is max-log with the Gray mapping
+of 3GPP TS 38.211 clause 5.1. For m bits a dimension
 (1 for QPSK up to 4 for 256-QAM) it uses D = 5793, 2591, 1264 and 628 (8192 / sqrt(E), E = 2, 10, 42, 170).
 For each dimension with value v it forms ``L0 = v``, ``L1 = 2^(m-1) D - |L0|`` (m >= 2),
 ``L2 = 2^(m-2) D - |L1|`` (m >= 3) and ``L3 = 2^(m-3) D - |L2|`` (m = 4). Each LLR is
