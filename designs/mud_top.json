@@ -1,0 +1,101 @@
+{
+  "top": "mud_top",
+  "files": [
+    "rtl/mud_pkg.sv",
+    "rtl/mud_clock_gate.sv",
+    "rtl/mud_sync.sv",
+    "rtl/mud_reset_sync.sv",
+    "rtl/mud_sram_256x64.sv",
+    "rtl/mud_coef_store.sv",
+    "rtl/mud_coef_bank.sv",
+    "rtl/mud_fft_ingress.sv",
+    "rtl/mud_node_config.sv",
+    "rtl/mud_sequencer.sv",
+    "rtl/mud_cmac_lane.sv",
+    "rtl/mud_lane_array.sv",
+    "rtl/mud_accumulate.sv",
+    "rtl/mud_weight.sv",
+    "rtl/mud_chain_join.sv",
+    "rtl/mud_node.sv",
+    "rtl/mud_sram_2c_128x64.sv",
+    "rtl/mud_axis_slice.sv",
+    "rtl/mud_coef_distributor.sv",
+    "rtl/mud_deskew.sv",
+    "rtl/mud_chain_source.sv",
+    "rtl/mud_chain_sink.sv",
+    "rtl/mud_serdes_tx.sv",
+    "rtl/mud_normalize.sv",
+    "rtl/mud_demap.sv",
+    "rtl/mud_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.72338,
+      "target_ns": 0.72338
+    },
+    {
+      "port": "link_rx_clk",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    },
+    {
+      "port": "link_tx_clk",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "link_rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "link_tx_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "mud_top_tb",
+    "files": [
+      "tb/mud_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/mud_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/mud_top/setup.tcl",
+    "sdc": [
+      "constraints/mud_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_subcarrier_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

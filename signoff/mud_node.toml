@@ -1,0 +1,36 @@
+include = "signoff/mud_node.limits.toml"
+design = "designs/mud_node.json"
+
+[files]
+synth = "build/mud_node/synth.v"
+def = "build/mud_node/final.def"
+gds = "build/mud_node/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mud_node.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mud_node.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/sim/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset port, released through the reset synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["node_id"]
+reason = "node position strap, fixed while the chip runs"

@@ -1,0 +1,46 @@
+include = "signoff/mud_top.limits.toml"
+design = "designs/mud_top.json"
+
+[files]
+synth = "build/mud_top/synth.v"
+def = "build/mud_top/final.def"
+gds = "build/mud_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mud_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mud_top.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "mud_node"
+lef = "build/mud_node/mud_node.lef"
+lib = { slow = "build/mud_node/mud_node_ss.lib", typical = "build/mud_node/mud_node_tt.lib", fast = "build/mud_node/mud_node_ff.lib" }
+gds = "build/mud_node/final.gds"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "link_rx_rst_n", "link_tx_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "static"
+from = ["chain_head", "chain_tail", "chip_index"]
+reason = "chip role straps, fixed while the chip runs"
