@@ -280,7 +280,7 @@ module mud_top_tb;
     slot_count = 0;
     symbol_start = 1'b1;
     for (int i = 0; i < fft_lines[0]; i++) begin
-      if (symbol_start && fft_line[0][i][65] && (slot_count == 0 || !fft_line[0][i - 1][65])) begin
+      if (symbol_start && fft_line[0][i][65]) begin
         if (slot_count < SLOTS) slot_fft_first[slot_count] = i;
         slot_count++;
       end
@@ -451,12 +451,23 @@ module mud_top_tb;
   int rx_ungated_lines;                      // lines still sent without their gates after an abandoned slot
   int rx_index;
   int rx_headers_sent;
+  longint rx_last_send_cycle;
+  longint fft_progress_cycle;
+  int fft_progress_last;
   longint rx_header_cycle [SLOTS];
   logic [31:0] rx_random;
+
+  // A real upstream does not wait for this chip: while the FFT streams have been stuck for a while the
+  // upstream goes on past its gates at one line every 16 core cycles.
+  always @(posedge core_clk) begin
+    if (restart || fft_taken_min != fft_progress_last) fft_progress_cycle <= core_cycle;
+    fft_progress_last <= fft_taken_min;
+  end
 
   always @(posedge link_rx_clk) begin
     if (restart) begin
       rx_index <= 0;
+      rx_last_send_cycle <= 0;
       rx_sent <= 0;
       rx_ungated_lines <= 0;
       rx_headers_sent <= 0;
@@ -487,7 +498,9 @@ module mud_top_tb;
         is_header = next < rx_lines && rx_line[next][129];
         send = rx_enabled && next < rx_lines;
         if (!rx_force_word && !rx_flood) begin
-          send = send && !rx_pause && (rx_ungated_lines > 0 || gate_open(rx_line[next][159:156], rx_line[next][155:132]))
+          send = send && !rx_pause
+                 && (rx_ungated_lines > 0 || gate_open(rx_line[next][159:156], rx_line[next][155:132])
+                     || (core_cycle - fft_progress_cycle > 256 && core_cycle - rx_last_send_cycle >= 16))
                  && (workload || chance(rx_random, rx_valid_pct));
           if (is_header && rx_headers_sent == rx_hold_slot)
             send = send && fft_taken[0] >= rx_hold_fft_line && core_cycle >= rx_hold_until_cycle;
@@ -503,6 +516,7 @@ module mud_top_tb;
           end
           next = next + 1;
           rx_sent <= rx_sent + 1;
+          rx_last_send_cycle <= core_cycle;
           if (rx_ungated_lines > 0 && !rx_skip_to_header) rx_ungated_lines <= rx_ungated_lines - 1;
         end else begin
           serdes_rx_valid <= 1'b0;
@@ -516,14 +530,12 @@ module mud_top_tb;
   end
 
   // LLR CHECKER
-  // After an upstream loss a subcarrier may carry the tail chip's own estimate alone
-  // (expect_llr_alone.hex). Within a slot the alone subcarriers follow the summed ones, never the
-  // reverse, and a slot whose upstream header was sent after the loss must carry the sum throughout.
+  // After an upstream loss a beat may carry the tail chip's own estimate alone (expect_llr_alone.hex).
+  // Within a slot the alone beats follow the summed ones, never the reverse, and a slot whose upstream
+  // header was sent after the loss must carry the sum throughout. The switch may fall inside a
+  // subcarrier, because the chain source pads a subcarrier cut by a receive reset with zero beats.
   bit llr_hold = 1'b0;
   int llr_index;
-  int llr_sc_first;
-  bit llr_sum_ok;
-  bit llr_alone_ok;
   bit slot_alone_seen [SLOTS];
   bit slot_late [SLOTS];
   int llr_subcarriers;
@@ -532,7 +544,7 @@ module mud_top_tb;
   longint loss_start [LOSSES];
   longint loss_end [LOSSES];
   int loss_count = 0;
-  int alone_subcarriers;
+  int alone_beats;
 
   function automatic int slot_of_llr_line(input int line);
     for (int k = 0; k < slot_count && k < SLOTS; k++)
@@ -554,11 +566,8 @@ module mud_top_tb;
     if (restart) begin
       llr_index <= 0;
       llr_matched <= 0;
-      llr_sc_first <= 0;
-      llr_sum_ok <= 1'b1;
-      llr_alone_ok <= 1'b1;
       llr_subcarriers <= 0;
-      alone_subcarriers <= 0;
+      alone_beats <= 0;
       for (int k = 0; k < SLOTS; k++) slot_alone_seen[k] <= 1'b0;
       llr_random <= seed * 32'd374761393 + 32'd3;
     end else if (llr_tvalid && llr_tready) begin
@@ -571,34 +580,27 @@ module mud_top_tb;
       end else if (llr_index >= llr_lines) begin
         stop_with_failure($sformatf("LLR beat %h after the last expected beat %0d", beat, llr_lines));
       end else begin
-        sum_ok = llr_sum_ok && beat == llr_line[llr_index];
-        alone_ok = llr_alone_ok && allow_alone && llr_index < llr_alone_lines && beat == llr_alone_line[llr_index];
+        int slot;
+        slot = slot_of_llr_line(llr_index);
+        sum_ok = beat == llr_line[llr_index];
+        alone_ok = allow_alone && llr_index < llr_alone_lines && beat == llr_alone_line[llr_index];
         if (!sum_ok && !alone_ok) begin
           if (allow_alone)
             stop_with_failure($sformatf("LLR line %0d: expected %h (sum) or %h (alone), seen %h", llr_index,
                                         llr_line[llr_index], llr_alone_line[llr_index], beat));
           else
             stop_with_failure($sformatf("LLR line %0d: expected %h, seen %h", llr_index, llr_line[llr_index], beat));
+        end else if (!sum_ok) begin
+          if (!slot_may_be_alone(slot))
+            fail($sformatf("LLR line %0d of slot %0d carries the local estimate alone", llr_index, slot));
+          if (slot < SLOTS) slot_alone_seen[slot] <= 1'b1;
+          alone_beats <= alone_beats + 1;
+        end else if (!alone_ok && slot < SLOTS && slot_alone_seen[slot]) begin
+          fail($sformatf("LLR line %0d: the upstream sum came back inside slot %0d", llr_index, slot));
         end
         if (llr_tlast) begin
-          int slot;
-          slot = slot_of_llr_line(llr_sc_first);
-          if (!sum_ok) begin
-            if (!slot_may_be_alone(slot))
-              fail($sformatf("LLR subcarrier %0d of slot %0d carries the local estimate alone", llr_subcarriers, slot));
-            if (slot < SLOTS) slot_alone_seen[slot] <= 1'b1;
-            alone_subcarriers <= alone_subcarriers + 1;
-          end else if (!alone_ok && slot < SLOTS && slot_alone_seen[slot]) begin
-            fail($sformatf("LLR subcarrier %0d: the upstream sum came back inside slot %0d", llr_subcarriers, slot));
-          end
           if (llr_subcarriers < LINES) llr_done_cycle[llr_subcarriers] <= core_cycle;
           llr_subcarriers <= llr_subcarriers + 1;
-          llr_sc_first <= llr_index + 1;
-          llr_sum_ok <= 1'b1;
-          llr_alone_ok <= 1'b1;
-        end else begin
-          llr_sum_ok <= sum_ok;
-          llr_alone_ok <= alone_ok;
         end
         llr_index <= llr_index + 1;
         llr_matched <= llr_index + 1;
@@ -607,12 +609,10 @@ module mud_top_tb;
   end
 
   // SERDES TRANSMIT CHECKER
-  // After a reset the link resumes with a header word: the first word must be one of the next two
-  // expected headers, or the first header after a core reset restarts the case.
+  // After a link_tx reset the link resumes with a header word, which must be one of the next two
+  // expected headers. A core reset restarts the case, and the checker with it.
   int tx_index;
-  int tx_resync_request = 0;
-  int tx_resync_done;
-  bit tx_resync_from_start = 1'b0;
+  bit tx_resync;
   int tx_words;
 
   always @(posedge link_tx_clk) begin
@@ -620,23 +620,29 @@ module mud_top_tb;
       tx_index <= 0;
       tx_matched <= 0;
       tx_words <= 0;
-      tx_resync_done <= tx_resync_request;
+      tx_resync <= 1'b0;
+    end else if (!link_tx_rst_n) begin
+      // the lines up to the next header are lost with the reset; the gates count them as seen
+      int next_header;
+      next_header = tx_index;
+      while (next_header < tx_lines && !tx_line[next_header][129]) next_header++;
+      tx_resync <= 1'b1;
+      if (next_header > tx_matched) tx_matched <= next_header;
     end else if (serdes_tx_valid) begin
       logic [131:0] word;
       word = {2'b00, serdes_tx_sos, serdes_tx_sop, serdes_tx_data};
       tx_words <= tx_words + 1;
       if (chain_tail) begin
         stop_with_failure("serdes_tx_valid on a chip with chain_tail high");
-      end else if (tx_resync_done != tx_resync_request) begin
+      end else if (tx_resync) begin
         int found;
         int headers;
         found = -1;
         headers = 0;
-        for (int j = tx_resync_from_start ? 0 : tx_index; j < tx_lines && found < 0 && headers < 2; j++)
+        for (int j = tx_index; j < tx_lines && found < 0 && headers < 2; j++)
           if (tx_line[j][129]) begin
             headers++;
             if (tx_line[j] == word) found = j;
-            if (tx_resync_from_start) headers = 2;
           end
         if (found < 0)
           stop_with_failure($sformatf("SerDes word %h after a reset is not the next slot header (expected line %0d on)",
@@ -646,7 +652,7 @@ module mud_top_tb;
           tx_index <= found + 1;
           tx_matched <= found + 1;
         end
-        tx_resync_done <= tx_resync_request;
+        tx_resync <= 1'b0;
       end else if (tx_index >= tx_lines) begin
         stop_with_failure($sformatf("SerDes word %h after the last expected word %0d", word, tx_lines));
       end else if (word != tx_line[tx_index]) begin
@@ -736,9 +742,10 @@ module mud_top_tb;
     if (restart || progress_sum != progress_last || !traffic_on) last_progress_cycle <= core_cycle;
     progress_last <= progress_sum;
     if (traffic_on && core_cycle - last_progress_cycle > IDLE_LIMIT)
-      stop_with_failure($sformatf("no transfer for %0d core cycles (fft %0d %0d %0d %0d, coef %0d, llr %0d/%0d, serdes_tx %0d/%0d)",
-                                  IDLE_LIMIT, fft_taken[0], fft_taken[1], fft_taken[2], fft_taken[3], coef_taken,
-                                  llr_index, llr_lines, tx_index, tx_lines));
+      stop_with_failure($sformatf({"no transfer for %0d core cycles (fft %0d %0d %0d %0d, coef %0d, serdes_rx %0d/%0d, ",
+                                   "llr %0d/%0d, serdes_tx %0d/%0d, lost %0d)"}, IDLE_LIMIT, fft_taken[0], fft_taken[1],
+                                  fft_taken[2], fft_taken[3], coef_taken, rx_index, rx_lines, llr_index, llr_lines,
+                                  tx_index, tx_lines, status_rx_lost));
   end
 
   // SEQUENCE HELPERS
@@ -768,8 +775,6 @@ module mud_top_tb;
   // still low, so the first cycle after release sees a waiting beat on every stream.
   task automatic restart_case(input real length_ns, input bit with_link);
     realtime asserted;
-    @(posedge core_clk);
-    #(core_period_ns * 0.9);
     asserted = $realtime;
     core_rst_n = 1'b0;
     if (with_link) begin
@@ -932,6 +937,8 @@ module mud_top_tb;
   // core_rst_n alone in mid-traffic; the case starts again from its first line
   task automatic episode_core_reset(input int slot);
     wait_fft_line(mid_slot_fft_line(slot));
+    @(posedge core_clk);
+    #(core_period_ns * 0.9);
     restart_case(RESET_NS, 1'b0);
   endtask
 
@@ -941,10 +948,61 @@ module mud_top_tb;
     @(posedge link_tx_clk);
     #(offset_ns);
     link_tx_rst_n = 1'b0;
-    tx_resync_from_start = 1'b0;
-    tx_resync_request = tx_resync_request + 1;
     #(RESET_NS);
     link_tx_rst_n = 1'b1;
+  endtask
+
+  // The edge at which the DUT samples a serdes_rx word that opens a subcarrier; a swept reset starts a
+  // whole number of core cycles and a fixed fraction after it.
+  task automatic wait_rx_sop_sampled();
+    bit found;
+    found = 1'b0;
+    while (!found) begin
+      @(posedge link_rx_clk);
+      #0.001;
+      found = serdes_rx_valid && serdes_rx_sop;
+    end
+    @(posedge link_rx_clk);
+  endtask
+
+  task automatic wait_tx_sop_seen();
+    do @(posedge link_tx_clk); while (!(serdes_tx_valid && serdes_tx_sop));
+  endtask
+
+  // link_rx_rst_n at its minimum length, started a given time after a subcarrier's first word
+  task automatic sweep_rx_reset(input int slot, input real offset_ns);
+    longint start_cycle;
+    int lost_before;
+    wait_fft_line(mid_slot_fft_line(slot));
+    wait_rx_sop_sampled();
+    #(offset_ns);
+    start_cycle = core_cycle;
+    lost_before = lost_cycles;
+    link_rx_rst_n = 1'b0;
+    #(RESET_NS);
+    link_rx_rst_n = 1'b1;
+    wait_core(8);
+    if (lost_cycles == lost_before) fail("status_rx_lost did not rise for a receive-side reset");
+    note_loss(start_cycle, core_cycle);
+  endtask
+
+  // link_tx_rst_n at its minimum length, started a given time after a subcarrier's first word left
+  task automatic sweep_tx_reset(input int line, input real offset_ns);
+    while (tx_index < line) @(posedge core_clk);
+    wait_tx_sop_seen();
+    #(offset_ns);
+    link_tx_rst_n = 1'b0;
+    #(RESET_NS);
+    link_tx_rst_n = 1'b1;
+  endtask
+
+  // core_rst_n at its minimum length across a word crossing the link, then the case from its start
+  task automatic sweep_core_reset(input real offset_ns);
+    wait_fft_line(mid_slot_fft_line(1));
+    if (chain_head) wait_tx_sop_seen();
+    else wait_rx_sop_sampled();
+    #(offset_ns);
+    restart_case(RESET_NS, 1'b0);
   endtask
 
   // SETTINGS
@@ -961,6 +1019,10 @@ module mud_top_tb;
     coef_valid_pct = 75;
     rx_valid_pct = 85;
     llr_ready_pct = 80;
+    void'($value$plusargs("fft_pct=%d", fft_valid_pct));
+    void'($value$plusargs("coef_pct=%d", coef_valid_pct));
+    void'($value$plusargs("rx_pct=%d", rx_valid_pct));
+    void'($value$plusargs("llr_pct=%d", llr_ready_pct));
     allow_alone = 1'b0;
     head_junk = 1'b1;
     $display("test %s, case %s, seed %0d, core %0.5f ns, link %0.3f ns", test_name, case_name, seed, core_period_ns,
@@ -968,6 +1030,30 @@ module mud_top_tb;
   endtask
 
   // SEQUENCES
+  task automatic power_on_staggered();
+    realtime start;
+    #0.2;
+    restart = 1'b1;
+    core_rst_n = 1'b0;
+    #(RESET_NS);
+    core_rst_n = 1'b1;
+    core_checks_on = 1'b1;
+    tx_checks_on = 1'b1;
+    wait_core(4);
+    link_tx_rst_n = 1'b0;
+    #(RESET_NS);
+    link_tx_rst_n = 1'b1;
+    wait_core(4);
+    link_rx_rst_n = 1'b0;
+    #(RESET_NS);
+    link_rx_rst_n = 1'b1;
+    @(posedge core_clk);
+    restart = 1'b0;
+    traffic_on = 1'b1;
+    wait_link_rx(6);
+    rx_enabled = 1'b1;
+  endtask
+
   task automatic power_on(input real length_ns);
     // the resets fall after time 0, so the synchronizers see an edge from whatever state they started in
     realtime asserted;
@@ -1004,8 +1090,12 @@ module mud_top_tb;
   endtask
 
   int run_limit_cycles;
+  int episode_slot;
 
   initial begin : main
+    // An optimization in Verilator 5.046 keeps a stale constant for a variable that this block sets
+    // before its first timing control and again inside a branch, so the block waits first.
+    #0.001;
     read_settings();
     load_case();
     if (!slot_table_ok)
@@ -1013,6 +1103,7 @@ module mud_top_tb;
                                   case_name, slot_count, slot_llr_first[slot_count], rx_header_count));
     clocks_on = 1'b1;
     run_limit_cycles = 400000;
+    if (!$value$plusargs("slot=%d", episode_slot)) episode_slot = 1;
     case (test_name)
 
       // whole case as given, with random gaps unless the case is a workload
@@ -1027,7 +1118,7 @@ module mud_top_tb;
       "overflow": begin
         allow_alone = 1'b1;
         power_on(RESET_NS);
-        episode_overflow(1);
+        episode_overflow(episode_slot);
         wait_outputs(run_limit_cycles);
         if (slot_alone_seen[slot_count - 1]) fail("the last slot did not realign");
         expect_case_end(5'b00001, 5'b00011);
@@ -1060,8 +1151,8 @@ module mud_top_tb;
       "resets_tail": begin
         allow_alone = 1'b1;
         power_on(RESET_NS);
-        episode_core_reset(1);
-        episode_rx_reset(1, 0.0);
+        episode_core_reset(episode_slot);
+        episode_rx_reset(episode_slot, 0.0);
         episode_tx_reset(0, 0.0);
         wait_outputs(run_limit_cycles);
         expect_case_end(5'b00000, 5'b00011);
@@ -1070,15 +1161,41 @@ module mud_top_tb;
       // each reset alone in mid-traffic, head chip
       "resets_head": begin
         power_on(RESET_NS);
-        episode_core_reset(1);
+        episode_core_reset(episode_slot);
         episode_tx_reset(tx_lines / 2, 0.0);
-        episode_rx_reset(2, 0.0);
+        episode_rx_reset(episode_slot + 1, 0.0);
+        wait_outputs(run_limit_cycles);
+        expect_case_end(5'b00000, 5'b00000);
+      end
+
+      // minimum-length resets: all three together from the start state, then link_rx_rst_n and core_rst_n
+      // swept over the cycles of a word crossing from the link into the core
+      "sweep_tail": begin
+        allow_alone = 1'b1;
+        power_on(RESET_NS);
+        for (int step = 0; step < 6; step++) sweep_rx_reset(1 + step, 0.37 + step * core_period_ns);
+        for (int step = 0; step < 4; step++) sweep_core_reset(0.21 + step * core_period_ns);
+        wait_outputs(run_limit_cycles);
+        if (slot_alone_seen[slot_count - 1]) fail("the last slot did not realign");
+        expect_case_end(5'b00000, 5'b00011);
+      end
+
+      // minimum-length resets: each alone from the start state, then link_tx_rst_n and core_rst_n swept
+      // over the cycles of a word crossing from the core to the link
+      "sweep_head": begin
+        power_on_staggered();
+        for (int step = 0; step < 6; step++)
+          sweep_tx_reset(tx_index + 30, 0.29 + step * core_period_ns);
+        for (int step = 0; step < 4; step++) sweep_core_reset(0.43 + step * core_period_ns);
         wait_outputs(run_limit_cycles);
         expect_case_end(5'b00000, 5'b00000);
       end
 
       default: stop_with_failure({"unknown test ", test_name});
     endcase
+    if (allow_alone)
+      $display("note: %0d LLR beats carried the local estimate alone; %0d core cycles in the lost state", alone_beats,
+               lost_cycles);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
