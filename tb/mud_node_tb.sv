@@ -263,7 +263,7 @@ module mud_node_tb;
       $readmemh({folder, "expect_data.hex"}, expect_data);
     if (config_count > 0)
       $readmemh({folder, "expect_config.hex"}, expect_config);
-    $display("case %s: node %0d, %0d fft, %0d coef, %0d chain lines, %0d data and %0d config beats expected%s",
+    $display("case %s: node %0d, %0d fft, %0d coef, %0d chain lines, %0d data and %0d config beats to see%s",
              name, node_id, fft_count, coef_count, chain_count, data_count, config_count,
              workload ? ", workload" : "");
   endtask
@@ -348,7 +348,7 @@ module mud_node_tb;
           hop_count++;
           if (cycle - hop_in_cycle > hop_max)
             hop_max = cycle - hop_in_cycle;
-          $display("chain hop: %0d cycles (expect_data line %0d)", cycle - hop_in_cycle, data_seen);
+          $display("chain hop: %0d cycles (data line %0d)", cycle - hop_in_cycle, data_seen);
         end
         out_subcarriers++;
       end else if (kind != subcarrier_kind) begin
