@@ -607,10 +607,10 @@ module mud_node_tb;
       fail("ready or valid still high 5 ps after the reset fell");
     restart_streams();
     load_case(name);
-    force_ready_cycles = 8;
     #(length_ns - ($realtime - start));
     core_rst_n = 1'b1;
     edges_since_release = 0;
+    force_ready_cycles = 8;
   endtask
 
   task automatic wait_cycles(int count);
