@@ -14,6 +14,7 @@ module mud_chain_source
   input  logic        beat_first,
   input  logic        beat_last,
   input  logic        beat_sos,
+  input  logic        beat_resync,
   input  logic [3:0]  beat_slot,
   input  logic        deskew_rst_n,     // read side of the deskew buffer out of reset
   input  logic        deskew_overflow,
@@ -61,6 +62,7 @@ module mud_chain_source
   logic       unit_sos;
   logic [2:0] unit_beat;
   logic       marker_sent;      // the slot marker for the head subcarrier has gone out
+  logic       await_resync;     // entries written before a loss are dropped, slot starts too
   logic       node0_known;
   logic [3:0] node0_slot;       // slot of the last configuration packet for node 0
 
@@ -77,6 +79,7 @@ module mud_chain_source
   logic drop_beat;
   logic send_void;
   logic rejoin;
+  logic entry_fresh;
   logic forward_beat;
 
   assign head_starts_slot = beat_valid && beat_first && beat_sos;
@@ -89,12 +92,19 @@ module mud_chain_source
   assign send_config = !unit_active && !marker_sent && config_valid;
   assign send_marker = !unit_active && !marker_sent && !config_valid && !chain_head && !lost_state && head_starts_slot && slot_open;
   assign send_plain_beat = !unit_active && !marker_sent && !config_valid && !chain_head && !lost_state && beat_valid && !(beat_first && beat_sos);
-  assign send_void = !unit_active && !send_marked_beat && !send_config && !send_marker && !send_plain_beat;
+
+  // Voids on the head chip, while lost, and while an upstream slot start waits for its configuration, since
+  // the local subcarriers still ahead of it have no upstream partner left. Otherwise a chip in step with its
+  // upstream waits for it, so that every local subcarrier meets its upstream one.
+  assign send_void = !unit_active && !send_marked_beat && !send_config && (chain_head || lost_state || (head_starts_slot && !slot_open));
   assign forward_beat = send_unit_beat || send_marked_beat || send_plain_beat;
 
-  // The head chip drains the buffer, and a lost chain drops whole subcarriers until one starts a slot.
-  assign drop_beat = beat_valid && !unit_active && (chain_head || (lost_state && !head_starts_slot));
-  assign rejoin = lost_state && !unit_active && head_starts_slot;
+  // The head chip drains the buffer, and a lost chain drops whole subcarriers until one starts a slot. After
+  // an overflow or a receive reset that slot start must also be one written after the loss, because the
+  // slot in progress then has lost its tail.
+  assign entry_fresh = head_starts_slot && (!await_resync || beat_resync);
+  assign drop_beat = beat_valid && !unit_active && (chain_head || (lost_state && !entry_fresh));
+  assign rejoin = lost_state && !unit_active && entry_fresh;
 
   assign beat_ready = rst_n && ((load && forward_beat) || drop_beat);
   assign config_ready = rst_n && load && send_config;
@@ -159,6 +169,16 @@ module mud_chain_source
       lost_state <= 1'b1;
     end else if (rejoin) begin
       lost_state <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      await_resync <= 1'b0;
+    end else if (deskew_overflow || !deskew_rst_n) begin
+      await_resync <= 1'b1;
+    end else if (beat_valid && beat_first && beat_resync) begin
+      await_resync <= 1'b0;
     end
   end
 

@@ -17,6 +17,7 @@ module mud_deskew (
   output logic         beat_first,
   output logic         beat_last,
   output logic         beat_sos,
+  output logic         beat_resync,     // first subcarrier written after a reset or a loss
   output logic [3:0]   beat_slot,
   output logic         overflow        // one cycle per lost subcarrier start
 );
@@ -57,7 +58,7 @@ module mud_deskew (
 
   // FLAG ARRAY
   // Written in the link clock and read in the core clock only once the published write pointer covers the entry.
-  logic [4:0] flags [128];    // {sos, slot}
+  logic [5:0] flags [128];    // {resync, sos, slot}
 
   // ---------------------------------------------------------------- LINK SIDE
 
@@ -107,6 +108,7 @@ module mud_deskew (
   logic [7:0] write_pointer;     // subcarrier being filled
   logic       discard;           // dropping words until the next header
   logic       header_pending;
+  logic       resync_pending;
   logic [3:0] slot;
   logic       filling;
   logic [1:0] word_index;
@@ -133,6 +135,7 @@ module mud_deskew (
       write_pointer <= '0;
       discard <= 1'b1;
       header_pending <= 1'b0;
+      resync_pending <= 1'b0;
       slot <= '0;
       filling <= 1'b0;
       word_index <= '0;
@@ -140,6 +143,7 @@ module mud_deskew (
     end else if (is_header) begin
       discard <= 1'b0;
       header_pending <= 1'b1;
+      resync_pending <= resync_pending || discard;
       slot <= rx_data[3:0];
       filling <= 1'b0;
     end else if (lose_start) begin
@@ -149,6 +153,7 @@ module mud_deskew (
       overflow_toggle <= !overflow_toggle;
     end else if (accept_start) begin
       header_pending <= 1'b0;
+      resync_pending <= 1'b0;
       filling <= 1'b1;
       word_index <= 2'd1;
     end else if (accept_word) begin
@@ -162,7 +167,7 @@ module mud_deskew (
 
   always_ff @(posedge link_clk) begin
     if (accept_start) begin
-      flags[write_pointer[6:0]] <= {header_pending, slot};
+      flags[write_pointer[6:0]] <= {resync_pending, header_pending, slot};
     end
   end
 
@@ -248,7 +253,7 @@ module mud_deskew (
   logic [3:0] outstanding;
   logic       issue;
   logic       pop;
-  logic [4:0] issue_flags;
+  logic [5:0] issue_flags;
 
   assign issue = (write_pointer_core != read_pointer) && !outstanding[3];
   assign pop = beat_valid && beat_ready;
@@ -281,13 +286,13 @@ module mud_deskew (
   // READ PIPELINE
   logic       request_valid;
   logic [2:0] request_beat;
-  logic [4:0] request_flags;
+  logic [5:0] request_flags;
   logic       data_valid;
   logic [2:0] data_beat;
-  logic [4:0] data_flags;
+  logic [5:0] data_flags;
   logic       held_valid;
   logic [2:0] held_beat;
-  logic [4:0] held_flags;
+  logic [5:0] held_flags;
   logic [7:0][63:0] memory_held;
 
   always_ff @(posedge core_clk) begin
@@ -329,10 +334,10 @@ module mud_deskew (
   end
 
   // OUTPUT QUEUE
-  logic [71:0] queue [8];    // {beat, sos, slot, data}
+  logic [72:0] queue [8];    // {beat, resync, sos, slot, data}
   logic [3:0]  queue_write;
   logic [3:0]  queue_read;
-  logic [71:0] queue_head;
+  logic [72:0] queue_head;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -359,7 +364,8 @@ module mud_deskew (
   assign beat_data = queue_head[63:0];
   assign beat_slot = queue_head[67:64];
   assign beat_sos = queue_head[68];
-  assign beat_first = queue_head[71:69] == 3'd0;
-  assign beat_last = queue_head[71:69] == 3'd7;
+  assign beat_resync = queue_head[69];
+  assign beat_first = queue_head[72:70] == 3'd0;
+  assign beat_last = queue_head[72:70] == 3'd7;
 
 endmodule

@@ -230,6 +230,7 @@ module mud_top (
   logic        deskew_first;
   logic        deskew_last;
   logic        deskew_sos;
+  logic        deskew_resync;
   logic [3:0]  deskew_slot;
   logic        deskew_overflow;
 
@@ -250,6 +251,7 @@ module mud_top (
     .beat_first  (deskew_first),
     .beat_last   (deskew_last),
     .beat_sos    (deskew_sos),
+    .beat_resync (deskew_resync),
     .beat_slot   (deskew_slot),
     .overflow    (deskew_overflow)
   );
@@ -275,6 +277,7 @@ module mud_top (
     .beat_first     (deskew_first),
     .beat_last      (deskew_last),
     .beat_sos       (deskew_sos),
+    .beat_resync    (deskew_resync),
     .beat_slot      (deskew_slot),
     .deskew_rst_n   (rx_core_rst_n),
     .deskew_overflow(deskew_overflow),
