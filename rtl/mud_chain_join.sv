@@ -35,7 +35,6 @@ module mud_chain_join
 
   localparam int BEATS = LOCAL_DEPTH * USERS;
   localparam int BEAT_BITS = $clog2(BEATS);
-  localparam int UNIT_BITS = $clog2(LOCAL_DEPTH);
   localparam int COUNT_BITS = $clog2(LOCAL_DEPTH + 1);
 
   typedef enum logic [1:0] {
@@ -46,115 +45,150 @@ module mud_chain_join
   } mode_t;
 
   // INPUT BUFFER
-  logic        in_valid;
-  logic [63:0] in_data;
-  logic [1:0]  in_kind;
-  logic        in_last;
-  logic        in_spare_valid;
-  logic [63:0] in_spare_data;
-  logic [1:0]  in_spare_kind;
-  logic        in_spare_last;
-  logic        in_ready_q;
-  logic        in_push;
-  logic        in_pop;
+  // Two entries used in turn. A free entry takes the input in every cycle, so neither the valid input
+  // nor a pop reaches a data enable, and ready is a register. The read pointer has a second copy for
+  // the control fields, so that the data select's fan-out stays off the control paths.
+  logic [1:0]         in_entry_valid;
+  logic [1:0]         in_entry_valid_next;
+  logic [1:0][66:0]   in_entry_data;
+  logic               in_write_entry;
+  logic               in_read_entry;
+  logic               in_control_entry;
+  logic               in_ready_q;
+  logic               in_push;
+  logic               in_pop;
+  logic               in_valid;
+  logic [1:0]         in_kind;
+  logic               in_last;
+  logic [63:0]        in_data;
 
   assign in_push = chain_in_valid && in_ready_q;
   assign chain_in_ready = in_ready_q;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      in_valid <= 1'b0;
-      in_spare_valid <= 1'b0;
-      in_ready_q <= 1'b0;
-    end else begin
-      if (in_pop) begin
-        in_valid <= in_spare_valid || in_push;
-        in_spare_valid <= in_spare_valid && in_push;
-      end else if (in_push) begin
-        in_valid <= 1'b1;
-        in_spare_valid <= in_valid;
-      end
-      in_ready_q <= !(in_pop ? (in_spare_valid && in_push) : (in_valid && (in_spare_valid || in_push)));
+  always_comb begin
+    in_entry_valid_next = in_entry_valid;
+    if (in_pop) begin
+      in_entry_valid_next[in_read_entry] = 1'b0;
+    end
+    if (in_push) begin
+      in_entry_valid_next[in_write_entry] = 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (in_pop ? !in_spare_valid : !in_valid) begin
-      in_data <= chain_in_data;
-      in_kind <= chain_in_kind;
-      in_last <= chain_in_last;
-    end else if (in_pop) begin
-      in_data <= in_spare_data;
-      in_kind <= in_spare_kind;
-      in_last <= in_spare_last;
-    end
-    if (in_push && (in_pop ? in_spare_valid : in_valid)) begin
-      in_spare_data <= chain_in_data;
-      in_spare_kind <= chain_in_kind;
-      in_spare_last <= chain_in_last;
+    if (!rst_n) begin
+      in_entry_valid <= '0;
+      in_write_entry <= 1'b0;
+      in_read_entry <= 1'b0;
+      in_control_entry <= 1'b0;
+      in_ready_q <= 1'b0;
+    end else begin
+      in_entry_valid <= in_entry_valid_next;
+      in_write_entry <= in_write_entry ^ in_push;
+      in_read_entry <= in_read_entry ^ in_pop;
+      in_control_entry <= in_read_entry ^ in_pop;
+      in_ready_q <= !(&in_entry_valid_next);
     end
   end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      if (!in_entry_valid[e]) begin
+        in_entry_data[e] <= {chain_in_kind, chain_in_last, chain_in_data};
+      end
+    end
+  end
+
+  assign in_valid = in_entry_valid[in_control_entry];
+  assign in_kind = in_entry_data[in_control_entry][66:65];
+  assign in_last = in_entry_data[in_control_entry][64];
+  assign in_data = in_entry_data[in_read_entry][63:0];
 
   // LOCAL ESTIMATE FIFO
   // The head beat sits in its own register, so the adders see no read mux.
   logic [63:0]           local_memory [BEATS];
-  logic [BEAT_BITS:0]    local_write;
-  logic [BEAT_BITS:0]    local_read;
+  logic [BEAT_BITS-1:0]  local_write;
+  logic [BEATS-1:0]      local_select;      // one-hot read pointer
+  logic [BEAT_BITS:0]    memory_count;
+  logic                  memory_ready;      // memory_count >= 1
+  logic                  memory_plenty;     // memory_count >= 2
+  logic [63:0]           memory_head;
   logic                  local_valid;
   logic [63:0]           local_data;
   logic                  local_pop;
   logic                  local_refill;
-  logic [4:0]            unit_tags [LOCAL_DEPTH];
-  logic [UNIT_BITS-1:0]  tag_write;
-  logic [UNIT_BITS-1:0]  tag_read;
+  logic [4:0]            unit_tags [LOCAL_DEPTH];   // {sos, slot}, oldest unit first
   logic [COUNT_BITS-1:0] local_units;
+  logic [COUNT_BITS-1:0] local_units_next;
+  logic [COUNT_BITS-1:0] tag_write;
+  logic                  units_ready;
   logic                  unit_complete;
   logic                  unit_start;
   logic                  tag_sos;
   logic [3:0]            tag_slot;
 
-  assign local_refill = (!local_valid || local_pop) && local_write != local_read;
+  assign local_refill = (!local_valid || local_pop) && memory_ready;
+
+  // The read pointer is also kept one-hot, so the 32-entry read is an AND-OR tree whose selects each
+  // drive one entry.
+  always_comb begin
+    memory_head = '0;
+    for (int b = 0; b < BEATS; b++) begin
+      memory_head = memory_head | ({64{local_select[b]}} & local_memory[b]);
+    end
+  end
   assign unit_complete = est_valid && est_user == 3'(USERS - 1);
-  assign tag_sos = unit_tags[tag_read][4];
-  assign tag_slot = unit_tags[tag_read][3:0];
+  assign tag_sos = unit_tags[0][4];
+  assign tag_slot = unit_tags[0][3:0];
+  assign tag_write = local_units - COUNT_BITS'(unit_start);
+  assign local_units_next = local_units + COUNT_BITS'(unit_complete) - COUNT_BITS'(unit_start);
 
   always_ff @(posedge clk) begin
     if (est_valid) begin
-      local_memory[local_write[BEAT_BITS-1:0]] <= est_data;
+      local_memory[local_write] <= est_data;
     end
-    if (unit_complete) begin
-      unit_tags[tag_write] <= {est_sos, est_slot};
+    for (int u = 0; u < LOCAL_DEPTH; u++) begin
+      if (unit_complete && tag_write == COUNT_BITS'(u)) begin
+        unit_tags[u] <= {est_sos, est_slot};
+      end else if (unit_start && u < LOCAL_DEPTH - 1) begin
+        unit_tags[u] <= unit_tags[(u + 1) % LOCAL_DEPTH];
+      end
     end
     if (local_refill) begin
-      local_data <= local_memory[local_read[BEAT_BITS-1:0]];
+      local_data <= memory_head;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       local_write <= '0;
-      local_read <= '0;
+      local_select <= BEATS'(1);
+      memory_count <= '0;
+      memory_ready <= 1'b0;
+      memory_plenty <= 1'b0;
       local_valid <= 1'b0;
-      tag_write <= '0;
-      tag_read <= '0;
       local_units <= '0;
+      units_ready <= 1'b0;
     end else begin
       if (est_valid) begin
         local_write <= local_write + 1'b1;
       end
+      memory_count <= memory_count + (BEAT_BITS + 1)'(est_valid) - (BEAT_BITS + 1)'(local_refill);
+      if (local_refill && !est_valid) begin
+        memory_ready <= memory_plenty;
+        memory_plenty <= memory_count >= (BEAT_BITS + 1)'(3);
+      end else if (est_valid && !local_refill) begin
+        memory_ready <= 1'b1;
+        memory_plenty <= memory_ready;
+      end
       if (local_refill) begin
-        local_read <= local_read + 1'b1;
+        local_select <= {local_select[BEATS-2:0], local_select[BEATS-1]};
         local_valid <= 1'b1;
       end else if (local_pop) begin
         local_valid <= 1'b0;
       end
-      if (unit_complete) begin
-        tag_write <= tag_write + 1'b1;
-      end
-      if (unit_start) begin
-        tag_read <= tag_read + 1'b1;
-      end
-      local_units <= local_units + COUNT_BITS'(unit_complete) - COUNT_BITS'(unit_start);
+      local_units <= local_units_next;
+      units_ready <= local_units_next != '0;
     end
   end
 
@@ -166,7 +200,9 @@ module mud_chain_join
   logic        chain_drop;
   logic [3:0]  chain_slot;
   logic        join_valid;
-  logic [63:0] join_data;
+  logic [63:0] join_chain;
+  logic [31:0] join_local;       // high halves of the local operand
+  logic [2:0]  join_carry;       // carries out of the low halves
   logic [1:0]  join_kind;
   logic        join_last;
   logic        out_space;
@@ -191,7 +227,6 @@ module mud_chain_join
   logic        add_beat;
   logic        alone_beat;
   logic        unit_end;
-  logic [63:0] sum_data;
   logic [63:0] marker_data;
   logic [63:0] config_data;
 
@@ -204,7 +239,7 @@ module mud_chain_join
   assign chain_void = in_valid && in_kind == KIND_VOID;
   assign chain_unit = in_valid && (in_kind == KIND_DATA || in_kind == KIND_SOS);
   assign chain_sos = in_kind == KIND_SOS;
-  assign local_ready = local_units != '0 && local_valid;
+  assign local_ready = units_ready && local_valid;
 
   // Slot a is later than slot b when (a - b) mod 16 lies in 1..7.
   assign slot_difference = chain_slot - tag_slot;
@@ -229,12 +264,23 @@ module mud_chain_join
   assign cfg_valid = forward_config && chain_packet;
   assign cfg_word = in_data;
 
-  // BEAT DATA
-  assign sum_data[63:40] = in_data[63:40] + local_data[63:40];
-  assign sum_data[39:16] = in_data[39:16] + local_data[39:16];
-  assign sum_data[15:0] = in_data[15:0] + local_data[15:0];
+  // BEAT OPERANDS
+  // Each field is added in two halves: the low half beside the join decision, the high half with its
+  // carry on the way into the output register, so that neither stage holds a full 24-bit carry chain.
+  // A beat that is not a sum carries zero as its local high half and carry.
+  logic [12:0] low_sum_i;
+  logic [12:0] low_sum_q;
+  logic [8:0]  low_sum_w;
+  logic [63:0] sum_low_data;
+  logic [31:0] local_high;
+
   assign marker_data = {CFG_MARKER, 3'b000, tag_slot, 55'd0};
   assign config_data = {in_data[63:1], in_data[0] || (chain_packet && cfg_drop)};
+  assign low_sum_i = in_data[51:40] + local_data[51:40];
+  assign low_sum_q = in_data[27:16] + local_data[27:16];
+  assign low_sum_w = in_data[7:0] + local_data[7:0];
+  assign sum_low_data = {in_data[63:52], low_sum_i[11:0], in_data[39:28], low_sum_q[11:0], in_data[15:8], low_sum_w[7:0]};
+  assign local_high = {local_data[63:52], local_data[39:28], local_data[15:8]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -285,74 +331,102 @@ module mud_chain_join
   always_ff @(posedge clk) begin
     if (join_free) begin
       if (unit_start && tag_sos) begin
-        join_data <= marker_data;
+        join_chain <= marker_data;
+        join_local <= '0;
+        join_carry <= '0;
         join_kind <= KIND_CONFIG;
         join_last <= 1'b1;
       end else if (forward_config) begin
-        join_data <= config_data;
+        join_chain <= config_data;
+        join_local <= '0;
+        join_carry <= '0;
         join_kind <= KIND_CONFIG;
         join_last <= 1'b1;
       end else begin
-        join_data <= add_beat ? sum_data : local_data;
+        join_chain <= add_beat ? sum_low_data : local_data;
+        join_local <= add_beat ? local_high : '0;
+        join_carry <= add_beat ? {low_sum_i[12], low_sum_q[12], low_sum_w[8]} : 3'b000;
         join_kind <= (unit_start ? tag_sos : unit_sos) ? KIND_SOS : KIND_DATA;
         join_last <= mode != MODE_IDLE && local_beat == 3'(USERS - 1);
       end
     end
   end
 
-  // OUTPUT REGISTER
-  // Two entries, so that the join sees a registered space flag and chain_out_ready only moves them.
-  logic        out_valid;
-  logic [63:0] out_data;
-  logic [1:0]  out_kind;
-  logic        out_last;
-  logic        out_spare_valid;
-  logic [63:0] out_spare_data;
-  logic [1:0]  out_spare_kind;
-  logic        out_spare_last;
-  logic        out_push;
-  logic        out_pop;
+  // HIGH HALVES
+  logic [63:0] join_data;
+
+  assign join_data[51:40] = join_chain[51:40];
+  assign join_data[27:16] = join_chain[27:16];
+  assign join_data[7:0] = join_chain[7:0];
+  assign join_data[63:52] = join_chain[63:52] + join_local[31:20] + 12'(join_carry[2]);
+  assign join_data[39:28] = join_chain[39:28] + join_local[19:8] + 12'(join_carry[1]);
+  assign join_data[15:8] = join_chain[15:8] + join_local[7:0] + 8'(join_carry[0]);
+
+  // OUTPUT REGISTERS
+  // Two registers alternate as the output, chosen by a registered pointer, so that chain_out_ready
+  // only moves the pointer and the valid flags and never reaches the data enables. The pointer is kept
+  // in four copies, each selecting a quarter of the beat, to keep its fan-out off the port paths.
+  localparam int COPIES = 4;
+  localparam int BEAT_WIDTH = 67;
+  localparam int QUARTER = (BEAT_WIDTH + COPIES - 1) / COPIES;
+
+  logic [1:0]                  out_valid;
+  logic [1:0][BEAT_WIDTH-1:0]  out_beat;
+  logic                        out_read;
+  logic [COPIES-1:0]           out_read_copy;
+  logic                        out_write;
+  logic                        out_push;
+  logic                        out_pop;
+  logic [1:0]                  out_valid_next;
+  logic                        out_head_valid;
+  logic [BEAT_WIDTH-1:0]       out_head;
 
   assign out_push = join_valid && out_space;
-  assign out_pop = out_valid && chain_out_ready;
+  assign out_pop = out_head_valid && chain_out_ready;
+
+  always_comb begin
+    out_valid_next = out_valid;
+    if (out_pop) begin
+      out_valid_next[out_read] = 1'b0;
+    end
+    if (out_push) begin
+      out_valid_next[out_write] = 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
-      out_spare_valid <= 1'b0;
+      out_valid <= '0;
+      out_head_valid <= 1'b0;
+      out_read <= 1'b0;
+      out_read_copy <= '0;
+      out_write <= 1'b0;
       out_space <= 1'b0;
     end else begin
-      if (out_pop) begin
-        out_valid <= out_spare_valid || out_push;
-        out_spare_valid <= out_spare_valid && out_push;
-      end else if (out_push) begin
-        out_valid <= 1'b1;
-        out_spare_valid <= out_valid;
-      end
-      out_space <= !(out_pop ? (out_spare_valid && out_push) : (out_valid && (out_spare_valid || out_push)));
+      out_valid <= out_valid_next;
+      out_head_valid <= out_valid_next[out_read ^ out_pop];
+      out_read <= out_read ^ out_pop;
+      out_read_copy <= {COPIES{out_read ^ out_pop}};
+      out_write <= out_write ^ out_push;
+      out_space <= !(&out_valid_next);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (out_pop ? !out_spare_valid : !out_valid) begin
-      out_data <= join_data;
-      out_kind <= join_kind;
-      out_last <= join_last;
-    end else if (out_pop) begin
-      out_data <= out_spare_data;
-      out_kind <= out_spare_kind;
-      out_last <= out_spare_last;
-    end
-    if (out_push && (out_pop ? out_spare_valid : out_valid)) begin
-      out_spare_data <= join_data;
-      out_spare_kind <= join_kind;
-      out_spare_last <= join_last;
+    for (int e = 0; e < 2; e++) begin
+      if (out_push && out_write == e[0]) begin
+        out_beat[e] <= {join_kind, join_last, join_data};
+      end
     end
   end
 
-  assign chain_out_valid = out_valid;
-  assign chain_out_data = out_data;
-  assign chain_out_kind = out_kind;
-  assign chain_out_last = out_last;
+  always_comb begin
+    for (int b = 0; b < BEAT_WIDTH; b++) begin
+      out_head[b] = out_beat[out_read_copy[b / QUARTER]][b];
+    end
+  end
+
+  assign chain_out_valid = out_head_valid;
+  assign {chain_out_kind, chain_out_last, chain_out_data} = out_head;
 
 endmodule

@@ -28,82 +28,93 @@ module mud_coef_store
   output logic [1535:0] load_words
 );
 
+  // PAIR START TABLE
+  // Word 44p lies in macro 4k, k = (5p) mod 6, at row r = (44p) div 24. The entry of pair p holds r, the
+  // next two rows and the masks of k over the six groups of four macros, so that a fetch needs neither
+  // a divider nor an adder: wrap (groups below k, read one row later), rotate (k one-hot) and skip (the
+  // group before k, which the second half does not read).
   localparam int GROUPS = STORE_MACROS / 4;
+  localparam int START_BITS = 3 * 8 + 3 * GROUPS + 3;
 
-  // PAIR START TABLES
-  // Word 44p lies in macro 4 * ((5p) mod 6) at row (44p) div 24. Both are tables, so that no divider
-  // is built.
-  function automatic logic [7:0] start_row(input logic [7:0] pair);
-    logic [7:0] row;
-    row = '0;
-    for (int p = 0; p < PAIRS; p++) begin
-      row = row | ({8{pair == 8'(p)}} & 8'((ENTRY_WORDS * p) / STORE_MACROS));
+  function automatic logic [256*START_BITS-1:0] start_entries();
+    logic [256*START_BITS-1:0] entries;
+    logic [GROUPS-1:0] wrap;
+    logic [GROUPS-1:0] rotate;
+    logic [GROUPS-1:0] skip;
+    int row;
+    int group;
+    for (int p = 0; p < 256; p++) begin
+      row = (ENTRY_WORDS * p) / STORE_MACROS;
+      group = ((ENTRY_WORDS * p) % STORE_MACROS) / 4;
+      for (int g = 0; g < GROUPS; g++) begin
+        wrap[g] = g < group;
+        rotate[g] = g == group;
+        skip[g] = g == (group + GROUPS - 1) % GROUPS;
+      end
+      entries[START_BITS*p +: START_BITS] = p < PAIRS ? {8'(row + 2), 8'(row + 1), 8'(row), skip, rotate, wrap, 3'(group)} : '0;
     end
-    return row;
+    return entries;
   endfunction
 
-  function automatic logic [2:0] start_group(input logic [7:0] pair);
-    logic [2:0] group;
-    group = '0;
-    for (int p = 0; p < PAIRS; p++) begin
-      group = group | ({3{pair == 8'(p)}} & 3'(((ENTRY_WORDS * p) % STORE_MACROS) / 4));
-    end
-    return group;
-  endfunction
-
-  function automatic logic is_full(input logic [PAIRS-1:0] full_bits, input logic [7:0] pair);
-    logic found;
-    found = 1'b0;
-    for (int p = 0; p < PAIRS; p++) begin
-      found = found | (pair == 8'(p) && full_bits[p]);
-    end
-    return found;
-  endfunction
+  localparam logic [256*START_BITS-1:0] START_TABLE = start_entries();
 
   // INPUT BUFFER
-  logic        head_valid;
-  logic [63:0] head_data;
-  logic        head_last;
-  logic        spare_valid;
-  logic [63:0] spare_data;
-  logic        spare_last;
-  logic        ready_q;
-  logic        push;
-  logic        pop;
+  // Two entries used in turn. A free entry takes the input in every cycle, so neither the valid input
+  // nor a pop reaches a data enable, and ready is a register. The read pointer has a second copy for
+  // the control fields, so that the data select's fan-out stays off the control paths.
+  logic [1:0]         entry_valid;
+  logic [1:0]         entry_valid_next;
+  logic [1:0][64:0]   entry_data;
+  logic               write_entry;
+  logic               read_entry;
+  logic               control_entry;
+  logic               ready_q;
+  logic               push;
+  logic               pop;
+  logic               head_valid;
+  logic               head_last;
+  logic [63:0]        head_data;
 
   assign push = coef_tvalid && ready_q;
   assign coef_tready = ready_q;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_valid <= 1'b0;
-      spare_valid <= 1'b0;
-      ready_q <= 1'b0;
-    end else begin
-      if (pop) begin
-        head_valid <= spare_valid || push;
-        spare_valid <= spare_valid && push;
-      end else if (push) begin
-        head_valid <= 1'b1;
-        spare_valid <= head_valid;
-      end
-      ready_q <= !(pop ? (spare_valid && push) : (head_valid && (spare_valid || push)));
+  always_comb begin
+    entry_valid_next = entry_valid;
+    if (pop) begin
+      entry_valid_next[read_entry] = 1'b0;
+    end
+    if (push) begin
+      entry_valid_next[write_entry] = 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop ? !spare_valid : !head_valid) begin
-      head_data <= coef_tdata;
-      head_last <= coef_tlast;
-    end else if (pop) begin
-      head_data <= spare_data;
-      head_last <= spare_last;
-    end
-    if (push && (pop ? spare_valid : head_valid)) begin
-      spare_data <= coef_tdata;
-      spare_last <= coef_tlast;
+    if (!rst_n) begin
+      entry_valid <= '0;
+      write_entry <= 1'b0;
+      read_entry <= 1'b0;
+      control_entry <= 1'b0;
+      ready_q <= 1'b0;
+    end else begin
+      entry_valid <= entry_valid_next;
+      write_entry <= write_entry ^ push;
+      read_entry <= read_entry ^ pop;
+      control_entry <= read_entry ^ pop;
+      ready_q <= !(&entry_valid_next);
     end
   end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      if (!entry_valid[e]) begin
+        entry_data[e] <= {coef_tlast, coef_tdata};
+      end
+    end
+  end
+
+  assign head_valid = entry_valid[control_entry];
+  assign head_last = entry_data[control_entry][64];
+  assign head_data = entry_data[read_entry][63:0];
 
   // PAIR STATE
   logic [PAIRS-1:0] full;
@@ -111,13 +122,30 @@ module mud_coef_store
   logic             read_clear;
   logic [7:0]       read_pair;
   logic [7:0]       write_pair;
+  logic [255:0]     full_index;
+  logic             filled;
+  logic [7:0]       filled_pair;
+
+  // A pair turns full one cycle after its last word is taken, so that the write decision drives two
+  // registers here. A fetch of that pair only waits a cycle longer.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      filled <= 1'b0;
+    end else begin
+      filled <= pair_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    filled_pair <= write_pair;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       full <= '0;
     end else begin
       for (int p = 0; p < PAIRS; p++) begin
-        if (pair_done && write_pair == 8'(p)) begin
+        if (filled && filled_pair == 8'(p)) begin
           full[p] <= 1'b1;
         end else if ((read_clear && read_pair == 8'(p)) || (release_valid && release_pair == 8'(p))) begin
           full[p] <= 1'b0;
@@ -125,6 +153,8 @@ module mud_coef_store
       end
     end
   end
+
+  assign full_index = 256'(full);
 
   // WRITER
   // A header word names the first pair, and the pair's start position is looked up in the cycle
@@ -139,12 +169,16 @@ module mud_coef_store
   logic       header_take;
   logic       write_go;
   logic       write_conflict;
-  logic       read_start;
+  logic       read_first;
   logic       read_second;
   logic [GROUPS-1:0] read_skip;
+  logic [7:0]        skip_index;
+  logic [10:0]       write_start;
 
   assign header_take = head_valid && expect_header;
-  assign write_conflict = read_start || (read_second && !read_skip[write_macro[4:2]]);
+  assign skip_index = 8'(read_skip);
+  assign write_conflict = read_first || (read_second && !skip_index[write_macro[4:2]]);
+  assign write_start = {START_TABLE[START_BITS*write_pair + 3 * GROUPS + 3 +: 8], START_TABLE[START_BITS*write_pair +: 3]};
   assign write_go = head_valid && !expect_header && !position_pending && pair_free && !write_conflict;
   assign pair_done = write_go && write_word == 6'(ENTRY_WORDS - 1);
   assign pop = header_take || write_go;
@@ -159,7 +193,7 @@ module mud_coef_store
       write_macro <= '0;
       write_row <= '0;
     end else begin
-      pair_free <= !is_full(full, write_pair) && !header_take && !pair_done && !position_pending;
+      pair_free <= !full_index[write_pair] && !header_take && !pair_done && !position_pending;
 
       if (header_take) begin
         expect_header <= head_last;
@@ -184,8 +218,8 @@ module mud_coef_store
 
       if (position_pending) begin
         position_pending <= 1'b0;
-        write_row <= start_row(write_pair);
-        write_macro <= {start_group(write_pair), 2'b00};
+        write_row <= write_start[10:3];
+        write_macro <= {write_start[2:0], 2'b00};
       end
     end
   end
@@ -201,36 +235,36 @@ module mud_coef_store
   logic [GROUPS-1:0] fetch_skip;
   logic              fetch_full;
   logic              fetch_armed;
-  logic [2:0]        fetch_group;
-  logic [7:0]        fetch_row;
-  logic              read_busy;
+  logic [START_BITS-4:0] fetch_start;
+  logic                  read_busy;
 
-  assign fetch_group = start_group(fetch_pair);
-  assign fetch_row = start_row(fetch_pair);
+  assign fetch_start = START_TABLE[START_BITS*fetch_pair + 3 +: START_BITS - 3];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_full <= 1'b0;
       fetch_armed <= 1'b0;
     end else begin
-      fetch_full <= is_full(full, fetch_pair);
-      fetch_armed <= fetch_request && !read_start && !fetch_grant;
+      fetch_full <= full_index[fetch_pair];
+      fetch_armed <= fetch_request && !read_launch && !fetch_grant;
     end
   end
 
   always_ff @(posedge clk) begin
-    fetch_row0 <= fetch_row;
-    fetch_row1 <= fetch_row + 8'd1;
-    fetch_row2 <= fetch_row + 8'd2;
-    for (int g = 0; g < GROUPS; g++) begin
-      fetch_wrap[g] <= 3'(g) < fetch_group;
-      fetch_rotate[g] <= 3'(g) == fetch_group;
-      fetch_skip[g] <= 3'(g) == (fetch_group == 3'd0 ? 3'(GROUPS - 1) : fetch_group - 3'd1);
-    end
+    fetch_row2 <= fetch_start[3 * GROUPS + 16 +: 8];
+    fetch_row1 <= fetch_start[3 * GROUPS + 8 +: 8];
+    fetch_row0 <= fetch_start[3 * GROUPS +: 8];
+    fetch_skip <= fetch_start[2 * GROUPS +: GROUPS];
+    fetch_rotate <= fetch_start[GROUPS +: GROUPS];
+    fetch_wrap <= fetch_start[0 +: GROUPS];
   end
 
   // READ SEQUENCE
-  // Half 0 reads every macro, half 1 all but the group of four that precedes the pair's start.
+  // A read is launched one cycle ahead of its first macro cycle, so that the wide address selects and
+  // the write's conflict check start from registers. Half 0 reads every macro, half 1 all but the group
+  // of four that precedes the pair's start.
+  logic              read_launch;
+  logic [7:0]        read_row0;
   logic [7:0]        read_row1;
   logic [7:0]        read_row2;
   logic [GROUPS-1:0] read_wrap;
@@ -239,26 +273,29 @@ module mud_coef_store
   logic              read_bank;
   logic [3:1]        read_phase;
 
-  assign read_busy = read_second || (|read_phase);
-  assign read_start = fetch_request && fetch_armed && fetch_full && !read_busy;
+  assign read_busy = read_first || read_second || (|read_phase);
+  assign read_launch = fetch_request && fetch_armed && fetch_full && !read_busy;
   assign read_clear = read_second && read_release;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      read_first <= 1'b0;
       read_second <= 1'b0;
       read_phase <= '0;
       fetch_grant <= 1'b0;
       fetch_done <= 1'b0;
     end else begin
-      read_second <= read_start;
+      read_first <= read_launch;
+      read_second <= read_first;
       read_phase <= {read_phase[2:1], read_second};
-      fetch_grant <= read_start;
+      fetch_grant <= read_launch;
       fetch_done <= read_phase[3];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_start) begin
+    if (read_launch) begin
+      read_row0 <= fetch_row0;
       read_row1 <= fetch_row1;
       read_row2 <= fetch_row2;
       read_wrap <= fetch_wrap;
@@ -271,7 +308,8 @@ module mud_coef_store
   end
 
   // MACRO INPUT REGISTERS
-  // In the second read cycle a write may go to the group of four that is not read.
+  // In the second read cycle a write may go to the group of four that is not read, so that group keeps
+  // the write address.
   logic [STORE_MACROS-1:0]      write_here;
   logic [STORE_MACROS-1:0]      macro_enable;
   logic [STORE_MACROS-1:0]      macro_write;
@@ -291,16 +329,16 @@ module mud_coef_store
     end else begin
       for (int m = 0; m < STORE_MACROS; m++) begin
         macro_write[m] <= write_here[m];
-        macro_enable[m] <= write_here[m] || read_start || (read_second && !read_skip[m / 4]);
+        macro_enable[m] <= write_here[m] || read_first || (read_second && !read_skip[m / 4]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < STORE_MACROS; m++) begin
-      if (read_start) begin
-        macro_address[m] <= fetch_wrap[m / 4] ? fetch_row1 : fetch_row0;
-      end else if (read_second && !write_here[m]) begin
+      if (read_first) begin
+        macro_address[m] <= read_wrap[m / 4] ? read_row1 : read_row0;
+      end else if (read_second && !read_skip[m / 4]) begin
         macro_address[m] <= read_wrap[m / 4] ? read_row2 : read_row1;
       end else begin
         macro_address[m] <= write_row;

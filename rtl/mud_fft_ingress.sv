@@ -53,54 +53,64 @@ module mud_fft_ingress
   } bank_state_t;
 
   // INPUT BUFFER
-  logic        head_valid;
-  logic [63:0] head_data;
-  logic        head_last;
-  logic [1:0]  head_user;
-  logic        spare_valid;
-  logic [63:0] spare_data;
-  logic        spare_last;
-  logic [1:0]  spare_user;
-  logic        ready_q;
-  logic        push;
-  logic        pop;
+  // Two entries used in turn. A free entry takes the input in every cycle, so neither the valid input
+  // nor a pop reaches a data enable, and ready is a register. The read pointer has a second copy for
+  // the control fields, so that the data select's fan-out stays off the control paths.
+  logic [1:0]         entry_valid;
+  logic [1:0]         entry_valid_next;
+  logic [1:0][66:0]   entry_data;
+  logic               write_entry;
+  logic               read_entry;
+  logic               control_entry;
+  logic               ready_q;
+  logic               push;
+  logic               pop;
+  logic               head_valid;
+  logic [1:0]         head_user;
+  logic               head_last;
+  logic [63:0]        head_data;
 
   assign push = fft_tvalid && ready_q;
   assign fft_tready = ready_q;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_valid <= 1'b0;
-      spare_valid <= 1'b0;
-      ready_q <= 1'b0;
-    end else begin
-      if (pop) begin
-        head_valid <= spare_valid || push;
-        spare_valid <= spare_valid && push;
-      end else if (push) begin
-        head_valid <= 1'b1;
-        spare_valid <= head_valid;
-      end
-      ready_q <= !(pop ? (spare_valid && push) : (head_valid && (spare_valid || push)));
+  always_comb begin
+    entry_valid_next = entry_valid;
+    if (pop) begin
+      entry_valid_next[read_entry] = 1'b0;
+    end
+    if (push) begin
+      entry_valid_next[write_entry] = 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop ? !spare_valid : !head_valid) begin
-      head_data <= fft_tdata;
-      head_last <= fft_tlast;
-      head_user <= fft_tuser;
-    end else if (pop) begin
-      head_data <= spare_data;
-      head_last <= spare_last;
-      head_user <= spare_user;
-    end
-    if (push && (pop ? spare_valid : head_valid)) begin
-      spare_data <= fft_tdata;
-      spare_last <= fft_tlast;
-      spare_user <= fft_tuser;
+    if (!rst_n) begin
+      entry_valid <= '0;
+      write_entry <= 1'b0;
+      read_entry <= 1'b0;
+      control_entry <= 1'b0;
+      ready_q <= 1'b0;
+    end else begin
+      entry_valid <= entry_valid_next;
+      write_entry <= write_entry ^ push;
+      read_entry <= read_entry ^ pop;
+      control_entry <= read_entry ^ pop;
+      ready_q <= !(&entry_valid_next);
     end
   end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      if (!entry_valid[e]) begin
+        entry_data[e] <= {fft_tuser, fft_tlast, fft_tdata};
+      end
+    end
+  end
+
+  assign head_valid = entry_valid[control_entry];
+  assign head_user = entry_data[control_entry][66:65];
+  assign head_last = entry_data[control_entry][64];
+  assign head_data = entry_data[read_entry][63:0];
 
   // STATE
   logic        fetch_choice_valid;
@@ -124,6 +134,7 @@ module mud_fft_ingress
   logic        sos_pending;
   logic [1:0]  beat;
   logic [4:0]  pair_count;
+  logic        need_next;       // the next subcarrier starts the symbol's next pair
   logic [7:0]  current_pair;
   logic        current_bank;
   logic        have_use;
@@ -190,11 +201,9 @@ module mud_fft_ingress
   logic discard_pop;
   logic subcarrier_start;
   logic pair_change;
-  logic need_next;
   logic subcarrier_end;
   logic write_bank;
 
-  assign need_next = pair_count == 5'(SUBCARRIERS_PER_PAIR) && current_pair != symbol_last;
   assign subcarrier_start = symbol_open && head_valid && beat == 2'd0 && !buffer_full[fill_pointer] && (!need_next || (!bank_retired[next_bank] && !bank_spec[next_bank]));
   assign pair_change = subcarrier_start && need_next;
   assign builder_pop = subcarrier_start || (symbol_open && head_valid && beat != 2'd0);
@@ -232,6 +241,7 @@ module mud_fft_ingress
       sos_pending <= 1'b0;
       beat <= '0;
       pair_count <= '0;
+      need_next <= 1'b0;
       current_pair <= '0;
       current_bank <= 1'b0;
       have_use <= 1'b0;
@@ -276,6 +286,7 @@ module mud_fft_ingress
         bank_release[next_bank] <= start_last_data;
       end
       if (start_done) begin
+        need_next <= 1'b0;
         symbol_starting <= 1'b0;
         symbol_open <= 1'b1;
         symbol_first <= start_first;
@@ -294,6 +305,7 @@ module mud_fft_ingress
       // building
       if (subcarrier_start) begin
         sos_pending <= 1'b0;
+        need_next <= !pair_change && pair_count == 5'(SUBCARRIERS_PER_PAIR - 1) && current_pair != symbol_last;
         if (pair_change) begin
           current_bank <= next_bank;
           bank_retired[current_bank] <= 1'b1;
@@ -369,6 +381,36 @@ module mud_fft_ingress
   end
 
   // VECTOR BUFFERS
+  // y_valid is a register, computed from the buffers' next state. A bank that turns loaded shows one
+  // cycle late, which only delays the vector.
+  logic       vector_ready;
+  logic       read_pointer_next;
+  logic [1:0] buffer_full_next;
+  logic [1:0] buffer_bank_next;
+
+  always_comb begin
+    read_pointer_next = read_pointer ^ y_take;
+    buffer_full_next = buffer_full;
+    buffer_bank_next = buffer_bank;
+    if (y_take) begin
+      buffer_full_next[read_pointer] = 1'b0;
+    end
+    if (subcarrier_end) begin
+      buffer_full_next[fill_pointer] = 1'b1;
+    end
+    if (subcarrier_start) begin
+      buffer_bank_next[fill_pointer] = write_bank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      vector_ready <= 1'b0;
+    end else begin
+      vector_ready <= buffer_full_next[read_pointer_next] && bank_state[buffer_bank_next[read_pointer_next]] == BANK_LOADED;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffer_full <= '0;
@@ -428,7 +470,7 @@ module mud_fft_ingress
   end
 
   // VECTOR OUTPUT
-  assign y_valid = buffer_full[read_pointer] && bank_state[buffer_bank[read_pointer]] == BANK_LOADED;
+  assign y_valid = vector_ready;
   assign y_vector = buffer_data[read_pointer];
   assign y_bank = buffer_bank[read_pointer];
   assign y_sos = buffer_sos[read_pointer];

@@ -43,7 +43,21 @@ module mud_node
 );
 
   // RESET
+  // The port gates take the synchronizer's output. The units take registered copies, one each, fed
+  // through one shared register, so that neither the synchronous reset's fan-out nor the copies load
+  // the port paths. The units leave reset two cycles after the ports, whose ready and valid registers
+  // are still low then.
   logic rst_n;
+  logic unit_rst_n;
+  logic config_rst_n;
+  logic ingress_rst_n;
+  logic store_rst_n;
+  logic bank_rst_n;
+  logic sequencer_rst_n;
+  logic lanes_rst_n;
+  logic accumulate_rst_n;
+  logic weight_rst_n;
+  logic join_rst_n;
 
   mud_reset_sync u_reset_sync (
     .clk      (core_clk),
@@ -51,6 +65,19 @@ module mud_node
     .test_mode(test_mode),
     .rst_n    (rst_n)
   );
+
+  always_ff @(posedge core_clk) begin
+    unit_rst_n <= rst_n;
+    config_rst_n <= unit_rst_n;
+    ingress_rst_n <= unit_rst_n;
+    store_rst_n <= unit_rst_n;
+    bank_rst_n <= unit_rst_n;
+    sequencer_rst_n <= unit_rst_n;
+    lanes_rst_n <= unit_rst_n;
+    accumulate_rst_n <= unit_rst_n;
+    weight_rst_n <= unit_rst_n;
+    join_rst_n <= unit_rst_n;
+  end
 
   // PORT GATING
   // The synchronized reset is asserted asynchronously, so no port transfers in the cycle a reset
@@ -91,7 +118,7 @@ module mud_node
 
   mud_node_config u_config (
     .clk       (core_clk),
-    .rst_n     (rst_n),
+    .rst_n     (config_rst_n),
     .node_id   (node_id),
     .cfg_valid (cfg_valid),
     .cfg_word  (cfg_word),
@@ -126,7 +153,7 @@ module mud_node
 
   mud_fft_ingress u_ingress (
     .clk          (core_clk),
-    .rst_n        (rst_n),
+    .rst_n        (ingress_rst_n),
     .scan_en      (scan_en),
     .fft_tdata    (fft_tdata),
     .fft_tvalid   (fft_valid),
@@ -169,7 +196,7 @@ module mud_node
 
   mud_coef_store u_store (
     .clk          (core_clk),
-    .rst_n        (rst_n),
+    .rst_n        (store_rst_n),
     .coef_tdata   (coef_tdata),
     .coef_tvalid  (coef_valid),
     .coef_tlast   (coef_tlast),
@@ -190,7 +217,7 @@ module mud_node
 
   mud_coef_bank u_bank (
     .clk       (core_clk),
-    .rst_n     (rst_n),
+    .rst_n     (bank_rst_n),
     .scan_en   (scan_en),
     .load_valid(load_valid),
     .load_bank (load_bank),
@@ -218,7 +245,7 @@ module mud_node
 
   mud_sequencer u_sequencer (
     .clk                (core_clk),
-    .rst_n              (rst_n),
+    .rst_n              (sequencer_rst_n),
     .scan_en            (scan_en),
     .y_valid            (y_valid),
     .y_take             (y_take),
@@ -253,7 +280,7 @@ module mud_node
 
   mud_lane_array u_lanes (
     .clk           (core_clk),
-    .rst_n         (rst_n),
+    .rst_n         (lanes_rst_n),
     .bank0         (bank0),
     .bank1         (bank1),
     .y_operand     (y_operand),
@@ -271,7 +298,7 @@ module mud_node
 
   mud_accumulate u_accumulate (
     .clk           (core_clk),
-    .rst_n         (rst_n),
+    .rst_n         (accumulate_rst_n),
     .scan_en       (scan_en),
     .window_parity (window_parity),
     .products      (products),
@@ -291,7 +318,7 @@ module mud_node
 
   mud_weight u_weight (
     .clk                (core_clk),
-    .rst_n              (rst_n),
+    .rst_n              (weight_rst_n),
     .bank0              (bank0),
     .bank1              (bank1),
     .x_result           (x_result),
@@ -312,7 +339,7 @@ module mud_node
   // CHAIN JOIN
   mud_chain_join u_join (
     .clk            (core_clk),
-    .rst_n          (rst_n),
+    .rst_n          (join_rst_n),
     .chain_in_data  (chain_in_data),
     .chain_in_valid (chain_in_gated_valid),
     .chain_in_kind  (chain_in_kind),

@@ -25,19 +25,34 @@ module mud_node_config
   output logic [3:0]  act_slot
 );
 
-  logic target;
-  logic accept;
+  logic        target;
+  logic        staged_accept;
+  logic [19:0] staged_fields;
 
   // PACKET MATCH
+  // A packet is judged in the cycle it passes and written one cycle later, so the join's decision
+  // logic drives a single register here. A packet already accepted counts as a full pending
+  // configuration.
   assign target = cfg_word[63:62] == CFG_NODE && cfg_word[61:59] == node_id;
-  assign cfg_drop = target && pend_valid;
-  assign accept = cfg_valid && target && !pend_valid;
+  assign cfg_drop = target && (pend_valid || staged_accept);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staged_accept <= 1'b0;
+    end else begin
+      staged_accept <= cfg_valid && target && !pend_valid && !staged_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    staged_fields <= {cfg_word[58:55], cfg_word[26:19], cfg_word[18:11]};
+  end
 
   // PENDING CONFIGURATION
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pend_valid <= 1'b0;
-    end else if (accept) begin
+    end else if (staged_accept) begin
       pend_valid <= 1'b1;
     end else if (activate) begin
       pend_valid <= 1'b0;
@@ -49,10 +64,10 @@ module mud_node_config
       pend_first <= '0;
       pend_last <= '0;
       pend_slot <= '0;
-    end else if (accept) begin
-      pend_first <= cfg_word[26:19];
-      pend_last <= cfg_word[18:11];
-      pend_slot <= cfg_word[58:55];
+    end else if (staged_accept) begin
+      pend_slot <= staged_fields[19:16];
+      pend_first <= staged_fields[15:8];
+      pend_last <= staged_fields[7:0];
     end
   end
 
