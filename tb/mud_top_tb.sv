@@ -223,6 +223,7 @@ module mud_top_tb;
   int slot_rx_header [SLOTS];                // serdes_rx line of the slot's header word
   int rx_header_count;
   int tx_header_count;
+  int slot_tx_header [SLOTS];                // expect_serdes_tx line of the slot's header word
   bit slot_table_ok;
 
   task automatic load_file_68(input string path, input int count, output logic [67:0] lines [LINES]);
@@ -315,7 +316,10 @@ module mud_top_tb;
       end
     tx_header_count = 0;
     for (int i = 0; i < tx_lines; i++)
-      if (tx_line[i][129]) tx_header_count++;
+      if (tx_line[i][129]) begin
+        if (tx_header_count < SLOTS) slot_tx_header[tx_header_count] = i;
+        tx_header_count++;
+      end
     slot_table_ok = slot_count <= SLOTS && (!chain_tail || slot_llr_first[slot_count] == llr_lines)
                     && (chain_head || rx_header_count == slot_count);
     $display("case %s: %0d slots, fft %0d, coef %0d, serdes_rx %0d, llr %0d (alone %0d), serdes_tx %0d lines",
@@ -545,6 +549,7 @@ module mud_top_tb;
   longint loss_end [LOSSES];
   int loss_count = 0;
   int alone_beats;
+  int alone_beats_total = 0;
 
   function automatic int slot_of_llr_line(input int line);
     for (int k = 0; k < slot_count && k < SLOTS; k++)
@@ -592,9 +597,11 @@ module mud_top_tb;
             stop_with_failure($sformatf("LLR line %0d: expected %h, seen %h", llr_index, llr_line[llr_index], beat));
         end else if (!sum_ok) begin
           if (!slot_may_be_alone(slot))
-            fail($sformatf("LLR line %0d of slot %0d carries the local estimate alone", llr_index, slot));
+            fail($sformatf("LLR line %0d of slot %0d carries the local estimate alone (rx_lost %0d, rx_overflow %0d)",
+                           llr_index, slot, status_rx_lost, status_rx_overflow));
           if (slot < SLOTS) slot_alone_seen[slot] <= 1'b1;
           alone_beats <= alone_beats + 1;
+          alone_beats_total <= alone_beats_total + 1;
         end else if (!alone_ok && slot < SLOTS && slot_alone_seen[slot]) begin
           fail($sformatf("LLR line %0d: the upstream sum came back inside slot %0d", llr_index, slot));
         end
@@ -609,8 +616,9 @@ module mud_top_tb;
   end
 
   // SERDES TRANSMIT CHECKER
-  // After a link_tx reset the link resumes with a header word, which must be one of the next two
-  // expected headers. A core reset restarts the case, and the checker with it.
+  // After a link_tx reset the link resumes with a header word. The bench resets the link in mid-slot,
+  // far from the next header, so that header must be the first word. A core reset restarts the case,
+  // and the checker with it.
   int tx_index;
   bit tx_resync;
   int tx_words;
@@ -639,7 +647,7 @@ module mud_top_tb;
         int headers;
         found = -1;
         headers = 0;
-        for (int j = tx_index; j < tx_lines && found < 0 && headers < 2; j++)
+        for (int j = tx_index; j < tx_lines && found < 0 && headers < 1; j++)
           if (tx_line[j][129]) begin
             headers++;
             if (tx_line[j] == word) found = j;
@@ -742,10 +750,9 @@ module mud_top_tb;
     if (restart || progress_sum != progress_last || !traffic_on) last_progress_cycle <= core_cycle;
     progress_last <= progress_sum;
     if (traffic_on && core_cycle - last_progress_cycle > IDLE_LIMIT)
-      stop_with_failure($sformatf({"no transfer for %0d core cycles (fft %0d %0d %0d %0d, coef %0d, serdes_rx %0d/%0d, ",
-                                   "llr %0d/%0d, serdes_tx %0d/%0d, lost %0d)"}, IDLE_LIMIT, fft_taken[0], fft_taken[1],
-                                  fft_taken[2], fft_taken[3], coef_taken, rx_index, rx_lines, llr_index, llr_lines,
-                                  tx_index, tx_lines, status_rx_lost));
+      stop_with_failure($sformatf("no transfer for %0d core cycles (fft %0d %0d %0d %0d, coef %0d, serdes_rx %0d/%0d, llr %0d/%0d, serdes_tx %0d/%0d, lost %0d)",
+                                  IDLE_LIMIT, fft_taken[0], fft_taken[1], fft_taken[2], fft_taken[3], coef_taken,
+                                  rx_index, rx_lines, llr_index, llr_lines, tx_index, tx_lines, status_rx_lost));
   end
 
   // SEQUENCE HELPERS
@@ -927,11 +934,11 @@ module mud_top_tb;
     start_cycle = core_cycle;
     rx_pause = 1'b1;
     rx_skip_to_header = 1'b1;
+    note_loss(start_cycle, start_cycle);
     wait_core(cycles);
     rx_pause = 1'b0;
     wait_link_rx(2);
     rx_skip_to_header = 1'b0;
-    note_loss(start_cycle, core_cycle);
   endtask
 
   // core_rst_n alone in mid-traffic; the case starts again from its first line
@@ -941,6 +948,10 @@ module mud_top_tb;
     #(core_period_ns * 0.9);
     restart_case(RESET_NS, 1'b0);
   endtask
+
+  function automatic int mid_slot_tx_line(input int slot);
+    return slot_tx_header[slot] + 1 + 4 * (slot_subcarriers[slot] / 2);
+  endfunction
 
   // link_tx_rst_n alone in mid-traffic; the link must resume with a slot header
   task automatic episode_tx_reset(input int line, input real offset_ns);
@@ -1137,9 +1148,10 @@ module mud_top_tb;
         if (lost_cycles != lost_before) fail("status_rx_lost rose for a late start within the time-out or a pause");
         episode_abandon(3, 2500);
         lost_before = lost_cycles;
-        hold_upstream_start(5, 2600, 1'b1);
+        // a slot of 48 subcarriers takes about 530 cycles, so 2,250 lets the lost state start within the slot
+        hold_upstream_start(5, 2250, 1'b1);
         wait_core(100);
-        if (lost_cycles == lost_before) fail("status_rx_lost did not rise for an upstream start 2,600 cycles late");
+        if (lost_cycles == lost_before) fail("status_rx_lost did not rise for an upstream start 2,250 cycles late");
         episode_rx_reset(6, 0.3);
         hold_upstream_start(7, 400, 1'b1);
         wait_outputs(run_limit_cycles);
@@ -1162,7 +1174,7 @@ module mud_top_tb;
       "resets_head": begin
         power_on(RESET_NS);
         episode_core_reset(episode_slot);
-        episode_tx_reset(tx_lines / 2, 0.0);
+        episode_tx_reset(mid_slot_tx_line(episode_slot + 1), 0.0);
         episode_rx_reset(episode_slot + 1, 0.0);
         wait_outputs(run_limit_cycles);
         expect_case_end(5'b00000, 5'b00000);
@@ -1184,8 +1196,7 @@ module mud_top_tb;
       // over the cycles of a word crossing from the core to the link
       "sweep_head": begin
         power_on_staggered();
-        for (int step = 0; step < 6; step++)
-          sweep_tx_reset(tx_index + 30, 0.29 + step * core_period_ns);
+        for (int step = 0; step < 6; step++) sweep_tx_reset(mid_slot_tx_line(1 + step), 0.29 + step * core_period_ns);
         for (int step = 0; step < 4; step++) sweep_core_reset(0.43 + step * core_period_ns);
         wait_outputs(run_limit_cycles);
         expect_case_end(5'b00000, 5'b00000);
@@ -1193,9 +1204,14 @@ module mud_top_tb;
 
       default: stop_with_failure({"unknown test ", test_name});
     endcase
-    if (allow_alone)
-      $display("note: %0d LLR beats carried the local estimate alone; %0d core cycles in the lost state", alone_beats,
-               lost_cycles);
+    if (allow_alone) begin
+      string slots;
+      slots = "";
+      for (int k = 0; k < slot_count && k < SLOTS; k++)
+        if (slot_alone_seen[k]) slots = {slots, $sformatf(" %0d", k)};
+      $display("note: %0d LLR beats carried the local estimate alone (slots of the last play:%s); %0d core cycles in the lost state",
+               alone_beats_total, slots, lost_cycles);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
