@@ -190,6 +190,18 @@ module mud_node_tb;
     return int'(draw() % n);
   endfunction
 
+  // Payloads without valid, and the data of void beats, are random so that nothing may use them.
+  function automatic logic [63:0] junk();
+    return {draw(), draw()};
+  endfunction
+
+  function automatic void chain_idle();
+    chain_in_valid <= 1'b0;
+    chain_in_kind <= 2'(draw());
+    chain_in_last <= 1'(draw());
+    chain_in_data <= junk();
+  endfunction
+
   function automatic bit offer_now();
     if (workload)
       return 1'b1;
@@ -502,6 +514,9 @@ module mud_node_tb;
       fft_tdata <= fft_line[fft_next][63:0];
     end else begin
       fft_tvalid <= 1'b0;
+      fft_tuser <= 2'(draw());
+      fft_tlast <= 1'(draw());
+      fft_tdata <= junk();
     end
 
     // next coefficient word
@@ -512,6 +527,8 @@ module mud_node_tb;
       coef_tdata <= coef_line[coef_next][63:0];
     end else begin
       coef_tvalid <= 1'b0;
+      coef_tlast <= 1'(draw());
+      coef_tdata <= junk();
     end
 
     // next chain beat, voids while the next line is held
@@ -524,18 +541,18 @@ module mud_node_tb;
         chain_in_last <= chain_line[chain_next][64];
         chain_in_data <= chain_line[chain_next][63:0];
       end else begin
-        chain_in_valid <= 1'b0;
+        chain_idle();
       end
     end else if (chain_next < chain_count && chain_line[chain_next][95:92] == 4'd6) begin
-      chain_in_valid <= 1'b0;
+      chain_idle();
     end else if (offer_now()) begin
       chain_in_valid <= 1'b1;
       chain_offer_void = 1'b1;
       chain_in_kind <= KIND_VOID;
       chain_in_last <= 1'b1;
-      chain_in_data <= '0;
+      chain_in_data <= junk();
     end else begin
-      chain_in_valid <= 1'b0;
+      chain_idle();
     end
 
     // downstream ready
