@@ -4,6 +4,7 @@ module mud_axis_slice #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -36,13 +37,30 @@ module mud_axis_slice #(
   end
 
   // DATA
-  always_ff @(posedge clk) begin
-    if (main_free) begin
-      main_data <= skid_valid ? skid_data : in_data;
-    end
-    if (!main_free && in_fire) begin
-      skid_data <= in_data;
-    end
+  // Each data register has its own clock gate in place of a hold mux; the enables are forced on in reset.
+  logic main_clk;
+  logic skid_clk;
+
+  mud_clock_gate u_main_gate (
+    .clk      (clk),
+    .enable   ((main_free && (skid_valid || in_valid)) || !rst_n),
+    .scan_en  (scan_en),
+    .gated_clk(main_clk)
+  );
+
+  mud_clock_gate u_skid_gate (
+    .clk      (clk),
+    .enable   ((!main_free && in_fire) || !rst_n),
+    .scan_en  (scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    main_data <= skid_valid ? skid_data : in_data;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= in_data;
   end
 
   assign in_ready = !skid_valid;

@@ -4,6 +4,7 @@ module mud_chain_sink
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        chain_tail,
   input  logic        chip_index,
 
@@ -46,6 +47,7 @@ module mud_chain_sink
   ) u_input (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .in_valid (chain_valid),
     .in_ready (slice_ready),
     .in_data  ({chain_last, chain_kind, chain_data}),

@@ -2,6 +2,7 @@
 module mud_coef_distributor (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   // from the coefficient slice
   input  logic            in_valid,
@@ -37,6 +38,7 @@ module mud_coef_distributor (
     ) u_slice (
       .clk      (clk),
       .rst_n    (rst_n),
+      .scan_en  (scan_en),
       .in_valid (in_valid && !is_config && (in_user[1:0] == k[1:0])),
       .in_ready (node_in_ready[k]),
       .in_data  ({in_last, in_data}),
@@ -55,6 +57,7 @@ module mud_coef_distributor (
   ) u_config_slice (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .in_valid (in_valid && is_config),
     .in_ready (config_in_ready),
     .in_data  (in_data),

@@ -2,6 +2,7 @@
 module mud_demap (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        advance,          // every stage moves on when set
 
   input  logic        in_valid,
@@ -46,6 +47,17 @@ module mud_demap (
     return shifted[7:0];
   endfunction
 
+  // PIPELINE CLOCK
+  // Every stage moves on together, so one clock gate replaces the hold muxes; it is forced on in reset.
+  logic pipe_clk;
+
+  mud_clock_gate u_pipe_gate (
+    .clk      (clk),
+    .enable   (advance || !rst_n),
+    .scan_en  (scan_en),
+    .gated_clk(pipe_clk)
+  );
+
   // MODULATION DECODE
   // m = 1..4 for codes 1..4 and D = 5793, 2591, 1264, 628. rnd(L, s) adds 2^(s-1), with s = 9 - m, so the
   // rounded folds take it in their constant: L0 + r, and 2^(m-k) D + r - |L(k-1)| for k = 1..3.
@@ -86,26 +98,24 @@ module mud_demap (
   logic        a_zero;
   logic [3:0]  a_side;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (!rst_n) begin
       a_valid <= 1'b0;
-    end else if (advance) begin
+    end else begin
       a_valid <= in_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      a_l0_i <= {in_i[17], in_i} + rounding(order);
-      a_l0_q <= {in_q[17], in_q} + rounding(order);
-      a_l1_i <= fold1(order) - {2'b00, in_magnitude_i};
-      a_l1_q <= fold1(order) - {2'b00, in_magnitude_q};
-      a_l1r_i <= fold1(order) + rounding(order) - {2'b00, in_magnitude_i};
-      a_l1r_q <= fold1(order) + rounding(order) - {2'b00, in_magnitude_q};
-      a_order <= order;
-      a_zero <= in_zero || !known;
-      a_side <= in_side;
-    end
+  always_ff @(posedge pipe_clk) begin
+    a_l0_i <= {in_i[17], in_i} + rounding(order);
+    a_l0_q <= {in_q[17], in_q} + rounding(order);
+    a_l1_i <= fold1(order) - {2'b00, in_magnitude_i};
+    a_l1_q <= fold1(order) - {2'b00, in_magnitude_q};
+    a_l1r_i <= fold1(order) + rounding(order) - {2'b00, in_magnitude_i};
+    a_l1r_q <= fold1(order) + rounding(order) - {2'b00, in_magnitude_q};
+    a_order <= order;
+    a_zero <= in_zero || !known;
+    a_side <= in_side;
   end
 
   // SECOND FOLD
@@ -122,28 +132,26 @@ module mud_demap (
   logic        b_zero;
   logic [3:0]  b_side;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (!rst_n) begin
       b_valid <= 1'b0;
-    end else if (advance) begin
+    end else begin
       b_valid <= a_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      b_l0_i <= a_l0_i;
-      b_l0_q <= a_l0_q;
-      b_l1_i <= a_l1r_i;
-      b_l1_q <= a_l1r_q;
-      b_l2_i <= fold(fold2(a_order), a_l1_i);
-      b_l2_q <= fold(fold2(a_order), a_l1_q);
-      b_l2r_i <= fold(fold2(a_order) + rounding(a_order), a_l1_i);
-      b_l2r_q <= fold(fold2(a_order) + rounding(a_order), a_l1_q);
-      b_order <= a_order;
-      b_zero <= a_zero;
-      b_side <= a_side;
-    end
+  always_ff @(posedge pipe_clk) begin
+    b_l0_i <= a_l0_i;
+    b_l0_q <= a_l0_q;
+    b_l1_i <= a_l1r_i;
+    b_l1_q <= a_l1r_q;
+    b_l2_i <= fold(fold2(a_order), a_l1_i);
+    b_l2_q <= fold(fold2(a_order), a_l1_q);
+    b_l2r_i <= fold(fold2(a_order) + rounding(a_order), a_l1_i);
+    b_l2r_q <= fold(fold2(a_order) + rounding(a_order), a_l1_q);
+    b_order <= a_order;
+    b_zero <= a_zero;
+    b_side <= a_side;
   end
 
   // THIRD FOLD
@@ -153,51 +161,47 @@ module mud_demap (
   logic        c_zero;
   logic [3:0]  c_side;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (!rst_n) begin
       c_valid <= 1'b0;
-    end else if (advance) begin
+    end else begin
       c_valid <= b_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      c_rounded[0] <= b_l0_i;
-      c_rounded[1] <= b_l0_q;
-      c_rounded[2] <= b_l1_i;
-      c_rounded[3] <= b_l1_q;
-      c_rounded[4] <= b_l2r_i;
-      c_rounded[5] <= b_l2r_q;
-      c_rounded[6] <= fold(FOLD3 + rounding(b_order), b_l2_i);
-      c_rounded[7] <= fold(FOLD3 + rounding(b_order), b_l2_q);
-      c_order <= b_order;
-      c_zero <= b_zero;
-      c_side <= b_side;
-    end
+  always_ff @(posedge pipe_clk) begin
+    c_rounded[0] <= b_l0_i;
+    c_rounded[1] <= b_l0_q;
+    c_rounded[2] <= b_l1_i;
+    c_rounded[3] <= b_l1_q;
+    c_rounded[4] <= b_l2r_i;
+    c_rounded[5] <= b_l2r_q;
+    c_rounded[6] <= fold(FOLD3 + rounding(b_order), b_l2_i);
+    c_rounded[7] <= fold(FOLD3 + rounding(b_order), b_l2_q);
+    c_order <= b_order;
+    c_zero <= b_zero;
+    c_side <= b_side;
   end
 
   // SHIFT, CLAMP AND OUTPUT
   // LLR i exists for i < 2m.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-    end else if (advance) begin
+    end else begin
       out_valid <= c_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int k = 0; k < 8; k++) begin
-        if (c_zero || (k / 2) > c_order) begin
-          out_llr[8*k +: 8] <= 8'd0;
-        end else begin
-          out_llr[8*k +: 8] <= llr_clamp(c_rounded[k][18:5], c_order);
-        end
+  always_ff @(posedge pipe_clk) begin
+    for (int k = 0; k < 8; k++) begin
+      if (c_zero || (k / 2) > c_order) begin
+        out_llr[8*k +: 8] <= 8'd0;
+      end else begin
+        out_llr[8*k +: 8] <= llr_clamp(c_rounded[k][18:5], c_order);
       end
-      out_side <= c_side;
     end
+    out_side <= c_side;
   end
 
 endmodule

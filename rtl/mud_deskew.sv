@@ -11,6 +11,7 @@ module mud_deskew (
   // CORE SIDE
   input  logic         core_clk,
   input  logic         core_rst_n,     // core and link_rx resets together
+  input  logic         scan_en,
   output logic         beat_valid,
   input  logic         beat_ready,
   output logic [63:0]  beat_data,
@@ -324,48 +325,96 @@ module mud_deskew (
     held_flags <= data_flags;
   end
 
-  // Macro outputs are registered beside the macros.
-  always_ff @(posedge core_clk) begin
-    for (int b = 0; b < 8; b++) begin
-      if (data_valid && data_beat == b[2:0]) begin
-        memory_held[b] <= memory_read_data[b];
-      end
+  // Macro outputs are registered beside the macros. Each register, and each queue entry below, has its own
+  // clock gate in place of a hold mux; the enables are forced on in reset.
+  for (genvar b = 0; b < 8; b++) begin : g_held
+    logic        held_clk;
+    logic [63:0] held;
+
+    mud_clock_gate u_gate (
+      .clk      (core_clk),
+      .enable   ((data_valid && data_beat == b[2:0]) || !core_rst_n),
+      .scan_en  (scan_en),
+      .gated_clk(held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      held <= memory_read_data[b];
     end
+
+    assign memory_held[b] = held;
   end
 
-  // OUTPUT QUEUE
+  // OUTPUT QUEUE AND HEAD REGISTER
+  // The beat offered to the chain source sits in its own register, filled from the queue or straight from
+  // the held word, so the chain source's decisions start at flops.
   logic [72:0] queue [8];    // {beat, resync, sos, slot, data}
   logic [3:0]  queue_write;
   logic [3:0]  queue_read;
-  logic [72:0] queue_head;
+  logic        queue_empty;
+  logic [72:0] held_word;
+  logic        head_valid;
+  logic [72:0] head;
+  logic        head_load;
+  logic        take_queue;
+  logic        take_held;
+
+  assign held_word = {held_beat, held_flags, memory_held[held_beat]};
+  assign queue_empty = queue_write == queue_read;
+  assign head_load = !head_valid || pop;
+  assign take_queue = head_load && !queue_empty;
+  assign take_held = head_load && queue_empty && held_valid;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       queue_write <= '0;
       queue_read <= '0;
+      head_valid <= 1'b0;
     end else begin
-      if (held_valid) begin
+      if (held_valid && !take_held) begin
         queue_write <= queue_write + 4'd1;
       end
-      if (pop) begin
+      if (take_queue) begin
         queue_read <= queue_read + 4'd1;
+      end
+      if (head_load) begin
+        head_valid <= take_queue || take_held;
       end
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (held_valid) begin
-      queue[queue_write[2:0]] <= {held_beat, held_flags, memory_held[held_beat]};
+    if (take_queue) begin
+      head <= queue[queue_read[2:0]];
+    end else if (take_held) begin
+      head <= held_word;
     end
   end
 
-  assign queue_head = queue[queue_read[2:0]];
-  assign beat_valid = queue_write != queue_read;
-  assign beat_data = queue_head[63:0];
-  assign beat_slot = queue_head[67:64];
-  assign beat_sos = queue_head[68];
-  assign beat_resync = queue_head[69];
-  assign beat_first = queue_head[72:70] == 3'd0;
-  assign beat_last = queue_head[72:70] == 3'd7;
+  for (genvar k = 0; k < 8; k++) begin : g_queue
+    logic        entry_clk;
+    logic [72:0] entry;
+
+    mud_clock_gate u_gate (
+      .clk      (core_clk),
+      .enable   ((held_valid && !take_held && queue_write[2:0] == k[2:0]) || !core_rst_n),
+      .scan_en  (scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= held_word;
+    end
+
+    assign queue[k] = entry;
+  end
+
+  assign beat_valid = head_valid;
+  assign beat_data = head[63:0];
+  assign beat_slot = head[67:64];
+  assign beat_sos = head[68];
+  assign beat_resync = head[69];
+  assign beat_first = head[72:70] == 3'd0;
+  assign beat_last = head[72:70] == 3'd7;
 
 endmodule

@@ -2,6 +2,7 @@
 module mud_normalize (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        advance,          // every stage moves on when set
 
   input  logic        in_valid,
@@ -24,17 +25,28 @@ module mud_normalize (
   localparam int QUOTIENT_BITS = 17;
   localparam logic [16:0] QUOTIENT_MAX = 17'h1FFFF;
 
-  // One restoring step: returns {quotient bit, new remainder}.
-  // The remainder is always below the divisor, so a difference that did not borrow fits 16 bits.
-  function automatic logic [16:0] divide_one(input logic [15:0] remainder, input logic next_bit, input logic [15:0] divisor);
-    logic [16:0] trial;
-    // verilator lint_off UNUSEDSIGNAL
-    logic [17:0] difference;
-    // verilator lint_on UNUSEDSIGNAL
-    trial = {remainder, next_bit};
-    difference = {1'b0, trial} - {2'b00, divisor};
-    return difference[17] ? {1'b0, trial[15:0]} : {1'b1, difference[15:0]};
+  // One non-restoring step: returns {quotient bit, new remainder}. The remainder stays within (-D, D); a
+  // negative one adds D in the next step instead of being restored, so no step ends in a select.
+  function automatic logic [17:0] divide_one(input logic [16:0] remainder, input logic next_bit, input logic [15:0] divisor);
+    logic [17:0] partial;
+    logic [17:0] operand;
+    logic [17:0] result;
+    partial = {remainder, next_bit};
+    operand = remainder[16] ? {2'b00, divisor} : ~{2'b00, divisor};
+    result = partial + operand + {17'd0, !remainder[16]};
+    return {!result[17], result[16:0]};
   endfunction
+
+  // PIPELINE CLOCK
+  // Every stage moves on together, so one clock gate replaces the hold muxes; it is forced on in reset.
+  logic pipe_clk;
+
+  mud_clock_gate u_pipe_gate (
+    .clk      (clk),
+    .enable   (advance || !rst_n),
+    .scan_en  (scan_en),
+    .gated_clk(pipe_clk)
+  );
 
   // INPUT REGISTER
   logic        a_valid;
@@ -43,25 +55,27 @@ module mud_normalize (
   logic [15:0] a_wsum;
   logic [6:0]  a_side;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (!rst_n) begin
       a_valid <= 1'b0;
-      wsum_zero <= 1'b0;
     end else begin
-      if (advance) begin
-        a_valid <= in_valid;
-      end
-      wsum_zero <= advance && a_valid && a_wsum == 16'd0;
+      a_valid <= in_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      a_i <= in_data[63:40];
-      a_q <= in_data[39:16];
-      a_wsum <= in_data[15:0];
-      a_side <= in_side;
+    if (!rst_n) begin
+      wsum_zero <= 1'b0;
+    end else begin
+      wsum_zero <= advance && a_valid && a_wsum == 16'd0;
     end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    a_i <= in_data[63:40];
+    a_q <= in_data[39:16];
+    a_wsum <= in_data[15:0];
+    a_side <= in_side;
   end
 
   // MAGNITUDES
@@ -74,24 +88,22 @@ module mud_normalize (
   logic        b_zero;
   logic [6:0]  b_side;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (!rst_n) begin
       b_valid <= 1'b0;
-    end else if (advance) begin
+    end else begin
       b_valid <= a_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      b_magnitude_i <= a_i[23] ? -a_i : a_i;
-      b_magnitude_q <= a_q[23] ? -a_q : a_q;
-      b_negative_i <= a_i[23];
-      b_negative_q <= a_q[23];
-      b_wsum <= a_wsum;
-      b_zero <= a_wsum == 16'd0;
-      b_side <= a_side;
-    end
+  always_ff @(posedge pipe_clk) begin
+    b_magnitude_i <= a_i[23] ? -a_i : a_i;
+    b_magnitude_q <= a_q[23] ? -a_q : a_q;
+    b_negative_i <= a_i[23];
+    b_negative_q <= a_q[23];
+    b_wsum <= a_wsum;
+    b_zero <= a_wsum == 16'd0;
+    b_side <= a_side;
   end
 
   // CLAMP TEST AND FIRST REMAINDER
@@ -99,8 +111,8 @@ module mud_normalize (
   logic        c_valid;
   logic        c_clamp_i;
   logic        c_clamp_q;
-  logic [15:0] c_remainder_i;
-  logic [15:0] c_remainder_q;
+  logic [16:0] c_remainder_i;
+  logic [16:0] c_remainder_q;
   logic [6:0]  c_low_i;
   logic [6:0]  c_low_q;
   logic        c_negative_i;
@@ -109,42 +121,40 @@ module mud_normalize (
   logic        c_zero;
   logic [6:0]  c_side;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (!rst_n) begin
       c_valid <= 1'b0;
-    end else if (advance) begin
+    end else begin
       c_valid <= b_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      c_clamp_i <= b_magnitude_i >= {1'b0, b_wsum, 7'd0};
-      c_clamp_q <= b_magnitude_q >= {1'b0, b_wsum, 7'd0};
-      c_remainder_i <= b_magnitude_i[22:7];
-      c_remainder_q <= b_magnitude_q[22:7];
-      c_low_i <= b_magnitude_i[6:0];
-      c_low_q <= b_magnitude_q[6:0];
-      c_negative_i <= b_negative_i;
-      c_negative_q <= b_negative_q;
-      c_wsum <= b_wsum;
-      c_zero <= b_zero;
-      c_side <= b_side;
-    end
+  always_ff @(posedge pipe_clk) begin
+    c_clamp_i <= b_magnitude_i >= {1'b0, b_wsum, 7'd0};
+    c_clamp_q <= b_magnitude_q >= {1'b0, b_wsum, 7'd0};
+    c_remainder_i <= {1'b0, b_magnitude_i[22:7]};
+    c_remainder_q <= {1'b0, b_magnitude_q[22:7]};
+    c_low_i <= b_magnitude_i[6:0];
+    c_low_q <= b_magnitude_q[6:0];
+    c_negative_i <= b_negative_i;
+    c_negative_q <= b_negative_q;
+    c_wsum <= b_wsum;
+    c_zero <= b_zero;
+    c_side <= b_side;
   end
 
   // DIVISION STAGES
   // Stage s brings down dividend bit 16 - s: the magnitude's bits 6..0 in stages 0 to 6, zeros after them.
   logic        d_valid [QUOTIENT_BITS+1];
-  logic [15:0] d_remainder_i [QUOTIENT_BITS+1];
-  logic [15:0] d_remainder_q [QUOTIENT_BITS+1];
+  logic [16:0] d_remainder_i [QUOTIENT_BITS];
+  logic [16:0] d_remainder_q [QUOTIENT_BITS];
   logic [6:0]  d_low_i [7];
   logic [6:0]  d_low_q [7];
   logic        d_clamp_i [QUOTIENT_BITS+1];
   logic        d_clamp_q [QUOTIENT_BITS+1];
   logic        d_negative_i [QUOTIENT_BITS+1];
   logic        d_negative_q [QUOTIENT_BITS+1];
-  logic [15:0] d_wsum [QUOTIENT_BITS+1];
+  logic [15:0] d_wsum [QUOTIENT_BITS];
   logic        d_zero [QUOTIENT_BITS+1];
   logic [6:0]  d_side [QUOTIENT_BITS+1];
 
@@ -166,8 +176,10 @@ module mud_normalize (
     logic [s:0]  quotient_q;
     logic        next_i;
     logic        next_q;
-    logic [16:0] step_i;
-    logic [16:0] step_q;
+    // verilator lint_off UNUSEDSIGNAL
+    logic [17:0] step_i;          // the last stage uses only the quotient bit
+    logic [17:0] step_q;
+    // verilator lint_on UNUSEDSIGNAL
 
     if (s < 7) begin : g_magnitude
       assign next_i = d_low_i[s][6-s];
@@ -178,11 +190,9 @@ module mud_normalize (
     end
 
     if (s < 6) begin : g_low
-      always_ff @(posedge clk) begin
-        if (advance) begin
-          d_low_i[s+1] <= d_low_i[s];
-          d_low_q[s+1] <= d_low_q[s];
-        end
+      always_ff @(posedge pipe_clk) begin
+        d_low_i[s+1] <= d_low_i[s];
+        d_low_q[s+1] <= d_low_q[s];
       end
     end
 
@@ -190,41 +200,41 @@ module mud_normalize (
     assign step_q = divide_one(d_remainder_q[s], next_q, d_wsum[s]);
 
     if (s == 0) begin : g_first
-      always_ff @(posedge clk) begin
-        if (advance) begin
-          quotient_i <= step_i[16];
-          quotient_q <= step_q[16];
-        end
+      always_ff @(posedge pipe_clk) begin
+        quotient_i <= step_i[17];
+        quotient_q <= step_q[17];
       end
     end else begin : g_next
-      always_ff @(posedge clk) begin
-        if (advance) begin
-          quotient_i <= {g_divide[s-1].quotient_i, step_i[16]};
-          quotient_q <= {g_divide[s-1].quotient_q, step_q[16]};
-        end
+      always_ff @(posedge pipe_clk) begin
+        quotient_i <= {g_divide[s-1].quotient_i, step_i[17]};
+        quotient_q <= {g_divide[s-1].quotient_q, step_q[17]};
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pipe_clk) begin
       if (!rst_n) begin
         d_valid[s+1] <= 1'b0;
-      end else if (advance) begin
+      end else begin
         d_valid[s+1] <= d_valid[s];
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (advance) begin
-        d_remainder_i[s+1] <= step_i[15:0];
-        d_remainder_q[s+1] <= step_q[15:0];
-        d_clamp_i[s+1] <= d_clamp_i[s];
-        d_clamp_q[s+1] <= d_clamp_q[s];
-        d_negative_i[s+1] <= d_negative_i[s];
-        d_negative_q[s+1] <= d_negative_q[s];
+    // The last step's remainder and divisor are not needed.
+    if (s < QUOTIENT_BITS - 1) begin : g_carry
+      always_ff @(posedge pipe_clk) begin
+        d_remainder_i[s+1] <= step_i[16:0];
+        d_remainder_q[s+1] <= step_q[16:0];
         d_wsum[s+1] <= d_wsum[s];
-        d_zero[s+1] <= d_zero[s];
-        d_side[s+1] <= d_side[s];
       end
+    end
+
+    always_ff @(posedge pipe_clk) begin
+      d_clamp_i[s+1] <= d_clamp_i[s];
+      d_clamp_q[s+1] <= d_clamp_q[s];
+      d_negative_i[s+1] <= d_negative_i[s];
+      d_negative_q[s+1] <= d_negative_q[s];
+      d_zero[s+1] <= d_zero[s];
+      d_side[s+1] <= d_side[s];
     end
   end
 
@@ -235,23 +245,21 @@ module mud_normalize (
   assign magnitude_i = d_clamp_i[QUOTIENT_BITS] ? QUOTIENT_MAX : g_divide[QUOTIENT_BITS-1].quotient_i;
   assign magnitude_q = d_clamp_q[QUOTIENT_BITS] ? QUOTIENT_MAX : g_divide[QUOTIENT_BITS-1].quotient_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-    end else if (advance) begin
+    end else begin
       out_valid <= d_valid[QUOTIENT_BITS];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      out_i <= d_negative_i[QUOTIENT_BITS] ? -{1'b0, magnitude_i} : {1'b0, magnitude_i};
-      out_q <= d_negative_q[QUOTIENT_BITS] ? -{1'b0, magnitude_q} : {1'b0, magnitude_q};
-      out_magnitude_i <= magnitude_i;
-      out_magnitude_q <= magnitude_q;
-      out_zero <= d_zero[QUOTIENT_BITS];
-      out_side <= d_side[QUOTIENT_BITS];
-    end
+  always_ff @(posedge pipe_clk) begin
+    out_i <= d_negative_i[QUOTIENT_BITS] ? -{1'b0, magnitude_i} : {1'b0, magnitude_i};
+    out_q <= d_negative_q[QUOTIENT_BITS] ? -{1'b0, magnitude_q} : {1'b0, magnitude_q};
+    out_magnitude_i <= magnitude_i;
+    out_magnitude_q <= magnitude_q;
+    out_zero <= d_zero[QUOTIENT_BITS];
+    out_side <= d_side[QUOTIENT_BITS];
   end
 
 endmodule

@@ -3,6 +3,7 @@ module mud_serdes_tx (
   // CORE SIDE
   input  logic         core_clk,
   input  logic         core_rst_n,     // core and link_tx resets together
+  input  logic         scan_en,
   input  logic         beat_valid,
   input  logic [63:0]  beat_data,
   input  logic [2:0]   beat_index,
@@ -132,9 +133,25 @@ module mud_serdes_tx (
   always_ff @(posedge core_clk) begin
     stored_address <= write_pointer[3:0];
     stored_word <= write_word;
-    if (stored_write) begin
-      storage[stored_address] <= stored_word;
+  end
+
+  // Each storage word has its own clock gate in place of a hold mux; the enables are forced on in reset.
+  for (genvar k = 0; k < DEPTH; k++) begin : g_storage
+    logic         word_clk;
+    logic [129:0] word;
+
+    mud_clock_gate u_gate (
+      .clk      (core_clk),
+      .enable   ((stored_write && stored_address == k[3:0]) || !core_rst_n),
+      .scan_en  (scan_en),
+      .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word <= stored_word;
     end
+
+    assign storage[k] = word;
   end
 
   // PUBLISHED WRITE POINTER

@@ -164,6 +164,7 @@ module mud_top (
     ) u_slice (
       .clk      (core_clk),
       .rst_n    (core_rst_sync_n),
+      .scan_en  (scan_en),
       .in_valid (fft_port_valid[k]),
       .in_ready (fft_slice_ready[k]),
       .in_data  (fft_port_data[k]),
@@ -196,6 +197,7 @@ module mud_top (
   ) u_coef_slice (
     .clk      (core_clk),
     .rst_n    (core_rst_sync_n),
+    .scan_en  (scan_en),
     .in_valid (coef_port_valid),
     .in_ready (coef_slice_ready),
     .in_data  ({coef_tuser, coef_tlast, coef_tdata}),
@@ -207,6 +209,7 @@ module mud_top (
   mud_coef_distributor u_coef_distributor (
     .clk         (core_clk),
     .rst_n       (core_rst_sync_n),
+    .scan_en     (scan_en),
     .in_valid    (coef_valid),
     .in_ready    (coef_ready),
     .in_data     (coef_word[63:0]),
@@ -245,6 +248,7 @@ module mud_top (
     .serdes_data (serdes_rx_data),
     .core_clk    (core_clk),
     .core_rst_n  (rx_core_rst_n),
+    .scan_en     (scan_en),
     .beat_valid  (deskew_valid),
     .beat_ready  (deskew_ready),
     .beat_data   (deskew_data),
@@ -359,6 +363,7 @@ module mud_top (
   mud_chain_sink u_chain_sink (
     .clk            (core_clk),
     .rst_n          (core_rst_sync_n),
+    .scan_en        (scan_en),
     .chain_tail     (tail),
     .chip_index     (chip),
     .chain_valid    (chain_valid[4]),
@@ -388,6 +393,7 @@ module mud_top (
   mud_serdes_tx u_serdes_tx (
     .core_clk    (core_clk),
     .core_rst_n  (tx_core_rst_n),
+    .scan_en     (scan_en),
     .beat_valid  (tx_beat_valid),
     .beat_data   (tx_beat_data),
     .beat_index  (tx_beat_index),
@@ -427,6 +433,7 @@ module mud_top (
   mud_normalize u_normalize (
     .clk            (core_clk),
     .rst_n          (core_rst_sync_n),
+    .scan_en        (scan_en),
     .advance        (pipe_advance),
     .in_valid       (norm_in_valid),
     .in_data        (norm_in_data),
@@ -444,6 +451,7 @@ module mud_top (
   mud_demap u_demap (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .scan_en       (scan_en),
     .advance       (pipe_advance),
     .in_valid      (norm_out_valid),
     .in_i          (norm_out_i),
@@ -463,6 +471,7 @@ module mud_top (
   ) u_llr_slice (
     .clk      (core_clk),
     .rst_n    (core_rst_sync_n),
+    .scan_en  (scan_en),
     .in_valid (demap_valid),
     .in_ready (llr_slice_ready),
     .in_data  ({demap_side, demap_llr}),
