@@ -130,7 +130,7 @@ Second review
      - high
      - The chain source waits in the normal state and declares the upstream lost only 2,048 cycles after
        the local slot start (A-4).
-     - planned: top bench ``test=upstream``. The chain source RTL still sends voids in the normal state.
+     - planned: top bench ``test=upstream``
    * - R2-6
      - The order of the four nodes on the shared coefficient stream was free. Node by node, node 0's words
        follow its own sweep (36,036 cycles at W = 11), and the 18,087 words of nodes 1 to 3 come after, so

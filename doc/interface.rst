@@ -372,7 +372,7 @@ LLR stream
 ----------
 
 On the tail chip each subcarrier gives one beat for each user u below the user count, in user order, with
-``llr_tuser`` = u and ``llr_tlast`` on the last. For m bits a dimension (modulation code m), LLR i lies in
+``llr_tuser`` = u and ``llr_tlast`` on the last. A user count above 8 counts as 8. For m bits a dimension (modulation code m), LLR i lies in
 ``llr_tdata[8i +: 8]`` for i below 2m, and the other bytes are zero. A positive LLR means bit 0.
 
 .. list-table::
@@ -526,7 +526,8 @@ Deskew buffer and chain source
      - the configuration packet goes first, between units
    * - an upstream slot start of slot s on a non-head chip
      - forwarded only once the last node 0 packet inserted is for slot s or later. Until then the chain
-       source waits
+       source sends void beats, because the local subcarriers still ahead of that start have no upstream
+       partner left
    * - the head chip
      - the deskew buffer is drained and its data discarded
    * - the receive side is reset while a subcarrier is being forwarded
@@ -539,7 +540,8 @@ overflow, on a receive-side reset, or when the local slot has started and the up
 has not arrived within 2,048 core cycles. The local slot starts at the first beat of a slot-start symbol on
 ``fft0``, and its number is that of the last node 0 packet inserted. In the lost state the chain source
 sends void beats and discards deskew entries that do not start a slot. It returns to the normal state when
-a slot-start entry reaches the head of the buffer.
+a slot-start entry reaches the head of the buffer. After an overflow or a receive-side reset that entry
+must have been written after the loss, because the slot then in progress has lost its tail.
 
 Chain sink and SerDes transmit
 ------------------------------

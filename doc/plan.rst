@@ -331,6 +331,8 @@ normal operation the chain source waits for upstream data, because the upstream 
 always arrives after the local one. It declares the upstream lost, and sends void beats, after an
 overflow, after a reset of the receive side, or when the upstream start of the local slot has not arrived
 2,048 cycles (1.48 us) after the local slot began. It leaves that state at the next upstream slot start.
+After an overflow or a receive-side reset that start must have been written after the loss, because the
+slot in progress has lost its tail.
 On a tail chip it forwards an upstream slot only after inserting that slot's configuration packet for
 node 0, which it inserts last of the chip's four.
 
