@@ -20,6 +20,9 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# Stamps are kept between runs; make would delete them as intermediate files.
+.PRECIOUS: %.sha
+
 FLOW_COMMON := flow/common.tcl flow/platform.tcl constraints/grade.tcl
 NODE_ABSTRACT := $(BUILD)/mud_node/mud_node.lef $(BUILD)/mud_node/mud_node_slow.lib $(BUILD)/mud_node/mud_node_fast.lib
 

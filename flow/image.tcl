@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] platform.tcl]
+set flow_build $::env(FLOW_BUILD)
 set stage [expr {[info exists ::env(FLOW_STAGE)] ? $::env(FLOW_STAGE) : "placed"}]
 source [file join [file dirname [info script]] $::env(FLOW_BLOCK) setup.tcl]
 
@@ -14,9 +15,6 @@ dict for {master views} $block_hardened {
 }
 read_def [file join $::env(FLOW_BUILD) $stage.def]
 
-gui::set_display_controls "Instances/StdCells/*" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M5" visible true
-gui::set_display_controls "Layers/M6" visible true
-save_image -resolution 0.25 [file join $::env(FLOW_BUILD) $stage.png]
+# Cells and macros only: supply and signal wires would cover the placement.
+save_image -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} [file join $::env(FLOW_BUILD) $stage.png]

@@ -231,9 +231,10 @@ def check_pins(report, level, design, width, height):
         clock = design["pins"]["core_clk"][0][1]
         report.check(abs(clock[0] - width / 2) <= 1.0 and clock[1] < 1.0, f"core_clk at the middle of the south edge ({clock[0]:.2f} um)")
     else:
-        keepout = [name for name, shapes in design["pins"].items() if shapes[0][1]
+        # The supply mesh on M8 and M9 may cross the keep-out, which blocks M1 to M7 only.
+        keepout = [name for name, shapes in design["pins"].items() if shapes[0][1] and name not in ("VDD", "VSS")
                    and shapes[0][1][0] >= width - KEEPOUT - 1e-3 and shapes[0][1][1] >= height - KEEPOUT - 1e-3]
-        report.check(not keepout, f"no pin along the keep-out ({keepout[:4]})")
+        report.check(not keepout, f"no signal pin along the keep-out ({keepout[:4]})")
 
 
 def check_top_gaps(report, design, boxes, width, height, settings):
@@ -310,6 +311,20 @@ def reaches_port(design, net_of, net, port, seen):
     return False
 
 
+def reaches_pin(design, net_of, net, target, target_pin, seen):
+    """Whether a net drives a pin of an instance, through buffers and inverters."""
+    for inst, pin in design["nets"].get(net, []):
+        if inst == target and pin == target_pin:
+            return True
+        if inst in design["components"] and pin == "A" and inst not in seen \
+                and PASS_CELL.match(design["components"][inst][0]):
+            seen.add(inst)
+            output = net_of.get((inst, "Y"))
+            if output and reaches_pin(design, net_of, output, target, target_pin, seen):
+                return True
+    return False
+
+
 def check_scan(report, level, design, settings):
     net_of = {}
     for net, pins in design["nets"].items():
@@ -357,12 +372,18 @@ def check_scan(report, level, design, settings):
     elif lengths:
         print("info  chain lengths " + ", ".join(f"{chain}: {length}" for chain, length in sorted(lengths.items())))
     if level == "mud_top":
-        passing = []
+        nodes = sorted(name for name, (master, place) in design["components"].items() if master == "mud_node")
+        missing = []
         for bit in range(NODE_CHAINS):
             net = ports.get(f"scan_in[{bit}]")
-            nodes = [inst for inst, pin in design["nets"].get(net, []) if pin == f"scan_in[{bit}]" and inst != "PIN"]
-            passing.append(bool(nodes))
-        report.check(all(passing), "scan_in[15:0] enter the first node")
+            for node in nodes:
+                if not reaches_pin(design, net_of, net, node, f"scan_in[{bit}]", set()):
+                    missing.append(f"{bit} at {node}")
+                    break
+                net = net_of.get((node, f"scan_out[{bit}]"))
+            if not reaches_port(design, net_of, net, f"scan_out[{bit}]", set()):
+                missing.append(f"{bit} at scan_out")
+        report.check(not missing, f"scan chains 0 to 15 pass the nodes in chain order ({missing[:4]})")
 
 
 def main():

@@ -79,6 +79,22 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
     [ord::microns_to_dbu $width] [ord::microns_to_dbu $height]
 }
 
+# Rows stop at the keep-out, so that no tap or end cap lands where the grid cannot reach it.
+set keepout_dbu [ord::microns_to_dbu $keepout_y]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $keepout_dbu} {
+    continue
+  }
+  set name [$row getName]
+  set origin [$row getOrigin]
+  set orient [$row getOrient]
+  set sites [expr {int($keepout_x / $site_width)}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites \
+    [ord::microns_to_dbu $site_width]
+}
+
 # CHANNELS
 # Only the strips hold top logic. A soft blockage over the row of nodes keeps the placer out of the
 # channels and leaves room for the buffers that repair puts on the wires across them.
@@ -88,8 +104,8 @@ tapcell -distance $block_tap_distance -tapcell_master $platform_tap -endcap_mast
   -halo_width_x $block_macro_halo -halo_width_y $block_macro_halo
 
 # POWER GRID
-# Rails and M5 and M6 straps under the strips' cells, a mesh on M8 and M9 over the die, and M7 straps
-# over each node that reach down to its M6 pins.
+# Rails and M5 and M6 straps under the strips' cells, M7 straps over the whole die, which also reach down
+# to the nodes' M6 pins, and a mesh on M8 and M9.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -99,17 +115,18 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.34 0.08}
+# The kit's deck wants the M6 to M7 cuts further apart than pdngen sets them by default.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name nodes -macro -cells mud_node
-add_pdn_stripe -grid nodes -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
 add_pdn_connect -grid nodes -layers {M6 M7} -cut_pitch {0.34 0.08}
-add_pdn_connect -grid nodes -layers {M7 M8}
 define_pdn_grid -name srams -macro -cells $block_srams -halo [lrepeat 4 $block_macro_halo]
 add_pdn_connect -grid srams -layers {M4 M5}
 pdngen
