@@ -43,6 +43,9 @@ if {$level eq "mud_top"} {
 read_sdc -read_dir /opt/signoff constraints/$level.sdc
 
 # BUILD
+# Port budgets count from the mean register arrival, as sign-off reads them. gatesyn would take them from
+# the clock's source and charge outputs the depth of the tree, so the tree counts as zero here.
+set_layout_estimate -figures {latency 0}
 file mkdir $out_dir
 synthesize -stages [file join $out_dir stages]
 report_results
