@@ -464,6 +464,10 @@ taps and end caps the outline is
 with W snapped to 8 sites (0.432 um) and H to 8 rows (2.16 um). The core fills the outline. The taps are
 counted after a first placement of the rows and the outline is sized again with them.
 
+The first synthesis gave 94,584 cells against the estimate of 75,000, and the first placement grew the
+cell area by 1.55, mostly in buffers for the 60 ps transition limit. We size with a growth of 1.60, which
+leaves room for the clock tree and the hold buffers.
+
 .. list-table::
    :header-rows: 1
    :widths: 52 20 28
@@ -471,25 +475,31 @@ counted after a first placement of the rows and the outline is sized again with 
    * - term
      - um2
      - source
-   * - standard cells at the final layout, about 75,000 at 0.147 um2
-     - 11,000
-     - estimate, replaced by 1.08 times the first scan netlist
+   * - standard cells of the scan netlist, 94,584 cells
+     - 15,404
+     - first synthesis
+   * - the same after repair, clock tree and hold buffers (x 1.60)
+     - 24,647
+     - growth measured at 1.55 at the first placement
    * - 24 ``fakeram_256x64`` of 16.72 x 42.0 um
      - 16,854
      - macro view
-   * - taps and end caps, about 12,000 of 0.029 um2
-     - 357
+   * - 7,604 taps and end caps of 0.029 um2
+     - 222
      - one tap per 25 um of row, end caps at row ends and macro halos
    * - A
-     - 28,211
+     - 41,723
      -
-   * - outline at the estimate
-     - 198.72 x 228.96 um
-     - 62.0%
+   * - outline
+     - 241.92 x 278.64 um
+     - 62% once the growth is reached
+
+Before the first synthesis the estimate of 75,000 cells (11,000 um2 at the final layout) gave 198.72 x
+228.96 um. The outline follows the measured area through the same formula whenever synthesis changes.
 
 The 24 macros stand in R0 or MY only, so their pins on the left edge (M4) always face the logic. A column
 of five stands on the west edge (MY) and another on the east edge (R0), each stacked down from the north
-edge over 210 um. Between them two rows of seven stand along the north edge. The first macro of each row
+edge over 210 um, which leaves 68 um at the south end of each column. Between them two rows of seven stand along the north edge. The first macro of each row
 faces the west column across a pin channel, the others stand back to back in pairs with a channel between
 facing pin edges, and the last channel serves the east column. The channels carry a partial placement
 blockage of 40%, which keeps room for the pins' wires and hold buffers. The lanes, banks and accumulators
@@ -536,7 +546,7 @@ the normalizer and the demapper below the keep-out. The nodes sit 12 um below th
 south strip takes the rest of the height below a 12 um channel. It holds the stream slices and the
 coefficient distributor. A soft placement blockage over the row of nodes keeps top logic out of the
 channels and leaves them to the buffers that repair puts on the wires across them. At the estimated node
-outline the top comes out as below, and it is recomputed with the node.
+outline the top comes out as below.
 
 .. list-table::
    :header-rows: 1
@@ -548,32 +558,36 @@ outline the top comes out as below, and it is recomputed with the node.
    * - die
      - 0
      - 0
-     - 955.15 x 317.52
+     - 1127.95 x 375.84
    * - west strip
      - 0
      - 0
-     - 48 x 317.52
+     - 48 x 375.84
+   * - deskew column
+     - 0
+     - 107.04
+     - 8.36 x 268.8
    * - ``u_node0`` to ``u_node3``
-     - 60.00, 270.72, 481.44, 692.16
-     - 76.56
-     - 198.72 x 228.96 each
+     - 60.00, 313.92, 567.84, 821.76
+     - 85.20
+     - 241.92 x 278.64 each
    * - south strip
      - 48
      - 0
-     - 842.88 x 64.56
+     - 1015.68 x 73.20
    * - east strip
-     - 890.88
+     - 1063.68
      - 0
-     - 64.27 x 257.52
+     - 64.27 x 315.84
    * - keep-out
-     - 895.15
-     - 257.52
+     - 1067.95
+     - 315.84
      - 60 x 60
 
 Every gap between two nodes, or between a node and the die edge or a strip, is 12 um, and only the strips
 hold top logic. The keep-out blocks placement and carries obstructions on M1 to M7, and no pin lies along
-it. ``u_node3`` ends 4.27 um short of it. The chain pins lie between 77.6 and 93.9 um above the die's
-south edge, so the last hop from ``u_node3`` to the chain sink runs 160 um below the keep-out and needs no
+it. ``u_node3`` ends 4.27 um short of it. The chain pins lie between 86.2 and 102.5 um above the die's
+south edge, so the last hop from ``u_node3`` to the chain sink runs 210 um below the keep-out and needs no
 jog.
 
 .. list-table::
@@ -609,13 +623,14 @@ The bumps form a checkerboard. VDD bumps lie on a 40 um grid at x = 20 + 40i and
 bumps on the same grid shifted by 20 um in x and y, so each rail's bumps are 40 um apart and neighbouring
 bumps 28 um. Each bump has a 16 um pad. We feed the top's IR analysis at every point where an M9 strap of
 the bump's own net crosses the pad's horizontal centre line inside the pad. With the straps of a net 10 um
-apart, every pad covers two of them. Bumps whose pads touch the keep-out are left out.
+apart, every pad covers two of them. Bumps whose pads touch the keep-out or cross the die edge are left
+out.
 
-The pitch comes from the power density. We estimate 2.8 W/mm2 over the die (four nodes at 200 mW and
-60 mW of top logic, to be replaced by the first power run). The sign-off command's notes for this kit give
-1.3% of drop at 1.6 W/mm2 for one rail's bumps 50 um apart, fed on the straps under 16 um pads, which
-scales to 2.3% at our density. The drop falls roughly with the square of the pitch, so 40 um gives about
-1.5% against the top's 1.8%.
+The pitch comes from the power density. We estimate 2.0 W/mm2 over the 0.42 mm2 die (four nodes at
+200 mW and 60 mW of top logic, to be replaced by the first power run). The sign-off command's notes for
+this kit give 1.3% of drop at 1.6 W/mm2 for one rail's bumps 50 um apart, fed on the straps under 16 um
+pads, which scales to 1.65% at our density, too close to the top's 1.8%. The drop falls roughly with the
+square of the pitch, so 40 um gives about 1.1%.
 
 Clocks
 ======
