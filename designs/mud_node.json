@@ -56,7 +56,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "model/mud_model.py",
+  "model": "model/node.py",
   "macros": [
     "fakeram_256x64"
   ],

@@ -78,7 +78,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "model/mud_model.py",
+  "model": "model/top.py",
   "macros": [
     "fakeram_256x64",
     "fakeregfile_128x64"

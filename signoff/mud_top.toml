@@ -44,3 +44,13 @@ reason = "asynchronous reset ports, released through a reset synchronizer in eac
 scheme = "static"
 from = ["chain_head", "chain_tail", "chip_index"]
 reason = "chip role straps, fixed while the chip runs"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_deskew.write_gray", "u_deskew.read_gray", "u_deskew.overflow_toggle", "u_serdes_tx.write_gray", "u_serdes_tx.read_gray"]
+reason = "Gray pointers of the deskew buffer and of the transmit FIFO, and the deskew overflow toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_deskew.flags", "u_serdes_tx.g_storage*"]
+reason = "FIFO words, read only behind their synchronized write pointers"
