@@ -6,7 +6,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
 fault below was shown with a concrete failing case and then fixed in the plan. A second review of the
 revised plan found six more. The architecture changes made during implementation were reviewed the same
 way, by working a failing case through the changed plan. A row is marked covered only once its test exists
-and passes. Node bench runs are named by their case (``case=node_dr1``) and top bench runs by their test
+and passes. Node bench runs are named by their case (``case=node_dr4``) and top bench runs by their test
 (``test=overflow``).
 
 First review
@@ -28,7 +28,7 @@ First review
      - high
      - A window also runs when inverse or weighting work is pending. Configuration words precede the
        slot's coefficients, and the tail chip forwards an upstream slot only after its packet.
-     - planned: node bench ``case=node_dr1``, top bench ``test=normal``
+     - covered: node bench ``case=node_config``, top bench ``test=normal`` on ``top_pair_tail``
    * - DR-2
      - A write to pair p waited for the last symbol to sweep p. With slot s on pairs 50 to 136 and slot
        s + 1 on 0 to 136, pair 0 was never swept, and the shared stream stopped every node. The first
@@ -36,7 +36,7 @@ First review
      - high
      - A write waits only for a pair that the running slot still has to sweep, now kept as a FULL bit
        (R2-2).
-     - planned: node bench ``case=node_dr2``
+     - covered: node bench ``case=node_range_grow``, ``case=node_range_move``
    * - DR-3
      - Neither the chain nor the SerDes carried a slot boundary. One deskew overflow shifted every later
        upstream subcarrier by one, and a receive-side reset left the read side with stale entries.
@@ -49,20 +49,22 @@ First review
        inverse products were wrong whenever an entry had an imaginary part.
      - high
      - A conjugate bit for each op, set for H and for inverse entries of the lower triangle.
-     - planned: node bench ``case=node_dr4``
+     - covered: node bench ``case=node_dr4``, model check of the conjugate rule
    * - DR-5
      - A 16-bit weight sum over eight nodes saturated at 65,535 for weights of 16,384, and the normalized
        value came out twice too large.
      - high
      - Each node adds ``w >> 3``, and the estimate is kept to 21 bits (A-3).
-     - planned: top bench, full-scale case of two chips
+     - covered: top bench ``test=normal`` on ``top_dr5_head`` and ``top_dr5_tail``, model check of the
+       weight sum
    * - DR-6
      - A registered ``ready`` accepted a beat in the cycle that reset arrived, and a flop behind a clock
        gate held its power-up value through reset.
      - medium
      - ``ready`` and ``valid`` are gated by the asserted reset, clock-gate enables are forced on in reset,
        and the minimum reset length counts the edges needed.
-     - planned: reset runs of both benches at 24 ns from a random state, four-state simulation
+     - covered: node bench ``test=reset_edge``, ``test=reset_mid``. Planned: top bench
+       ``test=resets_tail``, ``test=resets_head``, four-state simulation
    * - DR-7
      - The stage budget of 630 ps left out the clock network's aging and the SRAMs' typical-only derate,
        and a derate set twice would not stack.
@@ -99,7 +101,7 @@ Second review
        before the packet behind the void activates a configuration, so the chip never starts.
      - high
      - A void with no complete local estimate is discarded.
-     - planned: node bench ``case=node_join``, top bench ``test=resets_head``
+     - covered: node bench ``case=node_config``. Planned: node bench ``case=node_join``
    * - R2-2
      - Slots s and s + 1 both use pairs 0 to 136. Slot s + 1 starts while its last pairs are still being
        written, so those pairs lie in the new active range and are held until the new slot's last symbol
@@ -108,7 +110,7 @@ Second review
      - A FULL bit for each pair. Words are held only while the pair is FULL, and loads wait until it is.
        Every last data symbol must then load every pair of its range, which is now a rule of the FFT
        stream.
-     - planned: node bench ``case=node_dr2``, ``case=node_coef``
+     - covered: node bench ``case=node_range_move``, ``case=node_workload``
    * - R2-3
      - After a deskew overflow the upstream resumes at slot s while the local side is 300 subcarriers into
        slot s. The slot-start subcarrier is held until the local start of slot s + 1 and added to it, so a
@@ -122,14 +124,15 @@ Second review
        instead of 1, and with every weight below 8 the weight sum is zero while the estimates are not.
      - medium
      - The product uses the truncated weight (A-3).
-     - planned: model cases with small weights, top bench ``status_wsum_zero``
+     - covered: top bench ``test=normal`` on ``top_alone`` (a user with weight sum zero)
    * - R2-5
      - On a tail chip the upstream copy of a subcarrier always arrives after the local copy. A chain source
        that sends a void whenever its buffer is empty lets a local estimate leave alone, and the join then
        pairs upstream subcarrier n with local n + 1 for the rest of the slot.
      - high
      - The chain source waits in the normal state and declares the upstream lost only 2,048 cycles after
-       the local slot start (A-4).
+       the local slot start (A-4). It sends voids in the normal state only in front of an upstream slot
+       start that waits for its configuration, where no local subcarrier has an upstream partner left.
      - planned: top bench ``test=upstream``
    * - R2-6
      - The order of the four nodes on the shared coefficient stream was free. Node by node, node 0's words
@@ -137,7 +140,7 @@ Second review
        the next slot starts about 4,750 cycles late and every FFT stream stalls.
      - medium
      - Configuration words first (nodes 3 to 0), then headers, then pair-major order across the nodes.
-     - planned: top bench ``test=workload``
+     - covered: top bench ``test=workload`` (11.00 cycles a subcarrier)
 
 Architecture changes in the implementation
 ==========================================
@@ -180,7 +183,7 @@ Architecture changes in the implementation
        adds nothing.
      - none
      - the engine scales weights into the upper range
-     - planned: top bench, full-scale case
+     - covered: top bench ``test=normal`` on ``top_dr5_tail``
    * - A-4
      - loss rule, lost after 2,048 cycles without the upstream slot start
      - The upstream start of slot s arrives 2,600 cycles after the local start. The chain source has gone
