@@ -419,7 +419,7 @@ All are registered in ``core_clk`` and stay set until a core reset, except ``sta
    * - ``status_tx_overflow``
      - the transmit FIFO had no room for a whole subcarrier outside a discard
    * - ``status_wsum_zero``
-     - a tail estimate had a weight sum of zero
+     - a beat of a user below the user count reached the normalizer with a weight sum of zero
 
 Where requests meet
 ===================
@@ -562,8 +562,8 @@ Resets
 Each reset is active low and asserted asynchronously. It must be held for at least 24 ns. No port accepts
 or offers a transfer while the logic behind it is in reset. Every ``ready`` and ``valid`` output is gated
 by the synchronized reset, so it falls as soon as the reset port falls and stays low at least until the
-second rising edge of its clock after the port rises. A source may offer a beat in any cycle after that, and the
-port's ``ready`` tells when it is taken.
+second rising edge of its clock after the port rises. A source may offer a beat in any cycle after that,
+and the port's ``ready`` tells when it is taken.
 
 .. list-table::
    :header-rows: 1
