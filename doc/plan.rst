@@ -389,19 +389,50 @@ derate is set once with its whole factor, because a second derate on the same ob
 At SS the cell factor is the 5% OCV times the 6% aging derate (1.05 x 1.06), and it applies to clock
 cells as well as data cells. The SRAMs have only a typical view, so they carry 10% times 6%.
 
-A stage has the period less the setup uncertainty, 723.38 - 21.7 = 701.7 ps. The clock network takes its
-share where the launch and capture branches part, because the launch branch is derated late and the
-capture branch early. For a non-common clock latency ``Lnc`` the library delay left for data is
+A stage has the period T less the setup uncertainty U. The clock network takes its share where the
+launch and capture branches part, because the launch branch is derated late and the capture branch early.
+For a non-common clock latency ``Lnc`` the library delay left for data is
 
 ::
 
-    B = (701.7 - (1.113 - 0.95) Lnc) / 1.113
+    B = (T - U - (1.113 - 0.95) Lnc) / 1.113
 
 Inside a node the worst pairs of registers share the tree down to its last levels, and we take
-``Lnc`` = 175 ps, which gives B = 605 ps. Across a node boundary the two nodes share only the top's trunk,
-and with ``Lnc`` = 310 ps (a node's insertion delay and the top's branch) B is 585 ps. At about 20 to
-25 ps a gate at SS, a stage holds 20 to 25 gate levels. An SRAM read stage spends 218 x 1.166 = 254 ps in
-the macro, and the output register beside the macro leaves the rest for a short wire.
+``Lnc`` = 175 ps. Across a node boundary the two nodes share only the top's trunk, so ``Lnc`` is a node's
+insertion delay and the top's branch, about 310 ps. The link clocks drive small trees in the strips.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock and path
+     - T (ps)
+     - U (ps)
+     - Lnc (ps)
+     - B (ps)
+   * - ``core_clk`` inside a node or inside the top
+     - 723.38
+     - 21.7
+     - 175
+     - 605
+   * - ``core_clk`` across a node boundary
+     - 723.38
+     - 21.7
+     - 310
+     - 585
+   * - ``link_rx_clk``, ``link_tx_clk``
+     - 1280
+     - 38.4
+     - 100
+     - 1,101
+   * - every clock in ``shift``
+     - 10,000
+     - 300
+     - 310
+     - 8,670
+
+At about 20 to 25 ps a gate at SS, a core stage holds 20 to 25 gate levels. An SRAM read stage spends
+218 x 1.166 = 254 ps in the macro, and the output register beside the macro leaves the rest for a short
+wire.
 
 Transitions are limited to 60 ps on data nets and 35 ps on clock nets. The coefficient banks feed every
 lane, so their outputs and the lanes' operand selects are buffered as trees from the start.
@@ -431,7 +462,7 @@ port, in both directions, with a minimum of 0.
      - (1.113 - 0.95) x 310 ps
    * - channel, wire and buffers
      - 115.8
-     - the rest of 701.7 ps
+     - the rest of T - U = 701.7 ps
 
 A 12 um wire on M4 or M5 costs a few picoseconds and a buffer about 25 ps, so the channel budget holds
 three or four buffers and the skew between the two nodes' port registers. Each node's own run checks its
