@@ -38,6 +38,13 @@ module mud_chain_join
   localparam int COUNT_BITS = $clog2(LOCAL_DEPTH + 1);
 
   typedef enum logic [1:0] {
+    SOURCE_MARKER,
+    SOURCE_CHAIN,
+    SOURCE_LOCAL,
+    SOURCE_SUM
+  } source_t;
+
+  typedef enum logic [1:0] {
     MODE_IDLE,
     MODE_ADD,
     MODE_ALONE,
@@ -46,14 +53,16 @@ module mud_chain_join
 
   // INPUT BUFFER
   // Two entries used in turn. A free entry takes the input in every cycle, so neither the valid input
-  // nor a pop reaches a data enable, and ready is a register. The read pointer has a second copy for
-  // the control fields, so that the data select's fan-out stays off the control paths.
+  // nor a pop reaches a data enable, and ready is a register. The read pointer is kept in copies, one
+  // for the control fields and one for each quarter of the data, which feeds the adders.
   logic [1:0]         in_entry_valid;
   logic [1:0]         in_entry_valid_next;
+  logic [1:0]         in_entry_free;        // copy of ~in_entry_valid for the data enables
   logic [1:0][66:0]   in_entry_data;
   logic               in_write_entry;
   logic               in_read_entry;
   logic               in_control_entry;
+  logic [3:0]         in_data_entry;
   logic               in_ready_q;
   logic               in_push;
   logic               in_pop;
@@ -78,22 +87,26 @@ module mud_chain_join
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_entry_valid <= '0;
+      in_entry_free <= '1;
       in_write_entry <= 1'b0;
       in_read_entry <= 1'b0;
       in_control_entry <= 1'b0;
+      in_data_entry <= '0;
       in_ready_q <= 1'b0;
     end else begin
       in_entry_valid <= in_entry_valid_next;
+      in_entry_free <= ~in_entry_valid_next;
       in_write_entry <= in_write_entry ^ in_push;
       in_read_entry <= in_read_entry ^ in_pop;
       in_control_entry <= in_read_entry ^ in_pop;
+      in_data_entry <= {4{in_read_entry ^ in_pop}};
       in_ready_q <= !(&in_entry_valid_next);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 2; e++) begin
-      if (!in_entry_valid[e]) begin
+      if (in_entry_free[e]) begin
         in_entry_data[e] <= {chain_in_kind, chain_in_last, chain_in_data};
       end
     end
@@ -102,17 +115,27 @@ module mud_chain_join
   assign in_valid = in_entry_valid[in_control_entry];
   assign in_kind = in_entry_data[in_control_entry][66:65];
   assign in_last = in_entry_data[in_control_entry][64];
-  assign in_data = in_entry_data[in_read_entry][63:0];
+  always_comb begin
+    for (int b = 0; b < 64; b++) begin
+      in_data[b] = in_entry_data[in_data_entry[b / 16]][b];
+    end
+  end
 
   // LOCAL ESTIMATE FIFO
-  // The head beat sits in its own register, so the adders see no read mux.
+  // Beats wait in a 32-entry memory and move on to two head registers used in turn. A free head
+  // register is refilled from the memory, and a pop only moves the head pointer, so the join decision
+  // reaches no data enable. The memory's read pointer is one-hot, so its read is an AND-OR tree.
   logic [63:0]           local_memory [BEATS];
   logic [BEAT_BITS-1:0]  local_write;
-  logic [BEATS-1:0]      local_select;      // one-hot read pointer
-  logic [BEAT_BITS:0]    memory_count;
-  logic                  memory_ready;      // memory_count >= 1
-  logic                  memory_plenty;     // memory_count >= 2
+  logic [BEATS-1:0]      local_select;
+  logic [BEATS-1:0]      memory_fill;       // bit i set: more than i beats in the memory
   logic [63:0]           memory_head;
+  logic [1:0]            head_valid;
+  logic [1:0][63:0]      head_beat;
+  logic                  head_take;
+  logic                  head_take_control; // copy of head_take for the valid flag
+  logic [3:0]            head_take_data;    // copies of head_take, one for each quarter of the beat
+  logic                  head_fill;
   logic                  local_valid;
   logic [63:0]           local_data;
   logic                  local_pop;
@@ -127,16 +150,21 @@ module mud_chain_join
   logic                  tag_sos;
   logic [3:0]            tag_slot;
 
-  assign local_refill = (!local_valid || local_pop) && memory_ready;
+  assign local_refill = !head_valid[head_fill] && memory_fill[0];
+  assign local_valid = head_valid[head_take_control];
+  always_comb begin
+    for (int b = 0; b < 64; b++) begin
+      local_data[b] = head_beat[head_take_data[b / 16]][b];
+    end
+  end
 
-  // The read pointer is also kept one-hot, so the 32-entry read is an AND-OR tree whose selects each
-  // drive one entry.
   always_comb begin
     memory_head = '0;
     for (int b = 0; b < BEATS; b++) begin
       memory_head = memory_head | ({64{local_select[b]}} & local_memory[b]);
     end
   end
+
   assign unit_complete = est_valid && est_user == 3'(USERS - 1);
   assign tag_sos = unit_tags[0][4];
   assign tag_slot = unit_tags[0][3:0];
@@ -154,8 +182,10 @@ module mud_chain_join
         unit_tags[u] <= unit_tags[(u + 1) % LOCAL_DEPTH];
       end
     end
-    if (local_refill) begin
-      local_data <= memory_head;
+    for (int e = 0; e < 2; e++) begin
+      if (local_refill && head_fill == e[0]) begin
+        head_beat[e] <= memory_head;
+      end
     end
   end
 
@@ -163,30 +193,34 @@ module mud_chain_join
     if (!rst_n) begin
       local_write <= '0;
       local_select <= BEATS'(1);
-      memory_count <= '0;
-      memory_ready <= 1'b0;
-      memory_plenty <= 1'b0;
-      local_valid <= 1'b0;
+      memory_fill <= '0;
+      head_valid <= '0;
+      head_take <= 1'b0;
+      head_take_control <= 1'b0;
+      head_take_data <= '0;
+      head_fill <= 1'b0;
       local_units <= '0;
       units_ready <= 1'b0;
     end else begin
       if (est_valid) begin
         local_write <= local_write + 1'b1;
       end
-      memory_count <= memory_count + (BEAT_BITS + 1)'(est_valid) - (BEAT_BITS + 1)'(local_refill);
-      if (local_refill && !est_valid) begin
-        memory_ready <= memory_plenty;
-        memory_plenty <= memory_count >= (BEAT_BITS + 1)'(3);
-      end else if (est_valid && !local_refill) begin
-        memory_ready <= 1'b1;
-        memory_plenty <= memory_ready;
+      if (est_valid && !local_refill) begin
+        memory_fill <= {memory_fill[BEATS-2:0], 1'b1};
+      end else if (local_refill && !est_valid) begin
+        memory_fill <= {1'b0, memory_fill[BEATS-1:1]};
       end
       if (local_refill) begin
         local_select <= {local_select[BEATS-2:0], local_select[BEATS-1]};
-        local_valid <= 1'b1;
-      end else if (local_pop) begin
-        local_valid <= 1'b0;
+        head_valid[head_fill] <= 1'b1;
       end
+      if (local_pop) begin
+        head_valid[head_take] <= 1'b0;
+      end
+      head_fill <= head_fill ^ local_refill;
+      head_take <= head_take ^ local_pop;
+      head_take_control <= head_take ^ local_pop;
+      head_take_data <= {4{head_take ^ local_pop}};
       local_units <= local_units_next;
       units_ready <= local_units_next != '0;
     end
@@ -200,13 +234,18 @@ module mud_chain_join
   logic        chain_drop;
   logic [3:0]  chain_slot;
   logic        join_valid;
-  logic [63:0] join_chain;
-  logic [31:0] join_local;       // high halves of the local operand
-  logic [2:0]  join_carry;       // carries out of the low halves
+  logic [63:0] join_chain;       // chain head, with the dropped bit of a packet
+  logic [63:0] join_local;       // local head
+  logic [26:0] join_low;         // low bytes of the field sums, with their carries
+  logic [3:0]  join_slot;        // slot of a marker
+  source_t     join_source;
   logic [1:0]  join_kind;
   logic        join_last;
   logic        out_space;
   logic        join_free;
+  logic        join_valid_copy;  // copies of join_valid and out_space for the data enables
+  logic        out_space_copy;
+  logic        join_load;
 
   logic        chain_config;
   logic        chain_marker;
@@ -227,10 +266,10 @@ module mud_chain_join
   logic        add_beat;
   logic        alone_beat;
   logic        unit_end;
-  logic [63:0] marker_data;
   logic [63:0] config_data;
 
   assign join_free = !join_valid || out_space;
+  assign join_load = !join_valid_copy || out_space_copy;
   assign idle = mode == MODE_IDLE && join_free;
 
   assign chain_config = in_valid && in_kind == KIND_CONFIG;
@@ -265,22 +304,30 @@ module mud_chain_join
   assign cfg_word = in_data;
 
   // BEAT OPERANDS
-  // Each field is added in two halves: the low half beside the join decision, the high half with its
-  // carry on the way into the output register, so that neither stage holds a full 24-bit carry chain.
-  // A beat that is not a sum carries zero as its local high half and carry.
-  logic [12:0] low_sum_i;
-  logic [12:0] low_sum_q;
+  // The join register takes both heads and the low bytes of the field sums whatever the decision, and
+  // the decision only picks the beat's source, so that it drives no data select. The source is applied
+  // on the way into the output register, together with the rest of the sums, so that neither stage
+  // holds a full 24-bit carry chain.
+  logic [8:0]  low_sum_i;
+  logic [8:0]  low_sum_q;
   logic [8:0]  low_sum_w;
-  logic [63:0] sum_low_data;
-  logic [31:0] local_high;
 
-  assign marker_data = {CFG_MARKER, 3'b000, tag_slot, 55'd0};
+  // Sum of two 16-bit parts and a carry, built as two 8-bit halves with the upper half formed for both
+  // carries, because a plain 16-bit carry chain does not fit a stage beside the source select.
+  function automatic logic [15:0] add_halves(input logic [15:0] a, input logic [15:0] b, input logic carry);
+    logic [8:0] lower;
+    logic [7:0] upper_without;
+    logic [7:0] upper_with;
+    lower = {1'b0, a[7:0]} + {1'b0, b[7:0]} + 9'(carry);
+    upper_without = a[15:8] + b[15:8];
+    upper_with = a[15:8] + b[15:8] + 8'd1;
+    return {lower[8] ? upper_with : upper_without, lower[7:0]};
+  endfunction
+
   assign config_data = {in_data[63:1], in_data[0] || (chain_packet && cfg_drop)};
-  assign low_sum_i = in_data[51:40] + local_data[51:40];
-  assign low_sum_q = in_data[27:16] + local_data[27:16];
+  assign low_sum_i = in_data[47:40] + local_data[47:40];
+  assign low_sum_q = in_data[23:16] + local_data[23:16];
   assign low_sum_w = in_data[7:0] + local_data[7:0];
-  assign sum_low_data = {in_data[63:52], low_sum_i[11:0], in_data[39:28], low_sum_q[11:0], in_data[15:8], low_sum_w[7:0]};
-  assign local_high = {local_data[63:52], local_data[39:28], local_data[15:8]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -323,44 +370,59 @@ module mud_chain_join
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       join_valid <= 1'b0;
+      join_valid_copy <= 1'b0;
     end else if (join_free) begin
       join_valid <= unit_start || add_beat || alone_beat || forward_config;
+      join_valid_copy <= unit_start || add_beat || alone_beat || forward_config;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (join_load) begin
+      join_chain <= config_data;
+      join_local <= local_data;
+      join_low <= {low_sum_i, low_sum_q, low_sum_w};
+      join_slot <= tag_slot;
     end
   end
 
   always_ff @(posedge clk) begin
     if (join_free) begin
       if (unit_start && tag_sos) begin
-        join_chain <= marker_data;
-        join_local <= '0;
-        join_carry <= '0;
+        join_source <= SOURCE_MARKER;
         join_kind <= KIND_CONFIG;
         join_last <= 1'b1;
       end else if (forward_config) begin
-        join_chain <= config_data;
-        join_local <= '0;
-        join_carry <= '0;
+        join_source <= SOURCE_CHAIN;
         join_kind <= KIND_CONFIG;
         join_last <= 1'b1;
       end else begin
-        join_chain <= add_beat ? sum_low_data : local_data;
-        join_local <= add_beat ? local_high : '0;
-        join_carry <= add_beat ? {low_sum_i[12], low_sum_q[12], low_sum_w[8]} : 3'b000;
+        join_source <= add_beat ? SOURCE_SUM : SOURCE_LOCAL;
         join_kind <= (unit_start ? tag_sos : unit_sos) ? KIND_SOS : KIND_DATA;
         join_last <= mode != MODE_IDLE && local_beat == 3'(USERS - 1);
       end
     end
   end
 
-  // HIGH HALVES
+  // BEAT
+  logic [63:0] sum_data;
   logic [63:0] join_data;
 
-  assign join_data[51:40] = join_chain[51:40];
-  assign join_data[27:16] = join_chain[27:16];
-  assign join_data[7:0] = join_chain[7:0];
-  assign join_data[63:52] = join_chain[63:52] + join_local[31:20] + 12'(join_carry[2]);
-  assign join_data[39:28] = join_chain[39:28] + join_local[19:8] + 12'(join_carry[1]);
-  assign join_data[15:8] = join_chain[15:8] + join_local[7:0] + 8'(join_carry[0]);
+  assign sum_data[47:40] = join_low[25:18];
+  assign sum_data[23:16] = join_low[16:9];
+  assign sum_data[7:0] = join_low[7:0];
+  assign sum_data[63:48] = add_halves(join_chain[63:48], join_local[63:48], join_low[26]);
+  assign sum_data[39:24] = add_halves(join_chain[39:24], join_local[39:24], join_low[17]);
+  assign sum_data[15:8] = join_chain[15:8] + join_local[15:8] + 8'(join_low[8]);
+
+  always_comb begin
+    case (join_source)
+      SOURCE_MARKER: join_data = {CFG_MARKER, 3'b000, join_slot, 55'd0};
+      SOURCE_CHAIN: join_data = join_chain;
+      SOURCE_LOCAL: join_data = join_local;
+      default: join_data = sum_data;
+    endcase
+  end
 
   // OUTPUT REGISTERS
   // Two registers alternate as the output, chosen by a registered pointer, so that chain_out_ready
@@ -402,6 +464,7 @@ module mud_chain_join
       out_read_copy <= '0;
       out_write <= 1'b0;
       out_space <= 1'b0;
+      out_space_copy <= 1'b0;
     end else begin
       out_valid <= out_valid_next;
       out_head_valid <= out_valid_next[out_read ^ out_pop];
@@ -409,6 +472,7 @@ module mud_chain_join
       out_read_copy <= {COPIES{out_read ^ out_pop}};
       out_write <= out_write ^ out_push;
       out_space <= !(&out_valid_next);
+      out_space_copy <= !(&out_valid_next);
     end
   end
 

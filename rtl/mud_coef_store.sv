@@ -64,6 +64,7 @@ module mud_coef_store
   // the control fields, so that the data select's fan-out stays off the control paths.
   logic [1:0]         entry_valid;
   logic [1:0]         entry_valid_next;
+  logic [1:0]         entry_free;        // copy of ~entry_valid for the data enables
   logic [1:0][64:0]   entry_data;
   logic               write_entry;
   logic               read_entry;
@@ -91,12 +92,14 @@ module mud_coef_store
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
+      entry_free <= '1;
       write_entry <= 1'b0;
       read_entry <= 1'b0;
       control_entry <= 1'b0;
       ready_q <= 1'b0;
     end else begin
       entry_valid <= entry_valid_next;
+      entry_free <= ~entry_valid_next;
       write_entry <= write_entry ^ push;
       read_entry <= read_entry ^ pop;
       control_entry <= read_entry ^ pop;
@@ -106,7 +109,7 @@ module mud_coef_store
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 2; e++) begin
-      if (!entry_valid[e]) begin
+      if (entry_free[e]) begin
         entry_data[e] <= {coef_tlast, coef_tdata};
       end
     end
@@ -157,11 +160,13 @@ module mud_coef_store
   assign full_index = 256'(full);
 
   // WRITER
-  // A header word names the first pair, and the pair's start position is looked up in the cycle
+  // A header word names the first pair, and the pair's start position is looked up in the two cycles
   // after it. The lookup of the pair's state is registered, so a write waits one cycle after every
   // change of pair.
   logic       expect_header;
+  logic       position_lookup;
   logic       position_pending;
+  logic [10:0] position;
   logic [5:0] write_word;
   logic [4:0] write_macro;
   logic [7:0] write_row;
@@ -173,19 +178,28 @@ module mud_coef_store
   logic       read_second;
   logic [GROUPS-1:0] read_skip;
   logic [7:0]        skip_index;
+  logic              write_skipped;     // the write's group is not read in the second cycle
   logic [10:0]       write_start;
 
   assign header_take = head_valid && expect_header;
   assign skip_index = 8'(read_skip);
-  assign write_conflict = read_first || (read_second && !skip_index[write_macro[4:2]]);
+  assign write_conflict = read_first || (read_second && !write_skipped);
   assign write_start = {START_TABLE[START_BITS*write_pair + 3 * GROUPS + 3 +: 8], START_TABLE[START_BITS*write_pair +: 3]};
-  assign write_go = head_valid && !expect_header && !position_pending && pair_free && !write_conflict;
+  assign write_go = head_valid && !expect_header && !position_lookup && !position_pending && pair_free && !write_conflict;
   assign pair_done = write_go && write_word == 6'(ENTRY_WORDS - 1);
   assign pop = header_take || write_go;
+
+  // No write goes in the first read cycle, so the write's macro is known there and its group is looked
+  // up a cycle ahead.
+  always_ff @(posedge clk) begin
+    write_skipped <= skip_index[write_macro[4:2]];
+    position <= write_start;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       expect_header <= 1'b1;
+      position_lookup <= 1'b0;
       position_pending <= 1'b0;
       pair_free <= 1'b0;
       write_pair <= '0;
@@ -197,7 +211,7 @@ module mud_coef_store
 
       if (header_take) begin
         expect_header <= head_last;
-        position_pending <= !head_last;
+        position_lookup <= !head_last;
         write_pair <= head_data[7:0];
         write_word <= '0;
       end else if (write_go) begin
@@ -216,10 +230,14 @@ module mud_coef_store
         end
       end
 
+      if (position_lookup) begin
+        position_lookup <= 1'b0;
+        position_pending <= 1'b1;
+      end
       if (position_pending) begin
         position_pending <= 1'b0;
-        write_row <= write_start[10:3];
-        write_macro <= {write_start[2:0], 2'b00};
+        write_row <= position[10:3];
+        write_macro <= {position[2:0], 2'b00};
       end
     end
   end

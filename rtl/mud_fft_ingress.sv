@@ -58,6 +58,7 @@ module mud_fft_ingress
   // the control fields, so that the data select's fan-out stays off the control paths.
   logic [1:0]         entry_valid;
   logic [1:0]         entry_valid_next;
+  logic [1:0]         entry_free;        // copy of ~entry_valid for the data enables
   logic [1:0][66:0]   entry_data;
   logic               write_entry;
   logic               read_entry;
@@ -86,12 +87,14 @@ module mud_fft_ingress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
+      entry_free <= '1;
       write_entry <= 1'b0;
       read_entry <= 1'b0;
       control_entry <= 1'b0;
       ready_q <= 1'b0;
     end else begin
       entry_valid <= entry_valid_next;
+      entry_free <= ~entry_valid_next;
       write_entry <= write_entry ^ push;
       read_entry <= read_entry ^ pop;
       control_entry <= read_entry ^ pop;
@@ -101,7 +104,7 @@ module mud_fft_ingress
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 2; e++) begin
-      if (!entry_valid[e]) begin
+      if (entry_free[e]) begin
         entry_data[e] <= {fft_tuser, fft_tlast, fft_tdata};
       end
     end
@@ -158,10 +161,12 @@ module mud_fft_ingress
 
   // BANK USE
   // Uses of PRB pairs alternate between the banks. The bank that is not current is retired once the
-  // builder leaves it, and is reassigned only when nothing still reads it.
+  // builder leaves it, and is reassigned only when nothing still reads it. The free test is registered:
+  // a retired bank gains no new reader, so a free flag one cycle old is still true.
   logic       next_bank;
   logic [1:0] bank_referenced;
   logic [1:0] bank_free;
+  logic [1:0] bank_was_free;
   logic       reassign_ready;
 
   assign next_bank = !current_bank;
@@ -176,13 +181,22 @@ module mud_fft_ingress
     end
   end
 
-  assign reassign_ready = bank_retired[next_bank] && bank_free[next_bank];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_was_free <= '0;
+    end else begin
+      bank_was_free <= bank_free;
+    end
+  end
+
+  assign reassign_ready = bank_retired[next_bank] && bank_was_free[next_bank];
 
   // SYMBOL START
   // The first beat of a symbol stays in the buffer until its configuration is active and its first
   // pair has a bank. A pair loaded ahead that the symbol does not start with is retired once loaded.
   logic symbol_head;
   logic start_spec_match;
+  logic start_settled;
   logic start_spec_stale;
   logic start_assign;
   logic start_take_spec;
@@ -190,10 +204,21 @@ module mud_fft_ingress
 
   assign symbol_head = head_valid && !symbol_open && !symbol_discard && !symbol_starting;
   assign activate = symbol_head && head_user[0] && pend_valid;
-  assign start_spec_match = bank_spec[next_bank] && bank_pair[next_bank] == start_first && !start_sos;
-  assign start_spec_stale = !bank_retired[next_bank] && !start_spec_match;
-  assign start_take_spec = symbol_starting && start_spec_match;
-  assign start_assign = symbol_starting && reassign_ready;
+  assign start_spec_stale = start_settled && !bank_retired[next_bank] && !start_spec_match;
+  assign start_take_spec = start_settled && start_spec_match;
+  assign start_assign = start_settled && reassign_ready;
+
+  // The bank loaded ahead is compared with the symbol's first pair in the cycle after the symbol's
+  // configuration is taken, and decided on from the next cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_spec_match <= 1'b0;
+      start_settled <= 1'b0;
+    end else begin
+      start_spec_match <= bank_spec[next_bank] && bank_pair[next_bank] == start_first && !start_sos;
+      start_settled <= symbol_starting && !start_done;
+    end
+  end
   assign start_done = start_take_spec || start_assign;
 
   // BUILDER
@@ -271,7 +296,7 @@ module mud_fft_ingress
       end
 
       // first pair of the symbol
-      if (symbol_starting && start_spec_stale && bank_state[next_bank] == BANK_LOADED) begin
+      if (start_spec_stale && bank_state[next_bank] == BANK_LOADED) begin
         bank_spec[next_bank] <= 1'b0;
         bank_retired[next_bank] <= 1'b1;
       end
@@ -381,33 +406,32 @@ module mud_fft_ingress
   end
 
   // VECTOR BUFFERS
-  // y_valid is a register, computed from the buffers' next state. A bank that turns loaded shows one
-  // cycle late, which only delays the vector.
+  // y_valid is a register, computed from the buffers' next state for both values of y_take, so that
+  // y_take, which the sequencer forms from y_valid, only selects between them. A bank that turns loaded
+  // shows one cycle late, which only delays the vector.
   logic       vector_ready;
-  logic       read_pointer_next;
   logic [1:0] buffer_full_next;
   logic [1:0] buffer_bank_next;
+  logic [1:0] ready_after;       // y_valid of the next cycle, indexed by y_take
 
   always_comb begin
-    read_pointer_next = read_pointer ^ y_take;
     buffer_full_next = buffer_full;
     buffer_bank_next = buffer_bank;
-    if (y_take) begin
-      buffer_full_next[read_pointer] = 1'b0;
-    end
     if (subcarrier_end) begin
       buffer_full_next[fill_pointer] = 1'b1;
     end
     if (subcarrier_start) begin
       buffer_bank_next[fill_pointer] = write_bank;
     end
+    ready_after[0] = buffer_full_next[read_pointer] && bank_state[buffer_bank_next[read_pointer]] == BANK_LOADED;
+    ready_after[1] = buffer_full_next[!read_pointer] && bank_state[buffer_bank_next[!read_pointer]] == BANK_LOADED;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       vector_ready <= 1'b0;
     end else begin
-      vector_ready <= buffer_full_next[read_pointer_next] && bank_state[buffer_bank_next[read_pointer_next]] == BANK_LOADED;
+      vector_ready <= ready_after[y_take];
     end
   end
 
