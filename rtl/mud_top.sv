@@ -301,47 +301,129 @@ module mud_top (
 
   assign scan_chain[0] = scan_in[15:0];
 
-  // NODES
-  for (genvar k = 0; k < 4; k++) begin : g_node
-    logic fft_ready;
-    logic coef_ready_node;
-    logic chain_in_ready;
-    logic chain_out_valid;
+  // ---------------------------------------------------------------- NODES
 
-    mud_node u_node (
-      .core_clk       (core_clk),
-      .core_rst_n     (core_rst_n),
-      .node_id        ({chip, k[1:0]}),
-      .scan_en        (scan_en),
-      .test_mode      (test_mode),
-      .scan_in        (scan_chain[k]),
-      .scan_out       (scan_chain[k+1]),
-      .fft_tdata      (fft_node_data[k][63:0]),
-      .fft_tvalid     (fft_node_valid[k] && core_rst_sync_n),
-      .fft_tready     (fft_ready),
-      .fft_tlast      (fft_node_data[k][64]),
-      .fft_tuser      (fft_node_data[k][66:65]),
-      .coef_tdata     (coef_node_data[k]),
-      .coef_tvalid    (coef_node_valid[k] && core_rst_sync_n),
-      .coef_tready    (coef_ready_node),
-      .coef_tlast     (coef_node_last[k]),
-      .chain_in_data  (chain_data[k]),
-      .chain_in_valid (chain_valid[k]),
-      .chain_in_ready (chain_in_ready),
-      .chain_in_kind  (chain_kind[k]),
-      .chain_in_last  (chain_last[k]),
-      .chain_out_data (chain_data[k+1]),
-      .chain_out_valid(chain_out_valid),
-      .chain_out_ready(chain_ready[k+1]),
-      .chain_out_kind (chain_kind[k+1]),
-      .chain_out_last (chain_last[k+1])
-    );
+  logic [3:0] fft_ready;
+  logic [3:0] coef_node_ready_raw;
 
-    assign fft_node_ready[k] = fft_ready && core_rst_sync_n;
-    assign coef_node_ready[k] = coef_ready_node && core_rst_sync_n;
-    assign chain_ready[k] = chain_in_ready;
-    assign chain_valid[k+1] = chain_out_valid;
-  end
+  mud_node u_node0 (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .node_id        ({chip, 2'd0}),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_chain[0]),
+    .scan_out       (scan_chain[1]),
+    .fft_tdata      (fft_node_data[0][63:0]),
+    .fft_tvalid     (fft_node_valid[0] && core_rst_sync_n),
+    .fft_tready     (fft_ready[0]),
+    .fft_tlast      (fft_node_data[0][64]),
+    .fft_tuser      (fft_node_data[0][66:65]),
+    .coef_tdata     (coef_node_data[0]),
+    .coef_tvalid    (coef_node_valid[0] && core_rst_sync_n),
+    .coef_tready    (coef_node_ready_raw[0]),
+    .coef_tlast     (coef_node_last[0]),
+    .chain_in_data  (chain_data[0]),
+    .chain_in_valid (chain_valid[0]),
+    .chain_in_ready (chain_ready[0]),
+    .chain_in_kind  (chain_kind[0]),
+    .chain_in_last  (chain_last[0]),
+    .chain_out_data (chain_data[1]),
+    .chain_out_valid(chain_valid[1]),
+    .chain_out_ready(chain_ready[1]),
+    .chain_out_kind (chain_kind[1]),
+    .chain_out_last (chain_last[1])
+  );
+
+  mud_node u_node1 (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .node_id        ({chip, 2'd1}),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_chain[1]),
+    .scan_out       (scan_chain[2]),
+    .fft_tdata      (fft_node_data[1][63:0]),
+    .fft_tvalid     (fft_node_valid[1] && core_rst_sync_n),
+    .fft_tready     (fft_ready[1]),
+    .fft_tlast      (fft_node_data[1][64]),
+    .fft_tuser      (fft_node_data[1][66:65]),
+    .coef_tdata     (coef_node_data[1]),
+    .coef_tvalid    (coef_node_valid[1] && core_rst_sync_n),
+    .coef_tready    (coef_node_ready_raw[1]),
+    .coef_tlast     (coef_node_last[1]),
+    .chain_in_data  (chain_data[1]),
+    .chain_in_valid (chain_valid[1]),
+    .chain_in_ready (chain_ready[1]),
+    .chain_in_kind  (chain_kind[1]),
+    .chain_in_last  (chain_last[1]),
+    .chain_out_data (chain_data[2]),
+    .chain_out_valid(chain_valid[2]),
+    .chain_out_ready(chain_ready[2]),
+    .chain_out_kind (chain_kind[2]),
+    .chain_out_last (chain_last[2])
+  );
+
+  mud_node u_node2 (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .node_id        ({chip, 2'd2}),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_chain[2]),
+    .scan_out       (scan_chain[3]),
+    .fft_tdata      (fft_node_data[2][63:0]),
+    .fft_tvalid     (fft_node_valid[2] && core_rst_sync_n),
+    .fft_tready     (fft_ready[2]),
+    .fft_tlast      (fft_node_data[2][64]),
+    .fft_tuser      (fft_node_data[2][66:65]),
+    .coef_tdata     (coef_node_data[2]),
+    .coef_tvalid    (coef_node_valid[2] && core_rst_sync_n),
+    .coef_tready    (coef_node_ready_raw[2]),
+    .coef_tlast     (coef_node_last[2]),
+    .chain_in_data  (chain_data[2]),
+    .chain_in_valid (chain_valid[2]),
+    .chain_in_ready (chain_ready[2]),
+    .chain_in_kind  (chain_kind[2]),
+    .chain_in_last  (chain_last[2]),
+    .chain_out_data (chain_data[3]),
+    .chain_out_valid(chain_valid[3]),
+    .chain_out_ready(chain_ready[3]),
+    .chain_out_kind (chain_kind[3]),
+    .chain_out_last (chain_last[3])
+  );
+
+  mud_node u_node3 (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .node_id        ({chip, 2'd3}),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_chain[3]),
+    .scan_out       (scan_chain[4]),
+    .fft_tdata      (fft_node_data[3][63:0]),
+    .fft_tvalid     (fft_node_valid[3] && core_rst_sync_n),
+    .fft_tready     (fft_ready[3]),
+    .fft_tlast      (fft_node_data[3][64]),
+    .fft_tuser      (fft_node_data[3][66:65]),
+    .coef_tdata     (coef_node_data[3]),
+    .coef_tvalid    (coef_node_valid[3] && core_rst_sync_n),
+    .coef_tready    (coef_node_ready_raw[3]),
+    .coef_tlast     (coef_node_last[3]),
+    .chain_in_data  (chain_data[3]),
+    .chain_in_valid (chain_valid[3]),
+    .chain_in_ready (chain_ready[3]),
+    .chain_in_kind  (chain_kind[3]),
+    .chain_in_last  (chain_last[3]),
+    .chain_out_data (chain_data[4]),
+    .chain_out_valid(chain_valid[4]),
+    .chain_out_ready(chain_ready[4]),
+    .chain_out_kind (chain_kind[4]),
+    .chain_out_last (chain_last[4])
+  );
+
+  assign fft_node_ready = fft_ready & {4{core_rst_sync_n}};
+  assign coef_node_ready = coef_node_ready_raw & {4{core_rst_sync_n}};
 
   assign scan_out = {4'd0, scan_chain[4]};
 
