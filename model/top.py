@@ -104,6 +104,11 @@ class Deskew:
 # CHAIN SOURCE
 
 class ChainSource:
+    """Order-level chain source: lost after reset until the first upstream slot start, then in step.
+
+    The time-out that declares the upstream lost (2,048 core cycles of an empty deskew buffer from a beat on
+    fft0) is a timing rule that this model does not represent; a deskew overflow raises an error instead."""
+
     def __init__(self, head, chip):
         self.head = head
         self.chip = chip
@@ -148,6 +153,8 @@ class ChainSource:
             sos, slot, _ = deskew.entries[0]
             if not sos or self.slot_open(slot):
                 return [Action('chain', lambda: self.forward(deskew, port), 'source forward')]
+            # A slot start waiting for node 0's packet lets the local subcarriers ahead of it out alone.
+            return [Action('idle', lambda: port.push((3, 1, 0)), 'source void')]
         return []
 
     def done(self, deskew):

@@ -24,10 +24,7 @@ module mud_chain_source
   output logic        config_ready,
   input  logic [63:0] config_data,
 
-  // transfers on the fft0 stream
-  input  logic        fft_fire,
-  input  logic        fft_last,
-  input  logic        fft_slot_start,
+  input  logic        fft_fire,         // a beat transferred on the fft0 stream
 
   // chain input of node 0
   output logic        chain_valid,
@@ -110,55 +107,28 @@ module mud_chain_source
   assign config_ready = rst_n && load && send_config;
 
   // LOSS DETECTION
-  logic       fft_first;
-  logic       local_start;
-  logic       upstream_known;
-  logic [3:0] upstream_slot;    // slot of the last forwarded upstream slot start
-  logic       wait_active;
-  logic [3:0] wait_slot;
-  logic [10:0] wait_count;
-  logic       timeout;
-  logic       forwarded_start;
-  logic       lose;
+  // The upstream is lost when the deskew buffer stays empty for TIMEOUT cycles from a beat on fft0, that is,
+  // while local data arrives that it does not match. The count waits for that beat, so an idle gap between
+  // slots never counts. local_seen lags the beat by a cycle, and the compare makes up for it.
+  logic        starved;
+  logic        local_seen;
+  logic [10:0] starve_count;
+  logic        timeout;
+  logic        lose;
 
-  assign local_start = fft_fire && fft_first && fft_slot_start;
-  assign forwarded_start = load && send_marked_beat;
-  assign timeout = wait_active && wait_count == 11'(TIMEOUT - 1);
+  assign starved = !chain_head && !lost_state && !beat_valid;
+  assign timeout = starved && local_seen && starve_count == 11'(TIMEOUT - 2);
   assign lose = deskew_overflow || !deskew_rst_n || timeout;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fft_first <= 1'b1;
-    end else if (fft_fire) begin
-      fft_first <= fft_last;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      upstream_known <= 1'b0;
-      upstream_slot <= '0;
-    end else if (forwarded_start) begin
-      upstream_known <= 1'b1;
-      upstream_slot <= beat_slot;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      wait_active <= 1'b0;
-      wait_slot <= '0;
-      wait_count <= '0;
-    end else if (chain_head || lost_state || timeout) begin
-      wait_active <= 1'b0;
-    end else if (local_start) begin
-      wait_active <= !(upstream_known && not_earlier(upstream_slot, node0_slot));
-      wait_slot <= node0_slot;
-      wait_count <= '0;
-    end else if (forwarded_start && not_earlier(beat_slot, wait_slot)) begin
-      wait_active <= 1'b0;
-    end else if (wait_active) begin
-      wait_count <= wait_count + 11'd1;
+    if (!rst_n || !starved) begin
+      local_seen <= 1'b0;
+      starve_count <= '0;
+    end else begin
+      local_seen <= local_seen || fft_fire;
+      if (local_seen) begin
+        starve_count <= starve_count + 11'd1;
+      end
     end
   end
 

@@ -289,8 +289,6 @@ module mud_top (
     .config_ready   (config_ready),
     .config_data    (config_data),
     .fft_fire       (fft_port_valid[0] && fft_slice_ready[0]),
-    .fft_last       (fft0_tlast),
-    .fft_slot_start (fft0_tuser[0]),
     .chain_valid    (chain_valid[0]),
     .chain_ready    (chain_ready[0]),
     .chain_data     (chain_data[0]),
