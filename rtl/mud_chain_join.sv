@@ -254,8 +254,9 @@ module mud_chain_join
   logic        chain_unit;
   logic        chain_sos;
   logic        local_ready;
-  logic [3:0]  slot_difference;
-  logic        chain_later;
+  logic [3:0]  chain_slot_next;
+  logic        chain_later;      // registered: the chain slot is later than the head unit's slot
+  logic        slot_equal;       // registered: the two slots are equal
   logic        slot_match;
   logic        chain_usable;
   logic        start_add;
@@ -280,10 +281,30 @@ module mud_chain_join
   assign chain_sos = in_kind == KIND_SOS;
   assign local_ready = units_ready && local_valid;
 
-  // Slot a is later than slot b when (a - b) mod 16 lies in 1..7.
-  assign slot_difference = chain_slot - tag_slot;
-  assign chain_later = slot_difference != 4'd0 && !slot_difference[3];
-  assign slot_match = slot_difference == 4'd0 && chain_sos == tag_sos;
+  assign slot_match = slot_equal && chain_sos == tag_sos;
+
+  // SLOT COMPARE
+  // The slots are compared a cycle ahead, against each unit that can be at the head next, and the
+  // decision only selects the result. Slot a is later than slot b when (a - b) mod 16 lies in 1..7.
+  function automatic logic [1:0] slot_relation(input logic [3:0] chain, input logic [3:0] local_slot);
+    logic [3:0] difference;
+    difference = chain - local_slot;
+    return {difference != 4'd0 && !difference[3], difference == 4'd0};
+  endfunction
+
+  assign chain_slot_next = (idle && chain_marker) ? in_data[58:55] : chain_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      {chain_later, slot_equal} <= 2'b00;
+    end else if (unit_complete && tag_write == '0) begin
+      {chain_later, slot_equal} <= slot_relation(chain_slot_next, est_slot);
+    end else if (unit_start) begin
+      {chain_later, slot_equal} <= slot_relation(chain_slot_next, unit_tags[1][3:0]);
+    end else begin
+      {chain_later, slot_equal} <= slot_relation(chain_slot_next, unit_tags[0][3:0]);
+    end
+  end
   assign chain_usable = chain_unit && chain_known && !chain_drop && local_ready;
 
   assign start_add = idle && chain_usable && slot_match;
@@ -312,16 +333,26 @@ module mud_chain_join
   logic [8:0]  low_sum_q;
   logic [8:0]  low_sum_w;
 
-  // Sum of two 16-bit parts and a carry, built as two 8-bit halves with the upper half formed for both
-  // carries, because a plain 16-bit carry chain does not fit a stage beside the source select.
-  function automatic logic [15:0] add_halves(input logic [15:0] a, input logic [15:0] b, input logic carry);
-    logic [8:0] lower;
-    logic [7:0] upper_without;
-    logic [7:0] upper_with;
-    lower = {1'b0, a[7:0]} + {1'b0, b[7:0]} + 9'(carry);
-    upper_without = a[15:8] + b[15:8];
-    upper_with = a[15:8] + b[15:8] + 8'd1;
-    return {lower[8] ? upper_with : upper_without, lower[7:0]};
+  // Sum of two 16-bit parts and a carry, built from 4-bit blocks, each formed for both incoming carries
+  // and chosen by the carry of the block below, because a plain 16-bit carry chain does not fit a stage
+  // beside the source select.
+  function automatic logic [15:0] add_blocks(input logic [15:0] a, input logic [15:0] b, input logic carry);
+    logic [15:0] sum;
+    logic [4:0]  block;
+    logic [4:0]  block_without;
+    logic [4:0]  block_with;
+    logic        block_carry;
+    block = {1'b0, a[3:0]} + {1'b0, b[3:0]} + 5'(carry);
+    sum[3:0] = block[3:0];
+    block_carry = block[4];
+    for (int k = 1; k < 4; k++) begin
+      block_without = {1'b0, a[4*k +: 4]} + {1'b0, b[4*k +: 4]};
+      block_with = {1'b0, a[4*k +: 4]} + {1'b0, b[4*k +: 4]} + 5'd1;
+      block = block_carry ? block_with : block_without;
+      sum[4*k +: 4] = block[3:0];
+      block_carry = block[4];
+    end
+    return sum;
   endfunction
 
   assign config_data = {in_data[63:1], in_data[0] || (chain_packet && cfg_drop)};
@@ -411,8 +442,8 @@ module mud_chain_join
   assign sum_data[47:40] = join_low[25:18];
   assign sum_data[23:16] = join_low[16:9];
   assign sum_data[7:0] = join_low[7:0];
-  assign sum_data[63:48] = add_halves(join_chain[63:48], join_local[63:48], join_low[26]);
-  assign sum_data[39:24] = add_halves(join_chain[39:24], join_local[39:24], join_low[17]);
+  assign sum_data[63:48] = add_blocks(join_chain[63:48], join_local[63:48], join_low[26]);
+  assign sum_data[39:24] = add_blocks(join_chain[39:24], join_local[39:24], join_low[17]);
   assign sum_data[15:8] = join_chain[15:8] + join_local[15:8] + 8'(join_low[8]);
 
   always_comb begin

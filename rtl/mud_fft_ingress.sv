@@ -406,26 +406,14 @@ module mud_fft_ingress
   end
 
   // VECTOR BUFFERS
-  // y_valid is a register, computed from the buffers' next state for both values of y_take, so that
-  // y_take, which the sequencer forms from y_valid, only selects between them. A bank that turns loaded
+  // y_valid is a register, computed for both values of y_take, so that y_take, which the sequencer
+  // forms from y_valid, only selects between them. A buffer that fills, or a bank that turns loaded,
   // shows one cycle late, which only delays the vector.
   logic       vector_ready;
-  logic [1:0] buffer_full_next;
-  logic [1:0] buffer_bank_next;
   logic [1:0] ready_after;       // y_valid of the next cycle, indexed by y_take
 
-  always_comb begin
-    buffer_full_next = buffer_full;
-    buffer_bank_next = buffer_bank;
-    if (subcarrier_end) begin
-      buffer_full_next[fill_pointer] = 1'b1;
-    end
-    if (subcarrier_start) begin
-      buffer_bank_next[fill_pointer] = write_bank;
-    end
-    ready_after[0] = buffer_full_next[read_pointer] && bank_state[buffer_bank_next[read_pointer]] == BANK_LOADED;
-    ready_after[1] = buffer_full_next[!read_pointer] && bank_state[buffer_bank_next[!read_pointer]] == BANK_LOADED;
-  end
+  assign ready_after[0] = buffer_full[read_pointer] && bank_state[buffer_bank[read_pointer]] == BANK_LOADED;
+  assign ready_after[1] = buffer_full[!read_pointer] && bank_state[buffer_bank[!read_pointer]] == BANK_LOADED;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
