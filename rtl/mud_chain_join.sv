@@ -58,7 +58,9 @@ module mud_chain_join
   logic [1:0]         in_entry_valid;
   logic [1:0]         in_entry_valid_next;
   logic [1:0]         in_entry_free;        // copy of ~in_entry_valid for the data enables
-  logic [1:0][66:0]   in_entry_data;
+  logic [1:0][63:0]   in_entry_data;
+  logic [1:0][6:0]    in_entry_flags;
+  logic [6:0]         in_flags;
   logic               in_write_entry;
   logic               in_read_entry;
   logic               in_control_entry;
@@ -67,8 +69,13 @@ module mud_chain_join
   logic               in_push;
   logic               in_pop;
   logic               in_valid;
-  logic [1:0]         in_kind;
   logic               in_last;
+  logic               in_unit;           // data beat, kind 0 or 1
+  logic               in_sos;            // kind 1
+  logic               in_void;
+  logic               in_marker;         // configuration beat of type 1
+  logic               in_forward;        // configuration beat of another type
+  logic               in_packet;         // configuration beat of type 0
   logic [63:0]        in_data;
 
   assign in_push = chain_in_valid && in_ready_q;
@@ -104,17 +111,26 @@ module mud_chain_join
     end
   end
 
+  // The beat's kind is decoded on the way in, so that the join decision starts from registered flags.
+  assign in_flags[6] = chain_in_kind == KIND_DATA || chain_in_kind == KIND_SOS;
+  assign in_flags[5] = chain_in_kind == KIND_SOS;
+  assign in_flags[4] = chain_in_kind == KIND_VOID;
+  assign in_flags[3] = chain_in_kind == KIND_CONFIG && chain_in_data[63:62] == CFG_MARKER;
+  assign in_flags[2] = chain_in_kind == KIND_CONFIG && chain_in_data[63:62] != CFG_MARKER;
+  assign in_flags[1] = chain_in_kind == KIND_CONFIG && chain_in_data[63:62] == CFG_NODE;
+  assign in_flags[0] = chain_in_last;
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < 2; e++) begin
       if (in_entry_free[e]) begin
-        in_entry_data[e] <= {chain_in_kind, chain_in_last, chain_in_data};
+        in_entry_data[e] <= chain_in_data;
+        in_entry_flags[e] <= in_flags;
       end
     end
   end
 
   assign in_valid = in_entry_valid[in_control_entry];
-  assign in_kind = in_entry_data[in_control_entry][66:65];
-  assign in_last = in_entry_data[in_control_entry][64];
+  assign {in_unit, in_sos, in_void, in_marker, in_forward, in_packet, in_last} = in_entry_flags[in_control_entry];
   always_comb begin
     for (int b = 0; b < 64; b++) begin
       in_data[b] = in_entry_data[in_data_entry[b / 16]][b];
@@ -247,7 +263,6 @@ module mud_chain_join
   logic        out_space_copy;
   logic        join_load;
 
-  logic        chain_config;
   logic        chain_marker;
   logic        chain_packet;
   logic        chain_void;
@@ -273,12 +288,11 @@ module mud_chain_join
   assign join_load = !join_valid_copy || out_space_copy;
   assign idle = mode == MODE_IDLE && join_free;
 
-  assign chain_config = in_valid && in_kind == KIND_CONFIG;
-  assign chain_marker = chain_config && in_data[63:62] == CFG_MARKER;
-  assign chain_packet = chain_config && in_data[63:62] == CFG_NODE;
-  assign chain_void = in_valid && in_kind == KIND_VOID;
-  assign chain_unit = in_valid && (in_kind == KIND_DATA || in_kind == KIND_SOS);
-  assign chain_sos = in_kind == KIND_SOS;
+  assign chain_marker = in_valid && in_marker;
+  assign chain_packet = in_valid && in_packet;
+  assign chain_void = in_valid && in_void;
+  assign chain_unit = in_valid && in_unit;
+  assign chain_sos = in_sos;
   assign local_ready = units_ready && local_valid;
 
   assign slot_match = slot_equal && chain_sos == tag_sos;
@@ -310,7 +324,7 @@ module mud_chain_join
   assign start_add = idle && chain_usable && slot_match;
   assign start_alone = idle && local_ready && (chain_void || (chain_usable && chain_later));
   assign discard_unit = idle && chain_unit && !(chain_known && !chain_drop && (!local_ready || chain_later || slot_match));
-  assign forward_config = idle && chain_config && !chain_marker;
+  assign forward_config = idle && in_valid && in_forward;
   assign unit_start = start_add || start_alone;
 
   // A slot-start unit goes out behind a marker, so its first beat leaves one cycle later.

@@ -332,7 +332,7 @@ module mud_coef_store
   logic [STORE_MACROS-1:0]      macro_enable;
   logic [STORE_MACROS-1:0]      macro_write;
   logic [STORE_MACROS-1:0][7:0] macro_address;
-  logic [63:0]                  write_data;
+  logic [GROUPS-1:0][63:0]      write_data;     // one copy for each group of four macros
 
   always_comb begin
     for (int m = 0; m < STORE_MACROS; m++) begin
@@ -362,8 +362,10 @@ module mud_coef_store
         macro_address[m] <= write_row;
       end
     end
-    if (write_go) begin
-      write_data <= head_data;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (write_go && write_macro[4:2] == 3'(g)) begin
+        write_data[g] <= head_data;
+      end
     end
   end
 
@@ -377,7 +379,7 @@ module mud_coef_store
       .enable    (macro_enable[m]),
       .write     (macro_write[m]),
       .address   (macro_address[m]),
-      .write_data(write_data),
+      .write_data(write_data[m / 4]),
       .read_data (read_data[m])
     );
 
