@@ -21,7 +21,7 @@ define stamp
 endef
 
 # Stamps are kept between runs; make would delete them as intermediate files.
-.PRECIOUS: %.sha
+.PRECIOUS: $(BUILD)/%/synth.sha $(BUILD)/%/floorplan.sha $(BUILD)/%/placed.sha
 
 FLOW_COMMON := flow/common.tcl flow/platform.tcl constraints/grade.tcl
 NODE_ABSTRACT := $(BUILD)/mud_node/mud_node.lef $(BUILD)/mud_node/mud_node_slow.lib $(BUILD)/mud_node/mud_node_fast.lib

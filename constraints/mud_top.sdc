@@ -27,15 +27,21 @@ if {$SIGNOFF_MODE eq "shift"} {
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # TEST CONTROLS
-# The flow sets free_test_ports so that repair sees the shift paths beside the functional ones.
-if {![info exists free_test_ports] || !$free_test_ports} {
-  if {$SIGNOFF_MODE eq "shift"} {
-    # Scan shift: the tester holds the scan enable and the reset bypass high
-    set_case_analysis 1 [get_ports {scan_en test_mode}]
-  } else {
-    # Mission mode: the tester holds both test controls low
-    set_case_analysis 0 [get_ports {scan_en test_mode}]
-  }
+# Sign-off holds both controls by mode. The flow sets test_controls to free_scan_enable, so that repair
+# sees the shift paths beside the functional ones, and synthesis sets it to free, so that no scan or
+# bypass logic is optimised against a constant.
+if {![info exists test_controls]} {
+  set test_controls held
+}
+if {$SIGNOFF_MODE eq "shift" && $test_controls ne "free"} {
+  # Scan shift: the tester holds the scan enable and the reset bypass high
+  set_case_analysis 1 [get_ports {scan_en test_mode}]
+} elseif {$test_controls eq "held"} {
+  # Mission mode: the tester holds both test controls low
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+} elseif {$test_controls eq "free_scan_enable"} {
+  # Mission mode for the flow: the reset bypass stays off, the scan enable is left to the shift paths
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # GRADE

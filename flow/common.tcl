@@ -34,11 +34,11 @@ proc flow_read_libs {role} {
 }
 
 # CONSTRAINTS
-# The functional mode, with the test controls left free so that repair sees the shift paths too
+# The functional mode, with the scan enable left free so that repair sees the shift paths too
 proc flow_read_constraints {role} {
   set ::SIGNOFF_ROLE $role
   set ::SIGNOFF_MODE func
-  set ::free_test_ports 1
+  set ::test_controls free_scan_enable
   read_sdc [file join constraints $::flow_block.sdc]
   source [file join $::platform_dir setRC.tcl]
   set_dont_use $::platform_dont_use
