@@ -8,7 +8,7 @@ source flow/platform.tcl
 # optimised against a mode's constants.
 set SIGNOFF_ROLE slow
 set SIGNOFF_MODE func
-set free_test_ports 1
+set test_controls free
 set_thread_count [expr {[info exists env(FLOW_THREADS)] ? $env(FLOW_THREADS) : 8}]
 
 # LIBRARIES
