@@ -47,8 +47,7 @@ module mud_chain_join
   typedef enum logic [1:0] {
     MODE_IDLE,
     MODE_ADD,
-    MODE_ALONE,
-    MODE_DISCARD
+    MODE_ALONE
   } mode_t;
 
   // INPUT BUFFER
@@ -244,6 +243,7 @@ module mud_chain_join
 
   // JOIN DECISION
   mode_t       mode;
+  logic        discarding;       // the rest of a discarded chain subcarrier is being dropped
   logic [2:0]  local_beat;
   logic        unit_sos;
   logic        chain_known;
@@ -263,6 +263,7 @@ module mud_chain_join
   logic        out_space_copy;
   logic        join_load;
 
+  logic        chain_head;
   logic        chain_marker;
   logic        chain_packet;
   logic        chain_void;
@@ -288,10 +289,11 @@ module mud_chain_join
   assign join_load = !join_valid_copy || out_space_copy;
   assign idle = mode == MODE_IDLE && join_free;
 
-  assign chain_marker = in_valid && in_marker;
-  assign chain_packet = in_valid && in_packet;
-  assign chain_void = in_valid && in_void;
-  assign chain_unit = in_valid && in_unit;
+  assign chain_head = in_valid && !discarding;
+  assign chain_marker = chain_head && in_marker;
+  assign chain_packet = chain_head && in_packet;
+  assign chain_void = chain_head && in_void;
+  assign chain_unit = chain_head && in_unit;
   assign chain_sos = in_sos;
   assign local_ready = units_ready && local_valid;
 
@@ -321,10 +323,12 @@ module mud_chain_join
   end
   assign chain_usable = chain_unit && chain_known && !chain_drop && local_ready;
 
+  // A discarded chain subcarrier counts as a void: a complete local unit leaves alone beside it, while
+  // the rest of the chain subcarrier is dropped.
   assign start_add = idle && chain_usable && slot_match;
-  assign start_alone = idle && local_ready && (chain_void || (chain_usable && chain_later));
   assign discard_unit = idle && chain_unit && !(chain_known && !chain_drop && (!local_ready || chain_later || slot_match));
-  assign forward_config = idle && in_valid && in_forward;
+  assign start_alone = idle && local_ready && (chain_void || (chain_usable && chain_later) || discard_unit);
+  assign forward_config = idle && chain_head && in_forward;
   assign unit_start = start_add || start_alone;
 
   // A slot-start unit goes out behind a marker, so its first beat leaves one cycle later.
@@ -333,7 +337,7 @@ module mud_chain_join
   assign unit_end = (mode == MODE_ADD || mode == MODE_ALONE) && local_beat == 3'(USERS - 1) && local_pop;
 
   assign local_pop = add_beat || alone_beat;
-  assign in_pop = add_beat || discard_unit || forward_config || (idle && (chain_marker || chain_void)) || (mode == MODE_DISCARD && in_valid);
+  assign in_pop = add_beat || discard_unit || forward_config || (idle && (chain_marker || chain_void)) || (discarding && in_valid);
 
   assign cfg_valid = forward_config && chain_packet;
   assign cfg_word = in_data;
@@ -377,6 +381,7 @@ module mud_chain_join
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mode <= MODE_IDLE;
+      discarding <= 1'b0;
       local_beat <= '0;
       unit_sos <= 1'b0;
       chain_known <= 1'b0;
@@ -394,14 +399,16 @@ module mud_chain_join
         chain_drop <= 1'b1;
       end
 
+      if (discard_unit) begin
+        discarding <= !in_last;
+      end else if (discarding && in_valid && in_last) begin
+        discarding <= 1'b0;
+      end
+
       if (unit_start) begin
         mode <= start_add ? MODE_ADD : MODE_ALONE;
         local_beat <= tag_sos ? 3'd0 : 3'd1;
         unit_sos <= tag_sos;
-      end else if (discard_unit && !in_last) begin
-        mode <= MODE_DISCARD;
-      end else if (mode == MODE_DISCARD && in_valid && in_last) begin
-        mode <= MODE_IDLE;
       end else if (local_pop) begin
         local_beat <= local_beat + 3'd1;
         if (unit_end) begin
@@ -472,13 +479,14 @@ module mud_chain_join
   // OUTPUT REGISTERS
   // Two registers alternate as the output, chosen by a registered pointer, so that chain_out_ready
   // only moves the pointer and the valid flags and never reaches the data enables. The pointer is kept
-  // in four copies, each selecting a quarter of the beat, to keep its fan-out off the port paths.
-  localparam int COPIES = 4;
+  // in one copy for each byte of the beat, so that each port sits one select behind a lightly loaded
+  // register. The kind and last bits are reset, so that the outputs are known from reset on.
   localparam int BEAT_WIDTH = 67;
-  localparam int QUARTER = (BEAT_WIDTH + COPIES - 1) / COPIES;
+  localparam int COPIES = (BEAT_WIDTH + 7) / 8;
 
   logic [1:0]                  out_valid;
-  logic [1:0][BEAT_WIDTH-1:0]  out_beat;
+  logic [1:0][63:0]            out_data;
+  logic [1:0][2:0]             out_control;     // {kind, last}
   logic                        out_read;
   logic [COPIES-1:0]           out_read_copy;
   logic                        out_write;
@@ -510,6 +518,7 @@ module mud_chain_join
       out_write <= 1'b0;
       out_space <= 1'b0;
       out_space_copy <= 1'b0;
+      out_control <= '0;
     end else begin
       out_valid <= out_valid_next;
       out_head_valid <= out_valid_next[out_read ^ out_pop];
@@ -518,20 +527,25 @@ module mud_chain_join
       out_write <= out_write ^ out_push;
       out_space <= !(&out_valid_next);
       out_space_copy <= !(&out_valid_next);
+      for (int e = 0; e < 2; e++) begin
+        if (out_push && out_write == e[0]) begin
+          out_control[e] <= {join_kind, join_last};
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 2; e++) begin
       if (out_push && out_write == e[0]) begin
-        out_beat[e] <= {join_kind, join_last, join_data};
+        out_data[e] <= join_data;
       end
     end
   end
 
   always_comb begin
     for (int b = 0; b < BEAT_WIDTH; b++) begin
-      out_head[b] = out_beat[out_read_copy[b / QUARTER]][b];
+      out_head[b] = b < 64 ? out_data[out_read_copy[b / 8]][b % 64] : out_control[out_read_copy[b / 8]][(b - 64) % 3];
     end
   end
 
