@@ -108,6 +108,7 @@ module mud_node_tb;
   string   case_list;
   longint  seed;
   int      busy_percent;  // chance that a source offers, or chain_out_ready is high, in a cycle
+  int      ready_percent; // the same for chain_out_ready alone
   bit      gaps;          // random gaps in a workload case too
   longint  max_cycles;
   longint unsigned prng;
@@ -143,9 +144,10 @@ module mud_node_tb;
   longint steady_first_cycle;
   longint steady_last_cycle;
   bit     hop_armed;
-  bit     hop_pending;
-  int     hop_from;
-  longint hop_in_cycle;
+  int     hop_from;       // first data line of the measured subcarrier's output
+  int     hop_in_left;    // its beats still to enter
+  int     hop_out_left;   // and to leave
+  longint hop_in [$];     // edges at which its beats entered
   int     hop_count;
   longint hop_max;
   longint transfers_fft;
@@ -300,7 +302,9 @@ module mud_node_tb;
     steady_first_cycle = -1;
     steady_last_cycle = -1;
     hop_armed = 1'b0;
-    hop_pending = 1'b0;
+    hop_in_left = 0;
+    hop_out_left = 0;
+    hop_in.delete();
     coef_header_next = 1'b1;
     coef_pair = 0;
     coef_word = 0;
@@ -354,20 +358,14 @@ module mud_node_tb;
           steady_first_cycle = cycle;
         if (out_subcarriers == steady_last)
           steady_last_cycle = cycle;
-        if (hop_pending && data_seen >= hop_from) begin
-          hop_pending = 1'b0;
-          force_ready = 1'b0;
-          hop_count++;
-          if (cycle - hop_in_cycle > hop_max)
-            hop_max = cycle - hop_in_cycle;
-          $display("chain hop: %0d cycles (data line %0d)", cycle - hop_in_cycle, data_seen);
-        end
         out_subcarriers++;
       end else if (kind != subcarrier_kind) begin
         fail($sformatf("kind changes from %0d to %0d inside a subcarrier", subcarrier_kind, kind));
       end
       after_marker = 1'b0;
       subcarrier_beats++;
+      if (hop_out_left > 0 && data_seen >= hop_from && hop_in.size() > 0)
+        measure_hop();
       in_subcarrier = !last;
       if (last && subcarrier_beats != USERS)
         fail($sformatf("subcarrier of %0d beats", subcarrier_beats));
@@ -394,6 +392,40 @@ module mud_node_tb;
                        expect_config[config_seen][63:0], kind, last, data));
       config_seen++;
       counter[5] = config_seen;
+    end
+  endfunction
+
+  // CHAIN HOP
+  // A beat whose local estimate is waiting leaves three cycles after it entered (input register, join,
+  // output register), so every beat of a subcarrier held by gate source 6 is measured.
+  function automatic void note_hop_entry(logic [1:0] kind);
+    if (kind != KIND_DATA && kind != KIND_SOS)
+      return;
+    if (hop_armed) begin
+      hop_armed = 1'b0;
+      hop_from = int'(chain_line[chain_next][91:68]);
+      hop_in_left = USERS;
+      hop_out_left = USERS;
+      hop_in.delete();
+    end
+    if (hop_in_left > 0) begin
+      hop_in.push_back(cycle);
+      hop_in_left--;
+    end
+  endfunction
+
+  function automatic void measure_hop();
+    longint hop;
+    hop = cycle - hop_in.pop_front();
+    hop_out_left--;
+    if (hop > hop_max)
+      hop_max = hop;
+    if (hop != 3)
+      fail($sformatf("chain beat left %0d cycles after it entered with its local estimate waiting, not three", hop));
+    if (hop_out_left == 0) begin
+      force_ready = 1'b0;
+      hop_count++;
+      $display("chain hop measured at data line %0d: %0d cycles at most so far", data_seen, hop_max);
     end
   endfunction
 
@@ -491,12 +523,7 @@ module mud_node_tb;
         transfers_chain++;
         if (chain_line[chain_next][95:92] == 4'd6)
           hop_armed = 1'b1;
-        if (hop_armed && chain_in_kind != KIND_CONFIG && chain_in_kind != KIND_VOID) begin
-          hop_armed = 1'b0;
-          hop_pending = 1'b1;
-          hop_from = int'(chain_line[chain_next][91:68]);
-          hop_in_cycle = cycle;
-        end
+        note_hop_entry(chain_in_kind);
         chain_next++;
         counter[2]++;
         last_progress = cycle;
@@ -558,7 +585,7 @@ module mud_node_tb;
     // downstream ready
     if (force_ready_cycles > 0)
       force_ready_cycles--;
-    chain_out_ready <= force_ready || force_ready_cycles > 0 || offer_now();
+    chain_out_ready <= force_ready || force_ready_cycles > 0 || workload || below(100) < ready_percent;
 
     driver_epoch = epoch;
 
@@ -803,6 +830,8 @@ module mud_node_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("busy=%d", busy_percent));
     gaps = $test$plusargs("gaps");
+    ready_percent = busy_percent;
+    void'($value$plusargs("ready=%d", ready_percent));
     void'($value$plusargs("max_cycles=%d", max_cycles));
     prng = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'h0000_0100_0000_01B3);
     if (prng == 0)
