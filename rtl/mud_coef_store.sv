@@ -279,14 +279,16 @@ module mud_coef_store
 
   // READ SEQUENCE
   // A read is launched one cycle ahead of its first macro cycle, so that the wide address selects and
-  // the write's conflict check start from registers. Half 0 reads every macro, half 1 all but the group
+  // the write's conflict check start from registers. The selects are kept for each macro and each word
+  // of the load port, because the macros stand on three edges of the partition. Half 0 reads every macro, half 1 all but the group
   // of four that precedes the pair's start.
   logic              read_launch;
   logic [7:0]        read_row0;
   logic [7:0]        read_row1;
   logic [7:0]        read_row2;
-  logic [GROUPS-1:0] read_wrap;
-  logic [GROUPS-1:0] read_rotate;
+  logic [STORE_MACROS-1:0]             read_wrap;       // for each macro: its group lies below the start
+  logic [STORE_MACROS-1:0]             read_second_cycle; // for each macro: read in the second cycle
+  logic [STORE_MACROS-1:0][GROUPS-1:0] read_rotate;      // for each word of the load port: the start group
   logic              read_release;
   logic              read_bank;
   logic [3:1]        read_phase;
@@ -316,8 +318,11 @@ module mud_coef_store
       read_row0 <= fetch_row0;
       read_row1 <= fetch_row1;
       read_row2 <= fetch_row2;
-      read_wrap <= fetch_wrap;
-      read_rotate <= fetch_rotate;
+      for (int m = 0; m < STORE_MACROS; m++) begin
+        read_wrap[m] <= fetch_wrap[m / 4];
+        read_second_cycle[m] <= !fetch_skip[m / 4];
+        read_rotate[m] <= fetch_rotate;
+      end
       read_skip <= fetch_skip;
       read_pair <= fetch_pair;
       read_release <= fetch_release;
@@ -347,7 +352,7 @@ module mud_coef_store
     end else begin
       for (int m = 0; m < STORE_MACROS; m++) begin
         macro_write[m] <= write_here[m];
-        macro_enable[m] <= write_here[m] || read_first || (read_second && !read_skip[m / 4]);
+        macro_enable[m] <= write_here[m] || read_first || (read_second && read_second_cycle[m]);
       end
     end
   end
@@ -355,9 +360,9 @@ module mud_coef_store
   always_ff @(posedge clk) begin
     for (int m = 0; m < STORE_MACROS; m++) begin
       if (read_first) begin
-        macro_address[m] <= read_wrap[m / 4] ? read_row1 : read_row0;
-      end else if (read_second && !read_skip[m / 4]) begin
-        macro_address[m] <= read_wrap[m / 4] ? read_row2 : read_row1;
+        macro_address[m] <= read_wrap[m] ? read_row1 : read_row0;
+      end else if (read_second && read_second_cycle[m]) begin
+        macro_address[m] <= read_wrap[m] ? read_row2 : read_row1;
       end else begin
         macro_address[m] <= write_row;
       end
@@ -395,7 +400,7 @@ module mud_coef_store
     load_words = '0;
     for (int k = 0; k < GROUPS; k++) begin
       for (int j = 0; j < STORE_MACROS; j++) begin
-        load_words[64*j +: 64] = load_words[64*j +: 64] | ({64{read_rotate[k]}} & macro_out[(j + 4 * k) % STORE_MACROS]);
+        load_words[64*j +: 64] = load_words[64*j +: 64] | ({64{read_rotate[j][k]}} & macro_out[(j + 4 * k) % STORE_MACROS]);
       end
     end
   end
