@@ -279,19 +279,19 @@ module mud_coef_store
 
   // READ SEQUENCE
   // A read is launched one cycle ahead of its first macro cycle, so that the wide address selects and
-  // the write's conflict check start from registers. The selects are kept for each macro and each word
-  // of the load port, because the macros stand on three edges of the partition. Half 0 reads every macro, half 1 all but the group
-  // of four that precedes the pair's start.
-  logic              read_launch;
-  logic [7:0]        read_row0;
-  logic [7:0]        read_row1;
-  logic [7:0]        read_row2;
-  logic [STORE_MACROS-1:0]             read_wrap;       // for each macro: its group lies below the start
-  logic [STORE_MACROS-1:0]             read_second_cycle; // for each macro: read in the second cycle
-  logic [STORE_MACROS-1:0][GROUPS-1:0] read_rotate;      // for each word of the load port: the start group
-  logic              read_release;
-  logic              read_bank;
-  logic [3:1]        read_phase;
+  // the write's conflict check start from registers. Half 0 reads every macro, half 1 all but the
+  // group of four that precedes the pair's start. The selects are kept for each macro and for each
+  // word of the load port, because the macros stand on three edges of the partition.
+  logic                                read_launch;
+  logic [7:0]                          read_row0;
+  logic [7:0]                          read_row1;
+  logic [7:0]                          read_row2;
+  logic [STORE_MACROS-1:0]             read_wrap;          // macro's group lies below the start
+  logic [STORE_MACROS-1:0]             read_second_cycle;  // macro is read in the second cycle
+  logic [STORE_MACROS-1:0][GROUPS-1:0] read_rotate;        // start group, for each load-port word
+  logic                                read_release;
+  logic                                read_bank;
+  logic [3:1]                          read_phase;
 
   assign read_busy = read_first || read_second || (|read_phase);
   assign read_launch = fetch_request && fetch_armed && fetch_full && !read_busy;
