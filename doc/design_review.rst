@@ -5,7 +5,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each
 fault below was shown with a concrete failing case and then fixed in the plan. A second review of the
 revised plan found six more. The architecture changes made during implementation were reviewed the same
-way, by working a failing case through the changed plan. A row is marked covered only once its test exists
+way, by working a failing case through the changed plan, and a change that a review forced is listed
+with the case that forced it. A row is marked covered only once its test exists
 and passes. Node bench runs are named by their case (``case=node_dr4``) and top bench runs by their test
 (``test=overflow``).
 
@@ -130,8 +131,8 @@ Second review
        that sends a void whenever its buffer is empty lets a local estimate leave alone, and the join then
        pairs upstream subcarrier n with local n + 1 for the rest of the slot.
      - high
-     - The chain source waits in the normal state and declares the upstream lost only 2,048 cycles after
-       the local slot start (A-4). It sends voids in the normal state only in front of an upstream slot
+     - The chain source waits in the normal state and declares the upstream lost only when its buffer has
+       stayed empty for 2,048 cycles while local data arrives (A-4). It sends voids in the normal state only in front of an upstream slot
        start that waits for its configuration, where no local subcarrier has an upstream partner left.
      - planned: top bench ``test=upstream``
    * - R2-6
@@ -185,15 +186,27 @@ Architecture changes in the implementation
      - the engine scales weights into the upper range
      - covered: top bench ``test=normal`` on ``top_dr5_tail``
    * - A-4
-     - loss rule, lost after 2,048 cycles without the upstream slot start
+     - loss rule: the upstream is lost after 2,048 cycles of an empty deskew buffer while ``fft0``
+       delivers
+     - The upstream stops in the middle of slot s. With the timeout first measured from the local slot
+       start, it never fired: the join waited, the local FIFO and the FFT slices filled, and ``fft0``
+       could not deliver the next slot start, so the chip stalled for good. Counting while the buffer is
+       empty from a beat on ``fft0``, the chain source goes lost 2,048 cycles after the upstream stops,
+       the local estimates leave alone, and the chain rejoins at the next upstream slot start. An idle gap
+       between slots starts no count.
+     - high
+     - the count as described, in place of the timeout at the slot start
+     - planned: top bench ``test=upstream``
+   * - A-5
+     - a discarded chain subcarrier lets a waiting local estimate out alone
      - The upstream start of slot s arrives 2,600 cycles after the local start. The chain source has gone
        lost and rejoins at that start. The join finds the same slot with only the chain starting it,
-       discards it and sets ``drop``. As first written, no local estimate could leave while ``drop`` was
-       set, so the FFT streams stalled until the upstream's marker of slot s + 1, nearly a slot later. With
-       the fix the local side moves at the upstream's pace, and the upstream, draining its own backlog at W
-       cycles a subcarrier, gains on the local side, which is held to the air rate (15 cycles at 100 MHz).
-       The chips combine again at the first slot whose upstream start reaches node 0 first, so recovery
-       relies on the node being faster than the air rate.
-     - high
-     - a discarded chain subcarrier counts as a void and lets a waiting local estimate out alone
+       discards it and sets ``drop``. Without the change no local estimate could leave while ``drop`` was
+       set, so the FFT streams stalled until the upstream's marker of slot s + 1, nearly a slot later.
+       With it the local side moves at the upstream's pace, and the upstream, draining its own backlog at
+       W cycles a subcarrier, gains on the local side, which is held to the air rate (15 cycles at
+       100 MHz). The chips combine again at the first slot whose upstream start reaches node 0 first, so
+       recovery relies on the node being faster than the air rate.
+     - high, without the change
+     - the change
      - planned: node bench ``case=node_join``, top bench ``test=upstream``

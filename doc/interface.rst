@@ -536,9 +536,10 @@ Deskew buffer and chain source
        alone, each with its own weight sum
 
 The chain source of a non-head chip leaves reset in the lost state. It enters the lost state on a deskew
-overflow, on a receive-side reset, or when the local slot has started and the upstream start of that slot
-has not arrived within 2,048 core cycles. The local slot starts at the first beat of a slot-start symbol on
-``fft0``, and its number is that of the last node 0 packet inserted. In the lost state the chain source
+overflow, on a receive-side reset, or when the deskew buffer has stayed empty for 2,048 core cycles counted
+from the first ``fft0`` beat that found it empty. Any entry in the buffer ends the count, and a gap in
+which ``fft0`` carries no beat does not start one. The upstream chip and the link must therefore deliver
+each subcarrier less than 2,048 cycles after the local FFT streams. In the lost state the chain source
 sends void beats and discards deskew entries that do not start a slot. It returns to the normal state when
 a slot-start entry reaches the head of the buffer. After an overflow or a receive-side reset that entry
 must have been written after the loss, because the slot then in progress has lost its tail.

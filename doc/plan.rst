@@ -329,8 +329,8 @@ node k gets the ID ``{chip_index, k}``.
 The SerDes has no back pressure. A deskew overflow is flagged and discarded up to the next slot header. In
 normal operation the chain source waits for upstream data, because the upstream copy of a subcarrier
 always arrives after the local one. It declares the upstream lost, and sends void beats, after an
-overflow, after a reset of the receive side, or when the upstream start of the local slot has not arrived
-2,048 cycles (1.48 us) after the local slot began. It leaves that state at the next upstream slot start.
+overflow, after a reset of the receive side, or when its buffer has stayed empty for 2,048 cycles
+(1.48 us) while local data arrives on ``fft0``. It leaves that state at the next upstream slot start.
 After an overflow or a receive-side reset that start must have been written after the loss, because the
 slot in progress has lost its tail.
 On a tail chip it forwards an upstream slot only after inserting that slot's configuration packet for
