@@ -403,13 +403,18 @@ module mud_top_tb;
   end
 
   // COEFFICIENT SOURCE
+  // coef_delay holds the stream back after each (re)start, so that the upstream slot start reaches the
+  // chain source before its configuration packet does
   int coef_index;
   logic [31:0] coef_random;
+  int coef_delay;
+  longint coef_start_cycle;
 
   always @(posedge core_clk) begin
     if (restart) begin
       coef_index <= 0;
       coef_taken <= 0;
+      coef_start_cycle <= core_cycle + coef_delay;
       coef_random <= seed * 32'd2246822519 + 32'd5;
       coef_tvalid <= 1'b0;
       coef_tdata <= '0;
@@ -425,7 +430,8 @@ module mud_top_tb;
       end
       coef_index <= next;
       if (!coef_tvalid || coef_tready) begin
-        if (traffic_on && next < coef_lines && gate_open(coef_line[next][95:92], coef_line[next][91:68])
+        if (traffic_on && next < coef_lines && core_cycle >= coef_start_cycle
+            && gate_open(coef_line[next][95:92], coef_line[next][91:68])
             && (workload || chance(coef_random, coef_valid_pct))) begin
           coef_tvalid <= 1'b1;
           coef_tuser <= coef_line[next][67:65];
@@ -804,6 +810,7 @@ module mud_top_tb;
       link_tx_rst_n = 1'b1;
     end
     core_rst_n = 1'b1;
+    check_status_after_reset();
     // the upstream starts once the receive side is out of reset, so the first header is kept
     wait_link_rx(6);
     rx_enabled = 1'b1;
@@ -1034,6 +1041,7 @@ module mud_top_tb;
     void'($value$plusargs("coef_pct=%d", coef_valid_pct));
     void'($value$plusargs("rx_pct=%d", rx_valid_pct));
     void'($value$plusargs("llr_pct=%d", llr_ready_pct));
+    if (!$value$plusargs("coef_delay=%d", coef_delay)) coef_delay = 0;
     allow_alone = 1'b0;
     head_junk = 1'b1;
     $display("test %s, case %s, seed %0d, core %0.5f ns, link %0.3f ns", test_name, case_name, seed, core_period_ns,
@@ -1090,6 +1098,29 @@ module mud_top_tb;
     rx_enabled = 1'b1;
   endtask
 
+  // Sticky status bits clear with a core reset, and a non-head chip leaves reset in the lost state.
+  task automatic check_status_after_reset();
+    wait_core(4);
+    if (status_rx_overflow || status_cfg_dropped || status_tx_overflow || status_wsum_zero)
+      fail($sformatf("sticky status {wsum_zero, tx_overflow, cfg_dropped, rx_overflow} = %b after a core reset",
+                     {status_wsum_zero, status_tx_overflow, status_cfg_dropped, status_rx_overflow}));
+    if (status_rx_lost != !chain_head)
+      fail($sformatf("status_rx_lost = %0d after a core reset of a chip with chain_head %0d", status_rx_lost, chain_head));
+  endtask
+
+  // the run ends with a core reset, after which the chip must be quiet and its status clear
+  task automatic final_core_reset();
+    int llr_before;
+    int tx_before;
+    llr_before = llr_index;
+    tx_before = tx_words;
+    traffic_on = 1'b0;
+    reset_domains(1'b1, 1'b0, 1'b0, RESET_NS);
+    check_status_after_reset();
+    wait_core(40);
+    if (llr_index != llr_before || tx_words != tx_before) fail("output after the final core reset");
+  endtask
+
   task automatic expect_case_end(input logic [4:0] add_status, input logic [4:0] add_mask);
     logic [4:0] expect_status;
     logic [4:0] mask;
@@ -1098,6 +1129,7 @@ module mud_top_tb;
     expect_status = (expect_status & ~add_mask) | (add_status & add_mask);
     mask = mask | add_mask;
     check_end(expect_status, mask);
+    final_core_reset();
   endtask
 
   int run_limit_cycles;
@@ -1143,7 +1175,8 @@ module mud_top_tb;
         power_on(RESET_NS);
         wait_fft_line(slot_fft_first[1] - 1);
         lost_before = lost_cycles;
-        hold_upstream_start(1, 1000, 1'b0);
+        // just inside the 2,048-cycle time-out: the chip waits for the upstream and nothing is lost
+        hold_upstream_start(1, 1900, 1'b0);
         episode_pause(2, 3000);
         if (lost_cycles != lost_before) fail("status_rx_lost rose for a late start within the time-out or a pause");
         episode_abandon(3, 2500);
