@@ -102,7 +102,7 @@ Second review
        before the packet behind the void activates a configuration, so the chip never starts.
      - high
      - A void with no complete local estimate is discarded.
-     - covered: node bench ``case=node_config``. Planned: node bench ``case=node_join``
+     - covered: node bench ``case=node_config``, ``case=node_join``
    * - R2-2
      - Slots s and s + 1 both use pairs 0 to 136. Slot s + 1 starts while its last pairs are still being
        written, so those pairs lie in the new active range and are held until the new slot's last symbol
@@ -209,4 +209,4 @@ Architecture changes in the implementation
        recovery relies on the node being faster than the air rate.
      - high, without the change
      - the change
-     - planned: node bench ``case=node_join``, top bench ``test=upstream``
+     - covered: node bench ``case=node_join``. Planned: top bench ``test=upstream``
