@@ -321,7 +321,7 @@ Top
      - max-log LLRs for QPSK to 256-QAM
 
 The deskew buffer holds 128 subcarriers, subcarrier k at address k mod 128 and beat b in macro b, with its
-slot-start flag and slot number in a 128 x 5-bit array of flops. It absorbs 1.0 us of skew between the
+slot-start flag, slot number and resynchronization flag in a 128 x 6-bit array of flops. It absorbs 1.0 us of skew between the
 chips at W = 11. Configuration packets do not cross chips, because each chip takes its own from its
 coefficient stream. The straps ``chain_head``, ``chain_tail`` and ``chip_index`` set the chip's role, and
 node k gets the ID ``{chip_index, k}``.
@@ -332,9 +332,8 @@ always arrives after the local one. It declares the upstream lost, and sends voi
 overflow, after a reset of the receive side, or when its buffer has stayed empty for 2,048 cycles
 (1.48 us) while local data arrives on ``fft0``. It leaves that state at the next upstream slot start.
 After an overflow or a receive-side reset that start must have been written after the loss, because the
-slot in progress has lost its tail.
-On a tail chip it forwards an upstream slot only after inserting that slot's configuration packet for
-node 0, which it inserts last of the chip's four.
+slot in progress has lost its tail. On a tail chip it forwards an upstream slot only after inserting that
+slot's configuration packet for node 0, which it inserts last of the chip's four.
 
 Normalizer and demapper
 -----------------------
@@ -345,12 +344,11 @@ For a weight sum of zero the beat's LLRs are all zero. Otherwise the normalizer 
 
 The demapper takes 8192 as the amplitude of a unit-energy symbol, so the preprocessing engine scales H
 and the Gram inverse such that ``x`` comes out in that unit. The demapper is max-log with the Gray mapping
-of 3GPP TS 38.211 clause 5.1. For m bits a dimension
-(1 for QPSK up to 4 for 256-QAM) it uses D = 5793, 2591, 1264 and 628 (8192 / sqrt(E), E = 2, 10, 42, 170).
-For each dimension with value v it forms ``L0 = v``, ``L1 = 2^(m-1) D - |L0|`` (m >= 2),
-``L2 = 2^(m-2) D - |L1|`` (m >= 3) and ``L3 = 2^(m-3) D - |L2|`` (m = 4). Each LLR is
-``clamp(rnd(L_k, 9 - m), -127, 127)``. The bit
-order and the beat layout are in the Interface specification, section LLR stream.
+of 3GPP TS 38.211 clause 5.1. For m bits a dimension (1 for QPSK up to 4 for 256-QAM) it uses D = 5793,
+2591, 1264 and 628 (8192 / sqrt(E), E = 2, 10, 42, 170). For each dimension with value v it forms
+``L0 = v``, ``L1 = 2^(m-1) D - |L0|`` (m >= 2), ``L2 = 2^(m-2) D - |L1|`` (m >= 3) and
+``L3 = 2^(m-3) D - |L2|`` (m = 4). Each LLR is ``clamp(rnd(L_k, 9 - m), -127, 127)``. The bit order and
+the beat layout are in the Interface specification, section LLR stream.
 
 Timing
 ======
@@ -469,8 +467,9 @@ three or four buffers and the skew between the two nodes' port registers. Each n
 side, and flat timing of the whole chip checks the hop.
 
 The FFT and coefficient ports of the node come from register slices in the top's south strip. We give
-them 50% of the period outside the node, and the same to the ``ready`` outputs. ``node_id``, ``scan_en``
-and ``test_mode`` get 50% too. At the top the ports carry the specification's shares: 45% on the FFT
+them 50% of the period outside the node, and the same to the ``ready`` outputs. ``node_id`` gets 50% too.
+``scan_en`` and ``test_mode`` are static in mission mode and change only between shift cycles, so their
+trees get the whole cycle. At the top the ports carry the specification's shares: 45% on the FFT
 streams, 40% on the coefficient stream, 50% on the LLR stream and 40% each way on the SerDes ports. The
 SerDes ports count from the clock at the pin, since the SerDes launches and captures on its own clock, and
 every other port counts from the mean register arrival.
@@ -484,20 +483,20 @@ Node outline
 ------------
 
 The node is 1:1.15 (width to height) at 62% utilization. Repair and the clock tree add cells after the
-floorplan is made, so the scan netlist's cell area is scaled by 1.08. For a total area A of cells, macros,
-taps and end caps the outline is
+floorplan is made, so the scan netlist's cell area is scaled by a growth factor g. For a total area A of
+cells, macros, taps and end caps the outline is
 
 ::
 
-    A = 1.08 A_scan + A_macros + A_taps
+    A = g A_scan + A_macros + A_taps
     W = sqrt(A / (0.62 x 1.15)),  H = 1.15 W
 
 with W snapped to 8 sites (0.432 um) and H to 8 rows (2.16 um). The core fills the outline. The taps are
 counted after a first placement of the rows and the outline is sized again with them.
 
 The first synthesis gave 94,584 cells against the estimate of 75,000, and the first placement grew the
-cell area by 1.55, mostly in buffers for the 60 ps transition limit. We size with a growth of 1.60, which
-leaves room for the clock tree and the hold buffers.
+cell area by 1.55, mostly in buffers for the 60 ps transition limit. We size with g = 1.60, which leaves
+room for the clock tree and the hold buffers.
 
 .. list-table::
    :header-rows: 1
@@ -530,8 +529,8 @@ Before the first synthesis the estimate of 75,000 cells (11,000 um2 at the final
 
 The 24 macros stand in R0 or MY only, so their pins on the left edge (M4) always face the logic. A column
 of five stands on the west edge (MY) and another on the east edge (R0), each stacked down from the north
-edge over 210 um, which leaves 68 um at the south end of each column. Between them two rows of seven stand along the north edge. The first macro of each row
-faces the west column across a pin channel, the others stand back to back in pairs with a channel between
+edge over 210 um, which leaves 68 um at the south end of each column. Between them two rows of seven
+stand along the north edge. The first macro of each row faces the west column across a pin channel, the others stand back to back in pairs with a channel between
 facing pin edges, and the last channel serves the east column. The channels carry a partial placement
 blockage of 40%, which keeps room for the pins' wires and hold buffers. The lanes, banks and accumulators
 fill the centre, and the FFT ingress and coefficient writer sit at the south edge beside their pins.
