@@ -575,8 +575,8 @@ follow in R0, each after a 12 um channel. The east strip holds the chain sink, t
 the normalizer and the demapper below the keep-out. The nodes sit 12 um below the north edge, and the
 south strip takes the rest of the height below a 12 um channel. It holds the stream slices and the
 coefficient distributor. A soft placement blockage over the row of nodes keeps top logic out of the
-channels and leaves them to the buffers that repair puts on the wires across them. At the estimated node
-outline the top comes out as below.
+channels and leaves them to the buffers that repair puts on the wires across them. At the node outline of the first
+synthesis the top comes out as below.
 
 .. list-table::
    :header-rows: 1
@@ -707,8 +707,8 @@ We use full scan with clock gating. A chain stays in one clock domain and one le
 on ``core_clk``. At the top, ``scan_in[15:0]`` run through the four nodes in chain order, and
 ``scan_in[16]`` and ``scan_in[17]`` are the top's own ``core_clk`` chains, ``scan_in[18]`` its
 ``link_rx_clk`` chain and ``scan_in[19]`` its ``link_tx_clk`` chain. The ports stand in the RTL with
-``scan_out`` tied low, and the chains are stitched by location after the first global placement. No chain
-ends on the first stage of a synchronizer. Clock gates are ICG cells behind ``mud_clock_gate`` with
+``scan_out`` tied low, and the chains are stitched by location after the first global placement. The first
+stages of synchronizers stay out of the chains, since they may feed nothing but their second stage. Clock gates are ICG cells behind ``mud_clock_gate`` with
 ``scan_en`` on their test enable.
 
 Verification
@@ -721,19 +721,26 @@ steady state) and, at the node, ``FIGURE chain_hop_cycles``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 36 34 30
 
    * - target
      - judged by
+     - result so far
    * - 723.38 ps at SS with aging, hold at FF, both modes
      - sign-off timing at each level, flat timing of the whole chip
-   * - W = ceil(128/L) cycles a subcarrier
+     - not yet run to sign-off
+   * - W = ceil(128/L) cycles a subcarrier (11 at L = 12)
      - ``bench_subcarrier_cycles`` at both levels
+     - 11.00 at the node and at the top (RTL workload runs)
    * - chain hop at most 4 cycles
      - ``bench_chain_hop_cycles`` at the node
+     - 3 cycles (RTL workload run)
    * - 60 ps data transition
      - sign-off ``max_slew_ns``
+     - not yet run
    * - 35 ps clock transition, trunk layers, SLVT at most 32%, utilization 62%, channels at most 12 um
      - the project's own checks in ``make signoff``
+     - SLVT 21.9% of the node's first synthesis, the rest not yet run
    * - IR drop 0.7% node, 1.8% top
      - sign-off ``ir_drop_pct``
+     - not yet run
