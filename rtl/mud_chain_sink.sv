@@ -27,7 +27,8 @@ module mud_chain_sink
   output logic        norm_valid,
   output logic [63:0] norm_data,
   output logic [2:0]  norm_user,
-  output logic [2:0]  norm_modulation,
+  output logic        norm_known,       // a modulation code of 1 to 4
+  output logic [1:0]  norm_order,       // bits per dimension less one
   output logic        norm_last,
 
   output logic        config_dropped     // one cycle per packet seen with its dropped bit
@@ -62,6 +63,17 @@ module mud_chain_sink
   assign head_last = head[66];
 
   // CONFIGURATION
+  // Each user's modulation is kept decoded as {known, bits per dimension less one}, so that the demapper's
+  // first fold starts at a register.
+  function automatic logic [23:0] decode_modulation(input logic [23:0] codes);
+    logic [23:0] decoded;
+    for (int u = 0; u < 8; u++) begin
+      decoded[3*u+2] = codes[3*u +: 3] >= 3'd1 && codes[3*u +: 3] <= 3'd4;
+      decoded[3*u +: 2] = 2'(codes[3*u +: 3] - 3'd1);
+    end
+    return decoded;
+  endfunction
+
   logic [3:0]  pending_users;
   logic [23:0] pending_modulation;
   logic [3:0]  active_users;
@@ -102,7 +114,7 @@ module mud_chain_sink
     end else if (take) begin
       if (is_node_config && for_this_node) begin
         pending_users <= head_data[54:51];
-        pending_modulation <= head_data[50:27];
+        pending_modulation <= decode_modulation(head_data[50:27]);
       end
       if (is_config && head_data[63:62] == CFG_MARKER) begin
         marker_slot <= head_data[58:55];
@@ -129,7 +141,7 @@ module mud_chain_sink
   assign norm_valid = head_valid && wanted;
   assign norm_data = head_data;
   assign norm_user = user;
-  assign norm_modulation = modulation_now[3*user +: 3];
+  assign {norm_known, norm_order} = modulation_now[3*user +: 3];
   // A user count above 8 sends all eight users.
   assign norm_last = user == 3'd7 || {1'b0, user} == users_now - 4'd1;
 

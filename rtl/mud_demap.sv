@@ -11,7 +11,8 @@ module mud_demap (
   input  logic [16:0] in_magnitude_i,   // |in_i|
   input  logic [16:0] in_magnitude_q,
   input  logic        in_zero,          // the weight sum was zero
-  input  logic [2:0]  in_modulation,
+  input  logic        in_known,         // a modulation code of 1 to 4
+  input  logic [1:0]  in_order,         // m - 1, bits per dimension less one
   input  logic [3:0]  in_side,          // passed along with the beat
 
   output logic        out_valid,
@@ -19,13 +20,14 @@ module mud_demap (
   output logic [3:0]  out_side
 );
 
-  // c - |x|: both sums are formed at once and the sign of x picks one
-  function automatic logic [18:0] fold(input logic [18:0] c, input logic [18:0] x);
-    logic [18:0] plus;
-    logic [18:0] minus;
+  // c - |x|: both sums are formed at once and the sign of x picks one. L1 to L3 lie within
+  // [-131071 + 5024, 5921], so they take 18 bits and only L0 needs 19.
+  function automatic logic [17:0] fold(input logic [17:0] c, input logic [17:0] x);
+    logic [17:0] plus;
+    logic [17:0] minus;
     plus = c + x;
     minus = c - x;
-    return x[18] ? plus : minus;
+    return x[17] ? plus : minus;
   endfunction
 
   // The shift of rnd, then the clamp to [-127, 127]; the rounded value comes without its five low bits, which
@@ -58,42 +60,62 @@ module mud_demap (
     .gated_clk(pipe_clk)
   );
 
-  // MODULATION DECODE
-  // m = 1..4 for codes 1..4 and D = 5793, 2591, 1264, 628. rnd(L, s) adds 2^(s-1), with s = 9 - m, so the
-  // rounded folds take it in their constant: L0 + r, and 2^(m-k) D + r - |L(k-1)| for k = 1..3.
-  logic       known;
-  logic [1:0] order;              // m - 1
-
-  assign known = in_modulation >= 3'd1 && in_modulation <= 3'd4;
-  assign order = 2'(in_modulation - 3'd1);
-
+  // FOLD CONSTANTS
+  // m = 1..4 and D = 5793, 2591, 1264, 628. rnd(L, s) adds r = 2^(s-1), with s = 9 - m, so the rounded folds
+  // take it in their constant: L0 + r, and 2^(m-k) D + r - |L(k-1)| for k = 1..3. Each sum is written out
+  // for each m, so that no adder lies between the order register and the folds.
   function automatic logic [18:0] rounding(input logic [1:0] order_code);
     return 19'd128 >> order_code;
   endfunction
 
-  function automatic logic [18:0] fold1(input logic [1:0] order_code);
+  function automatic logic [17:0] fold1(input logic [1:0] order_code);
     case (order_code)
-      2'd0: return 19'd5793;
-      2'd1: return 19'd5182;
-      2'd2: return 19'd5056;
-      default: return 19'd5024;
+      2'd0: return 18'd5793;
+      2'd1: return 18'd5182;
+      2'd2: return 18'd5056;
+      default: return 18'd5024;
     endcase
   endfunction
 
-  function automatic logic [18:0] fold2(input logic [1:0] order_code);
-    return order_code == 2'd2 ? 19'd2528 : 19'd2512;
+  function automatic logic [17:0] fold1_rounded(input logic [1:0] order_code);
+    case (order_code)
+      2'd0: return 18'd5921;
+      2'd1: return 18'd5246;
+      2'd2: return 18'd5088;
+      default: return 18'd5040;
+    endcase
   endfunction
 
-  localparam logic [18:0] FOLD3 = 19'd1256;
+  function automatic logic [17:0] fold2(input logic [1:0] order_code);
+    return order_code == 2'd2 ? 18'd2528 : 18'd2512;
+  endfunction
+
+  function automatic logic [17:0] fold2_rounded(input logic [1:0] order_code);
+    case (order_code)
+      2'd0: return 18'd2640;
+      2'd1: return 18'd2576;
+      2'd2: return 18'd2560;
+      default: return 18'd2528;
+    endcase
+  endfunction
+
+  function automatic logic [17:0] fold3_rounded(input logic [1:0] order_code);
+    case (order_code)
+      2'd0: return 18'd1384;
+      2'd1: return 18'd1320;
+      2'd2: return 18'd1288;
+      default: return 18'd1272;
+    endcase
+  endfunction
 
   // FIRST FOLD
   logic        a_valid;
   logic [18:0] a_l0_i;             // rounded
   logic [18:0] a_l0_q;
-  logic [18:0] a_l1_i;             // exact, for the next fold
-  logic [18:0] a_l1_q;
-  logic [18:0] a_l1r_i;            // rounded
-  logic [18:0] a_l1r_q;
+  logic [17:0] a_l1_i;             // exact, for the next fold
+  logic [17:0] a_l1_q;
+  logic [17:0] a_l1r_i;            // rounded
+  logic [17:0] a_l1r_q;
   logic [1:0]  a_order;
   logic        a_zero;
   logic [3:0]  a_side;
@@ -107,14 +129,14 @@ module mud_demap (
   end
 
   always_ff @(posedge pipe_clk) begin
-    a_l0_i <= {in_i[17], in_i} + rounding(order);
-    a_l0_q <= {in_q[17], in_q} + rounding(order);
-    a_l1_i <= fold1(order) - {2'b00, in_magnitude_i};
-    a_l1_q <= fold1(order) - {2'b00, in_magnitude_q};
-    a_l1r_i <= fold1(order) + rounding(order) - {2'b00, in_magnitude_i};
-    a_l1r_q <= fold1(order) + rounding(order) - {2'b00, in_magnitude_q};
-    a_order <= order;
-    a_zero <= in_zero || !known;
+    a_l0_i <= {in_i[17], in_i} + rounding(in_order);
+    a_l0_q <= {in_q[17], in_q} + rounding(in_order);
+    a_l1_i <= fold1(in_order) - {1'b0, in_magnitude_i};
+    a_l1_q <= fold1(in_order) - {1'b0, in_magnitude_q};
+    a_l1r_i <= fold1_rounded(in_order) - {1'b0, in_magnitude_i};
+    a_l1r_q <= fold1_rounded(in_order) - {1'b0, in_magnitude_q};
+    a_order <= in_order;
+    a_zero <= in_zero || !in_known;
     a_side <= in_side;
   end
 
@@ -122,12 +144,12 @@ module mud_demap (
   logic        b_valid;
   logic [18:0] b_l0_i;
   logic [18:0] b_l0_q;
-  logic [18:0] b_l1_i;
-  logic [18:0] b_l1_q;
-  logic [18:0] b_l2_i;             // exact, for the next fold
-  logic [18:0] b_l2_q;
-  logic [18:0] b_l2r_i;            // rounded
-  logic [18:0] b_l2r_q;
+  logic [17:0] b_l1_i;
+  logic [17:0] b_l1_q;
+  logic [17:0] b_l2_i;             // exact, for the next fold
+  logic [17:0] b_l2_q;
+  logic [17:0] b_l2r_i;            // rounded
+  logic [17:0] b_l2r_q;
   logic [1:0]  b_order;
   logic        b_zero;
   logic [3:0]  b_side;
@@ -147,8 +169,8 @@ module mud_demap (
     b_l1_q <= a_l1r_q;
     b_l2_i <= fold(fold2(a_order), a_l1_i);
     b_l2_q <= fold(fold2(a_order), a_l1_q);
-    b_l2r_i <= fold(fold2(a_order) + rounding(a_order), a_l1_i);
-    b_l2r_q <= fold(fold2(a_order) + rounding(a_order), a_l1_q);
+    b_l2r_i <= fold(fold2_rounded(a_order), a_l1_i);
+    b_l2r_q <= fold(fold2_rounded(a_order), a_l1_q);
     b_order <= a_order;
     b_zero <= a_zero;
     b_side <= a_side;
@@ -172,12 +194,12 @@ module mud_demap (
   always_ff @(posedge pipe_clk) begin
     c_rounded[0] <= b_l0_i;
     c_rounded[1] <= b_l0_q;
-    c_rounded[2] <= b_l1_i;
-    c_rounded[3] <= b_l1_q;
-    c_rounded[4] <= b_l2r_i;
-    c_rounded[5] <= b_l2r_q;
-    c_rounded[6] <= fold(FOLD3 + rounding(b_order), b_l2_i);
-    c_rounded[7] <= fold(FOLD3 + rounding(b_order), b_l2_q);
+    c_rounded[2] <= {b_l1_i[17], b_l1_i};
+    c_rounded[3] <= {b_l1_q[17], b_l1_q};
+    c_rounded[4] <= {b_l2r_i[17], b_l2r_i};
+    c_rounded[5] <= {b_l2r_q[17], b_l2r_q};
+    c_rounded[6] <= 19'(signed'(fold(fold3_rounded(b_order), b_l2_i)));
+    c_rounded[7] <= 19'(signed'(fold(fold3_rounded(b_order), b_l2_q)));
     c_order <= b_order;
     c_zero <= b_zero;
     c_side <= b_side;

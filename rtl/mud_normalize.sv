@@ -25,16 +25,20 @@ module mud_normalize (
   localparam int QUOTIENT_BITS = 17;
   localparam logic [16:0] QUOTIENT_MAX = 17'h1FFFF;
 
-  // One non-restoring step: returns {quotient bit, new remainder}. The remainder stays within (-D, D); a
-  // negative one adds D in the next step instead of being restored, so no step ends in a select.
-  function automatic logic [17:0] divide_one(input logic [16:0] remainder, input logic next_bit, input logic [15:0] divisor);
-    logic [17:0] partial;
-    logic [17:0] operand;
-    logic [17:0] result;
+  // One non-restoring step: returns {quotient bit, new remainder}. The remainder stays within [-D, D); a
+  // negative one adds D in the next step instead of being restored, so no step ends in a select. The
+  // remainder fits 17 bits, so the step adds modulo 2^17 and keeps only the low 16 bits; its sign is the
+  // inverse of the quotient bit, and the quotient bit's register chooses between add and subtract in the
+  // next step.
+  function automatic logic [16:0] divide_one(input logic [15:0] remainder, input logic next_bit, input logic subtract,
+                                             input logic [15:0] divisor);
+    logic [16:0] partial;
+    logic [16:0] operand;
+    logic [16:0] result;
     partial = {remainder, next_bit};
-    operand = remainder[16] ? {2'b00, divisor} : ~{2'b00, divisor};
-    result = partial + operand + {17'd0, !remainder[16]};
-    return {!result[17], result[16:0]};
+    operand = subtract ? ~{1'b0, divisor} : {1'b0, divisor};
+    result = partial + operand + {16'd0, subtract};
+    return {!result[16], result[15:0]};
   endfunction
 
   // PIPELINE CLOCK
@@ -111,8 +115,8 @@ module mud_normalize (
   logic        c_valid;
   logic        c_clamp_i;
   logic        c_clamp_q;
-  logic [16:0] c_remainder_i;
-  logic [16:0] c_remainder_q;
+  logic [15:0] c_remainder_i;
+  logic [15:0] c_remainder_q;
   logic [6:0]  c_low_i;
   logic [6:0]  c_low_q;
   logic        c_negative_i;
@@ -132,8 +136,8 @@ module mud_normalize (
   always_ff @(posedge pipe_clk) begin
     c_clamp_i <= b_magnitude_i >= {1'b0, b_wsum, 7'd0};
     c_clamp_q <= b_magnitude_q >= {1'b0, b_wsum, 7'd0};
-    c_remainder_i <= {1'b0, b_magnitude_i[22:7]};
-    c_remainder_q <= {1'b0, b_magnitude_q[22:7]};
+    c_remainder_i <= b_magnitude_i[22:7];
+    c_remainder_q <= b_magnitude_q[22:7];
     c_low_i <= b_magnitude_i[6:0];
     c_low_q <= b_magnitude_q[6:0];
     c_negative_i <= b_negative_i;
@@ -146,8 +150,8 @@ module mud_normalize (
   // DIVISION STAGES
   // Stage s brings down dividend bit 16 - s: the magnitude's bits 6..0 in stages 0 to 6, zeros after them.
   logic        d_valid [QUOTIENT_BITS+1];
-  logic [16:0] d_remainder_i [QUOTIENT_BITS];
-  logic [16:0] d_remainder_q [QUOTIENT_BITS];
+  logic [15:0] d_remainder_i [QUOTIENT_BITS];
+  logic [15:0] d_remainder_q [QUOTIENT_BITS];
   logic [6:0]  d_low_i [7];
   logic [6:0]  d_low_q [7];
   logic        d_clamp_i [QUOTIENT_BITS+1];
@@ -176,9 +180,11 @@ module mud_normalize (
     logic [s:0]  quotient_q;
     logic        next_i;
     logic        next_q;
+    logic        subtract_i;
+    logic        subtract_q;
     // verilator lint_off UNUSEDSIGNAL
-    logic [17:0] step_i;          // the last stage uses only the quotient bit
-    logic [17:0] step_q;
+    logic [16:0] step_i;          // the last stage uses only the quotient bit
+    logic [16:0] step_q;
     // verilator lint_on UNUSEDSIGNAL
 
     if (s < 7) begin : g_magnitude
@@ -196,18 +202,25 @@ module mud_normalize (
       end
     end
 
-    assign step_i = divide_one(d_remainder_i[s], next_i, d_wsum[s]);
-    assign step_q = divide_one(d_remainder_q[s], next_q, d_wsum[s]);
+    assign step_i = divide_one(d_remainder_i[s], next_i, subtract_i, d_wsum[s]);
+    assign step_q = divide_one(d_remainder_q[s], next_q, subtract_q, d_wsum[s]);
 
+    // The first remainder is never negative.
     if (s == 0) begin : g_first
+      assign subtract_i = 1'b1;
+      assign subtract_q = 1'b1;
+
       always_ff @(posedge pipe_clk) begin
-        quotient_i <= step_i[17];
-        quotient_q <= step_q[17];
+        quotient_i <= step_i[16];
+        quotient_q <= step_q[16];
       end
     end else begin : g_next
+      assign subtract_i = g_divide[s-1].quotient_i[0];
+      assign subtract_q = g_divide[s-1].quotient_q[0];
+
       always_ff @(posedge pipe_clk) begin
-        quotient_i <= {g_divide[s-1].quotient_i, step_i[17]};
-        quotient_q <= {g_divide[s-1].quotient_q, step_q[17]};
+        quotient_i <= {g_divide[s-1].quotient_i, step_i[16]};
+        quotient_q <= {g_divide[s-1].quotient_q, step_q[16]};
       end
     end
 
@@ -222,8 +235,8 @@ module mud_normalize (
     // The last step's remainder and divisor are not needed.
     if (s < QUOTIENT_BITS - 1) begin : g_carry
       always_ff @(posedge pipe_clk) begin
-        d_remainder_i[s+1] <= step_i[16:0];
-        d_remainder_q[s+1] <= step_q[16:0];
+        d_remainder_i[s+1] <= step_i[15:0];
+        d_remainder_q[s+1] <= step_q[15:0];
         d_wsum[s+1] <= d_wsum[s];
       end
     end

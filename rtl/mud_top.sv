@@ -436,7 +436,8 @@ module mud_top (
   logic        norm_in_valid;
   logic [63:0] norm_in_data;
   logic [2:0]  norm_in_user;
-  logic [2:0]  norm_in_modulation;
+  logic        norm_in_known;
+  logic [1:0]  norm_in_order;
   logic        norm_in_last;
   logic        cfg_dropped_event;
 
@@ -460,7 +461,8 @@ module mud_top (
     .norm_valid     (norm_in_valid),
     .norm_data      (norm_in_data),
     .norm_user      (norm_in_user),
-    .norm_modulation(norm_in_modulation),
+    .norm_known     (norm_in_known),
+    .norm_order     (norm_in_order),
     .norm_last      (norm_in_last),
     .config_dropped (cfg_dropped_event)
   );
@@ -517,7 +519,7 @@ module mud_top (
     .advance        (pipe_advance),
     .in_valid       (norm_in_valid),
     .in_data        (norm_in_data),
-    .in_side        ({norm_in_user, norm_in_modulation, norm_in_last}),
+    .in_side        ({norm_in_user, norm_in_known, norm_in_order, norm_in_last}),
     .out_valid      (norm_out_valid),
     .out_i          (norm_out_i),
     .out_q          (norm_out_q),
@@ -539,7 +541,8 @@ module mud_top (
     .in_magnitude_i(norm_out_magnitude_i),
     .in_magnitude_q(norm_out_magnitude_q),
     .in_zero       (norm_out_zero),
-    .in_modulation (norm_out_side[3:1]),
+    .in_known      (norm_out_side[3]),
+    .in_order      (norm_out_side[2:1]),
     .in_side       ({norm_out_side[6:4], norm_out_side[0]}),
     .out_valid     (demap_valid),
     .out_llr       (demap_llr),
