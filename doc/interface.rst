@@ -398,6 +398,9 @@ On the tail chip each subcarrier gives one beat for each user u below the user c
      - L3(Q)
 
 A beat whose weight sum is zero carries zero LLRs. A chip with ``chain_tail`` low keeps ``llr_tvalid`` low.
+While ``llr_tready`` is low the tail pipeline, the chain and the FFT streams stall in turn. The SerDes
+does not stall, so on a tail chip with an upstream the deskew buffer overflows once it holds 128
+subcarriers.
 
 Status outputs
 ==============
