@@ -91,3 +91,6 @@ versions:
 
 clean-flow:
 	rm -rf $(LEVELS:%=$(BUILD)/%)
+
+# PROJECT CHECKS
+include mk/test.mk mk/checks.mk
