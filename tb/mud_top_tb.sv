@@ -452,6 +452,7 @@ module mud_top_tb;
   // rest of the current slot, and hold_header keeps a slot's header back until fft0 passes a given line.
   bit rx_flood = 1'b0;
   bit rx_pause = 1'b0;
+  bit rx_drop = 1'b0;                        // link outage: the upstream goes on, its words are lost
   bit rx_skip_to_header = 1'b0;
   int rx_hold_slot = -1;
   int rx_hold_fft_line = 0;
@@ -516,7 +517,7 @@ module mud_top_tb;
             send = send && fft_taken[0] >= rx_hold_fft_line && core_cycle >= rx_hold_until_cycle;
         end
         if (send) begin
-          serdes_rx_valid <= 1'b1;
+          serdes_rx_valid <= !rx_drop || rx_force_word;
           serdes_rx_sos <= rx_line[next][129];
           serdes_rx_sop <= rx_line[next][128];
           serdes_rx_data <= rx_line[next][127:0];
@@ -742,8 +743,14 @@ module mud_top_tb;
 
   // STATUS WATCH
   int lost_cycles = 0;
-  always @(posedge core_clk)
+  bit lost_before_edge = 1'b0;
+  always @(posedge core_clk) begin
     if (core_checks_on && core_rst_n && status_rx_lost) lost_cycles <= lost_cycles + 1;
+    if (core_checks_on && core_rst_n && status_rx_lost != lost_before_edge && !chain_head)
+      $display("note: status_rx_lost %0d at core cycle %0d (llr line %0d, serdes_rx line %0d)", status_rx_lost, core_cycle,
+               llr_index, rx_index);
+    lost_before_edge <= status_rx_lost && core_rst_n;
+  end
 
   // PROGRESS WATCHDOG
   longint last_progress_cycle = 0;
@@ -908,37 +915,80 @@ module mud_top_tb;
     rx_force_word = 1'b1;
     @(posedge link_rx_clk);
     rx_force_word = 1'b0;
+    $display("note: link_rx_rst_n pulsed at core cycle %0d", start_cycle);
     wait_core(8);
     if (!chain_head && lost_cycles == lost_before) fail("status_rx_lost did not rise for a receive-side reset");
     if (chain_head && lost_cycles != lost_before) fail("status_rx_lost rose on a head chip");
     note_loss(start_cycle, core_cycle);
   endtask
 
-  // the upstream start of a slot arrives late by the given number of core cycles after fft0 reaches it
-  task automatic hold_upstream_start(input int slot, input int late_cycles, input bit expect_alone);
+  // The upstream start of a slot arrives late by the given number of core cycles after fft0 took the
+  // slot's first beat. The hold is armed well before the upstream reaches that header, since the
+  // upstream runs up to 32 subcarriers ahead of the FFT streams.
+  task automatic arm_upstream_hold(input int slot);
     rx_hold_until_cycle = NEVER;
     rx_hold_fft_line = slot_fft_first[slot] + 1;
     rx_hold_slot = slot;
+  endtask
+
+  task automatic hold_upstream_start(input int slot, input int late_cycles, input bit expect_alone);
+    if (rx_hold_slot != slot) stop_with_failure($sformatf("upstream hold of slot %0d was not armed", slot));
     wait_fft_line(slot_fft_first[slot] + 1);
     rx_hold_until_cycle = core_cycle + late_cycles;
     if (expect_alone) slot_late[slot] = 1'b1;
     while (rx_headers_sent <= slot) @(posedge core_clk);
     rx_hold_slot = -1;
+    $display("note: upstream start of slot %0d held until core cycle %0d, %0d cycles after fft0", slot, core_cycle,
+             late_cycles);
   endtask
 
-  // the upstream pauses mid-slot and goes on with the same slot
-  task automatic episode_pause(input int slot, input int cycles);
-    wait_fft_line(mid_slot_fft_line(slot));
+  function automatic int mid_slot_rx_line(input int slot);
+    return slot_rx_header[slot] + 1 + 4 * (slot_subcarriers[slot] / 2);
+  endfunction
+
+  // The upstream pauses in the middle of a slot and goes on with the same slot. The deskew buffer runs
+  // dry some 350 cycles later, when node 0 has caught up with the upstream, and the loss count starts
+  // there; a long pause thus loses the rest of the slot, and the next slot may start locally before the
+  // upstream comes back.
+  task automatic episode_pause(input int slot, input int cycles, input bit lossy);
+    longint start_cycle;
+    while (rx_index < mid_slot_rx_line(slot)) @(posedge core_clk);
     rx_pause = 1'b1;
+    start_cycle = core_cycle;
+    $display("note: upstream paused in slot %0d at core cycle %0d for %0d cycles", slot, core_cycle, cycles);
+    if (lossy) begin
+      note_loss(start_cycle, start_cycle);
+      if (slot + 1 < SLOTS) slot_late[slot + 1] = 1'b1;
+    end
     wait_core(cycles);
     rx_pause = 1'b0;
   endtask
 
-  // the upstream abandons a slot in its middle and resumes at the next header
+  // A link outage in the middle of a slot: the upstream keeps its own timeline and the words of the outage
+  // are lost. The deskew buffer runs dry and the loss count ends the slot; the first header after the
+  // outage is ahead of the local streams, so that slot must carry the sum again.
+  task automatic episode_outage(input int slot, input int cycles);
+    longint start_cycle;
+    int loss;
+    while (rx_index < mid_slot_rx_line(slot)) @(posedge core_clk);
+    rx_drop = 1'b1;
+    start_cycle = core_cycle;
+    $display("note: link outage in slot %0d from core cycle %0d for %0d cycles", slot, core_cycle, cycles);
+    loss = loss_count;
+    note_loss(start_cycle, NEVER / 2);
+    wait_core(cycles);
+    rx_drop = 1'b0;
+    if (loss < LOSSES) loss_end[loss] = core_cycle;
+  endtask
+
+  // The upstream abandons a slot in its middle and resumes at the next header, within the loss count:
+  // the rest of the slot leaves alone against the later upstream slot, and the next slot is summed.
   task automatic episode_abandon(input int slot, input int cycles);
     longint start_cycle;
-    while (rx_index < slot_rx_header[slot] + 1 + 4 * (slot_subcarriers[slot] / 2)) @(posedge core_clk);
+    while (rx_index < mid_slot_rx_line(slot)) @(posedge core_clk);
     start_cycle = core_cycle;
+    $display("note: upstream abandons slot %0d at core cycle %0d, serdes_rx line %0d, for %0d cycles", slot, core_cycle,
+             rx_index, cycles);
     rx_pause = 1'b1;
     rx_skip_to_header = 1'b1;
     note_loss(start_cycle, start_cycle);
@@ -1167,26 +1217,35 @@ module mud_top_tb;
         expect_case_end(5'b00001, 5'b00011);
       end
 
-      // upstream faults on a tail chip: a late start within and beyond the time-out, a pause, an abandoned
-      // slot, and a receive reset followed by a late start
+      // upstream faults on a tail chip: a late start and a pause within the loss count, an abandoned slot,
+      // and a link outage beyond the count
       "upstream": begin
         int lost_before;
         allow_alone = 1'b1;
+        arm_upstream_hold(1);
         power_on(RESET_NS);
-        wait_fft_line(slot_fft_first[1] - 1);
+        wait_llr_line(1);
         lost_before = lost_cycles;
-        // just inside the 2,048-cycle time-out: the chip waits for the upstream and nothing is lost
+        // just inside the 2,048-cycle count: the chip waits for the upstream and nothing is lost
         hold_upstream_start(1, 1900, 1'b0);
-        episode_pause(2, 3000);
-        if (lost_cycles != lost_before) fail("status_rx_lost rose for a late start within the time-out or a pause");
-        episode_abandon(3, 2500);
+        episode_pause(2, 1500, 1'b0);
+        episode_abandon(3, 1500);
+        if (lost_cycles != lost_before) fail("status_rx_lost rose for a late start, a pause or an abandoned slot within the count");
         lost_before = lost_cycles;
-        // a slot of 48 subcarriers takes about 530 cycles, so 2,250 lets the lost state start within the slot
-        hold_upstream_start(5, 2250, 1'b1);
-        wait_core(100);
-        if (lost_cycles == lost_before) fail("status_rx_lost did not rise for an upstream start 2,250 cycles late");
-        episode_rx_reset(6, 0.3);
-        hold_upstream_start(7, 400, 1'b1);
+        episode_outage(5, 3500);
+        if (lost_cycles == lost_before) fail("status_rx_lost did not rise for a link outage of 3,500 cycles");
+        wait_outputs(run_limit_cycles);
+        if (slot_alone_seen[slot_count - 1]) fail("the last slot did not realign");
+        expect_case_end(5'b00000, 5'b00011);
+      end
+
+      // DR-3 issue case: a receive reset in mid-slot, then an upstream slot start that arrives late
+      "late_after_loss": begin
+        allow_alone = 1'b1;
+        arm_upstream_hold(episode_slot + 1);
+        power_on(RESET_NS);
+        episode_rx_reset(episode_slot, 0.3);
+        hold_upstream_start(episode_slot + 1, 400, 1'b1);
         wait_outputs(run_limit_cycles);
         if (slot_alone_seen[slot_count - 1]) fail("the last slot did not realign");
         expect_case_end(5'b00000, 5'b00011);
