@@ -448,11 +448,13 @@ class ChainJoin:
             self.count('alone against void')
             return True, self.output_local(local, None)
 
-        # A discarded chain subcarrier counts as a void: a complete local subcarrier leaves with it.
+        # A discarded chain subcarrier counts as a void: a complete local subcarrier leaves with it,
+        # unless that one starts a slot, which waits for the marker of its own slot so that the chain
+        # realigns there.
         if not self.chain_known or self.chain_drop:
             chain_queue.pop(0)
             self.count('chain discarded, dropping' if self.chain_known else 'chain discarded, slot unknown')
-            if local is None:
+            if local is None or local.sos:
                 return True, []
             local_queue.pop(0)
             self.count('alone against discard')
@@ -471,8 +473,10 @@ class ChainJoin:
             else:
                 self.count('chain slot start missing, dropped')
             chain_queue.pop(0)
-            local_queue.pop(0)
             self.chain_drop = True
+            if local.sos:
+                return True, []
+            local_queue.pop(0)
             self.count('alone against discard')
             return True, self.output_local(local, None)
         chain_queue.pop(0)

@@ -324,10 +324,11 @@ module mud_chain_join
   assign chain_usable = chain_unit && chain_known && !chain_drop && local_ready;
 
   // A discarded chain subcarrier counts as a void: a complete local unit leaves alone beside it, while
-  // the rest of the chain subcarrier is dropped.
+  // the rest of the chain subcarrier is dropped. A local unit that starts a slot never leaves against a
+  // discard, so that it meets the upstream slot start behind the next marker and the chain realigns.
   assign start_add = idle && chain_usable && slot_match;
   assign discard_unit = idle && chain_unit && !(chain_known && !chain_drop && (!local_ready || chain_later || slot_match));
-  assign start_alone = idle && local_ready && (chain_void || (chain_usable && chain_later) || discard_unit);
+  assign start_alone = idle && local_ready && (chain_void || (chain_usable && chain_later) || (discard_unit && !tag_sos));
   assign forward_config = idle && chain_head && in_forward;
   assign unit_start = start_add || start_alone;
 
