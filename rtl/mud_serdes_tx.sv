@@ -211,6 +211,14 @@ module mud_serdes_tx (
   always_ff @(posedge link_clk) begin
     if (available) begin
       serdes_data <= read_word[127:0];
+    end
+  end
+
+  always_ff @(posedge link_clk) begin
+    if (!link_rst_n) begin
+      serdes_sop <= 1'b0;
+      serdes_sos <= 1'b0;
+    end else if (available) begin
       serdes_sop <= read_word[128];
       serdes_sos <= read_word[129];
     end
