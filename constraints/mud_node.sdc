@@ -32,6 +32,8 @@ if {$SIGNOFF_MODE eq "shift" && $test_controls ne "free"} {
 } elseif {$test_controls eq "free_scan_enable"} {
   # Mission mode for the flow: the reset bypass stays off, the scan enable is left to the shift paths
   set_case_analysis 0 [get_ports test_mode]
+  # The scan enable settles between shift cycles, so the flow keeps only its hold paths
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # GRADE

@@ -42,6 +42,8 @@ if {$SIGNOFF_MODE eq "shift" && $test_controls ne "free"} {
 } elseif {$test_controls eq "free_scan_enable"} {
   # Mission mode for the flow: the reset bypass stays off, the scan enable is left to the shift paths
   set_case_analysis 0 [get_ports test_mode]
+  # The scan enable settles between shift cycles, so the flow keeps only its hold paths
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # GRADE
@@ -119,8 +121,9 @@ foreach {chain clock} {18 link_rx_clk 19 link_tx_clk} {
 foreach {reset clock} {core_rst_n core_clk link_rx_rst_n link_rx_clk link_tx_rst_n link_tx_clk} {
   set_input_delay {*}[at_mean_arrival $clock] 0 [get_ports $reset]
 }
-# Resets assert asynchronously through the synchronizers' clears and the port gates: one core cycle
-set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n link_rx_rst_n link_tx_rst_n}] 723.38
+# Resets assert asynchronously through the synchronizers' clears and the port gates. Across the 1.1 mm die
+# that takes four core cycles, of the 33 that a reset lasts.
+set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n link_rx_rst_n link_tx_rst_n}] 2893.52
 # Asynchronous assertion has no hold relation to any clock
 set_false_path -hold -from [get_ports {core_rst_n link_rx_rst_n link_tx_rst_n}]
 

@@ -15,6 +15,7 @@ dict for {master views} $block_hardened {
 }
 read_def [file join $::env(FLOW_BUILD) $stage.def]
 
-# Cells and macros only: supply and signal wires would cover the placement.
-save_image -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+# Cells and macros only: supply and signal wires would cover the placement. Cells are drawn only where
+# a row is at least two pixels high.
+save_image -resolution 0.13 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} [file join $::env(FLOW_BUILD) $stage.png]

@@ -48,6 +48,8 @@ foreach pass {1 2} {
       odb::dbInst_destroy $inst
     }
   }
+  # The second pass moves macros that still stand where the first put them, so overlaps are allowed
+  # until every macro has its new place.
   foreach inst $macros {
     $inst setPlacementStatus NONE
   }
@@ -69,13 +71,11 @@ foreach pass {1 2} {
   # column, the others stand back to back in pairs, and the last channel serves the east column alone.
   set row_macros [lrange $macros $block_column_macros end-$block_column_macros]
   set channel [expr {floor(1000 * ($width - ($block_row_macros + 2) * $macro_width) / ($block_row_macros / 2 + 2)) / 1000}]
-  set channel_starts {}
   for {set row 0} {$row < 2} {incr row} {
     set y [snap [expr {$height - ($row + 1) * $macro_height}] 0.048]
     set x $macro_width
     for {set k 0} {$k < $block_row_macros} {incr k} {
       if {$k % 2 == 0} {
-        lappend channel_starts $x
         set x [expr {$x + $channel}]
       }
       set inst [lindex $row_macros [expr {$row * $block_row_macros + $k}]]
@@ -83,9 +83,7 @@ foreach pass {1 2} {
       place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact -allow_overlap
       set x [expr {$x + $macro_width}]
     }
-    lappend channel_starts $x
   }
-  set row_bottom [expr {$height - 2 * $macro_height}]
   foreach inst $macros {
     $inst setPlacementStatus FIRM
   }
@@ -105,16 +103,6 @@ foreach pass {1 2} {
 set utilization [expr {($cell_area + $macro_area + $tap_area) / ($width * $height)}]
 puts [format "floorplan: %.3f x %.3f um, utilization %.1f%% now, %.1f%% with growth" $width $height \
   [expr {100 * $utilization}] [expr {100 * $block_utilization}]]
-
-# PIN CHANNELS
-# Partial blockages keep the channels between facing pin edges thin enough for the pins' wires and
-# their hold buffers.
-# They stop short of the end caps, which are fixed cells.
-set inset [expr {$block_macro_halo + 1.0}]
-foreach x [lsort -unique -real $channel_starts] {
-  create_blockage -region [list [expr {$x + $inset}] $row_bottom [expr {$x + $channel - $inset}] $height] \
-    -max_density $block_channel_density
-}
 
 # POWER GRID
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -5,17 +5,16 @@ set block_hardened {}
 # OUTLINE
 # Height over width, and the utilization of the final layout: cells, taps, end caps and macros over
 # the core. Repair and the clock tree add cells after the floorplan, so the outline is sized for the
-# scan netlist times block_growth.
+# scan netlist times block_growth. The first placed node grew from 14,239 to 22,091 um2 (1.55), mostly
+# in buffers for the 60 ps transition limit; 1.60 leaves room for the clock tree and hold buffers.
 set block_aspect 1.15
 set block_utilization 0.62
-set block_growth 1.08
+set block_growth 1.60
 
 # MACRO ARRANGEMENT
 set block_column_macros 5          ;# in each of the west and east columns
 set block_row_macros 7             ;# in each of the two north rows
 set block_macro_halo 2.0           ;# rows kept clear around every macro
-set block_pin_channel 10.0         ;# between the pin edges of facing macros
-set block_channel_density 40       ;# percent, so that the pins keep room for hold buffers
 
 # PINS
 # Chain and scan ports share the band south of the macro columns, chain_in and scan_in on the west
