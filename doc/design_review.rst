@@ -44,7 +44,8 @@ First review
      - high
      - Slot-start kind on the chain and ``sos`` on the SerDes, realignment at slot starts, discard to the
        next slot start after a loss, and both FIFO pointers cleared by either side's reset.
-     - planned: top bench ``test=overflow``, ``test=resets_tail``, ``test=resets_head``
+     - covered: top bench ``test=resets_tail``. Planned: top bench ``test=overflow``,
+       ``test=late_after_loss``, ``test=resets_head``
    * - DR-4
      - Only 36 of the 64 inverse entries are stored, but every coefficient was conjugated, so 28 of the 64
        inverse products were wrong whenever an entry had an imaginary part.
@@ -64,8 +65,8 @@ First review
      - medium
      - ``ready`` and ``valid`` are gated by the asserted reset, clock-gate enables are forced on in reset,
        and the minimum reset length counts the edges needed.
-     - covered: node bench ``test=reset_edge``, ``test=reset_mid``. Planned: top bench
-       ``test=resets_tail``, ``test=resets_head``, four-state simulation
+     - covered: node bench ``test=reset_edge``, ``test=reset_mid``, top bench ``test=sweep_tail``,
+       ``test=sweep_head``, four-state reset check of both levels
    * - DR-7
      - The stage budget of 630 ps left out the clock network's aging and the SRAMs' typical-only derate,
        and a derate set twice would not stack.
@@ -174,7 +175,7 @@ Architecture changes in the implementation
        stops. Framing rests on the source restarting with a header after every reset.
      - medium
      - restart rule stated for every stream source
-     - planned: top bench ``test=resets_tail`` with the source restarted
+     - covered: top bench ``test=resets_tail``, whose core reset restarts the coefficient source
    * - A-3
      - truncated weight ``wt = w >> 3`` in the product
      - Eight nodes at ``wt`` = 8,191 and ``x`` = -131,072 give e = -1,048,448 each, a sum of -8,387,584
@@ -198,15 +199,18 @@ Architecture changes in the implementation
      - the count as described, in place of the timeout at the slot start
      - planned: top bench ``test=upstream``
    * - A-5
-     - a discarded chain subcarrier lets a waiting local estimate out alone
+     - a discarded chain subcarrier lets a waiting local estimate out alone, unless that estimate starts a
+       slot
      - The upstream start of slot s arrives 2,600 cycles after the local start. The chain source has gone
        lost and rejoins at that start. The join finds the same slot with only the chain starting it,
-       discards it and sets ``drop``. Without the change no local estimate could leave while ``drop`` was
-       set, so the FFT streams stalled until the upstream's marker of slot s + 1, nearly a slot later.
-       With it the local side moves at the upstream's pace, and the upstream, draining its own backlog at
-       W cycles a subcarrier, gains on the local side, which is held to the air rate (15 cycles at
-       100 MHz). The chips combine again at the first slot whose upstream start reaches node 0 first, so
-       recovery relies on the node being faster than the air rate.
+       discards it and sets ``drop``. Under the first rules no local estimate could leave while ``drop``
+       was set, so the FFT streams stalled until the upstream's marker of slot s + 1, nearly a slot later.
+       Letting every discard take a local estimate out removes the stall, but the local start of slot
+       s + 1 then also left against a discarded subcarrier of slot s, and the chips stayed apart in every
+       later slot. With the exception the local slot start waits for the marker of its own slot, and the
+       chips combine again from slot s + 1. It also shows that the chips must number slots alike (A-1),
+       because with numbers eight or more apart every chain slot reads as earlier and the local slot
+       start waits for good.
      - high, without the change
      - the change
-     - covered: node bench ``case=node_join``. Planned: top bench ``test=upstream``
+     - covered: node bench ``case=node_join``. Planned: top bench ``test=late_after_loss``
