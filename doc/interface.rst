@@ -489,20 +489,24 @@ seen since reset (``known``), and whether the chain is being discarded (``drop``
    * - void beat, no local estimate
      - the void is discarded
    * - data, with ``known`` clear or ``drop`` set
-     - the chain subcarrier is discarded, and a complete local estimate goes out alone with it
+     - the chain subcarrier is discarded, and a complete local estimate that does not start a slot goes
+       out alone with it
    * - data, no local estimate
      - the join waits
    * - data, chain slot later than local slot
      - the local estimate goes out alone, and the chain subcarrier stays at the head
    * - data, chain slot earlier than local slot
-     - the chain subcarrier is discarded, ``drop`` is set, and the local estimate goes out alone
+     - the chain subcarrier is discarded and ``drop`` is set. A local estimate that does not start a slot
+       goes out alone with it
    * - data, same slot, both start a slot or neither does
      - the sum goes out, and both are consumed
    * - data, same slot, only one of them starts the slot
-     - the chain subcarrier is discarded, ``drop`` is set, and the local estimate goes out alone
+     - the chain subcarrier is discarded and ``drop`` is set. A local estimate that does not start a slot
+       goes out alone with it
 
-A discarded chain subcarrier thus counts as a void, and the local side never waits for a chain that it
-cannot use. Every output subcarrier whose local estimate starts a slot is preceded by a marker with the
+A discarded chain subcarrier thus counts as a void for a local estimate that does not start a slot. A
+local estimate that starts a slot goes out only as a sum after the marker of its own slot, alone against
+a later chain slot, or alone against a void. Every output subcarrier whose local estimate starts a slot is preceded by a marker with the
 local slot number, and its beats have kind 1, whether it goes out alone or as a sum. Reset clears
 ``known`` and ``drop``.
 

@@ -261,7 +261,9 @@ number of the last marker it consumed. A chain subcarrier is added to a local on
 numbers and the slot-start flags agree. A chain slot that is ahead waits while the local estimates go out
 alone, and a chain subcarrier that is behind, or that starts a slot the local side has already begun, is
 discarded together with the rest of its slot. Each discarded chain subcarrier lets one waiting local
-estimate out alone, so the local side never stalls behind a chain that it cannot use. A void beat lets one complete local estimate out alone and
+estimate out alone, so the local side does not stall behind a chain that it cannot use. A local estimate
+that starts a slot is the exception. It waits for the chain's marker of its own slot, so that the two
+realign there instead of drifting apart for the following slots. A void beat lets one complete local estimate out alone and
 is discarded when none is waiting, so a void can never stand in front of a configuration packet. Because
 the join matches slots and not subcarriers, a void must never stand for a subcarrier whose upstream copy
 is still coming, or every later sum of that slot would pair neighbours. The rules and their outcomes are
