@@ -190,7 +190,7 @@ Architecture changes in the implementation
      - loss rule: the upstream is lost after 2,048 cycles of an empty deskew buffer while ``fft0``
        delivers
      - The upstream stops in the middle of slot s. With the timeout first measured from the local slot
-       start, it never fired: the join waited, the local FIFO and the FFT slices filled, and ``fft0``
+       start, it never fired. The join waited, the local FIFO and the FFT slices filled, and ``fft0``
        could not deliver the next slot start, so the chip stalled for good. Counting while the buffer is
        empty from a beat on ``fft0``, the chain source goes lost 2,048 cycles after the upstream stops,
        the local estimates leave alone, and the chain rejoins at the next upstream slot start. An idle gap

@@ -595,5 +595,5 @@ and the port's ``ready`` tells when it is taken.
      - clears both pointers of the transmit FIFO. The core side discards beats up to the next slot start,
        and the link resumes with a header word
 
-Every stream source must start again at a unit boundary after a reset of its receiver: an FFT source at a
-slot start, the coefficient source with a header word.
+After a reset of its receiver every stream source must start again at a unit boundary. An FFT source
+starts at a slot start, and the coefficient source with a header word.
