@@ -659,7 +659,7 @@ apart, every pad covers two of them. Bumps whose pads touch the keep-out or cros
 out.
 
 The pitch comes from the power density. We estimate 2.0 W/mm2 over the 0.42 mm2 die (four nodes at
-200 mW and 60 mW of top logic, to be replaced by the first power run). The sign-off command's notes for
+200 mW and 60 mW of top logic, to be replaced by the first power run). The sign-off command's help for
 this kit give 1.3% of drop at 1.6 W/mm2 for one rail's bumps 50 um apart, fed on the straps under 16 um
 pads, which scales to 1.65% at our density, too close to the top's 1.8%. The drop falls roughly with the
 square of the pitch, so 40 um gives about 1.1%.
