@@ -6,9 +6,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
 fault below was shown with a concrete failing case and then fixed in the plan. A second review of the
 revised plan found six more. The architecture changes made during implementation were reviewed the same
 way, by working a failing case through the changed plan, and a change that a review forced is listed
-with the case that forced it. A row is marked covered only once its test exists
-and passes. Node bench runs are named by their case (``case=node_dr4``) and top bench runs by their test
-(``test=overflow``).
+with the case that forced it. A row is marked covered only once its test exists and passes. Node bench
+runs are named by their case (``case=node_dr4``) and top bench runs by their test (``test=overflow``).
 
 First review
 ============
@@ -162,8 +161,8 @@ Architecture changes in the implementation
      - Overflow on the tail chip in slot 5. The deskew discards to the header of slot 6, the chain source
        sends voids, and local slot 5 leaves alone. Marker 6 arrives while the local side is still in slot
        5, so the chain waits at the head, and the two meet at the local start of slot 6. The rule holds
-       when the upstream is early. It also needs both chips to number slots alike, because an offset of
-       eight or more reads as earlier and never realigns.
+       when the upstream is early. It also needs both chips to number slots alike, because with an offset
+       of eight or more every chain slot reads as earlier and a local slot start waits for good (A-5).
      - none
      - equal numbering on both chips' coefficient streams
      - planned: top bench ``test=overflow``
