@@ -34,6 +34,11 @@ if {$SIGNOFF_MODE eq "shift" && $test_controls ne "free"} {
   set_case_analysis 0 [get_ports test_mode]
   # The scan enable settles between shift cycles, so the flow keeps only its hold paths
   set_false_path -setup -from [get_ports scan_en]
+  set shift_pins [get_pins -quiet */SI]
+  if {[llength $shift_pins]} {
+    # Shift paths run at the shift clock's 10 ns, so the flow keeps only their hold paths
+    set_false_path -setup -to $shift_pins
+  }
 }
 
 # GRADE
@@ -73,8 +78,12 @@ set_output_delay {*}$outside -max [expr {$stream_share * $core_period}] $stream_
 set_output_delay {*}$outside -min 0 $stream_outputs
 
 # Node identity
-set_input_delay {*}$outside -max [expr {0.50 * $core_period}] [get_ports node_id*]
-set_input_delay {*}$outside -min 0 [get_ports node_id*]
+# node_id comes from the chip's straps and does not change while the chip runs.
+set_input_delay {*}$outside 0 [get_ports node_id*]
+# Static strap: bounded by one core cycle in place of a setup check
+set_max_delay -ignore_clock_latency -from [get_ports node_id*] 723.38
+# Static strap: no hold relation to the clock
+set_false_path -hold -from [get_ports node_id*]
 
 # Test controls
 # They are static in mission mode and change between shift cycles, so their trees get the whole cycle.
@@ -87,3 +96,9 @@ set_input_delay {*}$outside 0 [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 723.38
 # Asynchronous assertion has no hold relation to the clock
 set_false_path -hold -from [get_ports core_rst_n]
+
+# SCAN OUTPUTS
+if {$SIGNOFF_MODE eq "func"} {
+  # In mission mode the scan outputs carry the last flop of each chain, which nothing outside reads
+  set_false_path -to [get_ports scan_out*]
+}

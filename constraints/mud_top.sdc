@@ -44,6 +44,11 @@ if {$SIGNOFF_MODE eq "shift" && $test_controls ne "free"} {
   set_case_analysis 0 [get_ports test_mode]
   # The scan enable settles between shift cycles, so the flow keeps only its hold paths
   set_false_path -setup -from [get_ports scan_en]
+  set shift_pins [get_pins -quiet */SI]
+  if {[llength $shift_pins]} {
+    # Shift paths run at the shift clock's 10 ns, so the flow keeps only their hold paths
+    set_false_path -setup -to $shift_pins
+  }
 }
 
 # GRADE
@@ -94,9 +99,18 @@ set_output_delay -clock link_tx_clk -min 0 $serdes_outputs
 # They are static in mission mode and change between shift cycles, so their trees get the whole cycle.
 set_input_delay {*}$core_outside 0 [get_ports {scan_en test_mode}]
 
-# Straps, status and scan ports of the core domain
+# Straps
+# The chip's role straps do not change while the chip runs.
+set straps [get_ports {chain_head chain_tail chip_index}]
+set_input_delay {*}$core_outside 0 $straps
+# Static straps: bounded like the resets, across the die, in place of a setup check
+set_max_delay -ignore_clock_latency -from $straps 2893.52
+# Static straps: no hold relation to the clock
+set_false_path -hold -from $straps
+
+# Status and scan ports of the core domain
 # Scan chains 0 to 17 shift in core_clk, 18 in link_rx_clk and 19 in link_tx_clk.
-set core_inputs [get_ports {chain_head chain_tail chip_index}]
+set core_inputs {}
 set core_outputs [get_ports status_*]
 for {set chain 0} {$chain < 18} {incr chain} {
   lappend core_inputs [get_ports "scan_in\[$chain\]"]
@@ -137,4 +151,10 @@ foreach {launch capture} {link_rx_clk core_clk core_clk link_rx_clk core_clk lin
   set_max_delay -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture] $crossing_bound
   # Asynchronous crossing: no hold relation between unrelated clocks
   set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+}
+
+# SCAN OUTPUTS
+if {$SIGNOFF_MODE eq "func"} {
+  # In mission mode the scan outputs carry the last flop of each chain, which nothing outside reads
+  set_false_path -to [get_ports scan_out*]
 }

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 set role $::env(FLOW_ROLE)
 set port_drivers 0
 set grade_view 1
+set test_controls held
 flow_load placed $role
 estimate_parasitics -placement
 

@@ -34,11 +34,14 @@ proc flow_read_libs {role} {
 }
 
 # CONSTRAINTS
-# The functional mode, with the scan enable left free so that repair sees the shift paths too
+# The functional mode. Placement and repair leave the scan enable free, so that they see the shift paths
+# too; reports and views set test_controls to held first, as sign-off reads the mode.
 proc flow_read_constraints {role} {
   set ::SIGNOFF_ROLE $role
   set ::SIGNOFF_MODE func
-  set ::test_controls free_scan_enable
+  if {![info exists ::test_controls]} {
+    set ::test_controls free_scan_enable
+  }
   read_sdc [file join constraints $::flow_block.sdc]
   source [file join $::platform_dir setRC.tcl]
   set_dont_use $::platform_dont_use
