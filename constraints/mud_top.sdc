@@ -44,11 +44,6 @@ if {$SIGNOFF_MODE eq "shift" && $test_controls ne "free"} {
   set_case_analysis 0 [get_ports test_mode]
   # The scan enable settles between shift cycles, so the flow keeps only its hold paths
   set_false_path -setup -from [get_ports scan_en]
-  set shift_pins [get_pins -quiet */SI]
-  if {[llength $shift_pins]} {
-    # Shift paths run at the shift clock's 10 ns, so the flow keeps only their hold paths
-    set_false_path -setup -to $shift_pins
-  }
 }
 
 # GRADE
@@ -153,8 +148,17 @@ foreach {launch capture} {link_rx_clk core_clk core_clk link_rx_clk core_clk lin
   set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }
 
-# SCAN OUTPUTS
+# SCAN PATHS
+# The scan flops exist once the flow has swapped them in; synthesis sees none.
+set shift_pins [get_pins -quiet */SI]
 if {$SIGNOFF_MODE eq "func"} {
   # In mission mode the scan outputs carry the last flop of each chain, which nothing outside reads
   set_false_path -to [get_ports scan_out*]
+  if {[llength $shift_pins] && $test_controls eq "held"} {
+    # In mission mode the scan enable holds every scan flop on its data input; the shift mode times these
+    set_false_path -to $shift_pins
+  } elseif {[llength $shift_pins]} {
+    # The flow repairs the shift paths' hold here and leaves their setup to the shift mode's 10 ns
+    set_false_path -setup -to $shift_pins
+  }
 }
