@@ -1277,7 +1277,8 @@ module mud_top_tb;
       "sweep_tail": begin
         allow_alone = 1'b1;
         power_on(RESET_NS);
-        for (int step = 0; step < 6; step++) sweep_rx_reset(1 + step, 0.37 + step * core_period_ns);
+        // one step a slot, leaving the last two slots to show the realignment
+        for (int step = 0; step < 6 && step + 3 < slot_count; step++) sweep_rx_reset(1 + step, 0.37 + step * core_period_ns);
         for (int step = 0; step < 4; step++) sweep_core_reset(0.21 + step * core_period_ns);
         wait_outputs(run_limit_cycles);
         if (slot_alone_seen[slot_count - 1]) fail("the last slot did not realign");
@@ -1288,7 +1289,8 @@ module mud_top_tb;
       // over the cycles of a word crossing from the core to the link
       "sweep_head": begin
         power_on_staggered();
-        for (int step = 0; step < 6; step++) sweep_tx_reset(mid_slot_tx_line(1 + step), 0.29 + step * core_period_ns);
+        for (int step = 0; step < 6 && step + 2 < slot_count; step++)
+          sweep_tx_reset(mid_slot_tx_line(1 + step), 0.29 + step * core_period_ns);
         for (int step = 0; step < 4; step++) sweep_core_reset(0.43 + step * core_period_ns);
         wait_outputs(run_limit_cycles);
         expect_case_end(5'b00000, 5'b00000);
