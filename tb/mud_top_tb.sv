@@ -1076,7 +1076,7 @@ module mud_top_tb;
   // SETTINGS
   task automatic read_settings();
     if (!$value$plusargs("test=%s", test_name)) test_name = "normal";
-    if (!$value$plusargs("case=%s", case_name)) case_name = "top_pair_tail";
+    if (!$value$plusargs("case=%s", case_name)) case_name = "top_workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.72338;
     link_period_ns = 1.28;
