@@ -167,7 +167,7 @@ module mud_top_tb;
 
   task automatic fail(input string message);
     errors = errors + 1;
-    $display("ERROR at %0t ns (core cycle %0d): %s", $realtime, core_cycle, message);
+    $display("ERROR at %0.3f ns (core cycle %0d): %s", $realtime, core_cycle, message);
     if (errors >= 8 && !finishing) begin
       finishing = 1'b1;
       $display("BENCH FAIL: %0d errors, stopped", errors);
@@ -1100,7 +1100,7 @@ module mud_top_tb;
 
   // SEQUENCES
   task automatic power_on_staggered();
-    realtime start;
+    for (int k = 0; k < SLOTS; k++) slot_late[k] = 1'b0;
     #0.2;
     restart = 1'b1;
     core_rst_n = 1'b0;
@@ -1126,6 +1126,7 @@ module mud_top_tb;
   task automatic power_on(input real length_ns);
     // the resets fall after time 0, so the synchronizers see an edge from whatever state they started in
     realtime asserted;
+    for (int k = 0; k < SLOTS; k++) slot_late[k] = 1'b0;
     #0.2;
     asserted = $realtime;
     core_rst_n = 1'b0;
