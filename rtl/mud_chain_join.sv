@@ -252,9 +252,9 @@ module mud_chain_join
   logic        join_valid;
   logic [63:0] join_chain;       // chain head, with the dropped bit of a packet
   logic [63:0] join_local;       // local head
-  logic [26:0] join_low;         // low bytes of the field sums, with their carries
+  logic [63:0] join_sum;         // field sums of the two heads
   logic [3:0]  join_slot;        // slot of a marker
-  source_t     join_source;
+  logic [7:0][3:0] join_pick;    // one-hot source of the beat, one copy for each byte
   logic [1:0]  join_kind;
   logic        join_last;
   logic        out_space;
@@ -344,40 +344,17 @@ module mud_chain_join
   assign cfg_word = in_data;
 
   // BEAT OPERANDS
-  // The join register takes both heads and the low bytes of the field sums whatever the decision, and
-  // the decision only picks the beat's source, so that it drives no data select. The source is applied
-  // on the way into the output register, together with the rest of the sums, so that neither stage
-  // holds a full 24-bit carry chain.
-  logic [8:0]  low_sum_i;
-  logic [8:0]  low_sum_q;
-  logic [8:0]  low_sum_w;
-
-  // Sum of two 16-bit parts and a carry, built from 4-bit blocks, each formed for both incoming carries
-  // and chosen by the carry of the block below, because a plain 16-bit carry chain does not fit a stage
-  // beside the source select.
-  function automatic logic [15:0] add_blocks(input logic [15:0] a, input logic [15:0] b, input logic carry);
-    logic [15:0] sum;
-    logic [4:0]  block;
-    logic [4:0]  block_without;
-    logic [4:0]  block_with;
-    logic        block_carry;
-    block = {1'b0, a[3:0]} + {1'b0, b[3:0]} + 5'(carry);
-    sum[3:0] = block[3:0];
-    block_carry = block[4];
-    for (int k = 1; k < 4; k++) begin
-      block_without = {1'b0, a[4*k +: 4]} + {1'b0, b[4*k +: 4]};
-      block_with = {1'b0, a[4*k +: 4]} + {1'b0, b[4*k +: 4]} + 5'd1;
-      block = block_carry ? block_with : block_without;
-      sum[4*k +: 4] = block[3:0];
-      block_carry = block[4];
-    end
-    return sum;
-  endfunction
+  // The join register takes both heads and their field sums whatever the decision, and the decision
+  // only picks the beat's source, so that it drives no data select. The sums are complete here, so
+  // that the output register sees no more than the source select.
+  logic [23:0] sum_i;
+  logic [23:0] sum_q;
+  logic [15:0] sum_w;
 
   assign config_data = {in_data[63:1], in_data[0] || (chain_packet && cfg_drop)};
-  assign low_sum_i = in_data[47:40] + local_data[47:40];
-  assign low_sum_q = in_data[23:16] + local_data[23:16];
-  assign low_sum_w = in_data[7:0] + local_data[7:0];
+  assign sum_i = in_data[63:40] + local_data[63:40];
+  assign sum_q = in_data[39:16] + local_data[39:16];
+  assign sum_w = in_data[15:0] + local_data[15:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -434,23 +411,33 @@ module mud_chain_join
     if (join_load) begin
       join_chain <= config_data;
       join_local <= local_data;
-      join_low <= {low_sum_i, low_sum_q, low_sum_w};
+      join_sum <= {sum_i, sum_q, sum_w};
       join_slot <= tag_slot;
+    end
+  end
+
+  source_t next_source;
+
+  always_comb begin
+    if (unit_start && tag_sos) begin
+      next_source = SOURCE_MARKER;
+    end else if (forward_config) begin
+      next_source = SOURCE_CHAIN;
+    end else begin
+      next_source = add_beat ? SOURCE_SUM : SOURCE_LOCAL;
     end
   end
 
   always_ff @(posedge clk) begin
     if (join_free) begin
+      join_pick <= {8{4'(1) << next_source}};
       if (unit_start && tag_sos) begin
-        join_source <= SOURCE_MARKER;
         join_kind <= KIND_CONFIG;
         join_last <= 1'b1;
       end else if (forward_config) begin
-        join_source <= SOURCE_CHAIN;
         join_kind <= KIND_CONFIG;
         join_last <= 1'b1;
       end else begin
-        join_source <= add_beat ? SOURCE_SUM : SOURCE_LOCAL;
         join_kind <= (unit_start ? tag_sos : unit_sos) ? KIND_SOS : KIND_DATA;
         join_last <= mode != MODE_IDLE && local_beat == 3'(USERS - 1);
       end
@@ -458,99 +445,112 @@ module mud_chain_join
   end
 
   // BEAT
-  logic [63:0] sum_data;
+  logic [63:0] marker_data;
   logic [63:0] join_data;
 
-  assign sum_data[47:40] = join_low[25:18];
-  assign sum_data[23:16] = join_low[16:9];
-  assign sum_data[7:0] = join_low[7:0];
-  assign sum_data[63:48] = add_blocks(join_chain[63:48], join_local[63:48], join_low[26]);
-  assign sum_data[39:24] = add_blocks(join_chain[39:24], join_local[39:24], join_low[17]);
-  assign sum_data[15:8] = join_chain[15:8] + join_local[15:8] + 8'(join_low[8]);
+  assign marker_data = {CFG_MARKER, 3'b000, join_slot, 55'd0};
 
   always_comb begin
-    case (join_source)
-      SOURCE_MARKER: join_data = {CFG_MARKER, 3'b000, join_slot, 55'd0};
-      SOURCE_CHAIN: join_data = join_chain;
-      SOURCE_LOCAL: join_data = join_local;
-      default: join_data = sum_data;
-    endcase
+    for (int b = 0; b < 64; b++) begin
+      join_data[b] = (join_pick[b / 8][SOURCE_MARKER] && marker_data[b])
+                   || (join_pick[b / 8][SOURCE_CHAIN] && join_chain[b])
+                   || (join_pick[b / 8][SOURCE_LOCAL] && join_local[b])
+                   || (join_pick[b / 8][SOURCE_SUM] && join_sum[b]);
+    end
   end
 
   // OUTPUT REGISTERS
-  // Two registers alternate as the output, chosen by a registered pointer, so that chain_out_ready
-  // only moves the pointer and the valid flags and never reaches the data enables. The pointer is kept
-  // in one copy for each byte of the beat, so that each port sits one select behind a lightly loaded
-  // register. The kind and last bits are reset, so that the outputs are known from reset on.
+  // The head register drives the chain_out ports directly. A second register catches the join's beat
+  // when the head is held, so that the space flag stays a register. The second register takes the join
+  // beat in every cycle in which it is empty, so chain_out_ready reaches only the head's load enable.
   localparam int BEAT_WIDTH = 67;
   localparam int COPIES = (BEAT_WIDTH + 7) / 8;
 
-  logic [1:0]                  out_valid;
-  logic [1:0][63:0]            out_data;
-  logic [1:0][2:0]             out_control;     // {kind, last}
-  logic                        out_read;
-  logic [COPIES-1:0]           out_read_copy;
-  logic                        out_write;
-  logic                        out_push;
-  logic                        out_pop;
-  logic [1:0]                  out_valid_next;
-  logic                        out_head_valid;
-  logic [BEAT_WIDTH-1:0]       out_head;
+  logic                  out_head_valid;
+  logic                  out_spare_valid;
+  logic [COPIES-1:0]     out_head_empty;     // copies of ~out_head_valid, one for each byte
+  logic [COPIES-1:0]     out_spare_full;     // copies of out_spare_valid, one for each byte
+  logic                  out_spare_empty;    // copy of ~out_spare_valid for the spare's data enable
+  logic [63:0]           out_head_data;
+  logic [2:0]            out_head_control;   // {kind, last}
+  logic [BEAT_WIDTH-1:0] out_spare;
+  logic [BEAT_WIDTH-1:0] join_beat;
+  logic                  out_push;
+  logic                  out_pop;
+  logic                  out_head_next;
+  logic                  out_spare_next;
 
+  assign join_beat = {join_kind, join_last, join_data};
   assign out_push = join_valid && out_space;
   assign out_pop = out_head_valid && chain_out_ready;
 
+  // Beats: the head is refilled from the spare first, then from the join register
   always_comb begin
-    out_valid_next = out_valid;
-    if (out_pop) begin
-      out_valid_next[out_read] = 1'b0;
-    end
-    if (out_push) begin
-      out_valid_next[out_write] = 1'b1;
+    out_head_next = out_head_valid;
+    out_spare_next = out_spare_valid;
+    if (out_spare_valid) begin
+      if (out_pop) begin
+        out_spare_next = 1'b0;
+      end
+    end else if (out_head_valid && !out_pop) begin
+      out_spare_next = out_push;
+    end else begin
+      out_head_next = out_push;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid <= '0;
       out_head_valid <= 1'b0;
-      out_read <= 1'b0;
-      out_read_copy <= '0;
-      out_write <= 1'b0;
+      out_spare_valid <= 1'b0;
+      out_head_empty <= '1;
+      out_spare_full <= '0;
+      out_spare_empty <= 1'b1;
       out_space <= 1'b0;
       out_space_copy <= 1'b0;
-      out_control <= '0;
     end else begin
-      out_valid <= out_valid_next;
-      out_head_valid <= out_valid_next[out_read ^ out_pop];
-      out_read <= out_read ^ out_pop;
-      out_read_copy <= {COPIES{out_read ^ out_pop}};
-      out_write <= out_write ^ out_push;
-      out_space <= !(&out_valid_next);
-      out_space_copy <= !(&out_valid_next);
-      for (int e = 0; e < 2; e++) begin
-        if (out_push && out_write == e[0]) begin
-          out_control[e] <= {join_kind, join_last};
-        end
-      end
+      out_head_valid <= out_head_next;
+      out_spare_valid <= out_spare_next;
+      out_head_empty <= {COPIES{!out_head_next}};
+      out_spare_full <= {COPIES{out_spare_next}};
+      out_spare_empty <= !out_spare_next;
+      out_space <= !out_spare_next;
+      out_space_copy <= !out_spare_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int e = 0; e < 2; e++) begin
-      if (out_push && out_write == e[0]) begin
-        out_data[e] <= join_data;
+    if (out_spare_empty) begin
+      out_spare <= join_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 64; b++) begin
+      if (chain_out_ready || out_head_empty[b / 8]) begin
+        out_head_data[b] <= out_spare_full[b / 8] ? out_spare[b] : join_beat[b];
       end
     end
   end
 
-  always_comb begin
-    for (int b = 0; b < BEAT_WIDTH; b++) begin
-      out_head[b] = b < 64 ? out_data[out_read_copy[b / 8]][b % 64] : out_control[out_read_copy[b / 8]][(b - 64) % 3];
+  // The kind and last bits are reset and take zero when no beat moves in, so that they are known from
+  // reset on.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_head_control <= '0;
+    end else if (chain_out_ready || out_head_empty[COPIES-1]) begin
+      if (out_spare_full[COPIES-1]) begin
+        out_head_control <= out_spare[66:64];
+      end else if (join_valid) begin
+        out_head_control <= join_beat[66:64];
+      end else begin
+        out_head_control <= '0;
+      end
     end
   end
 
   assign chain_out_valid = out_head_valid;
-  assign {chain_out_kind, chain_out_last, chain_out_data} = out_head;
+  assign chain_out_data = out_head_data;
+  assign {chain_out_kind, chain_out_last} = out_head_control;
 
 endmodule
