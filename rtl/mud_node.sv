@@ -81,7 +81,27 @@ module mud_node
 
   // PORT GATING
   // The synchronized reset is asserted asynchronously, so no port transfers in the cycle a reset
-  // arrives, even though every register behind it still holds its state until the next edge.
+  // arrives, even though every register behind it still holds its state until the next edge. Each
+  // chain edge gates with its own synchronizer, which is placed beside its ports, because the chain
+  // ports keep only 40% of the cycle. The ready and valid registers behind those ports are still
+  // reset when either synchronizer releases, so a release one cycle apart changes nothing at the ports.
+  logic chain_in_rst_n;
+  logic chain_out_rst_n;
+
+  mud_reset_sync u_chain_in_reset_sync (
+    .clk      (core_clk),
+    .arst_n   (core_rst_n),
+    .test_mode(test_mode),
+    .rst_n    (chain_in_rst_n)
+  );
+
+  mud_reset_sync u_chain_out_reset_sync (
+    .clk      (core_clk),
+    .arst_n   (core_rst_n),
+    .test_mode(test_mode),
+    .rst_n    (chain_out_rst_n)
+  );
+
   logic fft_valid;
   logic fft_ready;
   logic coef_valid;
@@ -95,10 +115,10 @@ module mud_node
   assign fft_tready = fft_ready && rst_n;
   assign coef_valid = coef_tvalid && rst_n;
   assign coef_tready = coef_ready && rst_n;
-  assign chain_in_gated_valid = chain_in_valid && rst_n;
-  assign chain_in_ready = chain_in_gated_ready && rst_n;
-  assign chain_out_valid = chain_out_gated_valid && rst_n;
-  assign chain_out_gated_ready = chain_out_ready && rst_n;
+  assign chain_in_gated_valid = chain_in_valid && chain_in_rst_n;
+  assign chain_in_ready = chain_in_gated_ready && chain_in_rst_n;
+  assign chain_out_valid = chain_out_gated_valid && chain_out_rst_n;
+  assign chain_out_gated_ready = chain_out_ready && chain_out_rst_n;
 
   assign scan_out = '0;
 
