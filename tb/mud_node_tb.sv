@@ -109,6 +109,7 @@ module mud_node_tb;
   longint  seed;
   int      busy_percent;  // chance that a source offers, or chain_out_ready is high, in a cycle
   int      ready_percent; // the same for chain_out_ready alone
+  int      stray_count;   // symbols without a slot start ahead of each case after a reset
   bit      gaps;          // random gaps in a workload case too
   longint  max_cycles;
   longint unsigned prng;
@@ -164,6 +165,9 @@ module mud_node_tb;
   bit     pair_full [0:255];
   bit     pair_swept [0:255];
   bit     fft_symbol_start;
+  int     stray_symbols;      // symbols that do not start a slot, offered after a reset ahead of the case
+  int     stray_beats;        // beats left in the current one
+  bit     fft_offer_stray;
   int     last_symbol_line;   // first FFT line of the last data symbol on offer
   int     last_symbol_until;  // its last subcarrier, counted as output subcarriers
 
@@ -309,6 +313,8 @@ module mud_node_tb;
     coef_pair = 0;
     coef_word = 0;
     fft_symbol_start = 1'b1;
+    stray_symbols = stray_count;
+    stray_beats = 4 * (1 + below(6));
     last_symbol_line = -1;
     last_symbol_until = -1;
     for (int p = 0; p < 256; p++) begin
@@ -319,7 +325,7 @@ module mud_node_tb;
   endfunction
 
   function automatic bit case_done();
-    return fft_next == fft_count && coef_next == coef_count && chain_next == chain_count
+    return stray_symbols == 0 && fft_next == fft_count && coef_next == coef_count && chain_next == chain_count
            && data_seen == data_count && config_seen == config_count;
   endfunction
 
@@ -482,7 +488,7 @@ module mud_node_tb;
       edges_since_release++;
 
     // a last data symbol on offer may empty every pair, until its last subcarrier has left
-    if (fft_tvalid && fft_symbol_start && fft_tuser[1] && !fresh && last_symbol_line != fft_next) begin
+    if (fft_tvalid && !fft_offer_stray && fft_symbol_start && fft_tuser[1] && !fresh && last_symbol_line != fft_next) begin
       last_symbol_line = fft_next;
       for (int p = 0; p < 256; p++)
         pair_swept[p] = 1'b1;
@@ -500,7 +506,15 @@ module mud_node_tb;
     chain_moved = core_rst_n && chain_in_valid && chain_in_ready;
     fresh = driver_epoch != epoch;
 
-    if (fft_moved && !fresh) begin
+    if (fft_moved && !fresh && fft_offer_stray) begin
+      transfers_fft++;
+      stray_beats--;
+      if (stray_beats == 0) begin
+        stray_symbols--;
+        stray_beats = 4 * (1 + below(6));
+      end
+      last_progress = cycle;
+    end else if (fft_moved && !fresh) begin
       transfers_fft++;
       fft_next++;
       counter[1]++;
@@ -532,10 +546,17 @@ module mud_node_tb;
     if (core_rst_n && chain_out_valid && chain_out_ready)
       check_output(chain_out_kind, chain_out_last, chain_out_data);
 
-    // next FFT beat
+    // next FFT beat, stray symbols first
     if (fft_tvalid && !fft_moved && !fresh) begin
-    end else if (fft_next < fft_count && counter_gate(fft_line[fft_next]) && offer_now()) begin
+    end else if (stray_symbols > 0 && offer_now()) begin
       fft_tvalid <= 1'b1;
+      fft_offer_stray = 1'b1;
+      fft_tuser <= {1'(draw()), 1'b0};
+      fft_tlast <= stray_beats == 1;
+      fft_tdata <= junk();
+    end else if (stray_symbols == 0 && fft_next < fft_count && counter_gate(fft_line[fft_next]) && offer_now()) begin
+      fft_tvalid <= 1'b1;
+      fft_offer_stray = 1'b0;
       fft_tuser <= fft_line[fft_next][66:65];
       fft_tlast <= fft_line[fft_next][64];
       fft_tdata <= fft_line[fft_next][63:0];
@@ -774,6 +795,7 @@ module mud_node_tb;
   initial begin : main
     // every bench variable is set here, since a random start also fills them
     cycle = 0;
+    prng = 1;
     epoch = 0;
     driver_epoch = -1;
     error_count = 0;
@@ -782,6 +804,8 @@ module mud_node_tb;
     force_ready = 1'b0;
     force_ready_cycles = 0;
     chain_offer_void = 1'b0;
+    fft_offer_stray = 1'b0;
+    stray_count = 0;
     hop_count = 0;
     hop_max = 0;
     transfers_fft = 0;
@@ -831,6 +855,8 @@ module mud_node_tb;
     void'($value$plusargs("busy=%d", busy_percent));
     gaps = $test$plusargs("gaps");
     ready_percent = busy_percent;
+    stray_count = 0;
+    void'($value$plusargs("stray=%d", stray_count));
     void'($value$plusargs("ready=%d", ready_percent));
     void'($value$plusargs("max_cycles=%d", max_cycles));
     prng = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'h0000_0100_0000_01B3);
