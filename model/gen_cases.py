@@ -329,6 +329,23 @@ def top_workload():
     return top_case('top_workload', scenario, 0, True, True, workload=True)
 
 
+def top_upstream():
+    """Ten short slots on two chained chips, long enough to show losses and realignment at later slots."""
+    modulations = [[1, 2, 3, 4, 1, 2, 3, 4], [4] * 8, [2, 2, 1, 1, 3, 3, 4, 4], [3] * 8, [1] * 8]
+    plans = [SlotPlan(s, 40 + (s % 2), 40 + (s % 2), 2, modulation=modulations[s % 5]) for s in range(10)]
+    scenario = Scenario(301, list(range(8)), plans)
+    return (top_case('top_upstream_head', scenario, 0, True, False),
+            top_case('top_upstream_tail', scenario, 1, False, True))
+
+
+def top_workload_pair():
+    """The workload on a tail chip whose upstream is the head chip of the same scenario."""
+    plans = [SlotPlan(3, 70, 74, 2), SlotPlan(4, 70, 74, 1)]
+    scenario = Scenario(305, list(range(8)), plans)
+    return (top_case('top_workload_head', scenario, 0, True, False, workload=True),
+            top_case('top_workload_tail', scenario, 1, False, True, workload=True))
+
+
 # RUNS
 
 def policies():
@@ -409,7 +426,7 @@ def main():
 
     node_cases = [node_basic, node_dr4, node_range_grow, node_range_move, node_config, node_join, node_workload,
                   node_short_a, node_short_b]
-    top_builders = [top_pair, top_dr5, top_short, top_alone, top_workload]
+    top_builders = [top_pair, top_dr5, top_short, top_alone, top_workload, top_upstream, top_workload_pair]
 
     if args.only is None and os.path.isdir(args.out):
         shutil.rmtree(args.out)
