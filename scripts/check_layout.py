@@ -547,10 +547,8 @@ def check_flat_slack(arguments):
         report.check(not unannotated, f"{name}: every net has parasitics ({', '.join(unannotated) or 'none'} without)")
         for check, key in (("setup", "max"), ("hold", "min")):
             found = re.findall(rf"^worst slack {key} (\S+)$", text, re.M)
-            try:
-                slack = float(found[0]) if len(found) == 1 else None
-            except ValueError:
-                slack = None
+            number = len(found) == 1 and re.fullmatch(r"-?\d+(\.\d+)?", found[0])
+            slack = float(found[0]) if number else None
             report.check(slack is not None and slack >= 0,
                          f"{name}: {check} worst slack {found[0] if found else 'not found'} ps")
     return report.close()

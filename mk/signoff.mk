@@ -1,0 +1,100 @@
+# CHECKS OF THE FINAL LAYOUT
+# What the sign-off command does not measure: clock tree slew, clock trunk layers, SLVT share, utilization
+# and keep-out, flat timing of the chip and the scan shift through every chain.
+PYTHON ?= python3
+BUILD ?= build
+LAYOUT_CHECKS := $(BUILD)/checks
+LAYOUT_LEVELS := mud_node mud_top
+LAYOUT_MODES := func shift
+LAYOUT_ROLES := slow fast
+LAYOUT_THREADS ?= 4
+LAYOUT_TIMEOUT ?= timeout 3600
+
+# The final layout, netlist and parasitics of each level, as the flow writes them.
+FINAL_DEF_mud_node ?= $(BUILD)/mud_node/final.def
+FINAL_DEF_mud_top ?= $(BUILD)/mud_top/final.def
+FINAL_NETLIST_mud_node ?= $(BUILD)/mud_node/final.v
+FINAL_NETLIST_mud_top ?= $(BUILD)/mud_top/final.v
+FINAL_SPEF_mud_node_slow ?= $(BUILD)/mud_node/final_slow.spef
+FINAL_SPEF_mud_node_fast ?= $(BUILD)/mud_node/final_fast.spef
+FINAL_SPEF_mud_top_slow ?= $(BUILD)/mud_top/final_slow.spef
+FINAL_SPEF_mud_top_fast ?= $(BUILD)/mud_top/final_fast.spef
+FINAL_NODE_LEF ?= $(BUILD)/mud_node/mud_node.lef
+
+.PHONY: layout-checks check-clock-slew check-trunks check-vt check-utilization check-flat-timing check-scan \
+  $(LAYOUT_LEVELS:%=check-scan-%)
+
+layout-checks: check-clock-slew check-trunks check-vt check-utilization check-flat-timing check-scan
+
+# CLOCK SLEW
+# One session for each level, mode and corner, as sign-off times them.
+define clock_slew_rule
+$(LAYOUT_CHECKS)/slew/$(1)-$(2)-$(3).rpt: scripts/check_clock_slew.tcl flow/common.tcl constraints/$(1).sdc \
+    constraints/grade.tcl $(FINAL_DEF_$(1)) $(FINAL_SPEF_$(1)_$(3))
+	@mkdir -p $$(@D)
+	FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_THREADS=$(LAYOUT_THREADS) CHECK_MODE=$(2) CHECK_ROLE=$(3) \
+	  CHECK_DEF=$(FINAL_DEF_$(1)) CHECK_SPEF=$(FINAL_SPEF_$(1)_$(3)) CHECK_REPORT=$$@.new \
+	  $(LAYOUT_TIMEOUT) $(PNR_RUN) scripts/check_clock_slew.tcl > $$@.log 2>&1
+	mv $$@.new $$@
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(foreach mode,$(LAYOUT_MODES),$(foreach role,$(LAYOUT_ROLES),\
+  $(eval $(call clock_slew_rule,$(level),$(mode),$(role))))))
+SLEW_REPORTS := $(foreach level,$(LAYOUT_LEVELS),$(foreach mode,$(LAYOUT_MODES),$(foreach role,$(LAYOUT_ROLES),\
+  $(LAYOUT_CHECKS)/slew/$(level)-$(mode)-$(role).rpt)))
+
+check-clock-slew: $(SLEW_REPORTS)
+	$(PYTHON) scripts/check_layout.py clock-slew $(SLEW_REPORTS)
+
+# CLOCK TRUNK LAYERS
+check-trunks: $(FINAL_DEF_mud_node) $(FINAL_DEF_mud_top) $(FINAL_NODE_LEF)
+	$(PYTHON) scripts/check_layout.py trunks mud_node $(FINAL_DEF_mud_node)
+	$(PYTHON) scripts/check_layout.py trunks mud_top $(FINAL_DEF_mud_top) --lef $(FINAL_NODE_LEF)
+
+# SLVT SHARE
+check-vt: $(FINAL_DEF_mud_node) $(FINAL_DEF_mud_top) $(FINAL_NODE_LEF)
+	$(PYTHON) scripts/check_layout.py vt --node $(FINAL_DEF_mud_node) --top $(FINAL_DEF_mud_top) --lef $(FINAL_NODE_LEF)
+
+# UTILIZATION, CHANNELS AND KEEP-OUT
+# The floorplan check of the placed levels runs again on the final ones; the keep-out's wires are added.
+check-utilization: $(FINAL_DEF_mud_node) $(FINAL_DEF_mud_top) $(FINAL_NODE_LEF)
+	$(PYTHON) scripts/check_floorplan.py mud_node $(FINAL_DEF_mud_node)
+	$(PYTHON) scripts/check_floorplan.py mud_top $(FINAL_DEF_mud_top) --lef $(FINAL_NODE_LEF)
+	$(PYTHON) scripts/check_layout.py keepout $(FINAL_DEF_mud_top) --lef $(FINAL_NODE_LEF)
+
+# FLAT TIMING
+define flat_timing_rule
+$(LAYOUT_CHECKS)/flat/$(1)-$(2).rpt: flow/flat_timing.tcl flow/platform.tcl constraints/mud_top.sdc constraints/grade.tcl \
+    $(FINAL_NETLIST_mud_node) $(FINAL_NETLIST_mud_top) $(FINAL_SPEF_mud_node_$(2)) $(FINAL_SPEF_mud_top_$(2))
+	@mkdir -p $$(@D)
+	FLAT_MODE=$(1) FLAT_ROLE=$(2) FLOW_THREADS=$(LAYOUT_THREADS) \
+	  FLAT_NODE_NETLIST=$(FINAL_NETLIST_mud_node) FLAT_TOP_NETLIST=$(FINAL_NETLIST_mud_top) \
+	  FLAT_NODE_SPEF=$(FINAL_SPEF_mud_node_$(2)) FLAT_TOP_SPEF=$(FINAL_SPEF_mud_top_$(2)) \
+	  $(LAYOUT_TIMEOUT) $(PNR_RUN) flow/flat_timing.tcl > $$@.new 2>&1
+	mv $$@.new $$@
+endef
+$(foreach mode,$(LAYOUT_MODES),$(foreach role,$(LAYOUT_ROLES),$(eval $(call flat_timing_rule,$(mode),$(role)))))
+FLAT_REPORTS := $(foreach mode,$(LAYOUT_MODES),$(foreach role,$(LAYOUT_ROLES),$(LAYOUT_CHECKS)/flat/$(mode)-$(role).rpt))
+
+check-flat-timing: $(FLAT_REPORTS)
+	$(PYTHON) scripts/check_layout.py flat-slack $(FLAT_REPORTS)
+
+# SCAN SHIFT
+SCAN_NETLISTS_mud_node = $(FINAL_NETLIST_mud_node)
+SCAN_NETLISTS_mud_top = $(FINAL_NETLIST_mud_node) $(FINAL_NETLIST_mud_top)
+SCAN_MODELS := $(LAYOUT_CHECKS)/scan/cells.v rtl/sim/fakeram_256x64.sv rtl/sim/fakeregfile_128x64.sv
+
+$(LAYOUT_CHECKS)/scan/cells.v: scripts/check_layout.py
+	$(PYTHON) scripts/check_layout.py scan-models $@
+
+# Each chain's length and inversion is traced from the netlist that the bench then shifts through.
+define scan_rule
+$(LAYOUT_CHECKS)/scan/$(1)-chains.hex: scripts/check_layout.py $(SCAN_NETLISTS_$(1))
+	$(PYTHON) scripts/check_layout.py scan-chains $(1) $(SCAN_NETLISTS_$(1)) --out $$@
+
+check-scan-$(1): $(LAYOUT_CHECKS)/scan/$(1)-chains.hex $(SCAN_MODELS) $(SCAN_NETLISTS_$(1)) tb/scan_shift_tb.sv
+	SCAN_THREADS=$(LAYOUT_THREADS) tools/scan/simulate.sh $(1) $(LAYOUT_CHECKS)/scan/$(1)-chains.hex \
+	  $(LAYOUT_CHECKS)/scan/$(1).log $(SCAN_MODELS) $(SCAN_NETLISTS_$(1))
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call scan_rule,$(level))))
+
+check-scan: $(LAYOUT_LEVELS:%=check-scan-%)
