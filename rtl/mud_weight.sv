@@ -114,37 +114,32 @@ module mud_weight
     operand_slot <= issue_slot;
   end
 
-  // HALF PRODUCTS
+  // THIRD PRODUCTS
+  // Each estimate is split into two unsigned thirds of six bits and a signed top third, so that every
+  // product is a 14 x 7 bit one and fits 20 bits.
   logic signed [13:0] weight_signed;
-  logic signed [9:0]  i_low;
-  logic signed [9:0]  q_low;
-  logic signed [8:0]  i_high;
-  logic signed [8:0]  q_high;
+  logic signed [6:0]  i_low;
+  logic signed [6:0]  i_middle;
+  logic signed [5:0]  i_high;
+  logic signed [6:0]  q_low;
+  logic signed [6:0]  q_middle;
+  logic signed [5:0]  q_high;
 
   assign weight_signed = {1'b0, operand_weight};
-  assign i_low = {1'b0, operand_i[8:0]};
-  assign q_low = {1'b0, operand_q[8:0]};
-  assign i_high = operand_i[17:9];
-  assign q_high = operand_q[17:9];
-
-  /* verilator lint_off WIDTHEXPAND */
-  // The operands extend to the 23-bit products by the signed rules, as intended
-  logic signed [22:0] i_low_next;
-  logic signed [22:0] i_high_next;
-  logic signed [22:0] q_low_next;
-  logic signed [22:0] q_high_next;
-
-  assign i_low_next = weight_signed * i_low;
-  assign i_high_next = weight_signed * i_high;
-  assign q_low_next = weight_signed * q_low;
-  assign q_high_next = weight_signed * q_high;
-  /* verilator lint_on WIDTHEXPAND */
+  assign i_low = {1'b0, operand_i[5:0]};
+  assign i_middle = {1'b0, operand_i[11:6]};
+  assign i_high = operand_i[17:12];
+  assign q_low = {1'b0, operand_q[5:0]};
+  assign q_middle = {1'b0, operand_q[11:6]};
+  assign q_high = operand_q[17:12];
 
   logic               partial_valid;
-  logic signed [22:0] partial_i_low;
-  logic signed [22:0] partial_i_high;
-  logic signed [22:0] partial_q_low;
-  logic signed [22:0] partial_q_high;
+  logic signed [19:0] partial_i_low;
+  logic signed [19:0] partial_i_middle;
+  logic signed [19:0] partial_i_high;
+  logic signed [19:0] partial_q_low;
+  logic signed [19:0] partial_q_middle;
+  logic signed [19:0] partial_q_high;
   logic [12:0]        partial_weight;
   logic [2:0]         partial_user;
   logic               partial_sos;
@@ -157,29 +152,33 @@ module mud_weight
       partial_valid <= operand_valid;
   end
 
+  /* verilator lint_off WIDTHEXPAND */
+  // The operands extend to the 20-bit products by the signed rules, as intended
   always_ff @(posedge clk) begin
-    partial_i_low <= i_low_next;
-    partial_i_high <= i_high_next;
-    partial_q_low <= q_low_next;
-    partial_q_high <= q_high_next;
+    partial_i_low <= weight_signed * i_low;
+    partial_i_middle <= weight_signed * i_middle;
+    partial_i_high <= weight_signed * i_high;
+    partial_q_low <= weight_signed * q_low;
+    partial_q_middle <= weight_signed * q_middle;
+    partial_q_high <= weight_signed * q_high;
     partial_weight <= operand_weight;
     partial_user <= operand_user;
     partial_sos <= operand_sos;
     partial_slot <= operand_slot;
   end
+  /* verilator lint_on WIDTHEXPAND */
 
   // ROUNDING
-  // rnd(wt * x, 10) always fits 21 bits, so the result is only sign-extended into the 24-bit field.
-  localparam logic signed [31:0] HALF = 32'sd512;
-
+  // rnd(wt * x, 10) always fits 21 bits, so the result is only sign-extended into the 24-bit field. The
+  // rounding half (bit 9) sits in the free low bits of the shifted top third.
   /* verilator lint_off UNUSEDSIGNAL */
   // The low ten bits are rounded off and bit 31 equals bit 30
-  logic signed [31:0] full_i;
-  logic signed [31:0] full_q;
+  logic [31:0] full_i;
+  logic [31:0] full_q;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign full_i = {partial_i_high, 9'd0} + 32'(partial_i_low) + HALF;
-  assign full_q = {partial_q_high, 9'd0} + 32'(partial_q_low) + HALF;
+  assign full_i = 32'(partial_i_low) + {{6{partial_i_middle[19]}}, partial_i_middle, 6'd0} + {partial_i_high, 12'h200};
+  assign full_q = 32'(partial_q_low) + {{6{partial_q_middle[19]}}, partial_q_middle, 6'd0} + {partial_q_high, 12'h200};
 
   always_ff @(posedge clk) begin
     if (!rst_n)
