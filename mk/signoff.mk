@@ -1,6 +1,4 @@
 # CHECKS OF THE FINAL LAYOUT
-# What the sign-off command does not measure: clock tree slew, clock trunk layers, SLVT share, utilization
-# and keep-out, flat timing of the chip and the scan shift through every chain.
 PYTHON ?= python3
 BUILD ?= build
 LAYOUT_CHECKS := $(BUILD)/checks
