@@ -693,6 +693,9 @@ def check_scan_chains(arguments):
     chains = lengths.get(arguments.level, {})
     report.check(len(chains) == (16 if arguments.level == "mud_node" else 20), f"{len(chains)} chains traced")
     report.info(", ".join(f"{chain}: {length}{' inverted' if parity else ''}" for chain, (length, parity) in sorted(chains.items())))
+    Path(arguments.out).unlink(missing_ok=True)
+    if report.failures:
+        return report.close()
     Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
     with open(arguments.out, "w") as out:
         out.write(f"// chain length * 2 + inversion, written by scripts/check_layout.py for {arguments.level}\n")

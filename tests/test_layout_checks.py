@@ -311,3 +311,4 @@ def test_scan_chains_fail_on_a_broken_chain(tmp_path):
     code, output = check("scan-chains", "mud_node", scan_netlist(tmp_path / "node.v", broken=True), "--out", tmp_path / "x.hex")
     assert code == 1, output
     assert "chain 5 reaches TIELOx1_ASAP7_75t_L low/L" in output
+    assert not (tmp_path / "x.hex").exists()
