@@ -130,11 +130,8 @@ def statements(path, wanted):
             if line.startswith("END ") and line.split()[1] == section:
                 section = None
                 continue
-            if ";" not in line:
-                words.extend(line.split())
-                continue
             words.extend(line.split())
-            if words[-1] == ";":
+            if words and words[-1] == ";":
                 yield section, words
                 words = []
     if section is not None:
