@@ -255,6 +255,7 @@ module mud_coef_store
   logic              fetch_armed;
   logic [START_BITS-4:0] fetch_start;
   logic                  read_busy;
+  logic                  read_launch;
 
   assign fetch_start = START_TABLE[START_BITS*fetch_pair + 3 +: START_BITS - 3];
 
@@ -282,7 +283,6 @@ module mud_coef_store
   // the write's conflict check start from registers. Half 0 reads every macro, half 1 all but the
   // group of four that precedes the pair's start. The selects are kept for each macro and for each
   // word of the load port, because the macros stand on three edges of the partition.
-  logic                                read_launch;
   logic [7:0]                          read_row0;
   logic [7:0]                          read_row1;
   logic [7:0]                          read_row2;
@@ -292,6 +292,7 @@ module mud_coef_store
   logic                                read_release;
   logic                                read_bank;
   logic [3:1]                          read_phase;
+  logic                                read_idle;          // registered copy of !read_busy
 
   assign read_busy = read_first || read_second || (|read_phase);
   assign read_launch = fetch_request && fetch_armed && fetch_full && !read_busy;
@@ -302,9 +303,11 @@ module mud_coef_store
       read_first <= 1'b0;
       read_second <= 1'b0;
       read_phase <= '0;
+      read_idle <= 1'b1;
       fetch_grant <= 1'b0;
       fetch_done <= 1'b0;
     end else begin
+      read_idle <= !(read_launch || read_first || read_second || read_phase[1] || read_phase[2]);
       read_first <= read_launch;
       read_second <= read_first;
       read_phase <= {read_phase[2:1], read_second};
@@ -313,8 +316,10 @@ module mud_coef_store
     end
   end
 
+  // The read's selects follow the fetch lookup while no read runs and hold from the launch on, so that
+  // their enable is a register rather than the launch decision.
   always_ff @(posedge clk) begin
-    if (read_launch) begin
+    if (read_idle) begin
       read_row0 <= fetch_row0;
       read_row1 <= fetch_row1;
       read_row2 <= fetch_row2;
