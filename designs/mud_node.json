@@ -49,10 +49,11 @@
       "+test=play +case=node_join +seed=5",
       "+test=play +case=node_basic,node_config +seed=6 +busy=30",
       "+test=play +case=node_workload +seed=7 +busy=60 +gaps",
-      "+test=reset_edge +case=node_short_a,node_short_b,node_basic +seed=8",
-      "+test=reset_mid +case=node_short_b,node_short_a,node_config +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=reset_edge +case=node_short_a,node_short_b,node_basic +seed=8 +stray=1",
+      "+test=reset_mid +case=node_short_b,node_short_a,node_config +seed=9 +stray=2 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=reset_mid +case=node_short_a,node_join +seed=10 +verilator+rand+reset+1",
-      "+test=play +case=node_range_move,node_dr4,node_basic +seed=11 +busy=90"
+      "+test=play +case=node_range_move,node_dr4,node_basic +seed=11 +busy=90",
+      "+test=play +case=node_basic,node_range_move +seed=12 +busy=95 +ready=25"
     ]
   },
   "spec": "doc/interface.rst",
