@@ -93,4 +93,4 @@ clean-flow:
 	rm -rf $(LEVELS:%=$(BUILD)/%)
 
 # PROJECT CHECKS
-include mk/test.mk mk/checks.mk mk/model.mk
+include mk/test.mk mk/checks.mk mk/model.mk mk/signoff.mk
