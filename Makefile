@@ -94,3 +94,4 @@ clean-flow:
 
 # PROJECT CHECKS
 include mk/test.mk mk/checks.mk mk/model.mk mk/signoff.mk
+-include mk/backend.mk
