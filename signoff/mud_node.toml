@@ -34,3 +34,33 @@ reason = "asynchronous reset port, released through the reset synchronizer"
 scheme = "static"
 from = ["node_id"]
 reason = "node position strap, fixed while the chip runs"
+
+# Port budgets of the node, derived in the plan (Chain link budget): 60% outside on the chain hop and the
+# scan chains that cross it, 50% on the streams from the top's slices.
+[[timing.port]]
+name = "chain_*"
+input_pct = [0, 60]
+output_pct = [0, 60]
+
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0, 60]
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0, 60]
+
+[[timing.port]]
+name = "fft_*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "coef_*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10

@@ -25,7 +25,7 @@ model = ["rtl/sim/fakeregfile_128x64.sv"]
 [[macro]]
 name = "mud_node"
 lef = "build/mud_node/mud_node.lef"
-lib = { slow = "build/mud_node/mud_node_ss.lib", typical = "build/mud_node/mud_node_tt.lib", fast = "build/mud_node/mud_node_ff.lib" }
+lib = { slow = "build/mud_node/mud_node_slow.lib", typical = "build/mud_node/mud_node_typical.lib", fast = "build/mud_node/mud_node_fast.lib" }
 gds = "build/mud_node/final.gds"
 
 [[inserted]]
@@ -54,3 +54,42 @@ reason = "Gray pointers of the deskew buffer and of the transmit FIFO, and the d
 scheme = "qualified"
 from = ["u_deskew.flags", "u_serdes_tx.g_storage*"]
 reason = "FIFO words, read only behind their synchronized write pointers"
+
+# Port budgets in the shift mode keep the functional shares of the 10 ns shift clock; the scan and status
+# ports, which the specification gives no share, take half a period.
+[[timing.port]]
+name = "fft*"
+modes = ["shift"]
+input_pct = [0, 45]
+output_pct = [0, 45]
+
+[[timing.port]]
+name = "coef_*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "llr_*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "serdes_*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+against = "pin"
+
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "status_*"
+output_pct = [0, 50]
