@@ -80,7 +80,6 @@ name = "serdes_*"
 modes = ["shift"]
 input_pct = [0, 40]
 output_pct = [0, 40]
-against = "pin"
 
 [[timing.port]]
 name = "scan_in*"
