@@ -213,3 +213,17 @@ Architecture changes in the implementation
      - high, without the change
      - the change
      - covered: node bench ``case=node_join``. Planned: top bench ``test=late_after_loss``
+   * - A-6
+     - end flag on each local estimate, and the join's ``finished`` slot
+     - Found by the protocol model with free timing. Node 0 sends every local estimate of slot s alone,
+       against voids of a lost source. The source then rejoins at the upstream start of slot s and sends
+       marker s and that start, and only then node 0's packet for slot s + 1. The join finds chain data
+       with no local estimate and waits, while the FFT ingress waits at the start of slot s + 1 for the
+       packet behind that data, so the chip stops until a core reset. Slots shorter than the 2,048-cycle
+       loss count reach this case, and so does a lost period that ends near the end of a slot with voids
+       in flight. Dropping such starts at the chain source alone fails on the voids already in the link.
+     - high
+     - the join discards chain data of its finished slot or an earlier one when no local estimate is
+       complete, and sets ``drop``
+     - covered: protocol model ``make model`` (fails with the rule off), node bench
+       ``case=node_finished`` (hangs without the rule). Planned: a sign-off run of that case

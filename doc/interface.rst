@@ -471,8 +471,10 @@ Slot alignment
 --------------
 
 The join looks at one chain unit and at most one complete local estimate (eight beats, with its slot-start
-flag and slot number). It keeps the slot number of the last marker (``chain_slot``), whether one has been
-seen since reset (``known``), and whether the chain is being discarded (``drop``).
+flag, end flag and slot number). The end flag marks the estimate of the last subcarrier of a symbol with
+``fft_tuser[1]`` high. The join keeps the slot number of the last marker (``chain_slot``), whether one has
+been seen since reset (``known``), whether the chain is being discarded (``drop``), and the slot of the
+last local estimate that left with its end flag (``finished``, valid once one has left since reset).
 
 .. list-table::
    :header-rows: 1
@@ -491,7 +493,9 @@ seen since reset (``known``), and whether the chain is being discarded (``drop``
    * - data, with ``known`` clear or ``drop`` set
      - the chain subcarrier is discarded, and a complete local estimate that does not start a slot goes
        out alone with it
-   * - data, no local estimate
+   * - data, no local estimate, chain slot equal to or earlier than ``finished``
+     - the chain subcarrier is discarded and ``drop`` is set
+   * - data, no local estimate, otherwise
      - the join waits
    * - data, chain slot later than local slot
      - the local estimate goes out alone, and the chain subcarrier stays at the head
@@ -506,9 +510,15 @@ seen since reset (``known``), and whether the chain is being discarded (``drop``
 
 A discarded chain subcarrier thus counts as a void for a local estimate that does not start a slot. A
 local estimate that starts a slot goes out only as a sum after the marker of its own slot, alone against
-a later chain slot, or alone against a void. Every output subcarrier whose local estimate starts a slot is preceded by a marker with the
-local slot number, and its beats have kind 1, whether it goes out alone or as a sum. Reset clears
-``known`` and ``drop``.
+a later chain slot, or alone against a void. Every output subcarrier whose local estimate starts a slot
+is preceded by a marker with the local slot number, and its beats have kind 1, whether it goes out alone
+or as a sum. Reset clears ``known``, ``drop`` and ``finished``.
+
+Chain data of a finished slot never waits, because every local estimate of that slot has left and the next
+one, a slot start, can be waiting at the FFT ingress for a configuration packet that sits behind that data
+on the chain. Once a local estimate arrives the same subcarrier would be discarded anyway, so the rule
+changes when the discard happens and not what leaves the node. It relies on the symbol with
+``fft_tuser[1]`` high being the last symbol of its slot, so that the next symbol starts a slot.
 
 Deskew buffer and chain source
 ------------------------------

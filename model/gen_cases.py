@@ -194,6 +194,21 @@ def node_join():
                     lines_from_items(items))
 
 
+def node_finished():
+    """Slot 7 leaves alone against voids. Marker 7 and the start of chain slot 7 then arrive while the FFT
+    stream waits at the slot 8 start, whose configuration packet is behind them: the join must discard
+    that chain data rather than wait for a local subcarrier of slot 7. Slot 8 is added again."""
+    plans = [SlotPlan(7, 80, 80, 1), SlotPlan(8, 80, 80, 1, modulation=[2] * 8)]
+    scenario = Scenario(110, [0, 1], plans)
+    up = [scenario.partial_sums([0], j) for j in range(2)]
+    items = gated_units(slot_configs(scenario, 0, 0), 0, 0)
+    items += [(marker_unit(7), 4, end_of_slot(plans, 0))] + [(u, 0, 0) for u in up[0][:3]]
+    items += gated_units(slot_configs(scenario, 1, 0), 0, 0)
+    items += [(marker_unit(8), 0, 0)] + [(u, 0, 0) for u in up[1]]
+    return NodeCase('node_finished', 1, plans, scenario.fft_lines(1), node_coef_lines(scenario, 1),
+                    lines_from_items(items))
+
+
 def node_workload():
     """Three slots (numbers wrap from 15 to 0) of two 72-subcarrier symbols at a mid-chain node. The last
     three chain subcarriers are held without voids until everything ahead has left, for the hop figure."""
@@ -424,8 +439,8 @@ def main():
     parser.add_argument('--only', default=None, help='generate only the cases whose names contain this text')
     args = parser.parse_args()
 
-    node_cases = [node_basic, node_dr4, node_range_grow, node_range_move, node_config, node_join, node_workload,
-                  node_short_a, node_short_b]
+    node_cases = [node_basic, node_dr4, node_range_grow, node_range_move, node_config, node_join, node_finished,
+                  node_workload, node_short_a, node_short_b]
     top_builders = [top_pair, top_dr5, top_short, top_alone, top_workload, top_upstream, top_workload_pair]
 
     if args.only is None and os.path.isdir(args.out):

@@ -294,11 +294,12 @@ def symbol_pair(first, last, k):
 
 
 class LocalUnit:
-    def __init__(self, estimates, sos, slot, index):
+    def __init__(self, estimates, sos, slot, index, end=False):
         self.estimates = estimates
         self.sos = sos
         self.slot = slot
         self.index = index
+        self.end = end             # last subcarrier of the slot's last data symbol
 
 
 class Ingress:
@@ -358,7 +359,8 @@ class Ingress:
         self.beat += 1
         if self.beat == 4:
             sos = bool(self.tuser & 1) and self.k == 0
-            self.waiting.append((fft_antennas(self.words), self.entry, sos, config_slot(self.config.active)))
+            end = bool(self.tuser & 2) and bool(tlast)
+            self.waiting.append((fft_antennas(self.words), self.entry, sos, end, config_slot(self.config.active)))
             self.words = []
             self.beat = 0
             self.k += 1
@@ -368,11 +370,11 @@ class Ingress:
             self.in_symbol = False
 
     def compute(self):
-        y, entry, sos, slot = self.waiting.pop(0)
+        y, entry, sos, end, slot = self.waiting.pop(0)
         key = (id(entry), tuple(y))
         if key not in ESTIMATES:
             ESTIMATES[key] = local_estimate(entry, y)
-        unit = LocalUnit(ESTIMATES[key], sos, slot, self.produced)
+        unit = LocalUnit(ESTIMATES[key], sos, slot, self.produced, end)
         self.produced += 1
         return unit
 
@@ -402,12 +404,15 @@ class ChainJoin:
         self.chain_known = False
         self.chain_drop = False
         self.chain_slot = 0
+        self.finished = None       # slot of the last local subcarrier that left with the end flag
         self.events = {}
 
     def count(self, event):
         self.events[event] = self.events.get(event, 0) + 1
 
     def output_local(self, local, chain):
+        if local.end:
+            self.finished = local.slot
         units = []
         if local.sos:
             units.append(ChainUnit('config', [marker_word(local.slot)]))
@@ -460,7 +465,12 @@ class ChainJoin:
             self.count('alone against discard')
             return True, self.output_local(local, None)
         if local is None:
-            return False, []
+            if not self.finished_chain():
+                return False, []
+            chain_queue.pop(0)
+            self.chain_drop = True
+            self.count('chain of a finished slot, dropped')
+            return True, []
         if slot_later(self.chain_slot, local.slot):
             local_queue.pop(0)
             self.count('alone, chain held')
@@ -484,10 +494,14 @@ class ChainJoin:
         self.count('added')
         return True, self.output_local(local, head)
 
+    def finished_chain(self):
+        """The chain slot is one whose local subcarriers have all left, so chain data of it can never be added."""
+        return self.finished is not None and not slot_later(self.chain_slot, self.finished)
+
     def can_step(self, chain_queue, local_queue):
         if not chain_queue:
             return False
         head = chain_queue[0]
         if head.kind != 'data' or not self.chain_known or self.chain_drop:
             return True
-        return bool(local_queue)
+        return bool(local_queue) or self.finished_chain()

@@ -24,6 +24,7 @@ module mud_chain_join
   input  logic [63:0] est_data,
   input  logic [2:0]  est_user,
   input  logic        est_sos,
+  input  logic        est_end,
   input  logic [3:0]  est_slot,
   output logic        est_release,
 
@@ -155,7 +156,7 @@ module mud_chain_join
   logic [63:0]           local_data;
   logic                  local_pop;
   logic                  local_refill;
-  logic [4:0]            unit_tags [LOCAL_DEPTH];   // {sos, slot}, oldest unit first
+  logic [5:0]            unit_tags [LOCAL_DEPTH];   // {end, sos, slot}, oldest unit first
   logic [COUNT_BITS-1:0] local_units;
   logic [COUNT_BITS-1:0] local_units_next;
   logic [COUNT_BITS-1:0] tag_write;
@@ -163,6 +164,7 @@ module mud_chain_join
   logic                  unit_complete;
   logic                  unit_start;
   logic                  tag_sos;
+  logic                  tag_end;
   logic [3:0]            tag_slot;
 
   assign local_refill = !head_valid[head_fill] && memory_fill[0];
@@ -181,6 +183,7 @@ module mud_chain_join
   end
 
   assign unit_complete = est_valid && est_user == 3'(USERS - 1);
+  assign tag_end = unit_tags[0][5];
   assign tag_sos = unit_tags[0][4];
   assign tag_slot = unit_tags[0][3:0];
   assign tag_write = local_units - COUNT_BITS'(unit_start);
@@ -192,7 +195,7 @@ module mud_chain_join
     end
     for (int u = 0; u < LOCAL_DEPTH; u++) begin
       if (unit_complete && tag_write == COUNT_BITS'(u)) begin
-        unit_tags[u] <= {est_sos, est_slot};
+        unit_tags[u] <= {est_end, est_sos, est_slot};
       end else if (unit_start && u < LOCAL_DEPTH - 1) begin
         unit_tags[u] <= unit_tags[(u + 1) % LOCAL_DEPTH];
       end
@@ -273,6 +276,10 @@ module mud_chain_join
   logic [3:0]  chain_slot_next;
   logic        chain_later;      // registered: the chain slot is later than the head unit's slot
   logic        slot_equal;       // registered: the two slots are equal
+  logic        finished_valid;
+  logic [3:0]  finished_slot;    // slot of the last unit that left with its end flag
+  logic        chain_finished;   // registered: the chain slot is the finished slot or earlier
+  logic        finished_discard;
   logic        slot_match;
   logic        chain_usable;
   logic        start_add;
@@ -321,13 +328,32 @@ module mud_chain_join
       {chain_later, slot_equal} <= slot_relation(chain_slot_next, unit_tags[0][3:0]);
     end
   end
+
+  // The finished slot changes only when a unit starts, at least eight cycles before the next decision,
+  // so its compare may lag it by a cycle.
+  logic [3:0] finished_difference;
+
+  assign finished_difference = chain_slot_next - finished_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chain_finished <= 1'b0;
+    end else begin
+      chain_finished <= finished_valid && (finished_difference == 4'd0 || finished_difference[3]);
+    end
+  end
+
   assign chain_usable = chain_unit && chain_known && !chain_drop && local_ready;
 
   // A discarded chain subcarrier counts as a void: a complete local unit leaves alone beside it, while
   // the rest of the chain subcarrier is dropped. A local unit that starts a slot never leaves against a
   // discard, so that it meets the upstream slot start behind the next marker and the chain realigns.
+  // Chain data of a finished slot is discarded without waiting, because its local units have all left
+  // and the next one may wait for a configuration packet behind it.
+  assign finished_discard = !units_ready && chain_finished;
   assign start_add = idle && chain_usable && slot_match;
-  assign discard_unit = idle && chain_unit && !(chain_known && !chain_drop && (!local_ready || chain_later || slot_match));
+  assign discard_unit = idle && chain_unit
+                     && !(chain_known && !chain_drop && (local_ready ? (chain_later || slot_match) : !finished_discard));
   assign start_alone = idle && local_ready && (chain_void || (chain_usable && chain_later) || (discard_unit && !tag_sos));
   assign forward_config = idle && chain_head && in_forward;
   assign unit_start = start_add || start_alone;
@@ -365,6 +391,8 @@ module mud_chain_join
       chain_known <= 1'b0;
       chain_drop <= 1'b0;
       chain_slot <= '0;
+      finished_valid <= 1'b0;
+      finished_slot <= '0;
       est_release <= 1'b0;
     end else begin
       est_release <= unit_end;
@@ -373,8 +401,13 @@ module mud_chain_join
         chain_known <= 1'b1;
         chain_drop <= 1'b0;
         chain_slot <= in_data[58:55];
-      end else if (discard_unit && chain_known && local_ready) begin
+      end else if (discard_unit && chain_known) begin
         chain_drop <= 1'b1;
+      end
+
+      if (unit_start && tag_end) begin
+        finished_valid <= 1'b1;
+        finished_slot <= tag_slot;
       end
 
       if (discard_unit) begin

@@ -40,6 +40,7 @@ module mud_fft_ingress
   output logic [255:0] y_vector,
   output logic         y_bank,
   output logic         y_sos,
+  output logic         y_end,
   output logic [3:0]   y_slot,
   input  logic [1:0]   bank_busy
 );
@@ -152,6 +153,7 @@ module mud_fft_ingress
   logic [1:0]        buffer_full;
   logic [1:0]        buffer_bank;
   logic [1:0]        buffer_sos;
+  logic [1:0]        buffer_end;        // last subcarrier of the slot's last data symbol
   logic [1:0][3:0]   buffer_slot;
   logic              fill_pointer;
   logic              read_pointer;
@@ -428,6 +430,7 @@ module mud_fft_ingress
       buffer_full <= '0;
       buffer_bank <= '0;
       buffer_sos <= '0;
+      buffer_end <= '0;
       buffer_slot <= '0;
       fill_pointer <= 1'b0;
       read_pointer <= 1'b0;
@@ -443,6 +446,7 @@ module mud_fft_ingress
       end
       if (subcarrier_end) begin
         buffer_full[fill_pointer] <= 1'b1;
+        buffer_end[fill_pointer] <= symbol_last_data && head_last;
         fill_pointer <= !fill_pointer;
         filling <= 1'b0;
       end
@@ -486,6 +490,7 @@ module mud_fft_ingress
   assign y_vector = buffer_data[read_pointer];
   assign y_bank = buffer_bank[read_pointer];
   assign y_sos = buffer_sos[read_pointer];
+  assign y_end = buffer_end[read_pointer];
   assign y_slot = buffer_slot[read_pointer];
 
 endmodule

@@ -168,6 +168,7 @@ module mud_node
   logic [255:0] y_vector;
   logic         y_bank;
   logic         y_sos;
+  logic         y_end;
   logic [3:0]   y_slot;
   logic [1:0]   bank_busy;
 
@@ -202,6 +203,7 @@ module mud_node
     .y_vector     (y_vector),
     .y_bank       (y_bank),
     .y_sos        (y_sos),
+    .y_end        (y_end),
     .y_slot       (y_slot),
     .bank_busy    (bank_busy)
   );
@@ -261,6 +263,7 @@ module mud_node
   logic              inverse_valid;
   logic              inverse_bank;
   logic              inverse_sos;
+  logic              inverse_end;
   logic [3:0]        inverse_slot;
 
   mud_sequencer u_sequencer (
@@ -272,6 +275,7 @@ module mud_node
     .y_vector           (y_vector),
     .y_bank             (y_bank),
     .y_sos              (y_sos),
+    .y_end              (y_end),
     .y_slot             (y_slot),
     .bank_busy          (bank_busy),
     .est_release        (est_release),
@@ -287,6 +291,7 @@ module mud_node
     .inverse_valid      (inverse_valid),
     .inverse_bank       (inverse_bank),
     .inverse_sos        (inverse_sos),
+    .inverse_end        (inverse_end),
     .inverse_slot       (inverse_slot)
   );
 
@@ -334,6 +339,7 @@ module mud_node
   logic [63:0] est_data;
   logic [2:0]  est_user;
   logic        est_sos;
+  logic        est_end;
   logic [3:0]  est_slot;
 
   mud_weight u_weight (
@@ -346,6 +352,7 @@ module mud_node
     .inverse_valid      (inverse_valid),
     .inverse_bank       (inverse_bank),
     .inverse_sos        (inverse_sos),
+    .inverse_end        (inverse_end),
     .inverse_slot       (inverse_slot),
     .weight_release     (weight_release),
     .weight_release_bank(weight_release_bank),
@@ -353,6 +360,7 @@ module mud_node
     .est_data           (est_data),
     .est_user           (est_user),
     .est_sos            (est_sos),
+    .est_end            (est_end),
     .est_slot           (est_slot)
   );
 
@@ -374,6 +382,7 @@ module mud_node
     .est_data       (est_data),
     .est_user       (est_user),
     .est_sos        (est_sos),
+    .est_end        (est_end),
     .est_slot       (est_slot),
     .est_release    (est_release),
     .cfg_valid      (cfg_valid),

@@ -12,6 +12,7 @@ module mud_sequencer
   input  logic [255:0]        y_vector,
   input  logic                y_bank,
   input  logic                y_sos,
+  input  logic                y_end,
   input  logic [3:0]          y_slot,
   output logic [1:0]          bank_busy,
 
@@ -33,6 +34,7 @@ module mud_sequencer
   output logic                inverse_valid,
   output logic                inverse_bank,
   output logic                inverse_sos,
+  output logic                inverse_end,
   output logic [3:0]          inverse_slot
 );
 
@@ -44,14 +46,17 @@ module mud_sequencer
   logic       current_valid;
   logic       current_bank;
   logic       current_sos;
+  logic       current_end;
   logic [3:0] current_slot;
   logic       previous_valid;
   logic       previous_bank;
   logic       previous_sos;
+  logic       previous_end;
   logic [3:0] previous_slot;
   logic       oldest_valid;
   logic       oldest_bank;
   logic       oldest_sos;
+  logic       oldest_end;
   logic [3:0] oldest_slot;
 
   logic [CREDIT_BITS-1:0] credits;
@@ -129,12 +134,15 @@ module mud_sequencer
     if (window_start) begin
       current_bank <= y_bank;
       current_sos <= y_sos;
+      current_end <= y_end;
       current_slot <= y_slot;
       previous_bank <= current_bank;
       previous_sos <= current_sos;
+      previous_end <= current_end;
       previous_slot <= current_slot;
       oldest_bank <= previous_bank;
       oldest_sos <= previous_sos;
+      oldest_end <= previous_end;
       oldest_slot <= previous_slot;
     end
   end
@@ -152,6 +160,7 @@ module mud_sequencer
     if (window_last) begin
       inverse_bank <= oldest_bank;
       inverse_sos <= oldest_sos;
+      inverse_end <= oldest_end;
       inverse_slot <= oldest_slot;
     end
   end

@@ -15,6 +15,7 @@ module mud_weight
   input  logic                  inverse_valid,
   input  logic                  inverse_bank,
   input  logic                  inverse_sos,
+  input  logic                  inverse_end,
   input  logic [3:0]            inverse_slot,
 
   output logic                  weight_release,
@@ -24,6 +25,7 @@ module mud_weight
   output logic [63:0]           est_data,
   output logic [2:0]            est_user,
   output logic                  est_sos,
+  output logic                  est_end,
   output logic [3:0]            est_slot
 );
 
@@ -34,11 +36,13 @@ module mud_weight
   logic [2:0] user;
   logic       record_bank;
   logic       record_sos;
+  logic       record_end;
   logic [3:0] record_slot;
   logic       issue;
   logic [2:0] issue_user;
   logic       issue_bank;
   logic       issue_sos;
+  logic       issue_end;
   logic [3:0] issue_slot;
 
   assign start = x_ready & inverse_valid;
@@ -46,6 +50,7 @@ module mud_weight
   assign issue_user = start ? 3'd0 : user;
   assign issue_bank = start ? inverse_bank : record_bank;
   assign issue_sos = start ? inverse_sos : record_sos;
+  assign issue_end = start ? inverse_end : record_end;
   assign issue_slot = start ? inverse_slot : record_slot;
 
   always_ff @(posedge clk) begin
@@ -65,6 +70,7 @@ module mud_weight
     if (start) begin
       record_bank <= inverse_bank;
       record_sos <= inverse_sos;
+      record_end <= inverse_end;
       record_slot <= inverse_slot;
     end
   end
@@ -96,6 +102,7 @@ module mud_weight
   logic signed [17:0] operand_q;
   logic [2:0]         operand_user;
   logic               operand_sos;
+  logic               operand_end;
   logic [3:0]         operand_slot;
 
   always_ff @(posedge clk) begin
@@ -111,6 +118,7 @@ module mud_weight
     operand_q <= x_selected[35:18];
     operand_user <= issue_user;
     operand_sos <= issue_sos;
+    operand_end <= issue_end;
     operand_slot <= issue_slot;
   end
 
@@ -143,6 +151,7 @@ module mud_weight
   logic [12:0]        partial_weight;
   logic [2:0]         partial_user;
   logic               partial_sos;
+  logic               partial_end;
   logic [3:0]         partial_slot;
 
   always_ff @(posedge clk) begin
@@ -164,6 +173,7 @@ module mud_weight
     partial_weight <= operand_weight;
     partial_user <= operand_user;
     partial_sos <= operand_sos;
+    partial_end <= operand_end;
     partial_slot <= operand_slot;
   end
   /* verilator lint_on WIDTHEXPAND */
@@ -191,6 +201,7 @@ module mud_weight
     est_data <= {{3{full_i[30]}}, full_i[30:10], {3{full_q[30]}}, full_q[30:10], 3'd0, partial_weight};
     est_user <= partial_user;
     est_sos <= partial_sos;
+    est_end <= partial_end;
     est_slot <= partial_slot;
   end
 

@@ -32,8 +32,10 @@
 -- * from every state all subcarriers can still leave (this is the deadlock check, because a lost
 --   source sends voids for ever and no state is ever stuck).
 --
--- SKIP_FINISHED_SLOT and DISCARD_FINISHED_SLOT are candidate fixes for the hang that the free-timing
--- run finds. The chip as specified has both false.
+-- DISCARD_FINISHED_SLOT is the join's rule for chain data of a slot whose local estimates have all
+-- left, as specified. With it false the free-timing run finds the join waiting for good on such data
+-- while node 0's next slot start waits for the packet behind it. SKIP_FINISHED_SLOT, a fix at the
+-- chain source alone, is not enough: voids already in the link can finish the slot after the rejoin.
 
 const
   SLOTS: 3;
@@ -47,7 +49,7 @@ const
   CONFIG_EARLY: false;
   UPSTREAM_BOUND: false;
   SKIP_FINISHED_SLOT: false;     -- lost source drops the start of a slot that fft0 has finished
-  DISCARD_FINISHED_SLOT: false;  -- join discards chain data of a slot whose local part has all left
+  DISCARD_FINISHED_SLOT: true;   -- join discards chain data of a slot whose local part has all left
 
 type
   SlotIndex: 0..SLOTS-1;
@@ -97,6 +99,8 @@ type
     chain_drop: boolean;
     chain_slot: SlotIndex;
     after_marker: boolean;       -- the last chain message consumed was a marker
+    finished_known: boolean;
+    finished_slot: SlotIndex;    -- slot of the last estimate sent that ends its slot
   end;
 
 var
@@ -263,6 +267,11 @@ begin
 
   if added then
     assert chain.slot = e.slot & chain.sub = e.sub "sum of parts from different subcarriers";
+  end;
+
+  if e.sub = SUBCARRIERS-1 then
+    node[n].finished_known := true;
+    node[n].finished_slot := e.slot;
   end;
 
   if n = 0 then
@@ -575,12 +584,12 @@ ruleset n: NodeIndex do
     consume_chain(n);
   end;
 
-  -- Proposed rule: with no local estimate waiting, chain data of a slot whose local estimates have all
-  -- left can never be added, so the join discards it (the ingress would mark the last estimate of a slot).
+  -- With no local estimate waiting, chain data of the slot of the last estimate sent with its end flag,
+  -- or of an earlier slot, can never be added, so the join discards it and sets drop.
   rule "join discards data of a slot the node has finished"
     DISCARD_FINISHED_SLOT & link[n].count > 0 & link[n].entry[0].kind = DATA
     & node[n].chain_known & !node[n].chain_drop & node[n].local_count = 0
-    & node[n].fft_slot > link[n].entry[0].slot
+    & node[n].finished_known & !later(node[n].chain_slot, node[n].finished_slot)
   ==>
   begin
     check_marker(n, link[n].entry[0]);
@@ -641,6 +650,7 @@ ruleset role: boolean do
       node[n].chain_known := false;
       node[n].chain_drop := false;
       node[n].after_marker := false;
+      node[n].finished_known := false;
     end;
 
     lost := !role;
