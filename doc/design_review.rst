@@ -227,3 +227,16 @@ Architecture changes in the implementation
        complete, and sets ``drop``
      - covered: protocol model ``make model`` (fails with the rule off), node bench
        ``case=node_finished`` (hangs without the rule). Planned: a sign-off run of that case
+   * - A-7
+     - time window for a slot's configuration words on the top coefficient stream
+     - Found by the protocol model. After reset every pair is EMPTY, so the words of slot 1 can follow
+       slot 0's coefficients at once. If ``fft1`` has not yet taken the first beat of slot 0, node 1's
+       pending configuration still holds slot 0, and its slot 1 packet is dropped and flagged. Node 1 then
+       starts slot 0 and waits at the start of slot 1 for a packet that never comes, and the chain stops
+       behind it.
+     - medium
+     - the words of slot s + 1 are sent only after every node has started slot s, which the engine's
+       timing (from the start of slot s's last data symbol) meets
+     - covered: protocol model, which assumes the rule (its variant with the words as early as the hold
+       allows fails on the dropped packet). Planned: top bench run with slot 1's words sent while
+       ``fft1`` is held before slot 0

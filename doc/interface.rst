@@ -302,6 +302,14 @@ this order:
 The stream is held while the addressed node or the chain source is not ready, so one blocked node holds
 all four.
 
+The configuration words of slot s + 1 may be sent only once every node of the chip has started slot s,
+that is, has taken the first beat of slot s and made its configuration active. The engine sends them from
+the start of slot s's last data symbol, which meets this rule. The coefficient hold does not enforce it,
+because the words of slot s + 1 are accepted as soon as slot s's coefficients are in. A packet that
+reaches a node earlier finds that node's pending configuration still full and is dropped with bit [0]
+set (Configuration packets). The node then starts slot s, finds no pending configuration at the start of
+slot s + 1, and its FFT ingress waits there until a packet for it arrives.
+
 Chain beats
 -----------
 
