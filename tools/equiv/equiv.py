@@ -114,7 +114,8 @@ def main(args):
         shutil.copytree(Path(args.stages).resolve(), inputs / "stages")
 
     # REFERENCE
-    libs = libraries(design["macros"])
+    # A hardened block of the project is a macro of the level above, but not one of the kit's
+    libs = libraries([macro for macro in design["macros"] if not (REPO / "designs" / f"{macro}.json").exists()])
     command = ["gatesyn", "ref", "--top", level, "-o", str(inputs / "reference.v"),
                "--findings", str(inputs / "reference.findings"), "--remove-port", SCAN_OUTPUT,
                "--threads", str(args.threads)]
