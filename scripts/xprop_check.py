@@ -26,7 +26,9 @@ def file_list(level, source_root, netlists, cells):
     else:
         files = [source_root / name for name in design["files"]]
         files += sorted((REPO / "tb" / "cells").glob("*.sv"))
-    files += [REPO / "rtl" / "sim" / f"{macro}.sv" for macro in design["macros"]]
+    # Kit memories take their own models; a hardened block of the project is simulated as its RTL
+    files += [REPO / "rtl" / "sim" / f"{macro}.sv" for macro in design["macros"]
+              if not (REPO / "designs" / f"{macro}.json").exists()]
     files.append(REPO / "tb" / f"xcheck_{level}.sv")
     return files
 

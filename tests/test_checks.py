@@ -80,8 +80,8 @@ def test_four_state_check_fails_without_a_reset(tmp_path):
     # The join's output valid register loses its reset, so chain_out_valid stays unknown.
     shutil.copytree(REPO / "rtl", tmp_path / "rtl")
     join = tmp_path / "rtl" / "mud_chain_join.sv"
-    text, count = re.subn(r"^\s*out_valid\s*<=\s*'0\s*;\s*\n", "", join.read_text(), count=1, flags=re.M)
-    assert count == 1, "no reset of out_valid in the chain join"
+    text, count = re.subn(r"^\s*out_head_valid\s*<=\s*1'b0\s*;\s*\n", "", join.read_text(), count=1, flags=re.M)
+    assert count == 1, "no reset of out_head_valid in the chain join"
     join.write_text(text)
 
     code, output = run([sys.executable, str(XCHECK), "mud_node", "--out", str(tmp_path / "bad"),
