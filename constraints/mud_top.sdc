@@ -149,8 +149,9 @@ foreach {launch capture} {link_rx_clk core_clk core_clk link_rx_clk core_clk lin
 }
 
 # SCAN PATHS
-# The scan flops exist once the flow has swapped them in; synthesis sees none.
-set shift_pins [get_pins -quiet */SI]
+# The scan flops exist once the flow has swapped them in; synthesis sees none. A node's scan inputs end
+# on its own first scan flops.
+set shift_pins [concat [get_pins -quiet */SI] [get_pins -quiet u_node*/scan_in*]]
 if {$SIGNOFF_MODE eq "func"} {
   # In mission mode the scan outputs carry the last flop of each chain, which nothing outside reads
   set_false_path -to [get_ports scan_out*]
