@@ -19,21 +19,6 @@ module mud_accumulate
   localparam int SUMS = 16;
   localparam int ACC_BITS = 38;
 
-  // Cycle and lane of term t of sum s
-  function automatic int op_cycle(input int s, input int t);
-    op_cycle = (16 * t + s) / LANES;
-  endfunction
-
-  function automatic int op_lane(input int s, input int t);
-    op_lane = (16 * t + s) % LANES;
-  endfunction
-
-  // Schedule bits of the eight terms of sum s
-  function automatic logic [7:0] schedule_terms(input logic [WINDOW-1:0] cycle, input int s);
-    for (int t = 0; t < 8; t++)
-      schedule_terms[t] = cycle[op_cycle(s, t)];
-  endfunction
-
   logic [SUMS-1:0] finish;           // sum complete in its accumulator
   logic            finish_parity;
 
@@ -43,24 +28,36 @@ module mud_accumulate
     localparam logic [ACC_BITS-1:0] BIAS = ACC_BITS'(1) << (SHIFT - 1);
 
     // LANE SELECT
-    // The select of term t is registered from the schedule one cycle ahead of the products.
-    logic [7:0]  term_select;
-    logic [69:0] product;
-    logic        enable;
-    logic        first;
-    logic        last;
+    // The select of term t is registered from the schedule one cycle ahead of the products. Op
+    // 16 t + s runs in cycle (16 t + s) div LANES on lane (16 t + s) mod LANES. The cycle and lane are
+    // elaboration constants rather than function calls, because the simulator's line coverage build
+    // evaluated such calls wrongly.
+    logic [7:0]       term_next;
+    logic [7:0][69:0] term_product;
+    logic [7:0]       term_select;
+    logic [69:0]      product;
+    logic             enable;
+    logic             first;
+    logic             last;
+
+    for (genvar t = 0; t < 8; t++) begin : g_term
+      localparam int OP = 16 * t + s;
+
+      assign term_next[t] = product_cycle[OP / LANES];
+      assign term_product[t] = products[70*(OP % LANES) +: 70];
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n)
         term_select <= '0;
       else
-        term_select <= schedule_terms(product_cycle, s);
+        term_select <= term_next;
     end
 
     always_comb begin
       product = '0;
       for (int t = 0; t < 8; t++)
-        product = product | ({70{term_select[t]}} & products[70*op_lane(s, t) +: 70]);
+        product = product | ({70{term_select[t]}} & term_product[t]);
     end
 
     assign enable = |term_select;
