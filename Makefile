@@ -84,7 +84,7 @@ $(foreach level,$(LEVELS),$(eval $(level)-picture: $(BUILD)/$(level)/placed.png)
 # CHECKS
 check-floorplan: $(LEVELS:%=$(BUILD)/%/placed.odb)
 	python3 scripts/check_floorplan.py mud_node $(BUILD)/mud_node/placed.def
-	python3 scripts/check_floorplan.py mud_top $(BUILD)/mud_top/placed.def
+	python3 scripts/check_floorplan.py mud_top $(BUILD)/mud_top/placed.def --lef $(BUILD)/mud_node/mud_node.lef
 
 versions:
 	@$(TOOL_VERSIONS)
