@@ -17,5 +17,6 @@ read_def [file join $::env(FLOW_BUILD) $stage.def]
 
 # Cells and macros only: supply and signal wires would cover the placement. Cells are drawn only where
 # a row is at least two pixels high.
-save_image -resolution 0.13 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Nets/Signal false} [file join $::env(FLOW_BUILD) $stage.png]
+set resolution [expr {[info exists ::env(FLOW_IMAGE_RESOLUTION)] ? $::env(FLOW_IMAGE_RESOLUTION) : 0.13}]
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} [expr {[info exists ::env(FLOW_IMAGE)] ? $::env(FLOW_IMAGE) : [file join $::env(FLOW_BUILD) $stage.png]}]

@@ -1,0 +1,66 @@
+====
+Runs
+====
+
+One row for each run that decided something. Timing is at SS with the long-life grade (cells 1.113 late,
+SRAMs 1.166, nets 1.05) and 21.7 ps of setup uncertainty against 723.38 ps. Placed figures use ideal
+clocks and placement parasitics. Hold is at FF. A dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - RTL commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - router DRC
+     - cell area (um2)
+     - record
+   * - 1
+     - mud_node
+     - 0dccf46
+     - placement, 242 x 279 um
+     - -263
+     - -126,664
+     - -
+     - -
+     - -
+     - -
+     - :doc:`001_node_first_placement`
+   * - 2
+     - mud_node
+     - 0dccf46 with store and join fixes
+     - placement
+     - -4.1
+     - -24.9
+     - -9.6
+     - -
+     - -
+     - -
+     - :doc:`001_node_first_placement`
+   * - 3
+     - mud_node
+     - 4254740
+     - placement, 245.8 x 283.0 um
+     - +19.0
+     - 0
+     - +21.5
+     - -
+     - -
+     - 40,559 (58.3%)
+     - :doc:`002_placed_levels`
+   * - 4
+     - mud_top
+     - 4254740
+     - placement, 1143.5 x 380.2 um
+     - -1086.0
+     - -107,823
+     - -6.9
+     - -
+     - -
+     - -
+     - :doc:`002_placed_levels`
