@@ -72,17 +72,20 @@ First review
      - high
      - One grade script sets each derate once per corner role. The budget is 605 ps in a node and 585 ps
        across a boundary.
-     - planned: first placed timing run at SS and FF, sign-off timing in both modes
+     - covered at placement: runs record 002 quotes the derates in force at SS and FF; sign-off timing in
+       both modes is planned
    * - DR-8
      - Sized from cells and macros alone, the node came out above 62% once taps and end caps were counted.
      - medium
      - Utilization counts taps and end caps at the final layout, and the outline is sized with them.
-     - planned: floorplan check on the placed and final node
+     - covered at placement: floorplan check on the placed node (58.31%, runs record 002); final layout
+       planned
    * - DR-9
      - A 3:1 top left an empty 56 um band above the nodes, wider than the 12 um channel limit.
      - medium
      - Nodes sit 12 um below the north edge and the spare height goes to the south strip.
-     - planned: floorplan check on the placed and final top
+     - covered at placement: floorplan check on the placed top (every gap 12.00 um, runs record 002);
+       final layout planned
 
 Second review
 =============
@@ -119,7 +122,7 @@ Second review
      - high
      - Slot numbers in markers and SerDes header words. The join adds only equal slots and discards a late
        start with the rest of its slot.
-     - planned: top bench ``test=overflow``
+     - covered: top bench ``test=overflow``, ``test=late_after_loss``
    * - R2-4
      - The estimate was weighted by w and the weight sum by ``w >> 3``. For w = 15 the ratio is 15/8
        instead of 1, and with every weight below 8 the weight sum is zero while the estimates are not.
@@ -134,7 +137,7 @@ Second review
      - The chain source waits in the normal state and declares the upstream lost only when its buffer has
        stayed empty for 2,048 cycles while local data arrives (A-4). It sends voids in the normal state only in front of an upstream slot
        start that waits for its configuration, where no local subcarrier has an upstream partner left.
-     - planned: top bench ``test=upstream``
+     - covered: top bench ``test=upstream``
    * - R2-6
      - The order of the four nodes on the shared coefficient stream was free. Node by node, node 0's words
        follow its own sweep (36,036 cycles at W = 11), and the 18,087 words of nodes 1 to 3 come after, so
@@ -165,7 +168,7 @@ Architecture changes in the implementation
        of eight or more every chain slot reads as earlier and a local slot start waits for good (A-5).
      - none
      - equal numbering on both chips' coefficient streams
-     - planned: top bench ``test=overflow``
+     - covered: top bench ``test=overflow``, ``test=late_after_loss``
    * - A-2
      - header word on the node coefficient stream
      - A chip reset in the middle of a slot's coefficient words, with the source not reset. Each node
@@ -196,7 +199,7 @@ Architecture changes in the implementation
        between slots starts no count.
      - high
      - the count as described, in place of the timeout at the slot start
-     - planned: top bench ``test=upstream``
+     - covered: top bench ``test=upstream``
    * - A-5
      - a discarded chain subcarrier lets a waiting local estimate out alone, unless that estimate starts a
        slot

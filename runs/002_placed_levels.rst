@@ -2,6 +2,13 @@
 Both levels placed
 =======================
 
+Derates in force
+================
+
+Both placements were timed with the grade script's factors, set once for each corner role (early, late):
+at SS cells 0.95 and 1.113, nets 0.95 and 1.05, the SRAM macros 0.90 and 1.166; at FF cells and nets
+0.95 and 1.05, the SRAM macros 0.90 and 1.10. Hold is reported at FF.
+
 Node
 ====
 
