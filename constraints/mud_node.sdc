@@ -100,8 +100,8 @@ if {$SIGNOFF_MODE eq "func"} {
   set_false_path -to [get_ports scan_out*]
   if {[llength $shift_pins] && $test_controls eq "held"} {
     # In mission mode the scan enable holds every scan flop on its data input; the shift mode times these.
-    # Proof: the equivalence check holds scan_en at 0 and proves the netlist equal to the RTL, which has
-    # no scan path, so no SI pin reaches a register in this mode.
+    # Proof: the equivalence check of a stitched netlist holds scan_en at 0 and proves every register's
+    # next state equal to the RTL's, which has no scan path, so no SI pin reaches a register here.
     set_false_path -to $shift_pins
   } elseif {[llength $shift_pins]} {
     # The flow repairs the shift paths' hold here and leaves their setup to the shift mode's 10 ns
