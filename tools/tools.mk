@@ -9,3 +9,6 @@ TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --
 # laypnr's own clock tree option: the slew that the tree aims at on register clock pins at SS, 7 ps under
 # the 35 ps clock limit, which routing and extraction then use up.
 export PNR_CTS_OPTIONS := -max_slew 28
+
+# laypnr commands that the back-end stages use where the tool has them
+export PNR_HOOKS := tools/pnr_hooks.tcl
