@@ -1,0 +1,138 @@
+# BOTH CORNERS
+# The slow and fast roles share one session, each in a mode of its own, so that each reads the grade's
+# derates for its role. The slow scene comes first: the clock tree and commands that name no scene use it.
+set scene_roles {slow fast}
+
+# Liberty of both roles; the SRAMs' single view serves both.
+proc scene_read_libs {} {
+  set ::scene_libs [dict create]
+  foreach role $::scene_roles {
+    foreach lib [platform_libs $role] {
+      read_liberty $lib
+      dict lappend ::scene_libs $role $lib
+    }
+    dict for {master views} $::block_hardened {
+      read_liberty [dict get $views $role]
+      dict lappend ::scene_libs $role [dict get $views $role]
+    }
+  }
+  foreach master $::block_srams {
+    read_liberty [platform_macro_lib $master]
+    foreach role $::scene_roles {
+      dict lappend ::scene_libs $role [platform_macro_lib $master]
+    }
+  }
+}
+
+# The functional mode as the flow reads it, scan enable free, once for each role. Reading it again after
+# the clock tree moves the port budgets to the mean register arrival.
+proc scene_read_constraints {} {
+  if {![info exists ::test_controls]} {
+    set ::test_controls free_scan_enable
+  }
+  foreach role $::scene_roles {
+    set ::SIGNOFF_ROLE $role
+    set ::SIGNOFF_MODE func
+    read_sdc -mode $role [file join constraints $::flow_block.sdc]
+  }
+  if {![info exists ::scenes_defined]} {
+    foreach role $::scene_roles {
+      define_scene $role -mode $role -liberty [dict get $::scene_libs $role]
+    }
+    set ::scenes_defined 1
+  }
+  set_mode [lindex $::scene_roles 0]
+  source [file join $::platform_dir setRC.tcl]
+  set_dont_use $::platform_dont_use
+}
+
+proc scene_load {stage} {
+  scene_read_libs
+  read_db [file join $::flow_build $stage.odb]
+  scene_read_constraints
+}
+
+# Setup and hold at each role, the design rule checks and the clock pins' slew
+proc scene_report {title} {
+  puts "\n== $title"
+  foreach role $::scene_roles {
+    puts [format "%s: %s setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" $title $role \
+      [worst_slack -max -scene $role] [total_negative_slack -max -scene $role] \
+      [worst_slack -min -scene $role] [total_negative_slack -min -scene $role]]
+  }
+  foreach role $::scene_roles {
+    report_checks -path_delay max -scenes $role -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
+    report_checks -path_delay min -scenes $role -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+  scene_clock_slew $title
+}
+
+# The worst slew over every pin of the clock nets, at the slow role
+proc scene_clock_slew {title} {
+  set worst 0.0
+  set where ""
+  set pins 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set pin [get_pins -quiet [$iterm getName]]
+      if {$pin eq ""} {
+        continue
+      }
+      incr pins
+      foreach property {slew_max_rise slew_max_fall} {
+        set slew [get_property $pin $property]
+        if {$slew > $worst} {
+          set worst $slew
+          set where [$iterm getName]
+        }
+      }
+    }
+  }
+  puts [format "%s: clock slew worst %.1f ps over %d pins, at %s" $title $worst $pins $where]
+}
+
+# CLOCK TRUNKS
+# A clock net above the last buffer level drives no register or macro clock pin, only the cells of the
+# tree and the clock gates. These nets are held to the grade's trunk layers.
+proc clock_trunk_nets {} {
+  set trunks {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set sinks 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ASYNC)} [[$inst getMaster] getName]]} {
+        incr sinks
+      }
+    }
+    if {$loads && !$sinks} {
+      lappend trunks $net
+    }
+  }
+  return $trunks
+}
+
+# The router keeps clock nets that reach no register or macro pin to set_routing_layers -clock. Nets
+# into clock gates are held to the same layers by the tool's own per-net setting, where it has one.
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
+
+proc clock_hold_trunks {layers} {
+  set trunks [lmap net [clock_trunk_nets] { $net getName }]
+  if {[info commands pnr_hold_layers] ne ""} {
+    pnr_hold_layers $trunks [join $layers -]
+  }
+  puts "clock trunks: [llength $trunks] nets, held to [join $layers -]"
+}

@@ -1,0 +1,169 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_dir backend.tcl]
+
+scene_load placed
+source [file join $flow_dir $flow_block clock.tcl]
+set clock_tool_options [expr {[info exists ::env(PNR_CTS_OPTIONS)] ? $::env(PNR_CTS_OPTIONS) : ""}]
+set block [ord::get_db_block]
+set_routing_layers -signal $block_signal_layers -clock [join $clock_trunk_layers -]
+set_wire_rc -clock -layers $clock_wire_layers
+estimate_parasitics -placement
+scene_report "placed, ideal clocks"
+
+# SRAM CLOCK PINS
+# Each detached pin remembers its net and the flops on that net, whose leaf nets it joins after the tree.
+set detached {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $clock_detached_masters} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    if {![get_property [get_pins [$iterm getName]] is_clock]} {
+      continue
+    }
+    set flops {}
+    foreach other [$net getITerms] {
+      set master [[$other getInst] getMaster]
+      if {![$master isBlock] && [regexp {^(DFF|SDF)} [$master getName]]} {
+        lappend flops [$other getName]
+      }
+    }
+    lappend detached [list $iterm [$net getName] $flops]
+    $iterm disconnect
+  }
+}
+puts "clock tree: [llength $detached] SRAM clock pins detached"
+
+# TREE
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  {*}$clock_tool_options
+
+# SRAM CLOCK PINS ON THE REGISTER TREE
+# Each pin hangs two levels below the driver of the nearest leaf buffer of its old net's flops: a first
+# buffer beside that driver, on the same net, and a second beside the macro. The macro's clock then passes
+# as many buffers as those flops' clock. The wire between the two is a trunk, on the trunk layers; a thin
+# wire of 40 um into the 25 fF clock pin alone took the edge to 100 ps. SRAMs whose drivers stand close
+# together share one first buffer, since up to eight of them hang on one trunk net.
+proc input_net {inst} {
+  foreach pin [$inst getITerms] {
+    if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+      return [$pin getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc clock_buffer {name master net location} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  return $output
+}
+
+set trunk_buffers {}
+foreach entry $detached {
+  lassign $entry iterm net_name flops
+  lassign [$iterm getAvgXY] found x y
+  set leaf_drivers {}
+  foreach name $flops {
+    set driver [[[$block findITerm $name] getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict set leaf_drivers [[$driver getInst] getName] [$driver getInst]
+    }
+  }
+  set best ""
+  set best_distance 1e30
+  foreach leaf [dict values $leaf_drivers] {
+    lassign [$leaf getLocation] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts.tcl: no leaf buffer of net $net_name for [$iterm getName]"
+  }
+  set parent_driver [[input_net $best] getFirstOutput]
+  if {$parent_driver eq "NULL"} {
+    error "cts.tcl: the leaf buffer [$best getName] hangs on a port"
+  }
+  set source [input_net [$parent_driver getInst]]
+  set macro [[$iterm getInst] getName]
+  set pin_name [[$iterm getMTerm] getName]
+  lassign [[$parent_driver getInst] getLocation] px py
+  set trunk ""
+  foreach shared [dict get [dict merge [dict create [$source getName] {}] $trunk_buffers] [$source getName]] {
+    lassign $shared tx ty net
+    if {abs($tx - $px) + abs($ty - $py) <= [ord::microns_to_dbu $clock_trunk_share]} {
+      set trunk $net
+    }
+  }
+  if {$trunk eq ""} {
+    set trunk [clock_buffer ${macro}_${pin_name}_trunk $clock_trunk_buffer $source [list $px $py]]
+    dict lappend trunk_buffers [$source getName] [list $px $py $trunk]
+  }
+  set leaf [clock_buffer ${macro}_${pin_name}_leaf $clock_macro_buffer $trunk [list [expr {int($x)}] [expr {int($y)}]]]
+  $iterm connect $leaf
+  puts [format "clock tree: %s/%s from %s, nearest leaf buffer %s at %.1f um" $macro $pin_name [$source getName] \
+    [$best getName] [ord::dbu_to_microns $best_distance]]
+}
+global_connect
+
+# Clocks of few registers can be left without a tree, which sign-off fails. Such a clock gets one buffer
+# at its port.
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set net [$block findNet [get_full_name $source]]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set buffered 0
+    foreach iterm [$net getITerms] {
+      if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set buffered 1
+      }
+    }
+    if {!$buffered} {
+      insert_buffer -net [$net getName] -buffer_cell $clock_leaf_buffer \
+        -buffer_name [$net getName]_root -net_name [$net getName]_root
+      puts "clock tree: [$net getName] had no tree, one buffer inserted"
+    }
+  }
+}
+detailed_placement
+
+# TRUNKS
+clock_hold_trunks $clock_trunk_layers
+
+# TIMING REPAIR
+# The port budgets move to the mean register arrival once the tree stands.
+set ::clock_tree_built 1
+scene_read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+scene_report "clock tree, before repair"
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+
+repair_timing -setup -setup_margin $clock_setup_margin
+repair_timing -hold -hold_margin $clock_hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+scene_report "clock tree, repaired"
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+report_design_area
+
+flow_save cts

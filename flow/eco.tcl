@@ -1,0 +1,79 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_dir backend.tcl]
+
+set ::clock_tree_built 1
+scene_load routed
+set_propagated_clock [all_clocks]
+source [file join $flow_dir $flow_block clock.tcl]
+source [file join $flow_dir $flow_block route.tcl]
+set_routing_layers -signal $route_layers -clock [join $clock_trunk_layers -]
+clock_hold_trunks $clock_trunk_layers
+set block [ord::get_db_block]
+set rules [file join $platform_dir rcx_patterns.rules]
+set spef [file join $flow_build eco.spef]
+
+# ROUTED TIMING
+extract_parasitics -ext_model_file $rules
+write_spef $spef
+read_spef $spef
+scene_report "routed, extracted"
+proc eco_needed {} {
+  foreach role $::scene_roles {
+    if {[worst_slack -max -scene $role] < 0 || [worst_slack -min -scene $role] < 0} {
+      return 1
+    }
+  }
+  with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
+  return [regexp {VIOLATED} $limits]
+}
+
+# ECO ROUNDS
+# Each round repairs on the extracted wires, places the changed cells, takes the wires off every net whose
+# pins were added or moved and routes those again. A round that changes nothing ends the stage.
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $places
+}
+
+for {set round 1} {$round <= $eco_rounds && [eco_needed]} {incr round} {
+  set before [cell_places]
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
+  detailed_placement
+  set touched {}
+  dict for {name place} [cell_places] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $place} {
+      continue
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  if {![dict size $touched]} {
+    global_route -end_incremental
+    puts "eco round $round: nothing changed"
+    break
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  lassign [split $route_layers -] bottom_layer top_layer
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc [file join $flow_build eco_drc.rpt] -verbose 1
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+  read_spef $spef
+  scene_report "eco round $round, [dict size $touched] nets routed again"
+}
+flow_save eco

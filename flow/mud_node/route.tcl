@@ -1,0 +1,19 @@
+# ROUTING LAYERS
+# The placed node's global route used a fifth of the tracks, with the busiest cells of M3 and M4 under
+# the lanes at 23%. The adjustments keep M2, crowded by pin access, a little emptier than the rest.
+set route_layers M2-M6
+set route_adjustments {M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+
+# REPAIR AT GLOBAL ROUTE
+set route_setup_margin 3
+set route_hold_margin 6
+
+# ECO ON THE ROUTED NODE
+set eco_rounds 2
+set eco_setup_margin 0
+set eco_hold_margin 3
+
+# FILL
+# Fillers of each threshold flavour, so that every gap takes the implant of its neighbours
+set finish_fill_cells [concat {*}[lmap tag {L R SL} { list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag }]]
+set finish_physical_cells [concat $platform_tap $finish_fill_cells]

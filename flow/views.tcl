@@ -1,0 +1,18 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# One session for each corner role: with several corners loaded every view takes the slow clock-to-output.
+# The views carry neither the port driver, which would be counted into every arc, nor the grade's
+# derates, which the level above applies to the block as a cell.
+set role $::env(FLOW_ROLE)
+set port_drivers 0
+set grade_view 1
+set test_controls held
+set ::clock_tree_built 1
+flow_load final $role
+set_propagated_clock [all_clocks]
+read_spef [file join $flow_build final_$role.spef]
+
+write_timing_model -library_name ${flow_block}_$role [file join $flow_build ${flow_block}_$role.lib]
+if {$role eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers [file join $flow_build $flow_block.lef]
+}
