@@ -7,3 +7,9 @@ proc pnr_hold_layers {nets layers} {
     set_net_routing -layers $layers [get_nets $net]
   }
 }
+
+# Abstract of a hardened block: laypnr's -edge_detail keeps the real shapes within 1.5 um of the edge, so
+# that the level above reaches the pins from outside and from above without meeting a blanket obstruction.
+proc pnr_write_abstract {file} {
+  write_abstract_lef -edge_detail 1.5 $file
+}
