@@ -125,7 +125,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
-define_pdn_grid -name nodes -macro -cells mud_node
+# The core grid's straps stop a micron short of the nodes, whose edge bands the abstract leaves open for
+# pin access. A strap inside that band would put its cuts beside those of the node's own M6 pins.
+define_pdn_grid -name nodes -macro -cells mud_node -halo [lrepeat 4 1.0]
 add_pdn_connect -grid nodes -layers {M6 M7} -cut_pitch {0.34 0.08}
 define_pdn_grid -name srams -macro -cells $block_srams -halo [lrepeat 4 $block_macro_halo]
 add_pdn_connect -grid srams -layers {M4 M5}

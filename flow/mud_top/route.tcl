@@ -1,0 +1,17 @@
+# ROUTING LAYERS
+# Signals and clocks up to M7; M8 and M9 carry the power mesh alone.
+set route_layers M2-M7
+set route_adjustments {M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# REPAIR AT GLOBAL ROUTE
+set route_setup_margin 3
+set route_hold_margin 6
+
+# ECO ON THE ROUTED TOP
+set eco_rounds 2
+set eco_setup_margin 0
+set eco_hold_margin 3
+
+# FILL
+set finish_fill_cells [concat {*}[lmap tag {L R SL} { list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag }]]
+set finish_physical_cells [concat $platform_tap $finish_fill_cells]
