@@ -424,7 +424,8 @@ All are registered in ``core_clk`` and stay set until a core reset, except ``sta
    * - ``status_rx_overflow``
      - the first word of a subcarrier found the deskew buffer full
    * - ``status_rx_lost``
-     - (level) the chain source of a non-head chip treats the upstream as lost and sends void beats
+     - (level) the chain source of a non-head chip treats the upstream as lost and sends void beats, which
+       includes the time that ``core_rst_n`` is held
    * - ``status_cfg_dropped``
      - a configuration packet with its dropped bit set reached the chain sink
    * - ``status_tx_overflow``
@@ -590,6 +591,11 @@ or offers a transfer while the logic behind it is in reset. Every ``ready`` and 
 by the synchronized reset, so it falls as soon as the reset port falls and stays low at least until the
 second rising edge of its clock after the port rises. A source may offer a beat in any cycle after that,
 and the port's ``ready`` tells when it is taken.
+
+At the top the ``ready`` of the FFT and coefficient ports rises no earlier than the fourth rising edge of
+``core_clk`` after ``core_rst_n`` rises, because the slice behind each port leaves reset a cycle after
+its synchronizer and raises its registered ``ready`` a cycle after that. The groups of top logic have
+synchronizers of their own, so two ports may open a cycle apart.
 
 .. list-table::
    :header-rows: 1

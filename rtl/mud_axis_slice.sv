@@ -17,22 +17,27 @@ module mud_axis_slice #(
   logic [WIDTH-1:0] main_data;
   logic             skid_valid;
   logic [WIDTH-1:0] skid_data;
+  logic             ready;
   logic             main_free;
   logic             in_fire;
+  logic             skid_next;
 
   assign main_free = !main_valid || out_ready;
-  assign in_fire = in_valid && !skid_valid;
+  assign in_fire = in_valid && ready;
+  assign skid_next = !main_free && (skid_valid || in_fire);
 
   // CONTROL
+  // The ready register is the inverse of skid_valid, except that it stays low in reset and for the first
+  // cycle after, so that a slice in reset never offers to take a beat. It drives nothing but in_ready.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       main_valid <= 1'b0;
       skid_valid <= 1'b0;
-    end else if (main_free) begin
-      main_valid <= skid_valid || in_fire;
-      skid_valid <= 1'b0;
-    end else if (in_fire) begin
-      skid_valid <= 1'b1;
+      ready <= 1'b0;
+    end else begin
+      main_valid <= !main_free || skid_valid || in_fire;
+      skid_valid <= skid_next;
+      ready <= !skid_next;
     end
   end
 
@@ -63,7 +68,7 @@ module mud_axis_slice #(
     skid_data <= in_data;
   end
 
-  assign in_ready = !skid_valid;
+  assign in_ready = ready;
   assign out_valid = main_valid;
   assign out_data = main_data;
 

@@ -239,9 +239,10 @@ module mud_chain_source
   assign chain_last = out_last;
 
   // STATUS
+  // A non-head chip shows the lost state in reset too, since it leaves reset in that state.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lost <= 1'b0;
+      lost <= !chain_head;
     end else begin
       lost <= lost_state && !chain_head;
     end

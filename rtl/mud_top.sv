@@ -77,25 +77,71 @@ module mud_top (
 
   // ---------------------------------------------------------------- RESETS
 
-  // Each side of an asynchronous FIFO is reset by either of its two clock domains' resets.
-  logic core_rst_sync_n;
-  logic rx_core_rst_n;
-  logic rx_link_rst_n;
-  logic tx_core_rst_n;
-  logic tx_link_rst_n;
-  logic rx_reset_raw_n;
-  logic tx_reset_raw_n;
+  logic       source_sync_n;
+  logic [3:0] strip_sync_n;
+  logic       coef_sync_n;
+  logic       east_sync_n;
+  logic       source_rst_n;
+  logic [3:0] strip_rst_n;
+  logic       coef_rst_n;
+  logic       east_rst_n;
+  logic       rx_core_rst_n;
+  logic       rx_link_rst_n;
+  logic       tx_core_rst_n;
+  logic       tx_link_rst_n;
+  logic       rx_reset_raw_n;
+  logic       tx_reset_raw_n;
 
   assign rx_reset_raw_n = core_rst_n & link_rx_rst_n;
   assign tx_reset_raw_n = core_rst_n & link_tx_rst_n;
 
-  mud_reset_sync u_core_reset (
+  // Core groups
+  // One reset net across the die does not fit in a core cycle, so each group of core logic has its own
+  // synchronizer: the chain source on the west edge, the strip under each node (its FFT slice and
+  // coefficient buffer), the coefficient slice, and the east strip. A synchronizer's output gates only the
+  // group's chip ports, which must close at once when the reset port falls. The group's logic takes a
+  // registered copy, which the placer can put beside it. Groups may leave reset a cycle apart, which no
+  // stream between them can notice, because every receiver holds its ready low in its own reset and for a
+  // cycle after. The streams into the nodes are not gated here, since each node gates its own ports.
+  mud_reset_sync u_source_reset (
     .clk      (core_clk),
     .arst_n   (core_rst_n),
     .test_mode(test_mode),
-    .rst_n    (core_rst_sync_n)
+    .rst_n    (source_sync_n)
   );
 
+  for (genvar k = 0; k < 4; k++) begin : g_strip_reset
+    mud_reset_sync u_sync (
+      .clk      (core_clk),
+      .arst_n   (core_rst_n),
+      .test_mode(test_mode),
+      .rst_n    (strip_sync_n[k])
+    );
+  end
+
+  mud_reset_sync u_coef_reset (
+    .clk      (core_clk),
+    .arst_n   (core_rst_n),
+    .test_mode(test_mode),
+    .rst_n    (coef_sync_n)
+  );
+
+  mud_reset_sync u_east_reset (
+    .clk      (core_clk),
+    .arst_n   (core_rst_n),
+    .test_mode(test_mode),
+    .rst_n    (east_sync_n)
+  );
+
+  always_ff @(posedge core_clk) begin
+    source_rst_n <= source_sync_n;
+    strip_rst_n <= strip_sync_n;
+    coef_rst_n <= coef_sync_n;
+    east_rst_n <= east_sync_n;
+  end
+
+  // Link FIFO sides
+  // Each side of an asynchronous FIFO is reset by either of its two clock domains' resets.
   mud_reset_sync u_rx_core_reset (
     .clk      (core_clk),
     .arst_n   (rx_reset_raw_n),
@@ -127,14 +173,19 @@ module mud_top (
   // ---------------------------------------------------------------- STRAPS
 
   // The straps are static, so they are sampled every cycle to keep their port timing off the core paths.
-  logic head;
-  logic tail;
-  logic chip;
+  // Each user of chip_index samples its own copy, because one register cannot reach across the die.
+  logic       head;
+  logic       tail;
+  logic       source_chip;
+  logic       sink_chip;
+  logic [3:0] node_chip;
 
   always_ff @(posedge core_clk) begin
     head <= chain_head;
     tail <= chain_tail;
-    chip <= chip_index;
+    source_chip <= chip_index;
+    sink_chip <= chip_index;
+    node_chip <= {4{chip_index}};
   end
 
   // ---------------------------------------------------------------- FFT STREAMS
@@ -147,12 +198,12 @@ module mud_top (
   logic [3:0]       fft_node_ready;
   logic [3:0][66:0] fft_node_data;
 
-  assign fft_port_valid = {fft3_tvalid, fft2_tvalid, fft1_tvalid, fft0_tvalid} & {4{core_rst_sync_n}};
+  assign fft_port_valid = {fft3_tvalid, fft2_tvalid, fft1_tvalid, fft0_tvalid} & strip_sync_n;
   assign fft_port_data[0] = {fft0_tuser, fft0_tlast, fft0_tdata};
   assign fft_port_data[1] = {fft1_tuser, fft1_tlast, fft1_tdata};
   assign fft_port_data[2] = {fft2_tuser, fft2_tlast, fft2_tdata};
   assign fft_port_data[3] = {fft3_tuser, fft3_tlast, fft3_tdata};
-  assign fft_port_ready = fft_slice_ready & {4{core_rst_sync_n}};
+  assign fft_port_ready = fft_slice_ready & strip_sync_n;
   assign fft0_tready = fft_port_ready[0];
   assign fft1_tready = fft_port_ready[1];
   assign fft2_tready = fft_port_ready[2];
@@ -163,7 +214,7 @@ module mud_top (
       .WIDTH(67)
     ) u_slice (
       .clk      (core_clk),
-      .rst_n    (core_rst_sync_n),
+      .rst_n    (strip_rst_n[k]),
       .scan_en  (scan_en),
       .in_valid (fft_port_valid[k]),
       .in_ready (fft_slice_ready[k]),
@@ -189,14 +240,14 @@ module mud_top (
   logic        config_ready;
   logic [63:0] config_data;
 
-  assign coef_port_valid = coef_tvalid && core_rst_sync_n;
-  assign coef_tready = coef_slice_ready && core_rst_sync_n;
+  assign coef_port_valid = coef_tvalid && coef_sync_n;
+  assign coef_tready = coef_slice_ready && coef_sync_n;
 
   mud_axis_slice #(
     .WIDTH(68)
   ) u_coef_slice (
     .clk      (core_clk),
-    .rst_n    (core_rst_sync_n),
+    .rst_n    (coef_rst_n),
     .scan_en  (scan_en),
     .in_valid (coef_port_valid),
     .in_ready (coef_slice_ready),
@@ -208,7 +259,7 @@ module mud_top (
 
   mud_coef_distributor u_coef_distributor (
     .clk         (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (coef_rst_n),
     .scan_en     (scan_en),
     .in_valid    (coef_valid),
     .in_ready    (coef_ready),
@@ -272,9 +323,9 @@ module mud_top (
 
   mud_chain_source u_chain_source (
     .clk            (core_clk),
-    .rst_n          (core_rst_sync_n),
+    .rst_n          (source_rst_n),
     .chain_head     (head),
-    .chip_index     (chip),
+    .chip_index     (source_chip),
     .beat_valid     (deskew_valid),
     .beat_ready     (deskew_ready),
     .beat_data      (deskew_data),
@@ -288,7 +339,7 @@ module mud_top (
     .config_valid   (config_valid),
     .config_ready   (config_ready),
     .config_data    (config_data),
-    .fft_fire       (fft_port_valid[0] && fft_slice_ready[0]),
+    .fft_fire       (fft_port_valid[0] && fft_port_ready[0]),
     .chain_valid    (chain_valid[0]),
     .chain_ready    (chain_ready[0]),
     .chain_data     (chain_data[0]),
@@ -301,25 +352,22 @@ module mud_top (
 
   // ---------------------------------------------------------------- NODES
 
-  logic [3:0] fft_ready;
-  logic [3:0] coef_node_ready_raw;
-
   mud_node u_node0 (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
-    .node_id        ({chip, 2'd0}),
+    .node_id        ({node_chip[0], 2'd0}),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_chain[0]),
     .scan_out       (scan_chain[1]),
     .fft_tdata      (fft_node_data[0][63:0]),
-    .fft_tvalid     (fft_node_valid[0] && core_rst_sync_n),
-    .fft_tready     (fft_ready[0]),
+    .fft_tvalid     (fft_node_valid[0]),
+    .fft_tready     (fft_node_ready[0]),
     .fft_tlast      (fft_node_data[0][64]),
     .fft_tuser      (fft_node_data[0][66:65]),
     .coef_tdata     (coef_node_data[0]),
-    .coef_tvalid    (coef_node_valid[0] && core_rst_sync_n),
-    .coef_tready    (coef_node_ready_raw[0]),
+    .coef_tvalid    (coef_node_valid[0]),
+    .coef_tready    (coef_node_ready[0]),
     .coef_tlast     (coef_node_last[0]),
     .chain_in_data  (chain_data[0]),
     .chain_in_valid (chain_valid[0]),
@@ -336,19 +384,19 @@ module mud_top (
   mud_node u_node1 (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
-    .node_id        ({chip, 2'd1}),
+    .node_id        ({node_chip[1], 2'd1}),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_chain[1]),
     .scan_out       (scan_chain[2]),
     .fft_tdata      (fft_node_data[1][63:0]),
-    .fft_tvalid     (fft_node_valid[1] && core_rst_sync_n),
-    .fft_tready     (fft_ready[1]),
+    .fft_tvalid     (fft_node_valid[1]),
+    .fft_tready     (fft_node_ready[1]),
     .fft_tlast      (fft_node_data[1][64]),
     .fft_tuser      (fft_node_data[1][66:65]),
     .coef_tdata     (coef_node_data[1]),
-    .coef_tvalid    (coef_node_valid[1] && core_rst_sync_n),
-    .coef_tready    (coef_node_ready_raw[1]),
+    .coef_tvalid    (coef_node_valid[1]),
+    .coef_tready    (coef_node_ready[1]),
     .coef_tlast     (coef_node_last[1]),
     .chain_in_data  (chain_data[1]),
     .chain_in_valid (chain_valid[1]),
@@ -365,19 +413,19 @@ module mud_top (
   mud_node u_node2 (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
-    .node_id        ({chip, 2'd2}),
+    .node_id        ({node_chip[2], 2'd2}),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_chain[2]),
     .scan_out       (scan_chain[3]),
     .fft_tdata      (fft_node_data[2][63:0]),
-    .fft_tvalid     (fft_node_valid[2] && core_rst_sync_n),
-    .fft_tready     (fft_ready[2]),
+    .fft_tvalid     (fft_node_valid[2]),
+    .fft_tready     (fft_node_ready[2]),
     .fft_tlast      (fft_node_data[2][64]),
     .fft_tuser      (fft_node_data[2][66:65]),
     .coef_tdata     (coef_node_data[2]),
-    .coef_tvalid    (coef_node_valid[2] && core_rst_sync_n),
-    .coef_tready    (coef_node_ready_raw[2]),
+    .coef_tvalid    (coef_node_valid[2]),
+    .coef_tready    (coef_node_ready[2]),
     .coef_tlast     (coef_node_last[2]),
     .chain_in_data  (chain_data[2]),
     .chain_in_valid (chain_valid[2]),
@@ -394,19 +442,19 @@ module mud_top (
   mud_node u_node3 (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
-    .node_id        ({chip, 2'd3}),
+    .node_id        ({node_chip[3], 2'd3}),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_chain[3]),
     .scan_out       (scan_chain[4]),
     .fft_tdata      (fft_node_data[3][63:0]),
-    .fft_tvalid     (fft_node_valid[3] && core_rst_sync_n),
-    .fft_tready     (fft_ready[3]),
+    .fft_tvalid     (fft_node_valid[3]),
+    .fft_tready     (fft_node_ready[3]),
     .fft_tlast      (fft_node_data[3][64]),
     .fft_tuser      (fft_node_data[3][66:65]),
     .coef_tdata     (coef_node_data[3]),
-    .coef_tvalid    (coef_node_valid[3] && core_rst_sync_n),
-    .coef_tready    (coef_node_ready_raw[3]),
+    .coef_tvalid    (coef_node_valid[3]),
+    .coef_tready    (coef_node_ready[3]),
     .coef_tlast     (coef_node_last[3]),
     .chain_in_data  (chain_data[3]),
     .chain_in_valid (chain_valid[3]),
@@ -419,9 +467,6 @@ module mud_top (
     .chain_out_kind (chain_kind[4]),
     .chain_out_last (chain_last[4])
   );
-
-  assign fft_node_ready = fft_ready & {4{core_rst_sync_n}};
-  assign coef_node_ready = coef_node_ready_raw & {4{core_rst_sync_n}};
 
   assign scan_out = {4'd0, scan_chain[4]};
 
@@ -443,10 +488,10 @@ module mud_top (
 
   mud_chain_sink u_chain_sink (
     .clk            (core_clk),
-    .rst_n          (core_rst_sync_n),
+    .rst_n          (east_rst_n),
     .scan_en        (scan_en),
     .chain_tail     (tail),
-    .chip_index     (chip),
+    .chip_index     (sink_chip),
     .chain_valid    (chain_valid[4]),
     .chain_ready    (chain_ready[4]),
     .chain_data     (chain_data[4]),
@@ -514,7 +559,7 @@ module mud_top (
 
   mud_normalize u_normalize (
     .clk            (core_clk),
-    .rst_n          (core_rst_sync_n),
+    .rst_n          (east_rst_n),
     .scan_en        (scan_en),
     .advance        (pipe_advance),
     .in_valid       (norm_in_valid),
@@ -532,7 +577,7 @@ module mud_top (
 
   mud_demap u_demap (
     .clk           (core_clk),
-    .rst_n         (core_rst_sync_n),
+    .rst_n         (east_rst_n),
     .scan_en       (scan_en),
     .advance       (pipe_advance),
     .in_valid      (norm_out_valid),
@@ -553,17 +598,17 @@ module mud_top (
     .WIDTH(68)
   ) u_llr_slice (
     .clk      (core_clk),
-    .rst_n    (core_rst_sync_n),
+    .rst_n    (east_rst_n),
     .scan_en  (scan_en),
     .in_valid (demap_valid),
     .in_ready (llr_slice_ready),
     .in_data  ({demap_side, demap_llr}),
     .out_valid(llr_valid_raw),
-    .out_ready(llr_tready && core_rst_sync_n),
+    .out_ready(llr_tready && east_sync_n),
     .out_data (llr_word)
   );
 
-  assign llr_tvalid = llr_valid_raw && core_rst_sync_n;
+  assign llr_tvalid = llr_valid_raw && east_sync_n;
   assign llr_tdata = llr_word[63:0];
   assign llr_tlast = llr_word[64];
   assign llr_tuser = llr_word[67:65];
@@ -575,14 +620,21 @@ module mud_top (
   logic tx_overflow_flag;
   logic wsum_zero_flag;
 
+  // The receive flag sits by the deskew buffer on the west edge, so it takes the chain source's reset.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_sync_n) begin
+    if (!source_rst_n) begin
       rx_overflow_flag <= 1'b0;
+    end else begin
+      rx_overflow_flag <= rx_overflow_flag || deskew_overflow;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!east_rst_n) begin
       cfg_dropped_flag <= 1'b0;
       tx_overflow_flag <= 1'b0;
       wsum_zero_flag <= 1'b0;
     end else begin
-      rx_overflow_flag <= rx_overflow_flag || deskew_overflow;
       cfg_dropped_flag <= cfg_dropped_flag || cfg_dropped_event;
       tx_overflow_flag <= tx_overflow_flag || tx_overflow_event;
       wsum_zero_flag <= wsum_zero_flag || wsum_zero_event;
