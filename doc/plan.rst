@@ -299,7 +299,8 @@ Top
    * - coefficient distributor
      - ``mud_coef_distributor``
      - routes coefficient words to the node named by ``coef_tuser[1:0]`` and configuration words to the
-       chain source
+       chain source. The node words pass a chain of register slices, one under each node, so that every
+       handshake stays between neighbours
    * - deskew buffer
      - ``mud_deskew``
      - SerDes receive side in ``link_rx_clk``, 8 ``mud_sram_2c_128x64`` wrappers, Gray pointers, read side
@@ -691,6 +692,20 @@ is forced on in reset, so every flop sees clock edges while reset is held.
 
 The two sides of an asynchronous FIFO are reset together. Each side's synchronizer takes the AND of its own
 port and the other side's port, so a reset of either side clears both pointers.
+
+At the top one reset net across the 1.1 mm die cannot be timed in a core cycle, so ``core_rst_n`` has a
+synchronizer for each group of top logic:
+
+- the chain source with the configuration slice and the receive status flag, on the west edge,
+- the strip under each node, which holds its FFT slice and its coefficient relay,
+- the coefficient slice,
+- the east strip with the chain sink, the normalizer, the demapper and the LLR slice.
+
+A group's synchronizer gates only the group's chip ports, which must close as soon as the reset port
+falls. The group's logic takes a registered copy of it, which is placed beside that logic. The groups can
+leave reset a cycle apart. No word is lost between two groups at the release, because every slice holds
+its registered ``ready`` low in its own reset and for one cycle after, and the chain source and sink gate
+their handshakes with their own reset. The nodes gate their own ports.
 
 A reset must last 24 ns. In mission mode the port falls asynchronously, and the slowest way to a cleared
 flop takes three edges of its clock. In the first, a unit's registered copy of the synchronized reset may

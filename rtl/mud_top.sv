@@ -259,7 +259,8 @@ module mud_top (
 
   mud_coef_distributor u_coef_distributor (
     .clk         (core_clk),
-    .rst_n       (coef_rst_n),
+    .node_rst_n  (strip_rst_n),
+    .config_rst_n(source_rst_n),
     .scan_en     (scan_en),
     .in_valid    (coef_valid),
     .in_ready    (coef_ready),
