@@ -25,6 +25,29 @@ module mud_normalize (
   localparam int QUOTIENT_BITS = 17;
   localparam logic [16:0] QUOTIENT_MAX = 17'h1FFFF;
 
+  // 17-bit sum with a parallel-prefix carry. Synthesis left to itself builds a ripple adder, which with the
+  // add or subtract select in front does not fit a cycle at SS.
+  function automatic logic [16:0] add_prefix(input logic [16:0] a, input logic [16:0] b, input logic carry_in);
+    logic [16:0] propagate;
+    logic [16:0] generate_bit;
+    logic [16:0] group_propagate;
+    logic [16:0] group_generate;
+    logic [16:0] carry;
+    propagate = a ^ b;
+    generate_bit = a & b;
+    group_propagate = propagate;
+    group_generate = generate_bit;
+    group_generate[0] = generate_bit[0] | (propagate[0] & carry_in);
+    for (int distance = 1; distance < 17; distance = distance * 2) begin
+      for (int i = 16; i >= distance; i--) begin
+        group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i-distance]);
+        group_propagate[i] = group_propagate[i] & group_propagate[i-distance];
+      end
+    end
+    carry = {group_generate[15:0], carry_in};
+    return propagate ^ carry;
+  endfunction
+
   // One non-restoring step: returns {quotient bit, new remainder}. The remainder stays within [-D, D); a
   // negative one adds D in the next step instead of being restored, so no step ends in a select. The
   // remainder fits 17 bits, so the step adds modulo 2^17 and keeps only the low 16 bits; its sign is the
@@ -37,7 +60,7 @@ module mud_normalize (
     logic [16:0] result;
     partial = {remainder, next_bit};
     operand = subtract ? ~{1'b0, divisor} : {1'b0, divisor};
-    result = partial + operand + {16'd0, subtract};
+    result = add_prefix(partial, operand, subtract);
     return {!result[16], result[15:0]};
   endfunction
 
