@@ -383,12 +383,19 @@ module mud_deskew (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (take_queue) begin
-      head <= queue[queue_read[2:0]];
-    end else if (take_held) begin
-      head <= held_word;
-    end
+  // The head has a clock gate too, and its source is chosen by the queue alone, so that the chain source's
+  // pop reaches one gate enable rather than all 73 data inputs.
+  logic head_clk;
+
+  mud_clock_gate u_head_gate (
+    .clk      (core_clk),
+    .enable   (take_queue || take_held || !core_rst_n),
+    .scan_en  (scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= queue_empty ? held_word : queue[queue_read[2:0]];
   end
 
   for (genvar k = 0; k < 8; k++) begin : g_queue
