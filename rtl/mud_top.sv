@@ -97,12 +97,11 @@ module mud_top (
 
   // Core groups
   // One reset net across the die does not fit in a core cycle, so each group of core logic has its own
-  // synchronizer: the chain source on the west edge, the strip under each node (its FFT slice and
-  // coefficient buffer), the coefficient slice, and the east strip. A synchronizer's output gates only the
-  // group's chip ports, which must close at once when the reset port falls. The group's logic takes a
-  // registered copy, which the placer can put beside it. Groups may leave reset a cycle apart, which no
-  // stream between them can notice, because every receiver holds its ready low in its own reset and for a
-  // cycle after. The streams into the nodes are not gated here, since each node gates its own ports.
+  // synchronizer: the chain source, the strip under each node (its FFT slice and coefficient relay), the
+  // coefficient slice and the east strip. A synchronizer gates only its group's chip ports, which must
+  // close at once, and the group's logic takes a registered copy placed beside it. Groups may leave reset
+  // a cycle apart without losing a word, because every receiver holds its ready low in its own reset and
+  // for a cycle after. The nodes gate their own ports.
   mud_reset_sync u_source_reset (
     .clk      (core_clk),
     .arst_n   (core_rst_n),
