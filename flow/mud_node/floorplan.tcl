@@ -57,11 +57,15 @@ foreach pass {1 2} {
     -site $platform_site
   source [file join $platform_dir openRoad make_tracks.tcl]
 
-  # West and east columns, stacked down from the north edge, pins towards the logic
+  # West and east columns, stacked down from the north edge, pins towards the logic. Stacked macros
+  # stand apart by macro_gap: their outer pins lie 0.048 um inside the edge, and the M4 obstruction of
+  # the macro beside is wide metal, which needs 0.072 um. Abutted, every joint gave the router a spacing
+  # violation at the lowest pin.
+  set macro_gap 0.096
   set column_macros [concat [lrange $macros 0 [expr {$block_column_macros - 1}]] \
     [lrange $macros end-[expr {$block_column_macros - 1}] end]]
   for {set k 0} {$k < $block_column_macros} {incr k} {
-    set y [snap [expr {$height - ($k + 1) * $macro_height}] 0.048]
+    set y [snap [expr {$height - ($k + 1) * $macro_height - $k * $macro_gap}] 0.048]
     place_macro -macro_name [[lindex $column_macros $k] getName] -location [list 0 $y] -orientation MY -exact -allow_overlap
     place_macro -macro_name [[lindex $column_macros end-$k] getName] \
       -location [list [expr {$width - $macro_width}] $y] -orientation R0 -exact -allow_overlap
@@ -72,7 +76,7 @@ foreach pass {1 2} {
   set row_macros [lrange $macros $block_column_macros end-$block_column_macros]
   set channel [expr {floor(1000 * ($width - ($block_row_macros + 2) * $macro_width) / ($block_row_macros / 2 + 2)) / 1000}]
   for {set row 0} {$row < 2} {incr row} {
-    set y [snap [expr {$height - ($row + 1) * $macro_height}] 0.048]
+    set y [snap [expr {$height - ($row + 1) * $macro_height - $row * $macro_gap}] 0.048]
     set x $macro_width
     for {set k 0} {$k < $block_row_macros} {incr k} {
       if {$k % 2 == 0} {
