@@ -95,6 +95,80 @@ proc scene_clock_slew {title} {
   puts [format "%s: clock slew worst %.1f ps over %d pins, at %s" $title $worst $pins $where]
 }
 
+# CONSENSUS TERMS
+# Synthesis maps some muxes as (s' + a)(s + b)(a + b). Timing sees an arc through the third term even
+# where case analysis holds the select, which kept core_rst_n on the node's output ports in mission mode
+# through the test-mode bypass of the reset synchronizers. The term is redundant, so each such cell
+# becomes the two-term gate of the same flavour, in place.
+proc drop_consensus_terms {} {
+  set block [ord::get_db_block]
+  set replaced 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regsub {^OA222} $master OA22 reduced]} {
+      continue
+    }
+    foreach pin {A1 A2 B1 B2 C1 C2 Y} {
+      set net($pin) [[$inst findITerm $pin] getNet]
+    }
+    if {"NULL" in [array get net]} {
+      continue
+    }
+    if {[lsort [list $net(C1) $net(C2)]] ne [lsort [list $net(A2) $net(B2)]]} {
+      continue
+    }
+    if {![inverts $net(A1) $net(B1)] && ![inverts $net(B1) $net(A1)]} {
+      continue
+    }
+    set name [$inst getName]
+    set location [$inst getLocation]
+    set orient [$inst getOrient]
+    odb::dbInst_destroy $inst
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $reduced] $name]
+    foreach pin {A1 A2 B1 B2 Y} {
+      [$gate findITerm $pin] connect $net($pin)
+    }
+    $gate setOrient $orient
+    $gate setLocation {*}$location
+    $gate setPlacementStatus PLACED
+    incr replaced
+  }
+  global_connect
+  puts "consensus terms: $replaced cells reduced"
+}
+
+# Whether net is driven by an inverter of source
+proc inverts {net source} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^INV} [[[$driver getInst] getMaster] getName]]} {
+    return 0
+  }
+  expr {[[[$driver getInst] findITerm A] getNet] eq $source}
+}
+
+# PORT BUFFERS
+# Every port that switches meets a buffer and no logic. Repair after the tree takes buffers out, so the
+# buffers next to the ports are kept as they are.
+proc buffer_block_ports {} {
+  buffer_ports -inputs -outputs
+  set kept {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend kept [$inst getName]
+      }
+    }
+  }
+  set kept [lsort -unique $kept]
+  set_dont_touch [get_cells $kept]
+  puts "port buffers: [llength $kept] kept"
+}
+
 # CLOCK TRUNKS
 # A clock net above the last buffer level drives no register or macro clock pin, only the cells of the
 # tree and the clock gates. These nets are held to the grade's trunk layers.

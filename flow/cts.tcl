@@ -2,6 +2,8 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir backend.tcl]
 
 scene_load placed
+drop_consensus_terms
+buffer_block_ports
 source [file join $flow_dir $flow_block clock.tcl]
 set clock_tool_options [expr {[info exists ::env(PNR_CTS_OPTIONS)] ? $::env(PNR_CTS_OPTIONS) : ""}]
 set block [ord::get_db_block]
