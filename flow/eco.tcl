@@ -19,7 +19,7 @@ read_spef $spef
 scene_report "routed, extracted"
 proc eco_needed {} {
   foreach role $::scene_roles {
-    if {[worst_slack -max -scene $role] < 0 || [worst_slack -min -scene $role] < 0} {
+    if {[worst_slack -max -scene $role] < $::eco_setup_margin || [worst_slack -min -scene $role] < $::eco_hold_margin} {
       return 1
     }
   }

@@ -22,7 +22,7 @@ set clock_wire_layers {M6 M5}
 set clock_detached_masters $block_srams
 
 # REPAIR AFTER THE TREE
-# Hold is padded 6 ps beyond zero, because flat timing across the hierarchy reads the node's hold a few
-# picoseconds worse than the node alone.
+# Hold is padded 12 ps beyond zero, because flat timing across the hierarchy reads the node's hold 4 to
+# 6 ps worse than the node alone, and the routed wires take some of the rest.
 set clock_setup_margin 5
-set clock_hold_margin 6
+set clock_hold_margin 12
