@@ -21,9 +21,9 @@ write_verilog -remove_cells $finish_physical_cells [file join $flow_build final.
 
 # PARASITICS
 # The kit has one set of extraction rules, so each corner role gets the same extracted file under its own
-# name, read at its own scene.
+# name, read at its own scene. The typical one serves the typical timing view.
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-foreach role $scene_roles {
+foreach role [concat $scene_roles typical] {
   write_spef [file join $flow_build final_$role.spef]
 }
 foreach role $scene_roles {

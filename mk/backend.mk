@@ -34,7 +34,8 @@ $(BUILD)/%/final.sha: $(BUILD)/%/eco.odb flow/finish.tcl flow/%/route.tcl constr
 
 $(BUILD)/%/final.odb: $(BUILD)/%/final.sha
 	FLOW_BLOCK=$* FLOW_BUILD=$(@D) $(TIMEOUT) $(PNR_RUN) flow/finish.tcl > $(@D)/finish.log 2>&1
-$(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final_slow.spef $(BUILD)/%/final_fast.spef: $(BUILD)/%/final.odb
+$(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final_slow.spef $(BUILD)/%/final_fast.spef \
+  $(BUILD)/%/final_typical.spef: $(BUILD)/%/final.odb
 	@test -s $@
 
 # ROUTED NODE VIEWS
@@ -46,6 +47,8 @@ $(BUILD)/mud_node/mud_node_slow.lib: $(BUILD)/mud_node/mud_node.lef
 	@test -s $@
 $(BUILD)/mud_node/mud_node_fast.lib: $(BUILD)/mud_node/final.odb $(BUILD)/mud_node/final_fast.spef flow/views.tcl
 	FLOW_BLOCK=mud_node FLOW_BUILD=$(@D) FLOW_ROLE=fast $(TIMEOUT) $(PNR_RUN) flow/views.tcl > $(@D)/views_fast.log 2>&1
+$(NODE_TYPICAL_VIEW): $(BUILD)/mud_node/final.odb $(BUILD)/mud_node/final_typical.spef flow/views.tcl
+	FLOW_BLOCK=mud_node FLOW_BUILD=$(@D) FLOW_ROLE=typical $(TIMEOUT) $(PNR_RUN) flow/views.tcl > $(@D)/views_typical.log 2>&1
 
 # GDS
 GDS_ARGS_mud_node := --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
@@ -82,4 +85,4 @@ $(foreach level,$(LEVELS),$(eval $(level)-eco: $(BUILD)/$(level)/eco.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-finish: $(BUILD)/$(level)/final.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-gds: $(BUILD)/$(level)/final.gds))
 $(foreach level,$(LEVELS),$(eval $(level)-backend: $(BUILD)/$(level)/final.gds $(BUILD)/$(level)/trunks.rpt $(BUILD)/$(level)/final.png))
-mud_node-backend: $(NODE_ABSTRACT)
+mud_node-backend: $(NODE_ABSTRACT) $(NODE_TYPICAL_VIEW)
