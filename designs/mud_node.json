@@ -44,15 +44,15 @@
     "plusargs": [
       "+test=play +case=node_workload +seed=1",
       "+test=play +case=node_config +seed=2",
-      "+test=play +case=node_range_grow,node_range_move +seed=3",
+      "+test=play +case=node_range_grow,node_range_move,node_far_pairs +seed=3",
       "+test=play +case=node_dr4 +seed=4",
       "+test=play +case=node_join,node_finished +seed=5",
-      "+test=play +case=node_basic,node_config +seed=6 +busy=30",
+      "+test=play +case=node_basic,node_config,node_short_symbols +seed=6 +busy=30",
       "+test=play +case=node_workload +seed=7 +busy=60 +gaps",
-      "+test=reset_edge +case=node_short_a,node_short_b,node_basic +seed=8 +stray=1",
+      "+test=reset_edge +case=node_short_a,node_short_b,node_basic +seed=8 +stray=1 +scan_reset",
       "+test=reset_mid +case=node_short_b,node_short_a,node_config +seed=9 +stray=2 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=reset_mid +case=node_short_a,node_join +seed=10 +verilator+rand+reset+1",
-      "+test=play +case=node_range_move,node_dr4,node_basic +seed=11 +busy=90",
+      "+test=play +case=node_range_move,node_dr4,node_basic,node_short_symbols +seed=11 +busy=90",
       "+test=play +case=node_basic,node_range_move +seed=12 +busy=95 +ready=25"
     ]
   },

@@ -7,8 +7,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 from model.harness import NodeBench, TopBench
-from model.node import USERS, ChainUnit, ModelError
-from model.scenario import (Scenario, SlotPlan, beat_payload, chain_lines, config_unit,
+from model.node import ENTRY_WORDS, USERS, ChainUnit, ModelError, join_beat, symbol_pair
+from model.scenario import (Scenario, SlotPlan, beat_payload, cached_estimate, chain_lines, config_unit,
                             gated, llr_payload, marker_unit, rx_payload, write_file)
 from model.sim import Line, Policy
 from model.top import STATUS_CFG_DROPPED
@@ -41,6 +41,52 @@ class TopCase:
         self.coef = coef
         self.serdes_rx = list(serdes_rx)
         self.workload = workload
+
+
+# SHORT SYMBOLS
+# A symbol may stop once it has reached its last pair. The scenario is drawn with whole symbols and then cut
+# to the given lengths, so the other slots of a case keep their draws.
+
+class ShortPlan(SlotPlan):
+    def __init__(self, slot, first, last, lengths, **options):
+        super().__init__(slot, first, last, len(lengths), **options)
+        if min(lengths) < 24 * (last - first) + 1:
+            raise ModelError("slot %d: a symbol of %d subcarriers does not reach pair %d" % (slot, min(lengths), last))
+        self.lengths = list(lengths)
+
+    def total(self):
+        return sum(self.lengths)
+
+
+class ShortScenario(Scenario):
+    def __init__(self, seed, clusters, plans):
+        super().__init__(seed, clusters, plans)
+        for data in self.slots:
+            lengths = getattr(data.plan, 'lengths', None)
+            if lengths is None:
+                continue
+            for symbol, length in enumerate(lengths):
+                for cluster in self.clusters:
+                    data.samples[cluster][symbol] = extend(data.samples[cluster][symbol], length)
+
+    def partial_sums(self, clusters, index):
+        data = self.slots[index]
+        plan = data.plan
+        units = []
+        for symbol, row in enumerate(data.samples[clusters[0]] if clusters else []):
+            for k in range(len(row)):
+                pair = symbol_pair(plan.first, plan.last, k)
+                words = [0] * USERS
+                for cluster in clusters:
+                    estimates = cached_estimate(data.entries[cluster][pair], data.samples[cluster][symbol][k])
+                    words = [join_beat(words[u], estimates[u]) for u in range(USERS)]
+                units.append(ChainUnit('data', words, symbol == 0 and k == 0))
+        return units
+
+
+def extend(row, length):
+    """The row cut to length, or repeated past the range's end on the last pair."""
+    return [row[min(k, len(row) - 1)] for k in range(length)] if length > len(row) else row[:length]
 
 
 # STRUCTURAL COUNTS (every local subcarrier leaves exactly once, a slot start behind its marker)
@@ -227,6 +273,28 @@ def node_workload():
                     workload=True)
     case.steady = (plans[0].total() + 8, plans[0].total() + plans[1].subcarriers() - 9)
     return case
+
+
+def node_far_pairs():
+    """Pairs 0..1 and 70..71 share the rows of each macro but for the top address bit, and the second range's
+    words are written before the first range's loads. Pairs 116..117 follow."""
+    plans = [SlotPlan(12, 0, 1, 2), SlotPlan(13, 70, 71, 1), SlotPlan(14, 116, 117, 2)]
+    scenario = Scenario(111, [0, 1], plans)
+    chain = standard_chain(scenario, plans, [0], 0)
+    coef = node_coef_lines(scenario, 1)
+    fft = scenario.fft_lines(1)
+    gate_line(fft, 0, 3, 2 * (1 + 2 * ENTRY_WORDS))
+    return NodeCase('node_far_pairs', 1, plans, fft, coef, chain)
+
+
+def node_short_symbols():
+    """Symbols of one to three subcarriers, so that a symbol start waits for the bank of an earlier symbol,
+    then a symbol longer than its range."""
+    plans = [ShortPlan(10, 90, 90, [1, 2, 1, 3, 1, 1, 2]), ShortPlan(11, 90, 90, [3, 1, 3, 2]),
+             ShortPlan(12, 88, 89, [25, 50])]
+    scenario = ShortScenario(112, [0, 1, 2], plans)
+    chain = standard_chain(scenario, plans, [0, 1], 0)
+    return NodeCase('node_short_symbols', 2, plans, scenario.fft_lines(2), node_coef_lines(scenario, 2), chain)
 
 
 def node_short(name, seed):
@@ -440,7 +508,7 @@ def main():
     args = parser.parse_args()
 
     node_cases = [node_basic, node_dr4, node_range_grow, node_range_move, node_config, node_join, node_finished,
-                  node_workload, node_short_a, node_short_b]
+                  node_workload, node_short_a, node_short_b, node_far_pairs, node_short_symbols]
     top_builders = [top_pair, top_dr5, top_short, top_alone, top_workload, top_upstream, top_workload_pair]
 
     if args.only is None and os.path.isdir(args.out):

@@ -136,6 +136,7 @@ module mud_node_tb;
   // CHECKER STATE
   int     error_count;
   bit     reset_seen;
+  bit     test_phase;     // test mode reset check, no traffic
   int     edges_since_release;
   bit     in_subcarrier;
   int     subcarrier_beats;
@@ -593,7 +594,7 @@ module mud_node_tb;
       end
     end else if (chain_next < chain_count && chain_line[chain_next][95:92] == 4'd6) begin
       chain_idle();
-    end else if (offer_now()) begin
+    end else if (!test_phase && offer_now()) begin
       chain_in_valid <= 1'b1;
       chain_offer_void = 1'b1;
       chain_in_kind <= KIND_VOID;
@@ -659,6 +660,14 @@ module mud_node_tb;
   assert property (@(posedge core_clk) disable iff (!core_rst_n)
                    chain_in_valid && !chain_in_ready |=> chain_in_valid && $stable({chain_in_kind, chain_in_last, chain_in_data}))
     else fail("bench: chain beat changed before it moved");
+
+  // MISSION MODE
+  // The timing constraints cut the scan inputs out of mission mode, which holds only while scan_en and
+  // test_mode are low. Test mode is allowed in the reset check alone, where no beat moves.
+  assert property (@(posedge core_clk) !scan_en && (!test_mode || test_phase))
+    else fail($sformatf("scan_en %b, test_mode %b in a functional run", scan_en, test_mode));
+  assert property (@(posedge core_clk) test_phase |-> !(fft_tvalid || coef_tvalid || chain_in_valid))
+    else fail("beat offered in the test mode reset check");
 
   // RESET SEQUENCES
   // The reset falls now; the next case is loaded at once, so its first lines wait at the ports and
@@ -791,6 +800,43 @@ module mud_node_tb;
     wait_case_done();
   endtask
 
+  // TEST MODE RESET
+  // In test mode the port gates follow core_rst_n with no synchronizer edges, so a reset pulse that
+  // falls and rises between two clock edges must drop and restore every ready within 5 ps. No beat is
+  // offered in this phase.
+  task automatic run_scan_reset();
+    test_phase = 1'b1;
+    test_mode = 1'b1;
+    core_rst_n = 1'b0;
+    #30.0;
+    core_rst_n = 1'b1;
+    wait_cycles(40);
+    @(negedge core_clk);
+    #0.1;
+    if (!(fft_tready && coef_tready && chain_in_ready))
+      fail($sformatf("test mode: ready low 40 cycles after the reset (fft %b, coef %b, chain_in %b)",
+                     fft_tready, coef_tready, chain_in_ready));
+    core_rst_n = 1'b0;
+    #0.005;
+    if (fft_tready || coef_tready || chain_in_ready)
+      fail("test mode: ready still high 5 ps after the reset fell");
+    #0.05;
+    core_rst_n = 1'b1;
+    #0.005;
+    if (!(fft_tready && coef_tready && chain_in_ready))
+      fail($sformatf("test mode: ready did not follow the reset release (fft %b, coef %b, chain_in %b)",
+                     fft_tready, coef_tready, chain_in_ready));
+    else
+      $display("test mode: every ready followed a reset pulse between two edges");
+
+    // leave test mode once the synchronizer has released too, so the internal reset does not pulse
+    wait_cycles(4);
+    @(negedge core_clk);
+    test_mode = 1'b0;
+    @(negedge core_clk);
+    test_phase = 1'b0;
+  endtask
+
   // MAIN
   initial begin : main
     // every bench variable is set here, since a random start also fills them
@@ -800,6 +846,7 @@ module mud_node_tb;
     driver_epoch = -1;
     error_count = 0;
     reset_seen = 1'b0;
+    test_phase = 1'b0;
     edges_since_release = 1000;
     force_ready = 1'b0;
     force_ready_cycles = 0;
@@ -866,6 +913,8 @@ module mud_node_tb;
 
     // the reset falls after time 0, so its edge reaches the asynchronous flops
     #0.1;
+    if ($test$plusargs("scan_reset"))
+      run_scan_reset();
     case (test_name)
       "play": run_play();
       "reset_edge": run_reset_edge();

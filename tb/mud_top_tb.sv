@@ -72,6 +72,8 @@ module mud_top_tb;
   logic         chain_head = 1'b0;
   logic         chain_tail = 1'b0;
   logic         chip_index = 1'b0;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
   logic [19:0]  scan_out;
   logic [63:0]  fft_tdata [4];
   logic         fft_tvalid [4];
@@ -112,8 +114,8 @@ module mud_top_tb;
     .chain_head        (chain_head),
     .chain_tail        (chain_tail),
     .chip_index        (chip_index),
-    .scan_en           (1'b0),
-    .test_mode         (1'b0),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
     .scan_in           (20'd0),
     .scan_out          (scan_out),
     .fft0_tdata        (fft_tdata[0]),
@@ -740,6 +742,16 @@ module mud_top_tb;
     else fail("assertion a_known_core");
   a_known_tx: assert property (@(posedge link_tx_clk) tx_checks_on && link_tx_rst_n |-> !$isunknown(serdes_tx_valid))
     else fail("assertion a_known_tx");
+
+  // MISSION MODE
+  // The timing constraints cut the scan inputs out of mission mode, which holds only while scan_en and
+  // test_mode are low, in every clock domain.
+  a_mission_core: assert property (@(posedge core_clk) !scan_en && !test_mode)
+    else fail($sformatf("scan_en %b, test_mode %b at a core edge", scan_en, test_mode));
+  a_mission_rx: assert property (@(posedge link_rx_clk) !scan_en && !test_mode)
+    else fail($sformatf("scan_en %b, test_mode %b at a link_rx edge", scan_en, test_mode));
+  a_mission_tx: assert property (@(posedge link_tx_clk) !scan_en && !test_mode)
+    else fail($sformatf("scan_en %b, test_mode %b at a link_tx edge", scan_en, test_mode));
 
   // STATUS WATCH
   int lost_cycles = 0;
