@@ -6,9 +6,6 @@
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_leaf_buffer BUFx4_ASAP7_75t_SL
-set clock_trunk_buffer BUFx12f_ASAP7_75t_SL  ;# drives the trunk wire to SRAMs
-set clock_trunk_share 0                      ;# deskew SRAMs are stacked 34 um apart: one trunk each
-set clock_macro_buffer BUFx12f_ASAP7_75t_SL   ;# beside an SRAM, for its clock pin
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 
@@ -16,9 +13,11 @@ set clock_cluster_diameter 40
 set clock_trunk_layers [dict get $grade_trunk_layers mud_top]
 set clock_wire_layers {M6 M7}
 
-# Both clock pins of each deskew SRAM (wclk in link_rx_clk, rclk in core_clk) hang on their own
-# register trees after the tree is built.
-set clock_detached_masters $block_srams
+# The deskew SRAMs' clock pins (wclk in link_rx_clk, rclk in core_clk) stay on the tree as sinks, and are
+# balanced with the registers. Hung on the register tree after it was built, they were fed from buffers up
+# to 200 um away, whose wires reached the leaf buffers beside the column with 150 to 300 ps of slew and
+# clocked the read 60 ps late.
+set clock_detached_masters {}
 
 # REPAIR AFTER THE TREE
 set clock_setup_margin 5
