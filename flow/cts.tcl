@@ -46,11 +46,13 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   {*}$clock_tool_options
 
 # SRAM CLOCK PINS ON THE REGISTER TREE
-# Each pin hangs two levels below the driver of the nearest leaf buffer of its old net's flops: a first
-# buffer beside that driver, on the same net, and a second beside the macro. The macro's clock then passes
-# as many buffers as those flops' clock. The wire between the two is a trunk, on the trunk layers; a thin
-# wire of 40 um into the 25 fF clock pin alone took the edge to 100 ps. SRAMs whose drivers stand close
-# together share one first buffer, since up to eight of them hang on one trunk net.
+# Each pin hangs two levels below a parent of its old net's flops, the driver of one of their leaf
+# buffers: a first buffer beside that parent, on the same net, and a second beside the macro. The macro's
+# clock then passes as many buffers as those flops' clock. The wire between the two is a trunk, on the
+# trunk layers, and its resistance sets the edge at the macro: of the flops' parents, the one nearest the
+# macro is taken. One trunk buffer shared by six SRAMs over 150 um gave 76 ps at the far leaf buffer, and
+# one for each SRAM loaded the parents' input nets to 37 ps, so only SRAMs of one parent whose clock pins
+# lie within clock_trunk_share of each other share a trunk.
 proc input_net {inst} {
   foreach pin [$inst getITerms] {
     if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
@@ -72,52 +74,51 @@ proc clock_buffer {name master net location} {
   return $output
 }
 
-set trunk_buffers {}
+set trunks {}
 foreach entry $detached {
   lassign $entry iterm net_name flops
   lassign [$iterm getAvgXY] found x y
-  set leaf_drivers {}
+  set parents {}
   foreach name $flops {
     set driver [[[$block findITerm $name] getNet] getFirstOutput]
-    if {$driver ne "NULL"} {
-      dict set leaf_drivers [[$driver getInst] getName] [$driver getInst]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set parent [[input_net [$driver getInst]] getFirstOutput]
+    if {$parent ne "NULL"} {
+      dict set parents [[$parent getInst] getName] [$parent getInst]
     }
   }
   set best ""
   set best_distance 1e30
-  foreach leaf [dict values $leaf_drivers] {
-    lassign [$leaf getLocation] lx ly
-    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+  foreach parent [dict values $parents] {
+    lassign [$parent getLocation] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
     if {$distance < $best_distance} {
-      set best $leaf
+      set best $parent
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    error "cts.tcl: no leaf buffer of net $net_name for [$iterm getName]"
+    error "cts.tcl: no parent of a leaf buffer of net $net_name for [$iterm getName]"
   }
-  set parent_driver [[input_net $best] getFirstOutput]
-  if {$parent_driver eq "NULL"} {
-    error "cts.tcl: the leaf buffer [$best getName] hangs on a port"
-  }
-  set source [input_net [$parent_driver getInst]]
+  set source [input_net $best]
   set macro [[$iterm getInst] getName]
   set pin_name [[$iterm getMTerm] getName]
-  lassign [[$parent_driver getInst] getLocation] px py
   set trunk ""
-  foreach shared [dict get [dict merge [dict create [$source getName] {}] $trunk_buffers] [$source getName]] {
+  foreach shared [expr {[dict exists $trunks [$best getName]] ? [dict get $trunks [$best getName]] : {}}] {
     lassign $shared tx ty net
-    if {abs($tx - $px) + abs($ty - $py) <= [ord::microns_to_dbu $clock_trunk_share]} {
+    if {abs($tx - $x) + abs($ty - $y) <= [ord::microns_to_dbu $clock_trunk_share]} {
       set trunk $net
     }
   }
   if {$trunk eq ""} {
-    set trunk [clock_buffer ${macro}_${pin_name}_trunk $clock_trunk_buffer $source [list $px $py]]
-    dict lappend trunk_buffers [$source getName] [list $px $py $trunk]
+    set trunk [clock_buffer ${macro}_${pin_name}_trunk $clock_trunk_buffer $source [$best getLocation]]
+    dict lappend trunks [$best getName] [list $x $y $trunk]
   }
   set leaf [clock_buffer ${macro}_${pin_name}_leaf $clock_macro_buffer $trunk [list [expr {int($x)}] [expr {int($y)}]]]
   $iterm connect $leaf
-  puts [format "clock tree: %s/%s from %s, nearest leaf buffer %s at %.1f um" $macro $pin_name [$source getName] \
+  puts [format "clock tree: %s/%s from %s, trunk from %s, %.1f um" $macro $pin_name [$source getName] \
     [$best getName] [ord::dbu_to_microns $best_distance]]
 }
 global_connect

@@ -8,7 +8,7 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUF
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_leaf_buffer BUFx4_ASAP7_75t_SL
 set clock_trunk_buffer BUFx12f_ASAP7_75t_SL  ;# drives the trunk wire to SRAMs
-set clock_trunk_share 30                     ;# um between SRAM drivers that share it
+set clock_trunk_share 20                     ;# um between SRAM clock pins on one trunk
 set clock_macro_buffer BUFx12f_ASAP7_75t_SL   ;# beside an SRAM, for its 25 fF clock pin
 set clock_cluster_size 20
 set clock_cluster_diameter 40
