@@ -7,7 +7,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 from model.harness import NodeBench, TopBench
-from model.node import ENTRY_WORDS, USERS, ChainUnit, ModelError, join_beat, symbol_pair
+from model.node import ENTRY_WORDS, USERS, ChainUnit, ModelError, data_beat, join_beat, symbol_pair
 from model.scenario import (Scenario, SlotPlan, beat_payload, cached_estimate, chain_lines, config_unit,
                             gated, llr_payload, marker_unit, rx_payload, write_file)
 from model.sim import Line, Policy
@@ -87,6 +87,29 @@ class ShortScenario(Scenario):
 def extend(row, length):
     """The row cut to length, or repeated past the range's end on the last pair."""
     return [row[min(k, len(row) - 1)] for k in range(length)] if length > len(row) else row[:length]
+
+
+# MATCHED-FILTER SATURATION
+# Every antenna sample at full scale with the signs of one user's coefficients drives that user's matched
+# filter output past its 18 bits. Subcarrier n of the list saturates user n mod 8, in turn I up, I down,
+# Q up and Q down.
+
+def saturate_matched_filter(scenario, index, subcarriers):
+    data = scenario.slots[index]
+    plan = data.plan
+    for n, k in enumerate(subcarriers):
+        user = n % USERS
+        kind = n // USERS % 4
+        pair = symbol_pair(plan.first, plan.last, k)
+        for cluster in scenario.clusters:
+            y = []
+            for h in data.entries[cluster][pair].h:
+                real = 1 if h[user][0] >= 0 else -1
+                imag = 1 if h[user][1] >= 0 else -1
+                sample = (real, imag) if kind < 2 else (-imag, real)
+                sign = -1 if kind % 2 else 1
+                y.append((sign * sample[0] * 32767, sign * sample[1] * 32767))
+            data.samples[cluster][0][k] = y
 
 
 # STRUCTURAL COUNTS (every local subcarrier leaves exactly once, a slot start behind its marker)
@@ -173,6 +196,7 @@ def node_basic():
 def node_dr4():
     plans = [SlotPlan(9, 0, 1, 2, mode='full_scale')]
     scenario = Scenario(102, [4, 5, 6], plans)
+    saturate_matched_filter(scenario, 0, range(32))
     chain = standard_chain(scenario, plans, [4, 5], 1)
     return NodeCase('node_dr4', 6, plans, scenario.fft_lines(6), node_coef_lines(scenario, 6), chain)
 
@@ -385,9 +409,40 @@ def top_pair():
 
 
 def top_dr5():
-    plans = [SlotPlan(12, 0, 0, 2, modulation=[4, 4, 4, 4, 3, 2, 1, 4], mode='coherent')]
+    """Slot 12 as the plan's DR-5, on two pairs. In slot 13 the matched filters saturate, user 7 has no weight
+    on either chip, and the tail's upstream gives user 7 sums far beyond 128 times a weight sum of one."""
+    plans = [SlotPlan(12, 59, 60, 2, modulation=[4, 4, 4, 4, 3, 2, 1, 4], mode='coherent'),
+             SlotPlan(13, 61, 62, 1, mode='full_scale', zero_weight_users=[7])]
     scenario = Scenario(202, list(range(8)), plans)
-    return top_case('top_dr5_head', scenario, 0, True, False), top_case('top_dr5_tail', scenario, 1, False, True)
+    saturate_matched_filter(scenario, 1, range(32))
+    head = top_case('top_dr5_head', scenario, 0, True, False)
+    tail = top_case('top_dr5_tail', scenario, 1, False, True)
+    tail.upstream_edit = lambda words: large_upstream_sums(words, 1, 7)
+    return head, tail
+
+
+def large_upstream_sums(words, slot, user):
+    """Every third subcarrier of the given slot (counted by header words) carries I and Q of 8,000,000, with
+    the signs taking turns, and a weight sum of one for the user."""
+    edited = []
+    headers = -1
+    subcarrier = -1
+    word_index = 0
+    for sos, sop, data in words:
+        if sos:
+            headers += 1
+        elif sop:
+            word_index = 0
+            subcarrier += int(headers == slot)
+        else:
+            word_index += 1
+        if headers == slot and not sos and word_index == user // 2 and subcarrier % 3 == 0:
+            sign = 1 if subcarrier // 3 % 2 == 0 else -1
+            shift = 64 * (user % 2)
+            beat = data_beat(sign * 8000000, -sign * 8000000, 1)
+            data = data & ~((2 ** 64 - 1) << shift) | beat << shift
+        edited.append((sos, sop, data))
+    return edited
 
 
 def top_short():
@@ -531,7 +586,8 @@ def main():
         upstream = None
         for case in cases:
             if not case.chain_head:
-                attach_upstream(case, upstream)
+                edit = getattr(case, 'upstream_edit', None)
+                attach_upstream(case, edit(upstream) if edit else upstream)
             llr, tx, status = run_top(case)
             llr_alone = [] if case.chain_head else run_top(case, alone=True)[0]
             upstream = tx
