@@ -23,9 +23,10 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 if {![info exists test_controls]} {
   set test_controls held
 }
-if {$SIGNOFF_MODE eq "shift" && $test_controls ne "free"} {
-  # Scan shift: the tester holds the scan enable and the reset bypass high
-  set_case_analysis 1 [get_ports {scan_en test_mode}]
+set reset_held [expr {$SIGNOFF_MODE eq "shift" && $test_controls ne "free"}]
+if {$reset_held} {
+  # Scan shift: the tester holds the scan enable and the reset bypass high, and the reset inactive
+  set_case_analysis 1 [get_ports {scan_en test_mode core_rst_n}]
 } elseif {$test_controls eq "held"} {
   # Mission mode: the tester holds both test controls low
   set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -86,11 +87,14 @@ set_input_delay {*}$outside 0 [get_ports {scan_en test_mode}]
 
 # CORE RESET
 # Its release is timed from the synchronizer's last stage.
-set_input_delay {*}$outside 0 [get_ports core_rst_n]
-# The reset asserts asynchronously through the synchronizer's clear and the port gates: one core cycle
-set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 723.38
-# Asynchronous assertion has no hold relation to the clock
-set_false_path -hold -from [get_ports core_rst_n]
+if {!$reset_held} {
+  set_input_delay {*}$outside 0 [get_ports core_rst_n]
+  # The reset asserts asynchronously through the synchronizer's clear and the port gates. Four core cycles,
+  # as at the top, of the 33 that a reset lasts: the ports then fall within the reset's minimum length.
+  set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 2893.52
+  # Asynchronous assertion has no hold relation to the clock
+  set_false_path -hold -from [get_ports core_rst_n]
+}
 
 # SCAN PATHS
 # The scan flops exist once the flow has swapped them in; synthesis sees none.

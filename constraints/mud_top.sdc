@@ -33,9 +33,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 if {![info exists test_controls]} {
   set test_controls held
 }
-if {$SIGNOFF_MODE eq "shift" && $test_controls ne "free"} {
-  # Scan shift: the tester holds the scan enable and the reset bypass high
-  set_case_analysis 1 [get_ports {scan_en test_mode}]
+set resets_held [expr {$SIGNOFF_MODE eq "shift" && $test_controls ne "free"}]
+if {$resets_held} {
+  # Scan shift: the tester holds the scan enable and the reset bypass high, and the resets inactive
+  set_case_analysis 1 [get_ports {scan_en test_mode core_rst_n link_rx_rst_n link_tx_rst_n}]
 } elseif {$test_controls eq "held"} {
   # Mission mode: the tester holds both test controls low
   set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -127,14 +128,16 @@ foreach {chain clock} {18 link_rx_clk 19 link_tx_clk} {
 
 # RESETS
 # Each reset is released through a synchronizer in its own domain, whose last stage times the release.
-foreach {reset clock} {core_rst_n core_clk link_rx_rst_n link_rx_clk link_tx_rst_n link_tx_clk} {
-  set_input_delay {*}[at_mean_arrival $clock] 0 [get_ports $reset]
+if {!$resets_held} {
+  foreach {reset clock} {core_rst_n core_clk link_rx_rst_n link_rx_clk link_tx_rst_n link_tx_clk} {
+    set_input_delay {*}[at_mean_arrival $clock] 0 [get_ports $reset]
+  }
+  # Resets assert asynchronously through the synchronizers' clears and the port gates. Across the 1.1 mm
+  # die that takes four core cycles, of the 33 that a reset lasts.
+  set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n link_rx_rst_n link_tx_rst_n}] 2893.52
+  # Asynchronous assertion has no hold relation to any clock
+  set_false_path -hold -from [get_ports {core_rst_n link_rx_rst_n link_tx_rst_n}]
 }
-# Resets assert asynchronously through the synchronizers' clears and the port gates. Across the 1.1 mm die
-# that takes four core cycles, of the 33 that a reset lasts.
-set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n link_rx_rst_n link_tx_rst_n}] 2893.52
-# Asynchronous assertion has no hold relation to any clock
-set_false_path -hold -from [get_ports {core_rst_n link_rx_rst_n link_tx_rst_n}]
 
 # CLOCK CROSSINGS
 # The deskew buffer and the transmit FIFO cross on Gray pointers through two-flop synchronizers, and
