@@ -410,10 +410,11 @@ def top_pair():
 
 def top_dr5():
     """Slot 12 as the plan's DR-5, on two pairs. In slot 13 the matched filters saturate, user 7 has no weight
-    on either chip, and the tail's upstream gives user 7 sums far beyond 128 times a weight sum of one."""
+    on either chip, the tail's upstream gives user 7 sums far beyond 128 times a weight sum of one, and the
+    symbol runs 12 subcarriers past its range."""
     plans = [SlotPlan(12, 59, 60, 2, modulation=[4, 4, 4, 4, 3, 2, 1, 4], mode='coherent'),
-             SlotPlan(13, 61, 62, 1, mode='full_scale', zero_weight_users=[7])]
-    scenario = Scenario(202, list(range(8)), plans)
+             ShortPlan(13, 61, 62, [60], mode='full_scale', zero_weight_users=[7])]
+    scenario = ShortScenario(202, list(range(8)), plans)
     saturate_matched_filter(scenario, 1, range(32))
     head = top_case('top_dr5_head', scenario, 0, True, False)
     tail = top_case('top_dr5_tail', scenario, 1, False, True)
