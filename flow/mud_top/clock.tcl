@@ -9,9 +9,9 @@ set clock_leaf_buffer BUFx4_ASAP7_75t_SL
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 
-# Buffers of the tree stand at most 60 um apart. The link_rx_clk tree climbs the 270 um deskew column,
-# and its 85 to 100 um trunk wires reached 35 ps of slew once routed and extracted; with the limit they
-# stay near 31.
+# The tree builder keeps its buffers about 60 um apart (up to 71 where rows are short). The link_rx_clk
+# tree climbs the 270 um deskew column, and its 85 to 100 um trunk wires reached 35 ps of slew once routed
+# and extracted; with the limit the worst clock pin is near 31.
 set clock_buffer_distance 60
 
 # Trunk wires are estimated on their own layers, M6 across and M7 up the die.
