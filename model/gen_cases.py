@@ -312,12 +312,16 @@ def node_far_pairs():
 
 
 def node_short_symbols():
-    """Symbols of one to three subcarriers, so that a symbol start waits for the bank of an earlier symbol,
-    then a symbol longer than its range."""
+    """Head position. Symbols of one to three subcarriers, so that a symbol start waits for the bank of an
+    earlier symbol, then a symbol longer than its range. The packets of slot 12 come at the earliest legal
+    time, once the first beat of slot 11 is taken, while slot 11's first symbol still waits for its bank."""
     plans = [ShortPlan(10, 90, 90, [1, 2, 1, 3, 1, 1, 2]), ShortPlan(11, 90, 90, [3, 1, 3, 2]),
              ShortPlan(12, 88, 89, [25, 50])]
     scenario = ShortScenario(112, [0, 1, 2], plans)
-    chain = standard_chain(scenario, plans, [0, 1], 0)
+    items = gated_units(slot_configs(scenario, 0, 0), 0, 0)
+    items += gated_units(slot_configs(scenario, 1, 0), 4, after_marker(plans, 0))
+    items += gated_units(slot_configs(scenario, 2, 0), 1, fft_first_line(plans, 1) + 1)
+    chain = lines_from_items(items)
     return NodeCase('node_short_symbols', 2, plans, scenario.fft_lines(2), node_coef_lines(scenario, 2), chain)
 
 
@@ -453,13 +457,25 @@ def top_short():
 
 
 def top_alone():
-    """One chip as head and tail: a user with weight sum zero, a user-count change and a dropped packet."""
+    """One chip as head and tail: a user with weight sum zero, a user-count change and a dropped packet. Then
+    thirty one-subcarrier symbols, so that the next slot's first symbol waits for a bank, and the packets of
+    slots 11 and 12 at the earliest legal time, once every node has taken the first beat of the slot before.
+    Slots 10 to 12 share their users and modulations, because the chain sink's pending configuration takes
+    a packet that early before its own slot start has reached it."""
     plans = [SlotPlan(7, 5, 6, 1, zero_weight_users=[6]),
              SlotPlan(8, 0, 2, 1, users=5, modulation=[4, 3, 2, 1, 4, 0, 0, 0]),
-             SlotPlan(9, 134, 136, 1, modulation=[2, 4, 2, 4, 2, 4, 2, 4])]
-    scenario = Scenario(204, [0, 1, 2, 3], plans)
+             SlotPlan(9, 134, 136, 1, modulation=[2, 4, 2, 4, 2, 4, 2, 4]),
+             ShortPlan(10, 40, 40, [1] * 30),
+             SlotPlan(11, 41, 41, 1),
+             SlotPlan(12, 44, 45, 1)]
+    scenario = ShortScenario(204, [0, 1, 2, 3], plans)
     duplicate = scenario.config(2, 2, first=100, last=101)
-    return top_case('top_alone', scenario, 0, True, True, duplicates={2: [duplicate]})
+    case = top_case('top_alone', scenario, 0, True, True, duplicates={2: [duplicate]})
+    for j in (4, 5):
+        first = next(n for n, line in enumerate(case.coef)
+                     if line.payload[0] == 4 and line.payload[2] >> 55 & 15 == plans[j].slot)
+        gate_line(case.coef, first, 1, fft_first_line(plans, j - 1) + 1)
+    return case
 
 
 def top_workload():
