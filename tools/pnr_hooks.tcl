@@ -13,3 +13,10 @@ proc pnr_hold_layers {nets layers} {
 proc pnr_write_abstract {file} {
   write_abstract_lef -edge_detail 1.5 $file
 }
+
+# Repair settings of laypnr, stored in the design. By default its repair gives up a near miss once a
+# percent of the period costs more than 2.4 % of area (RSZ-9933); the node has about 40 % of its core
+# free, so the price of period is raised as the tool's message advises, and repair runs more rounds.
+proc pnr_repair_settings {} {
+  set_opt_config -area_per_period 20 -effort high
+}
