@@ -46,9 +46,22 @@ proc scene_read_constraints {} {
   set_dont_use $::platform_dont_use
 }
 
+# Port budgets count from the register nearest the mean clock arrival, which the SDC picks as it is read.
+# Read before a stage's wires stand, it took a register 28 ps off the mean, and every port path moved by
+# as much. Each stage reads the constraints again once its parasitics stand, and then the parasitics
+# again, since a load set after them is timed wrongly until they are read anew.
+proc scene_budgets_with_wires {parasitics} {
+  scene_read_constraints
+  set_propagated_clock [all_clocks]
+  uplevel #0 $parasitics
+}
+
 proc scene_load {stage} {
   scene_read_libs
   read_db [file join $::flow_build $stage.odb]
+  if {[info commands pnr_repair_settings] ne ""} {
+    pnr_repair_settings
+  }
   scene_read_constraints
 }
 

@@ -75,6 +75,7 @@ proc clock_buffer {name master net location} {
 }
 
 set trunks {}
+set trunk_sources {}
 foreach entry $detached {
   lassign $entry iterm net_name flops
   lassign [$iterm getAvgXY] found x y
@@ -115,11 +116,22 @@ foreach entry $detached {
   if {$trunk eq ""} {
     set trunk [clock_buffer ${macro}_${pin_name}_trunk $clock_trunk_buffer $source [$best getLocation]]
     dict lappend trunks [$best getName] [list $x $y $trunk]
+    dict set trunk_sources [$source getName] $source
   }
   set leaf [clock_buffer ${macro}_${pin_name}_leaf $clock_macro_buffer $trunk [list [expr {int($x)}] [expr {int($y)}]]]
   $iterm connect $leaf
   puts [format "clock tree: %s/%s from %s, trunk from %s, %.1f um" $macro $pin_name [$source getName] \
     [$best getName] [ord::dbu_to_microns $best_distance]]
+}
+
+# The tree builder sized each parent's driver for the parents alone, often a BUFx6f. With up to four
+# trunk buffers added, such a net reached 43 ps, so its driver becomes the root buffer.
+dict for {name net} $trunk_sources {
+  set driver [[$net getFirstOutput] getInst]
+  if {[[$driver getMaster] getName] ne $clock_root_buffer} {
+    replace_cell [get_cells [$driver getName]] $clock_root_buffer
+    puts "clock tree: driver [$driver getName] of $name resized to $clock_root_buffer"
+  }
 }
 global_connect
 
@@ -152,9 +164,9 @@ clock_hold_trunks $clock_trunk_layers
 # TIMING REPAIR
 # The port budgets move to the mean register arrival once the tree stands.
 set ::clock_tree_built 1
-scene_read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+scene_budgets_with_wires {estimate_parasitics -placement}
 scene_report "clock tree, before repair"
 report_clock_skew -digits 1
 report_clock_latency -digits 1

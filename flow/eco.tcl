@@ -16,6 +16,7 @@ set spef [file join $flow_build eco.spef]
 extract_parasitics -ext_model_file $rules
 write_spef $spef
 read_spef $spef
+scene_budgets_with_wires [list read_spef $spef]
 scene_report "routed, extracted"
 proc eco_needed {} {
   foreach role $::scene_roles {

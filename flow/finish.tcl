@@ -29,6 +29,11 @@ foreach role [concat $scene_roles typical] {
 foreach role $scene_roles {
   read_spef -corner $role [file join $flow_build final_$role.spef]
 }
+scene_budgets_with_wires {
+  foreach role $scene_roles {
+    read_spef -corner $role [file join $flow_build final_$role.spef]
+  }
+}
 
 # REPORTS
 scene_report "final"

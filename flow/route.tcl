@@ -16,6 +16,7 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -congestion_report_file [file join $flow_build route_congestion.rpt] -verbose
 estimate_parasitics -global_routing
+scene_budgets_with_wires {estimate_parasitics -global_routing}
 scene_report "global route"
 
 # REPAIR AT GLOBAL ROUTE

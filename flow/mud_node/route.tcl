@@ -5,12 +5,12 @@ set route_layers M2-M6
 set route_adjustments {M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
 
 # REPAIR AT GLOBAL ROUTE
-set route_setup_margin 3
+set route_setup_margin 8
 set route_hold_margin 12
 
 # ECO ON THE ROUTED NODE
 set eco_rounds 2
-set eco_setup_margin 0
+set eco_setup_margin 5
 set eco_hold_margin 10
 
 # FILL
