@@ -182,6 +182,38 @@ proc buffer_block_ports {} {
   puts "port buffers: [llength $kept] kept"
 }
 
+# PORT CAPTURE REGISTERS
+# An input's budget counts from the late clock of the reference register, while its capture register is
+# timed on its own early clock, so at SS each input path gives up the derates' spread over the tree
+# (about 50 ps). Registers in the fanout of the given inputs that still miss setup get one clock buffer
+# more in front of their clock pins, one for each leaf net.
+proc delay_port_captures {inputs buffer} {
+  set late {}
+  foreach pin [get_fanout -from $inputs -endpoints_only] {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack >= 0} {
+      continue
+    }
+    set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+    if {$clock_pin eq ""} {
+      continue
+    }
+    dict set late [get_full_name [get_nets -of_objects $clock_pin]] [get_full_name $clock_pin] 1
+  }
+  set block [ord::get_db_block]
+  set count 0
+  dict for {net pins} $late {
+    set name port_capture_[incr count]
+    insert_buffer -buffer_cell $buffer -load_pins [get_pins [dict keys $pins]] -buffer_name $name -net_name $name
+    foreach found [$block getNets] {
+      if {[string match ${name}* [$found getName]]} {
+        $found setSigType CLOCK
+      }
+    }
+    puts "port capture: [dict size $pins] registers on $net delayed"
+  }
+}
+
 # CLOCK TRUNKS
 # A clock net above the last buffer level drives no register or macro clock pin, only the cells of the
 # tree and the clock gates. These nets are held to the grade's trunk layers.

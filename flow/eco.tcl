@@ -42,6 +42,9 @@ proc cell_places {} {
 for {set round 1} {$round <= $eco_rounds && [eco_needed]} {incr round} {
   set before [cell_places]
   global_route -start_incremental
+  if {$round == 1} {
+    delay_port_captures [get_ports $eco_port_inputs -filter "direction == input"] $clock_leaf_buffer
+  }
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin

@@ -12,6 +12,7 @@ set route_hold_margin 12
 set eco_rounds 2
 set eco_setup_margin 5
 set eco_hold_margin 10
+set eco_port_inputs {chain_* scan_in* fft_* coef_*}  ;# inputs whose capture registers may get a later clock
 
 # FILL
 # Fillers of each threshold flavour, so that every gap takes the implant of its neighbours
