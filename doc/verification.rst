@@ -1,0 +1,243 @@
+============
+Verification
+============
+
+Each level has one self-checking testbench, ``tb/mud_node_tb.sv`` for ``mud_node`` and ``tb/mud_top_tb.sv``
+for ``mud_top``. A bench plays test cases that the bit-exact model writes (``model/gen_cases.py`` into
+``tests/cases``), drives every input stream from the case's gated lines, and compares every output beat in
+order with the model's expected lines. Nothing may leave after the last expected line, and a run stops on a
+watchdog when nothing moves. Sign-off builds both benches in Verilator and runs the twelve plusargs entries
+of ``designs/mud_node.json`` and ``designs/mud_top.json``. The same runs pass in the project's simulator.
+
+Checks in every run
+===================
+
+Besides the output order, both benches check these rules of the Interface specification at every edge:
+
+- every ``ready`` and ``valid`` output is low in reset, and at the node up to the second edge after the
+  release, so no beat moves in reset,
+- an output beat and its payload stay until the beat moves,
+- no ``ready`` or ``valid`` output is unknown out of reset,
+- ``scan_en`` and ``test_mode`` stay low at every edge of every clock.
+
+The last rule is what the mission-mode false paths from the scan inputs rest on. At the node it has one
+exception, the test-mode phase at the start of the reset-edge run, in which no beat is offered. There a
+reset pulse that falls and rises between two clock edges must drop and restore every ``ready`` within
+5 ps, because ``test_mode`` bypasses the reset synchronizer. Both checks were seen to fail. Copies of each
+bench that raise ``scan_en`` or ``test_mode`` for one cycle in the workload run stop with the mission-mode
+error, and the node's test-mode phase fails on an RTL copy whose synchronizer ignores ``test_mode``.
+
+Node runs
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - plusargs
+     - what it covers
+   * - ``+test=play +case=node_workload +seed=1``
+     - three slots of two 72-subcarrier symbols with no gaps and ``chain_out_ready`` high, the figures
+       ``subcarrier_cycles`` and ``chain_hop_cycles``
+   * - ``+test=play +case=node_config +seed=2``
+     - head position: the FFT stream paused after a slot, a configuration at the latest legal time, a
+       dropped packet, a reserved packet
+   * - ``+test=play +case=node_range_grow,node_range_move,node_far_pairs +seed=3``
+     - the first slot on pairs 134..136, growing and moving ranges, back-to-back slots, pairs 70..71
+       written before pairs 0..1 are loaded (their rows differ only in the top address bit), then pairs
+       116..117
+   * - ``+test=play +case=node_dr4 +seed=4``
+     - DR-4: full-scale coefficients and samples, every user's matched filter saturated up and down in I
+       and in Q, saturated ``x`` and large chain sums
+   * - ``+test=play +case=node_join,node_finished +seed=5``
+     - the slot alignment rules of the join, markers, voids, discards and chain data of a finished slot
+   * - ``+test=play +case=node_basic,node_config,node_short_symbols +seed=6 +busy=30``
+     - sparse random ``valid`` and ``ready`` on every stream, then a head position with symbols of one to
+       three subcarriers whose start waits for an earlier symbol's bank, a symbol longer than its range,
+       and a slot's packets at the earliest legal time
+   * - ``+test=play +case=node_workload +seed=7 +busy=60 +gaps``
+     - the workload case with random gaps
+   * - ``+test=reset_edge +case=node_short_a,node_short_b,node_basic +seed=8 +stray=1 +scan_reset``
+     - the test-mode reset, then DR-6: the reset falls 20 ps before an accepting edge on each port in turn,
+       a case offered in reset moves in the first cycle after the release, a stray symbol after each reset
+   * - ``+test=reset_mid +case=node_short_b,node_short_a,node_config +seed=9 +stray=2`` from a random start
+     - the minimum reset in mid-traffic at a random time within a cycle, two stray symbols after each reset
+   * - ``+test=reset_mid +case=node_short_a,node_join +seed=10`` from all ones
+     - the same from a start of all ones
+   * - ``+test=play +case=node_range_move,node_dr4,node_basic,node_short_symbols +seed=11 +busy=90``
+     - dense random traffic over four cases, in which the early packets arrive while a slot's first
+       symbol waits for its bank
+   * - ``+test=play +case=node_basic,node_range_move +seed=12 +busy=95 +ready=25``
+     - full input rate against a slow ``chain_out``
+
+Top runs
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - plusargs
+     - what it covers
+   * - ``+test=workload +case=top_workload_tail +seed=1``
+     - a tail chip with its upstream, no gaps, the figure ``subcarrier_cycles``
+   * - ``+test=normal +case=top_pair_head +seed=2 +coef_pct=100``
+     - head chip: three slots with the modulations changing per slot (DR-3) and a configuration at the
+       latest legal time, checked at ``serdes_tx``
+   * - ``+test=normal +case=top_pair_tail +seed=3 +coef_delay=400``
+     - the tail of the same scenario, fed with the head's expected words, the coefficient stream held back
+   * - ``+test=normal +case=top_dr5_tail +seed=4 +fft_pct=40 +rx_pct=60 +llr_pct=75``
+     - DR-5 sums at the normalizer's clamp on pairs 59..60, then saturated matched filters, a user without
+       weight, and upstream sums that clamp I and Q
+   * - ``+test=normal +case=top_alone +seed=5 +llr_pct=50``
+     - head and tail: a user with weight sum zero, a change of user count, a dropped packet, thirty
+       one-subcarrier symbols, and packets at the earliest legal time
+   * - ``+test=overflow +case=top_upstream_tail +seed=6 +slot=2``
+     - ``llr_tready`` held low until the deskew buffer overflows, the lost state, realignment at a later
+       slot
+   * - ``+test=upstream +case=top_upstream_tail +seed=7``
+     - a late upstream start within the 2,048-cycle count, a pause, an abandoned slot, an outage beyond the
+       count
+   * - ``+test=late_after_loss +case=top_upstream_tail +seed=13 +slot=2``
+     - a receive reset in mid-slot, then an upstream slot start that arrives late
+   * - ``+test=resets_tail +case=top_upstream_tail +seed=8``
+     - each reset alone in mid-traffic on a tail chip
+   * - ``+test=resets_head +case=top_upstream_head +seed=9``
+     - each reset alone in mid-traffic on a head chip
+   * - ``+test=sweep_tail +case=top_upstream_tail +seed=10`` from a random start
+     - the three resets together, then ``link_rx_rst_n`` and ``core_rst_n`` at their minimum length swept
+       over the cycles of a word crossing into the core
+   * - ``+test=sweep_head +case=top_upstream_head +seed=11`` from a random start
+     - each reset alone, then ``link_tx_rst_n`` and ``core_rst_n`` swept over a word crossing to the link
+
+Figures
+=======
+
+The figures below come from sign-off's own runs on commit 63a109d (``signoff run signoff/mud_node.toml
+--only design,bench``, ``--only coverage`` and ``--only mutants``, and the same for ``mud_top``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - node
+     - top
+     - bar
+   * - Verilator CPU time of the twelve runs
+     - 0.82 s
+     - 3.96 s
+     - 40 s together
+   * - ``subcarrier_cycles`` of the workload run
+     - 11.00
+     - 11.00
+     - 11
+   * - ``chain_hop_cycles``
+     - 3
+     -
+     - 4
+   * - line coverage
+     - 99.65% (848 of 851)
+     - 99.52% (1439 of 1446)
+     - 90%
+   * - branch coverage
+     - 99.68% (309 of 310)
+     - 99.23% (512 of 516)
+     - 90%
+   * - mutants caught, all modules
+     - 29 of 30
+     - 29 of 30
+     - 26 of 30
+   * - mutants caught, control logic
+     - 20 of 20
+     - 16 of 20
+     - 14 of 20
+
+No coverage point is excluded. The points that no run reaches are these:
+
+- ``mud_fft_ingress.sv:301``, a speculative bank found stale at a symbol start. It is reached only when a
+  slot ends without a symbol that has ``fft_tuser[1]`` high, because the early load is made only in a
+  symbol that is not the slot's last data symbol.
+- ``mud_fft_ingress.sv:351`` at the top, the end of a symbol that is discarded for want of a
+  configuration. The top bench never offers such a symbol; the node's stray symbols after a reset reach it.
+- ``mud_reset_sync.sv:23`` at the top, the test-mode side of the reset synchronizer, since every top run
+  holds ``test_mode`` low. The node's test-mode phase reaches it.
+- ``mud_serdes_tx.sv:103``, a transmit FIFO without room outside a discard. The link drains four words in
+  5.12 ns while a subcarrier arrives every 7.96 ns, so the FIFO cannot fill with both clocks at their
+  periods.
+
+Known weaknesses
+================
+
+A mutant that survives the benches is answered with a better test, never by a change of the design. The
+survivors below have none. Most change no output at all under the inputs that the Interface specification
+allows, and the reason is given in a line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 56
+
+   * - level
+     - mutant
+     - reason
+   * - node
+     - ``mud_fft_ingress.sv:234``, ``bank_retired[next_bank]`` stuck at 0 in ``subcarrier_start``
+     - no output changes. The other bank is free again within five subcarriers of its last use (three
+       sequencer records and the weighting), while a pair change comes 24 subcarriers after the pair
+       began, so the planner has always reassigned that bank. A probe in every run of both benches never
+       saw the condition.
+   * - node
+     - ``mud_fft_ingress.sv:469``, the reset term of ``slice_enable`` stuck at 1
+     - no output changes in two-state simulation. Every slice of a vector buffer is written by its own beat
+       before the vector is taken, since a subcarrier is always four beats, and the term only loads the
+       slices during reset for the four-state check.
+   * - top
+     - ``mud_node.sv:69``, ``u_node2.accumulate_rst_n`` stuck at 1
+     - no output changes. The accumulators' reset clears only ``finish`` and ``x_ready``, which follow the
+       sequencer's term selects, low from the first edge in reset, and the weighting that reads them is
+       reset in the same cycle. The sums are reloaded with the bias at each first term.
+   * - top
+     - ``mud_fft_ingress.sv:335``, ``!pair_change`` stuck at 1 in ``need_next`` of ``u_node1``
+     - no output changes. A pair change always finds ``pair_count`` at 24, so the term beside it is false
+       there anyway.
+   * - top
+     - ``mud_chain_join.sv:357``, ``discard_unit && !tag_sos`` stuck at 0 in ``start_alone`` of
+       ``u_node0``
+     - not reachable at node 0 of a chip. The chain source forwards chain data only from a slot start
+       behind its marker, so after a discard the next chain unit that node 0 could add belongs to a later
+       slot, against which the waiting local unit leaves alone in both designs. At the node it needs the
+       marker of the same slot again after a run of discards, which no case sends yet, so the node bench
+       misses it too.
+   * - top
+     - ``mud_fft_ingress.sv:283``, ``symbol_head`` stuck at 1 for ``start_last`` of ``u_node2``, and
+       inverted for ``start_first`` of ``u_node1``
+     - both change a slot start only when the next slot's packet is taken while the slot's first symbol
+       waits for its bank. The node bench's busy run with ``node_short_symbols`` catches both. At the
+       top the packet reaches nodes 1 and 2 some 20 cycles after the gate (coefficient relay, chain
+       source and two hops), after the 5 to 16 cycles that the first symbol waits in ``top_alone``.
+
+The earlier survivors that a run now catches, each shown by applying the mutant by hand to a copy of the
+RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - mutant
+     - caught by
+   * - ``address[7]`` of macro 20 stuck at 0
+     - node run 3, ``node_far_pairs``
+   * - ``start_last_data`` inverted, its hold path included
+     - node runs 6 and 11, ``node_short_symbols``
+   * - the read clear of pair 117 inverted in ``full``
+     - node run 3, ``node_far_pairs`` (pairs 116..117 hang)
+   * - ``read_skip`` loaded outside the idle cycles (the older ``read_launch`` enable is gone from the RTL)
+     - node run 3, ``node_far_pairs``
+   * - the test-mode side of the reset synchronizer
+     - node run 8, the test-mode phase
+   * - the release clear of pair 60 inverted in ``full`` of ``u_node0``
+     - top run 4, ``top_dr5_tail`` (the release of pair 59 finds pair 60 FULL)
+   * - ``~(&top_i)`` stuck at 0 in ``clamp_i`` of sum 6 of ``u_node0``
+     - top run 4 and node run 4, saturated matched filters
+   * - ``d_clamp_q[13]`` stuck at 0 in the normalizer
+     - top run 4, upstream sums over a weight sum of one
