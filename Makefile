@@ -25,6 +25,7 @@ endef
 
 FLOW_COMMON := flow/common.tcl flow/platform.tcl constraints/grade.tcl
 NODE_ABSTRACT := $(BUILD)/mud_node/mud_node.lef $(BUILD)/mud_node/mud_node_slow.lib $(BUILD)/mud_node/mud_node_fast.lib
+NODE_TYPICAL_VIEW := $(BUILD)/mud_node/mud_node_typical.lib
 
 # SYNTHESIS
 $(BUILD)/%/synth.sha: tools/synth.tcl flow/platform.tcl constraints/grade.tcl constraints/%.sdc designs/%.json FORCE

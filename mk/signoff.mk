@@ -96,3 +96,30 @@ endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call scan_rule,$(level))))
 
 check-scan: $(LAYOUT_LEVELS:%=check-scan-%)
+
+# WHOLE SIGN-OFF
+# Both levels to GDS, the project's own checks of the final layouts, the four-state check, equivalence of
+# each routed netlist with the RTL, then the sign-off command on the node and on the top, one after the
+# other, since the top's run reads the node's. A failing step does not stop the later ones, and the
+# target fails if any did.
+SIGNOFF_STEPS := layout-checks xcheck equiv-final signoff-mud_node signoff-mud_top
+SIGNOFF_ARGS ?=
+
+.PHONY: signoff equiv-final $(LAYOUT_LEVELS:%=signoff-%)
+
+signoff:
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every step passed"
+
+equiv-final: $(FINAL_NETLIST_mud_node) $(FINAL_NETLIST_mud_top)
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST_mud_node=$(FINAL_NETLIST_mud_node) \
+	  EQUIV_NETLIST_mud_top=$(FINAL_NETLIST_mud_top)
+
+signoff-mud_node: $(BUILD)/mud_node/final.gds $(FINAL_DEF_mud_node)
+	signoff run signoff/mud_node.toml $(SIGNOFF_ARGS)
+
+signoff-mud_top: $(BUILD)/mud_top/final.gds $(FINAL_DEF_mud_top) $(BUILD)/mud_node/final.gds $(FINAL_NODE_LEF) \
+    $(NODE_TYPICAL_VIEW)
+	signoff run signoff/mud_top.toml $(SIGNOFF_ARGS)
