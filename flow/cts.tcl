@@ -6,6 +6,7 @@ drop_consensus_terms
 buffer_block_ports
 source [file join $flow_dir $flow_block clock.tcl]
 set clock_tool_options [expr {[info exists ::env(PNR_CTS_OPTIONS)] ? $::env(PNR_CTS_OPTIONS) : ""}]
+if {[info exists clock_buffer_distance]} { lappend clock_tool_options -distance_between_buffers $clock_buffer_distance }
 set block [ord::get_db_block]
 set_routing_layers -signal $block_signal_layers -clock [join $clock_trunk_layers -]
 set_wire_rc -clock -layers $clock_wire_layers

@@ -41,7 +41,7 @@ $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final_slow.spef $(BUILD)/%/fi
 # ROUTED NODE VIEWS
 # The top is laid out against the routed node: its LEF and one timing view for each corner role, each
 # written in a session of its own. These rules take the place of the placed node's views.
-$(BUILD)/mud_node/mud_node.lef: $(BUILD)/mud_node/final.odb $(BUILD)/mud_node/final_slow.spef flow/views.tcl
+$(BUILD)/mud_node/mud_node.lef: $(BUILD)/mud_node/final.odb $(BUILD)/mud_node/final_slow.spef flow/views.tcl $(PNR_HOOKS)
 	FLOW_BLOCK=mud_node FLOW_BUILD=$(@D) FLOW_ROLE=slow $(TIMEOUT) $(PNR_RUN) flow/views.tcl > $(@D)/views_slow.log 2>&1
 $(BUILD)/mud_node/mud_node_slow.lib: $(BUILD)/mud_node/mud_node.lef
 	@test -s $@
