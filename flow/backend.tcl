@@ -182,16 +182,42 @@ proc buffer_block_ports {} {
   puts "port buffers: [llength $kept] kept"
 }
 
+# PORT BUFFERS UNDER CASE ANALYSIS
+# Repair leaves alone the nets of inputs that case analysis holds, such as test_mode, but sign-off still
+# limits their slew: test_mode, behind a BUFx3 from placement, reached 65 ps at SS against 60. The
+# buffers on each such input become the given strong buffer, and logic on the port itself gets one.
+proc buffer_held_inputs {ports buffer} {
+  foreach port [get_ports $ports] {
+    set net [get_nets -of_objects $port]
+    set logic {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[regexp {^BUF} [get_property [get_lib_cells -of_objects $cell] name]]} {
+        unset_dont_touch $cell
+        replace_cell $cell $buffer
+        set_dont_touch $cell
+      } else {
+        lappend logic $pin
+      }
+    }
+    if {[llength $logic]} {
+      set name [get_full_name $port]_held
+      insert_buffer -buffer_cell $buffer -load_pins $logic -buffer_name $name -net_name $name
+    }
+    puts "held input: [get_full_name $port] driven by $buffer"
+  }
+}
+
 # PORT CAPTURE REGISTERS
 # An input's budget counts from the late clock of the reference register, while its capture register is
 # timed on its own early clock, so at SS each input path gives up the derates' spread over the tree
-# (about 50 ps). Registers in the fanout of the given inputs that still miss setup get one clock buffer
-# more in front of their clock pins, one for each leaf net.
-proc delay_port_captures {inputs buffer} {
+# (about 50 ps). Registers in the fanout of the given inputs that come within margin of missing
+# setup get one clock buffer more in front of their clock pins, one for each leaf net.
+proc delay_port_captures {inputs buffer margin} {
   set late {}
   foreach pin [get_fanout -from $inputs -endpoints_only] {
     set slack [get_property $pin slack_max]
-    if {$slack eq "" || $slack >= 0} {
+    if {$slack eq "" || $slack >= $margin} {
       continue
     }
     set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]

@@ -43,7 +43,8 @@ for {set round 1} {$round <= $eco_rounds && [eco_needed]} {incr round} {
   set before [cell_places]
   global_route -start_incremental
   if {$round == 1} {
-    delay_port_captures [get_ports $eco_port_inputs -filter "direction == input"] $clock_leaf_buffer
+    buffer_held_inputs $eco_held_inputs $eco_held_buffer
+    delay_port_captures [get_ports $eco_port_inputs -filter "direction == input"] $clock_leaf_buffer $eco_setup_margin
   }
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin

@@ -13,6 +13,8 @@ set eco_rounds 2
 set eco_setup_margin 5
 set eco_hold_margin 10
 set eco_port_inputs {chain_* scan_in* fft_* coef_*}  ;# inputs whose capture registers may get a later clock
+set eco_held_inputs {test_mode}                           ;# held by case analysis in the flow
+set eco_held_buffer BUFx12f_ASAP7_75t_SL                  ;# drives their nets
 
 # FILL
 # Fillers of each threshold flavour, so that every gap takes the implant of its neighbours
