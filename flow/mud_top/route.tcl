@@ -11,6 +11,9 @@ set route_hold_margin 6
 set eco_rounds 2
 set eco_setup_margin 0
 set eco_hold_margin 3
+set eco_port_inputs {fft* coef_t* serdes_rx_* llr_tready}  ;# inputs whose capture registers may get a later clock
+set eco_held_inputs {test_mode}                              ;# held by case analysis in the flow
+set eco_held_buffer BUFx12f_ASAP7_75t_SL                     ;# drives their nets
 
 # FILL
 set finish_fill_cells [concat {*}[lmap tag {L R SL} { list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag }]]
