@@ -243,3 +243,16 @@ Architecture changes in the implementation
      - covered: protocol model, which assumes the rule (its variant with the words as early as the hold
        allows fails on the dropped packet). Planned: top bench run with slot 1's words sent while
        ``fft1`` is held before slot 0
+   * - A-8
+     - slot configuration at the chain sink for a slot of one data symbol
+     - Found while building the top bench's short-symbol cases. With slot s one data symbol long, the
+       engine's timing sends slot s + 1's configuration words while slot s's first subcarriers are still
+       in the nodes. The words reach the chain sink before slot s's first kind 1 subcarrier does, so the
+       sink's pending configuration for slot s is overwritten by slot s + 1's before it becomes active, and
+       slot s is demapped with slot s + 1's user count and modulations. Slots of two or more data symbols
+       are not affected.
+     - medium
+     - still open. The rule for the configuration words may add that the chain sink has started slot s, or
+       the sink may hold a second pending configuration
+     - not covered: the model refuses such a case as timing-dependent where the two slots' user counts or
+       modulations differ, so ``top_alone``'s one-symbol slots share them
