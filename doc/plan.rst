@@ -644,6 +644,33 @@ The node routes M1 to M6 with its supply pins on M6. The top routes M1 to M7. It
 each node's M6 pins through M7 straps over the node at a 10.8 um pitch. Clock trunks, every clock net
 above the last buffer level, use only M5 and M6 in the node and M6 and M7 at the top.
 
+Outlines at RTL freeze
+----------------------
+
+The RTL is frozen at 70caa52, the last RTL change, and the outlines below are those of the layouts built
+from it. They join the locked limits as goals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die width (um)
+     - die height (um)
+     - area (um2)
+     - derived from
+   * - ``mud_node``
+     - 245.808
+     - 282.960
+     - 69,553.8
+     - the node formula above at 62% with the measured area of the 99,083-cell scan netlist, the 24 macros
+       and the taps (1:1.151); the routed node fills it to 60%
+   * - ``mud_top``
+     - 1143.504
+     - 380.160
+     - 434,714.5
+     - the top formula above: the row of four nodes with 12 um channels, the 48 um west strip and the east
+       strip, at 3.008:1
+
 Power
 =====
 

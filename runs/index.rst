@@ -4,7 +4,7 @@ Runs
 
 One row for each run that decided something. Timing is at SS with the long-life grade (cells 1.113 late,
 SRAMs 1.166, nets 1.05) and 21.7 ps of setup uncertainty against 723.38 ps. Placed figures use ideal
-clocks and placement parasitics. Hold is at FF. A dash means the stage did not produce the figure.
+clocks and placement parasitics; later runs take the flow's extracted figures after the ECO rounds. Hold is at FF. A dash means the stage did not produce the figure.
 
 .. list-table::
    :header-rows: 1
@@ -64,3 +64,36 @@ clocks and placement parasitics. Hold is at FF. A dash means the stage did not p
      - -
      - -
      - :doc:`002_placed_levels`
+   * - 5
+     - mud_top
+     - 64730dc
+     - placement, 1143.5 x 380.2 um
+     - +50.8
+     - 0
+     - -6.9
+     - -
+     - -
+     - -
+     - :doc:`003_top_reset_groups`
+   * - 6
+     - mud_node
+     - 70caa52 (flow e087d11)
+     - final database, GDS, whole sign-off
+     - +1.1 (sign-off -0.05)
+     - 0 (sign-off -0.05)
+     - +12.2
+     - 35 tracks
+     - 0
+     - 42,141 (60.6%)
+     - :doc:`006_first_full_pass`, :doc:`004_node_back_end`
+   * - 6
+     - mud_top
+     - 70caa52 (flow e087d11)
+     - final database, GDS, whole sign-off
+     - +8.3
+     - 0
+     - +7.7
+     - 5 tracks
+     - 0
+     - 66.4% of the core
+     - :doc:`006_first_full_pass`, :doc:`005_top_back_end`
