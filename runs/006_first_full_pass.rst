@@ -96,7 +96,16 @@ Whole sign-off of the top
 Also passed: design, size, structure, equiv, rtl, exceptions, constrained, clocks, sdc, grid. The top's
 setup and hold pass at every corner in both modes, timed by the node's views; its slack check failed only
 on the pending row of the placed top, now removed. The data slew misses sit on long wires behind the
-load-splitting buffers that repair put in the top. The run's routing, ir and levels checks had not finished when this record was written.
+load-splitting buffers that repair put in the top. Later lines of the same run::
+
+    PASS  power        5 of 5 items passed, 4388 s
+    PASS  clocks       22 of 22 items passed, 5619 s
+    FAIL  sdc          22 of 24 items passed, 5621 s
+            fail input_delay/shift: serdes_rx_data[0], ... and 128 more: [-0.1751, 3.825] ns against the mean clock arrival at SS (min at most 0, max at least 4)
+
+The top's power counts the nodes only by what their Liberty views state. The SerDes ports' shift-mode
+budgets are set against the pin, which leaves them 175 ps short against the mean clock arrival. The run's
+routing, ir and levels checks had not finished when this record was written.
 
 The top's crossing failure is real in the netlist. Each reset synchronizer's test-mode bypass is a mux, and
 synthesis keeps its consensus term (the raw reset AND the last stage), which case analysis on
