@@ -30,8 +30,12 @@ macro_mw = { fakeram_256x64 = 2.5 }
 
 [[goal]]
 figure = "bench_subcarrier_cycles"   # workload run, steady state
-max = 11.0                           # ceil(128/L) at the planned L = 12
+max = 22.0                           # ceil(128/L) at L = 6
 
 [[goal]]
 figure = "bench_chain_hop_cycles"    # chain_in port to chain_out port
 max = 4
+
+[[goal]]
+figure = "die_area_um2"              # outline at 62% utilization, 1:1.15, at L = 6
+max = 60450                          # 229.392 x 263.520 um

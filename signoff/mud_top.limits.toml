@@ -47,7 +47,7 @@ output_pct = [0, 50]
 
 [[timing.port]]
 name = "serdes_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_pct = [0, 40]
 output_pct = [0, 40]
 against = "pin"                # the SerDes launches and captures on its own clock at the pin
@@ -66,4 +66,8 @@ macro_mw = { fakeregfile_128x64 = 2.0 }
 
 [[goal]]
 figure = "bench_subcarrier_cycles"   # workload run, steady state at the LLR stream
-max = 11.0                           # ceil(128/L) at the planned L = 12
+max = 22.0                           # ceil(128/L) at L = 6
+
+[[goal]]
+figure = "die_area_um2"              # 3:1 outline set by the node row at L = 6
+max = 386471                         # 1077.84 x 358.56 um
