@@ -2,7 +2,7 @@
 package mud_pkg;
 
   // SIZING
-  localparam int LANES = 12;                          // complex MAC lanes per node
+  localparam int LANES = 6;                           // complex MAC lanes per node
   localparam int OPS = 128;                           // complex MACs per subcarrier
   localparam int WINDOW = (OPS + LANES - 1) / LANES;  // cycles per subcarrier window
   localparam int USERS = 8;
