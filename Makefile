@@ -94,5 +94,5 @@ clean-flow:
 	rm -rf $(LEVELS:%=$(BUILD)/%)
 
 # PROJECT CHECKS
-include mk/test.mk mk/checks.mk mk/model.mk mk/signoff.mk mk/ci.mk
+include mk/test.mk mk/checks.mk mk/model.mk mk/signoff.mk mk/ci.mk mk/lanes.mk mk/views.mk
 -include mk/backend.mk

@@ -66,3 +66,23 @@ proc flow_save {stage} {
   write_db [file join $::flow_build $stage.odb]
   write_def [file join $::flow_build $stage.def]
 }
+
+# ELECTRICAL REPAIR
+# The flow holds test_mode low, and case analysis leaves its cone without slews, so repair never saw the
+# nets that test_mode selects: sign-off found them at up to 296 ps behind a single inverter. Slew,
+# capacitance and fanout are repaired with test_mode free, since the limits hold in every mode.
+proc repair_design_all_modes {} {
+  set held [get_ports -quiet test_mode]
+  set modes [expr {[info exists ::scene_roles] ? $::scene_roles : {{}}}]
+  foreach mode $modes {
+    if {$mode ne ""} { set_mode $mode }
+    if {[llength $held]} { unset_case_analysis $held }
+  }
+  if {[lindex $modes 0] ne ""} { set_mode [lindex $modes 0] }
+  repair_design
+  foreach mode $modes {
+    if {$mode ne ""} { set_mode $mode }
+    if {[llength $held]} { set_case_analysis 0 $held }
+  }
+  if {[lindex $modes 0] ne ""} { set_mode [lindex $modes 0] }
+}

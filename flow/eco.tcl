@@ -46,7 +46,7 @@ for {set round 1} {$round <= $eco_rounds && [eco_needed]} {incr round} {
     buffer_held_inputs $eco_held_inputs $eco_held_buffer
     delay_port_captures [get_ports $eco_port_inputs -filter "direction == input"] $clock_leaf_buffer $eco_setup_margin
   }
-  repair_design
+  repair_design_all_modes
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement

@@ -18,7 +18,7 @@ scan_stitch $block_scan_clocks
 # PLACEMENT
 global_placement -timing_driven -skip_initial_place -density $block_place_density
 estimate_parasitics -placement
-repair_design
+repair_design_all_modes
 detailed_placement
 repair_timing -setup
 detailed_placement

@@ -22,7 +22,7 @@ scene_report "global route"
 # REPAIR AT GLOBAL ROUTE
 # Repairs move and add cells, so the touched nets are routed again before the detailed route.
 global_route -start_incremental
-repair_design
+repair_design_all_modes
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement

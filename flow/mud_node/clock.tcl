@@ -1,15 +1,17 @@
 # CLOCK TREE
 # SLVT buffers: against LVT they take the tree from 13 levels and 350 ps to 10 levels and 260 ps at SS,
 # and the clock derates' difference on the branches that launch and capture do not share shrinks with it.
-# The tree aims 7 ps under the 35 ps clock limit at SS (a tool option in tools/), which the routed
+# The tree aims 10 ps under the 35 ps clock limit at SS (a tool option in tools/), which the routed
 # wires and the extraction then use up. Clusters of 20 flops within 40 um keep each leaf net short enough for a
 # BUFx4 at that slew.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_leaf_buffer BUFx4_ASAP7_75t_SL
-set clock_trunk_buffer BUFx12f_ASAP7_75t_SL  ;# drives the trunk wire to SRAMs
+# The trunk and SRAM buffers are BUFx12, with half the input capacitance of BUFx12f (1.2 against 2.3 fF):
+# the trunk buffers hang on the leaf parents' nets, which reached 36 ps at SS with BUFx12f.
+set clock_trunk_buffer BUFx12_ASAP7_75t_SL   ;# drives the trunk wire to SRAMs
 set clock_trunk_share 20                     ;# um between SRAM clock pins on one trunk
-set clock_macro_buffer BUFx12f_ASAP7_75t_SL   ;# beside an SRAM, for its 25 fF clock pin
+set clock_macro_buffer BUFx12_ASAP7_75t_SL    ;# beside an SRAM, for its 25 fF clock pin
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 
