@@ -102,7 +102,7 @@ check-scan: $(LAYOUT_LEVELS:%=check-scan-%)
 # each routed netlist with the RTL, then the sign-off command on the node and on the top, one after the
 # other, since the top's run reads the node's. A failing step does not stop the later ones, and the
 # target fails if any did.
-SIGNOFF_STEPS := layout-checks views xcheck equiv-final signoff-mud_node signoff-mud_top
+SIGNOFF_STEPS := layout-checks views check-views xcheck equiv-final signoff-mud_node signoff-mud_top
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff equiv-final $(LAYOUT_LEVELS:%=signoff-%)

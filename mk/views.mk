@@ -88,3 +88,24 @@ $(VIEW_TOP)/SHA256SUMS: $(call view_files,mud_top)
 mud_node-views: $(VIEW_NODE)/SHA256SUMS
 mud_top-views: $(VIEW_TOP)/SHA256SUMS
 views: $(VIEW_LEVELS:%=%-views)
+
+# NODE VIEWS AGAINST FLAT TIMING
+# The top timed with the node's timing views, each mode and corner in a session of its own, set beside
+# the flat timing of the chip. The comparison fails where a report or one of its sections is missing.
+VIEW_CHECKS := $(LAYOUT_CHECKS)/views
+
+define view_timing_rule
+$(VIEW_CHECKS)/$(1)-$(2).rpt: flow/view_timing.tcl flow/platform.tcl constraints/mud_top.sdc constraints/grade.tcl \
+    $(FINAL_NETLIST_mud_top) $(FINAL_SPEF_mud_top_$(2)) $(VIEW_NODE)/mud_node_$(2).lib
+	@mkdir -p $$(@D)
+	VIEW_MODE=$(1) VIEW_ROLE=$(2) FLOW_THREADS=$(LAYOUT_THREADS) VIEW_NODE_LIB=$(VIEW_NODE)/mud_node_$(2).lib \
+	  VIEW_TOP_NETLIST=$(FINAL_NETLIST_mud_top) VIEW_TOP_SPEF=$(FINAL_SPEF_mud_top_$(2)) \
+	  $(LAYOUT_TIMEOUT) $(PNR_RUN) flow/view_timing.tcl > $$@.new 2>&1
+	mv $$@.new $$@
+endef
+$(foreach mode,$(LAYOUT_MODES),$(foreach role,$(LAYOUT_ROLES),$(eval $(call view_timing_rule,$(mode),$(role)))))
+VIEW_TIMING_REPORTS := $(foreach mode,$(LAYOUT_MODES),$(foreach role,$(LAYOUT_ROLES),$(VIEW_CHECKS)/$(mode)-$(role).rpt))
+
+check-views: $(VIEW_TIMING_REPORTS) $(FLAT_REPORTS) scripts/check_views.py
+	$(PYTHON) scripts/check_views.py compare $(VIEW_TIMING_REPORTS) --flat $(FLAT_REPORTS) \
+	  --out $(VIEW_CHECKS)/comparison.rpt
