@@ -60,7 +60,9 @@ constraints are left out:
   the block as a cell with the same factors.
 
 The views carry the clock tree delay of each clock pin as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs (Clocks, below). They model the functional mode only.
+``max_clock_tree_path`` arcs (Clocks, below). They model the functional mode only. The model writer leaves
+out exceptions given with ``-through`` or ``-to``, such as the false paths to the scan outputs, so a view
+times those paths where its level's own constraints do not.
 
 Constraints
 -----------
