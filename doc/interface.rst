@@ -300,7 +300,8 @@ this order:
    pair p + 1.
 
 The stream is held while the addressed node or the chain source is not ready, so one blocked node holds
-all four.
+all four. The chain source is not ready for a packet for node 3 while two earlier ones are outstanding at
+the chain sink (Chain sink and SerDes transmit).
 
 The configuration words of slot s + 1 may be sent only once every node of the chip has started slot s,
 that is, has taken the first beat of slot s and made its configuration active. The engine sends them from
@@ -549,7 +550,8 @@ Deskew buffer and chain source
    * - the buffer is empty on the head chip or in the lost state
      - the chain source sends a void beat
    * - a configuration word and a chain unit are both ready
-     - the configuration packet goes first, between units
+     - the configuration packet goes first, between units. A packet for node 3 that must wait for a place
+       at the chain sink lets the chain unit pass
    * - an upstream slot start of slot s on a non-head chip
      - forwarded only once the last node 0 packet inserted is for slot s or later. Until then the chain
        source sends void beats, because the local subcarriers still ahead of that start have no upstream
@@ -573,10 +575,36 @@ must have been written after the loss, because the slot then in progress has los
 Chain sink and SerDes transmit
 ------------------------------
 
-The sink consumes every configuration and marker beat. Each type 0 packet for node ``{chip_index, 3}``
-overwrites its pending configuration, and the pending configuration becomes active on the first beat of a
-kind 1 subcarrier. On the tail chip the beats of users at or above the active user count are consumed
-without an LLR beat.
+The sink consumes every configuration and marker beat. It queues the type 0 packets for node
+``{chip_index, 3}`` that node 3 took, that is, those with bit [0] clear, in arrival order. The oldest
+becomes active on the first beat of a kind 1 subcarrier and leaves the queue. On the tail chip the beats
+of users at or above the active user count are consumed without an LLR beat.
+
+The queue holds two packets. In a slot of one data symbol the packets of slot s + 1 follow the first beat
+of slot s so closely that they reach the sink while slot s's first subcarrier is still being computed in
+the nodes. A third can arrive when the first subcarriers of two slots are still on their way, as in slots
+of a few subcarriers on a tail chip whose upstream lags. The chain source therefore counts the packets for
+node 3 that are outstanding, from the cycle it inserts one until the sink takes the slot start that
+activates it or takes it with bit [0] set. It holds a packet for node 3 while two are outstanding, and
+the place that the sink frees reaches it five cycles later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - the packet of slot s + 1 arrives before the first kind 1 subcarrier of slot s
+     - it waits in the queue behind slot s's packet, and slot s is demapped with its own user count and
+       modulations
+   * - a packet for node 3 while two are outstanding
+     - it waits in the chain source, and chain units pass it. The configuration words behind it wait too,
+       so ``coef_tready`` falls once the coefficient slices are full. Nothing is dropped
+   * - a packet for node 3 with bit [0] set
+     - it is not queued, sets ``status_cfg_dropped`` and frees its place
+   * - a slot start
+     - it finds its own packet at the head of the queue, because node 3 starts a slot only with a packet
+       that it took, and that packet leaves node 3 ahead of the slot's first subcarrier
 
 On a non-tail chip data goes to the transmit FIFO of 16 words. A subcarrier is taken only when all its
 words fit, four or, with its header, five. A subcarrier that does not fit is dropped whole and sets

@@ -277,6 +277,14 @@ at the first beat of a symbol that starts a slot, and the FFT ingress waits ther
 node uses only the PRB range and the slot number. The user count and the modulations serve the tail
 chip's demapper.
 
+The chain sink queues node 3's packets two deep and activates the oldest at each slot start (Design
+review, A-8). The engine sends slot s + 1's packets once every node has started slot s, so in a slot of one
+data symbol they reach the sink before slot s's first subcarrier, which is still in the nodes. With short
+slots on a tail chip whose upstream lags, a third can follow. The chain source counts node 3's packets
+that the sink has not yet released and holds the next one while two are out, so the coefficient stream
+waits instead of a configuration being lost. A release crosses the die through one register under each
+node, as the coefficient words do.
+
 A data beat that enters ``chain_in`` appears at ``chain_out`` three cycles later (input register, join,
 output register) when its local estimate is already waiting. The nodes face each other across 12 um
 channels, and only wire and buffers lie between one node's ``chain_out`` and the next node's

@@ -7,7 +7,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 from model.harness import NodeBench, TopBench
-from model.node import ENTRY_WORDS, USERS, ChainUnit, ModelError, data_beat, join_beat, symbol_pair
+from model.node import (ENTRY_WORDS, USERS, ChainUnit, ModelError, config_word, data_beat, join_beat,
+                        symbol_pair)
 from model.scenario import (Scenario, SlotPlan, beat_payload, cached_estimate, chain_lines, config_unit,
                             gated, llr_payload, marker_unit, rx_payload, write_file)
 from model.sim import Line, Policy
@@ -456,12 +457,19 @@ def top_short():
     return top_case('top_short_head', scenario, 0, True, False), top_case('top_short_tail', scenario, 1, False, True)
 
 
+def earliest_packets(case, plans, slots):
+    """The packets of each given slot at the earliest legal time, once every node has taken the first beat of
+    the slot before."""
+    for j in slots:
+        first = next(n for n, line in enumerate(case.coef)
+                     if line.payload[0] == 4 and line.payload[2] >> 55 & 15 == plans[j].slot)
+        gate_line(case.coef, first, 1, fft_first_line(plans, j - 1) + 1)
+
+
 def top_alone():
     """One chip as head and tail: a user with weight sum zero, a user-count change and a dropped packet. Then
     thirty one-subcarrier symbols, so that the next slot's first symbol waits for a bank, and the packets of
-    slots 11 and 12 at the earliest legal time, once every node has taken the first beat of the slot before.
-    Slots 10 to 12 share their users and modulations, because the chain sink's pending configuration takes
-    a packet that early before its own slot start has reached it."""
+    slots 11 and 12 at the earliest legal time, once every node has taken the first beat of the slot before."""
     plans = [SlotPlan(7, 5, 6, 1, zero_weight_users=[6]),
              SlotPlan(8, 0, 2, 1, users=5, modulation=[4, 3, 2, 1, 4, 0, 0, 0]),
              SlotPlan(9, 134, 136, 1, modulation=[2, 4, 2, 4, 2, 4, 2, 4]),
@@ -471,11 +479,43 @@ def top_alone():
     scenario = ShortScenario(204, [0, 1, 2, 3], plans)
     duplicate = scenario.config(2, 2, first=100, last=101)
     case = top_case('top_alone', scenario, 0, True, True, duplicates={2: [duplicate]})
-    for j in (4, 5):
-        first = next(n for n, line in enumerate(case.coef)
-                     if line.payload[0] == 4 and line.payload[2] >> 55 & 15 == plans[j].slot)
-        gate_line(case.coef, first, 1, fft_first_line(plans, j - 1) + 1)
+    earliest_packets(case, plans, (4, 5))
     return case
+
+
+def top_one_symbol():
+    """Slots of one data symbol whose neighbours differ in user count and modulation, each slot's packets at
+    the earliest legal time, so that the chain sink holds the next slot's configuration before the slot
+    start reaches it. On the tail chip the upstream start of slot 14 waits until the coefficient stream has
+    taken every word ahead of slot 0's packets, so node 3's packet for slot 0 meets a full queue at the
+    sink and waits in the chain source. Slot 1 carries a second packet for node 3, with eight users, which
+    node 3 drops and the sink must not use. The upstream start of slot 1 waits for that drop as the FFT
+    streams do, since upstream data at node 0 would hold the packet back."""
+    plans = [ShortPlan(13, 30, 30, [5], modulation=[4, 3, 2, 1, 4, 3, 2, 1]),
+             ShortPlan(14, 31, 31, [3], users=3, modulation=[1, 4, 2, 0, 0, 0, 0, 0]),
+             ShortPlan(15, 32, 32, [4], users=6, modulation=[3, 3, 1, 1, 4, 2, 0, 0]),
+             ShortPlan(0, 33, 33, [2], modulation=[2] * 8),
+             ShortPlan(1, 34, 34, [6], users=1, modulation=[4, 0, 0, 0, 0, 0, 0, 0]),
+             ShortPlan(2, 35, 35, [24], users=5, modulation=[1, 2, 3, 4, 1, 0, 0, 0])]
+    scenario = ShortScenario(206, list(range(8)), plans)
+    cases = []
+    for chip, head, tail, name in ((0, True, False, 'top_one_symbol_head'), (1, False, True, 'top_one_symbol_tail')):
+        duplicate = config_word(chip << 2 | 3, plans[4].slot, USERS, [1] * USERS, plans[4].first, plans[4].last)
+        case = top_case(name, scenario, chip, head, tail, duplicates={4: [duplicate]})
+        earliest_packets(case, plans, range(1, len(plans)))
+        cases.append(case)
+    tail = cases[1]
+    packet = next(n for n, line in enumerate(tail.coef)
+                  if line.payload[0] == 4 and line.payload[2] >> 59 & 7 == (1 << 2 | 3)
+                  and line.payload[2] >> 55 & 15 == plans[3].slot)
+    tail.upstream_gates = [(plans[1].slot, 3, packet), (plans[4].slot, 6, STATUS_CFG_DROPPED)]
+    return tuple(cases)
+
+
+def gate_upstream_header(case, slot, source, count):
+    header = next(n for n, line in enumerate(case.serdes_rx)
+                  if line.payload[0] == 1 and line.payload[2] & 15 == slot)
+    gate_line(case.serdes_rx, header, source, count)
 
 
 def top_workload():
@@ -581,7 +621,8 @@ def main():
 
     node_cases = [node_basic, node_dr4, node_range_grow, node_range_move, node_config, node_join, node_finished,
                   node_workload, node_short_a, node_short_b, node_far_pairs, node_short_symbols]
-    top_builders = [top_pair, top_dr5, top_short, top_alone, top_workload, top_upstream, top_workload_pair]
+    top_builders = [top_pair, top_dr5, top_short, top_alone, top_one_symbol, top_workload, top_upstream,
+                    top_workload_pair]
 
     if args.only is None and os.path.isdir(args.out):
         shutil.rmtree(args.out)
@@ -605,6 +646,8 @@ def main():
             if not case.chain_head:
                 edit = getattr(case, 'upstream_edit', None)
                 attach_upstream(case, edit(upstream) if edit else upstream)
+                for gate in getattr(case, 'upstream_gates', ()):
+                    gate_upstream_header(case, *gate)
             llr, tx, status = run_top(case)
             llr_alone = [] if case.chain_head else run_top(case, alone=True)[0]
             upstream = tx

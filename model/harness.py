@@ -172,7 +172,7 @@ class TopBench:
         self.nodes = [NodeModel(self.chip << 2 | k, 'node%d' % k) for k in range(4)]
         self.source = top.ChainSource(self.head, self.chip)
         self.deskew = top.Deskew()
-        self.sink = top.ChainSink(self.tail, self.chip)
+        self.sink = top.ChainSink(self.tail, self.chip, self.source.release)
         self.sink_in = BeatAssembler()
         self.counters = Counters({
             1: lambda: min(self.counters.get('fft%d' % k) for k in range(4)),

@@ -4,6 +4,7 @@ from model.node import (CFG_MARKER, CFG_NODE, ModelError, USERS, beat_fields, co
 from model.sim import Action
 
 DESKEW_SUBCARRIERS = 128
+SINK_DEPTH = 2
 NORMALIZED_MAX = 131071
 DEMAP_STEP = {1: 5793, 2: 2591, 3: 1264, 4: 628}
 
@@ -115,11 +116,22 @@ class ChainSource:
         self.configs = []
         self.lost = True
         self.node0_slot = None
+        self.sink_room = SINK_DEPTH
+
+    def config_held(self):
+        """A packet for node 3 waits while the chain sink's queue could not take it."""
+        word = self.configs[0]
+        return config_type(word) == CFG_NODE and config_node(word) == (self.chip << 2 | 3) and self.sink_room == 0
+
+    def release(self):
+        self.sink_room += 1
 
     def insert_config(self, port):
         word = self.configs.pop(0)
         if config_type(word) == CFG_NODE and config_node(word) == self.chip << 2:
             self.node0_slot = config_slot(word)
+        if config_type(word) == CFG_NODE and config_node(word) == (self.chip << 2 | 3):
+            self.sink_room -= 1
         port.push((2, 1, word))
 
     def slot_open(self, slot):
@@ -135,7 +147,7 @@ class ChainSource:
     def actions(self, deskew, port):
         if not port.has_room() or not port.at_boundary():
             return []
-        if self.configs:
+        if self.configs and not self.config_held():
             return [Action('chain', lambda: self.insert_config(port), 'source config')]
         if self.head:
             if deskew.entries:
@@ -161,18 +173,23 @@ class ChainSource:
         return not self.configs and (self.head or not deskew.entries)
 
     def describe(self, deskew):
-        return "source: %d configs, %d deskew entries, %s" % (
-            len(self.configs), len(deskew.entries), 'lost' if self.lost else 'normal')
+        return "source: %d configs%s, %d deskew entries, %s" % (
+            len(self.configs), ' (held for the sink)' if self.configs and self.config_held() else '',
+            len(deskew.entries), 'lost' if self.lost else 'normal')
 
 
 # CHAIN SINK
 
 class ChainSink:
-    def __init__(self, tail, chip):
+    """Packets for node 3 that node 3 took queue in arrival order, and each slot start activates the oldest.
+
+    Every slot start or packet dropped by node 3 returns a place to the chain source (release)."""
+
+    def __init__(self, tail, chip, release):
         self.tail = tail
         self.chip = chip
-        self.pending_users = 0
-        self.pending_modulation = [0] * USERS
+        self.release = release
+        self.pending = []          # (user count, modulations), oldest first
         self.active_users = 0
         self.active_modulation = [0] * USERS
         self.marker_slot = 0
@@ -187,16 +204,22 @@ class ChainSink:
             word = unit.words[0]
             if config_type(word) == CFG_NODE:
                 if config_node(word) == (self.chip << 2 | 3):
-                    self.pending_users = config_users(word)
-                    self.pending_modulation = config_modulation(word)
+                    if word & 1:
+                        self.release()
+                    elif len(self.pending) == SINK_DEPTH:
+                        raise ModelError("a third pending configuration at the chain sink")
+                    else:
+                        self.pending.append((config_users(word), config_modulation(word)))
                 if word & 1:
                     self.status |= 1 << STATUS_CFG_DROPPED
             elif config_type(word) == CFG_MARKER:
                 self.marker_slot = config_slot(word)
             return
         if unit.sos:
-            self.active_users = self.pending_users
-            self.active_modulation = list(self.pending_modulation)
+            if not self.pending:
+                raise ModelError("slot start at the chain sink without a pending configuration")
+            self.active_users, self.active_modulation = self.pending.pop(0)
+            self.release()
         if not self.tail:
             if unit.sos:
                 self.tx.append(header_word(self.marker_slot))

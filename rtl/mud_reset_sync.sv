@@ -19,7 +19,23 @@ module mud_reset_sync (
     end
   end
 
-  // Scan controls the reset directly from the port in test mode
-  assign rst_n = test_mode ? arst_n : stage2;
+  // TEST-MODE BYPASS
+  // Scan controls the reset directly from the port in test mode. The mux is built from kit cells because a
+  // mapped mux may keep the consensus term (arst_n AND stage2), which test_mode = 0 does not block, so the
+  // raw reset would pass the synchronizer in functional mode.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_L u_test_mode_inv (
+    .A(test_mode),
+    .Y(test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1(test_mode),
+    .A2(arst_n),
+    .B1(test_mode_n),
+    .B2(stage2),
+    .Y (rst_n)
+  );
 
 endmodule

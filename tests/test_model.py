@@ -139,12 +139,16 @@ def test_entry_packing_and_memory_map():
 
 # GENERATED CASES
 
-def test_committed_cases_match_the_model(tmp_path):
+@pytest.mark.parametrize("only, expected", [
+    ('dr', ['node_dr4', 'top_dr5_head', 'top_dr5_tail']),
+    ('one_symbol', ['top_one_symbol_head', 'top_one_symbol_tail']),
+])
+def test_committed_cases_match_the_model(tmp_path, only, expected):
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     subprocess.run([sys.executable, os.path.join(root, 'model', 'gen_cases.py'), '--out', str(tmp_path),
-                    '--only', 'dr'], check=True, capture_output=True)
+                    '--only', only], check=True, capture_output=True)
     folders = sorted(os.listdir(tmp_path))
-    assert folders == ['node_dr4', 'top_dr5_head', 'top_dr5_tail']
+    assert folders == expected
     for folder in folders:
         for name in sorted(os.listdir(tmp_path / folder)):
             kept = os.path.join(root, 'tests', 'cases', folder, name)

@@ -5,7 +5,9 @@
 -- the role. A chain unit (a whole subcarrier, a void, a configuration packet or a slot marker) moves
 -- as one message, so the model leaves out everything below the unit: beat timing, the skid buffers,
 -- the zero beats that complete a subcarrier cut by a receive reset, and the packet that meets the
--- activation cycle. Node 1 stands for the last node and feeds the chain sink directly.
+-- activation cycle. Node 1 stands for the last node and feeds the chain sink directly. The sink queues
+-- node 1's packets SINK_DEPTH deep, and the chain source holds a packet for node 1 while SINK_DEPTH are
+-- outstanding. A place freed at the sink reaches the source after a delay of its own.
 --
 -- Slots have one symbol of SUBCARRIERS subcarriers, the first of which starts the slot. Slot numbers
 -- count modulo 16 as on the chain and start at FIRST_NUMBER, so the run crosses the wrap. The model
@@ -28,7 +30,8 @@
 -- * the last node never sends its estimate without node 0's part,
 -- * a slot whose upstream start was forwarded before node 0 completed its local start, with no void
 --   ahead of it, leaves node 0 with the upstream part, unless a loss follows,
--- * a packet is never dropped and a slot never starts with another slot's configuration,
+-- * a packet is never dropped and a slot never starts with another slot's configuration, at a node or
+--   at the sink, and the sink never receives a packet with its queue full,
 -- * from every state all subcarriers can still leave (this is the deadlock check, because a lost
 --   source sends voids for ever and no state is ever stuck).
 --
@@ -36,6 +39,9 @@
 -- left, as specified. With it false the free-timing run finds the join waiting for good on such data
 -- while node 0's next slot start waits for the packet behind it. SKIP_FINISHED_SLOT, a fix at the
 -- chain source alone, is not enough: voids already in the link can finish the slot after the rejoin.
+--
+-- SINK_NO_HOLD lets the chain source insert node 1's packets without counting places at the sink. The
+-- free-timing run then finds the packet of slot 2 reaching a full queue.
 
 const
   SLOTS: 3;
@@ -50,6 +56,8 @@ const
   UPSTREAM_BOUND: false;
   SKIP_FINISHED_SLOT: false;     -- lost source drops the start of a slot that fft0 has finished
   DISCARD_FINISHED_SLOT: true;   -- join discards chain data of a slot whose local part has all left
+  SINK_DEPTH: 2;
+  SINK_NO_HOLD: false;           -- the source does not wait for a place at the sink
 
 type
   SlotIndex: 0..SLOTS-1;
@@ -125,6 +133,12 @@ var
   -- configuration words on the coefficient stream
   config_slot: SlotCount;
   config_left: 0..NODES;
+
+  -- chain sink queue, the places the source counts free, and releases on their way to the source
+  sink_count: 0..SINK_DEPTH;
+  sink_queue: array [0..SINK_DEPTH-1] of SlotIndex;
+  sink_room: 0..SINK_DEPTH;
+  releases: 0..SINK_DEPTH;
 
   losses: 0..MAX_LOSSES;
   leaving: UnitCount;                  -- subcarriers out of the last node
@@ -244,6 +258,31 @@ begin
   deskew_count := deskew_count - 1;
 end;
 
+-- CHAIN SINK
+procedure sink_packet(s: SlotIndex);
+begin
+  assert sink_count < SINK_DEPTH "packet for the last node reaches a full queue at the sink";
+  sink_queue[sink_count] := s;
+  sink_count := sink_count + 1;
+end;
+
+procedure sink_start(s: SlotIndex);
+begin
+  assert sink_count > 0 & sink_queue[0] = s "slot starts at the sink with another slot's configuration";
+  for i: 0..SINK_DEPTH-2 do
+    if i + 1 < sink_count then
+      sink_queue[i] := sink_queue[i+1];
+    else
+      undefine sink_queue[i];
+    end;
+  end;
+  undefine sink_queue[SINK_DEPTH-1];
+  sink_count := sink_count - 1;
+  if !SINK_NO_HOLD then
+    releases := releases + 1;
+  end;
+end;
+
 -- NODE OUTPUT
 -- Node 0 feeds link[1]. Node 1 feeds the chain sink, which must see node 0's part in every subcarrier,
 -- because nothing between the two nodes loses a unit. A slot-start unit goes out behind its marker.
@@ -281,6 +320,9 @@ begin
   if n = NODES-1 then
     assert added "the last node sends its estimate without the rest of the chip";
     leaving := leaving + 1;
+    if e.sub = 0 then
+      sink_start(e.slot);
+    end;
   else
     if e.sub = 0 then
       push(link[n+1], marker_message(e.slot));
@@ -329,6 +371,14 @@ begin
   return s = 0 | forall n: NodeIndex do started(n, s - 1) end;
 end;
 
+rule "a place freed at the sink reaches the chain source"
+  releases > 0
+==>
+begin
+  releases := releases - 1;
+  sink_room := sink_room + 1;
+end;
+
 rule "configuration words of the next slot reach the chain source"
   config_slot < SLOTS & config_left = 0 & config_allowed(config_slot)
 ==>
@@ -336,14 +386,23 @@ begin
   config_left := NODES;
 end;
 
--- Packets go node 1 first and node 0 last, between units, ahead of anything else the source has.
+-- Packets go node 1 first and node 0 last, between units, ahead of anything else the source has, except
+-- that a packet for node 1 waits while the sink may have no place for it.
+function config_go(): boolean;
+begin
+  return config_left > 0 & (config_left - 1 != NODES-1 | SINK_NO_HOLD | sink_room > 0);
+end;
+
 rule "chain source inserts a configuration packet"
-  config_left > 0 & !marker_sent & link_space(link[0]) >= 1
+  config_go() & !marker_sent & link_space(link[0]) >= 1
 ==>
 var target: NodeIndex;
 begin
   target := config_left - 1;
   push(link[0], config_message(config_slot, target));
+  if target = NODES-1 & !SINK_NO_HOLD then
+    sink_room := sink_room - 1;
+  end;
   if target = 0 then
     node0_known := true;
     node0_slot := config_slot;
@@ -412,7 +471,7 @@ begin
 end;
 
 rule "head chip or lost source sends a void"
-  (head | lost) & config_left = 0 & link_space(link[0]) >= 1
+  (head | lost) & !config_go() & link_space(link[0]) >= 1
 ==>
 begin
   push(link[0], void_message());
@@ -434,7 +493,7 @@ begin
 end;
 
 rule "source forwards a subcarrier inside a slot"
-  !head & !lost & config_left = 0 & deskew_count > 0 & deskew[0].sub != 0 & link_space(link[0]) >= 1
+  !head & !lost & !config_go() & deskew_count > 0 & deskew[0].sub != 0 & link_space(link[0]) >= 1
 ==>
 begin
   push(link[0], data_message(deskew[0].slot, deskew[0].sub, true));
@@ -442,7 +501,7 @@ begin
 end;
 
 rule "source sends the marker of an upstream slot start"
-  !head & !lost & config_left = 0 & !marker_sent & deskew_count > 0 & deskew[0].sub = 0
+  !head & !lost & !config_go() & !marker_sent & deskew_count > 0 & deskew[0].sub = 0
   & node0_known & not_earlier(node0_slot, deskew[0].slot) & link_space(link[0]) >= 1
 ==>
 begin
@@ -463,7 +522,7 @@ end;
 -- The local subcarriers ahead of an upstream slot start that still waits for node 0's packet have no
 -- upstream partner left, so the source lets them go with voids.
 rule "source sends a void before a slot start without its packet"
-  !head & !lost & config_left = 0 & !marker_sent & deskew_count > 0 & deskew[0].sub = 0
+  !head & !lost & !config_go() & !marker_sent & deskew_count > 0 & deskew[0].sub = 0
   & !(node0_known & not_earlier(node0_slot, deskew[0].slot)) & link_space(link[0]) >= 1
 ==>
 begin
@@ -546,6 +605,8 @@ ruleset n: NodeIndex do
     end;
     if n < NODES-1 then
       push(link[n+1], m);
+    elsif m.node = NODES-1 then
+      sink_packet(m.slot);
     end;
     consume_chain(n);
   end;
@@ -638,6 +699,7 @@ ruleset role: boolean do
     undefine node;
     undefine deskew;
     undefine node0_slot;
+    undefine sink_queue;
 
     head := role;
     for n: NodeIndex do
@@ -663,6 +725,9 @@ ruleset role: boolean do
     resync_next := false;
     config_slot := 0;
     config_left := 0;
+    sink_count := 0;
+    sink_room := SINK_DEPTH;
+    releases := 0;
     losses := 0;
     leaving := 0;
     for s: SlotIndex do
