@@ -85,7 +85,8 @@
       "+test=resets_tail +case=top_upstream_tail +seed=8",
       "+test=resets_head +case=top_upstream_head +seed=9",
       "+test=sweep_tail +case=top_upstream_tail +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
-      "+test=sweep_head +case=top_upstream_head +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
+      "+test=sweep_head +case=top_upstream_head +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=normal +case=top_one_symbol_tail +seed=14 +coef_pct=100"
     ]
   },
   "spec": "doc/interface.rst",

@@ -250,9 +250,16 @@ Architecture changes in the implementation
        in the nodes. The words reach the chain sink before slot s's first kind 1 subcarrier does, so the
        sink's pending configuration for slot s is overwritten by slot s + 1's before it becomes active, and
        slot s is demapped with slot s + 1's user count and modulations. Slots of two or more data symbols
-       are not affected.
+       are not affected. A second entry alone is not enough. On a tail chip whose upstream lags by a few
+       hundred cycles, slots of a few subcarriers let node 3 start slot s + 1 while slot s waits at node 0
+       for its upstream part, and slot s + 2's packet then reaches the sink as a third.
      - medium
-     - still open. The rule for the configuration words may add that the chain sink has started slot s, or
-       the sink may hold a second pending configuration
-     - not covered: the model refuses such a case as timing-dependent where the two slots' user counts or
-       modulations differ, so ``top_alone``'s one-symbol slots share them
+     - the chain sink queues node 3's packets two deep, oldest first, and skips one that node 3 dropped.
+       The chain source holds a third packet for node 3 until the sink frees a place, and chain units pass
+       it meanwhile. The held packet waits for a slot start that never depends on it, because slot s's
+       packets and coefficients were sent before it
+     - covered: top bench ``test=normal`` on ``top_one_symbol_tail``, which fails on the earlier RTL (LLR
+       line 40, the first beat of the second slot) and with the hold removed (LLR line 49); the case
+       generator's check that the expected output is the same in every order that the model allows;
+       protocol model ``make model``, with the sink's queue and the hold, whose variant with
+       ``SINK_NO_HOLD`` fails on a third packet reaching a full queue

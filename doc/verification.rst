@@ -6,8 +6,9 @@ Each level has one self-checking testbench, ``tb/mud_node_tb.sv`` for ``mud_node
 for ``mud_top``. A bench plays test cases that the bit-exact model writes (``model/gen_cases.py`` into
 ``tests/cases``), drives every input stream from the case's gated lines, and compares every output beat in
 order with the model's expected lines. Nothing may leave after the last expected line, and a run stops on a
-watchdog when nothing moves. Sign-off builds both benches in Verilator and runs the twelve plusargs entries
-of ``designs/mud_node.json`` and ``designs/mud_top.json``. The same runs pass in the project's simulator.
+watchdog when nothing moves. Sign-off builds both benches in Verilator and runs the plusargs entries of
+``designs/mud_node.json`` (twelve) and ``designs/mud_top.json`` (thirteen). The same runs pass in the
+project's simulator.
 
 Checks in every run
 ===================
@@ -109,6 +110,9 @@ Top runs
        over the cycles of a word crossing into the core
    * - ``+test=sweep_head +case=top_upstream_head +seed=11`` from a random start
      - each reset alone, then ``link_tx_rst_n`` and ``core_rst_n`` swept over a word crossing to the link
+   * - ``+test=normal +case=top_one_symbol_tail +seed=14 +coef_pct=100``
+     - A-8: slots of one data symbol whose neighbours differ in user count and modulation, packets at the
+       earliest legal time, a third packet for node 3 held by the chain source, a dropped packet for node 3
 
 Figures
 =======

@@ -31,7 +31,8 @@ module mud_chain_sink
   output logic [1:0]  norm_order,       // bits per dimension less one
   output logic        norm_last,
 
-  output logic        config_dropped     // one cycle per packet seen with its dropped bit
+  output logic        config_dropped,    // one cycle per packet seen with its dropped bit
+  output logic        config_release     // one cycle per slot start and per node 3 packet that node 3 dropped
 );
 
   // INPUT SKID BUFFER
@@ -74,8 +75,14 @@ module mud_chain_sink
     return decoded;
   endfunction
 
+  // Node 3's packets queue two deep, because the packet of the next slot can arrive before the start of a
+  // slot of one data symbol. The chain source holds a third until a place is released.
+  logic        pending_valid;
   logic [3:0]  pending_users;
   logic [23:0] pending_modulation;
+  logic        next_valid;
+  logic [3:0]  next_users;
+  logic [23:0] next_modulation;
   logic [3:0]  active_users;
   logic [23:0] active_modulation;
   logic [3:0]  marker_slot;
@@ -91,6 +98,8 @@ module mud_chain_sink
   logic        take;
   logic        is_node_config;
   logic        for_this_node;
+  logic        store;
+  logic        dropped_here;
 
   assign is_config = head_kind == KIND_CONFIG;
   assign is_data = !head_kind[1];
@@ -102,19 +111,29 @@ module mud_chain_sink
   assign take = head_valid && head_ready;
   assign is_node_config = is_config && head_data[63:62] == CFG_NODE;
   assign for_this_node = head_data[61:59] == {chip_index, 2'd3};
+  assign store = is_node_config && for_this_node && !head_data[0];
+  assign dropped_here = is_node_config && for_this_node && head_data[0];
 
+  // A packet and a slot start are different beats, so a store and a switch never meet. A switch that
+  // finds the queue empty keeps the active configuration, because the head entry still holds it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      pending_valid <= 1'b0;
       pending_users <= '0;
       pending_modulation <= '0;
+      next_valid <= 1'b0;
       active_users <= '0;
       active_modulation <= '0;
       marker_slot <= '0;
       user <= '0;
     end else if (take) begin
-      if (is_node_config && for_this_node) begin
+      if (store && !pending_valid) begin
+        pending_valid <= 1'b1;
         pending_users <= head_data[54:51];
         pending_modulation <= decode_modulation(head_data[50:27]);
+      end
+      if (store && pending_valid) begin
+        next_valid <= 1'b1;
       end
       if (is_config && head_data[63:62] == CFG_MARKER) begin
         marker_slot <= head_data[58:55];
@@ -122,6 +141,12 @@ module mud_chain_sink
       if (switch_now) begin
         active_users <= pending_users;
         active_modulation <= pending_modulation;
+        pending_valid <= next_valid;
+        next_valid <= 1'b0;
+      end
+      if (switch_now && next_valid) begin
+        pending_users <= next_users;
+        pending_modulation <= next_modulation;
       end
       if (is_data) begin
         user <= head_last ? 3'd0 : user + 3'd1;
@@ -130,10 +155,19 @@ module mud_chain_sink
   end
 
   always_ff @(posedge clk) begin
+    if (take && store && pending_valid) begin
+      next_users <= head_data[54:51];
+      next_modulation <= decode_modulation(head_data[50:27]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       config_dropped <= 1'b0;
+      config_release <= 1'b0;
     end else begin
       config_dropped <= take && is_node_config && head_data[0];
+      config_release <= take && (switch_now || dropped_here);
     end
   end
 

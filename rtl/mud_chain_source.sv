@@ -23,6 +23,7 @@ module mud_chain_source
   input  logic        config_valid,
   output logic        config_ready,
   input  logic [63:0] config_data,
+  input  logic        sink_release,     // the chain sink freed a place in its packet queue
 
   input  logic        fft_fire,         // a beat transferred on the fft0 stream
 
@@ -37,6 +38,7 @@ module mud_chain_source
 );
 
   localparam int TIMEOUT = 2048;
+  localparam int SINK_DEPTH = 2;
 
   // Slot numbers count modulo 16; a slot is later than another when the difference is 1 to 7.
   function automatic logic not_earlier(input logic [3:0] slot, input logic [3:0] reference);
@@ -62,11 +64,14 @@ module mud_chain_source
   logic       await_resync;     // entries written before a loss are dropped, slot starts too
   logic       node0_known;
   logic [3:0] node0_slot;       // slot of the last configuration packet for node 0
+  logic [1:0] sink_room;        // node 3 packets that the chain sink can still queue
 
   // CHOICE AT A UNIT BOUNDARY
   logic head_starts_slot;
   logic slot_open;
   logic config_for_node0;
+  logic config_for_node3;
+  logic config_go;
   logic send_pad;
   logic send_unit_beat;
   logic send_marked_beat;
@@ -82,13 +87,18 @@ module mud_chain_source
   assign head_starts_slot = beat_valid && beat_first && beat_sos;
   assign slot_open = node0_known && not_earlier(node0_slot, beat_slot);
   assign config_for_node0 = config_data[63:62] == CFG_NODE && config_data[61:59] == {chip_index, 2'd0};
+  assign config_for_node3 = config_data[63:62] == CFG_NODE && config_data[61:59] == {chip_index, 2'd3};
+
+  // A packet for node 3 waits while the sink may have no place for it. Chain units go ahead of it meanwhile,
+  // because the slot start that frees a place may still have to pass this source.
+  assign config_go = config_valid && (!config_for_node3 || sink_room != 2'd0);
 
   assign send_pad = unit_active && unit_padding;
   assign send_unit_beat = unit_active && !unit_padding && beat_valid;
   assign send_marked_beat = !unit_active && marker_sent && beat_valid;
-  assign send_config = !unit_active && !marker_sent && config_valid;
-  assign send_marker = !unit_active && !marker_sent && !config_valid && !chain_head && !lost_state && head_starts_slot && slot_open;
-  assign send_plain_beat = !unit_active && !marker_sent && !config_valid && !chain_head && !lost_state && beat_valid && !(beat_first && beat_sos);
+  assign send_config = !unit_active && !marker_sent && config_go;
+  assign send_marker = !unit_active && !marker_sent && !config_go && !chain_head && !lost_state && head_starts_slot && slot_open;
+  assign send_plain_beat = !unit_active && !marker_sent && !config_go && !chain_head && !lost_state && beat_valid && !(beat_first && beat_sos);
 
   // Voids on the head chip, while lost, and while an upstream slot start waits for its configuration, since
   // the local subcarriers still ahead of it have no upstream partner left. Otherwise a chip in step with its
@@ -195,6 +205,15 @@ module mud_chain_source
     end else if (load && send_config && config_for_node0) begin
       node0_known <= 1'b1;
       node0_slot <= config_data[58:55];
+    end
+  end
+
+  // SINK QUEUE PLACES
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sink_room <= 2'(SINK_DEPTH);
+    end else begin
+      sink_room <= sink_room + {1'b0, sink_release} - {1'b0, load && send_config && config_for_node3};
     end
   end
 

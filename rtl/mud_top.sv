@@ -320,6 +320,9 @@ module mud_top (
   logic [4:0]        chain_last;
   logic [4:0][15:0]  scan_chain;
   logic              rx_lost;
+  logic              sink_release;
+  logic [3:0]        release_relay;
+  logic [3:0]        release_relay_in;
 
   mud_chain_source u_chain_source (
     .clk            (core_clk),
@@ -339,6 +342,7 @@ module mud_top (
     .config_valid   (config_valid),
     .config_ready   (config_ready),
     .config_data    (config_data),
+    .sink_release   (release_relay[0]),
     .fft_fire       (fft_port_valid[0] && fft_port_ready[0]),
     .chain_valid    (chain_valid[0]),
     .chain_ready    (chain_ready[0]),
@@ -509,8 +513,24 @@ module mud_top (
     .norm_known     (norm_in_known),
     .norm_order     (norm_in_order),
     .norm_last      (norm_in_last),
-    .config_dropped (cfg_dropped_event)
+    .config_dropped (cfg_dropped_event),
+    .config_release (sink_release)
   );
+
+  // Release relay
+  // A release crosses the die to the chain source through one register under each node, the way the
+  // coefficient words come the other way. The delay only holds a node 3 packet a few cycles longer.
+  assign release_relay_in = {sink_release, release_relay[3:1]};
+
+  for (genvar k = 0; k < 4; k++) begin : g_release
+    always_ff @(posedge core_clk) begin
+      if (!strip_rst_n[k]) begin
+        release_relay[k] <= 1'b0;
+      end else begin
+        release_relay[k] <= release_relay_in[k];
+      end
+    end
+  end
 
   // ---------------------------------------------------------------- SERDES TRANSMIT
 
