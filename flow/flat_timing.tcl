@@ -22,6 +22,19 @@ set ::clock_tree_built 1
 read_sdc constraints/mud_top.sdc
 set_propagated_clock [all_clocks]
 
+# The nodes' scan flops lie below the top's */SI pattern. In mission mode their SI pins are false paths
+# as in the node's own constraints, by the same proof: equivalence of the stitched netlist with scan_en
+# held at 0.
+if {$flat_mode eq "func"} {
+  foreach node {u_node0 u_node1 u_node2 u_node3} {
+    set node_shift_pins [get_pins -quiet $node/*/SI]
+    if {![llength $node_shift_pins]} {
+      error "flat_timing.tcl: no scan flop found in $node"
+    }
+    set_false_path -to $node_shift_pins
+  }
+}
+
 # The top's constraints derate only the top's own SRAMs; the nodes' get the same typical-view derate here.
 set_timing_derate -early -cell_delay [lindex $::grade_sram_derate 0] [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay [lindex $::grade_sram_derate 1] [get_lib_cells */fakeram_256x64]

@@ -35,6 +35,13 @@ stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_node*.core_rst_n"]
+modes = ["func"]
+reason = "each node releases its own reset through its own synchronizers, which the node's sign-off judges"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "link_rx_rst_n", "link_tx_rst_n"]
 modes = ["func"]
