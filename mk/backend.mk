@@ -56,9 +56,9 @@ GDS_ARGS_mud_top := --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.le
   --lef $(BUILD)/mud_node/mud_node.lef --gds $(NODE_FINAL_GDS)
 
 $(BUILD)/mud_node/final.gds: $(BUILD)/mud_node/final.def flow/gds.py
-	$(TIMEOUT) python3 flow/gds.py $< $@ $(GDS_ARGS_mud_node) > $(@D)/gds.log 2>&1
+	$(TIMEOUT) $(PYTHON) flow/gds.py $< $@ $(GDS_ARGS_mud_node) > $(@D)/gds.log 2>&1
 $(BUILD)/mud_top/final.gds: $(BUILD)/mud_top/final.def flow/gds.py $(NODE_FINAL_GDS) $(BUILD)/mud_node/mud_node.lef
-	$(TIMEOUT) python3 flow/gds.py $< $@ $(GDS_ARGS_mud_top) > $(@D)/gds.log 2>&1
+	$(TIMEOUT) $(PYTHON) flow/gds.py $< $@ $(GDS_ARGS_mud_top) > $(@D)/gds.log 2>&1
 
 # PICTURES AND TRUNK LAYERS
 $(BUILD)/%/final.png: $(BUILD)/%/final.def flow/image.tcl
