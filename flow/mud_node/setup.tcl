@@ -5,11 +5,12 @@ set block_hardened {}
 # OUTLINE
 # Height over width, and the utilization of the final layout: cells, taps, end caps and macros over
 # the core. Repair and the clock tree add cells after the floorplan, so the outline is sized for the
-# scan netlist times block_growth. The first placed node grew from 14,239 to 22,091 um2 (1.55), mostly
-# in buffers for the 60 ps transition limit; 1.60 leaves room for the clock tree and hold buffers.
+# scan netlist times block_growth. At LANES = 6 the cells grew from 12,768 um2 in the scan netlist to
+# 19,266 um2 in the final layout (1.51, run 7), mostly in buffers for the 60 ps transition limit, the
+# clock tree and hold buffers.
 set block_aspect 1.15
 set block_utilization 0.62
-set block_growth 1.60
+set block_growth 1.51
 
 # MACRO ARRANGEMENT
 set block_column_macros 5          ;# in each of the west and east columns
