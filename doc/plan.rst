@@ -29,7 +29,8 @@ Levels and clocks
    * - top
      - ``mud_top``
    * - sizing parameter
-     - ``LANES`` (L) in ``mud_pkg``, 12 planned, every value from 6 to 13 supported
+     - ``LANES`` (L) in ``mud_pkg``, set to 6, the value of the accepted range (6 to 13) whose size
+       comes nearest the specification's 325,000 cells in all (section Throughput and size)
    * - core clock
      - ``core_clk``, 723.38 ps, at both levels
    * - link clocks
@@ -51,12 +52,13 @@ Data flow
 
 A subcarrier arrives as four beats of the node's FFT stream, two antennas a beat. The node performs 128
 complex MACs on it: 64 for the matched filter ``z = H^H y`` and 64 for the Gram inverse ``x = G^-1 z``.
-With L lanes a subcarrier takes a window of W = ceil(128/L) cycles.
+With L lanes a subcarrier takes a window of W = ceil(128/L) cycles, which is 22 at L = 6.
 
 We order the MACs term-major. Op ``o = 16 t + s`` has term ``t`` (0 to 7) and sum ``s`` (0 to 15). Sums 0
 to 7 are ``z`` of subcarrier n, and sums 8 to 15 are ``x`` of subcarrier n - 2. Op ``o`` runs in cycle
 ``o div L`` of the window on lane ``o mod L``. For L up to 16 the L ops of one cycle belong to L different
-sums, so each of the 16 accumulators takes at most one product a cycle through an L-to-16 select. The
+sums, so each of the 16 accumulators takes at most one product a cycle through an L-to-16 select. At
+L = 6 the last cycle of a window holds only ops 126 and 127, and the other four lanes idle in it. The
 inverse uses ``z`` of subcarrier n - 2, because ``z`` of n - 1 is still in the multiplier pipeline when
 window n starts, and ``z`` is double-buffered for that reason.
 
@@ -65,8 +67,8 @@ lies in the lower triangle, which is not stored. A window runs whenever a new ``
 and weighting work is still pending, so the last two subcarriers of a symbol leave without waiting for the
 next symbol. The estimate output has no back pressure, so a window that carries a subcarrier's inverse
 starts only with a free place for its estimate in the join's local FIFO of four subcarriers. Taking that
-credit at the inverse window and not when ``y`` is taken keeps it held for about W + 26 cycles, which four
-credits cover at W = 11.
+credit at the inverse window and not when ``y`` is taken keeps it held for about W + 26 cycles. At W = 22
+that is 48 cycles, a little over two windows, which four credits cover.
 
 .. list-table::
    :header-rows: 1
@@ -111,12 +113,14 @@ bank is reloaded only after the last stage that reads it has left its pair. A pa
 so a bank is free for at least 12 windows before its next load is due, against the two cycles that a load
 takes.
 
-Throughput
-----------
+Throughput and size
+-------------------
 
-A node finishes one subcarrier every W = ceil(128/L) cycles in steady state. The table gives the rate
-for each accepted L at 1382.4 MHz. A 100 MHz carrier at 30 kHz spacing needs 3,276 subcarriers in each of
-28,000 symbols a second, which is 91.7 M subcarriers/s. A 60 MHz carrier needs 54.4 M.
+A node finishes one subcarrier every W = ceil(128/L) cycles in steady state. The specification accepts
+any L from 6 to 13 and sets the design at about 75,000 cells a node and 325,000 in all, so L is chosen by
+size. The table gives the rate at 1382.4 MHz for each L, and the node's cells from synthesis with only
+``LANES`` changed (``make lanes``, run 7). Cells in all count four nodes and the top's 24,048 cells, as
+synthesized from the RTL of the first full pass.
 
 .. list-table::
    :header-rows: 1
@@ -148,9 +152,35 @@ for each accepted L at 1382.4 MHz. A 100 MHz carrier at 30 kHz spacing needs 3,2
      - 115.2
      - 125.7
      - 138.2
+   * - node cells
+     - 73,312
+     - 81,976
+     - 80,855
+     - 90,515
+     - 92,397
+     - 99,238
+     - 99,083
+     - 107,319
+   * - cells in all
+     - 317,296
+     - 351,952
+     - 347,468
+     - 386,108
+     - 393,636
+     - 421,000
+     - 420,380
+     - 453,324
 
-At L = 12 the chain carries eight data beats in every 11 cycles. The three idle beats carry slot markers
-and configuration packets. The SerDes moves two beats a word at 781.25 MHz, which is 1,562.5 M beats/s
+We set L = 6. Its 317,296 cells lie 2.4% under 325,000, the nearest of the range. L = 8 and L = 7 come to
+347,468 and 351,952 (7% and 8% over), and L = 12, the value first planned, to 420,380 (29% over).
+
+At L = 6 a node handles 62.8 M subcarriers/s. A 60 MHz carrier at 30 kHz spacing needs 1,944
+subcarriers in each of 28,000 symbols a second, which is 54.4 M subcarriers/s, so carriers up to 60 MHz
+are served. A 100 MHz carrier needs 3,276 subcarriers a symbol (91.7 M subcarriers/s) and is not served
+at this L.
+
+The chain carries eight data beats in every 22 cycles, and the 14 idle beats carry slot markers and
+configuration packets. The SerDes moves two beats a word at 781.25 MHz, which is 1,562.5 M beats/s
 against at most 1,382.4 M on the chain.
 
 Arithmetic
@@ -245,6 +275,11 @@ the pair is EMPTY, and a bank load waits until its pair is FULL. A write therefo
 sweep that still needs the old entry, and a pair that the current slot does not use is written at once.
 The exact outcomes are in the Interface specification, section Coefficient store.
 
+The top sends the four nodes' words pair by pair (Interface specification, section Top coefficient
+stream), so the write of a pair keeps pace with the sweep. A pair's 176 words take 176 cycles of the
+shared stream, well inside the 528 cycles (24 subcarriers at W = 22) in which the last data symbol sweeps
+that pair.
+
 Chain link and join
 -------------------
 
@@ -288,7 +323,7 @@ node, as the coefficient words do.
 A data beat that enters ``chain_in`` appears at ``chain_out`` three cycles later (input register, join,
 output register) when its local estimate is already waiting. The nodes face each other across 12 um
 channels, and only wire and buffers lie between one node's ``chain_out`` and the next node's
-``chain_in``, so a hop is three cycles against the limit of four.
+``chain_in``, so a hop is three cycles against the limit of four. The hop does not depend on L.
 
 Top
 ===
@@ -332,10 +367,10 @@ Top
      - max-log LLRs for QPSK to 256-QAM
 
 The deskew buffer holds 128 subcarriers, subcarrier k at address k mod 128 and beat b in macro b, with its
-slot-start flag, slot number and resynchronization flag in a 128 x 6-bit array of flops. It absorbs 1.0 us of skew between the
-chips at W = 11. Configuration packets do not cross chips, because each chip takes its own from its
-coefficient stream. The straps ``chain_head``, ``chain_tail`` and ``chip_index`` set the chip's role, and
-node k gets the ID ``{chip_index, k}``.
+slot-start flag, slot number and resynchronization flag in a 128 x 6-bit array of flops. At W = 22 it
+absorbs 2.04 us of skew between the chips (128 subcarriers of 15.9 ns). Configuration packets do not cross
+chips, because each chip takes its own from its coefficient stream. The straps ``chain_head``,
+``chain_tail`` and ``chip_index`` set the chip's role, and node k gets the ID ``{chip_index, k}``.
 
 The SerDes has no back pressure. A deskew overflow is flagged and discarded up to the next slot header. In
 normal operation the chain source waits for upstream data, because the upstream copy of a subcarrier
@@ -505,9 +540,10 @@ cells, macros, taps and end caps the outline is
 with W snapped to 8 sites (0.432 um) and H to 8 rows (2.16 um). The core fills the outline. The taps are
 counted after a first placement of the rows and the outline is sized again with them.
 
-The first synthesis gave 94,584 cells against the estimate of 75,000, and the first placement grew the
-cell area by 1.55, mostly in buffers for the 60 ps transition limit. We size with g = 1.60, which leaves
-room for the clock tree and the hold buffers.
+At L = 12 the first placement grew the cell area by 1.55, and the outline was sized with g = 1.60 up to
+run 7. At L = 6 the cells grew from 12,768 um2 in the scan netlist to 19,266 um2 in the final layout of
+run 7, mostly in buffers for the 60 ps transition limit, the clock tree and the hold buffers. We size with
+that growth, g = 1.51.
 
 .. list-table::
    :header-rows: 1
@@ -516,31 +552,33 @@ room for the clock tree and the hold buffers.
    * - term
      - um2
      - source
-   * - standard cells of the scan netlist, 94,584 cells
-     - 15,404
-     - first synthesis
-   * - the same after repair, clock tree and hold buffers (x 1.60)
-     - 24,647
-     - growth measured at 1.55 at the first placement
+   * - standard cells of the scan netlist at L = 6
+     - 12,768
+     - synthesis, run 7
+   * - the same after repair, clock tree and hold buffers (x 1.51)
+     - 19,279
+     - growth measured in the final layout of run 7
    * - 24 ``fakeram_256x64`` of 16.72 x 42.0 um
      - 16,854
      - macro view
-   * - 7,604 taps and end caps of 0.029 um2
-     - 222
+   * - 6,900 taps and end caps of 0.029 um2
+     - 201
      - one tap per 25 um of row, end caps at row ends and macro halos
    * - A
-     - 41,723
+     - 36,334
      -
    * - outline
-     - 241.92 x 278.64 um
+     - 225.936 x 259.200 um
      - 62% once the growth is reached
 
-Before the first synthesis the estimate of 75,000 cells (11,000 um2 at the final layout) gave 198.72 x
-228.96 um. The outline follows the measured area through the same formula whenever synthesis changes.
+The floorplan built with g = 1.51 at 504b3a7 reports the same outline (225.936 x 259.200 um, 62.0% with
+the growth). Before the first synthesis the estimate of 75,000 cells (11,000 um2 at the final layout) gave
+198.72 x 228.96 um. The outline follows the measured area through the same formula whenever synthesis
+changes.
 
 The 24 macros stand in R0 or MY only, so their pins on the left edge (M4) always face the logic. A column
 of five stands on the west edge (MY) and another on the east edge (R0), each stacked down from the north
-edge over 210 um, which leaves 68 um at the south end of each column. Between them two rows of seven
+edge over 210.4 um, which leaves 48.8 um at the south end of each column. Between them two rows of seven
 stand along the north edge. The first macro of each row faces the west column across a pin channel, the others stand back to back in pairs with a channel between
 facing pin edges, and the last channel serves the east column. The channels carry a partial placement
 blockage of 40%, which keeps room for the pins' wires and hold buffers. The lanes, banks and accumulators
@@ -576,18 +614,22 @@ The top is 3:1, and its width is set by the row of nodes:
     H_top = W_top / 3
     south strip = H_top - 12 - H_node - 12
 
-The width is rounded up to 8 sites and the height to 8 rows, and the node origins lie on the 0.048 um
-grid of M4 and M5 so that every node pin sits on a track. The node pitch is rounded down to that grid,
-which keeps each channel at 12 um or less.
+The width is rounded up to 8 sites and the height to the nearest 8 rows, and the node origins lie on the
+0.048 um grid of M4 and M5 so that every node pin sits on a track. The node pitch is rounded down to that
+grid, which keeps each channel at 12 um or less.
 
 The 48 um west strip holds the deskew column and its logic. Its eight macros of 8.36 x 33.6 um stand in
 MY, stacked down from the north edge over 269 um with their pins towards the strip's logic. The nodes
-follow in R0, each after a 12 um channel. The east strip holds the chain sink, the SerDes transmit FIFO,
-the normalizer and the demapper below the keep-out. The nodes sit 12 um below the north edge, and the
-south strip takes the rest of the height below a 12 um channel. It holds the stream slices and the
+follow in R0, each after a 12 um channel. The 64 um east strip holds the chain sink, the SerDes transmit
+FIFO, the normalizer and the demapper below the keep-out. The nodes sit 12 um below the north edge, and
+the south strip takes the rest of the height below a 12 um channel. It holds the stream slices and the
 coefficient distributor. A soft placement blockage over the row of nodes keeps top logic out of the
-channels and leaves them to the buffers that repair puts on the wires across them. At the node outline of the first
-synthesis the top comes out as below.
+channels and leaves them to the buffers that repair puts on the wires across them.
+
+At the L = 6 node of 225.936 x 259.200 um the formulas give W_top = 48 + 4 x 237.936 + 64 = 1063.744 um,
+rounded up to 1064.016 um, and H_top = 354.672 um, rounded to 354.240 um (3.004:1). The node pitch is
+237.936 um, the nodes sit at y = 354.240 - 12 - 259.200 = 83.040 um, and the south strip is 71.04 um
+high. The top comes out as below.
 
 .. list-table::
    :header-rows: 1
@@ -599,37 +641,37 @@ synthesis the top comes out as below.
    * - die
      - 0
      - 0
-     - 1127.95 x 375.84
+     - 1064.016 x 354.240
    * - west strip
      - 0
      - 0
-     - 48 x 375.84
+     - 48 x 354.240
    * - deskew column
      - 0
-     - 107.04
+     - 85.440
      - 8.36 x 268.8
    * - ``u_node0`` to ``u_node3``
-     - 60.00, 313.92, 567.84, 821.76
-     - 85.20
-     - 241.92 x 278.64 each
+     - 60.000, 297.936, 535.872, 773.808
+     - 83.040
+     - 225.936 x 259.200 each
    * - south strip
      - 48
      - 0
-     - 1015.68 x 73.20
+     - 952.016 x 71.04
    * - east strip
-     - 1063.68
+     - 1000.016
      - 0
-     - 64.27 x 315.84
+     - 64 x 294.240
    * - keep-out
-     - 1067.95
-     - 315.84
+     - 1004.016
+     - 294.240
      - 60 x 60
 
-Every gap between two nodes, or between a node and the die edge or a strip, is 12 um, and only the strips
-hold top logic. The keep-out blocks placement and carries obstructions on M1 to M7, and no pin lies along
-it. ``u_node3`` ends 4.27 um short of it. The chain pins lie between 86.2 and 102.5 um above the die's
-south edge, so the last hop from ``u_node3`` to the chain sink runs 210 um below the keep-out and needs no
-jog.
+Every gap between two nodes, or between a node and the die's north edge, the west strip or the south
+strip, is 12 um, and only the strips hold top logic. ``u_node3`` ends at 999.744 um, 0.27 um from the east
+strip and 4.27 um short of the keep-out, which blocks placement and carries obstructions on M1 to M7. No
+pin lies along the keep-out. The chain pins lie between 84.0 and 100.4 um above the die's south edge, so
+the last hop from ``u_node3`` to the chain sink runs 194 um below the keep-out and needs no jog.
 
 .. list-table::
    :header-rows: 1
@@ -655,8 +697,36 @@ above the last buffer level, use only M5 and M6 in the node and M6 and M7 at the
 Outlines at RTL freeze
 ----------------------
 
-The RTL is frozen at 70caa52, the last RTL change, and the outlines below are those of the layouts built
-from it. They join the locked limits as goals.
+The RTL is frozen at 39847e2, which sets ``LANES`` to 6 and changes nothing else. The first freeze, at
+70caa52, held ``LANES`` = 12, and its 99,083-cell node put the design at 420,380 cells against the
+specification's 325,000. The review of the first full pass (finding R-1) showed that the specification
+sets the design at about 75,000 cells a node and 325,000 in all and lets L set the size. L = 6 comes
+nearest (section Throughput and size).
+
+From the freeze on, an RTL change needs a reason from a report, a review or a failing test, recorded with
+the change. Two changes have been made since.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - commit
+     - change
+     - reason
+   * - 0cd47cc
+     - the test-mode bypass of ``mud_reset_sync`` built from an AO22 and an inverter of the kit
+     - review finding R-2. Synthesis mapped the bypass mux with a consensus term that ``test_mode`` = 0
+       does not block, so in mission mode ``core_rst_n`` reached clock-gate enables and slice registers
+       of the top past its synchronizers. Built from kit cells, the bypass has no such term.
+   * - c137918
+     - the chain sink queues node 3's packets two deep, and the chain source holds a third
+     - Design review, A-8. In a slot of one data symbol the next slot's packet reached the sink first, and
+       the slot was demapped with the next slot's user count and modulations.
+
+The outlines below are those of the floorplans built from the frozen RTL with g = 1.51. They join the
+locked limits as goals. The locked die-area goals were set with g = 1.60 at L = 6 (node
+229.392 x 263.520 um, or 60,450 um2, and top 1077.840 x 358.560 um, or 386,471 um2), and they bound the
+outlines at g = 1.51.
 
 .. list-table::
    :header-rows: 1
@@ -667,17 +737,17 @@ from it. They join the locked limits as goals.
      - area (um2)
      - derived from
    * - ``mud_node``
-     - 245.808
-     - 282.960
-     - 69,553.8
-     - the node formula above at 62% with the measured area of the 99,083-cell scan netlist, the 24 macros
-       and the taps (1:1.151); the routed node fills it to 60%
+     - 225.936
+     - 259.200
+     - 58,562.6
+     - the node formula above at 62% with g = 1.51, the 12,768 um2 scan netlist at L = 6, the 24 macros
+       and the taps (1:1.147)
    * - ``mud_top``
-     - 1143.504
-     - 380.160
-     - 434,714.5
-     - the top formula above: the row of four nodes with 12 um channels, the 48 um west strip and the east
-       strip, at 3.008:1
+     - [FILL: top floorplan at L = 6]
+     - [FILL: top floorplan at L = 6]
+     - [FILL: top floorplan at L = 6]
+     - the top formula above at the L = 6 node: the row of four nodes with 12 um channels, the 48 um west
+       strip and the 64 um east strip
 
 Power
 =====
@@ -781,18 +851,18 @@ steady state) and, at the node, ``FIGURE chain_hop_cycles``.
    * - 723.38 ps at SS with aging, hold at FF, both modes
      - sign-off timing at each level, flat timing of the whole chip
      - not yet run to sign-off
-   * - W = ceil(128/L) cycles a subcarrier (11 at L = 12)
+   * - W = ceil(128/L) cycles a subcarrier (22 at L = 6)
      - ``bench_subcarrier_cycles`` at both levels
-     - 11.00 at the node and at the top (RTL workload runs)
+     - 22.00 at the node and at the top (sign-off bench runs on the RTL of 39847e2)
    * - chain hop at most 4 cycles
      - ``bench_chain_hop_cycles`` at the node
-     - 3 cycles (RTL workload run)
+     - 3 cycles (sign-off bench run on the RTL of 39847e2)
    * - 60 ps data transition
      - sign-off ``max_slew_ns``
      - not yet run
    * - 35 ps clock transition, trunk layers, SLVT at most 32%, utilization 62%, channels at most 12 um
      - the project's own checks in ``make signoff``
-     - SLVT 21.9% of the node's first synthesis, the rest not yet run
+     - SLVT 21.9% of the node's first synthesis (L = 12), the rest not yet run
    * - IR drop 0.7% node, 1.8% top
      - sign-off ``ir_drop_pct``
      - not yet run

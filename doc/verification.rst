@@ -117,8 +117,10 @@ Top runs
 Figures
 =======
 
-The figures below come from sign-off's own runs on commit 63a109d (``signoff run signoff/mud_node.toml
---only design,bench``, ``--only coverage`` and ``--only mutants``, and the same for ``mud_top``).
+The figures below come from sign-off's own runs on the RTL of 39847e2, at ``LANES`` = 6
+(``signoff run signoff/mud_node.toml --only bench,coverage`` and the same for ``mud_top``), before the
+top's thirteenth run was added with c137918. The mutant figures come from ``--only mutants`` on commit
+63a109d, at ``LANES`` = 12, and have not been run again at ``LANES`` = 6.
 
 .. list-table::
    :header-rows: 1
@@ -129,13 +131,13 @@ The figures below come from sign-off's own runs on commit 63a109d (``signoff run
      - top
      - bar
    * - Verilator CPU time of the twelve runs
-     - 0.82 s
-     - 3.96 s
+     - 1.02 s
+     - 9.56 s
      - 40 s together
    * - ``subcarrier_cycles`` of the workload run
-     - 11.00
-     - 11.00
-     - 11
+     - 22.00
+     - 22.00
+     - 22
    * - ``chain_hop_cycles``
      - 3
      -
@@ -167,8 +169,8 @@ No coverage point is excluded. The points that no run reaches are these:
 - ``mud_reset_sync.sv:23`` at the top, the test-mode side of the reset synchronizer, since every top run
   holds ``test_mode`` low. The node's test-mode phase reaches it.
 - ``mud_serdes_tx.sv:103``, a transmit FIFO without room outside a discard. The link drains four words in
-  5.12 ns while a subcarrier arrives every 7.96 ns, so the FIFO cannot fill with both clocks at their
-  periods.
+  5.12 ns while a subcarrier arrives every 15.9 ns (22 core cycles), so the FIFO cannot fill with both
+  clocks at their periods.
 
 Known weaknesses
 ================
