@@ -270,10 +270,10 @@ Architecture changes in the implementation
 Resize to LANES = 6
 ===================
 
-Synthesis with only ``LANES`` changed gave 73,312 node cells at L = 6 against 99,083 at L = 12, and
-317,296 cells in all against the specification's 325,000 (Detector plan, section Throughput and size).
-The resize was reviewed with only the requirements and the current plan, for what breaks between the parts
-when the window grows from 11 to 22 cycles.
+Synthesis of the RTL of the first full pass with only ``LANES`` changed gave 73,312 node cells at L = 6
+against 99,083 at L = 12, and 317,296 cells in all against the specification's 325,000 (Detector plan,
+section Throughput and size). The resize was reviewed with only the requirements and the current plan, for
+what breaks between the parts when the window grows from 11 to 22 cycles.
 
 .. list-table::
    :header-rows: 1

@@ -118,9 +118,9 @@ Throughput and size
 
 A node finishes one subcarrier every W = ceil(128/L) cycles in steady state. The specification accepts
 any L from 6 to 13 and sets the design at about 75,000 cells a node and 325,000 in all, so L is chosen by
-size. The table gives the rate at 1382.4 MHz for each L, and the node's cells from synthesis with only
-``LANES`` changed (``make lanes``, run 7). Cells in all count four nodes and the top's 24,048 cells, as
-synthesized from the RTL of the first full pass.
+size. The table gives the rate at 1382.4 MHz for each L, and the node's cells from synthesis of the node
+alone with only ``LANES`` changed, on the RTL of the first full pass (70caa52). Cells in all count four
+nodes and the top's 24,048 cells at that RTL.
 
 .. list-table::
    :header-rows: 1
@@ -629,7 +629,7 @@ channels and leaves them to the buffers that repair puts on the wires across the
 At the L = 6 node of 225.936 x 259.200 um the formulas give W_top = 48 + 4 x 237.936 + 64 = 1063.744 um,
 rounded up to 1064.016 um, and H_top = 354.672 um, rounded to 354.240 um (3.004:1). The node pitch is
 237.936 um, the nodes sit at y = 354.240 - 12 - 259.200 = 83.040 um, and the south strip is 71.04 um
-high. The top comes out as below.
+high. The top's floorplan, built on that node, reports the same outline and positions.
 
 .. list-table::
    :header-rows: 1
@@ -743,11 +743,11 @@ outlines at g = 1.51.
      - the node formula above at 62% with g = 1.51, the 12,768 um2 scan netlist at L = 6, the 24 macros
        and the taps (1:1.147)
    * - ``mud_top``
-     - [FILL: top floorplan at L = 6]
-     - [FILL: top floorplan at L = 6]
-     - [FILL: top floorplan at L = 6]
+     - 1064.016
+     - 354.240
+     - 376,917.0
      - the top formula above at the L = 6 node: the row of four nodes with 12 um channels, the 48 um west
-       strip and the 64 um east strip
+       strip and the 64 um east strip, at 3.004:1
 
 Power
 =====
