@@ -97,3 +97,14 @@ clocks and placement parasitics; later runs take the flow's extracted figures af
      - 0
      - 66.4% of the core
      - :doc:`006_first_full_pass`, :doc:`005_top_back_end`
+   * - 7
+     - mud_node
+     - c137918
+     - synthesis at LANES = 6 to 13
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`007_lane_count`
