@@ -98,28 +98,38 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call scan_rule,$(level))))
 check-scan: $(LAYOUT_LEVELS:%=check-scan-%)
 
 # WHOLE SIGN-OFF
-# Both levels to GDS, the project's own checks of the final layouts, the four-state check, equivalence of
-# each routed netlist with the RTL, then the sign-off command on the node and on the top, one after the
-# other, since the top's run reads the node's. A failing step does not stop the later ones, and the
-# target fails if any did.
-SIGNOFF_STEPS := layout-checks views check-views xcheck equiv-final signoff-mud_node signoff-mud_top
+# Both levels to GDS first. The project's own checks of the final layouts, the views, the four-state check
+# and equivalence of each routed netlist with the RTL then run on CHECK_CPUS beside the sign-off command on
+# the node, which takes SIGNOFF_CPUS; the top's sign-off comes last, since it reads the node's run. A
+# failing step does not stop the later ones, and the target fails if any did.
+SIGNOFF_CHECKS := layout-checks views check-views xcheck equiv-final
 SIGNOFF_ARGS ?=
+SIGNOFF_CPUS ?= 7-14
+SIGNOFF_JOBS ?= 6
+CHECK_CPUS ?= 0-6
+SIGNOFF_FAILED := $(BUILD)/signoff-failed.txt
 
 .PHONY: signoff equiv-final $(LAYOUT_LEVELS:%=signoff-%)
 
 signoff:
-	@failed=""; for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every step passed"
+	@$(MAKE) --no-print-directory gds $(NODE_TYPICAL_VIEW) || { echo "make signoff: the layouts did not build"; exit 1; }
+	@rm -f $(SIGNOFF_FAILED); touch $(SIGNOFF_FAILED); \
+	( for step in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$step CPUS=$(CHECK_CPUS) || echo $$step >> $(SIGNOFF_FAILED); \
+	  done ) & checks=$$!; \
+	$(MAKE) --no-print-directory signoff-mud_node || echo signoff-mud_node >> $(SIGNOFF_FAILED); \
+	wait $$checks; \
+	$(MAKE) --no-print-directory signoff-mud_top || echo signoff-mud_top >> $(SIGNOFF_FAILED); \
+	if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi; \
+	echo "make signoff: every step passed"
 
 equiv-final: $(FINAL_NETLIST_mud_node) $(FINAL_NETLIST_mud_top)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST_mud_node=$(FINAL_NETLIST_mud_node) \
 	  EQUIV_NETLIST_mud_top=$(FINAL_NETLIST_mud_top)
 
 signoff-mud_node: $(BUILD)/mud_node/final.gds $(FINAL_DEF_mud_node)
-	signoff run signoff/mud_node.toml $(SIGNOFF_ARGS)
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/mud_node.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-mud_top: $(BUILD)/mud_top/final.gds $(FINAL_DEF_mud_top) $(BUILD)/mud_node/final.gds $(FINAL_NODE_LEF) \
     $(NODE_TYPICAL_VIEW)
-	signoff run signoff/mud_top.toml $(SIGNOFF_ARGS)
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/mud_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
