@@ -36,13 +36,17 @@ set row_height [ord::dbu_to_microns [$site getHeight]]
 proc snap {value step} {
   expr {round($value / $step) * $step}
 }
+proc snap_up {value step} {
+  expr {ceil($value / $step - 1e-9) * $step}
+}
 
 # OUTLINE, MACROS AND TAPS
 set tap_area 0.0
 foreach pass {1 2} {
   set core_area [expr {($cell_area * $block_growth + $macro_area + $tap_area) / $block_utilization}]
-  set width [snap [expr {sqrt($core_area / $block_aspect)}] [expr {8 * $site_width}]]
-  set height [snap [expr {$width * $block_aspect}] [expr {8 * $row_height}]]
+  # Rounded up, so that snapping never takes the final utilization over the target
+  set width [snap_up [expr {sqrt($core_area / $block_aspect)}] [expr {8 * $site_width}]]
+  set height [snap_up [expr {$width * $block_aspect}] [expr {8 * $row_height}]]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $platform_tap} {
       odb::dbInst_destroy $inst

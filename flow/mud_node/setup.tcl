@@ -6,11 +6,11 @@ set block_hardened {}
 # Height over width, and the utilization of the final layout: cells, taps, end caps and macros over
 # the core. Repair and the clock tree add cells after the floorplan, so the outline is sized for the
 # scan netlist times block_growth. At LANES = 6 the cells grew from 12,768 um2 in the scan netlist to
-# 19,266 um2 in the final layout (1.51, run 7), mostly in buffers for the 60 ps transition limit, the
+# 19,395 um2 in the final layout (1.52, run 8), mostly in buffers for the 60 ps transition limit, the
 # clock tree and hold buffers.
 set block_aspect 1.15
 set block_utilization 0.62
-set block_growth 1.51
+set block_growth 1.52
 
 # MACRO ARRANGEMENT
 set block_column_macros 5          ;# in each of the west and east columns
