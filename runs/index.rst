@@ -108,3 +108,47 @@ clocks and placement parasitics; later runs take the flow's extracted figures af
      - -
      - -
      - :doc:`007_lane_count`
+   * - 8a
+     - mud_node
+     - c137918
+     - final database
+     - +32.5
+     - 0
+     - +12.4
+     - 27 tracks
+     - 0
+     - 60.09% of the core
+     - :doc:`008_closure_lanes6`
+   * - 8b
+     - mud_node
+     - c137918 (flow 539ed29)
+     - final database, power and IR
+     - +15.9
+     - 0
+     - +11.4
+     - 13 tracks
+     - 0
+     - -
+     - :doc:`008_closure_lanes6`
+   * - 8c
+     - mud_node
+     - c137918
+     - final database, layout checks
+     - +23.7
+     - 0
+     - +11.6
+     - 12 tracks
+     - 0
+     - 62.24% of the core
+     - :doc:`008_closure_lanes6`
+   * - 8c
+     - mud_top
+     - c137918
+     - final database, layout checks, sign-off groups
+     - +14.8
+     - 0
+     - +8.0
+     - 5 tracks
+     - 0
+     - 64.8% of the core
+     - :doc:`008_closure_lanes6`
