@@ -14,10 +14,11 @@ rtl_of = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs
 
 # A stamp holds the hash of its inputs and is rewritten only when that changes, so that a stage is redone
 # when its inputs' content changes and not when their dates do.
+# make signoff runs two makes side by side, so each writes its own temporary file.
 define stamp
 @mkdir -p $(@D)
-@sha256sum $(filter-out FORCE,$^) > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@sha256sum $(filter-out FORCE,$^) > $@.new.$$$$ && \
+  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # Stamps are kept between runs; make would delete them as intermediate files.
