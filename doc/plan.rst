@@ -119,8 +119,8 @@ Throughput and size
 A node finishes one subcarrier every W = ceil(128/L) cycles in steady state. The specification accepts
 any L from 6 to 13 and sets the design at about 75,000 cells a node and 325,000 in all, so L is chosen by
 size. The table gives the rate at 1382.4 MHz for each L, and the node's cells from synthesis of the node
-alone with only ``LANES`` changed, on the RTL of the first full pass (70caa52). Cells in all count four
-nodes and the top's 24,048 cells at that RTL.
+alone with only ``LANES`` changed, on the RTL of c137918 (run 7). Cells in all count four nodes and the
+top's 24,061 cells at that RTL.
 
 .. list-table::
    :header-rows: 1
@@ -153,26 +153,28 @@ nodes and the top's 24,048 cells at that RTL.
      - 125.7
      - 138.2
    * - node cells
-     - 73,312
-     - 81,976
-     - 80,855
-     - 90,515
-     - 92,397
-     - 99,238
-     - 99,083
-     - 107,319
+     - 73,259
+     - 82,066
+     - 80,077
+     - 90,997
+     - 92,375
+     - 98,914
+     - 98,773
+     - 107,554
    * - cells in all
-     - 317,296
-     - 351,952
-     - 347,468
-     - 386,108
-     - 393,636
-     - 421,000
-     - 420,380
-     - 453,324
+     - 317,097
+     - 352,325
+     - 344,369
+     - 388,049
+     - 393,561
+     - 419,717
+     - 419,153
+     - 454,277
 
-We set L = 6. Its 317,296 cells lie 2.4% under 325,000, the nearest of the range. L = 8 and L = 7 come to
-347,468 and 351,952 (7% and 8% over), and L = 12, the value first planned, to 420,380 (29% over).
+We set L = 6. Its 317,097 cells lie 2.4% under 325,000, the nearest of the range. L = 8 and L = 7 come to
+344,369 and 352,325 (6% and 8% over), and L = 12, the value first planned, to 419,153 (29% over). An
+earlier synthesis of the RTL of the first full pass (70caa52) gave a little more at L = 6 (73,312 cells a
+node, a top of 24,048 and 317,296 in all), before the reset synchronizers' bypass was built from kit cells.
 
 At L = 6 a node handles 62.8 M subcarriers/s. A 60 MHz carrier at 30 kHz spacing needs 1,944
 subcarriers in each of 28,000 symbols a second, which is 54.4 M subcarriers/s, so carriers up to 60 MHz
@@ -537,13 +539,16 @@ cells, macros, taps and end caps the outline is
     A = g A_scan + A_macros + A_taps
     W = sqrt(A / (0.62 x 1.15)),  H = 1.15 W
 
-with W snapped to 8 sites (0.432 um) and H to 8 rows (2.16 um). The core fills the outline. The taps are
-counted after a first placement of the rows and the outline is sized again with them.
+with W rounded up to 8 sites (0.432 um) and H rounded up to 8 rows (2.16 um), so that snapping never
+takes the final utilization over 62%. The core fills the outline. The taps are counted after a first
+placement of the rows and the outline is sized again with them.
 
 At L = 12 the first placement grew the cell area by 1.55, and the outline was sized with g = 1.60 up to
-run 7. At L = 6 the cells grew from 12,768 um2 in the scan netlist to 19,266 um2 in the final layout of
-run 7, mostly in buffers for the 60 ps transition limit, the clock tree and the hold buffers. We size with
-that growth, g = 1.51.
+run 7. At L = 6 the node of run 8 was sized with g = 1.51 and snapped to the nearest grid line, which gave
+225.936 x 259.200 um. Its cells grew from 12,768 um2 in the scan netlist to 19,395 um2 in the final
+layout, mostly in buffers for the 60 ps transition limit, the clock tree and the hold buffers, and it
+ended at 62.24% utilization. We now size with the growth measured at that smaller outline, g = 1.52, and
+round the outline up.
 
 .. list-table::
    :header-rows: 1
@@ -555,34 +560,36 @@ that growth, g = 1.51.
    * - standard cells of the scan netlist at L = 6
      - 12,768
      - synthesis, run 7
-   * - the same after repair, clock tree and hold buffers (x 1.51)
-     - 19,279
-     - growth measured in the final layout of run 7
+   * - the same after repair, clock tree and hold buffers (x 1.52)
+     - 19,407
+     - growth measured in the final layout of run 8
    * - 24 ``fakeram_256x64`` of 16.72 x 42.0 um
      - 16,854
      - macro view
-   * - 6,900 taps and end caps of 0.029 um2
-     - 201
+   * - 6,952 taps and end caps of 0.029 um2
+     - 203
      - one tap per 25 um of row, end caps at row ends and macro halos
    * - A
-     - 36,334
+     - 36,463
      -
    * - outline
-     - 225.936 x 259.200 um
-     - 62% once the growth is reached
+     - 226.368 x 261.360 um (59,163.5 um2)
+     - 61.6% once the growth is reached
 
-The floorplan built with g = 1.51 at 504b3a7 reports the same outline (225.936 x 259.200 um, 62.0% with
-the growth). Before the first synthesis the estimate of 75,000 cells (11,000 um2 at the final layout) gave
-198.72 x 228.96 um. The outline follows the measured area through the same formula whenever synthesis
-changes.
+The root of A / (0.62 x 1.15) is 226.14 um, which rounds up to 524 sites (226.368 um), and 1.15 times
+that is 260.32 um, which rounds up to 121 rows (261.360 um). The floorplan built with g = 1.52 at 9bb9dc2
+reports the same outline, and the final layout of run 9 reached 61.95%. Before the first synthesis the
+estimate of 75,000 cells (11,000 um2 at the final layout) gave 198.72 x 228.96 um. The outline follows the
+measured area through the same formula whenever synthesis changes.
 
 The 24 macros stand in R0 or MY only, so their pins on the left edge (M4) always face the logic. A column
 of five stands on the west edge (MY) and another on the east edge (R0), each stacked down from the north
-edge over 210.4 um, which leaves 48.8 um at the south end of each column. Between them two rows of seven
-stand along the north edge. The first macro of each row faces the west column across a pin channel, the others stand back to back in pairs with a channel between
-facing pin edges, and the last channel serves the east column. The channels carry a partial placement
-blockage of 40%, which keeps room for the pins' wires and hold buffers. The lanes, banks and accumulators
-fill the centre, and the FFT ingress and coefficient writer sit at the south edge beside their pins.
+edge over 210.4 um, which leaves 51.0 um at the south end of each column (run 9). Between them two rows of
+seven stand along the north edge. The first macro of each row faces the west column across a pin channel,
+the others stand back to back in pairs with a channel between facing pin edges, and the last channel
+serves the east column. The channels carry a partial placement blockage of 40%, which keeps room for the
+pins' wires and hold buffers. The lanes, banks and accumulators fill the centre, and the FFT ingress and
+coefficient writer sit at the south edge beside their pins.
 
 The chain runs from the west edge along the south of the node to the join at the east edge. Its pins and
 the scan pins share one band under the macro columns, from 1.0 um up at a pitch of 0.192 um on M4, so the
@@ -626,10 +633,10 @@ the south strip takes the rest of the height below a 12 um channel. It holds the
 coefficient distributor. A soft placement blockage over the row of nodes keeps top logic out of the
 channels and leaves them to the buffers that repair puts on the wires across them.
 
-At the L = 6 node of 225.936 x 259.200 um the formulas give W_top = 48 + 4 x 237.936 + 64 = 1063.744 um,
-rounded up to 1064.016 um, and H_top = 354.672 um, rounded to 354.240 um (3.004:1). The node pitch is
-237.936 um, the nodes sit at y = 354.240 - 12 - 259.200 = 83.040 um, and the south strip is 71.04 um
-high. The top's floorplan, built on that node, reports the same outline and positions.
+At the L = 6 node of 226.368 x 261.360 um the formulas give W_top = 48 + 4 x 238.368 + 64 = 1065.472 um,
+rounded up to 1065.744 um, and H_top = 355.248 um, rounded to 354.240 um (3.009:1). The node pitch is
+238.368 um, the nodes sit at y = 354.240 - 12 - 261.360 = 80.880 um, and the south strip is 68.88 um
+high. The top's floorplan, built on that node, reports the same outline and positions (run 9).
 
 .. list-table::
    :header-rows: 1
@@ -641,7 +648,7 @@ high. The top's floorplan, built on that node, reports the same outline and posi
    * - die
      - 0
      - 0
-     - 1064.016 x 354.240
+     - 1065.744 x 354.240
    * - west strip
      - 0
      - 0
@@ -651,27 +658,27 @@ high. The top's floorplan, built on that node, reports the same outline and posi
      - 85.440
      - 8.36 x 268.8
    * - ``u_node0`` to ``u_node3``
-     - 60.000, 297.936, 535.872, 773.808
-     - 83.040
-     - 225.936 x 259.200 each
+     - 60.000, 298.368, 536.736, 775.104
+     - 80.880
+     - 226.368 x 261.360 each
    * - south strip
      - 48
      - 0
-     - 952.016 x 71.04
+     - 953.744 x 68.88
    * - east strip
-     - 1000.016
+     - 1001.744
      - 0
      - 64 x 294.240
    * - keep-out
-     - 1004.016
+     - 1005.744
      - 294.240
      - 60 x 60
 
 Every gap between two nodes, or between a node and the die's north edge, the west strip or the south
-strip, is 12 um, and only the strips hold top logic. ``u_node3`` ends at 999.744 um, 0.27 um from the east
-strip and 4.27 um short of the keep-out, which blocks placement and carries obstructions on M1 to M7. No
-pin lies along the keep-out. The chain pins lie between 84.0 and 100.4 um above the die's south edge, so
-the last hop from ``u_node3`` to the chain sink runs 194 um below the keep-out and needs no jog.
+strip, is 12 um, and only the strips hold top logic. ``u_node3`` ends at 1001.472 um, 0.27 um from the
+east strip and 4.27 um short of the keep-out, which blocks placement and carries obstructions on M1 to M7.
+No pin lies along the keep-out. The chain pins lie between 81.9 and 98.0 um above the die's south edge, so
+the last hop from ``u_node3`` to the chain sink runs 196 um below the keep-out and needs no jog.
 
 .. list-table::
    :header-rows: 1
@@ -723,10 +730,11 @@ the change. Two changes have been made since.
      - Design review, A-8. In a slot of one data symbol the next slot's packet reached the sink first, and
        the slot was demapped with the next slot's user count and modulations.
 
-The outlines below are those of the floorplans built from the frozen RTL with g = 1.51. They join the
-locked limits as goals. The locked die-area goals were set with g = 1.60 at L = 6 (node
-229.392 x 263.520 um, or 60,450 um2, and top 1077.840 x 358.560 um, or 386,471 um2), and they bound the
-outlines at g = 1.51.
+The outlines below are those of the final flow, built from the frozen RTL with g = 1.52 and rounded up to
+the grid (9bb9dc2), and the release run (run 9) reports them. An outline changes only with the flow and
+leaves the RTL as it is. The outlines join the locked limits as goals. The locked die-area goals were set
+with g = 1.60 at L = 6 (node 229.392 x 263.520 um, or 60,450 um2, and top 1077.840 x 358.560 um, or
+386,471 um2), and they bound the outlines at g = 1.52.
 
 .. list-table::
    :header-rows: 1
@@ -737,17 +745,17 @@ outlines at g = 1.51.
      - area (um2)
      - derived from
    * - ``mud_node``
-     - 225.936
-     - 259.200
-     - 58,562.6
-     - the node formula above at 62% with g = 1.51, the 12,768 um2 scan netlist at L = 6, the 24 macros
-       and the taps (1:1.147)
+     - 226.368
+     - 261.360
+     - 59,163.5
+     - the node formula above at 62% with g = 1.52, the 12,768 um2 scan netlist at L = 6, the 24 macros
+       and the taps, rounded up to 8 sites and 8 rows (1:1.155)
    * - ``mud_top``
-     - 1064.016
+     - 1065.744
      - 354.240
-     - 376,917.0
+     - 377,529.2
      - the top formula above at the L = 6 node: the row of four nodes with 12 um channels, the 48 um west
-       strip and the 64 um east strip, at 3.004:1
+       strip and the 64 um east strip, at 3.009:1
 
 Power
 =====
