@@ -77,7 +77,7 @@
       "+test=workload +case=top_workload_tail +seed=1",
       "+test=normal +case=top_pair_head +seed=2 +coef_pct=100",
       "+test=normal +case=top_pair_tail +seed=3 +coef_delay=400",
-      "+test=normal +case=top_dr5_tail +seed=4 +fft_pct=40 +rx_pct=60 +llr_pct=75",
+      "+test=normal +case=top_dr5_tail,top_one_symbol_tail +seed=4 +fft_pct=40 +rx_pct=60 +llr_pct=75",
       "+test=normal +case=top_alone +seed=5 +llr_pct=50",
       "+test=overflow +case=top_upstream_tail +seed=6 +slot=2",
       "+test=upstream +case=top_upstream_tail +seed=7",
@@ -85,8 +85,7 @@
       "+test=resets_tail +case=top_upstream_tail +seed=8",
       "+test=resets_head +case=top_upstream_head +seed=9",
       "+test=sweep_tail +case=top_upstream_tail +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
-      "+test=sweep_head +case=top_upstream_head +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=normal +case=top_one_symbol_tail +seed=14 +coef_pct=100"
+      "+test=sweep_head +case=top_upstream_head +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
     ]
   },
   "spec": "doc/interface.rst",

@@ -7,8 +7,8 @@ for ``mud_top``. A bench plays test cases that the bit-exact model writes (``mod
 ``tests/cases``), drives every input stream from the case's gated lines, and compares every output beat in
 order with the model's expected lines. Nothing may leave after the last expected line, and a run stops on a
 watchdog when nothing moves. Sign-off builds both benches in Verilator and runs the plusargs entries of
-``designs/mud_node.json`` (twelve) and ``designs/mud_top.json`` (thirteen). The same runs pass in the
-project's simulator.
+``designs/mud_node.json`` and ``designs/mud_top.json``, twelve each. The same runs pass in the project's
+simulator.
 
 Checks in every run
 ===================
@@ -87,9 +87,12 @@ Top runs
        latest legal time, checked at ``serdes_tx``
    * - ``+test=normal +case=top_pair_tail +seed=3 +coef_delay=400``
      - the tail of the same scenario, fed with the head's expected words, the coefficient stream held back
-   * - ``+test=normal +case=top_dr5_tail +seed=4 +fft_pct=40 +rx_pct=60 +llr_pct=75``
+   * - ``+test=normal +case=top_dr5_tail,top_one_symbol_tail +seed=4 +fft_pct=40 +rx_pct=60
+       +llr_pct=75``
      - DR-5 sums at the normalizer's clamp on pairs 59..60, then saturated matched filters, a user without
-       weight, and upstream sums that clamp I and Q
+       weight, and upstream sums that clamp I and Q. Then, from a power-on of its own, A-8: slots of one
+       data symbol whose neighbours differ in user count and modulation, a third packet for node 3 held by
+       the chain source, and a dropped packet for node 3
    * - ``+test=normal +case=top_alone +seed=5 +llr_pct=50``
      - head and tail: a user with weight sum zero, a change of user count, a dropped packet, thirty
        one-subcarrier symbols, and packets at the earliest legal time
@@ -110,9 +113,6 @@ Top runs
        over the cycles of a word crossing into the core
    * - ``+test=sweep_head +case=top_upstream_head +seed=11`` from a random start
      - each reset alone, then ``link_tx_rst_n`` and ``core_rst_n`` swept over a word crossing to the link
-   * - ``+test=normal +case=top_one_symbol_tail +seed=14 +coef_pct=100``
-     - A-8: slots of one data symbol whose neighbours differ in user count and modulation, packets at the
-       earliest legal time, a third packet for node 3 held by the chain source, a dropped packet for node 3
 
 Figures
 =======

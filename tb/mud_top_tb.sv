@@ -13,6 +13,7 @@ module mud_top_tb;
 
   // RUN SETTINGS
   string test_name;
+  string case_list;
   string case_name;
   int unsigned seed;
   real core_period_ns;
@@ -236,9 +237,10 @@ module mud_top_tb;
     end
   endtask
 
-  task automatic load_case();
+  task automatic load_case(input string name);
     string folder;
     logic [95:0] scratch [LINES];
+    case_name = name;
     folder = {"tests/cases/", case_name, "/"};
     for (int i = 0; i < 32; i++) header[i] = '0;
     $readmemh({folder, "header.hex"}, header);
@@ -272,7 +274,33 @@ module mud_top_tb;
     chip_index = header[1][2];
     workload = header[12][0];
     build_slot_table();
+    if (!slot_table_ok)
+      stop_with_failure($sformatf("case %s: slot table does not add up (%0d slots, %0d users lines, %0d headers)",
+                                  case_name, slot_count, slot_llr_first[slot_count], rx_header_count));
   endtask
+
+  // CASE LISTS
+  function automatic int list_size(input string list);
+    int count;
+    count = 1;
+    for (int i = 0; i < list.len(); i++)
+      if (list.getc(i) == ",") count++;
+    return count;
+  endfunction
+
+  function automatic string list_item(input string list, input int index);
+    int count;
+    int start;
+    count = 0;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list.getc(i) == ",") begin
+        if (count == index) return list.substr(start, i - 1);
+        count++;
+        start = i + 1;
+      end
+    return "";
+  endfunction
 
   // Slot boundaries come from the case itself: fft0's slot-start symbols give the subcarriers of each
   // slot, the node 3 configuration words give its users, and the upstream header words its start.
@@ -1088,7 +1116,7 @@ module mud_top_tb;
   // SETTINGS
   task automatic read_settings();
     if (!$value$plusargs("test=%s", test_name)) test_name = "normal";
-    if (!$value$plusargs("case=%s", case_name)) case_name = "top_workload";
+    if (!$value$plusargs("case=%s", case_list)) case_list = "top_workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.72338;
     link_period_ns = 1.28;
@@ -1106,7 +1134,7 @@ module mud_top_tb;
     if (!$value$plusargs("coef_delay=%d", coef_delay)) coef_delay = 0;
     allow_alone = 1'b0;
     head_junk = 1'b1;
-    $display("test %s, case %s, seed %0d, core %0.5f ns, link %0.3f ns", test_name, case_name, seed, core_period_ns,
+    $display("test %s, cases %s, seed %0d, core %0.5f ns, link %0.3f ns", test_name, case_list, seed, core_period_ns,
              link_period_ns);
   endtask
 
@@ -1161,6 +1189,21 @@ module mud_top_tb;
     rx_enabled = 1'b1;
   endtask
 
+  // Between the cases of a list every reset falls and the drivers and checkers restart, so the next case
+  // is loaded with the chip in reset and played from a power-on of its own.
+  task automatic power_down();
+    traffic_on = 1'b0;
+    rx_enabled = 1'b0;
+    @(posedge core_clk);
+    #(core_period_ns / 4.0);
+    core_rst_n = 1'b0;
+    link_rx_rst_n = 1'b0;
+    link_tx_rst_n = 1'b0;
+    restart = 1'b1;
+    loss_count = 0;
+    wait_core(2);
+  endtask
+
   // Sticky status bits clear with a core reset, and a non-head chip leaves reset in the lost state.
   task automatic check_status_after_reset();
     wait_core(4);
@@ -1203,21 +1246,28 @@ module mud_top_tb;
     // before its first timing control and again inside a branch, so the block waits first.
     #0.001;
     read_settings();
-    load_case();
-    if (!slot_table_ok)
-      stop_with_failure($sformatf("case %s: slot table does not add up (%0d slots, %0d users lines, %0d headers)",
-                                  case_name, slot_count, slot_llr_first[slot_count], rx_header_count));
+    if (list_size(case_list) > 1 && test_name != "normal" && test_name != "workload")
+      stop_with_failure($sformatf("test %s takes one case, not %s", test_name, case_list));
+    load_case(list_item(case_list, 0));
     clocks_on = 1'b1;
     run_limit_cycles = 400000;
     if (!$value$plusargs("slot=%d", episode_slot)) episode_slot = 1;
     case (test_name)
 
-      // whole case as given, with random gaps unless the case is a workload
+      // each case of the list as given, with random gaps unless the case is a workload
       "normal", "workload": begin
-        power_on(RESET_NS + 6.0);
-        wait_outputs(run_limit_cycles);
-        expect_case_end(5'b00000, 5'b00000);
-        if (workload || test_name == "workload") print_figure();
+        for (int i = 0; i < list_size(case_list); i++) begin
+          if (i > 0) begin
+            power_down();
+            load_case(list_item(case_list, i));
+          end
+          power_on(RESET_NS + 6.0);
+          wait_outputs(run_limit_cycles);
+          expect_case_end(5'b00000, 5'b00000);
+          if (workload || test_name == "workload") print_figure();
+          $display("case %s done at core cycle %0d: %0d LLR beats and %0d SerDes words checked", case_name, core_cycle,
+                   llr_index, tx_index);
+        end
       end
 
       // DR-3: deskew overflow, lost state and recovery at a later slot
