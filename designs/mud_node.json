@@ -51,7 +51,7 @@
       "+test=play +case=node_workload +seed=7 +busy=60 +gaps",
       "+test=reset_edge +case=node_short_a,node_short_b,node_basic +seed=8 +stray=1 +scan_reset",
       "+test=reset_mid +case=node_short_b,node_short_a,node_config +seed=9 +stray=2 +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=reset_mid +case=node_short_a,node_join +seed=10 +verilator+rand+reset+1",
+      "+test=reset_mid +case=node_join,node_short_a,node_join +seed=10 +cut_line=3 +verilator+rand+reset+1",
       "+test=play +case=node_range_move,node_dr4,node_basic,node_short_symbols +seed=11 +busy=90",
       "+test=play +case=node_basic,node_range_move +seed=12 +busy=95 +ready=25"
     ]

@@ -63,8 +63,10 @@ Node runs
        a case offered in reset moves in the first cycle after the release, a stray symbol after each reset
    * - ``+test=reset_mid +case=node_short_b,node_short_a,node_config +seed=9 +stray=2`` from a random start
      - the minimum reset in mid-traffic at a random time within a cycle, two stray symbols after each reset
-   * - ``+test=reset_mid +case=node_short_a,node_join +seed=10`` from all ones
-     - the same from a start of all ones
+   * - ``+test=reset_mid +case=node_join,node_short_a,node_join +seed=10 +cut_line=3`` from all ones
+     - from a start of all ones, a reset after three chain lines of ``node_join``, while the join drops the
+       rest of a subcarrier that came ahead of any marker, so the next case's first packet must pass. Then
+       the minimum reset in mid-traffic as above
    * - ``+test=play +case=node_range_move,node_dr4,node_basic,node_short_symbols +seed=11 +busy=90``
      - dense random traffic over four cases, in which the early packets arrive while a slot's first
        symbol waits for its bank
@@ -119,8 +121,10 @@ Figures
 
 The figures below come from sign-off's own runs on the RTL of 39847e2, at ``LANES`` = 6
 (``signoff run signoff/mud_node.toml --only bench,coverage`` and the same for ``mud_top``), before the
-top's thirteenth run was added with c137918. The mutant figures come from ``--only mutants`` on commit
-63a109d, at ``LANES`` = 12, and have not been run again at ``LANES`` = 6.
+top's thirteenth run was added with c137918. The node's mutant figures come from
+``--only design,bench,coverage,mutants`` on the RTL of 07df04a at ``LANES`` = 6, with node run 10 as given
+above. The top's come from ``--only mutants`` on commit 63a109d, at ``LANES`` = 12, and have not been run
+again at ``LANES`` = 6.
 
 .. list-table::
    :header-rows: 1
@@ -247,3 +251,6 @@ RTL:
      - top run 4 and node run 4, saturated matched filters
    * - ``d_clamp_q[13]`` stuck at 0 in the normalizer
      - top run 4, upstream sums over a weight sum of one
+   * - ``discarding`` of the join kept through reset (its reset term stuck at 1)
+     - node run 10, the reset inside the first subcarrier of ``node_join`` (the next case's first packet is
+       dropped)

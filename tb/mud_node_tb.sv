@@ -110,6 +110,7 @@ module mud_node_tb;
   int      busy_percent;  // chance that a source offers, or chain_out_ready is high, in a cycle
   int      ready_percent; // the same for chain_out_ready alone
   int      stray_count;   // symbols without a slot start ahead of each case after a reset
+  int      cut_line;      // chain lines of the first case after which reset_mid cuts it
   bit      gaps;          // random gaps in a workload case too
   longint  max_cycles;
   longint unsigned prng;
@@ -787,14 +788,22 @@ module mud_node_tb;
   endtask
 
   // The reset at its minimum length, in the middle of traffic, at an arbitrary time within a cycle.
+  // With +cut_line the first case is cut once that many of its chain lines have moved. In node_join these
+  // are the first beats of a subcarrier ahead of any marker, so the reset falls while the join drops the
+  // rest of it, and the next case's first packet must still pass.
   task automatic run_reset_mid();
     int count;
     count = list_size(case_list);
     hold_reset(24.0, list_item(case_list, 0));
     for (int i = 1; i < count; i++) begin
-      wait_cycles(200 + below(1500));
+      if (i == 1 && cut_line > 0) begin
+        while (chain_next < cut_line)
+          @(negedge core_clk);
+      end else begin
+        wait_cycles(200 + below(1500));
+      end
       #(0.05 + below(600) / 1000.0);
-      $display("reset in mid-traffic at cycle %0d", cycle);
+      $display("reset in mid-traffic at cycle %0d, after %0d chain lines", cycle, chain_next);
       hold_reset(24.0, list_item(case_list, i));
     end
     wait_case_done();
@@ -904,6 +913,8 @@ module mud_node_tb;
     ready_percent = busy_percent;
     stray_count = 0;
     void'($value$plusargs("stray=%d", stray_count));
+    cut_line = 0;
+    void'($value$plusargs("cut_line=%d", cut_line));
     void'($value$plusargs("ready=%d", ready_percent));
     void'($value$plusargs("max_cycles=%d", max_cycles));
     prng = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'h0000_0100_0000_01B3);
