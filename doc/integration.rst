@@ -10,9 +10,13 @@ north-east keep-out, and times the chip with the views below under the long-life
 
 These notes give what the chip needs at the boundary. The ports, stream formats and reset behaviour are
 specified in the Interface specification, and the floorplan, clocking and budgets are derived in the
-Detector plan. Unless a figure names another source, it comes from run 6 (Runs, First full pass): RTL
-70caa52, flow e087d11, ``LANES`` = 12. The design now uses ``LANES`` = 6 and its back end is being rebuilt,
-so every run-6 figure below stands for the old build and is replaced by the release run's.
+Detector plan. Unless a figure names another source, it comes from run 9, the release run: a clean
+checkout of 9bb9dc2 (the RTL of c137918, ``LANES`` = 6) built and checked by ``make signoff`` (Runs,
+Release run). Three steps of that run were repeated on the same build. The project's layout checks had
+failed because two makes raced on one temporary stamp file, and ran again at 3ddb023, which changes only
+the stamps. The node's sign-off was stopped by the kernel's out-of-memory killer and ran again alone. The
+top's sign-off failed on the 13 runs of its bench (at most 12 are allowed). It was started again at
+07df04a, which changes only the top bench, and did not finish (Open items).
 
 Hand-off views
 ==============
@@ -42,9 +46,9 @@ Hand-off views
      - the constraints of mode ``func`` or ``shift`` at role ``slow``, ``typical`` or ``fast``
 
 The node's LEF and timing views are copies of ``build/mud_node/mud_node.lef`` and
-``mud_node_{slow,typical,fast}.lib``, the files that the top was laid out and signed off with. The views
+``mud_node_{slow,typical,fast}.lib``, the files that the top was laid out and timed with. The views
 target checks their SHA-256 sums against those that the top's floorplan stamp records, and fails when the
-top was built with other files.
+top was built with other files. In run 9 all four matched.
 
 Timing views
 ------------
@@ -80,8 +84,25 @@ Netlists and parasitics
 -----------------------
 
 The physical cells are the fillers (``FILLER`` and ``FILLERxp5`` in each threshold flavour) and the tap
-cells (``TAPCELL_ASAP7_75t_L``), which also serve as end caps. No decap cells are placed. In run 6 the
-node's netlist held 208,375 instances without and 1,093,214 with the physical cells.
+cells (``TAPCELL_ASAP7_75t_L``), which also serve as end caps. No decap cells are placed.
+
+.. list-table:: Instances in the netlists of run 9
+   :header-rows: 1
+
+   * - level
+     - without physical cells
+     - with physical cells
+     - of which fill and taps
+   * - ``mud_node``
+     - 151,696 (24 SRAMs)
+     - 860,303
+     - 701,655 and 6,952
+   * - ``mud_top``
+     - 51,933 (4 nodes, 8 SRAMs)
+     - 4,148,491
+     - 4,077,836 and 18,722
+
+Each node counts as one instance of the top.
 
 The kit has one set of extraction rules, so the three parasitics files of a level are the same
 extraction under the three roles' names.
@@ -116,20 +137,22 @@ Floorplan
 Outlines and placement of the nodes
 -----------------------------------
 
-In run 6 the top was 1143.504 x 380.160 um and each node 245.808 x 282.960 um. The nodes stand in R0 at x
-= 60.000, 317.808, 575.616 and 833.424 um and y = 85.200 um, at a pitch of 257.808 um, so every channel
+The top is 1065.744 x 354.240 um and each node 226.368 x 261.360 um. The nodes stand in R0 at
+x = 60.000, 298.368, 536.736 and 775.104 um and y = 80.880 um, at a pitch of 238.368 um, so every channel
 between two nodes, and from ``u_node0`` to the west strip, is 12.000 um. Their north edges lie 12.000 um
-below the die's. The deskew column of eight ``fakeregfile_128x64`` stands on the west edge from y = 111.36
-to 380.16 um. ``u_node3`` ends at x = 1079.232 um, 4.272 um short of the keep-out (run 6).
+below the die's. The deskew column of eight ``fakeregfile_128x64`` (MY) stands on the west edge from
+y = 85.44 to 354.24 um. ``u_node3`` ends at x = 1001.472 um, 4.272 um short of the keep-out. The
+project's floorplan check measured 61.95% utilization in the node and 65.35% in the top.
 
 Pins
 ----
 
 ``scripts/handoff_tables.py pins build/<level>/views/<level>.lef`` lists the pins by edge from the
-abstract. The tables below are its output for run 6's layouts, with positions in um from the south-west
-corner of the level. Every signal pin is on M4 on the west and east edges and on M5 on the south edge.
+abstract. The tables below are its output for the views of run 9, with positions in um from the
+south-west corner of the level. Every signal pin is on M4 on the west and east edges and on M5 on the
+south edge. Where a group is not evenly spaced, the table gives its least spacing.
 
-.. list-table:: ``mud_node`` signal pins (run 6)
+.. list-table:: ``mud_node`` signal pins (run 9)
    :header-rows: 1
 
    * - edge
@@ -158,118 +181,127 @@ corner of the level. Every signal pin is on M4 on the west and east edges and on
      - 4.092 to 17.148
      - 0.192
    * - south
-     - ``core_rst_n``, ``test_mode``
-     - 2
-     - 111.084, 111.564
-     -
-   * - south
-     - ``fft_*``, ``node_id``
-     - 72
-     - 112.908 to 128.940, interleaved
+     - ``node_id[2:0]``
+     - 3
+     - 54.444 to 54.636
      - 0.096
    * - south
-     - ``core_clk``
-     - 1
-     - 122.892
-     -
+     - ``core_rst_n``, ``test_mode``
+     - 2
+     - 58.092, 58.380
+     - -
    * - south
-     - ``scan_en``
-     - 1
-     - 123.084
-     -
+     - ``fft_*``
+     - 69
+     - 61.548 to 100.716
+     - 0.096 least
    * - south
      - ``coef_*``
      - 67
-     - 126.732 to 136.716
-     - 0.096
+     - 68.844 to 123.852
+     - 0.096 least
+   * - south
+     - ``scan_en``
+     - 1
+     - 110.604
+     - -
+   * - south
+     - ``core_clk``
+     - 1
+     - 113.196
+     - -
+
+The ``fft_*`` and ``coef_*`` pins interleave from 68.844 to 100.716 um. ``core_clk`` lies at the
+middle of the edge.
 
 Each ``chain_out`` and ``scan_out`` pin lies at the height of its ``chain_in`` or ``scan_in`` partner, so
-in the top the pins of neighbouring nodes face each other straight across the channel, between y = 86.22
-and 102.35 um of the top.
+in the top the pins of neighbouring nodes face each other straight across the channel, between y = 81.90
+and 98.03 um of the top.
 
-.. list-table:: ``mud_top`` signal pins (run 6)
+.. list-table:: ``mud_top`` signal pins (run 9)
    :header-rows: 1
 
    * - edge
      - pins
      - count
      - position along the edge (um)
-     - least spacing (um)
-   * - west
-     - ``link_rx_rst_n``, ``link_rx_clk``
-     - 2
-     - 85.068, 94.380
-     -
+     - pitch (um)
    * - west
      - ``serdes_rx_*``
      - 131
-     - 96.876 to 109.356
+     - 70.764 to 83.436
      - 0.096
+   * - west
+     - ``link_rx_clk``, ``link_rx_rst_n``
+     - 2
+     - 73.356, 81.132
+     - -
    * - east
      - ``serdes_tx_*``
      - 131
-     - 60.588 to 105.516
-     - 0.096
+     - 54.060 to 100.620
+     - 0.096 least
    * - east
      - ``link_tx_rst_n``, ``link_tx_clk``
      - 2
-     - 79.116, 81.996
-     -
+     - 74.220, 77.100
+     - -
    * - east
      - ``llr_*``
      - 70
-     - 99.276 to 155.340
-     - 0.096
+     - 117.516 to 149.388
+     - 0.096 least
    * - south
      - ``scan_in[19:0]``
      - 20
-     - 0.780 to 66.636
-     - 0.096
+     - 0.780 to 65.580
+     - 0.096 least
    * - south
      - ``chain_head``, ``chip_index``, ``chain_tail``
      - 3
-     - 41.580, 571.596, 1099.596
-     -
+     - 41.868, 498.924, 1017.420
+     - -
    * - south
      - ``status_*``
      - 5
-     - 42.540 to 1103.052
-     - 1.824
+     - 42.636 to 1027.212
+     - 1.824 least
    * - south
      - ``coef_*``
      - 70
-     - 81.132 to 152.172
-     - 0.096
+     - 89.292 to 119.436
+     - 0.096 least
    * - south
      - ``fft0_*`` to ``fft3_*``
      - 69 each
-     - 173.292 to 186.444, 430.860 to 444.204, 688.620 to 702.060, 945.516 to 960.012
-     - 0.096
+     - 124.908 to 160.140, 368.364 to 398.028, 601.260 to 636.684, 843.372 to 874.476
+     - 0.096 least
    * - south
-     - ``test_mode``, ``core_rst_n``, ``scan_en``
+     - ``core_rst_n``, ``scan_en``, ``test_mode``
      - 3
-     - 420.684, 525.132, 699.756
-     -
+     - 452.460, 650.604, 1025.196
+     - -
    * - south
      - ``scan_out[19:0]``
      - 20
-     - 539.340 to 1079.916
-     - 0.096
+     - 466.188 to 1002.060
+     - 0.096 least
    * - south
      - ``core_clk``
      - 1
-     - 571.740
-     -
+     - 532.860
+     - -
 
-The top's pins spread along their edge, so the table gives the least spacing and not a pitch. The north
-edge and the east edge above y = 308.16 um carry no pins.
+The ``link_rx_clk`` and ``link_rx_rst_n`` pins lie among the ``serdes_rx_*`` pins, and the
+``link_tx_*`` pins among the ``serdes_tx_*`` pins. The north edge and the east edge above y = 149.39 um
+carry no pins, so none lies along the keep-out.
 
 Supply
 ------
 
 The node's supply pins are its M6 straps, which run east to west across the whole node.
 
-.. list-table:: ``mud_node`` supply pins (run 6)
+.. list-table:: ``mud_node`` supply pins (run 9)
    :header-rows: 1
 
    * - pin
@@ -280,18 +312,19 @@ The node's supply pins are its M6 straps, which run east to west across the whol
      - centres, y (um)
    * - ``VDD``
      - M6
-     - 53
+     - 49
      - 0.288
      - 5.400
-     - 0.897 to 281.697
+     - 0.897 to 260.097
    * - ``VSS``
      - M6
-     - 53
+     - 49
      - 0.288
      - 5.400
-     - 0.513 to 281.313
+     - 0.513 to 259.713
 
-The abstract also marks the ends of the M1 and M2 rails at the west and east edges as supply pins. The top
+The abstract also marks the ends of the M1 and M2 rails at the west and east edges as supply pins (91 for
+VDD and 90 for VSS on each edge). The top
 reaches the node's M6 straps from M7 straps (0.544 um, 10.8 um pitch for each net, north to south) that
 cross every node. Their cuts down to M6 are set with a cut pitch of 0.34 x 0.08 um, because the default
 arrays break the kit deck's V6 spacing. The top's straps below M7 stop 1 um short of each node, since
@@ -300,17 +333,42 @@ those of the node's own M6 pins.
 
 The top's supply mesh is on M8 (east to west) and M9 (north to south), 1.6 um straps at a 10.0 um pitch for
 each net, and the chip feeds it at the bumps through M9. The bumps that the sign-off IR analysis assumes
-form a checkerboard (Detector plan, section Power). The top's abstract shows its supply only where the M1,
-M2, M6 and M8 straps meet the die edge. The M9 straps, where the bumps land, are not pins in it, so the
-chip takes them from the GDS.
+form a checkerboard (Detector plan, section Power). The top's abstract gives its M9 straps as supply pins,
+where the bumps land.
+
+.. list-table:: ``mud_top`` supply pins (run 9)
+   :header-rows: 1
+
+   * - pin
+     - layer
+     - straps
+     - width (um)
+     - pitch (um)
+     - centres, x (um)
+   * - ``VDD``
+     - M9
+     - 106
+     - 1.600
+     - 10.000
+     - 5.200 to 1055.200
+   * - ``VSS``
+     - M9
+     - 107
+     - 1.600
+     - 10.000
+     - 2.000 to 1062.000
+
+The abstract also marks where the M1, M2, M6 and M8 straps meet the die's west and east edges as supply
+pins.
 
 Keep-out
 --------
 
-The keep-out is the 60 x 60 um square at the north-east corner, from x = 1083.504 to 1143.504 um and
-y = 320.160 to 380.160 um (run 6). It holds no rows, cells or pins of the top and no shape on M1 to M7, so
-the aging and process monitor can take the cells and M1 to M7 there. Only the top's M8 and M9 supply
-straps cross it. The project's keep-out check found no cell or M1 to M7 shape inside it in run 6.
+The keep-out is the 60 x 60 um square at the north-east corner, from x = 1005.744 to 1065.744 um and
+y = 294.240 to 354.240 um. It holds no rows, cells or pins of the top and no shape on M1 to M7, so the
+aging and process monitor can take the cells and M1 to M7 there. Only the top's M8 and M9 supply straps
+cross it. The project's keep-out check read 1,856,254 wires, vias and pin shapes on M1 to M7 and found
+none of them, and no cell, inside it.
 
 Clocks
 ======
@@ -346,24 +404,38 @@ pointers, are bounded by one core period and have no hold check.
 Insertion delay
 ---------------
 
-The node's tree enters at its ``core_clk`` pin. Its mean arrival at the registers, with the grade's
-derates, was measured by the node's sign-off in run 6:
+The node's tree enters at its ``core_clk`` pin. Its mean arrival at the node's 17,463 registers, with the
+grade's derates, was measured by the node's sign-off in run 9, the same in both modes. The top's rows give
+the mean arrival at the top's own registers in its sign-off timing (functional mode), from the top's
+clock pins.
 
 .. list-table::
    :header-rows: 1
 
-   * - corner
+   * - clock and registers
      - SS
      - TT
      - FF
    * - ``mud_node`` ``core_clk``, mean register arrival (ps)
-     - 265.9
-     - 202.0
-     - 171.7
+     - 243.1
+     - 185.0
+     - 157.4
+   * - ``mud_top`` ``core_clk``, 7,572 registers (ps)
+     - 478.3
+     - 364.8
+     - 311.2
+   * - ``mud_top`` ``link_rx_clk``, 1,095 registers (ps)
+     - 177.0
+     - 134.4
+     - 114.3
+   * - ``mud_top`` ``link_tx_clk``, 158 registers (ps)
+     - 75.4
+     - 56.7
+     - 47.9
 
 The timing views carry the tree delay from each clock pin to the registers without derates.
 ``scripts/handoff_tables.py clocks`` reads it from the views. The ranges below cover rise and fall at
-input slews from 0 to 40 ps, for the run-6 node views and the top views written from run 6's layout.
+input slews from 0 to 40 ps, for the views of run 9.
 
 .. list-table::
    :header-rows: 1
@@ -374,58 +446,60 @@ input slews from 0 to 40 ps, for the run-6 node views and the top views written 
      - late tree delay (ps)
    * - ``mud_node_slow``
      - ``core_clk``
-     - 233.6 to 256.5
-     - 280.4 to 304.9
+     - 214.7 to 235.2
+     - 265.7 to 292.1
    * - ``mud_node_typical``
      - ``core_clk``
-     - 181.0 to 196.9
-     - 218.1 to 238.5
+     - 168.3 to 183.2
+     - 209.8 to 228.9
    * - ``mud_node_fast``
      - ``core_clk``
-     - 152.6 to 164.7
-     - 189.7 to 207.3
+     - 142.7 to 154.6
+     - 179.8 to 194.8
    * - ``mud_top_slow``
      - ``core_clk``
-     - 488.1 to 528.9
-     - 548.0 to 598.9
+     - 426.9 to 461.7
+     - 495.1 to 540.6
    * - ``mud_top_slow``
      - ``link_rx_clk``
-     - 154.5 to 171.4
-     - 167.6 to 186.7
+     - 154.9 to 173.3
+     - 170.6 to 190.8
    * - ``mud_top_slow``
      - ``link_tx_clk``
-     - 60.5 to 74.0
-     - 66.5 to 80.4
+     - 62.1 to 76.9
+     - 67.3 to 83.0
    * - ``mud_top_typical``
      - ``core_clk``
-     - 383.0 to 407.6
-     - 430.1 to 461.0
+     - 337.5 to 360.2
+     - 391.6 to 419.8
    * - ``mud_top_typical``
      - ``link_rx_clk``
-     - 120.2 to 133.5
-     - 131.8 to 147.2
+     - 121.7 to 135.1
+     - 134.0 to 148.7
    * - ``mud_top_typical``
      - ``link_tx_clk``
-     - 47.7 to 58.4
-     - 52.5 to 63.3
+     - 48.5 to 59.5
+     - 53.1 to 64.8
    * - ``mud_top_fast``
      - ``core_clk``
-     - 326.7 to 343.8
-     - 372.4 to 396.0
+     - 289.3 to 306.2
+     - 337.1 to 358.7
    * - ``mud_top_fast``
      - ``link_rx_clk``
-     - 101.8 to 113.0
-     - 113.2 to 125.8
+     - 103.6 to 114.5
+     - 114.6 to 126.2
    * - ``mud_top_fast``
      - ``link_tx_clk``
-     - 41.0 to 49.8
-     - 45.4 to 54.2
+     - 41.4 to 50.0
+     - 45.8 to 54.9
 
 The top's ``core_clk`` tree drives the four nodes' clock pins and the top's own registers. The tree
 builder takes each node's clock pin as a sink with the insertion delay that the node's timing view gives,
 so the top's registers are balanced with the registers inside the nodes. The deskew column's clock pins
 are sinks of the same trees, balanced with the registers, and inside the node the SRAMs hang on the
-register tree. Trunks run on M6 and M7 at the top, with tree buffers at most 60 um apart.
+register tree. Trunks run on M6 and M7 at the top, with tree buffers about 60 um apart. On the final
+layouts the project's clock checks read at most 33.9 ps of slew at a clock pin of the node and 32.8 ps in
+the top at SS (25.8 and 26.0 ps at FF), against 35 ps, and found every trunk on its two layers.
 
 ``link_rx_clk`` enters on the west edge and stays in the west strip with the deskew buffer's write side.
 ``link_tx_clk`` enters on the east edge and stays in the east strip with the transmit FIFO's read side.
@@ -469,32 +543,36 @@ resets are held high. In mission mode both test controls must be low.
 Top chains 0 to 15 run through the four nodes in chain order: ``scan_in[k]`` of the top enters
 ``u_node0``'s ``scan_in[k]``, each node's ``scan_out[k]`` feeds the next node's ``scan_in[k]`` across the
 channel, and ``u_node3``'s ``scan_out[k]`` is the top's ``scan_out[k]``. The scan flops have an inverted
-output only, so a chain can invert, as the table gives. The lengths below were traced from run 6's final
-netlists by ``scripts/check_layout.py scan-chains``.
+output only, so a chain can invert, as the table gives. The lengths below were traced from the final
+netlists of run 9 by ``scripts/check_layout.py scan-chains``.
 
 .. list-table::
    :header-rows: 1
 
    * - chains
      - clock
-     - flops, run 6
+     - flops
      - inverts
-   * - node 0, 1, 3, 4, 6, 8, 9, 11, 12, 14
+   * - node 0 to 14
      - ``core_clk``
-     - 1,241 each
+     - 1,091 each
      - yes
-   * - node 2, 5, 7, 10, 13, 15
+   * - node 15
      - ``core_clk``
-     - 1,242 each
+     - 1,092
      - no
-   * - top 0 to 15, through the nodes
+   * - top 0 to 14, through the nodes
      - ``core_clk``
-     - 4,964 or 4,968
+     - 4,364 each
+     - no
+   * - top 15, through the nodes
+     - ``core_clk``
+     - 4,368
      - no
    * - top 16, 17
      - ``core_clk``
-     - 3,751, 3,752
-     - 16 yes, 17 no
+     - 3,770 each
+     - no
    * - top 18
      - ``link_rx_clk``
      - 1,085
@@ -504,7 +582,8 @@ netlists by ``scripts/check_layout.py scan-chains``.
      - 151
      - yes
 
-The longest chain takes 4,968 shift cycles, 49.7 us at 100 MHz.
+The longest chain takes 4,368 shift cycles, 43.7 us at 100 MHz. The scan shift simulation of run 9
+shifted patterns through every chain of both levels' final netlists with no wrong bit.
 
 Port budgets
 ============
@@ -560,10 +639,29 @@ A chain hop runs from one node's ``chain_out`` register to the next node's ``cha
 core cycle. The two nodes' budgets leave the channel its share of the stage. At SS each node keeps 267.7 ps
 of derated delay inside, the clock derates across the boundary take 50.5 ps, and the 12 um channel has
 115.8 ps for wire, buffers and the skew between the two nodes (Detector plan, section Node port budgets).
-Flat timing of run 6's layout (``flow/flat_timing.tcl``, run for these notes on copies of run 6's final
-netlists and parasitics) met every path through the nodes' ``chain_in`` pins.
+Flat timing of the whole chip on the final netlists and parasitics of run 9 (``make check-flat-timing``)
+met every path in both modes at both corners, and every path through the nodes' ``chain_in`` pins.
 
-.. list-table:: Worst paths through each node's ``chain_in`` pins, flat timing of run 6's layout (ps)
+.. list-table:: Worst slack of the chip, flat timing of run 9 (ps)
+   :header-rows: 1
+
+   * - mode
+     - setup, SS
+     - hold, SS
+     - setup, FF
+     - hold, FF
+   * - ``func``
+     - +16.4
+     - +20.2
+     - +175.3
+     - +13.5
+   * - ``shift``
+     - +218.3
+     - +20.2
+     - +488.8
+     - +9.1
+
+.. list-table:: Worst paths through each node's ``chain_in`` pins, ``func``, flat timing of run 9 (ps)
    :header-rows: 1
 
    * - node
@@ -572,31 +670,33 @@ netlists and parasitics) met every path through the nodes' ``chain_in`` pins.
      - setup, FF
      - hold, FF
    * - ``u_node0``, from the chain source
-     - +84.0
-     - +113.8
-     - +375.4
-     - +65.5
+     - +114.4
+     - +106.1
+     - +381.7
+     - +70.1
    * - ``u_node1``
-     - +190.9
-     - +138.8
-     - +416.3
-     - +87.6
+     - +254.4
+     - +106.9
+     - +458.5
+     - +70.2
    * - ``u_node2``
-     - +208.9
-     - +158.3
-     - +428.1
-     - +99.4
+     - +256.7
+     - +125.6
+     - +459.5
+     - +78.5
    * - ``u_node3``
-     - +200.4
-     - +141.6
-     - +426.1
-     - +92.0
+     - +242.2
+     - +110.7
+     - +450.3
+     - +73.1
 
-Timed with the node's views instead, as the top's sign-off times it, the hops between nodes read 25 to
-27 ps more setup slack and 36.5 ps more hold slack at SS, and 13 ps and 11 to 13 ps more at FF. That is
-about the derates' spread on the node's inner path and capture clock, which lie inside a view's setup and
-hold checks at its pins, where the cell derates of the level above do not reach them. We therefore take
-the chain hops from flat timing.
+Timed with the node's views instead, as the top's sign-off times it, the hops between nodes read 23.6 to
+24.7 ps more setup slack and 28.1 to 28.2 ps more hold slack at SS, and 10.8 to 11.0 ps and 9.9 ps more at
+FF. That is about the derates' spread on the node's inner path and capture clock, which lie inside a
+view's setup and hold checks at its pins, where the cell derates of the level above do not reach them.
+The paths between the chain source and ``u_node0`` read within 2.2 ps of flat timing. Over the whole chip
+the views read 7.5 ps more setup slack and 3.4 ps less hold slack than flat timing at SS, and 1.5 ps less
+setup slack and the same hold slack at FF. We therefore take the chain hops from flat timing.
 ``make check-views`` sets the two side by side in ``build/checks/views/comparison.rpt`` and fails when a
 report or one of its sections is missing.
 
@@ -615,26 +715,34 @@ node draws its own sign-off run's power through its pins. SRAM power is counted 
      - value
      - source
    * - node power at the workload
-     - 247.87 mW, of which 3.68 mW leakage
-     - node sign-off of run 6, the node bench's workload run (4,415 ns) at TT
+     - 215.31 mW, of which 152.40 mW in the 24 SRAMs and 3.61 mW leakage
+     - node sign-off of run 9, the node bench's workload run (7,843 ns) at TT
    * - top power at the workload
-     - not recorded
-     - the top's sign-off of run 6 ended at its time-out before its report
+     - not available
+     - the top's sign-off run was stopped before its report (Open items). Its power group passed, and its
+       power table gives 67.6 mW for the top's own cells and SRAMs, before the 2.0 mW for each SRAM
+       and the nodes' power that the report adds.
+   * - the nodes' power as the top's run counts it
+     - 215.3 mW for each node, the figure of the node's own sign-off run
+     - the top's power group. The four nodes stand in its ``power/instances.tsv`` at 0 W, and their run's
+       power is added to the top's.
    * - static IR drop, node
-     - VDD 0.809%, VSS 0.825%
-     - node sign-off of run 6, over the 0.7% share
+     - 0.451% (VDD 0.41%, VSS 0.45%)
+     - node sign-off of run 9, against the 0.7% share
    * - static IR drop, top
-     - VDD 1.81%, VSS not finished
-     - the VDD analysis log of the top's run-6 sign-off, not a recorded result
+     - not available. VDD 1.73% against 1.8% in the analysis log, VSS not analysed.
+     - the top's sign-off run was stopped during its VSS analysis, so the VDD figure is not a recorded
+       result
    * - SLVT share of cells
-     - node 20.1%, top 10.7%, chip 19.5%
-     - the project's SLVT check on run 6's final layouts, against 32%
+     - node 22.5% (34,100 of 151,672), top 9.5% (4,909 of 51,921), chip 21.5% (141,309 of 658,609)
+     - the project's SLVT check on the final layouts of run 9, against 32%
 
 Open items
 ==========
 
-Every miss stands in ``signoff/pending`` with its figure. The release run replaces every run-6 figure
-below.
+Every miss stands in ``signoff/pending`` with its figure. At the end of run 9 the list is empty, so none
+of the items below is listed there. The design is not signed off, because the top has no complete
+sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -642,30 +750,25 @@ below.
 
    * - item
      - figure
-   * - node setup at SS
-     - -0.05 ps at one of 21,689 endpoints, ``chain_out_ready`` to ``u_join.out_head_data[50]`` (run 6)
-   * - node IR drop
-     - VDD 0.809%, VSS 0.825% against 0.7%, worst under the SRAM clock leaf buffers at the north edge
-       (run 6)
+   * - node sign-off
+     - SIGNOFF PASS in the repeated run. The first run, inside ``make signoff``, was stopped by the
+       kernel's out-of-memory killer during its IR analysis, after 18 groups had passed.
+   * - top sign-off
+     - not finished, no report written. Inside ``make signoff`` the design group failed on the bench's
+       13 runs, and the run was stopped with the target. At 07df04a the run was killed by the
+       out-of-memory killer after its placement group. Run again with three jobs, it was killed during
+       the IR analysis of VSS. That last run passed 18 groups (size, structure, design, equiv, coverage,
+       bench, gatesim, rtl, grid, crossings, placement, lvs, parasitics, electrical, slack, corners,
+       macros, power). Its drc and mutants groups ended in ERROR when the disk filled up. The groups ir,
+       routing, clocks, sdc, constrained, exceptions, levels, goals, faults and record were not judged.
    * - top IR drop
-     - VDD 1.81% against 1.8% in the unrecorded analysis of run 6; not in ``signoff/pending``
-   * - DRC and LVS, both levels
-     - not judged in run 6
-   * - top reset crossings
-     - ``core_rst_n`` reaches 15 clock-gate enables and slice registers past its synchronizers (run 6)
-   * - top levels
-     - the node has no passing whole sign-off run yet
-   * - clock slew
-     - node 38.0 ps at SS and 36.1 ps at FF, top 35.4 ps at SS, against 35 ps (run 6)
-   * - top data slew
-     - 295.8 ps on the worst of 21 pins at SS, against 60 ps (run 6)
-   * - top shift-mode SerDes budgets
-     - 175 ps short of 4 ns against the mean clock arrival at SS (run 6)
-   * - flat timing
-     - not run in run 6. On run 6's layout it meets in ``shift`` and fails in ``func`` at SS (-494.1 ps)
-       and FF (-47.7 ps), only on scan inputs inside the nodes, which the node's own constraints
-       exclude in mission mode and the flat run does not
-   * - scan shift simulation
-     - not run in run 6
-   * - sign-off record
-     - the whole runs of run 6 were not recorded
+     - VDD 1.73% against 1.8% in the log of the stopped run, not a recorded result. VSS not analysed.
+   * - DRC and mutants, top
+     - not judged in run 9 (ERROR, no space left on the disk)
+   * - layout checks
+     - failed inside ``make signoff`` because its two makes raced on one temporary stamp file. Run again
+       on the same build at 3ddb023, they passed: clock slew, trunk layers, SLVT share, utilization,
+       channels and keep-out, flat timing and scan shift.
+   * - locked limits
+     - the lock check was N/A at both levels, because the release checkout has no locked copy beside it
+       to compare with
