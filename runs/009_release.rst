@@ -125,3 +125,48 @@ mutants 96.7% caught and 95% in control, clock skew 32.7 ps, utilization 61.95%.
 152.4 mW of the node's 215.3 mW. The rtl check rests 1,803 of 54,260 compare points (the lanes'
 multipliers) on 20,000 random cycles, and the DRC deck ran on a sample of the die's windows, as its notes
 say.
+
+Mutant 96 of the node
+=====================
+
+The node's mutants group of this run left two survivors: 14 (listed in ``doc/verification.rst``, Known
+weaknesses) and 96 in control logic, ``u_join.rst_n`` stuck at 1 in the reset of ``u_join.discarding``.
+With that mutant, a reset that lands while the join drops the rest of a chain subcarrier leaves
+``discarding`` high, and the join drops the first chain unit after the release. No run cut a case inside
+such a drop. Commit a5af17d, after this run, lets the ``reset_mid`` test cut its first case after a given
+number of chain lines, and node run 10 now resets the node three lines into ``node_join``, inside the
+drop of its first two subcarriers. Run 10 fails with the mutant applied by hand and passes on the RTL.
+``signoff run signoff/mud_node.toml --only design,bench,coverage,mutants`` on that commit: bench 15 of 15,
+coverage 99.65% of lines and 99.68% of branches, mutants 29 of 30 and 20 of 20 in control.
+
+Sign-off of the top
+===================
+
+The top's run on this build did not finish. Its first try ended with ``make signoff`` when the design
+group had failed on 13 bench runs; the second, at 07df04a with seven jobs, was killed by the machine
+running out of memory; the third, with three jobs, passed 18 groups::
+
+    PASS  design       14 of 14 items passed, 102 s
+    PASS  bench        17 of 17 items passed, 657 s
+    PASS  coverage     3 of 3 items passed, 657 s
+    PASS  gatesim      24 of 24 items passed, 1352 s
+    PASS  rtl          6 of 6 items passed, 1366 s
+    PASS  crossings    7 of 7 items passed, 2211 s
+    PASS  lvs          7 of 7 items passed, 2758 s
+    PASS  electrical   13 of 13 items passed, 3688 s
+    PASS  slack        39 of 39 items passed, 3689 s
+    PASS  power        5 of 5 items passed, 4267 s
+            note: each mud_node counts with the 215.3 mW of its own run
+
+Its DRC and mutant groups stopped with "No space left on device" when scratch runs beside it had filled
+the disk, and the run was killed for memory during the IR analysis, after VDD::
+
+    Net              : VDD
+    Worstcase IR drop: 1.21e-02 V
+    Percentage drop  : 1.73 %
+
+The top's IR script gives each of ``u_node0`` to ``u_node3`` 0.2153 W, the node's own run's power, so
+the top's grid carries the nodes' current; ``power/instances.tsv`` lists the four instances at 0 W,
+since the node's Liberty view has no power. The groups that were not judged stand in
+``signoff/pending``. Runs of the DRC and mutant groups and of the remaining groups were started alone
+on the same build after this record, and did not finish before the release was declared.

@@ -152,3 +152,25 @@ clocks and placement parasitics; later runs take the flow's extracted figures af
      - 0
      - 64.8% of the core
      - :doc:`008_closure_lanes6`
+   * - 9
+     - mud_node
+     - c137918 (flow 9bb9dc2)
+     - release: GDS, whole sign-off
+     - +16.4 (sign-off +18.2)
+     - 0
+     - +11.4 (sign-off +11.0)
+     - 7 tracks
+     - 0
+     - 61.95% of the core
+     - :doc:`009_release`
+   * - 9
+     - mud_top
+     - c137918 (flow 9bb9dc2)
+     - release: GDS, whole sign-off
+     - +21.6
+     - 0
+     - +9.1
+     - 1 track
+     - 0
+     - 65.35% of the core
+     - :doc:`009_release`
