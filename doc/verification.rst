@@ -123,8 +123,8 @@ The figures below come from sign-off's own runs on the RTL of 39847e2, at ``LANE
 (``signoff run signoff/mud_node.toml --only bench,coverage`` and the same for ``mud_top``), before the
 top's thirteenth run was added with c137918. The node's mutant figures come from
 ``--only design,bench,coverage,mutants`` on the RTL of 07df04a at ``LANES`` = 6, with node run 10 as given
-above. The top's come from ``--only mutants`` on commit 63a109d, at ``LANES`` = 12, and have not been run
-again at ``LANES`` = 6.
+above. The top's come from ``--only mutants`` on commit c137918, at ``LANES`` = 6, before the top bench
+took lists of cases (07df04a); the same counts as at ``LANES`` = 12.
 
 .. list-table::
    :header-rows: 1
