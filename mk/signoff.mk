@@ -97,12 +97,31 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call scan_rule,$(level))))
 
 check-scan: $(LAYOUT_LEVELS:%=check-scan-%)
 
+# FLOW DRC DECK OVER THE WHOLE NODE
+# Sign-off's drc group draws a fifth of the node's windows and rarely those along its SRAM pin edges,
+# north-row channels and pin bands. The flow's deck runs here on the node's whole GDS (eight threads of its
+# own, pinned to CPUS), and its report is judged against the rules that the node's own sign-off run of the
+# same GDS left unjudged as stock, so the judgement needs that run's output.
+NODE_SIGNOFF_DIR ?= $(BUILD)/signoff/mud_node
+NODE_DECK_REPORT := $(LAYOUT_CHECKS)/drc/mud_node.lyrdb
+
+.PHONY: drc-deck check-drc-deck
+drc-deck: $(NODE_DECK_REPORT)
+$(NODE_DECK_REPORT): $(BUILD)/mud_node/final.gds scripts/check_drc.py
+	@mkdir -p $(@D)
+	taskset -c $(CPUS) $(PYTHON) scripts/check_drc.py deck $< --report $@.new
+	mv $@.new $@
+
+check-drc-deck: $(NODE_DECK_REPORT)
+	$(PYTHON) scripts/check_drc.py judge $< --gds $(BUILD)/mud_node/final.gds --signoff $(NODE_SIGNOFF_DIR)
+
 # WHOLE SIGN-OFF
 # Both levels to GDS first. The project's own checks of the final layouts, the views, the four-state check
 # and equivalence of each routed netlist with the RTL then run on CHECK_CPUS beside the sign-off command on
-# the node, which takes SIGNOFF_CPUS; the top's sign-off comes last, since it reads the node's run. A
+# the node, which takes SIGNOFF_CPUS, and so does the flow's deck over the whole node. The deck's report is
+# judged once the node's run is there; the top's sign-off comes last, since it reads the node's run. A
 # failing step does not stop the later ones, and the target fails if any did.
-SIGNOFF_CHECKS := layout-checks views check-views xcheck equiv-final
+SIGNOFF_CHECKS := layout-checks views check-views xcheck equiv-final drc-deck
 SIGNOFF_ARGS ?=
 SIGNOFF_CPUS ?= 7-14
 SIGNOFF_JOBS ?= 6
@@ -119,6 +138,7 @@ signoff:
 	  done ) & checks=$$!; \
 	$(MAKE) --no-print-directory signoff-mud_node || echo signoff-mud_node >> $(SIGNOFF_FAILED); \
 	wait $$checks; \
+	$(MAKE) --no-print-directory check-drc-deck CPUS=$(CHECK_CPUS) || echo check-drc-deck >> $(SIGNOFF_FAILED); \
 	$(MAKE) --no-print-directory signoff-mud_top || echo signoff-mud_top >> $(SIGNOFF_FAILED); \
 	if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi; \
 	echo "make signoff: every step passed"

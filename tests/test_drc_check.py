@@ -1,0 +1,129 @@
+"""The whole-GDS deck check: it passes on stock markers only and fails on a judged rule, on a stock set
+that cannot be trusted, on a report that cannot be read, and on a real spacing fault run through the
+flow's deck."""
+import hashlib
+import json
+import os
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+REPO = Path(__file__).resolve().parents[1]
+CHECK = REPO / "scripts" / "check_drc.py"
+ITEM = """  <item>
+   <tags/>
+   <category>'{rule}'</category>
+   <cell>tiny</cell>
+   <visited>false</visited>
+   <multiplicity>1</multiplicity>
+   <comment/>
+   <image/>
+   <values>
+    <value>polygon: (1,1;1,2;2,2;2,1)</value>
+   </values>
+  </item>
+"""
+
+
+def run(*arguments, timeout=600):
+    result = subprocess.run([sys.executable, str(CHECK), *map(str, arguments)], cwd=REPO, capture_output=True,
+                            text=True, timeout=timeout)
+    return result.returncode, result.stdout + result.stderr
+
+
+def lyrdb(path, rules, marked):
+    categories = "".join(f"  <category>\n   <name>{rule}</name>\n   <description>{rule}</description>\n"
+                         f"   <categories>\n   </categories>\n  </category>\n" for rule in rules)
+    items = "".join(ITEM.format(rule=rule) for rule in marked)
+    path.write_text('<?xml version="1.0" encoding="utf-8"?>\n<report-database>\n <categories>\n' + categories +
+                    " </categories>\n <cells>\n </cells>\n <items>\n" + items + " </items>\n</report-database>\n")
+    return path
+
+
+def signoff_run(folder, gds, status="pass", lines=("M1.S.2 1.0 2.0 1.1 2.1", "V4.M5.AUX.2 3.0 4.0 3.1 4.1")):
+    (folder / "drc").mkdir(parents=True)
+    digest = hashlib.sha256(gds.read_bytes()).hexdigest()
+    (folder / "report.json").write_text(json.dumps({
+        "checks": {"drc": {"status": status}},
+        "inputs": {"build/tiny/final.gds": digest}}))
+    (folder / "drc" / "violations.txt").write_text("".join(line + "\n" for line in lines))
+    return folder
+
+
+def gds_file(path, text=b"a tiny layout"):
+    path.write_bytes(text)
+    return path
+
+
+def test_stock_markers_pass(tmp_path):
+    gds = gds_file(tmp_path / "tiny.gds")
+    folder = signoff_run(tmp_path / "signoff", gds)
+    report = lyrdb(tmp_path / "deck.lyrdb", ["M1.S.2", "M4.S.2", "V4.M5.AUX.2"], ["M1.S.2", "V4.M5.AUX.2"])
+    code, output = run("judge", report, "--gds", gds, "--signoff", folder)
+    assert code == 0, output
+    assert "M1.S.2: 1 markers, a stock rule" in output
+
+
+def test_judged_rule_fails(tmp_path):
+    gds = gds_file(tmp_path / "tiny.gds")
+    folder = signoff_run(tmp_path / "signoff", gds)
+    report = lyrdb(tmp_path / "deck.lyrdb", ["M1.S.2", "M4.S.2"], ["M1.S.2", "M4.S.2", "M4.S.2"])
+    code, output = run("judge", report, "--gds", gds, "--signoff", folder)
+    assert code == 1 and "FAIL  M4.S.2: 2 markers outside the stock set" in output, output
+
+
+def test_failed_signoff_run_gives_no_stock_set(tmp_path):
+    gds = gds_file(tmp_path / "tiny.gds")
+    folder = signoff_run(tmp_path / "signoff", gds, status="fail")
+    report = lyrdb(tmp_path / "deck.lyrdb", ["M1.S.2"], [])
+    code, output = run("judge", report, "--gds", gds, "--signoff", folder)
+    assert code == 1 and "did not pass" in output, output
+
+
+def test_other_gds_gives_no_stock_set(tmp_path):
+    gds = gds_file(tmp_path / "tiny.gds")
+    folder = signoff_run(tmp_path / "signoff", gds)
+    changed = gds_file(tmp_path / "changed.gds", b"another layout")
+    report = lyrdb(tmp_path / "deck.lyrdb", ["M1.S.2"], [])
+    code, output = run("judge", report, "--gds", changed, "--signoff", folder)
+    assert code == 1 and "SHA-256" in output, output
+
+
+def test_unparsed_violation_line_fails(tmp_path):
+    gds = gds_file(tmp_path / "tiny.gds")
+    folder = signoff_run(tmp_path / "signoff", gds, lines=("M1.S.2 1.0 2.0 1.1 2.1", "a line of another form"))
+    report = lyrdb(tmp_path / "deck.lyrdb", ["M1.S.2"], [])
+    code, output = run("judge", report, "--gds", gds, "--signoff", folder)
+    assert code == 1 and "unparsed line" in output, output
+
+
+def test_missing_or_empty_report_fails(tmp_path):
+    gds = gds_file(tmp_path / "tiny.gds")
+    folder = signoff_run(tmp_path / "signoff", gds)
+    code, output = run("judge", tmp_path / "absent.lyrdb", "--gds", gds, "--signoff", folder)
+    assert code == 1 and "missing" in output, output
+    report = lyrdb(tmp_path / "deck.lyrdb", [], [])
+    code, output = run("judge", report, "--gds", gds, "--signoff", folder)
+    assert code == 1 and "ran no rule" in output, output
+
+
+def test_deck_finds_m4_spacing(tmp_path):
+    """Two M4 wires whose ends face each other 30 nm apart (the rule asks 40 nm), run through the flow's
+    deck: the check must fail on M4.S.2."""
+    import klayout.db as db
+
+    assert shutil.which("klayout"), "klayout is needed by the deck check"
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("tiny")
+    m4 = layout.layer(40, 0)
+    top.shapes(m4).insert(db.Box(0, 0, 1000, 24))
+    top.shapes(m4).insert(db.Box(1030, 0, 2030, 24))
+    gds = tmp_path / "tiny.gds"
+    layout.write(str(gds))
+    folder = signoff_run(tmp_path / "signoff", gds, lines=())
+    code, output = run("deck", gds, "--report", tmp_path / "deck.lyrdb", timeout=900)
+    assert code == 0, output
+    code, output = run("judge", tmp_path / "deck.lyrdb", "--gds", gds, "--signoff", folder)
+    assert code == 1 and "FAIL  M4.S.2" in output, output
