@@ -10,16 +10,16 @@ north-east keep-out, and times the chip with the views below under the long-life
 
 These notes give what the chip needs at the boundary. The ports, stream formats and reset behaviour are
 specified in the Interface specification, and the floorplan, clocking and budgets are derived in the
-Detector plan. Unless a figure names another source, it comes from run 9, the release run: a clean
-checkout of 9bb9dc2 (the RTL of c137918, ``LANES`` = 6) built and checked by ``make signoff`` (Runs,
-Release run). The Power and Open items sections and the supply straps come from run 10 (Runs, Top
-sign-off closed at its causes), the whole run of 9e7ddf7. The other tables have not been refreshed for run
-10, which moved the node's SRAMs by up to 1.35 um, changed the top's M7 and M8 supply straps and put cut
-obstructions over the nodes. Three steps of run 9 were repeated on the same build. The project's layout checks had
-failed because two makes raced on one temporary stamp file, and ran again at 3ddb023, which changes only
-the stamps. The node's sign-off was stopped by the kernel's out-of-memory killer and ran again alone. The
-top's sign-off failed on the 13 runs of its bench (at most 12 are allowed). It was started again at
-07df04a, which changes only the top bench, and did not finish (Open items).
+Detector plan. The sections from Hand-off views to Port budgets come from run 11, the whole
+``make signoff`` run of 3fe7a1d in a clean checkout (the RTL of c137918, ``LANES`` = 6). Their tables and
+figures are read from its hand-off views, its final layouts and logs, the project's checks of those
+layouts and the flat timing of the chip. Run 11 includes the floorplan changes of run 10 (the node's SRAMs
+moved by up to 1.35 um, new M7 and M8 supply straps at the top and V3 to V5 obstructions over the nodes)
+and the top's ECO clock buffers of 86ceb89. The Power and Open items sections and the supply straps come
+from run 10 (Runs, Top sign-off closed at its causes), the whole run of 9e7ddf7. The top's supply nets are
+identical in the two runs, since no floorplan script changed between them. Figures that only the sign-off
+command measures are marked as not read, because run 11's sign-off reports were not yet written when these
+notes were refreshed.
 
 Hand-off views
 ==============
@@ -51,7 +51,8 @@ Hand-off views
 The node's LEF and timing views are copies of ``build/mud_node/mud_node.lef`` and
 ``mud_node_{slow,typical,fast}.lib``, the files that the top was laid out and timed with. The views
 target checks their SHA-256 sums against those that the top's floorplan stamp records, and fails when the
-top was built with other files. In run 9 all four matched.
+top was built with other files. In run 11 the three files that the stamp records (the LEF and the slow
+and fast views) matched it, and all four were equal to the node's own files.
 
 Timing views
 ------------
@@ -89,7 +90,7 @@ Netlists and parasitics
 The physical cells are the fillers (``FILLER`` and ``FILLERxp5`` in each threshold flavour) and the tap
 cells (``TAPCELL_ASAP7_75t_L``), which also serve as end caps. No decap cells are placed.
 
-.. list-table:: Instances in the netlists of run 9
+.. list-table:: Instances in the netlists of run 11
    :header-rows: 1
 
    * - level
@@ -97,13 +98,13 @@ cells (``TAPCELL_ASAP7_75t_L``), which also serve as end caps. No decap cells ar
      - with physical cells
      - of which fill and taps
    * - ``mud_node``
-     - 151,696 (24 SRAMs)
-     - 860,303
-     - 701,655 and 6,952
+     - 154,581 (24 SRAMs)
+     - 868,907
+     - 707,374 and 6,952
    * - ``mud_top``
-     - 51,933 (4 nodes, 8 SRAMs)
-     - 4,148,491
-     - 4,077,836 and 18,722
+     - 50,767 (4 nodes, 8 SRAMs)
+     - 4,147,728
+     - 4,078,239 and 18,722
 
 Each node counts as one instance of the top.
 
@@ -145,17 +146,17 @@ x = 60.000, 298.368, 536.736 and 775.104 um and y = 80.880 um, at a pitch of 238
 between two nodes, and from ``u_node0`` to the west strip, is 12.000 um. Their north edges lie 12.000 um
 below the die's. The deskew column of eight ``fakeregfile_128x64`` (MY) stands on the west edge from
 y = 85.44 to 354.24 um. ``u_node3`` ends at x = 1001.472 um, 4.272 um short of the keep-out. The
-project's floorplan check measured 61.95% utilization in the node and 65.35% in the top.
+project's floorplan check measured 61.57% utilization in the node and 65.35% in the top.
 
 Pins
 ----
 
 ``scripts/handoff_tables.py pins build/<level>/views/<level>.lef`` lists the pins by edge from the
-abstract. The tables below are its output for the views of run 9, with positions in um from the
+abstract. The tables below are its output for the views of run 11, with positions in um from the
 south-west corner of the level. Every signal pin is on M4 on the west and east edges and on M5 on the
 south edge. Where a group is not evenly spaced, the table gives its least spacing.
 
-.. list-table:: ``mud_node`` signal pins (run 9)
+.. list-table:: ``mud_node`` signal pins (run 11)
    :header-rows: 1
 
    * - edge
@@ -186,27 +187,27 @@ south edge. Where a group is not evenly spaced, the table gives its least spacin
    * - south
      - ``node_id[2:0]``
      - 3
-     - 54.444 to 54.636
+     - 55.500 to 55.692
      - 0.096
    * - south
      - ``core_rst_n``, ``test_mode``
      - 2
-     - 58.092, 58.380
+     - 59.148, 59.532
      - -
    * - south
      - ``fft_*``
      - 69
-     - 61.548 to 100.716
+     - 61.164 to 101.964
      - 0.096 least
    * - south
      - ``coef_*``
      - 67
-     - 68.844 to 123.852
+     - 69.036 to 124.332
      - 0.096 least
    * - south
      - ``scan_en``
      - 1
-     - 110.604
+     - 111.180
      - -
    * - south
      - ``core_clk``
@@ -214,14 +215,14 @@ south edge. Where a group is not evenly spaced, the table gives its least spacin
      - 113.196
      - -
 
-The ``fft_*`` and ``coef_*`` pins interleave from 68.844 to 100.716 um. ``core_clk`` lies at the
+The ``fft_*`` and ``coef_*`` pins interleave from 69.036 to 101.964 um. ``core_clk`` lies at the
 middle of the edge.
 
 Each ``chain_out`` and ``scan_out`` pin lies at the height of its ``chain_in`` or ``scan_in`` partner, so
 in the top the pins of neighbouring nodes face each other straight across the channel, between y = 81.90
 and 98.03 um of the top.
 
-.. list-table:: ``mud_top`` signal pins (run 9)
+.. list-table:: ``mud_top`` signal pins (run 11)
    :header-rows: 1
 
    * - edge
@@ -237,57 +238,57 @@ and 98.03 um of the top.
    * - west
      - ``link_rx_clk``, ``link_rx_rst_n``
      - 2
-     - 73.356, 81.132
+     - 73.452, 80.844
      - -
    * - east
      - ``serdes_tx_*``
      - 131
-     - 54.060 to 100.620
+     - 54.540 to 101.484
      - 0.096 least
    * - east
      - ``link_tx_rst_n``, ``link_tx_clk``
      - 2
-     - 74.220, 77.100
+     - 74.220, 77.388
      - -
    * - east
      - ``llr_*``
      - 70
-     - 117.516 to 149.388
+     - 117.516 to 148.716
      - 0.096 least
    * - south
      - ``scan_in[19:0]``
      - 20
-     - 0.780 to 65.580
+     - 0.780 to 66.252
      - 0.096 least
    * - south
      - ``chain_head``, ``chip_index``, ``chain_tail``
      - 3
-     - 41.868, 498.924, 1017.420
+     - 41.772, 499.884, 1017.612
      - -
    * - south
      - ``status_*``
      - 5
-     - 42.636 to 1027.212
-     - 1.824 least
+     - 42.540 to 1027.212
+     - 1.920 least
    * - south
      - ``coef_*``
      - 70
-     - 89.292 to 119.436
+     - 89.388 to 118.764
      - 0.096 least
    * - south
      - ``fft0_*`` to ``fft3_*``
      - 69 each
-     - 124.908 to 160.140, 368.364 to 398.028, 601.260 to 636.684, 843.372 to 874.476
+     - 124.716 to 160.812, 367.884 to 398.988, 600.972 to 637.356, 843.084 to 875.436
      - 0.096 least
    * - south
      - ``core_rst_n``, ``scan_en``, ``test_mode``
      - 3
-     - 452.460, 650.604, 1025.196
+     - 452.556, 650.604, 1025.196
      - -
    * - south
      - ``scan_out[19:0]``
      - 20
-     - 466.188 to 1002.060
+     - 467.532 to 1002.060
      - 0.096 least
    * - south
      - ``core_clk``
@@ -296,7 +297,7 @@ and 98.03 um of the top.
      - -
 
 The ``link_rx_clk`` and ``link_rx_rst_n`` pins lie among the ``serdes_rx_*`` pins, and the
-``link_tx_*`` pins among the ``serdes_tx_*`` pins. The north edge and the east edge above y = 149.39 um
+``link_tx_*`` pins among the ``serdes_tx_*`` pins. The north edge and the east edge above y = 148.72 um
 carry no pins, so none lies along the keep-out.
 
 Supply
@@ -304,7 +305,7 @@ Supply
 
 The node's supply pins are its M6 straps, which run east to west across the whole node.
 
-.. list-table:: ``mud_node`` supply pins (run 9)
+.. list-table:: ``mud_node`` supply pins (run 11)
    :header-rows: 1
 
    * - pin
@@ -326,8 +327,8 @@ The node's supply pins are its M6 straps, which run east to west across the whol
      - 5.400
      - 0.513 to 259.713
 
-The abstract also marks the ends of the M1 and M2 rails at the west and east edges as supply pins (91 for
-VDD and 90 for VSS on each edge). The top reaches the node's M6 straps from M7 straps (0.544 um, north to
+The abstract also marks the ends of the M1 and M2 rails at the west and east edges as supply pins (91 of
+each net on each edge). The top reaches the node's M6 straps from M7 straps (0.544 um, north to
 south) at a pitch of 9.932 um for each net, the node pitch divided by 24, so that every node sees the same
 straps, with one strap of each net 0.272 um either side of its centre line. Their cuts down to M6 are set
 with a cut pitch of 0.34 x 0.08 um, because the default arrays break the kit deck's V6 spacing. The top's
@@ -344,7 +345,7 @@ pins, where the bumps land. The sign-off IR analysis feeds each net over the who
 it does not model the bump checkerboard of the Detector plan (section Power), and the drop along M9 from
 a bump to the straps around it has not been measured.
 
-.. list-table:: ``mud_top`` supply pins (run 9)
+.. list-table:: ``mud_top`` supply pins (run 11)
    :header-rows: 1
 
    * - pin
@@ -375,7 +376,7 @@ Keep-out
 The keep-out is the 60 x 60 um square at the north-east corner, from x = 1005.744 to 1065.744 um and
 y = 294.240 to 354.240 um. It holds no rows, cells or pins of the top and no shape on M1 to M7, so the
 aging and process monitor can take the cells and M1 to M7 there. Only the top's M8 and M9 supply straps
-cross it. The project's keep-out check read 1,856,254 wires, vias and pin shapes on M1 to M7 and found
+cross it. The project's keep-out check read 1,861,134 wires, vias and pin shapes on M1 to M7 and found
 none of them, and no cell, inside it.
 
 Clocks
@@ -412,10 +413,11 @@ pointers, are bounded by one core period and have no hold check.
 Insertion delay
 ---------------
 
-The node's tree enters at its ``core_clk`` pin. Its mean arrival at the node's 17,463 registers, with the
-grade's derates, was measured by the node's sign-off in run 9, the same in both modes. The top's rows give
-the mean arrival at the top's own registers in its sign-off timing (functional mode), from the top's
-clock pins.
+The node's tree enters at its ``core_clk`` pin. Its mean arrival at the node's registers, with the
+grade's derates, is measured by the node's sign-off, the same in both modes. The top's rows give the mean
+arrival at the top's own registers in its sign-off timing (functional mode), from the top's clock pins.
+Neither sign-off of run 11 had written its timing reports when these notes were refreshed, so the table
+gives no figures yet.
 
 .. list-table::
    :header-rows: 1
@@ -425,25 +427,25 @@ clock pins.
      - TT
      - FF
    * - ``mud_node`` ``core_clk``, mean register arrival (ps)
-     - 243.1
-     - 185.0
-     - 157.4
-   * - ``mud_top`` ``core_clk``, 7,572 registers (ps)
-     - 478.3
-     - 364.8
-     - 311.2
-   * - ``mud_top`` ``link_rx_clk``, 1,095 registers (ps)
-     - 177.0
-     - 134.4
-     - 114.3
-   * - ``mud_top`` ``link_tx_clk``, 158 registers (ps)
-     - 75.4
-     - 56.7
-     - 47.9
+     - not read
+     - not read
+     - not read
+   * - ``mud_top`` ``core_clk``, mean arrival at the top's registers (ps)
+     - not read
+     - not read
+     - not read
+   * - ``mud_top`` ``link_rx_clk``, mean arrival at the top's registers (ps)
+     - not read
+     - not read
+     - not read
+   * - ``mud_top`` ``link_tx_clk``, mean arrival at the top's registers (ps)
+     - not read
+     - not read
+     - not read
 
 The timing views carry the tree delay from each clock pin to the registers without derates.
 ``scripts/handoff_tables.py clocks`` reads it from the views. The ranges below cover rise and fall at
-input slews from 0 to 40 ps, for the views of run 9.
+input slews from 0 to 40 ps, for the views of run 11.
 
 .. list-table::
    :header-rows: 1
@@ -454,60 +456,62 @@ input slews from 0 to 40 ps, for the views of run 9.
      - late tree delay (ps)
    * - ``mud_node_slow``
      - ``core_clk``
-     - 214.7 to 235.2
-     - 265.7 to 292.1
+     - 221.8 to 243.3
+     - 265.2 to 294.5
    * - ``mud_node_typical``
      - ``core_clk``
-     - 168.3 to 183.2
-     - 209.8 to 228.9
+     - 174.7 to 190.2
+     - 209.1 to 228.1
    * - ``mud_node_fast``
      - ``core_clk``
-     - 142.7 to 154.6
-     - 179.8 to 194.8
+     - 148.4 to 159.7
+     - 179.8 to 194.1
    * - ``mud_top_slow``
      - ``core_clk``
-     - 426.9 to 461.7
-     - 495.1 to 540.6
+     - 436.7 to 471.9
+     - 512.6 to 554.3
    * - ``mud_top_slow``
      - ``link_rx_clk``
-     - 154.9 to 173.3
-     - 170.6 to 190.8
+     - 154.2 to 173.4
+     - 168.9 to 189.1
    * - ``mud_top_slow``
      - ``link_tx_clk``
-     - 62.1 to 76.9
-     - 67.3 to 83.0
+     - 61.5 to 76.0
+     - 66.3 to 80.6
    * - ``mud_top_typical``
      - ``core_clk``
-     - 337.5 to 360.2
-     - 391.6 to 419.8
+     - 345.4 to 368.5
+     - 402.6 to 429.2
    * - ``mud_top_typical``
      - ``link_rx_clk``
-     - 121.7 to 135.1
-     - 134.0 to 148.7
+     - 119.5 to 133.0
+     - 132.4 to 147.5
    * - ``mud_top_typical``
      - ``link_tx_clk``
-     - 48.5 to 59.5
-     - 53.1 to 64.8
+     - 48.2 to 58.9
+     - 52.0 to 62.7
    * - ``mud_top_fast``
      - ``core_clk``
-     - 289.3 to 306.2
-     - 337.1 to 358.7
+     - 295.9 to 312.0
+     - 344.2 to 364.4
    * - ``mud_top_fast``
      - ``link_rx_clk``
-     - 103.6 to 114.5
-     - 114.6 to 126.2
+     - 101.0 to 110.7
+     - 112.8 to 125.4
    * - ``mud_top_fast``
      - ``link_tx_clk``
-     - 41.4 to 50.0
-     - 45.8 to 54.9
+     - 41.2 to 49.5
+     - 44.4 to 52.9
 
 The top's ``core_clk`` tree drives the four nodes' clock pins and the top's own registers. The tree
 builder takes each node's clock pin as a sink with the insertion delay that the node's timing view gives,
 so the top's registers are balanced with the registers inside the nodes. The deskew column's clock pins
 are sinks of the same trees, balanced with the registers, and inside the node the SRAMs hang on the
-register tree. Trunks run on M6 and M7 at the top, with tree buffers about 60 um apart. On the final
-layouts the project's clock checks read at most 33.9 ps of slew at a clock pin of the node and 32.8 ps in
-the top at SS (25.8 and 26.0 ps at FF), against 35 ps, and found every trunk on its two layers.
+register tree. Trunks run on M6 and M7 at the top, with tree buffers about 60 um apart. Where a routed
+tree net of the top reads more than 30 ps of slew at SS on its extracted wires, the ECO puts one buffer
+halfway to its slow loads. In run 11 it buffered four such nets. On the final layouts the project's clock
+checks read at most 33.0 ps of slew at a clock pin of the node and 30.0 ps in the top at SS (26.4 and
+23.0 ps at FF), against 35 ps, and found every trunk on its two layers.
 
 ``link_rx_clk`` enters on the west edge and stays in the west strip with the deskew buffer's write side.
 ``link_tx_clk`` enters on the east edge and stays in the east strip with the transmit FIFO's read side.
@@ -552,7 +556,7 @@ Top chains 0 to 15 run through the four nodes in chain order: ``scan_in[k]`` of 
 ``u_node0``'s ``scan_in[k]``, each node's ``scan_out[k]`` feeds the next node's ``scan_in[k]`` across the
 channel, and ``u_node3``'s ``scan_out[k]`` is the top's ``scan_out[k]``. The scan flops have an inverted
 output only, so a chain can invert, as the table gives. The lengths below were traced from the final
-netlists of run 9 by ``scripts/check_layout.py scan-chains``.
+netlists of run 11 by ``scripts/check_layout.py scan-chains``.
 
 .. list-table::
    :header-rows: 1
@@ -590,15 +594,16 @@ netlists of run 9 by ``scripts/check_layout.py scan-chains``.
      - 151
      - yes
 
-The longest chain takes 4,368 shift cycles, 43.7 us at 100 MHz. The scan shift simulation of run 9
+The longest chain takes 4,368 shift cycles, 43.7 us at 100 MHz. The scan shift simulation of run 11
 shifted patterns through every chain of both levels' final netlists with no wrong bit.
 
 Port budgets
 ============
 
-Each budget is the delay outside the level, as a share of the period of the port's clock. Every port
-counts from the mean clock arrival at the level's registers, except the SerDes ports. The minimum delay is
-0 on every port with a budget, so each keeps its hold check.
+Each budget is the delay outside the level, as a share of the period of the port's clock, as the SDC of
+each mode in the views of run 11 sets it. Every port counts from the mean clock arrival at the level's
+registers, except the SerDes ports. The minimum delay is 0 on every port with a budget, so each keeps its
+hold check.
 
 .. list-table:: ``mud_top``, both modes
    :header-rows: 1
@@ -647,10 +652,10 @@ A chain hop runs from one node's ``chain_out`` register to the next node's ``cha
 core cycle. The two nodes' budgets leave the channel its share of the stage. At SS each node keeps 267.7 ps
 of derated delay inside, the clock derates across the boundary take 50.5 ps, and the 12 um channel has
 115.8 ps for wire, buffers and the skew between the two nodes (Detector plan, section Node port budgets).
-Flat timing of the whole chip on the final netlists and parasitics of run 9 (``make check-flat-timing``)
+Flat timing of the whole chip on the final netlists and parasitics of run 11 (``make check-flat-timing``)
 met every path in both modes at both corners, and every path through the nodes' ``chain_in`` pins.
 
-.. list-table:: Worst slack of the chip, flat timing of run 9 (ps)
+.. list-table:: Worst slack of the chip, flat timing of run 11 (ps)
    :header-rows: 1
 
    * - mode
@@ -659,17 +664,17 @@ met every path in both modes at both corners, and every path through the nodes' 
      - setup, FF
      - hold, FF
    * - ``func``
-     - +16.4
-     - +20.2
-     - +175.3
-     - +13.5
+     - +13.0
+     - +24.0
+     - +170.0
+     - +13.0
    * - ``shift``
-     - +218.3
-     - +20.2
-     - +488.8
-     - +9.1
+     - +189.0
+     - +21.6
+     - +471.4
+     - +8.8
 
-.. list-table:: Worst paths through each node's ``chain_in`` pins, ``func``, flat timing of run 9 (ps)
+.. list-table:: Worst paths through each node's ``chain_in`` pins, ``func``, flat timing of run 11 (ps)
    :header-rows: 1
 
    * - node
@@ -678,33 +683,34 @@ met every path in both modes at both corners, and every path through the nodes' 
      - setup, FF
      - hold, FF
    * - ``u_node0``, from the chain source
-     - +114.4
-     - +106.1
-     - +381.7
-     - +70.1
+     - +128.8
+     - +103.2
+     - +403.7
+     - +65.4
    * - ``u_node1``
-     - +254.4
-     - +106.9
-     - +458.5
-     - +70.2
+     - +222.1
+     - +123.4
+     - +454.5
+     - +81.9
    * - ``u_node2``
-     - +256.7
-     - +125.6
-     - +459.5
-     - +78.5
+     - +241.8
+     - +143.2
+     - +463.3
+     - +90.7
    * - ``u_node3``
-     - +242.2
-     - +110.7
-     - +450.3
-     - +73.1
+     - +230.0
+     - +132.0
+     - +458.0
+     - +85.8
 
-Timed with the node's views instead, as the top's sign-off times it, the hops between nodes read 23.6 to
-24.7 ps more setup slack and 28.1 to 28.2 ps more hold slack at SS, and 10.8 to 11.0 ps and 9.9 ps more at
-FF. That is about the derates' spread on the node's inner path and capture clock, which lie inside a
+Timed with the node's views instead, as the top's sign-off times it, the hops between nodes read 24.0 ps
+more setup slack and 30.5 to 30.6 ps more hold slack at SS, and 11.0 to 11.1 ps and 11.1 ps more at FF.
+That is about the derates' spread on the node's inner path and capture clock, which lie inside a
 view's setup and hold checks at its pins, where the cell derates of the level above do not reach them.
-The paths between the chain source and ``u_node0`` read within 2.2 ps of flat timing. Over the whole chip
-the views read 7.5 ps more setup slack and 3.4 ps less hold slack than flat timing at SS, and 1.5 ps less
-setup slack and the same hold slack at FF. We therefore take the chain hops from flat timing.
+The paths between the chain source and ``u_node0`` read within 2.5 ps of flat timing. Over the whole chip
+in ``func`` the views read 8.6 ps less setup slack and 7.0 ps more hold slack than flat timing at SS, and
+1.4 ps more setup slack and 3.7 ps more hold slack at FF. In ``shift`` they agree within 0.1 ps. We
+therefore take the chain hops from flat timing.
 ``make check-views`` sets the two side by side in ``build/checks/views/comparison.rpt`` and fails when a
 report or one of its sections is missing.
 
