@@ -97,20 +97,19 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call scan_rule,$(level))))
 
 check-scan: $(LAYOUT_LEVELS:%=check-scan-%)
 
-# FLOW DRC DECK OVER THE WHOLE NODE
+# FLOW DRC DECK OVER THE NODE'S TARGET WINDOWS
 # Sign-off's drc group draws a fifth of the node's windows and rarely those along its SRAM pin edges,
-# north-row channels and pin bands. The flow's deck runs here on the node's whole GDS (eight threads of its
-# own, pinned to CPUS), and its report is judged against the rules that the node's own sign-off run of the
-# same GDS left unjudged as stock, so the judgement needs that run's output.
+# north-row channels and pin bands. The flow's deck runs here on the node's GDS clipped to those windows
+# (eight threads of its own, pinned to CPUS), and its report is judged against the rules that the node's
+# own sign-off run of the same GDS left unjudged as stock, so the judgement needs that run's output.
 NODE_SIGNOFF_DIR ?= $(BUILD)/signoff/mud_node
 NODE_DECK_REPORT := $(LAYOUT_CHECKS)/drc/mud_node.lyrdb
 
 .PHONY: drc-deck check-drc-deck
 drc-deck: $(NODE_DECK_REPORT)
-$(NODE_DECK_REPORT): $(BUILD)/mud_node/final.gds scripts/check_drc.py
+$(NODE_DECK_REPORT): $(BUILD)/mud_node/final.gds $(FINAL_DEF_mud_node) scripts/check_drc.py scripts/drc_windows.py
 	@mkdir -p $(@D)
-	taskset -c $(CPUS) $(PYTHON) scripts/check_drc.py deck $< --report $@.new
-	mv $@.new $@
+	taskset -c $(CPUS) $(PYTHON) scripts/check_drc.py deck $< $(FINAL_DEF_mud_node) --report $@
 
 check-drc-deck: $(NODE_DECK_REPORT)
 	$(PYTHON) scripts/check_drc.py judge $< --gds $(BUILD)/mud_node/final.gds --signoff $(NODE_SIGNOFF_DIR)

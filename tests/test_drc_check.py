@@ -1,6 +1,6 @@
-"""The whole-GDS deck check: it passes on stock markers only and fails on a judged rule, on a stock set
-that cannot be trusted, on a report that cannot be read, and on a real spacing fault run through the
-flow's deck."""
+"""The deck check over the target windows: it passes on stock markers and clip artefacts and fails on a
+judged rule, on a stock set that cannot be trusted, on a report that cannot be read, and on a real
+spacing fault at an SRAM pin edge run through the flow's deck."""
 import hashlib
 import json
 import os
@@ -20,7 +20,7 @@ ITEM = """  <item>
    <comment/>
    <image/>
    <values>
-    <value>polygon: (1,1;1,2;2,2;2,1)</value>
+    <value>{shape}</value>
    </values>
   </item>
 """
@@ -32,10 +32,11 @@ def run(*arguments, timeout=600):
     return result.returncode, result.stdout + result.stderr
 
 
-def lyrdb(path, rules, marked):
+def lyrdb(path, rules, marked, windows=((0.0, 0.0, 10.0, 10.0),), shape="polygon: (1,1;1,2;2,2;2,1)"):
+    Path(f"{path}.windows.json").write_text(json.dumps({"border_um": 1.0, "windows": [list(w) for w in windows]}))
     categories = "".join(f"  <category>\n   <name>{rule}</name>\n   <description>{rule}</description>\n"
                          f"   <categories>\n   </categories>\n  </category>\n" for rule in rules)
-    items = "".join(ITEM.format(rule=rule) for rule in marked)
+    items = "".join(ITEM.format(rule=rule, shape=shape) for rule in marked)
     path.write_text('<?xml version="1.0" encoding="utf-8"?>\n<report-database>\n <categories>\n' + categories +
                     " </categories>\n <cells>\n </cells>\n <items>\n" + items + " </items>\n</report-database>\n")
     return path
@@ -62,7 +63,15 @@ def test_stock_markers_pass(tmp_path):
     report = lyrdb(tmp_path / "deck.lyrdb", ["M1.S.2", "M4.S.2", "V4.M5.AUX.2"], ["M1.S.2", "V4.M5.AUX.2"])
     code, output = run("judge", report, "--gds", gds, "--signoff", folder)
     assert code == 0, output
-    assert "M1.S.2: 1 markers, a stock rule" in output
+    assert "M1.S.2: 1 markers in the windows, 0 in the borders, a stock rule" in output
+
+
+def test_marker_in_clip_border_is_counted_only(tmp_path):
+    gds = gds_file(tmp_path / "tiny.gds")
+    folder = signoff_run(tmp_path / "signoff", gds)
+    report = lyrdb(tmp_path / "deck.lyrdb", ["M4.S.2"], ["M4.S.2"], shape="edge-pair: (10.5,1;10.5,2)/(10.6,1;10.6,2)")
+    code, output = run("judge", report, "--gds", gds, "--signoff", folder)
+    assert code == 0 and "M4.S.2: 1 markers, all in the clip's borders" in output, output
 
 
 def test_judged_rule_fails(tmp_path):
@@ -70,7 +79,7 @@ def test_judged_rule_fails(tmp_path):
     folder = signoff_run(tmp_path / "signoff", gds)
     report = lyrdb(tmp_path / "deck.lyrdb", ["M1.S.2", "M4.S.2"], ["M1.S.2", "M4.S.2", "M4.S.2"])
     code, output = run("judge", report, "--gds", gds, "--signoff", folder)
-    assert code == 1 and "FAIL  M4.S.2: 2 markers outside the stock set" in output, output
+    assert code == 1 and "FAIL  M4.S.2: 2 markers in the windows outside the stock set" in output, output
 
 
 def test_failed_signoff_run_gives_no_stock_set(tmp_path):
@@ -103,27 +112,39 @@ def test_missing_or_empty_report_fails(tmp_path):
     folder = signoff_run(tmp_path / "signoff", gds)
     code, output = run("judge", tmp_path / "absent.lyrdb", "--gds", gds, "--signoff", folder)
     assert code == 1 and "missing" in output, output
+    report = lyrdb(tmp_path / "unplaced.lyrdb", ["M1.S.2"], [])
+    Path(f"{report}.windows.json").unlink()
+    code, output = run("judge", report, "--gds", gds, "--signoff", folder)
+    assert code == 1 and "windows.json is missing" in output, output
+    report = lyrdb(tmp_path / "odd.lyrdb", ["M4.S.2"], ["M4.S.2"], shape="text: 'a label'")
+    code, output = run("judge", report, "--gds", gds, "--signoff", folder)
+    assert code == 1 and "unparsed marker" in output, output
     report = lyrdb(tmp_path / "deck.lyrdb", [], [])
     code, output = run("judge", report, "--gds", gds, "--signoff", folder)
     assert code == 1 and "ran no rule" in output, output
 
 
 def test_deck_finds_m4_spacing(tmp_path):
-    """Two M4 wires whose ends face each other 30 nm apart (the rule asks 40 nm), run through the flow's
-    deck: the check must fail on M4.S.2."""
+    """Two M4 wires whose ends face each other 30 nm apart (the rule asks 40 nm) at an SRAM's pin edge,
+    clipped to the target windows and run through the flow's deck: the check must fail on M4.S.2."""
     import klayout.db as db
 
     assert shutil.which("klayout"), "klayout is needed by the deck check"
+    def_file = tmp_path / "tiny.def"
+    def_file.write_text("VERSION 5.8 ;\nDESIGN tiny ;\nUNITS DISTANCE MICRONS 1000 ;\n"
+                        "DIEAREA ( 0 0 ) ( 40000 50000 ) ;\n"
+                        "COMPONENTS 1 ;\n    - sram fakeram_256x64 + FIXED ( 10000 0 ) N ;\nEND COMPONENTS\n"
+                        "END DESIGN\n")
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("tiny")
     m4 = layout.layer(40, 0)
-    top.shapes(m4).insert(db.Box(0, 0, 1000, 24))
-    top.shapes(m4).insert(db.Box(1030, 0, 2030, 24))
+    top.shapes(m4).insert(db.Box(8970, 10000, 9970, 10024))
+    top.shapes(m4).insert(db.Box(10000, 10000, 11000, 10024))
     gds = tmp_path / "tiny.gds"
     layout.write(str(gds))
     folder = signoff_run(tmp_path / "signoff", gds, lines=())
-    code, output = run("deck", gds, "--report", tmp_path / "deck.lyrdb", timeout=900)
+    code, output = run("deck", gds, def_file, "--report", tmp_path / "deck.lyrdb", timeout=900)
     assert code == 0, output
     code, output = run("judge", tmp_path / "deck.lyrdb", "--gds", gds, "--signoff", folder)
     assert code == 1 and "FAIL  M4.S.2" in output, output
