@@ -119,11 +119,14 @@ check-drc-deck: $(NODE_DECK_REPORT)
 # and equivalence of each routed netlist with the RTL then run on CHECK_CPUS beside the sign-off command on
 # the node, which takes SIGNOFF_CPUS, and so does the flow's deck over the whole node. The deck's report is
 # judged once the node's run is there; the top's sign-off comes last, since it reads the node's run. A
-# failing step does not stop the later ones, and the target fails if any did.
+# failing step does not stop the later ones, and the target fails if any did. The top's sign-off takes four
+# jobs: at six it was stopped for memory in run 11 (its own process held 18 GB of the 44 GB in use), though
+# it had passed at six in run 10.
 SIGNOFF_CHECKS := layout-checks views check-views xcheck equiv-final drc-deck
 SIGNOFF_ARGS ?=
 SIGNOFF_CPUS ?= 7-14
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS_mud_node ?= 6
+SIGNOFF_JOBS_mud_top ?= 4
 CHECK_CPUS ?= 0-6
 SIGNOFF_FAILED := $(BUILD)/signoff-failed.txt
 
@@ -147,8 +150,8 @@ equiv-final: $(FINAL_NETLIST_mud_node) $(FINAL_NETLIST_mud_top)
 	  EQUIV_NETLIST_mud_top=$(FINAL_NETLIST_mud_top)
 
 signoff-mud_node: $(BUILD)/mud_node/final.gds $(FINAL_DEF_mud_node)
-	taskset -c $(SIGNOFF_CPUS) signoff run signoff/mud_node.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/mud_node.toml -j $(SIGNOFF_JOBS_mud_node) $(SIGNOFF_ARGS)
 
 signoff-mud_top: $(BUILD)/mud_top/final.gds $(FINAL_DEF_mud_top) $(BUILD)/mud_node/final.gds $(FINAL_NODE_LEF) \
     $(NODE_TYPICAL_VIEW)
-	taskset -c $(SIGNOFF_CPUS) signoff run signoff/mud_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/mud_top.toml -j $(SIGNOFF_JOBS_mud_top) $(SIGNOFF_ARGS)
