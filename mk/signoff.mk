@@ -99,20 +99,21 @@ check-scan: $(LAYOUT_LEVELS:%=check-scan-%)
 
 # FLOW DRC DECK OVER THE NODE'S TARGET WINDOWS
 # Sign-off's drc group draws a fifth of the node's windows and rarely those along its SRAM pin edges,
-# north-row channels and pin bands. The flow's deck runs here on the node's GDS clipped to those windows
-# (eight threads of its own, pinned to CPUS), and its report is judged against the rules that the node's
-# own sign-off run of the same GDS left unjudged as stock, so the judgement needs that run's output.
+# north-row channels and pin bands. The flow's deck runs here on the node's GDS clipped to strips of those
+# windows, and its reports are judged against the rules that the node's own sign-off run of the same GDS
+# left unjudged as stock, so the judgement needs that run's output.
 NODE_SIGNOFF_DIR ?= $(BUILD)/signoff/mud_node
-NODE_DECK_REPORT := $(LAYOUT_CHECKS)/drc/mud_node.lyrdb
+NODE_DECK_DIR := $(LAYOUT_CHECKS)/drc/mud_node
+DRC_DECK_JOBS ?= 4
 
 .PHONY: drc-deck check-drc-deck
-drc-deck: $(NODE_DECK_REPORT)
-$(NODE_DECK_REPORT): $(BUILD)/mud_node/final.gds $(FINAL_DEF_mud_node) scripts/check_drc.py scripts/drc_windows.py
-	@mkdir -p $(@D)
-	taskset -c $(CPUS) $(PYTHON) scripts/check_drc.py deck $< $(FINAL_DEF_mud_node) --report $@
+drc-deck: $(NODE_DECK_DIR)/strips.json
+$(NODE_DECK_DIR)/strips.json: $(BUILD)/mud_node/final.gds $(FINAL_DEF_mud_node) scripts/check_drc.py scripts/drc_windows.py
+	taskset -c $(CPUS) $(PYTHON) scripts/check_drc.py deck $< $(FINAL_DEF_mud_node) --out $(NODE_DECK_DIR) \
+	  --jobs $(DRC_DECK_JOBS)
 
-check-drc-deck: $(NODE_DECK_REPORT)
-	$(PYTHON) scripts/check_drc.py judge $< --gds $(BUILD)/mud_node/final.gds --signoff $(NODE_SIGNOFF_DIR)
+check-drc-deck: $(NODE_DECK_DIR)/strips.json
+	$(PYTHON) scripts/check_drc.py judge $(NODE_DECK_DIR) --gds $(BUILD)/mud_node/final.gds --signoff $(NODE_SIGNOFF_DIR)
 
 # WHOLE SIGN-OFF
 # Both levels to GDS first. The project's own checks of the final layouts, the views, the four-state check

@@ -3,19 +3,20 @@
 
 Sign-off's drc group runs the deck on a draw of a fifth of the node's 10 um windows, and its draws rarely
 fall on the windows along the SRAM pin edges, the north-row channels and the pin bands (the targets of
-scripts/drc_windows.py). This check stands in for those windows. It clips the GDS to the target windows,
-each with a 1 um border of context, flattens the clip, and runs the flow's deck (the platform's
-asap7.lydrc, as the flow's own drc step runs it) on it. A marker that touches a target window counts; one
-that lies wholly in a border is an artefact of the clip and is only counted. The stock set is read from
-the violations list of a sign-off run whose drc group passed on the same GDS (the same SHA-256 in its
-report): sign-off does not judge those rules, since stock blocks break them too.
+scripts/drc_windows.py). This check stands in for those windows. It joins the target windows of each row
+into strips, cuts the routing at each strip's box with a border of 1 um, takes every cell that overlaps
+the box whole, flattens the result, and runs the flow's deck (the platform's asap7.lydrc, as the flow's own drc step runs
+it) on each strip. A marker that touches a target window counts; one that lies wholly in a border is an
+artefact of the clip and is only counted. The stock set is read from the violations list of a sign-off run whose drc group passed on the
+same GDS (the same SHA-256 in its report): sign-off does not judge those rules, since stock blocks break
+them too.
 
-    check_drc.py deck GDS DEF --report OUT.lyrdb
-    check_drc.py judge OUT.lyrdb --gds GDS --signoff build/signoff/NAME
+    check_drc.py deck GDS DEF --out DIR [--jobs N]
+    check_drc.py judge DIR --gds GDS --signoff build/signoff/NAME
 
-'deck' writes the clipped GDS, the windows (OUT.lyrdb.windows.json) and the deck's report; 'judge' reads
-them once the sign-off run is there, so the deck can run beside that run. The deck reads only the GDS and
-the report's path and runs on eight threads of its own: pin it from outside.
+'deck' writes each strip's GDS, report and log into DIR, and DIR/strips.json last; 'judge' reads them once
+the sign-off run is there, so the deck can run beside that run. One clip of the whole die ran for over
+40 minutes in the base layers' rules without ending, since some of them size shapes by up to 1 mm.
 """
 import argparse
 import hashlib
@@ -27,6 +28,7 @@ import subprocess
 import sys
 import xml.etree.ElementTree as ElementTree
 from collections import Counter
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 DECK = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "drc" / "asap7.lydrc"
@@ -75,8 +77,29 @@ def target_windows(def_path):
     return windows
 
 
-# CLIP
-def clip(gds, windows, out_gds):
+# STRIPS
+def strips_of(windows):
+    rows = {}
+    for window in windows:
+        rows.setdefault((window[1], window[3]), []).append(window)
+    strips = []
+    for (bottom, top), row in sorted(rows.items()):
+        row.sort()
+        current = None
+        for window in row:
+            if current and abs(window[0] - current["box"][2]) < 1e-6:
+                current["box"][2] = window[2]
+                current["windows"].append(window)
+            else:
+                current = {"box": [window[0], bottom, window[2], top], "windows": [window]}
+                strips.append(current)
+    return strips
+
+
+def clip(gds, strips, folder):
+    """One flat GDS for each strip. The top cell's own shapes (the routing) are cut at the strip's box, and
+    every instance that overlaps the box is taken whole, since a cell cut by the clip shows its base
+    layers as markers."""
     import klayout.db as db
 
     layout = db.Layout()
@@ -85,17 +108,26 @@ def clip(gds, windows, out_gds):
     if len(tops) != 1:
         raise Unreadable(f"{gds}: {len(tops)} top cells")
     top = tops[0]
-    boxes = [db.DBox(x0 - BORDER_UM, y0 - BORDER_UM, x1 + BORDER_UM, y1 + BORDER_UM).to_itype(layout.dbu)
-             for x0, y0, x1, y1 in windows]
-    name = top.name
-    cells = layout.multi_clip(top.cell_index(), boxes)
-    clip_top = layout.create_cell(f"{name}_windows")
-    for index in cells:
-        clip_top.insert(db.CellInstArray(index, db.Trans()))
-    clip_top.flatten(True)
-    layout.delete_cell_rec(top.cell_index())
-    layout.rename_cell(clip_top.cell_index(), name)
-    layout.write(str(out_gds))
+    paths = []
+    for number, strip in enumerate(strips):
+        x0, y0, x1, y1 = strip["box"]
+        box = db.DBox(x0 - BORDER_UM, y0 - BORDER_UM, x1 + BORDER_UM, y1 + BORDER_UM).to_itype(layout.dbu)
+        cell = layout.create_cell(f"{top.name}_strip{number:03d}")
+        for layer in layout.layer_indexes():
+            own = db.RecursiveShapeIterator(layout, top, layer, box)
+            own.max_depth = 0
+            cut = db.Region(own) & db.Region(box)
+            cell.shapes(layer).insert(cut)
+        for instance in top.each_overlapping_inst(box):
+            cell.insert(instance.cell_inst)
+        cell.flatten(False)
+        options = db.SaveLayoutOptions()
+        options.select_cell(cell.cell_index())
+        path = Path(folder) / f"strip{number:03d}.gds"
+        layout.write(str(path), options)
+        layout.delete_cell(cell.cell_index())
+        paths.append(path)
+    return paths
 
 
 # STOCK RULES
@@ -136,6 +168,22 @@ def marker_box(text):
     return min(xs), min(ys), max(xs), max(ys)
 
 
+def rule_name(text, blank=""):
+    """A category's rule. One rule of the deck is named twice over with its description glued on
+    ('LIG.LISD.S.7LIG.LISD.S.7 : Min. corner-to-corner ...'), which sign-off's list gives as LIG.LISD.S.7,
+    and one has a blank name (M1.S.2, by its description), which is given in blank."""
+    text = text.strip()
+    match = QUOTED.match(text)
+    name = (match.group(1) if match else text).strip()
+    if not name:
+        return blank
+    if " : " in name:
+        head = name.split(" : ", 1)[0].strip()
+        half = len(head) // 2
+        name = head[:half] if len(head) % 2 == 0 and head[:half] == head[half:] else head
+    return name
+
+
 def markers(report_path):
     """Rules that the deck ran, and the box of each marker under its rule."""
     path = Path(report_path)
@@ -149,14 +197,22 @@ def markers(report_path):
     items = root.find("items")
     if categories is None or items is None:
         raise Unreadable(f"{path}: no categories or items section")
-    rules = [category.findtext("name", "") for category in categories.findall("category")]
+    rules = []
+    blank = ""
+    for category in categories.findall("category"):
+        name = category.findtext("name", "")
+        if name.strip():
+            rules.append(rule_name(name))
+        else:
+            blank = (category.findtext("description") or "").split(" : ", 1)[0].strip()
+            if not blank:
+                raise Unreadable(f"{path}: a rule with neither name nor description")
+            rules.append(blank)
     if not rules:
         raise Unreadable(f"{path}: the deck ran no rule")
     found = {}
     for item in items.findall("item"):
-        text = (item.findtext("category") or "").strip()
-        match = QUOTED.match(text)
-        name = (match.group(1) if match else text).strip()
+        name = rule_name(item.findtext("category") or "", blank)
         values = [value.text or "" for value in item.iter("value")]
         if not values:
             raise Unreadable(f"{path}: a marker of {name!r} has no shape")
@@ -169,56 +225,73 @@ def touches(box, window):
     return box[0] <= window[2] and box[2] >= window[0] and box[1] <= window[3] and box[3] >= window[1]
 
 
-def judge(report_path, gds, signoff_dir):
+def judge(folder, gds, signoff_dir):
     stock = stock_rules(signoff_dir, gds)
-    windows_path = Path(str(report_path) + ".windows.json")
-    if not windows_path.is_file():
-        raise Unreadable(f"{windows_path} is missing")
-    windows = json.loads(windows_path.read_text()).get("windows")
-    if not windows:
-        raise Unreadable(f"{windows_path} lists no window")
-    rules, found = markers(report_path)
-    print(f"drc deck: {len(rules)} rules on {len(windows)} target windows; stock set of {len(stock)} rules "
-          f"from {signoff_dir}")
+    strips_path = Path(folder) / "strips.json"
+    if not strips_path.is_file():
+        raise Unreadable(f"{strips_path} is missing")
+    strips = json.loads(strips_path.read_text()).get("strips")
+    if not strips:
+        raise Unreadable(f"{strips_path} lists no strip")
+    inside = Counter()
+    border = Counter()
+    ran = set()
+    for strip in strips:
+        rules, found = markers(Path(folder) / strip["report"])
+        ran.update(rules)
+        for name, boxes in found.items():
+            for box in boxes:
+                if any(touches(box, window) for window in strip["windows"]):
+                    inside[name] += 1
+                else:
+                    border[name] += 1
+    windows = sum(len(strip["windows"]) for strip in strips)
+    print(f"drc deck: {len(ran)} rules on {windows} target windows in {len(strips)} strips; stock set of "
+          f"{len(stock)} rules from {signoff_dir}")
     failures = 0
-    for name in sorted(found):
-        inside = sum(1 for box in found[name] if any(touches(box, window) for window in windows))
-        border = len(found[name]) - inside
-        if name == "":
-            print(f"info  {len(found[name])} markers in the deck's blank category, which names no rule")
-        elif name in stock:
-            print(f"info  {name}: {inside} markers in the windows, {border} in the borders, a stock rule")
-        elif inside:
-            print(f"FAIL  {name}: {inside} markers in the windows outside the stock set ({border} in the borders)")
+    for name in sorted(set(inside) | set(border)):
+        if name in stock:
+            print(f"info  {name}: {inside[name]} markers in the windows, {border[name]} in the borders, a stock rule")
+        elif inside[name]:
+            print(f"FAIL  {name}: {inside[name]} markers in the windows outside the stock set ({border[name]} in the borders)")
             failures += 1
         else:
-            print(f"info  {name}: {border} markers, all in the clip's borders")
-    print(f"drc deck: {len(set(rules) - set(stock))} rules judged, {failures} with markers in the windows")
+            print(f"info  {name}: {border[name]} markers, all in the clip's borders")
+    print(f"drc deck: {len(ran - set(stock))} rules judged, {failures} with markers in the windows")
     return 1 if failures else 0
 
 
-def run_deck(gds, def_path, report_path):
+def run_deck(gds, def_path, folder, jobs):
     if not DECK.is_file():
         raise Unreadable(f"the flow's deck {DECK} is missing")
     klayout = shutil.which("klayout")
     if klayout is None:
         raise Unreadable("klayout is not on PATH")
-    report = Path(report_path)
-    report.parent.mkdir(parents=True, exist_ok=True)
-    for stale in (report, Path(f"{report}.windows.json")):
-        if stale.exists():
-            stale.unlink()
-    windows = target_windows(def_path)
-    clipped = Path(f"{report}.gds")
-    clip(gds, windows, clipped)
-    command = [klayout, "-zz", "-rd", f"in_gds={clipped.resolve()}", "-rd", f"report_file={report.resolve()}",
-               "-r", str(DECK)]
-    with open(f"{report}.log", "w") as log:
-        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
-    if result.returncode != 0:
-        raise Unreadable(f"the deck stopped with exit code {result.returncode}; see {report}.log")
-    Path(f"{report}.windows.json").write_text(json.dumps({"border_um": BORDER_UM, "windows": windows}))
-    return len(windows)
+    folder = Path(folder)
+    if folder.exists():
+        shutil.rmtree(folder)
+    folder.mkdir(parents=True)
+    strips = strips_of(target_windows(def_path))
+    paths = clip(gds, strips, folder)
+
+    def deck(path):
+        report = path.with_suffix(".lyrdb")
+        command = [klayout, "-zz", "-rd", f"in_gds={path.resolve()}", "-rd", f"report_file={report.resolve()}",
+                   "-r", str(DECK)]
+        with open(path.with_suffix(".log"), "w") as log:
+            return subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
+
+    # Longest strips first, so the wide south row does not start last.
+    order = sorted(range(len(paths)), key=lambda number: strips[number]["box"][0] - strips[number]["box"][2])
+    with ThreadPoolExecutor(max_workers=jobs) as pool:
+        codes = dict(zip(order, pool.map(deck, [paths[number] for number in order])))
+    stopped = [paths[number].name for number, code in sorted(codes.items()) if code != 0]
+    if stopped:
+        raise Unreadable(f"the deck stopped on {', '.join(stopped)}; see their logs in {folder}")
+    for number, strip in enumerate(strips):
+        strip["report"] = paths[number].with_suffix(".lyrdb").name
+    (folder / "strips.json").write_text(json.dumps({"border_um": BORDER_UM, "strips": strips}, indent=1))
+    return strips
 
 
 def main():
@@ -227,20 +300,24 @@ def main():
     command = commands.add_parser("deck", help="clip the GDS to the target windows and run the deck on them")
     command.add_argument("gds")
     command.add_argument("def_file")
-    command.add_argument("--report", required=True)
-    command = commands.add_parser("judge", help="judge a report that the deck has written")
-    command.add_argument("report")
+    command.add_argument("--out", required=True)
+    command.add_argument("--jobs", type=int, default=4)
+    command = commands.add_parser("judge", help="judge the reports that the deck has written")
+    command.add_argument("folder")
     command.add_argument("--gds", required=True)
     command.add_argument("--signoff", required=True)
     args = parser.parse_args()
     try:
         if args.command == "deck":
-            count = run_deck(args.gds, args.def_file, args.report)
-            rules, found = markers(args.report)
-            total = sum(len(boxes) for boxes in found.values())
-            print(f"drc deck: {len(rules)} rules ran on {count} windows, {total} markers in {args.report}")
+            strips = run_deck(args.gds, args.def_file, args.out, args.jobs)
+            total = 0
+            for strip in strips:
+                _rules, found = markers(Path(args.out) / strip["report"])
+                total += sum(len(boxes) for boxes in found.values())
+            windows = sum(len(strip["windows"]) for strip in strips)
+            print(f"drc deck: {len(strips)} strips of {windows} windows, {total} markers in {args.out}")
             return 0
-        return judge(args.report, args.gds, args.signoff)
+        return judge(args.folder, args.gds, args.signoff)
     except Unreadable as error:
         print(f"FAIL  drc deck: {error}")
         return 1

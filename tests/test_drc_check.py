@@ -32,14 +32,19 @@ def run(*arguments, timeout=600):
     return result.returncode, result.stdout + result.stderr
 
 
-def lyrdb(path, rules, marked, windows=((0.0, 0.0, 10.0, 10.0),), shape="polygon: (1,1;1,2;2,2;2,1)"):
-    Path(f"{path}.windows.json").write_text(json.dumps({"border_um": 1.0, "windows": [list(w) for w in windows]}))
+def lyrdb(folder, rules, marked, windows=((0.0, 0.0, 10.0, 10.0),), shape="polygon: (1,1;1,2;2,2;2,1)"):
+    """A deck folder of one strip: its report and strips.json."""
+    folder.mkdir(parents=True, exist_ok=True)
+    box = [min(w[0] for w in windows), min(w[1] for w in windows), max(w[2] for w in windows), max(w[3] for w in windows)]
+    (folder / "strips.json").write_text(json.dumps({"border_um": 1.0, "strips": [
+        {"box": box, "windows": [list(w) for w in windows], "report": "strip000.lyrdb"}]}))
     categories = "".join(f"  <category>\n   <name>{rule}</name>\n   <description>{rule}</description>\n"
                          f"   <categories>\n   </categories>\n  </category>\n" for rule in rules)
     items = "".join(ITEM.format(rule=rule, shape=shape) for rule in marked)
-    path.write_text('<?xml version="1.0" encoding="utf-8"?>\n<report-database>\n <categories>\n' + categories +
-                    " </categories>\n <cells>\n </cells>\n <items>\n" + items + " </items>\n</report-database>\n")
-    return path
+    (folder / "strip000.lyrdb").write_text('<?xml version="1.0" encoding="utf-8"?>\n<report-database>\n <categories>\n' +
+                                          categories + " </categories>\n <cells>\n </cells>\n <items>\n" + items +
+                                          " </items>\n</report-database>\n")
+    return folder
 
 
 def signoff_run(folder, gds, status="pass", lines=("M1.S.2 1.0 2.0 1.1 2.1", "V4.M5.AUX.2 3.0 4.0 3.1 4.1")):
@@ -60,16 +65,38 @@ def gds_file(path, text=b"a tiny layout"):
 def test_stock_markers_pass(tmp_path):
     gds = gds_file(tmp_path / "tiny.gds")
     folder = signoff_run(tmp_path / "signoff", gds)
-    report = lyrdb(tmp_path / "deck.lyrdb", ["M1.S.2", "M4.S.2", "V4.M5.AUX.2"], ["M1.S.2", "V4.M5.AUX.2"])
+    report = lyrdb(tmp_path / "deck", ["M1.S.2", "M4.S.2", "V4.M5.AUX.2"], ["M1.S.2", "V4.M5.AUX.2"])
     code, output = run("judge", report, "--gds", gds, "--signoff", folder)
     assert code == 0, output
     assert "M1.S.2: 1 markers in the windows, 0 in the borders, a stock rule" in output
 
 
+def test_doubled_rule_name_is_read_as_its_rule(tmp_path):
+    gds = gds_file(tmp_path / "tiny.gds")
+    folder = signoff_run(tmp_path / "signoff", gds, lines=("LIG.LISD.S.7 1.0 2.0 1.1 2.1",))
+    glued = "LIG.LISD.S.7LIG.LISD.S.7 : Min. corner-to-corner spacing between LISD and LIG not on the same net : 15nm"
+    report = lyrdb(tmp_path / "deck", ["LIG.LISD.S.7"], [glued])
+    code, output = run("judge", report, "--gds", gds, "--signoff", folder)
+    assert code == 0 and "LIG.LISD.S.7: 1 markers in the windows, 0 in the borders, a stock rule" in output, output
+
+
+def test_blank_rule_name_is_read_from_its_description(tmp_path):
+    gds = gds_file(tmp_path / "tiny.gds")
+    folder = signoff_run(tmp_path / "signoff", gds, lines=())
+    report = lyrdb(tmp_path / "deck", ["M4.S.2"], [])
+    text = (report / "strip000.lyrdb").read_text().replace(
+        " </categories>\n <cells>", "  <category>\n   <name>  </name>\n   <description>M1.S.2 : Min. spacing : 25nm"
+        "</description>\n   <categories>\n   </categories>\n  </category>\n </categories>\n <cells>", 1)
+    text = text.replace(" </items>", ITEM.format(rule="  ", shape="polygon: (1,1;1,2;2,2;2,1)") + " </items>")
+    (report / "strip000.lyrdb").write_text(text)
+    code, output = run("judge", report, "--gds", gds, "--signoff", folder)
+    assert code == 1 and "FAIL  M1.S.2: 1 markers in the windows" in output, output
+
+
 def test_marker_in_clip_border_is_counted_only(tmp_path):
     gds = gds_file(tmp_path / "tiny.gds")
     folder = signoff_run(tmp_path / "signoff", gds)
-    report = lyrdb(tmp_path / "deck.lyrdb", ["M4.S.2"], ["M4.S.2"], shape="edge-pair: (10.5,1;10.5,2)/(10.6,1;10.6,2)")
+    report = lyrdb(tmp_path / "deck", ["M4.S.2"], ["M4.S.2"], shape="edge-pair: (10.5,1;10.5,2)/(10.6,1;10.6,2)")
     code, output = run("judge", report, "--gds", gds, "--signoff", folder)
     assert code == 0 and "M4.S.2: 1 markers, all in the clip's borders" in output, output
 
@@ -77,7 +104,7 @@ def test_marker_in_clip_border_is_counted_only(tmp_path):
 def test_judged_rule_fails(tmp_path):
     gds = gds_file(tmp_path / "tiny.gds")
     folder = signoff_run(tmp_path / "signoff", gds)
-    report = lyrdb(tmp_path / "deck.lyrdb", ["M1.S.2", "M4.S.2"], ["M1.S.2", "M4.S.2", "M4.S.2"])
+    report = lyrdb(tmp_path / "deck", ["M1.S.2", "M4.S.2"], ["M1.S.2", "M4.S.2", "M4.S.2"])
     code, output = run("judge", report, "--gds", gds, "--signoff", folder)
     assert code == 1 and "FAIL  M4.S.2: 2 markers in the windows outside the stock set" in output, output
 
@@ -85,7 +112,7 @@ def test_judged_rule_fails(tmp_path):
 def test_failed_signoff_run_gives_no_stock_set(tmp_path):
     gds = gds_file(tmp_path / "tiny.gds")
     folder = signoff_run(tmp_path / "signoff", gds, status="fail")
-    report = lyrdb(tmp_path / "deck.lyrdb", ["M1.S.2"], [])
+    report = lyrdb(tmp_path / "deck", ["M1.S.2"], [])
     code, output = run("judge", report, "--gds", gds, "--signoff", folder)
     assert code == 1 and "did not pass" in output, output
 
@@ -94,7 +121,7 @@ def test_other_gds_gives_no_stock_set(tmp_path):
     gds = gds_file(tmp_path / "tiny.gds")
     folder = signoff_run(tmp_path / "signoff", gds)
     changed = gds_file(tmp_path / "changed.gds", b"another layout")
-    report = lyrdb(tmp_path / "deck.lyrdb", ["M1.S.2"], [])
+    report = lyrdb(tmp_path / "deck", ["M1.S.2"], [])
     code, output = run("judge", report, "--gds", changed, "--signoff", folder)
     assert code == 1 and "SHA-256" in output, output
 
@@ -102,7 +129,7 @@ def test_other_gds_gives_no_stock_set(tmp_path):
 def test_unparsed_violation_line_fails(tmp_path):
     gds = gds_file(tmp_path / "tiny.gds")
     folder = signoff_run(tmp_path / "signoff", gds, lines=("M1.S.2 1.0 2.0 1.1 2.1", "a line of another form"))
-    report = lyrdb(tmp_path / "deck.lyrdb", ["M1.S.2"], [])
+    report = lyrdb(tmp_path / "deck", ["M1.S.2"], [])
     code, output = run("judge", report, "--gds", gds, "--signoff", folder)
     assert code == 1 and "unparsed line" in output, output
 
@@ -110,16 +137,16 @@ def test_unparsed_violation_line_fails(tmp_path):
 def test_missing_or_empty_report_fails(tmp_path):
     gds = gds_file(tmp_path / "tiny.gds")
     folder = signoff_run(tmp_path / "signoff", gds)
-    code, output = run("judge", tmp_path / "absent.lyrdb", "--gds", gds, "--signoff", folder)
-    assert code == 1 and "missing" in output, output
-    report = lyrdb(tmp_path / "unplaced.lyrdb", ["M1.S.2"], [])
-    Path(f"{report}.windows.json").unlink()
+    code, output = run("judge", tmp_path / "absent", "--gds", gds, "--signoff", folder)
+    assert code == 1 and "strips.json is missing" in output, output
+    report = lyrdb(tmp_path / "unwritten", ["M1.S.2"], [])
+    (report / "strip000.lyrdb").unlink()
     code, output = run("judge", report, "--gds", gds, "--signoff", folder)
-    assert code == 1 and "windows.json is missing" in output, output
-    report = lyrdb(tmp_path / "odd.lyrdb", ["M4.S.2"], ["M4.S.2"], shape="text: 'a label'")
+    assert code == 1 and "strip000.lyrdb is missing" in output, output
+    report = lyrdb(tmp_path / "odd", ["M4.S.2"], ["M4.S.2"], shape="text: 'a label'")
     code, output = run("judge", report, "--gds", gds, "--signoff", folder)
     assert code == 1 and "unparsed marker" in output, output
-    report = lyrdb(tmp_path / "deck.lyrdb", [], [])
+    report = lyrdb(tmp_path / "deck", [], [])
     code, output = run("judge", report, "--gds", gds, "--signoff", folder)
     assert code == 1 and "ran no rule" in output, output
 
@@ -144,7 +171,7 @@ def test_deck_finds_m4_spacing(tmp_path):
     gds = tmp_path / "tiny.gds"
     layout.write(str(gds))
     folder = signoff_run(tmp_path / "signoff", gds, lines=())
-    code, output = run("deck", gds, def_file, "--report", tmp_path / "deck.lyrdb", timeout=900)
+    code, output = run("deck", gds, def_file, "--out", tmp_path / "deck", "--jobs", "2", timeout=900)
     assert code == 0, output
-    code, output = run("judge", tmp_path / "deck.lyrdb", "--gds", gds, "--signoff", folder)
+    code, output = run("judge", tmp_path / "deck", "--gds", gds, "--signoff", folder)
     assert code == 1 and "FAIL  M4.S.2" in output, output
