@@ -104,7 +104,7 @@ check-scan: $(LAYOUT_LEVELS:%=check-scan-%)
 # left unjudged as stock, so the judgement needs that run's output.
 NODE_SIGNOFF_DIR ?= $(BUILD)/signoff/mud_node
 NODE_DECK_DIR := $(LAYOUT_CHECKS)/drc/mud_node
-DRC_DECK_JOBS ?= 4
+DRC_DECK_JOBS ?= 6
 
 .PHONY: drc-deck check-drc-deck
 drc-deck: $(NODE_DECK_DIR)/strips.json

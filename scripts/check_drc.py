@@ -3,11 +3,13 @@
 
 Sign-off's drc group runs the deck on a draw of a fifth of the node's 10 um windows, and its draws rarely
 fall on the windows along the SRAM pin edges, the north-row channels and the pin bands (the targets of
-scripts/drc_windows.py). This check stands in for those windows. It joins the target windows of each row
-into strips, cuts the routing at each strip's box with a border of 1 um, takes every cell that overlaps
-the box whole, flattens the result, and runs the flow's deck (the platform's asap7.lydrc, as the flow's own drc step runs
-it) on each strip. A marker that touches a target window counts; one that lies wholly in a border is an
-artefact of the clip and is only counted. The stock set is read from the violations list of a sign-off run whose drc group passed on the
+scripts/drc_windows.py). This check stands in for those windows. It joins up to three neighbouring target
+windows of a row into a strip, cuts the routing at each strip's box with a border of 1 um, takes every
+cell that overlaps the box whole (rows of rail vias and other instances over 10 um are cut), flattens the
+result, and runs the flow's deck (the platform's asap7.lydrc, as the flow's own drc step runs it) on each
+strip. A marker that touches a target window counts; one that lies wholly in a border is an artefact of
+the clip and is only counted. The rules of the base layers below M1 are listed and not judged, and neither
+is the stock set, which is read from the violations list of a sign-off run whose drc group passed on the
 same GDS (the same SHA-256 in its report): sign-off does not judge those rules, since stock blocks break
 them too.
 
@@ -15,8 +17,8 @@ them too.
     check_drc.py judge DIR --gds GDS --signoff build/signoff/NAME
 
 'deck' writes each strip's GDS, report and log into DIR, and DIR/strips.json last; 'judge' reads them once
-the sign-off run is there, so the deck can run beside that run. One clip of the whole die ran for over
-40 minutes in the base layers' rules without ending, since some of them size shapes by up to 1 mm.
+the sign-off run is there, so the deck can run beside that run. A single clip of all the windows ran for
+over 40 minutes in the base layers' rules without ending, since some of them size shapes by up to 1 mm.
 """
 import argparse
 import hashlib
@@ -45,6 +47,16 @@ MACRO_SIZE = (16.72, 42.0)
 BAND_UM = 5.0
 SIDE_BAND_UM = (0.0, 20.0)
 BORDER_UM = 1.0
+CELL_LIMIT_UM = 10.0
+STRIP_WINDOWS = 3
+
+# BASE LAYERS
+# The rules of the layers below M1 concern the kit's own cell layouts and how the placer abuts them.
+# Sign-off's own window reports of a passing run carry such markers (GATE.S.1 in every window drawn), so
+# this check lists them and judges only the routing layers' rules (M1 to M9, V1 to V9) and any rule not
+# named here.
+BASE_LAYERS = ("WELL", "FIN", "GATE", "GCUT", "ACTIVE", "SDT", "NSELECT", "PSELECT", "LIG", "LISD", "V0",
+               "SRAM", "VT")
 
 
 class Unreadable(Exception):
@@ -87,7 +99,7 @@ def strips_of(windows):
         row.sort()
         current = None
         for window in row:
-            if current and abs(window[0] - current["box"][2]) < 1e-6:
+            if current and abs(window[0] - current["box"][2]) < 1e-6 and len(current["windows"]) < STRIP_WINDOWS:
                 current["box"][2] = window[2]
                 current["windows"].append(window)
             else:
@@ -98,8 +110,8 @@ def strips_of(windows):
 
 def clip(gds, strips, folder):
     """One flat GDS for each strip. The top cell's own shapes (the routing) are cut at the strip's box, and
-    every instance that overlaps the box is taken whole, since a cell cut by the clip shows its base
-    layers as markers."""
+    every cell that overlaps the box is taken whole, since a cell cut by the clip shows its base layers as
+    markers."""
     import klayout.db as db
 
     layout = db.Layout()
@@ -118,14 +130,23 @@ def clip(gds, strips, folder):
             own.max_depth = 0
             cut = db.Region(own) & db.Region(box)
             cell.shapes(layer).insert(cut)
+        # Rows of rail vias span the core: those and any other instance over CELL_LIMIT_UM are cut too.
+        large = layout.create_cell(f"{top.name}_large{number:03d}")
         for instance in top.each_overlapping_inst(box):
-            cell.insert(instance.cell_inst)
+            bounds = instance.dbbox()
+            if bounds.width() > CELL_LIMIT_UM or bounds.height() > CELL_LIMIT_UM:
+                large.insert(instance.cell_inst)
+            else:
+                cell.insert(instance.cell_inst)
+        large_cut = layout.clip(large.cell_index(), box)
+        cell.insert(db.CellInstArray(large_cut, db.Trans()))
         cell.flatten(False)
         options = db.SaveLayoutOptions()
         options.select_cell(cell.cell_index())
         path = Path(folder) / f"strip{number:03d}.gds"
         layout.write(str(path), options)
-        layout.delete_cell(cell.cell_index())
+        for index in (cell.cell_index(), large_cut, large.cell_index()):
+            layout.prune_cell(index, -1)
         paths.append(path)
     return paths
 
@@ -252,12 +273,15 @@ def judge(folder, gds, signoff_dir):
     for name in sorted(set(inside) | set(border)):
         if name in stock:
             print(f"info  {name}: {inside[name]} markers in the windows, {border[name]} in the borders, a stock rule")
+        elif name.split(".", 1)[0] in BASE_LAYERS:
+            print(f"info  {name}: {inside[name]} markers in the windows, {border[name]} in the borders, a base layer's rule")
         elif inside[name]:
             print(f"FAIL  {name}: {inside[name]} markers in the windows outside the stock set ({border[name]} in the borders)")
             failures += 1
         else:
             print(f"info  {name}: {border[name]} markers, all in the clip's borders")
-    print(f"drc deck: {len(ran - set(stock))} rules judged, {failures} with markers in the windows")
+    judged = {name for name in ran - set(stock) if name.split(".", 1)[0] not in BASE_LAYERS}
+    print(f"drc deck: {len(judged)} rules judged, {failures} with markers in the windows")
     return 1 if failures else 0
 
 

@@ -101,6 +101,14 @@ def test_marker_in_clip_border_is_counted_only(tmp_path):
     assert code == 0 and "M4.S.2: 1 markers, all in the clip's borders" in output, output
 
 
+def test_base_layer_rule_is_listed_only(tmp_path):
+    gds = gds_file(tmp_path / "tiny.gds")
+    folder = signoff_run(tmp_path / "signoff", gds)
+    report = lyrdb(tmp_path / "deck", ["GATE.S.1", "M4.S.2"], ["GATE.S.1"])
+    code, output = run("judge", report, "--gds", gds, "--signoff", folder)
+    assert code == 0 and "GATE.S.1: 1 markers in the windows, 0 in the borders, a base layer's rule" in output, output
+
+
 def test_judged_rule_fails(tmp_path):
     gds = gds_file(tmp_path / "tiny.gds")
     folder = signoff_run(tmp_path / "signoff", gds)
