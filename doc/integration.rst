@@ -15,11 +15,9 @@ Detector plan. The sections from Hand-off views to Port budgets come from run 11
 figures are read from its hand-off views, its final layouts and logs, the project's checks of those
 layouts and the flat timing of the chip. Run 11 includes the floorplan changes of run 10 (the node's SRAMs
 moved by up to 1.35 um, new M7 and M8 supply straps at the top and V3 to V5 obstructions over the nodes)
-and the top's ECO clock buffers of 86ceb89. The Power and Open items sections and the supply straps come
-from run 10 (Runs, Top sign-off closed at its causes), the whole run of 9e7ddf7. The top's supply nets are
-identical in the two runs, since no floorplan script changed between them. Figures that only the sign-off
-command measures are marked as not read, because run 11's sign-off reports were not yet written when these
-notes were refreshed.
+and the top's ECO clock buffers of 86ceb89. The Power and Open items sections and the mean register
+arrivals come from run 11's sign-off runs too: the node's in the whole run, the top's from its second start
+on the same build at four jobs (Runs, Release 1.1 run).
 
 Hand-off views
 ==============
@@ -416,8 +414,6 @@ Insertion delay
 The node's tree enters at its ``core_clk`` pin. Its mean arrival at the node's registers, with the
 grade's derates, is measured by the node's sign-off, the same in both modes. The top's rows give the mean
 arrival at the top's own registers in its sign-off timing (functional mode), from the top's clock pins.
-Neither sign-off of run 11 had written its timing reports when these notes were refreshed, so the table
-gives no figures yet.
 
 .. list-table::
    :header-rows: 1
@@ -427,21 +423,21 @@ gives no figures yet.
      - TT
      - FF
    * - ``mud_node`` ``core_clk``, mean register arrival (ps)
-     - not read
-     - not read
-     - not read
+     - 251.2
+     - 191.5
+     - 163.2
    * - ``mud_top`` ``core_clk``, mean arrival at the top's registers (ps)
-     - not read
-     - not read
-     - not read
+     - 485.7
+     - 370.5
+     - 316.3
    * - ``mud_top`` ``link_rx_clk``, mean arrival at the top's registers (ps)
-     - not read
-     - not read
-     - not read
+     - 173.2
+     - 129.8
+     - 109.2
    * - ``mud_top`` ``link_tx_clk``, mean arrival at the top's registers (ps)
-     - not read
-     - not read
-     - not read
+     - 77.8
+     - 58.1
+     - 48.6
 
 The timing views carry the tree delay from each clock pin to the registers without derates.
 ``scripts/handoff_tables.py clocks`` reads it from the views. The ranges below cover rise and fall at
@@ -723,7 +719,7 @@ its own sign-off run's power through its pins.
 
 The specification sets SRAM power at 2.5 mW for each ``fakeram_256x64`` and 2.0 mW for each
 ``fakeregfile_128x64``. The sign-off power adds that figure to what the SRAM's Liberty view gives for the
-workload, so each SRAM counts at the sum. In the node's run 10 the 24 SRAMs come to 152.40 mW: 92.40 mW
+workload, so each SRAM counts at the sum. In the node's run 11 the 24 SRAMs come to 152.40 mW: 92.40 mW
 from their Liberty views (3.85 mW each, 3.72 mW of it internal and 0.13 mW leakage) and 60.00 mW from the
 specification's 2.5 mW each. The node's 213.26 mW holds both parts, and both levels' IR analyses were made
 at it, so the drops below are for the sum. For the chip's power budget we recommend the sign-off figures,
@@ -740,25 +736,24 @@ put a node at 120.86 mW.
    * - node power at the workload
      - 213.26 mW: 152.40 mW in the 24 SRAMs (92.40 mW from their views, 60.00 mW added), 3.52 mW
        leakage
-     - node sign-off of run 10, the node bench's workload run (7,843 ns) at TT
+     - node sign-off of run 11, the node bench's workload run (7,843 ns) at TT
    * - top power at the workload
-     - 936.61 mW in all, with the four nodes at 213.26 mW each
-     - top sign-off of run 10, each node at its own run's 213.26 mW
+     - 936.65 mW in all, with the four nodes at 213.26 mW each
+     - top sign-off of run 11, each node at its own run's 213.26 mW
    * - static IR drop, node
      - 0.483% on VDD (3.38 mV), 0.352% on VSS (2.46 mV)
-     - node sign-off of run 10, against the 0.7% share
+     - node sign-off of run 11, against the 0.7% share
    * - static IR drop, top
      - 1.384% on VDD (9.69 mV), 1.444% on VSS (10.1 mV), both worst at the deskew SRAMs on the west edge
-     - top sign-off of run 10, against the 1.8% share, fed over the M9 supply pins
+     - top sign-off of run 11, against the 1.8% share, fed over the M9 supply pins
    * - SLVT share of cells
-     - node 18.5% (28,633 of 154,557), top 12.4% (6,306 of 50,716), chip 18.1% (120,838 of 668,944)
-     - the project's SLVT check on the final layouts of run 10, against 32%
+     - node 18.5% (28,633 of 154,557), top 12.4% (6,310 of 50,755), chip 18.1% (120,842 of 668,983)
+     - the project's SLVT check on the final layouts of run 11, against 32%
 
 Open items
 ==========
 
-Run 10 gave SIGNOFF PASS at both levels. The design is still not signed off, because two items of our own
-stand in ``signoff/pending``:
+Run 11 gave SIGNOFF PASS at both levels, and release 1.1 is declared from it. These items remain:
 
 .. list-table::
    :header-rows: 1
@@ -766,14 +761,14 @@ stand in ``signoff/pending``:
 
    * - item
      - figure
-   * - clock slew at the top
-     - the project's check read 38.7 ps at ``clkbuf_leaf_11_core_clk/A`` at SS, against 35 ps. The ECO of
-       86ceb89 buffers the detouring tree nets and gives 30.0 ps at the stage; no whole run has been made
-       of that layout.
    * - DRC windows of the node
-     - three draws of the node's deck (the whole run's, seeds 4 and 12) covered 43 of the 188 windows
-       along the SRAM pin edges, the north-row channels and the pin bands, all clean. 145 were never
-       drawn.
+     - the sign-off command's DRC group draws 125 of the node's 621 windows and reaches few of the 188
+       along the SRAM pin edges, the north-row channels and the pin bands (135 over 36 seeds). The
+       project's deck check over all 188 found no marker of a judged rule on run 11's node; it judges the
+       routing layers' rules only. The row stands in ``signoff/pending``.
+   * - one uninterrupted run
+     - the top's sign-off of run 11 ran a second time on the same build at four jobs, after the kernel
+       stopped it for memory at six; ``make signoff`` now takes four jobs for the top.
    * - locked limits
      - the lock check was N/A at both levels, because a clean checkout has no locked copy beside it to
        compare with

@@ -122,10 +122,10 @@ Top runs
 Figures
 =======
 
-The coverage and mutant figures below come from the whole sign-off run of run 10 (commit 9e7ddf7, the
-RTL of c137918 at ``LANES`` = 6, the node bench with ``node_rejoin`` in run 5). The CPU times and cycle
-counts come from sign-off's own runs on the RTL of 39847e2 (``signoff run signoff/mud_node.toml --only
-bench,coverage`` and the same for ``mud_top``).
+The coverage and mutant figures below come from the sign-off runs of run 11 (commit 3fe7a1d, the RTL of
+c137918 at ``LANES`` = 6, the node bench with ``node_rejoin`` in run 5), the same as run 10's. The CPU
+times and cycle counts come from sign-off's own runs on the RTL of 39847e2 (``signoff run
+signoff/mud_node.toml --only bench,coverage`` and the same for ``mud_top``).
 
 .. list-table::
    :header-rows: 1

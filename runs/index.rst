@@ -196,3 +196,25 @@ clocks and placement parasitics; later runs take the flow's extracted figures af
      - 0
      - 65.35% of the core
      - :doc:`010_release_1_1`
+   * - 11
+     - mud_node
+     - c137918 (flow 3fe7a1d)
+     - whole sign-off, SIGNOFF PASS
+     - +12.3
+     - 0
+     - +10.8
+     - 5 tracks
+     - 0
+     - 61.57% of the core
+     - :doc:`011_release_1_1_run`
+   * - 11
+     - mud_top
+     - c137918 (flow 3fe7a1d)
+     - whole sign-off; top's sign-off again at four jobs, SIGNOFF PASS
+     - +5.5
+     - 0
+     - +8.8
+     - -
+     - 0
+     - 65.35% of the core
+     - :doc:`011_release_1_1_run`

@@ -15,7 +15,7 @@ mud_node,synth_cells,73259
 mud_node,timed_endpoints,56185
 mud_node,wire_length_um,896770
 mud_top,bench_subcarrier_cycles,22
-mud_top,cell_area_um2,7263.16
+mud_top,cell_area_um2,7266.92
 mud_top,core_area_um2,377529
 mud_top,die_area_um2,377529
 mud_top,excepted_endpoints,9634
@@ -23,8 +23,8 @@ mud_top,exceptions,10
 mud_top,hold_slack_ns,0.008695
 mud_top,max_delays_ns,3.6169
 mud_top,period_ns,0.72338
-mud_top,power_mw,936.612
-mud_top,setup_slack_ns,0.007409
+mud_top,power_mw,936.647
+mud_top,setup_slack_ns,0.006281
 mud_top,synth_cells,24061
 mud_top,timed_endpoints,29968
-mud_top,wire_length_um,359025
+mud_top,wire_length_um,359143
