@@ -763,7 +763,8 @@ Run 11 gave SIGNOFF PASS at both levels, and release 1.1 is declared from it. Th
      - figure
    * - DRC windows of the node
      - the sign-off command's DRC group draws 125 of the node's 621 windows and reaches few of the 188
-       along the SRAM pin edges, the north-row channels and the pin bands (135 over 36 seeds). The
+       along the SRAM pin edges, the north-row channels and the pin bands (135 over 36 seeds; six draws
+       run, all clean, reached 76). The
        project's deck check over all 188 found no marker of a judged rule on run 11's node; it judges the
        routing layers' rules only. The row stands in ``signoff/pending``.
    * - one uninterrupted run

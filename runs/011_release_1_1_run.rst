@@ -139,7 +139,47 @@ So no routing-layer rule outside the stock set has a marker in any of the 188 wi
 SRAM pin edges, north-row channels and pin bands. The check is ours and stands in for the sign-off
 command's draw. It ran in the form of 1d79071, later than the commit of the whole run. It did not judge the 99
 GATE.S.1 markers in the windows (the one that was looked at lies where a half-site filler meets two
-buffers), and no further seed of the sign-off command's own ``drc`` group was run in this session.
+buffers).
+
+After the top's sign-off, three further seeds of the sign-off command's own ``drc`` group ran side by side
+on run 11's node at four jobs each (``signoff run signoff/mud_node.toml --only drc --seed N``), chosen
+among the previews as those that add the most target windows to run 10's draws. The node's layout is the
+same as run 10's, so the draws of run 10's seeds 4 and 12 count for it.
+
+.. list-table:: Sign-off's own DRC draws of the node's layout, against the 188 target windows
+   :header-rows: 1
+
+   * - draw
+     - target windows
+     - new target windows
+     - result
+   * - default (run 11's whole run)
+     - 12
+     - 12
+     - pass
+   * - seed 4 (run 10)
+     - 21
+     - 18
+     - pass
+   * - seed 12 (run 10)
+     - 17
+     - 13
+     - pass
+   * - seed 61
+     - 23
+     - 12
+     - pass, 1148 s
+   * - seed 42
+     - 22
+     - 12
+     - pass, 1151 s
+   * - seed 56
+     - 20
+     - 9
+     - pass, 1158 s
+
+Sign-off's own deck has now drawn 76 of the 188 target windows, all clean; 112 are covered only by the
+project's check.
 
 Before and after
 ================
@@ -155,7 +195,8 @@ Before and after
      - 30.0 ps
    * - node DRC target windows drawn or checked
      - 43 of 188 drawn by sign-off (three draws)
-     - all 188 by the project's deck check, no marker of a judged rule
+     - 76 of 188 drawn by sign-off (six draws), all 188 by the project's deck check, no marker of a
+       judged rule
    * - top setup and hold slack, sign-off
      - +7.4 ps, +8.7 ps
      - +6.3 ps, +8.7 ps
