@@ -766,7 +766,7 @@ Run 11 gave SIGNOFF PASS at both levels, and release 1.1 is declared from it. Th
        along the SRAM pin edges, the north-row channels and the pin bands (135 over 36 seeds; six draws
        run, all clean, reached 76). The
        project's deck check over all 188 found no marker of a judged rule on run 11's node; it judges the
-       routing layers' rules only. The row stands in ``signoff/pending``.
+       routing layers' rules only. The row stands in ``tb/pending``.
    * - one uninterrupted run
      - the top's sign-off of run 11 ran a second time on the same build at four jobs, after the kernel
        stopped it for memory at six; ``make signoff`` now takes four jobs for the top.

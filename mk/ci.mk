@@ -14,6 +14,6 @@ ci-early: ci-flow
 	  signoff run signoff/$$level.toml --early $(BUILD)/$$level/placed.def --out $(BUILD)/signoff/$$level.early || exit 1; \
 	done
 
-# Negative slack or a router DRC violation fails CI unless signoff/pending lists it.
+# Negative slack or a router DRC violation fails CI unless tb/pending lists it.
 ci-gate: ci-flow
 	$(PYTHON) scripts/check_flow.py $(LEVELS) --build $(BUILD)

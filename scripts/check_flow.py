@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""CI gate on the flow's last stage: negative slack or router DRC that signoff/pending does not list."""
+"""CI gate on the flow's last stage: negative slack or router DRC that tb/pending does not list."""
 import argparse
 import re
 import sys
@@ -86,7 +86,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("levels", nargs="+")
     parser.add_argument("--build", default="build")
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     args = parser.parse_args()
     try:
         pending = read_pending(args.pending)
