@@ -22,7 +22,7 @@ define stamp
 endef
 
 # Stamps are kept between runs; make would delete them as intermediate files.
-.PRECIOUS: $(BUILD)/%/synth.sha $(BUILD)/%/floorplan.sha $(BUILD)/%/placed.sha
+.PRECIOUS: $(BUILD)/%/synth.sha $(BUILD)/%/floorplan.sha $(BUILD)/%/placed.sha $(BUILD)/%/placed_full.png
 
 FLOW_COMMON := flow/common.tcl flow/platform.tcl constraints/grade.tcl
 NODE_ABSTRACT := $(BUILD)/mud_node/mud_node.lef $(BUILD)/mud_node/mud_node_slow.lib $(BUILD)/mud_node/mud_node_fast.lib
@@ -58,8 +58,18 @@ $(BUILD)/%/placed.rpt: $(BUILD)/%/placed.odb flow/report.tcl
 	FLOW_BLOCK=$* FLOW_BUILD=$(@D) $(TIMEOUT) $(PNR_RUN) flow/report.tcl > $@.log 2>&1
 	mv $@.log $@
 
-$(BUILD)/%/placed.png: $(BUILD)/%/placed.odb flow/image.tcl
-	FLOW_BLOCK=$* FLOW_BUILD=$(@D) QT_QPA_PLATFORM=offscreen $(TIMEOUT) openroad -exit -no_init flow/image.tcl > $(@D)/image.log 2>&1
+# The drawing tool writes a full-colour picture at 0.13 um a pixel, where each row of cells is two pixels
+# high; ImageMagick reduces it to 256 colours at the same size, which keeps the floorplan, macros and
+# strips readable at under 2 MB. The README's picture is the final top at 1,600 pixels wide.
+MAGICK ?= magick
+PICTURE_COLOURS := -colors 256 -define png:compression-level=9
+
+$(BUILD)/%/placed_full.png: $(BUILD)/%/placed.odb flow/image.tcl
+	FLOW_BLOCK=$* FLOW_BUILD=$(@D) FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen $(TIMEOUT) \
+	  openroad -exit -no_init flow/image.tcl > $(@D)/image.log 2>&1
+
+$(BUILD)/%/placed.png: $(BUILD)/%/placed_full.png
+	$(MAGICK) $< $(PICTURE_COLOURS) $@
 
 # NODE ABSTRACT
 # The top takes the routed node as a hardened block: its LEF and a timing view for each corner role, whose

@@ -4,8 +4,8 @@
 BACKEND_COMMON := flow/backend.tcl $(FLOW_COMMON)
 NODE_FINAL_GDS := $(BUILD)/mud_node/final.gds
 
-.PRECIOUS: $(BUILD)/%/cts.sha $(BUILD)/%/routed.sha $(BUILD)/%/eco.sha $(BUILD)/%/final.sha
-.PHONY: cts route eco finish gds backend final-pictures trunks $(LEVELS:%=%-backend)
+.PRECIOUS: $(BUILD)/%/cts.sha $(BUILD)/%/routed.sha $(BUILD)/%/eco.sha $(BUILD)/%/final.sha $(BUILD)/%/final_full.png
+.PHONY: cts route eco finish gds backend final-pictures doc-pictures trunks $(LEVELS:%=%-backend)
 
 # CLOCK TREE
 $(BUILD)/%/cts.sha: $(BUILD)/%/placed.odb flow/cts.tcl flow/%/clock.tcl constraints/%.sdc $(BACKEND_COMMON) FORCE
@@ -61,8 +61,22 @@ $(BUILD)/mud_top/final.gds: $(BUILD)/mud_top/final.def flow/gds.py $(NODE_FINAL_
 	$(TIMEOUT) $(PYTHON) flow/gds.py $< $@ $(GDS_ARGS_mud_top) > $(@D)/gds.log 2>&1
 
 # PICTURES AND TRUNK LAYERS
-$(BUILD)/%/final.png: $(BUILD)/%/final.def flow/image.tcl
-	FLOW_BLOCK=$* FLOW_BUILD=$(@D) FLOW_STAGE=final QT_QPA_PLATFORM=offscreen $(TIMEOUT) openroad -exit -no_init flow/image.tcl > $(@D)/final_image.log 2>&1
+$(BUILD)/%/final_full.png: $(BUILD)/%/final.def flow/image.tcl
+	FLOW_BLOCK=$* FLOW_BUILD=$(@D) FLOW_STAGE=final FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(TIMEOUT) openroad -exit -no_init flow/image.tcl > $(@D)/final_image.log 2>&1
+
+$(BUILD)/%/final.png: $(BUILD)/%/final_full.png
+	$(MAGICK) $< $(PICTURE_COLOURS) $@
+
+$(BUILD)/mud_top/readme.png: $(BUILD)/mud_top/final_full.png
+	$(MAGICK) $< -filter Lanczos -resize 1600x $(PICTURE_COLOURS) $@
+
+# The pictures committed under doc/images are copies of these, made by this target after a run.
+DOC_PICTURES := $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.png $(BUILD)/$(level)/final.png)
+doc-pictures: $(DOC_PICTURES) $(BUILD)/mud_top/readme.png
+	for level in $(LEVELS); do for stage in placed final; do \
+	  cp $(BUILD)/$$level/$$stage.png doc/images/$${level}_$$stage.png; done; done
+	cp $(BUILD)/mud_top/readme.png doc/images/mud_top_readme.png
 
 TRUNK_ARGS_mud_top := --lef $(BUILD)/mud_node/mud_node.lef
 $(BUILD)/%/trunks.rpt: $(BUILD)/%/final.def scripts/check_layout.py
