@@ -1,6 +1,15 @@
 # gatesyn tools/synth.tcl LEVEL OUT_DIR SOURCES..
+# A level builds the module of its name, unless SYNTH_MODULE names another; SYNTH_DEFINES holds the defines
+# of its RTL (NAME=VALUE, separated by spaces), such as the lane count of a derivative.
 lassign $argv level out_dir
 set sources [lrange $argv 2 end]
+set module [expr {[info exists env(SYNTH_MODULE)] && $env(SYNTH_MODULE) ne "" ? $env(SYNTH_MODULE) : $level}]
+set define_options {}
+if {[info exists env(SYNTH_DEFINES)]} {
+  foreach define $env(SYNTH_DEFINES) {
+    lappend define_options -define $define
+  }
+}
 source flow/platform.tcl
 
 # CORNER AND MODE
@@ -14,7 +23,7 @@ set_thread_count [expr {[info exists env(FLOW_THREADS)] ? $env(FLOW_THREADS) : 8
 # LIBRARIES
 # The first Liberty sets the time unit (ps), so the macro views, in ns, come last.
 read_liberty [platform_libs slow]
-set macro_masters [dict get {mud_node {fakeram_256x64} mud_top {fakeregfile_128x64}} $level]
+set macro_masters [dict get {mud_node {fakeram_256x64} mud_top {fakeregfile_128x64}} $module]
 foreach master $macro_masters {
   read_liberty [platform_macro_lib $master]
 }
@@ -35,12 +44,12 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
-if {$level eq "mud_top"} {
-  read_rtl -top $level -blackbox mud_node $sources
+if {$module eq "mud_top"} {
+  read_rtl -top $module -blackbox mud_node {*}$define_options $sources
 } else {
-  read_rtl -top $level $sources
+  read_rtl -top $module {*}$define_options $sources
 }
-read_sdc -read_dir /opt/signoff constraints/$level.sdc
+read_sdc -read_dir /opt/signoff constraints/$module.sdc
 
 # BUILD
 # Port budgets count from the mean register arrival, as sign-off reads them. gatesyn would take them from
