@@ -37,7 +37,12 @@ module mud_chain_source
   output logic        lost
 );
 
-  localparam int TIMEOUT = 2048;
+  // The loss count is 93 windows, rounded up to 16 cycles: 2,048 at LANES = 6 and 1,216 at LANES = 10. A
+  // tail chip whose upstream keeps its timeline through an outage is then some 85 subcarriers behind it
+  // when the loss is declared, which the deskew buffer's 128 subcarriers hold at the next slot start
+  // (review finding D-1).
+  localparam int LOSS_WINDOWS = 93;
+  localparam int TIMEOUT = (LOSS_WINDOWS * WINDOW + 15) / 16 * 16;
   localparam int SINK_DEPTH = 2;
 
   // Slot numbers count modulo 16; a slot is later than another when the difference is 1 to 7.

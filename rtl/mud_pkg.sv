@@ -2,7 +2,13 @@
 package mud_pkg;
 
   // SIZING
+  // The lane count is set at elaboration by the define MUD_LANES: 6 for the release, 10 for the 100 MHz
+  // derivative.
+`ifdef MUD_LANES
+  localparam int LANES = `MUD_LANES;                  // complex MAC lanes per node
+`else
   localparam int LANES = 6;                           // complex MAC lanes per node
+`endif
   localparam int OPS = 128;                           // complex MACs per subcarrier
   localparam int WINDOW = (OPS + LANES - 1) / LANES;  // cycles per subcarrier window
   localparam int USERS = 8;
