@@ -12,6 +12,16 @@ all: place
 # RTL of a level, as its design file lists it
 rtl_of = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
 
+# A derivative level (NAME_l10, mk/derivative.mk) builds the module NAME at LANES = 10. It takes NAME's
+# constraints and layout scripts, and its own settings file adds its sizes to NAME's. The stage rules name
+# their inputs through these, so that a level's stamps list the files that its stages read.
+.SECONDEXPANSION:
+module_of = $(patsubst %_l10,%,$(1))
+defines_of = $(if $(filter %_l10,$(1)),MUD_LANES=10)
+settings_of = $(if $(filter %_l10,$(1)),flow/$(1)/setup.tcl) flow/$(call module_of,$(1))/setup.tcl
+sdc_of = constraints/$(call module_of,$(1)).sdc
+script_of = flow/$(call module_of,$(1))/$(2)
+
 # A stamp holds the hash of its inputs and is rewritten only when that changes, so that a stage is redone
 # when its inputs' content changes and not when their dates do.
 # make signoff runs two makes side by side, so each writes its own temporary file.
@@ -29,17 +39,19 @@ NODE_ABSTRACT := $(BUILD)/mud_node/mud_node.lef $(BUILD)/mud_node/mud_node_slow.
 NODE_TYPICAL_VIEW := $(BUILD)/mud_node/mud_node_typical.lib
 
 # SYNTHESIS
-$(BUILD)/%/synth.sha: tools/synth.tcl flow/platform.tcl constraints/grade.tcl constraints/%.sdc designs/%.json FORCE
+$(BUILD)/%/synth.sha: tools/synth.tcl flow/platform.tcl constraints/grade.tcl $$(call sdc_of,$$*) designs/%.json FORCE
 	$(stamp)
 $(BUILD)/mud_node/synth.sha: $(call rtl_of,mud_node)
 $(BUILD)/mud_top/synth.sha: $(call rtl_of,mud_top)
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.sha
-	$(TIMEOUT) $(SYNTH_RUN) $* $(@D) $(call rtl_of,$*) > $(@D)/synth.log 2>&1
+	SYNTH_MODULE=$(call module_of,$*) SYNTH_DEFINES='$(call defines_of,$*)' \
+	  $(TIMEOUT) $(SYNTH_RUN) $* $(@D) $(call rtl_of,$*) > $(@D)/synth.log 2>&1
 	-python3 scripts/cell_counts.py $@ > $(@D)/cell_counts.txt; cat $(@D)/cell_counts.txt
 
 # FLOORPLAN
-$(BUILD)/%/floorplan.sha: $(BUILD)/%/synth.v flow/floorplan.tcl flow/scan.tcl flow/%/setup.tcl flow/%/floorplan.tcl constraints/%.sdc $(FLOW_COMMON) FORCE
+$(BUILD)/%/floorplan.sha: $(BUILD)/%/synth.v flow/floorplan.tcl flow/scan.tcl $$(call settings_of,$$*) \
+    $$(call script_of,$$*,floorplan.tcl) $$(call sdc_of,$$*) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(BUILD)/mud_top/floorplan.sha: $(NODE_ABSTRACT)
 
@@ -47,7 +59,8 @@ $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.sha
 	FLOW_BLOCK=$* FLOW_BUILD=$(@D) $(TIMEOUT) $(PNR_RUN) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1
 
 # PLACEMENT
-$(BUILD)/%/placed.sha: $(BUILD)/%/floorplan.odb flow/place.tcl flow/scan.tcl flow/%/setup.tcl constraints/%.sdc $(FLOW_COMMON) FORCE
+$(BUILD)/%/placed.sha: $(BUILD)/%/floorplan.odb flow/place.tcl flow/scan.tcl $$(call settings_of,$$*) $$(call sdc_of,$$*) \
+    $(FLOW_COMMON) FORCE
 	$(stamp)
 
 $(BUILD)/%/placed.odb: $(BUILD)/%/placed.sha
@@ -103,3 +116,4 @@ clean-flow:
 # PROJECT CHECKS
 include mk/test.mk mk/checks.mk mk/model.mk mk/signoff.mk mk/ci.mk mk/lanes.mk mk/views.mk
 -include mk/backend.mk
+include mk/derivative.mk

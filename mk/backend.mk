@@ -2,34 +2,40 @@
 # Each stage starts from the database of the stage before it and is redone when the content of its inputs
 # changes, by the Makefile's stamps.
 BACKEND_COMMON := flow/backend.tcl $(FLOW_COMMON)
+# A derivative level's own settings file, which the back-end stages read too; none for the release's levels
+derived_settings = $(if $(filter %_l10,$(1)),flow/$(1)/setup.tcl)
 NODE_FINAL_GDS := $(BUILD)/mud_node/final.gds
 
 .PRECIOUS: $(BUILD)/%/cts.sha $(BUILD)/%/routed.sha $(BUILD)/%/eco.sha $(BUILD)/%/final.sha $(BUILD)/%/final_full.png
 .PHONY: cts route eco finish gds backend final-pictures doc-pictures trunks $(LEVELS:%=%-backend)
 
 # CLOCK TREE
-$(BUILD)/%/cts.sha: $(BUILD)/%/placed.odb flow/cts.tcl flow/%/clock.tcl constraints/%.sdc $(BACKEND_COMMON) FORCE
+$(BUILD)/%/cts.sha: $(BUILD)/%/placed.odb flow/cts.tcl $$(call script_of,$$*,clock.tcl) $$(call sdc_of,$$*) $(BACKEND_COMMON) \
+    $$(call derived_settings,$$*) FORCE
 	$(stamp)
 
 $(BUILD)/%/cts.odb: $(BUILD)/%/cts.sha
 	FLOW_BLOCK=$* FLOW_BUILD=$(@D) $(TIMEOUT) $(PNR_RUN) flow/cts.tcl > $(@D)/cts.log 2>&1
 
 # GLOBAL AND DETAILED ROUTE
-$(BUILD)/%/routed.sha: $(BUILD)/%/cts.odb flow/route.tcl flow/%/clock.tcl flow/%/route.tcl constraints/%.sdc $(BACKEND_COMMON) FORCE
+$(BUILD)/%/routed.sha: $(BUILD)/%/cts.odb flow/route.tcl $$(call script_of,$$*,clock.tcl) $$(call script_of,$$*,route.tcl) \
+    $$(call sdc_of,$$*) $(BACKEND_COMMON) $$(call derived_settings,$$*) FORCE
 	$(stamp)
 
 $(BUILD)/%/routed.odb: $(BUILD)/%/routed.sha
 	FLOW_BLOCK=$* FLOW_BUILD=$(@D) $(TIMEOUT) $(PNR_RUN) flow/route.tcl > $(@D)/route.log 2>&1
 
 # ECO ON THE ROUTED DATABASE
-$(BUILD)/%/eco.sha: $(BUILD)/%/routed.odb flow/eco.tcl flow/%/clock.tcl flow/%/route.tcl constraints/%.sdc $(BACKEND_COMMON) FORCE
+$(BUILD)/%/eco.sha: $(BUILD)/%/routed.odb flow/eco.tcl $$(call script_of,$$*,clock.tcl) $$(call script_of,$$*,route.tcl) \
+    $$(call sdc_of,$$*) $(BACKEND_COMMON) $$(call derived_settings,$$*) FORCE
 	$(stamp)
 
 $(BUILD)/%/eco.odb: $(BUILD)/%/eco.sha
 	FLOW_BLOCK=$* FLOW_BUILD=$(@D) $(TIMEOUT) $(PNR_RUN) flow/eco.tcl > $(@D)/eco.log 2>&1
 
 # FILL, FINAL DATABASE, NETLIST AND PARASITICS
-$(BUILD)/%/final.sha: $(BUILD)/%/eco.odb flow/finish.tcl flow/%/route.tcl constraints/%.sdc $(BACKEND_COMMON) FORCE
+$(BUILD)/%/final.sha: $(BUILD)/%/eco.odb flow/finish.tcl $$(call script_of,$$*,route.tcl) $$(call sdc_of,$$*) $(BACKEND_COMMON) \
+    $$(call derived_settings,$$*) FORCE
 	$(stamp)
 
 $(BUILD)/%/final.odb: $(BUILD)/%/final.sha

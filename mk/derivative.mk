@@ -1,0 +1,60 @@
+# DERIVATIVE AT LANES = 10
+# The 100 MHz derivative builds mud_node and mud_top at LANES = 10 as the levels mud_node_l10 and
+# mud_top_l10, under build/mud_node_l10 and build/mud_top_l10, with the release's stage rules: each stage
+# reads the module's constraints and layout scripts and the level's own settings (flow/<level>/setup.tcl),
+# and synthesis sets the define MUD_LANES=10. The release's targets, stamps and layouts do not change.
+L10_LEVELS := mud_node_l10 mud_top_l10
+L10_NODE := $(BUILD)/mud_node_l10
+L10_NODE_ABSTRACT := $(L10_NODE)/mud_node.lef $(L10_NODE)/mud_node_slow.lib $(L10_NODE)/mud_node_fast.lib
+L10_NODE_TYPICAL_VIEW := $(L10_NODE)/mud_node_typical.lib
+L10_SIGNOFF_JOBS_mud_node_l10 ?= 6
+L10_SIGNOFF_JOBS_mud_top_l10 ?= 4
+
+.PHONY: l10-synth l10-place l10-route l10-gds l10-signoff l10 $(L10_LEVELS:%=signoff-%)
+
+$(BUILD)/mud_node_l10/synth.sha: $(call rtl_of,mud_node_l10)
+$(BUILD)/mud_top_l10/synth.sha: $(call rtl_of,mud_top_l10)
+$(BUILD)/mud_top_l10/floorplan.sha: $(L10_NODE_ABSTRACT)
+
+# ROUTED NODE VIEWS, one session for each corner role, as the release's
+$(L10_NODE)/mud_node.lef: $(L10_NODE)/final.odb $(L10_NODE)/final_slow.spef flow/views.tcl $(PNR_HOOKS)
+	FLOW_BLOCK=mud_node_l10 FLOW_BUILD=$(@D) FLOW_ROLE=slow $(TIMEOUT) $(PNR_RUN) flow/views.tcl > $(@D)/views_slow.log 2>&1
+$(L10_NODE)/mud_node_slow.lib: $(L10_NODE)/mud_node.lef
+	@test -s $@
+$(L10_NODE)/mud_node_fast.lib: $(L10_NODE)/final.odb $(L10_NODE)/final_fast.spef flow/views.tcl
+	FLOW_BLOCK=mud_node_l10 FLOW_BUILD=$(@D) FLOW_ROLE=fast $(TIMEOUT) $(PNR_RUN) flow/views.tcl > $(@D)/views_fast.log 2>&1
+$(L10_NODE_TYPICAL_VIEW): $(L10_NODE)/final.odb $(L10_NODE)/final_typical.spef flow/views.tcl
+	FLOW_BLOCK=mud_node_l10 FLOW_BUILD=$(@D) FLOW_ROLE=typical $(TIMEOUT) $(PNR_RUN) flow/views.tcl > $(@D)/views_typical.log 2>&1
+
+# GDS
+$(L10_NODE)/final.gds: $(L10_NODE)/final.def flow/gds.py
+	$(TIMEOUT) $(PYTHON) flow/gds.py $< $@ $(GDS_ARGS_mud_node) > $(@D)/gds.log 2>&1
+$(BUILD)/mud_top_l10/final.gds: $(BUILD)/mud_top_l10/final.def flow/gds.py $(L10_NODE)/final.gds $(L10_NODE)/mud_node.lef
+	$(TIMEOUT) $(PYTHON) flow/gds.py $< $@ --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+	  --lef $(L10_NODE)/mud_node.lef --gds $(L10_NODE)/final.gds > $(@D)/gds.log 2>&1
+
+# LEVEL TARGETS
+l10-synth: $(L10_LEVELS:%=$(BUILD)/%/synth.v)
+l10-place: $(L10_LEVELS:%=$(BUILD)/%/placed.odb)
+l10-route: $(L10_LEVELS:%=$(BUILD)/%/final.odb)
+l10-gds: $(L10_LEVELS:%=$(BUILD)/%/final.gds) $(L10_NODE_TYPICAL_VIEW)
+$(foreach level,$(L10_LEVELS),$(eval $(level)-synth: $(BUILD)/$(level)/synth.v))
+$(foreach level,$(L10_LEVELS),$(eval $(level)-place: $(BUILD)/$(level)/placed.odb))
+$(foreach level,$(L10_LEVELS),$(eval $(level)-route: $(BUILD)/$(level)/final.odb))
+
+# WHOLE SIGN-OFF OF THE DERIVATIVE
+# The node's run first, since the top's reads it; never beside another whole sign-off run.
+signoff-mud_node_l10: $(L10_NODE)/final.gds $(L10_NODE)/final.def
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/mud_node_l10.toml -j $(L10_SIGNOFF_JOBS_mud_node_l10) $(SIGNOFF_ARGS)
+signoff-mud_top_l10: $(BUILD)/mud_top_l10/final.gds $(BUILD)/mud_top_l10/final.def $(L10_NODE)/final.gds \
+    $(L10_NODE_ABSTRACT) $(L10_NODE_TYPICAL_VIEW)
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/mud_top_l10.toml -j $(L10_SIGNOFF_JOBS_mud_top_l10) $(SIGNOFF_ARGS)
+
+l10-signoff:
+	@$(MAKE) --no-print-directory l10-gds || { echo "make l10-signoff: the layouts did not build"; exit 1; }
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-mud_node_l10 || status=1; \
+	$(MAKE) --no-print-directory signoff-mud_top_l10 || status=1; \
+	exit $$status
+
+l10: l10-signoff
