@@ -2,8 +2,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each
-fault below was shown with a concrete failing case and then fixed in the plan. A second review of the
+The plan was reviewed before design work against the requirements and the plan alone. Each fault below
+was shown with a concrete failing case and then fixed in the plan. A second review of the
 revised plan found six more. The architecture changes made during implementation were reviewed the same
 way, by working a failing case through the changed plan, and a change that a review forced is listed with
 the case that forced it. The resize from ``LANES`` = 12 to 6 was reviewed last. A row is marked covered
@@ -304,3 +304,72 @@ Worked through at L = 6 and found sound:
 - the deskew buffer absorbs 2.04 us, and the 2,048-cycle loss rule keeps its outcomes for a late
   upstream start, a pause and an outage (top bench ``test=upstream``),
 - a pair's 176 coefficient words arrive well inside its 528-cycle sweep.
+
+Review of release 1.1
+=====================
+
+Findings on the release's pictures and the top's supply grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - R-12
+     - The README opened with the full picture of the final top (7,200 x 2,547 pixels, 5.9 MB), and each
+       renewal of the four pictures added some 17 MB to the history.
+     - low
+     - The picture rules reduce the drawing tool's output to 256 colours at the same size (detail
+       pictures of 0.65 to 1.5 MB that still show the floorplan, macros and strips), and write the
+       README's picture of the final top at 1,600 pixels wide; ``make doc-pictures`` copies them.
+     - the pictures of run 12
+   * - R-13
+     - The top places an M7 strap of each net 0.272 um either side of each node's centre line, where
+       sign-off's analysis puts the node's current into its M6 pins. A grid is designed for the current
+       that the node draws through its pins, not for where one analysis injects it.
+     - medium
+     - The plan's section Power states what was read of the analysis (each node's current enters on its
+       centre line, 96 of node 3's 219 mA into one strap), why the grid serves the node's real current
+       (all 23 straps across a node take it, some 10 mA each), and that the top's 1.444% on VSS is set at
+       the deskew SRAMs while the nodes' points (up to 1.25%) depend on the alignment. That dependence is
+       listed as a weakness. Its fix inside the same outline, M7 at half the pitch (4.966 um), needs a new
+       top layout and is open.
+     - open: not in the release's layouts
+
+Derivative at LANES = 10
+========================
+
+Findings on the 100 MHz derivative (Detector plan, section Derivative at LANES = 10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D-1
+     - At W = 13 the chain source's upstream-loss count of 2,048 cycles is longer than the deskew
+       buffer's 128 subcarriers (1,664 cycles). A tail chip at full rate whose upstream falls silent for
+       over 2,048 cycles is about 150 subcarriers behind the upstream's timeline when the loss is
+       declared; the buffer overflows at the next slot, and with both chips at 13 cycles the lag never
+       shrinks.
+     - high
+     - The count is 93 windows rounded up to 16 cycles: 2,048 at L = 6 (the release unchanged) and
+       1,216 at L = 10, a lag of about 85 subcarriers at both.
+     - open: a bench whose upstream keeps its timeline through an outage longer than the count, at both
+       lane counts, is not written yet
+   * - D-2
+     - The SRAM views charge a fixed energy on every clock edge, so only the logic's power scales with W;
+       a grid sized by scaling the release's power would be judged at the wrong current.
+     - medium
+     - The node's sign-off power and drop at L = 10 are measured before any change to its grid, and the
+       top's grid is judged at the node's measured power; expected 237 to 255 mW a node and 1.03 to
+       1.16 W at the top.
+     - open: no sign-off run at L = 10 yet

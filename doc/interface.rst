@@ -564,10 +564,49 @@ Deskew buffer and chain source
        alone, each with its own weight sum
 
 The chain source of a non-head chip leaves reset in the lost state. It enters the lost state on a deskew
-overflow, on a receive-side reset, or when the deskew buffer has stayed empty for 2,048 core cycles counted
-from the first ``fft0`` beat that found it empty. Any entry in the buffer ends the count, and a gap in
-which ``fft0`` carries no beat does not start one. The upstream chip and the link must therefore deliver
-each subcarrier less than 2,048 cycles after the local FFT streams. In the lost state the chain source
+overflow, on a receive-side reset, or when the deskew buffer has stayed empty for the loss count of core
+cycles counted from the first ``fft0`` beat that found it empty. Any entry in the buffer ends the count,
+and a gap in which ``fft0`` carries no beat does not start one. The upstream chip and the link must
+therefore deliver each subcarrier less than the loss count after the local FFT streams.
+
+The loss count follows the lane count L and its window W = ceil(128/L): it is 93 windows rounded up to
+16 cycles, (93 W + 15) div 16 x 16, so that a tail chip whose upstream keeps its timeline through an
+outage is some 85 subcarriers behind it when the loss is declared, within the deskew buffer's 128
+(Detector plan, section Upstream loss count).
+
+.. list-table::
+   :header-rows: 1
+
+   * - L
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+   * - W (cycles)
+     - 22
+     - 19
+     - 16
+     - 15
+     - 13
+     - 12
+     - 11
+     - 10
+   * - loss count (cycles)
+     - 2,048
+     - 1,776
+     - 1,488
+     - 1,408
+     - 1,216
+     - 1,120
+     - 1,024
+     - 944
+
+The release (L = 6) has 2,048 cycles (1.48 us at 1382.4 MHz) and the 100 MHz derivative (L = 10) 1,216
+(0.88 us). In the lost state the chain source
 sends void beats and discards deskew entries that do not start a slot. It returns to the normal state when
 a slot-start entry reaches the head of the buffer. After an overflow or a receive-side reset that entry
 must have been written after the loss, because the slot then in progress has lost its tail.

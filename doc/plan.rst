@@ -377,11 +377,11 @@ chips, because each chip takes its own from its coefficient stream. The straps `
 The SerDes has no back pressure. A deskew overflow is flagged and discarded up to the next slot header. In
 normal operation the chain source waits for upstream data, because the upstream copy of a subcarrier
 always arrives after the local one. It declares the upstream lost, and sends void beats, after an
-overflow, after a reset of the receive side, or when its buffer has stayed empty for 2,048 cycles
-(1.48 us) while local data arrives on ``fft0``. It leaves that state at the next upstream slot start.
-After an overflow or a receive-side reset that start must have been written after the loss, because the
-slot in progress has lost its tail. On a tail chip it forwards an upstream slot only after inserting that
-slot's configuration packet for node 0, which it inserts last of the chip's four.
+overflow, after a reset of the receive side, or when its buffer has stayed empty for the loss count
+(2,048 cycles, 1.48 us, at L = 6) while local data arrives on ``fft0``. It leaves that state at the next
+upstream slot start. After an overflow or a receive-side reset that start must have been written after the
+loss, because the slot in progress has lost its tail. On a tail chip it forwards an upstream slot only
+after inserting that slot's configuration packet for node 0, which it inserts last of the chip's four.
 
 Normalizer and demapper
 -----------------------
@@ -718,7 +718,7 @@ sets the design at about 75,000 cells a node and 325,000 in all and lets L set t
 nearest (section Throughput and size).
 
 From the freeze on, an RTL change needs a reason from a report, a review or a failing test, recorded with
-the change. Two changes have been made since.
+the change. Four changes have been made since, two of them for the derivative.
 
 .. list-table::
    :header-rows: 1
@@ -736,6 +736,14 @@ the change. Two changes have been made since.
      - the chain sink queues node 3's packets two deep, and the chain source holds a third
      - Design review, A-8. In a slot of one data symbol the next slot's packet reached the sink first, and
        the slot was demapped with the next slot's user count and modulations.
+   * - d4f2eca
+     - ``LANES`` set by the define ``MUD_LANES`` (default 6)
+     - the 100 MHz derivative at L = 10 (section Derivative at LANES = 10). Without the define the RTL is
+       the release's, and synthesis of both levels gives netlists byte-identical to those of run 12.
+   * - d4f2eca
+     - the upstream loss count follows the lane count, 93 windows rounded up to 16 cycles
+     - review finding D-1 (section Upstream loss count). It is 2,048 cycles at L = 6, as before, and the
+       same byte-identical netlists show the release unchanged.
 
 The outlines below are those of the final flow, built from the frozen RTL with g = 1.52 and rounded up to
 the grid (9bb9dc2), and the release run (run 9) reports them. An outline changes only with the flow and
@@ -780,12 +788,42 @@ bumps 28 um. Each bump has a 16 um pad, which covers two M9 straps of its net. T
 not model the bumps: it feeds each net over the whole length of its M9 straps. A feed at the points under
 the pads would add the drop along M9 to the nearest bump, which no run has measured.
 
-Sign-off's analysis at the top takes each node as a block and puts its whole current into the middle of
-each of its M6 supply pins, so the top's drop gathers on the M7 straps nearest each node's centre line and
-on the M8 straps that feed them. In run 9's VDD analysis (M7 at 10.8 um, M8 at 10 um) the worst drop
-of each node grew by about 1.2 mV for each micron between its centre line and the nearest strap of the
-net, on a base of some 10 mV. We therefore place one M7 strap of each net 0.272 um either side of every
-node's centre line and halve the M8 pitch, which halves the run of each M7 strap to a feed.
+How sign-off's analysis feeds a node's current into the top was read from the files of its run on run 11's
+top (its script for each net, and the voltage and current of every node and segment that the solver
+wrote). The analysis is OpenROAD's static solver. Each instance is given its power, a node its own run's
+213.26 mW, and the solver joins an instance to the grid at one point of each of its supply pins. For a
+node that point lies on the node's north-south centre line: the voltage file gives each node one terminal
+at its centre (node 3's at x = 888.288 um), and the largest currents of the whole VSS grid, 3.74 mA each,
+run on the M6 pieces between that line and the edge of the nearest M7 strap, on every one of the node's
+M6 pins. Of node 3's 219 mA that passes from its M6 pins up into the top's M7 straps of VSS, 96 mA enter
+the one strap beside the centre line, 31 mA its two neighbours, 75 mA the two straps at the node's east
+and west edges and 17 mA all the others.
+
+A real node draws its current along the whole length of its M6 pins, which run east to west across the
+node, since its cells sit under every part of them. Each M6 pin meets an M7 strap of its net every
+9.932 um, 23 times across the node, with cuts at each crossing, so the real current enters the top's grid
+spread over all 23 straps, some 10 mA each at node 3's power, and no strap carries the ten times larger
+share that the analysis puts beside the centre line. The M7, M8 and M9 pitches were chosen for that
+current: from the power density (below), not from where the analysis gathers it.
+
+The top's worst drops of run 11, 1.384% on VDD and 1.444% on VSS (10.1 mV), are both at the deskew SRAMs
+on the die's west edge (``u_deskew.g_memory[4]``), not at a node. The nodes' own points stand at 8.1 to
+8.7 mV on VDD and 7.9 to 8.7 mV on VSS (1.13% to 1.25%). Those points do depend on the alignment of the
+M7 straps with each node's centre line: in run 9's VDD analysis (M7 at 10.8 um, M8 at 10 um) the worst
+drop of each node grew by about 1.2 mV for each micron between its centre line and the nearest strap of
+the net, and node 3's VSS reached 1.857% with its nearest strap 1.69 um away. The M7 pitch is therefore
+the node pitch divided by 24, so every node sees the same straps, with one strap of each net 0.272 um
+either side of every centre line, and the M8 pitch is halved, which halves the run of each M7 strap to a
+feed. The 1.444% itself is set by the SRAM column, whose straps follow from the same offset, so a node
+moved along the row changes the nodes' points and not that figure, until a node's point passes it.
+
+This is listed as a weakness of the top's grid (review finding R-13): the top's margin under sign-off's
+analysis at the nodes rests on the alignment, not on the grid's strength. With a centre line midway
+between two straps of a net, 4.7 um from each, run 9's slope gives some 5.6 mV more, above the top's
+1.8%; that slope was measured before the M8 pitch was halved, and no run has measured it on the present
+grid. The fix inside the same outline is M7 at half that pitch (the node pitch divided by 48, 4.966 um),
+which keeps every centre line within 2.2 um of a strap of each net wherever a node stands; it takes a new
+layout of the top and is not in the release's layouts.
 
 The pitch comes from the power density. We estimate 2.0 W/mm2 over the 0.42 mm2 die (four nodes at
 200 mW and 60 mW of top logic, to be replaced by the first power run). The sign-off command's help for
@@ -855,6 +893,91 @@ on ``core_clk``. At the top, ``scan_in[15:0]`` run through the four nodes in cha
 ``scan_out`` tied low, and the chains are stitched by location after the first global placement. The first
 stages of synchronizers stay out of the chains, since they may feed nothing but their second stage. Clock gates are ICG cells behind ``mud_clock_gate`` with
 ``scan_en`` on their test enable.
+
+Derivative at LANES = 10
+========================
+
+The release serves carriers up to 60 MHz. A 100 MHz carrier at 30 kHz spacing needs 91.7 M
+subcarriers/s, and the specification's planned product served it. The derivative is the same design at
+``LANES`` = 10, set at elaboration by the define ``MUD_LANES`` (default 6, so the release builds as it
+is): W = ceil(128/10) = 13 cycles, 106.3 M subcarriers/s at 1382.4 MHz, 16% over the carrier's need.
+L = 9 (W = 15, 92.2 M) would leave 0.5%; L = 10 costs 1,378 cells a node more than L = 9 (run 7). Its
+levels are ``mud_node_l10`` and ``mud_top_l10``, with the release's modules, instances, ports, clocks,
+modes and resets, and the specification's targets with the throughput goal at 13 cycles.
+
+Rates at W = 13, against the release's W = 22:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - part
+     - W = 13
+     - W = 22
+   * - FFT streams
+     - four beats a subcarrier in 13 cycles (31% busy)
+     - four beats in 22 cycles
+   * - chain
+     - eight data beats a subcarrier, 5 free beats for slot markers and configuration packets
+     - 14 free beats
+   * - LLR stream
+     - eight beats a subcarrier, one a user, in 13 cycles
+     - eight beats in 22 cycles
+   * - SerDes
+     - 851 M chain beats/s, 425 M words/s of the link's 781.25 M (54%)
+     - 503 M beats/s (32%)
+   * - local FIFO credit
+     - held about W + 26 = 39 cycles, three windows, against four credits
+     - 48 cycles, a little over two windows
+   * - coefficient pair
+     - a pair's 176 words against its 312-cycle sweep (24 subcarriers)
+     - against 528 cycles
+   * - deskew buffer
+     - 128 subcarriers, 1,664 cycles (1.20 us) of skew
+     - 2,816 cycles (2.04 us)
+
+The chain's eight data beats still fit with five to spare, the hop stays three cycles (the bench's limit is
+four), and four credits still cover the credit's hold with a window to spare. The SerDes and the pair
+sweep keep wide margins.
+
+Upstream loss count
+-------------------
+
+Review finding D-1. The chain source declares its upstream lost when the deskew buffer has stayed empty
+for the loss count from a beat on ``fft0``. While it waits, the tail chip's pipeline stalls after some
+8 subcarriers (the join's local FIFO of four and the subcarriers in flight), and an upstream that keeps its
+full-rate timeline through an outage runs on. When the loss is declared the tail chip is therefore about
+count / W - 8 subcarriers behind the upstream's timeline. In the lost state both chips run at one
+subcarrier a window, so that lag stays. At the next upstream slot start the deskew buffer must hold the
+upstream's data for the lag, and it holds 128 subcarriers. At W = 22 the release's 2,048 cycles give
+2,048 / 22 - 8 = 85 subcarriers. At W = 13 the same 2,048 cycles would give 150: the buffer overflows at
+the next slot, the overflow is a new loss with the same lag, and the chip never rejoins.
+
+The count is therefore set from the lane count, to keep the lag near the release's 85: 93 windows,
+rounded up to 16 cycles, that is (93 W + 15) div 16 x 16. It gives 2,048 cycles at L = 6 (the release's
+count, and the release's netlist, unchanged) and 1,216 at L = 10 (lag 85.5). For the other lane counts
+that the specification allows it gives 1,776 (L = 7), 1,488 (8), 1,408 (9), 1,120 (11), 1,024 (12) and
+944 (13). The interface's rule for the upstream follows: it must deliver each subcarrier less than the
+count after the local FFT streams, that is 1.48 us at L = 6 and 0.88 us at L = 10 (Interface
+specification, section Deskew buffer and chain source).
+
+Size, outlines and power
+------------------------
+
+Synthesis at L = 10 of the RTL of d4f2eca (``make l10-synth``, run 12's session) gives 92,375 node cells,
+as run 7 did, 1.26 times the 73,259 at L = 6, and 23,993 top cells (24,061 at L = 6), 393,493 in all.
+At the release's growth of 1.52 from the scan netlist to the final layout, 62% and 1:1.15, that scales
+the node's outline to some 254 x 293 um (74,600 um2), and the top's 3:1 outline, from the row of four
+nodes with the release's strips and channels, to some 1,180 x 393 um. These are estimates from the cell
+counts and the release's growth. The outlines are set in the same floorplan scripts from the derivative's own scan
+netlist and growth (``flow/mud_node_l10/setup.tcl``), once its synthesis and a first full pass have
+measured them.
+
+Review finding D-2. The SRAM views charge a fixed energy on every clock edge, so only the logic's power
+scales with W. The node is expected at 237 to 255 mW, against 213 mW at L = 6, and the top at 1.03 to
+1.16 W, with drops near 0.55% in the node and 1.6 to 1.8% at the top. The node's sign-off power and drop
+at L = 10 are measured before any change to its grid, a grid changes only where its own drop misses, and
+the top's grid is judged at the node's measured power.
 
 Verification
 ============
