@@ -363,8 +363,10 @@ Findings on the 100 MHz derivative (Detector plan, section Derivative at LANES =
      - high
      - The count is 93 windows rounded up to 16 cycles: 2,048 at L = 6 (the release unchanged) and
        1,216 at L = 10, a lag of about 85 subcarriers at both.
-     - open: a bench whose upstream keeps its timeline through an outage longer than the count, at both
-       lane counts, is not written yet
+     - covered: the loss bench (``tests/bench/loss_count_tb.sv``, ``tests/test_loss_count.py``, in
+       ``make test``): a 3,500-cycle outage with the upstream on its timeline leaves a lag of 91
+       subcarriers at L = 6 and 92 at L = 10, and the chip rejoins at the next slot; at L = 10 with the
+       count left at 2,048 the lag is 156, the buffer overflows and the chip never rejoins
    * - D-2
      - The SRAM views charge a fixed energy on every clock edge, so only the logic's power scales with W;
        a grid sized by scaling the release's power would be judged at the wrong current.
