@@ -218,3 +218,25 @@ clocks and placement parasitics; later runs take the flow's extracted figures af
      - 0
      - 65.35% of the core
      - :doc:`011_release_1_1_run`
+   * - 12
+     - mud_node
+     - c137918 (flow bc74276)
+     - one uninterrupted ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +12.3
+     - 0
+     - +10.8
+     - 5 tracks
+     - 0
+     - 61.57% of the core
+     - :doc:`012_release_1_2_run`
+   * - 12
+     - mud_top
+     - c137918 (flow bc74276)
+     - one uninterrupted ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +5.5
+     - 0
+     - +8.8
+     - -
+     - 0
+     - 65.35% of the core
+     - :doc:`012_release_1_2_run`
