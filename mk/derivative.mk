@@ -58,3 +58,7 @@ l10-signoff:
 	exit $$status
 
 l10: l10-signoff
+
+# Each stage's database stays for a restart from it, as the release's do.
+.PRECIOUS: $(foreach level,$(L10_LEVELS),$(addprefix $(BUILD)/$(level)/,floorplan.odb placed.odb cts.odb routed.odb \
+  eco.odb final.odb))

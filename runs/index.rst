@@ -240,3 +240,25 @@ clocks and placement parasitics; later runs take the flow's extracted figures af
      - 0
      - 65.35% of the core
      - :doc:`012_release_1_2_run`
+   * - 13
+     - mud_node_l10
+     - d4f2eca (MUD_LANES=10)
+     - first layout to GDS, 238.032 x 274.320 um; no sign-off run
+     - -15.7
+     - -72.2
+     - +12.3
+     - 0 (placed)
+     - 0
+     - 60% design area at placement
+     - :doc:`013_derivative_first_layout`
+   * - 13
+     - mud_top_l10
+     - d4f2eca (MUD_LANES=10)
+     - first layout to GDS, 1112.400 x 371.520 um; no sign-off run
+     - +8.9
+     - 0
+     - +9.0
+     - -
+     - 0
+     - -
+     - :doc:`013_derivative_first_layout`
