@@ -374,4 +374,5 @@ Findings on the 100 MHz derivative (Detector plan, section Derivative at LANES =
      - The node's sign-off power and drop at L = 10 are measured before any change to its grid, and the
        top's grid is judged at the node's measured power; expected 237 to 255 mW a node and 1.03 to
        1.16 W at the top.
-     - open: no sign-off run at L = 10 yet
+     - node measured: 239.92 mW and 0.36% VDD, 0.38% VSS at L = 10 (run 13, SIGNOFF PASS), so its grid
+       stays; open: the top's sign-off at that node power
