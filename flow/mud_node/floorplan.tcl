@@ -82,6 +82,10 @@ foreach pass {1 2} {
   set core_area [expr {($cell_area * $block_growth + $macro_area + $tap_area) / $block_utilization}]
   # Rounded up, so that snapping never takes the final utilization over the target
   set width [snap_up [expr {sqrt($core_area / $block_aspect)}] [expr {8 * $site_width}]]
+  # Widened until the east column's pin edge falls between M5 straps
+  while {[strap_clear_x [expr {$width - $macro_width}] [list 0]] != $width - $macro_width} {
+    set width [expr {$width + 8 * $site_width}]
+  }
   set height [snap_up [expr {$width * $block_aspect}] [expr {8 * $row_height}]]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $platform_tap} {
