@@ -135,8 +135,10 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # strap stood 1.69 um from the node's centre (VSS 1.857% against 1.8%). M8 at half the M9 pitch halves the
 # run of each M7 strap to a feed. Long M8 straps need 1.0 um of spacing.
 set m7_width 0.544
-set m7_pitch [expr {$node_pitch / round($node_pitch / 10.0)}]
-set m7_offset [expr {fmod([lindex $node_origins 0] + $node_width / 2 - $m7_width, $m7_pitch)}]
+set m7_target [expr {[info exists block_m7_pitch] ? $block_m7_pitch : 10.0}]
+set m7_pitch [expr {$node_pitch / round($node_pitch / $m7_target)}]
+set m7_shift [expr {[info exists block_m7_shift] ? $block_m7_shift : 0.0}]
+set m7_offset [expr {fmod([lindex $node_origins 0] + $node_width / 2 - $m7_width + $m7_shift, $m7_pitch)}]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_width -pitch $m7_pitch -offset $m7_offset
 # The keep-out's south edge falls midway between two M8 straps. A strap across it drew the M7 straps below
 # 0.2 um into the keep-out to meet it.
