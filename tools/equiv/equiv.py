@@ -18,6 +18,8 @@ RESET_CYCLES = 33  # 24 ns minimum reset length in core_clk cycles
 LEVELS = {
     "mud_node": {"boxes": [], "control_rule": "on"},
     "mud_top": {"boxes": ["mud_node"], "control_rule": "off"},
+    "mud_node_l10": {"boxes": [], "control_rule": "on"},
+    "mud_top_l10": {"boxes": ["mud_node"], "control_rule": "off"},
 }
 SCAN_OUTPUT = "scan_out"
 
@@ -61,7 +63,7 @@ def drop_scan_output(text, top):
     return text[:match.start()] + f"module {top}({kept});" + body + text[body_end:]
 
 
-def write_job(path, level, design, libs, stages, threads, budget):
+def write_job(path, top, level, design, libs, stages, threads, budget):
     clocks = [clock["port"] for clock in design["clocks"]]
     resets = [design["reset"]] + design.get("more_resets", [])
     reset_values = [(reset["port"], 0 if reset["active"] == "low" else 1) for reset in resets]
@@ -69,8 +71,8 @@ def write_job(path, level, design, libs, stages, threads, budget):
         "input_paths:",
         "  - ['in/reference.v', 'in/reference.v.boxes']",
         "  - ['in/netlist.v', 'in/reference.v.boxes']",
-        f"verilog_design1_top: '{level}'",
-        f"verilog_design2_top: '{level}'",
+        f"verilog_design1_top: '{top}'",
+        f"verilog_design2_top: '{top}'",
         f"liberty_files: {quoted(libs)}",
         "mode: replace",
         "golden_x: free",
@@ -97,6 +99,7 @@ def write_job(path, level, design, libs, stages, threads, budget):
 def main(args):
     level = args.level
     design = json.loads((REPO / "designs" / f"{level}.json").read_text())
+    top = design.get("top", level)
 
     # The checker refuses paths through symbolic links and inputs in its working folder, so it runs in
     # the resolved build folder with every input one folder below.
@@ -109,20 +112,25 @@ def main(args):
         (work / stale).unlink(missing_ok=True)
 
     netlist = Path(args.netlist).resolve()
-    (inputs / "netlist.v").write_text(drop_scan_output(netlist.read_text(), level))
+    (inputs / "netlist.v").write_text(drop_scan_output(netlist.read_text(), top))
     if args.stages:
         shutil.copytree(Path(args.stages).resolve(), inputs / "stages")
 
     # REFERENCE
     # A hardened block of the project is a macro of the level above, but not one of the kit's
     libs = libraries([macro for macro in design["macros"] if not (REPO / "designs" / f"{macro}.json").exists()])
-    command = ["gatesyn", "ref", "--top", level, "-o", str(inputs / "reference.v"),
+    command = ["gatesyn", "ref", "--top", top, "-o", str(inputs / "reference.v"),
                "--findings", str(inputs / "reference.findings"), "--remove-port", SCAN_OUTPUT,
                "--threads", str(args.threads)]
     for lib in libs:
         command += ["--lib", lib]
     for box in LEVELS[level]["boxes"]:
         command += ["--blackbox", box]
+    # The reference reads a level's defines from a header ahead of its sources
+    if design.get("defines"):
+        header = inputs / "defines.svh"
+        header.write_text("".join("`define " + " ".join(define.split("=", 1)) + "\n" for define in design["defines"]))
+        command.append(str(header))
     command += [str(REPO / name) for name in design["files"]]
     start = time.monotonic()
     with open(work / "reference.log", "w") as log:
@@ -136,7 +144,7 @@ def main(args):
             print(f"{level}: reference finding: {line}")
 
     # CHECK
-    write_job(work / "job.yaml", level, design, libs, args.stages, args.threads, args.budget)
+    write_job(work / "job.yaml", top, level, design, libs, args.stages, args.threads, args.budget)
     with open(work / "run.log", "w") as log:
         try:
             result = subprocess.run(["eqcheck", "--config", "job.yaml"], stdout=log, stderr=subprocess.STDOUT,
