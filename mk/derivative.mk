@@ -59,6 +59,65 @@ l10-signoff:
 
 l10: l10-signoff
 
+# OWN CHECKS AT L = 10
+# The release's layout checks, run on the derivative's final layouts under build/checks_l10, and the
+# equivalence and four-state checks of its routed netlists.
+L10_CHECK_VARS := LAYOUT_CHECKS=$(BUILD)/checks_l10 FLOW_LEVEL_mud_node=mud_node_l10 FLOW_LEVEL_mud_top=mud_top_l10 \
+  FINAL_DEF_mud_node=$(L10_NODE)/final.def FINAL_DEF_mud_top=$(BUILD)/mud_top_l10/final.def \
+  FINAL_NETLIST_mud_node=$(L10_NODE)/final.v FINAL_NETLIST_mud_top=$(BUILD)/mud_top_l10/final.v \
+  FINAL_SPEF_mud_node_slow=$(L10_NODE)/final_slow.spef FINAL_SPEF_mud_node_fast=$(L10_NODE)/final_fast.spef \
+  FINAL_SPEF_mud_top_slow=$(BUILD)/mud_top_l10/final_slow.spef \
+  FINAL_SPEF_mud_top_fast=$(BUILD)/mud_top_l10/final_fast.spef FINAL_NODE_LEF=$(L10_NODE)/mud_node.lef \
+  FINAL_GDS_mud_node=$(L10_NODE)/final.gds NODE_SIGNOFF_DIR=$(BUILD)/signoff/mud_node_l10
+EQUIV_NETLIST_mud_node_l10 ?= $(L10_NODE)/final.v
+EQUIV_NETLIST_mud_top_l10 ?= $(BUILD)/mud_top_l10/final.v
+EQUIV_STAGES_mud_node_l10 ?= $(L10_NODE)/stages
+EQUIV_STAGES_mud_top_l10 ?= $(BUILD)/mud_top_l10/stages
+XCHECK_NETLIST_mud_node_l10 ?=
+XCHECK_NETLIST_mud_top_l10 ?=
+$(foreach level,$(L10_LEVELS),$(eval $(call check_rules,$(level))))
+
+.PHONY: l10-checks l10-layout-checks l10-equiv l10-xcheck l10-drc-deck l10-check-drc-deck
+l10-layout-checks:
+	$(MAKE) --no-print-directory layout-checks $(L10_CHECK_VARS)
+l10-drc-deck:
+	$(MAKE) --no-print-directory drc-deck $(L10_CHECK_VARS)
+l10-check-drc-deck:
+	$(MAKE) --no-print-directory check-drc-deck $(L10_CHECK_VARS)
+l10-equiv: $(L10_LEVELS:%=equiv-%)
+l10-xcheck: $(L10_LEVELS:%=xcheck-%)
+l10-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory l10-layout-checks || status=1; \
+	$(MAKE) --no-print-directory l10-equiv || status=1; \
+	$(MAKE) --no-print-directory l10-xcheck || status=1; \
+	exit $$status
+
 # Each stage's database stays for a restart from it, as the release's do.
 .PRECIOUS: $(foreach level,$(L10_LEVELS),$(addprefix $(BUILD)/$(level)/,floorplan.odb placed.odb cts.odb routed.odb \
   eco.odb final.odb))
+
+# GRID ALIGNMENT EXPERIMENT (review finding R-13)
+# The derivative's top laid out again with its M7 straps moved half their 5 um pitch against the nodes, and
+# sign-off's power and drop analysis on it alone, to show how the drop at the nodes follows the alignment.
+R13_SHIFT := 2.5
+R13_BUILD := $(BUILD)/r13_shift
+R13_STAGES := floorplan place cts route eco finish
+
+.PHONY: r13-shift
+r13-shift: $(R13_BUILD)/mud_top_l10/final.gds
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/mud_top_l10.toml --only ir -j $(L10_SIGNOFF_JOBS_mud_top_l10) \
+	  -D layout=$(R13_BUILD)/mud_top_l10 --out $(BUILD)/signoff/mud_top_l10_shift
+
+$(R13_BUILD)/mud_top_l10/final.def: $(BUILD)/mud_top_l10/synth.v $(L10_NODE_ABSTRACT) flow/mud_top_l10/setup.tcl \
+    flow/mud_top/floorplan.tcl
+	mkdir -p $(@D)
+	ln -sfn $(abspath $(L10_NODE)) $(R13_BUILD)/mud_node_l10
+	cp $< $(@D)/synth.v
+	for stage in $(R13_STAGES); do \
+	  FLOW_M7_SHIFT=$(R13_SHIFT) FLOW_BLOCK=mud_top_l10 FLOW_BUILD=$(@D) $(TIMEOUT) $(PNR_RUN) flow/$$stage.tcl \
+	    > $(@D)/$$stage.log 2>&1 || exit 1; \
+	done
+$(R13_BUILD)/mud_top_l10/final.gds: $(R13_BUILD)/mud_top_l10/final.def $(L10_NODE)/final.gds
+	$(TIMEOUT) $(PYTHON) flow/gds.py $< $@ --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+	  --lef $(L10_NODE)/mud_node.lef --gds $(L10_NODE)/final.gds > $(@D)/gds.log 2>&1

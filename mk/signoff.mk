@@ -18,6 +18,10 @@ FINAL_SPEF_mud_node_fast ?= $(BUILD)/mud_node/final_fast.spef
 FINAL_SPEF_mud_top_slow ?= $(BUILD)/mud_top/final_slow.spef
 FINAL_SPEF_mud_top_fast ?= $(BUILD)/mud_top/final_fast.spef
 FINAL_NODE_LEF ?= $(BUILD)/mud_node/mud_node.lef
+FINAL_GDS_mud_node ?= $(BUILD)/mud_node/final.gds
+# The settings under which each level's layout was built (flow/<level>/setup.tcl)
+FLOW_LEVEL_mud_node ?= mud_node
+FLOW_LEVEL_mud_top ?= mud_top
 
 .PHONY: layout-checks check-clock-slew check-trunks check-vt check-utilization check-flat-timing check-scan \
   $(LAYOUT_LEVELS:%=check-scan-%)
@@ -30,7 +34,7 @@ define clock_slew_rule
 $(LAYOUT_CHECKS)/slew/$(1)-$(2)-$(3).rpt: scripts/check_clock_slew.tcl flow/common.tcl constraints/$(1).sdc \
     constraints/grade.tcl $(FINAL_DEF_$(1)) $(FINAL_SPEF_$(1)_$(3))
 	@mkdir -p $$(@D)
-	FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_THREADS=$(LAYOUT_THREADS) CHECK_MODE=$(2) CHECK_ROLE=$(3) \
+	FLOW_BLOCK=$(FLOW_LEVEL_$(1)) FLOW_BUILD=$(BUILD)/$(FLOW_LEVEL_$(1)) FLOW_THREADS=$(LAYOUT_THREADS) CHECK_MODE=$(2) CHECK_ROLE=$(3) \
 	  CHECK_DEF=$(FINAL_DEF_$(1)) CHECK_SPEF=$(FINAL_SPEF_$(1)_$(3)) CHECK_REPORT=$$@.new \
 	  $(LAYOUT_TIMEOUT) $(PNR_RUN) scripts/check_clock_slew.tcl > $$@.log 2>&1
 	mv $$@.new $$@
@@ -108,12 +112,12 @@ DRC_DECK_JOBS ?= 6
 
 .PHONY: drc-deck check-drc-deck
 drc-deck: $(NODE_DECK_DIR)/strips.json
-$(NODE_DECK_DIR)/strips.json: $(BUILD)/mud_node/final.gds $(FINAL_DEF_mud_node) scripts/check_drc.py scripts/drc_windows.py
+$(NODE_DECK_DIR)/strips.json: $(FINAL_GDS_mud_node) $(FINAL_DEF_mud_node) scripts/check_drc.py scripts/drc_windows.py
 	taskset -c $(CPUS) $(PYTHON) scripts/check_drc.py deck $< $(FINAL_DEF_mud_node) --out $(NODE_DECK_DIR) \
 	  --jobs $(DRC_DECK_JOBS)
 
 check-drc-deck: $(NODE_DECK_DIR)/strips.json
-	$(PYTHON) scripts/check_drc.py judge $(NODE_DECK_DIR) --gds $(BUILD)/mud_node/final.gds --signoff $(NODE_SIGNOFF_DIR)
+	$(PYTHON) scripts/check_drc.py judge $(NODE_DECK_DIR) --gds $(FINAL_GDS_mud_node) --signoff $(NODE_SIGNOFF_DIR)
 
 # WHOLE SIGN-OFF
 # Both levels to GDS first. The project's own checks of the final layouts, the views, the four-state check

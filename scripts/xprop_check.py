@@ -17,28 +17,38 @@ RUNS = {
     "mud_node": [("node", [])],
     "mud_top": [("head", ["+chain_head=1", "+chain_tail=0"]), ("tail", ["+chain_head=0", "+chain_tail=1"])],
 }
+RUNS["mud_node_l10"] = RUNS["mud_node"]
+RUNS["mud_top_l10"] = RUNS["mud_top"]
 
 
-def file_list(level, source_root, netlists, cells):
+def file_list(level, source_root, netlists, cells, out_dir):
     design = json.loads((REPO / "designs" / f"{level}.json").read_text())
+    top = design.get("top", level)
     if netlists:
         files = [Path(name).resolve() for name in netlists + cells]
     else:
-        files = [source_root / name for name in design["files"]]
+        # A level's defines come from a header ahead of its sources
+        files = []
+        if design.get("defines"):
+            header = out_dir / "defines.svh"
+            header.write_text("".join("`define " + " ".join(define.split("=", 1)) + "\n"
+                                      for define in design["defines"]))
+            files.append(header)
+        files += [source_root / name for name in design["files"]]
         files += sorted((REPO / "tb" / "cells").glob("*.sv"))
     # Kit memories take their own models; a hardened block of the project is simulated as its RTL
     files += [REPO / "rtl" / "sim" / f"{macro}.sv" for macro in design["macros"]
               if not (REPO / "designs" / f"{macro}.json").exists()]
-    files.append(REPO / "tb" / f"xcheck_{level}.sv")
-    return files
+    files.append(REPO / "tb" / f"xcheck_{top}.sv")
+    return top, files
 
 
-def run(level, name, plusargs, files, out_dir, simulator):
+def run(level, top, name, plusargs, files, out_dir, simulator):
     list_path = out_dir / f"{name}.f"
     list_path.write_text("".join(f"{path}\n" for path in files))
     log_path = out_dir / f"{name}.log"
     start = time.monotonic()
-    result = subprocess.run(simulator + [str(list_path), f"xcheck_{level}", str(log_path)] + plusargs, cwd=REPO)
+    result = subprocess.run(simulator + [str(list_path), f"xcheck_{top}", str(log_path)] + plusargs, cwd=REPO)
     seconds = time.monotonic() - start
     log = log_path.read_text(errors="replace") if log_path.exists() else ""
 
@@ -71,14 +81,14 @@ def main():
 
     out_dir = Path(args.out).resolve()
     out_dir.mkdir(parents=True, exist_ok=True)
-    files = file_list(args.level, Path(args.source_root).resolve(), args.netlist, args.cells)
+    top, files = file_list(args.level, Path(args.source_root).resolve(), args.netlist, args.cells, out_dir)
     missing = [str(path) for path in files if not path.is_file()]
     if missing:
         print(f"{args.level}: FAIL, missing inputs: {' '.join(missing)}")
         return 1
 
     simulator = args.simulator.split()
-    results = [run(args.level, name, plusargs, files, out_dir, simulator) for name, plusargs in RUNS[args.level]]
+    results = [run(args.level, top, name, plusargs, files, out_dir, simulator) for name, plusargs in RUNS[args.level]]
     verdict = "pass" if all(results) else "FAIL"
     print(f"{args.level}: four-state reset check {verdict}")
     return 0 if all(results) else 1

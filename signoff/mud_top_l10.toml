@@ -2,10 +2,15 @@
 include = "signoff/mud_top_l10.limits.toml"
 design = "designs/mud_top_l10.json"
 
+# layout names the build of the final layout; the grid alignment experiment of review finding R-13 passes
+# its own with -D.
+[vars]
+layout = "build/mud_top_l10"
+
 [files]
 synth = "build/mud_top_l10/synth.v"
-def = "build/mud_top_l10/final.def"
-gds = "build/mud_top_l10/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
