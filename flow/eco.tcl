@@ -59,6 +59,8 @@ proc slow_clock_pins {} {
   return $slow
 }
 
+# Slow loads on both sides of their driver, along the axis on which the loads spread most, get a buffer
+# for each side. One buffer at their mean would stand beside the driver and leave the net as long.
 proc repair_clock_slew {buffer} {
   set block [ord::get_db_block]
   dict for {name iterms} [slow_clock_pins] {
@@ -68,17 +70,27 @@ proc repair_clock_slew {buffer} {
       continue
     }
     lassign [[$driver getInst] getLocation] x y
-    set load_x 0.0
-    set load_y 0.0
+    set xs [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 0 }]
+    set ys [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set origin [expr {$axis ? $y : $x}]
+    set sides {}
     foreach iterm $iterms {
-      lassign [[$iterm getInst] getLocation] lx ly
-      set load_x [expr {$load_x + $lx / double([llength $iterms])}]
-      set load_y [expr {$load_y + $ly / double([llength $iterms])}]
+      dict lappend sides [expr {[lindex [[$iterm getInst] getLocation] $axis] < $origin}] $iterm
     }
-    set place [list [ord::dbu_to_microns [expr {int(($x + $load_x) / 2)}]] [ord::dbu_to_microns [expr {int(($y + $load_y) / 2)}]]]
-    set pins [lmap iterm $iterms { get_pins [$iterm getName] }]
-    insert_buffer -buffer_cell $buffer -load_pins $pins -location $place -buffer_name clkslew -net_name clkslew
-    puts "eco: [llength $iterms] loads of $name behind a buffer at $place"
+    dict for {side group} $sides {
+      set load_x 0.0
+      set load_y 0.0
+      foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] lx ly
+        set load_x [expr {$load_x + $lx / double([llength $group])}]
+        set load_y [expr {$load_y + $ly / double([llength $group])}]
+      }
+      set place [list [ord::dbu_to_microns [expr {int(($x + $load_x) / 2)}]] [ord::dbu_to_microns [expr {int(($y + $load_y) / 2)}]]]
+      set pins [lmap iterm $group { get_pins [$iterm getName] }]
+      insert_buffer -buffer_cell $buffer -load_pins $pins -location $place -buffer_name clkslew -net_name clkslew
+      puts "eco: [llength $group] loads of $name behind a buffer at $place"
+    }
   }
 }
 
@@ -102,6 +114,11 @@ for {set round 1} {$round <= $eco_rounds && [eco_needed]} {incr round} {
   }
   if {[info exists eco_clock_buffer]} {
     repair_clock_slew $eco_clock_buffer
+    # A net whose every load went behind a new buffer is now a trunk, and is routed again on the trunk
+    # layers where the level asks for it (block_eco_hold_trunks). The release's layouts predate this.
+    if {[info exists block_eco_hold_trunks] && $block_eco_hold_trunks} {
+      clock_hold_trunks $clock_trunk_layers
+    }
   }
   repair_design_all_modes
   repair_timing -setup -setup_margin $eco_setup_margin

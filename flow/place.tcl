@@ -17,6 +17,7 @@ repair_tie_fanout -separation 0.5 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
 proc place_port_registers {ports margin} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
+  set inside [ord::microns_to_dbu $margin]
   set used {}
   set placed {}
   foreach port [lsort -command compare_pin_height [get_ports $ports]] {
@@ -26,22 +27,52 @@ proc place_port_registers {ports margin} {
       puts "port registers: no register drives [get_full_name $port]"
       continue
     }
-    set pin_y [expr {([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2}]
-    set row [pin_row $pin_y]
+    # The pin's edge sets the row and the direction in which its registers line up
+    set box [$bterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set gaps [list [expr {$pin_x - [$core xMin]}] [expr {[$core xMax] - $pin_x}] \
+      [expr {$pin_y - [$core yMin]}] [expr {[$core yMax] - $pin_y}]]
+    set edge [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
+    switch $edge {
+      0 { set row [pin_row $pin_y] }
+      1 { set row [pin_row $pin_y] }
+      2 { set row [pin_row [expr {[$core yMin] + $inside}]] }
+      3 { set row [pin_row [expr {[$core yMax] - $inside}]] }
+    }
+    set row_x [lindex [$row getOrigin] 0]
     set row_y [lindex [$row getOrigin] 1]
     set site [[$row getSite] getWidth]
     foreach register $registers {
       if {[lsearch -exact $placed $register] >= 0} {
         continue
       }
-      if {[dict exists $used $row_y]} {
-        set x [dict get $used $row_y]
+      set width [[$register getMaster] getWidth]
+      if {$edge == 1} {
+        # East edge: registers line up westward from the edge, one cursor for each row
+        set cursor [expr {[dict exists $used east,$row_y] ? [dict get $used east,$row_y] : [$core xMax] - $inside}]
+        set x [expr {$cursor - $width}]
+        set x [expr {$x - ($x - $row_x) % $site}]
+        dict set used east,$row_y $x
       } else {
-        set x [expr {[$core xMax] - [ord::microns_to_dbu $margin]}]
+        # Other edges: from the pin, or from the west edge, eastward to the first free place in the row
+        set x [expr {$edge == 0 ? [$core xMin] + $inside : $pin_x - $width / 2}]
+        while 1 {
+          set x [expr {$x + ($site - ($x - $row_x) % $site) % $site}]
+          set clear 1
+          foreach span [expr {[dict exists $used $row_y] ? [dict get $used $row_y] : {}}] {
+            lassign $span low high
+            if {$x < $high && $x + $width > $low} {
+              set clear 0
+              set x $high
+            }
+          }
+          if {$clear} {
+            break
+          }
+        }
+        dict lappend used $row_y [list $x [expr {$x + $width}]]
       }
-      set x [expr {$x - [[$register getMaster] getWidth]}]
-      set x [expr {$x - ($x - [lindex [$row getOrigin] 0]) % $site}]
-      dict set used $row_y $x
       $register setLocation $x $row_y
       $register setOrient [$row getOrient]
       $register setPlacementStatus FIRM

@@ -12,7 +12,7 @@ set clock_cluster_diameter 40
 # The tree builder keeps its buffers about 60 um apart (up to 71 where rows are short). The link_rx_clk
 # tree climbs the 270 um deskew column, and its 85 to 100 um trunk wires reached 35 ps of slew once routed
 # and extracted; with the limit the worst clock pin is near 31.
-set clock_buffer_distance [expr {[info exists block_clock_buffer_distance] ? $block_clock_buffer_distance : 60}]
+set clock_buffer_distance 60
 
 # Trunk wires are estimated on their own layers, M6 across and M7 up the die.
 set clock_trunk_layers [dict get $grade_trunk_layers mud_top]

@@ -155,6 +155,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # The core grid's straps stop a micron short of the nodes, whose edge bands the abstract leaves open for
 # pin access. A strap inside that band would put its cuts beside those of the node's own M6 pins.
 define_pdn_grid -name nodes -macro -cells mud_node -halo [lrepeat 4 1.0]
+if {[info exists block_node_m7_pitch]} {
+  # Over the nodes, M7 straps at a finer pitch of their own, one pair of straps centred on the node's
+  # centre line unless block_m7_shift moves them
+  set node_m7_pitch [expr {$node_width / round($node_width / $block_node_m7_pitch)}]
+  set node_m7_offset [expr {fmod($node_width / 2 - $m7_width + $m7_shift, $node_m7_pitch)}]
+  add_pdn_stripe -grid nodes -layer M7 -width $m7_width -spacing $m7_width -pitch $node_m7_pitch \
+    -offset $node_m7_offset
+  add_pdn_connect -grid nodes -layers {M7 M8}
+}
 add_pdn_connect -grid nodes -layers {M6 M7} -cut_pitch {0.34 0.08}
 define_pdn_grid -name srams -macro -cells $block_srams -halo [lrepeat 4 $block_macro_halo]
 add_pdn_connect -grid srams -layers {M4 M5}

@@ -13,16 +13,23 @@ set block_hardened [dict create mud_node [dict create \
   fast [file join $node_build mud_node_fast.lib]]]
 
 # POWER GRID
-# M7 straps about 5 um apart, half the release's pitch, so that the drop at each node no longer rests on
-# one strap of each net meeting the node's centre line (review finding R-13). block_m7_shift moves the
-# straps against the nodes, for the measurement of how the drop follows their alignment.
-set block_m7_pitch 5.0
+# Over the nodes, M7 straps about 5 um apart, half the release's pitch, so that the drop at each node no
+# longer rests on one strap of each net meeting the node's centre line (review finding R-13). The strips
+# keep the release's 10 um: at 5 um across the whole die, 50 trunk wires of the east strip's gated clocks
+# went down to M4 and M5 for up to 26 um. block_m7_shift moves the straps against the nodes, for the
+# measurement of how the drop follows their alignment.
+set block_node_m7_pitch 5.0
 if {[info exists ::env(FLOW_M7_SHIFT)]} {
   set block_m7_shift $::env(FLOW_M7_SHIFT)
 }
 
-# CLOCK TREE
-# At L = 10 the deskew column stands 17 um taller, and a branch point of the link receive tree in its
-# middle fed two buffers 105 um apart on one unbuffered net, 36.4 ps of slew at SS once routed (run 13).
-# Buffers at most 45 um apart split such branches.
-set block_clock_buffer_distance 45
+# PLACEMENT
+# The status flags' registers stand beside their pins on the south edge. In the west strip the core
+# clock reaches them some 95 ps after its mean arrival, and with a hold buffer in front of the pin the
+# flag of deskew overflows missed its half-period budget by 4.4 ps.
+set block_port_registers {status_*}
+set block_port_register_margin 2.0
+
+# ECO
+# Nets that the clock slew repair leaves driving buffers alone are routed again on the trunk layers.
+set block_eco_hold_trunks 1
