@@ -59,8 +59,9 @@ proc slow_clock_pins {} {
   return $slow
 }
 
-# Slow loads on both sides of their driver, along the axis on which the loads spread most, get a buffer
-# for each side. One buffer at their mean would stand beside the driver and leave the net as long.
+# Where a level asks for it (block_eco_split_sides), slow loads on both sides of their driver, along the
+# axis on which the loads spread most, get a buffer for each side. One buffer at their mean would stand
+# beside the driver and leave the net as long. The release's layouts predate this.
 proc repair_clock_slew {buffer} {
   set block [ord::get_db_block]
   dict for {name iterms} [slow_clock_pins] {
@@ -74,9 +75,10 @@ proc repair_clock_slew {buffer} {
     set ys [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 1 }]
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
     set origin [expr {$axis ? $y : $x}]
+    set split [expr {[info exists ::block_eco_split_sides] && $::block_eco_split_sides}]
     set sides {}
     foreach iterm $iterms {
-      dict lappend sides [expr {[lindex [[$iterm getInst] getLocation] $axis] < $origin}] $iterm
+      dict lappend sides [expr {$split && [lindex [[$iterm getInst] getLocation] $axis] < $origin}] $iterm
     }
     dict for {side group} $sides {
       set load_x 0.0

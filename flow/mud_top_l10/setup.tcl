@@ -31,5 +31,9 @@ set block_port_registers {status_*}
 set block_port_register_margin 2.0
 
 # ECO
-# Nets that the clock slew repair leaves driving buffers alone are routed again on the trunk layers.
+# The clock slew repair puts slow loads on both sides of a driver behind a buffer for each side: a branch
+# point of the link receive tree fed two buffers 105 um apart at L = 10, and one buffer at their mean
+# left 36.4 ps at SS (run 13). Nets that the repair leaves driving buffers alone are routed again on the
+# trunk layers.
+set block_eco_split_sides 1
 set block_eco_hold_trunks 1
