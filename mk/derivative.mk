@@ -60,15 +60,15 @@ l10-signoff:
 l10: l10-signoff
 
 # OWN CHECKS AT L = 10
-# The release's layout checks, run on the derivative's final layouts under build/checks_l10, and the
-# equivalence and four-state checks of its routed netlists.
+# The release's layout checks and the top timed with the node's views, run on the derivative's final
+# layouts under build/checks_l10, and the equivalence and four-state checks of its levels.
 L10_CHECK_VARS := LAYOUT_CHECKS=$(BUILD)/checks_l10 FLOW_LEVEL_mud_node=mud_node_l10 FLOW_LEVEL_mud_top=mud_top_l10 \
   FINAL_DEF_mud_node=$(L10_NODE)/final.def FINAL_DEF_mud_top=$(BUILD)/mud_top_l10/final.def \
   FINAL_NETLIST_mud_node=$(L10_NODE)/final.v FINAL_NETLIST_mud_top=$(BUILD)/mud_top_l10/final.v \
   FINAL_SPEF_mud_node_slow=$(L10_NODE)/final_slow.spef FINAL_SPEF_mud_node_fast=$(L10_NODE)/final_fast.spef \
   FINAL_SPEF_mud_top_slow=$(BUILD)/mud_top_l10/final_slow.spef \
   FINAL_SPEF_mud_top_fast=$(BUILD)/mud_top_l10/final_fast.spef FINAL_NODE_LEF=$(L10_NODE)/mud_node.lef \
-  FINAL_GDS_mud_node=$(L10_NODE)/final.gds NODE_SIGNOFF_DIR=$(BUILD)/signoff/mud_node_l10
+  FINAL_GDS_mud_node=$(L10_NODE)/final.gds NODE_SIGNOFF_DIR=$(BUILD)/signoff/mud_node_l10 VIEW_NODE_LIBS=$(L10_NODE)
 EQUIV_NETLIST_mud_node_l10 ?= $(L10_NODE)/final.v
 EQUIV_NETLIST_mud_top_l10 ?= $(BUILD)/mud_top_l10/final.v
 EQUIV_STAGES_mud_node_l10 ?= $(L10_NODE)/stages
@@ -79,7 +79,7 @@ $(foreach level,$(L10_LEVELS),$(eval $(call check_rules,$(level))))
 
 .PHONY: l10-checks l10-layout-checks l10-equiv l10-xcheck l10-drc-deck l10-check-drc-deck
 l10-layout-checks:
-	$(MAKE) --no-print-directory layout-checks $(L10_CHECK_VARS)
+	$(MAKE) --no-print-directory layout-checks check-views $(L10_CHECK_VARS)
 l10-drc-deck:
 	$(MAKE) --no-print-directory drc-deck $(L10_CHECK_VARS)
 l10-check-drc-deck:

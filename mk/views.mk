@@ -93,12 +93,13 @@ views: $(VIEW_LEVELS:%=%-views)
 # The top timed with the node's timing views, each mode and corner in a session of its own, set beside
 # the flat timing of the chip. The comparison fails where a report or one of its sections is missing.
 VIEW_CHECKS := $(LAYOUT_CHECKS)/views
+VIEW_NODE_LIBS ?= $(VIEW_NODE)
 
 define view_timing_rule
 $(VIEW_CHECKS)/$(1)-$(2).rpt: flow/view_timing.tcl flow/platform.tcl constraints/mud_top.sdc constraints/grade.tcl \
-    $(FINAL_NETLIST_mud_top) $(FINAL_SPEF_mud_top_$(2)) $(VIEW_NODE)/mud_node_$(2).lib
+    $(FINAL_NETLIST_mud_top) $(FINAL_SPEF_mud_top_$(2)) $(VIEW_NODE_LIBS)/mud_node_$(2).lib
 	@mkdir -p $$(@D)
-	VIEW_MODE=$(1) VIEW_ROLE=$(2) FLOW_THREADS=$(LAYOUT_THREADS) VIEW_NODE_LIB=$(VIEW_NODE)/mud_node_$(2).lib \
+	VIEW_MODE=$(1) VIEW_ROLE=$(2) FLOW_THREADS=$(LAYOUT_THREADS) VIEW_NODE_LIB=$(VIEW_NODE_LIBS)/mud_node_$(2).lib \
 	  VIEW_TOP_NETLIST=$(FINAL_NETLIST_mud_top) VIEW_TOP_SPEF=$(FINAL_SPEF_mud_top_$(2)) \
 	  $(LAYOUT_TIMEOUT) $(PNR_RUN) flow/view_timing.tcl > $$@.new 2>&1
 	mv $$@.new $$@
