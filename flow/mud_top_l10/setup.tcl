@@ -14,19 +14,19 @@ set block_hardened [dict create mud_node [dict create \
 
 # POWER GRID
 # Over the nodes, M7 straps about 5 um apart, half the release's pitch, so that the drop at each node no
-# longer rests on one strap of each net meeting the node's centre line (review finding R-13). The strips
-# keep the release's 10 um: at 5 um across the whole die, 50 trunk wires of the east strip's gated clocks
-# went down to M4 and M5 for up to 26 um. block_m7_shift moves the straps against the nodes, for the
-# measurement of how the drop follows their alignment.
+# longer rests on one strap of each net meeting the node's centre line (review finding R-13). The strips,
+# whose drop R-13 does not concern, keep the release's 10 um and its M7 tracks for the trunks.
+# block_m7_shift moves the straps against the nodes, for the measurement of how the drop follows their
+# alignment.
 set block_node_m7_pitch 5.0
 if {[info exists ::env(FLOW_M7_SHIFT)]} {
   set block_m7_shift $::env(FLOW_M7_SHIFT)
 }
 
 # PLACEMENT
-# The status flags' registers stand beside their pins on the south edge. In the west strip the core
-# clock reaches them some 95 ps after its mean arrival, and with a hold buffer in front of the pin the
-# flag of deskew overflows missed its half-period budget by 4.4 ps.
+# The status flags' registers stand beside their pins on the south edge. In a layout made by hand
+# without the flow's tree options, the flag of deskew overflows stood four buffers from its pin, its
+# clock some 95 ps after the mean arrival, and missed its half-period budget by 4.4 ps.
 set block_port_registers {status_*}
 set block_port_register_margin 2.0
 
