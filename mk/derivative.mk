@@ -108,7 +108,7 @@ R13_STAGES := floorplan place cts route eco finish
 
 .PHONY: r13-shift
 r13-shift: $(R13_BUILD)/mud_top_l10/final.gds
-	taskset -c $(SIGNOFF_CPUS) signoff run signoff/mud_top_l10.toml --only ir -j $(L10_SIGNOFF_JOBS_mud_top_l10) \
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/mud_top_l10.toml --only power,ir -j $(L10_SIGNOFF_JOBS_mud_top_l10) \
 	  -D layout=$(R13_BUILD)/mud_top_l10 --out $(BUILD)/signoff/mud_top_l10_shift
 
 $(R13_BUILD)/mud_top_l10/final.def: $(BUILD)/mud_top_l10/synth.v $(L10_NODE_ABSTRACT) flow/mud_top_l10/setup.tcl \

@@ -139,6 +139,12 @@ set m7_target [expr {[info exists block_m7_pitch] ? $block_m7_pitch : 10.0}]
 set m7_pitch [expr {$node_pitch / round($node_pitch / $m7_target)}]
 set m7_shift [expr {[info exists block_m7_shift] ? $block_m7_shift : 0.0}]
 set m7_offset [expr {fmod([lindex $node_origins 0] + $node_width / 2 - $m7_width + $m7_shift, $m7_pitch)}]
+# Where the nodes carry M7 straps of their own, the die's pair of straps straddles the deskew column's
+# centre line instead, where sign-off's analysis puts each SRAM's current. At L = 10 the node-aligned
+# pitch left the column's nearest straps 4 um east of that line, and its drop reached 2.60% on VDD.
+if {[info exists block_node_m7_pitch]} {
+  set m7_offset [expr {fmod($sram_width / 2 - $m7_width, $m7_pitch)}]
+}
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_width -pitch $m7_pitch -offset $m7_offset
 # The keep-out's south edge falls midway between two M8 straps. A strap across it drew the M7 straps below
 # 0.2 um into the keep-out to meet it.
