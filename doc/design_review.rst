@@ -337,8 +337,13 @@ Findings on the release's pictures and the top's supply grid.
        (all 23 straps across a node take it, some 10 mA each), and that the top's 1.444% on VSS is set at
        the deskew SRAMs while the nodes' points (up to 1.25%) depend on the alignment. That dependence is
        listed as a weakness. Its fix inside the same outline, M7 at half the pitch (4.966 um), needs a new
-       top layout and is open.
-     - open: not in the release's layouts
+       top layout. The derivative's top takes it over the nodes (node grids of M7 at 4.986 um, a pair on
+       each centre line), and the die's pair straddles the deskew column's centre line, which depends on
+       its straps in the same way (2.60% on VDD with its nearest pair 4 um off, 1.420% with the pair on it).
+     - derivative, run 14: nodes at 1.163 to 1.211% on VDD and 0.822 to 0.896% on VSS; with every strap
+       moved 2.5 um (``make r13-shift``) 1.148 to 1.158% and 1.134 to 1.168%, about 1.5 mV per um on VSS;
+       the top's 1.454% is the deskew column's in both (Detector plan, section Power). Open: the release's
+       layouts, which take the grid at their next release
 
 Derivative at LANES = 10
 ========================
@@ -374,5 +379,6 @@ Findings on the 100 MHz derivative (Detector plan, section Derivative at LANES =
      - The node's sign-off power and drop at L = 10 are measured before any change to its grid, and the
        top's grid is judged at the node's measured power; expected 237 to 255 mW a node and 1.03 to
        1.16 W at the top.
-     - node measured: 239.92 mW and 0.36% VDD, 0.38% VSS at L = 10 (run 13, SIGNOFF PASS), so its grid
-       stays; open: the top's sign-off at that node power
+     - measured at L = 10: the node at 239.92 mW (run 13) and 238.32 mW with 0.43% on VDD and 0.27% on
+       VSS (run 14, SIGNOFF PASS), so its grid stays; the top at 1,041 mW with 1.420% on VDD and 1.454% on
+       VSS at the nodes' own power (run 14, sign-off's power and drop groups)

@@ -750,6 +750,60 @@ put a node at 120.86 mW.
      - node 18.5% (28,633 of 154,557), top 12.4% (6,310 of 50,755), chip 18.1% (120,842 of 668,983)
      - the project's SLVT check on the final layouts of run 11, against 32%
 
+Derivative at LANES = 10
+========================
+
+The 100 MHz derivative (levels ``mud_node_l10`` and ``mud_top_l10``) is the same block with the define
+``MUD_LANES=10``. Its ports, pin edges and pin order, clocks, resets, modes, straps, scan chains and the
+keep-out are the release's, and so are the grade entry point and the form of the hand-off views. What a
+chip team must take differently is below, from run 14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - item
+     - derivative, L = 10
+     - release, L = 6
+   * - rate
+     - 13 cycles a subcarrier, 106.3 M subcarriers/s at 1382.4 MHz (100 MHz carriers at 30 kHz)
+     - 22 cycles, 62.8 M subcarriers/s (up to 60 MHz carriers)
+   * - upstream lateness that the chain source tolerates
+     - 1,216 core cycles (0.88 us) from the local FFT streams; later, the upstream is declared lost
+     - 2,048 cycles (1.48 us)
+   * - deskew buffer
+     - 128 subcarriers, 1,664 cycles (1.20 us) of skew between the chips
+     - 128 subcarriers, 2,816 cycles (2.04 us)
+   * - top outline
+     - 1117.584 x 371.520 um (415,204.8 um2)
+     - 1065.744 x 354.240 um
+   * - node outline and places
+     - 239.328 x 276.480 um, at x = 60.000, 311.328, 562.656 and 813.984 um, y = 83.040 um
+     - 226.368 x 261.360 um
+   * - keep-out
+     - x = 1057.584 to 1117.584 um, y = 311.520 to 371.520 um
+     - x = 1005.744 to 1065.744 um
+   * - pins
+     - the same edges and order; the positions follow the new outline and node places (each FFT stream
+       under its node), as the derivative's abstract gives them
+     - as in section Pins
+   * - power at the workload
+     - node 238.32 mW (sign-off, run 14); top 1,041 mW in all (sign-off's power group, run 14)
+     - node 213.26 mW, top 936.65 mW
+   * - supply grid
+     - M7 straps at 4.986 um over each node (a pair centred on the node's centre line), 10.053 um over
+       the strips; M8 and M9 as in the release
+     - M7 at 9.932 um over the whole die
+   * - static IR drop
+     - node 0.43% VDD, 0.27% VSS; top 1.420% VDD, 1.454% VSS, both at the deskew column (nodes at most 1.21% and 0.90%)
+     - node 0.48% / 0.35%, top 1.38% / 1.44%
+
+The derivative's views are built under ``build/mud_node_l10`` and ``build/mud_top_l10`` by the same
+rules as the release's. The derivative's node is signed off (SIGNOFF PASS, run 14); its top has passed
+sign-off's power and drop groups and the project's layout checks and flat timing, but has no whole sign-off
+run yet, and its best verdict is SIGNOFF OPEN while the locked upstream bench run, written for the
+release's loss count, fails at L = 10 by design.
+
 Open items
 ==========
 

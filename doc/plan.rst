@@ -825,6 +825,36 @@ grid. The fix inside the same outline is M7 at half that pitch (the node pitch d
 which keeps every centre line within 2.2 um of a strap of each net wherever a node stands; it takes a new
 layout of the top and is not in the release's layouts.
 
+The derivative's top takes that fix over the nodes (run 14). Each node's macro grid carries M7 straps at
+the node width divided by 48 (4.986 um), a pair centred on its centre line, and the strips keep M7 at
+about 10 um. The die's pair then straddles the deskew column's centre line instead (x = 4.18 um), where the
+analysis puts each SRAM's current. The column depends on it as the nodes did: in a first layout whose die
+straps followed the node pitch, the nearest pair stood 4 um east of that line and the column dropped 2.60%
+on VDD and 2.29% on VSS. Sign-off's analysis of run 14's top, and of a variant of the same layout with
+every strap moved 2.5 um against the nodes (``make r13-shift``), at 1,041 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - pair on the centre line
+     - pair moved 2.5 um
+   * - nodes, VDD
+     - 8.14 to 8.48 mV (1.163% to 1.211%)
+     - 8.04 to 8.10 mV (1.148% to 1.158%)
+   * - nodes, VSS
+     - 5.75 to 6.27 mV (0.822% to 0.896%)
+     - 7.94 to 8.18 mV (1.134% to 1.168%)
+   * - deskew column, VDD and VSS
+     - 9.94 mV (1.420%), 10.18 mV (1.454%)
+     - 9.93 mV (1.419%), 10.18 mV (1.454%)
+
+Moving the pair 2.5 um takes each net's nearest strap from 0.54 to some 1.95 um off a node's centre line.
+VSS at the nodes rises by 1.7 to 2.4 mV, about 1.5 mV per um, and VDD falls by up to 0.4 mV; the worst
+node point of either layout is 1.168%, against the top's 1.8%. With straps 4.986 um apart no centre line
+stands more than 2.5 um from a strap of each net, so at that slope the nodes stay under 1.3% wherever they
+stand, and the top's figure is set by the deskew column in both layouts.
+
 The pitch comes from the power density. We estimate 2.0 W/mm2 over the 0.42 mm2 die (four nodes at
 200 mW and 60 mW of top logic, to be replaced by the first power run). The sign-off command's help for
 this kit give 1.3% of drop at 1.6 W/mm2 for one rail's bumps 50 um apart, fed on the straps under 16 um
@@ -964,20 +994,40 @@ specification, section Deskew buffer and chain source).
 Size, outlines and power
 ------------------------
 
-Synthesis at L = 10 of the RTL of d4f2eca (``make l10-synth``, run 12's session) gives 92,375 node cells,
-as run 7 did, 1.26 times the 73,259 at L = 6, and 23,993 top cells (24,061 at L = 6), 393,493 in all.
-At the release's growth of 1.52 from the scan netlist to the final layout, 62% and 1:1.15, that scales
-the node's outline to some 254 x 293 um (74,600 um2), and the top's 3:1 outline, from the row of four
-nodes with the release's strips and channels, to some 1,180 x 393 um. These are estimates from the cell
-counts and the release's growth. The outlines are set in the same floorplan scripts from the derivative's own scan
-netlist and growth (``flow/mud_node_l10/setup.tcl``), once its synthesis and a first full pass have
-measured them.
+Synthesis at L = 10 of the RTL of d4f2eca (``make l10-synth``) gives 92,375 node cells, 1.26 times the
+73,259 at L = 6, and 23,993 top cells (24,061 at L = 6), 393,493 in all. The node's scan netlist holds
+15,308 um2 of cells (12,768 at L = 6), and run 13's routed node 23,509 um2, a growth of 1.536 against the
+release's 1.52. The node is sized with 1.54 at 62% and 1:1.15, as at L = 6, and the floorplan widens it by
+eight sites at a time until the east column's pin edge falls between M5 straps. The top's outline follows
+from the row of four nodes with the release's strips and 12 um channels.
+
+.. list-table:: Outlines at the derivative's RTL freeze (d4f2eca, run 14)
+   :header-rows: 1
+
+   * - level
+     - outline
+     - area
+     - measured in run 14
+   * - node
+     - 239.328 x 276.480 um, 1:1.155
+     - 66,169.4 um2
+     - 23,316 um2 of cells (growth 1.523), utilization 61.04%
+   * - top
+     - 1117.584 x 371.520 um, 3.008:1
+     - 415,204.8 um2
+     - every channel 12 um, node 3 clear of the keep-out by 4.3 um
+
+The chain's head registers, which drive ``chain_out`` and take ``chain_out_ready`` on their load enables,
+stand beside their pins on the node's east edge. Left to the placer at L = 10 they stood with the join's
+logic, 180 um from their pins, and the flow missed the hop's outside budget by 15.7 ps (run 13).
 
 Review finding D-2. The SRAM views charge a fixed energy on every clock edge, so only the logic's power
 scales with W. The node is expected at 237 to 255 mW, against 213 mW at L = 6, and the top at 1.03 to
 1.16 W, with drops near 0.55% in the node and 1.6 to 1.8% at the top. The node's sign-off power and drop
 at L = 10 are measured before any change to its grid, a grid changes only where its own drop misses, and
-the top's grid is judged at the node's measured power.
+the top's grid is judged at the node's measured power. Run 14 measured the node at 238.32 mW with 0.43% on
+VDD and 0.27% on VSS, so its grid is the release's, and the top at 1,041 mW with 1.420% on VDD and 1.454%
+on VSS, each node at its own run's power.
 
 Verification
 ============

@@ -243,7 +243,7 @@ clocks and placement parasitics; later runs take the flow's extracted figures af
    * - 13
      - mud_node_l10
      - d4f2eca (MUD_LANES=10)
-     - first layout to GDS, 238.032 x 274.320 um; no sign-off run
+     - first layout to GDS, 238.032 x 274.320 um; whole sign-off PASS
      - -15.7
      - -72.2
      - +12.3
@@ -262,3 +262,27 @@ clocks and placement parasitics; later runs take the flow's extracted figures af
      - 0
      - -
      - :doc:`013_derivative_first_layout`
+   * - 14
+     - mud_node_l10
+     - d4f2eca (MUD_LANES=10; flow dc0f4be)
+     - chain head registers by their pins, outline from the measured growth, 239.328 x 276.480 um; whole
+       sign-off PASS
+     - +12.6
+     - 0
+     - +11.9
+     - 24 tracks
+     - 0
+     - 61.04% of the core
+     - :doc:`014_derivative_freeze`
+   * - 14
+     - mud_top_l10
+     - d4f2eca (MUD_LANES=10; flow dc0f4be)
+     - M7 at half pitch over the nodes, clock slew repair by side, 1117.584 x 371.520 um; power and drop
+       groups pass, whole sign-off stopped for memory at four jobs
+     - +9.2
+     - 0
+     - +6.7
+     - 5 tracks
+     - 0
+     - -
+     - :doc:`014_derivative_freeze`

@@ -16,19 +16,19 @@ mud_node,timed_endpoints,56185
 mud_node,wire_length_um,896770
 mud_node_l10,bench_chain_hop_cycles,3
 mud_node_l10,bench_subcarrier_cycles,13
-mud_node_l10,cell_area_um2,23509.2
-mud_node_l10,core_area_um2,65296.9
-mud_node_l10,die_area_um2,65296.9
+mud_node_l10,cell_area_um2,23315.8
+mud_node_l10,core_area_um2,66169.4
+mud_node_l10,die_area_um2,66169.4
 mud_node_l10,excepted_endpoints,19098
 mud_node_l10,exceptions,8
-mud_node_l10,hold_slack_ns,0.011912
+mud_node_l10,hold_slack_ns,0.011355
 mud_node_l10,max_delays_ns,3.6169
 mud_node_l10,period_ns,0.72338
-mud_node_l10,power_mw,239.917
-mud_node_l10,setup_slack_ns,0.001309
+mud_node_l10,power_mw,238.318
+mud_node_l10,setup_slack_ns,0.019501
 mud_node_l10,synth_cells,92375
 mud_node_l10,timed_endpoints,60982
-mud_node_l10,wire_length_um,1.03087e+06
+mud_node_l10,wire_length_um,1.04467e+06
 mud_top,bench_subcarrier_cycles,22
 mud_top,cell_area_um2,7266.92
 mud_top,core_area_um2,377529
