@@ -795,7 +795,8 @@ chip team must take differently is below, from run 14.
        the strips; M8 and M9 as in the release
      - M7 at 9.932 um over the whole die
    * - static IR drop
-     - node 0.43% VDD, 0.27% VSS; top 1.420% VDD, 1.454% VSS, both at the deskew column (nodes at most 1.21% and 0.90%)
+     - node 0.43% VDD, 0.27% VSS; top 1.420% VDD, 1.454% VSS, both at the deskew column (nodes at most
+       1.21% and 0.90%)
      - node 0.48% / 0.35%, top 1.38% / 1.44%
 
 The derivative's views are built under ``build/mud_node_l10`` and ``build/mud_top_l10`` by the same
