@@ -4,9 +4,10 @@ Derivative at LANES = 10: fixes and freeze
 
 Run 14 finishes the derivative's first pass. It fixes the two misses that run 13's flow left (the node's
 ``chain_out_data`` budget paths and the top's link receive clock tree), sets the node's outline from the
-growth that run 13 measured, gives the top the finer M7 grid of review finding R-13 over the nodes, and
-signs both levels off on the RTL of d4f2eca (``MUD_LANES=10``). The layouts were built by ``make`` with
-eight threads on cores 0 to 7, from the scripts of dc0f4be; the sign-off runs took cores 7 to 14.
+growth that run 13 measured, gives the top the finer M7 grid of review finding R-13 over the nodes, signs
+the node off and measures the top's power and drop, all on the RTL of d4f2eca (``MUD_LANES=10``). The final
+layouts were built by ``make`` with eight threads on cores 0 to 7, from the scripts of 9f19b4b (the node's
+layout is the same under every script change after be2d42f); the sign-off runs took cores 7 to 14.
 
 Node
 ====
@@ -105,8 +106,8 @@ Link receive clock tree
 Run 13's 36.4 ps at ``clkbuf_5_1__f_link_rx_clk/A`` was on a net that the ECO's clock slew repair had
 made. The tree's branch point of level 4 stood at y = 260 um in the deskew column, with its two children
 at 207 and 312 um on one unbuffered net; the repair put a buffer at the mean of the slow loads, which lay
-beside the driver, and the new net was as long as the old. At L = 10 the column is 17 um taller than at
-L = 6, so the branches grew past what the tree's 60 um buffer distance splits.
+beside the driver, and the new net was as long as the old. At L = 10 the die is 17 um taller than at
+L = 6, and the branches grew past what the tree's 60 um buffer distance splits.
 
 A buffer distance of 45 um for every clock did not serve: it gave the core clock's tree 26 levels across
 the die and left the hold path from ``llr_tready`` 30 ps short. The fix is in the repair: where a level
@@ -130,8 +131,8 @@ against 5,170 in a floorplan with the finer pitch across the whole die.
 
 The status flags' registers stand beside their south-edge pins (``block_port_registers``). In a hand
 layout, ``rx_overflow_flag`` stood four buffers from its pin with its clock some 95 ps after the mean
-arrival, and missed its half-period budget by 4.4 ps; with the registers by their pins the status outputs
-meet it by 184.6 ps or more in the flow.
+arrival, and missed its half-period budget by 4.4 ps. With the registers by their pins the status outputs
+meet it in the final layout by 15.6 ps (``status_rx_overflow``) to 134.5 ps at SS in the flow.
 
 Flow
 ----
