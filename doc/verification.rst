@@ -168,7 +168,8 @@ At ``LANES`` = 10 (run 14, RTL of d4f2eca with ``MUD_LANES=10``) the node's sign
 as at L = 6: lines 99.65% (847 of 850), branches 99.68% (307 of 308), 29 of 30 mutants and 20 of 20 in
 control, with the same survivor. At the top, sign-off measures coverage only when every run passes, and the
 locked upstream run fails at L = 10 by design (``tb/pending``), so the top's coverage at L = 10 is not
-measured; its mutants have not run at L = 10.
+measured. Its mutants are not measured either: sign-off's mutant run stops when a bench run fails with no
+mutant on (run 14).
 
 No coverage point is excluded. The points that no run reaches are these:
 

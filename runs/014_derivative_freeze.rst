@@ -214,8 +214,17 @@ synthesis jobs of 11.7 GB each and a timer of 8 GB). Before the stop it had prin
             fail final/test=upstream,...: ...
 
 The locked upstream run fails at L = 10 by design (D-1, and its row in ``tb/pending``), and it also fails
-in the gate simulations and keeps sign-off from measuring the top's coverage. Those items now stand in
-``tb/pending`` with it. The top's whole run now takes two jobs (``mk/derivative.mk``); it has not run in
+in the gate simulations and keeps sign-off from measuring the top's coverage. A mutants group run on its
+own (``--only mutants -j 4``, 689 s) stopped the same way:
+
+.. code-block:: text
+
+    ERROR mutants      0 of 1 items passed, 689 s
+            error run: with no mutant on, run test=upstream,case=top_upstream_tail,seed=7 of mud_top_tb does
+            not pass on the RTL as Yosys reads it: BENCH FAIL: 8 errors, ...
+
+Those items now stand in ``tb/pending`` with it, and the top's coverage and mutants at L = 10 are not
+measured. The top's whole run now takes two jobs (``mk/derivative.mk``); it has not run in
 this session, since at two jobs it takes longer than the session had left.
 
 Sign-off's power and drop groups ran on their own (``signoff run signoff/mud_top_l10.toml --only power,ir
@@ -278,8 +287,8 @@ rises by 1.7 to 2.4 mV and VDD falls by up to 0.4 mV. D-2's expectation was 1.03
 Open
 ====
 
-- The top's whole sign-off at two jobs, machine to itself, with ``--record``; its mutants at L = 10 have
-  not run. Its verdict can be OPEN at best while the locked upstream run fails at L = 10.
+- The top's whole sign-off at two jobs, machine to itself, with ``--record``. Its verdict can be OPEN at
+  best while the locked upstream run fails at L = 10.
 - Sign-off's DRC group still draws a fifth of a node's windows (135 of the derivative node's 672 here); the
   project's deck check over the 189 target windows stands in, as for the release.
 - The release's top takes the node grids of M7 at its next release (R-13).
