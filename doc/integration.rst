@@ -799,11 +799,11 @@ chip team must take differently is below, from run 14.
        1.21% and 0.90%)
      - node 0.48% / 0.35%, top 1.38% / 1.44%
 
-The derivative's views are built under ``build/mud_node_l10`` and ``build/mud_top_l10`` by the same
-rules as the release's. The derivative's node is signed off (SIGNOFF PASS, run 14); its top has passed
-sign-off's power and drop groups and the project's layout checks and flat timing, but has no whole sign-off
-run yet, and its best verdict is SIGNOFF OPEN while the locked upstream bench run, written for the
-release's loss count, fails at L = 10 by design.
+The derivative's views are built under ``build/mud_node_l10`` and ``build/mud_top_l10`` by the same rules as
+the release's. The derivative's node is signed off (SIGNOFF PASS, run 14); its top has passed sign-off's
+timing (setup +9.1 ps, hold +6.7 ps), power and drop groups and the project's layout checks and flat timing,
+but has no whole sign-off run yet, and its best verdict is SIGNOFF OPEN while the locked upstream bench run,
+written for the release's loss count, fails at L = 10 by design.
 
 Open items
 ==========

@@ -227,9 +227,19 @@ Those items now stand in ``tb/pending`` with it, and the top's coverage and muta
 measured. The top's whole run now takes two jobs (``mk/derivative.mk``); it has not run in
 this session, since at two jobs it takes longer than the session had left.
 
-Sign-off's power and drop groups ran on their own (``signoff run signoff/mud_top_l10.toml --only power,ir
--j 2 --out build/signoff/mud_top_l10.ir``). On the first layout of the top they failed at the deskew
-column:
+Sign-off's timing group ran on its own on the final layout (``--only slack -j 2``, 24 min):
+
+.. code-block:: text
+
+    PASS  slack        39 of 39 items passed, 1437 s
+            setup/func/SS  0.009124 ns, fft1_tdata[6] to g_fft[1].u_slice.main_data[6]$_DFF_P_/D
+            hold/func/FF   0.009995 ns, serdes_rx_data[29] to u_deskew.rx_data[29]$_DFF_P_/D
+            hold/shift/FF  0.006693 ns, ...g_relay[2].u_slice.main_data[42] to ...main_data[57]
+            output_setup/func/SS  0.098476 ns, rx_overflow_flag$_DFF_P_/QN to status_rx_overflow
+    figures: period_ns=0.72338 setup_slack_ns=0.009124 hold_slack_ns=0.006693
+
+So were the power and drop groups (``signoff run signoff/mud_top_l10.toml --only power,ir -j 2 --out
+build/signoff/mud_top_l10.ir``). On the first layout of the top they failed at the deskew column:
 
 .. code-block:: text
 
