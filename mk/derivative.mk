@@ -123,3 +123,16 @@ $(R13_BUILD)/mud_top_l10/final.def: $(BUILD)/mud_top_l10/synth.v $(L10_NODE_ABST
 $(R13_BUILD)/mud_top_l10/final.gds: $(R13_BUILD)/mud_top_l10/final.def $(L10_NODE)/final.gds
 	$(TIMEOUT) $(PYTHON) flow/gds.py $< $@ --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
 	  --lef $(L10_NODE)/mud_node.lef --gds $(L10_NODE)/final.gds > $(@D)/gds.log 2>&1
+
+# TOP COVERAGE AND MUTANTS AT L = 10, A MEASUREMENT
+# Sign-off measures neither while the locked upstream run fails at L = 10 (tb/pending). This measures both
+# from the other eleven runs, to be read against the release's; it signs off nothing, and the items stay
+# open in the derivative's sign-off.
+L10_MEASURE := $(BUILD)/measure/mud_top_l10_no_upstream.json
+$(L10_MEASURE): designs/mud_top_l10.json scripts/drop_bench_run.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/drop_bench_run.py $< upstream $@
+.PHONY: l10-top-measure
+l10-top-measure: $(L10_MEASURE)
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/measure/mud_top_l10_no_upstream.toml --only coverage,mutants \
+	  -j $(L10_SIGNOFF_JOBS_mud_top_l10) --out $(BUILD)/signoff/mud_top_l10.measure
