@@ -286,3 +286,16 @@ clocks and placement parasitics; later runs take the flow's extracted figures af
      - 0
      - -
      - :doc:`014_derivative_freeze`
+   * - 15
+     - mud_top_l10
+     - d4f2eca (MUD_LANES=10; layout of run 14)
+     - sign-off of run 14's layout: a whole run at two jobs reported 26 groups and was stopped by the kernel
+       (a CI dry run beside it); routing, DRC, levels and goals on their own; all pass but the four items
+       of the locked upstream run; coverage and mutants measured without that run, as the release's
+     - +9.1
+     - 0
+     - +6.7
+     - 5 tracks
+     - 0
+     - -
+     - :doc:`015_derivative_top_signoff`
