@@ -8,7 +8,7 @@ L10_NODE := $(BUILD)/mud_node_l10
 L10_NODE_ABSTRACT := $(L10_NODE)/mud_node.lef $(L10_NODE)/mud_node_slow.lib $(L10_NODE)/mud_node_fast.lib
 L10_NODE_TYPICAL_VIEW := $(L10_NODE)/mud_node_typical.lib
 L10_SIGNOFF_JOBS_mud_node_l10 ?= 6
-L10_SIGNOFF_JOBS_mud_top_l10 ?= 2
+L10_SIGNOFF_JOBS_mud_top_l10 ?= 3
 
 .PHONY: l10-synth l10-place l10-route l10-gds l10-signoff l10 $(L10_LEVELS:%=signoff-%)
 
@@ -43,9 +43,11 @@ $(foreach level,$(L10_LEVELS),$(eval $(level)-place: $(BUILD)/$(level)/placed.od
 $(foreach level,$(L10_LEVELS),$(eval $(level)-route: $(BUILD)/$(level)/final.odb))
 
 # WHOLE SIGN-OFF OF THE DERIVATIVE
-# The node's run first, since the top's reads it; never beside another whole sign-off run. The top's run
-# takes two jobs: at four, in run 14, its own processes reached 48 GB eight minutes in (the driver 17 GB,
-# two synthesis jobs of 11.7 GB each and a timer of 8 GB) and the kernel stopped it.
+# The node's run first, since the top's reads it; never beside another whole sign-off run or a CI run.
+# The top's run takes three jobs: at four, in run 14, its own processes reached 48 GB eight minutes in (the
+# driver 17 GB, two synthesis jobs of 11.7 GB each and a timer of 8 GB) and the kernel stopped it; at two,
+# in run 15, they peaked at 31 GB and reached the DRC windows after 2 h; at three, in run 15's probe, the
+# machine peaked at 40.5 GB over the first 44 min, which covered the function groups and the DRC's cut.
 signoff-mud_node_l10: $(L10_NODE)/final.gds $(L10_NODE)/final.def
 	taskset -c $(SIGNOFF_CPUS) signoff run signoff/mud_node_l10.toml -j $(L10_SIGNOFF_JOBS_mud_node_l10) $(SIGNOFF_ARGS)
 signoff-mud_top_l10: $(BUILD)/mud_top_l10/final.gds $(BUILD)/mud_top_l10/final.def $(L10_NODE)/final.gds \

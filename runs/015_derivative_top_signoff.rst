@@ -86,6 +86,18 @@ under 26 GB.
 Together the two runs judged every check of the top at L = 10; a whole run in one piece, which alone gives a
 verdict and the ``--record`` rows, remains to be made.
 
+Three jobs
+==========
+
+To plan the next whole run, the same whole run was started at three jobs (cores 7 to 14, nothing else on
+the machine, no ``--record``) at 10:20 and stopped at 11:04, 44 min in. The machine's memory in use,
+sampled every 2 s, peaked at 40.5 GB (10:29, equivalence and the bench runs). Its function groups were
+done at 813 s (1,085 s at two jobs), the grid group at 1,331 s (1,498 s), and by 11:04 the driver had cut
+the 852 DRC windows and the deck had judged 30 of them; the verdicts so far were those of the two-job run.
+``make signoff-mud_top_l10`` now takes three jobs (``mk/derivative.mk``). From the two runs, a whole run at
+three jobs should take about four hours, the DRC windows three at a time being most of it; that is an
+estimate, not a measurement.
+
 Coverage and mutants at L = 10, a measurement
 =============================================
 
@@ -130,6 +142,11 @@ This signs off nothing: the top's coverage and mutants items stay open in the de
 (``tb/pending``), and whether the locked upstream run would reach a point that the eleven do not is not
 known.
 
+The layout judged here is run 14's final top (picture from run 14's layout):
+
+.. image:: ../doc/images/mud_top_l10_final.png
+   :width: 600
+
 Retried 'tool:' row
 ===================
 
@@ -140,6 +157,6 @@ layout). The row stands, with the project's deck check over the node's 189 targe
 Open
 ====
 
-- The top's whole sign-off run in one piece at two jobs, with ``--record``, machine to itself. At two jobs
-  its groups up to the DRC took 2 h, and its DRC windows ran one or two at a time.
+- The top's whole sign-off run in one piece, with ``--record``, at three jobs with the machine to itself
+  and nothing started beside it, as the first run of a session (about four hours, estimated).
 - The release's top takes the node grids of M7 at its next release (R-13).
