@@ -800,11 +800,10 @@ chip team must take differently is below, from run 14.
      - node 0.48% / 0.35%, top 1.38% / 1.44%
 
 The derivative's views are built under ``build/mud_node_l10`` and ``build/mud_top_l10`` by the same rules as
-the release's. The derivative's node is signed off (SIGNOFF PASS, run 14). Every check of sign-off has
-judged its top (run 15: 26 groups in a whole run that the kernel then stopped, and routing, DRC, levels and
-goals on their own), and all passed (setup +9.1 ps, hold +6.7 ps) but the four items that rest on the
-locked upstream bench run, written for the release's loss count, which fails at L = 10 by design. The top
-has no whole run in one piece yet, and its best verdict is SIGNOFF OPEN while that run stays as it is.
+the release's. The derivative's node is signed off (SIGNOFF PASS, run 14). The top's whole sign-off run in
+one piece (run 16) gave SIGNOFF OPEN: 25 groups passed (setup +9.1 ps, hold +6.7 ps, 1,041 mW in all), and the four
+open items rest on the locked upstream bench run, written for the release's loss count, which fails at
+L = 10 by design. Its best verdict is SIGNOFF OPEN while that run stays as it is.
 
 Open items
 ==========

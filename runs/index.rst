@@ -299,3 +299,15 @@ clocks and placement parasitics; later runs take the flow's extracted figures af
      - 0
      - -
      - :doc:`015_derivative_top_signoff`
+   * - 16
+     - mud_top_l10
+     - d4f2eca (MUD_LANES=10; layout of run 14)
+     - whole sign-off run in one piece at three jobs with --record (3 h 36 min, 38.5 GB at most):
+       SIGNOFF OPEN, 25 groups passed, open only the four items of the locked upstream run
+     - +9.1
+     - 0
+     - +6.7
+     - 5 tracks
+     - 0
+     - -
+     - :doc:`016_derivative_top_whole_run`

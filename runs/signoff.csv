@@ -43,3 +43,17 @@ mud_top,setup_slack_ns,0.006281
 mud_top,synth_cells,24061
 mud_top,timed_endpoints,29968
 mud_top,wire_length_um,359143
+mud_top_l10,bench_subcarrier_cycles,13
+mud_top_l10,cell_area_um2,7482.25
+mud_top_l10,core_area_um2,415205
+mud_top_l10,die_area_um2,415205
+mud_top_l10,excepted_endpoints,9634
+mud_top_l10,exceptions,10
+mud_top_l10,hold_slack_ns,0.006693
+mud_top_l10,max_delays_ns,3.6169
+mud_top_l10,period_ns,0.72338
+mud_top_l10,power_mw,1041.02
+mud_top_l10,setup_slack_ns,0.009124
+mud_top_l10,synth_cells,23993
+mud_top_l10,timed_endpoints,29968
+mud_top_l10,wire_length_um,371362
