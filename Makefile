@@ -1,6 +1,9 @@
 include tools/tools.mk
 
-export FLOW_HOME
+# The machine's flow scripts and process kits, where its profile does not name them
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
 export FLOW_THREADS := $(THREADS)
 BUILD := build
 LEVELS := mud_node mud_top
