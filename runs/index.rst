@@ -311,3 +311,15 @@ clocks and placement parasitics; later runs take the flow's extracted figures af
      - 0
      - -
      - :doc:`016_derivative_top_whole_run`
+   * - 17
+     - mud_node
+     - c137918 (release node, rebuilt at bd4c93e)
+     - sign-off's DRC group alone on the rebuilt release node (1.6d: 125 of 621 windows, 22 of the 188
+       targets, clean) and the project's deck over all 188 (clean): the 'tool:' row stands
+     - +12.3
+     - 0
+     - +10.8
+     - 5 tracks
+     - 0
+     - -
+     - :doc:`017_node_drc_windows_again`
