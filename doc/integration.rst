@@ -518,9 +518,11 @@ Resets, straps and node IDs
 
 ``core_rst_n``, ``link_rx_rst_n`` and ``link_tx_rst_n`` are active low and asserted asynchronously. Each
 must be held low for at least 24 ns, which is 33 core cycles and 18 link cycles in mission mode and covers
-the two edges of the 10 ns shift clock in test mode. The release passes a two-flop synchronizer in each
-domain, which ``test_mode`` bypasses. What each reset does alone, and when the ports open after it, is
-given in the Interface specification, section Resets. In ``shift`` the three resets must be held high.
+the two edges of the 10 ns shift clock in test mode. Both link clocks must run through the power-up reset on
+every chip, also where the chip does not use one of them; such a clock may stop afterwards. The release
+passes a two-flop synchronizer in each domain, which ``test_mode`` bypasses. What each reset does alone, and
+when the ports open after it, is given in the Interface specification, section Resets. In ``shift`` the
+three resets must be held high.
 
 The straps set the chip's role and are static while the chip runs.
 

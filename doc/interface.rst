@@ -276,6 +276,7 @@ A subcarrier is four beats. Beat b carries antennas 2b and 2b + 1.
 a symbol (from 0) uses PRB pair min(first + k div 24, last) of the active configuration. A symbol must
 carry at least 24 (last - first) + 1 subcarriers, so that every pair of the range is loaded once in each
 symbol. The four FFT streams of a chip carry the same sequence of symbols, with the same lengths and flags.
+Their timing is independent.
 
 Node coefficient stream
 -----------------------
@@ -289,10 +290,10 @@ layout of the 44 words is in the Detector plan, section Coefficient store.
 Top coefficient stream
 ----------------------
 
-``coef_tuser[2]`` marks a configuration word, which goes to the chain source and whose ``[1:0]`` are
-ignored. Other words go to the node named by ``coef_tuser[1:0]`` as that node's coefficient stream, with
-``coef_tlast`` on each node's last word. The four nodes of a chip share one PRB range. A slot is sent in
-this order:
+``coef_tuser[2]`` marks a configuration word, which goes to the chain source and whose ``[1:0]`` and
+``coef_tlast`` are ignored. Other words go to the node named by ``coef_tuser[1:0]`` as that node's
+coefficient stream, with ``coef_tlast`` on each node's last word. The four nodes of a chip share one PRB
+range. A slot is sent in this order:
 
 #. the configuration words for nodes 3, 2, 1 and 0,
 #. the header words of nodes 0 to 3,
@@ -304,7 +305,8 @@ all four. The chain source is not ready for a packet for node 3 while two earlie
 the chain sink (Chain sink and SerDes transmit).
 
 The configuration words of slot s + 1 may be sent only once every node of the chip has started slot s,
-that is, has taken the first beat of slot s and made its configuration active. The engine sends them from
+that is, has taken the first beat of slot s and made its configuration active. At the ports this holds
+once every FFT port has taken the first beat of slot s's last data symbol. The engine sends them from
 the start of slot s's last data symbol, which meets this rule. The coefficient hold does not enforce it,
 because the words of slot s + 1 are accepted as soon as slot s's coefficients are in. A packet that
 reaches a node earlier finds that node's pending configuration still full and is dropped with bit [0]
@@ -408,8 +410,8 @@ On the tail chip each subcarrier gives one beat for each user u below the user c
 
 A beat whose weight sum is zero carries zero LLRs. A chip with ``chain_tail`` low keeps ``llr_tvalid`` low.
 While ``llr_tready`` is low the tail pipeline, the chain and the FFT streams stall in turn. The SerDes
-does not stall, so on a tail chip with an upstream the deskew buffer overflows once it holds 128
-subcarriers.
+does not stall, so on a tail chip with an upstream the deskew buffer overflows once 129 subcarriers wait
+in it (section Deskew buffer and chain source).
 
 Status outputs
 ==============
@@ -533,13 +535,16 @@ changes when the discard happens and not what leaves the node. It relies on the 
 Deskew buffer and chain source
 ------------------------------
 
+The deskew macros hold 128 subcarriers, and the read side holds one more that it has taken from them, so
+up to 129 subcarriers wait before an overflow.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - case
      - outcome
-   * - the buffer is full when a subcarrier's first word arrives
+   * - a subcarrier's first word arrives while 129 subcarriers wait
      - overflow: ``status_rx_overflow`` is set, and words are discarded up to the next header word
    * - a header word, or a first word, arrives before the current subcarrier's fourth word
      - the incomplete subcarrier is abandoned and the new one takes its place
@@ -653,11 +658,12 @@ side sends a word on every edge at which the FIFO holds one.
 Resets
 ======
 
-Each reset is active low and asserted asynchronously. It must be held for at least 24 ns. No port accepts
-or offers a transfer while the logic behind it is in reset. Every ``ready`` and ``valid`` output is gated
-by the synchronized reset, so it falls as soon as the reset port falls and stays low at least until the
-second rising edge of its clock after the port rises. A source may offer a beat in any cycle after that,
-and the port's ``ready`` tells when it is taken.
+Each reset is active low and asserted asynchronously. It must be held for at least 24 ns. Both link clocks
+must run through the power-up reset on every chip, also where the chip does not use one of them; such a
+clock may stop afterwards. No port accepts or offers a transfer while the logic behind it is in reset. Every
+``ready`` and ``valid`` output is gated by the synchronized reset, so it falls as soon as the reset port
+falls and stays low at least until the second rising edge of its clock after the port rises. A source may
+offer a beat in any cycle after that, and the port's ``ready`` tells when it is taken.
 
 At the top the ``ready`` of the FFT and coefficient ports rises no earlier than the fourth rising edge of
 ``core_clk`` after ``core_rst_n`` rises, because the slice behind each port leaves reset a cycle after

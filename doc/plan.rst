@@ -366,13 +366,15 @@ Top
      - divides I and Q by the weight sum
    * - demapper
      - ``mud_demap``
-     - max-log LLRs for QPSK to 256-QAM
+     - LLRs for QPSK to 256-QAM in the simplified linear form of max-log
 
-The deskew buffer holds 128 subcarriers, subcarrier k at address k mod 128 and beat b in macro b, with its
+The deskew macros hold 128 subcarriers, subcarrier k at address k mod 128 and beat b in macro b, with its
 slot-start flag, slot number and resynchronization flag in a 128 x 6-bit array of flops. At W = 22 it
-absorbs 2.04 us of skew between the chips (128 subcarriers of 15.9 ns). Configuration packets do not cross
-chips, because each chip takes its own from its coefficient stream. The straps ``chain_head``,
-``chain_tail`` and ``chip_index`` set the chip's role, and node k gets the ID ``{chip_index, k}``.
+absorbs 2.04 us of skew between the chips (128 subcarriers of 15.9 ns). The read side holds one more
+subcarrier that it has taken from the macros, so up to 129 wait before an overflow; the skew figures keep
+128 as their bound. Configuration packets do not cross chips, because each chip takes its own from its
+coefficient stream. The straps ``chain_head``, ``chain_tail`` and ``chip_index`` set the chip's role, and
+node k gets the ID ``{chip_index, k}``.
 
 The SerDes has no back pressure. A deskew overflow is flagged and discarded up to the next slot header. In
 normal operation the chain source waits for upstream data, because the upstream copy of a subcarrier
@@ -390,13 +392,13 @@ For a weight sum of zero the beat's LLRs are all zero. Otherwise the normalizer 
 ``q = floor(|v| * 1024 / wsum)`` for I and Q, clamps it to 131,071 and restores the sign. The product
 ``wt x`` in every node and ``wt`` in the weight sum carry the same factor, so no rescaling is needed.
 
-The demapper takes 8192 as the amplitude of a unit-energy symbol, so the preprocessing engine scales H
-and the Gram inverse such that ``x`` comes out in that unit. The demapper is max-log with the Gray mapping
-of 3GPP TS 38.211 clause 5.1. For m bits a dimension (1 for QPSK up to 4 for 256-QAM) it uses D = 5793,
-2591, 1264 and 628 (8192 / sqrt(E), E = 2, 10, 42, 170). For each dimension with value v it forms
-``L0 = v``, ``L1 = 2^(m-1) D - |L0|`` (m >= 2), ``L2 = 2^(m-2) D - |L1|`` (m >= 3) and
-``L3 = 2^(m-3) D - |L2|`` (m = 4). Each LLR is ``clamp(rnd(L_k, 9 - m), -127, 127)``. The bit order and
-the beat layout are in the Interface specification, section LLR stream.
+The demapper takes 8192 as the amplitude of a unit-energy symbol, so the preprocessing engine scales H and
+the Gram inverse such that ``x`` comes out in that unit. The demapper uses the simplified linear form of
+max-log below, with the Gray mapping of 3GPP TS 38.211 clause 5.1. For m bits a dimension (1 for QPSK up to
+4 for 256-QAM) it uses D = 5793, 2591, 1264 and 628 (8192 / sqrt(E), E = 2, 10, 42, 170). For each dimension
+with value v it forms ``L0 = v``, ``L1 = 2^(m-1) D - |L0|`` (m >= 2), ``L2 = 2^(m-2) D - |L1|`` (m >= 3) and
+``L3 = 2^(m-3) D - |L2|`` (m = 4). Each LLR is ``clamp(rnd(L_k, 9 - m), -127, 127)``. The bit order and the
+beat layout are in the Interface specification, section LLR stream.
 
 Timing
 ======
