@@ -128,6 +128,14 @@ layers. The script only adds constraints to the session and leaves the kit's fil
 applies the tighter of a Liberty limit and the SDC's, and derates of at least 1 late and at most 1 early
 only widen a corner, so the grade can only tighten the kit.
 
+The SRAM macros' timing views are characterized at the typical corner only (0.7 V, 25 C, operating
+conditions tt_1.0_25.0), so the grade gives them 10% late for the whole step from TT to SS with OCV, times
+the 6% aging (1.166), and 10% either way at FF. That factor is a judgement, not derived from the kit, whose
+own cells are 1.34 to 1.43 times slower at SS than at TT and take 0.76 to 0.79 of their TT delay at FF
+(``BUFx4_ASAP7_75t_L``, first table entry, rise and fall). The macros' own setup and hold checks come from
+the same view and are not derated. Every slack in these notes at SS or FF of a path that starts or ends at
+an SRAM, and with it each level's worst slack at both corners, is therefore an estimate.
+
 The script stops with an error for an unknown role, for a session whose time unit is not 1 ps, and when
 ``grade_sram_masters`` is not set. The hardened blocks need no entry, since their views carry no derates
 and take the cell derates as cells. The SDC of each level sources ``constraints/grade.tcl``, which holds
@@ -653,7 +661,7 @@ of derated delay inside, the clock derates across the boundary take 50.5 ps, and
 Flat timing of the whole chip on the final netlists and parasitics of run 11 (``make check-flat-timing``)
 met every path in both modes at both corners, and every path through the nodes' ``chain_in`` pins.
 
-.. list-table:: Worst slack of the chip, flat timing of run 11 (ps)
+.. list-table:: Worst slack of the chip, flat timing of run 11 (ps, estimates, section Long-life grade)
    :header-rows: 1
 
    * - mode
@@ -803,9 +811,10 @@ chip team must take differently is below, from run 14.
 
 The derivative's views are built under ``build/mud_node_l10`` and ``build/mud_top_l10`` by the same rules as
 the release's. The derivative's node is signed off (SIGNOFF PASS, run 14). The top's whole sign-off run in
-one piece (run 16) gave SIGNOFF OPEN: 25 groups passed (setup +9.1 ps, hold +6.7 ps, 1,041 mW in all), and the four
-open items rest on the locked upstream bench run, written for the release's loss count, which fails at
-L = 10 by design. Its best verdict is SIGNOFF OPEN while that run stays as it is.
+one piece (run 16) gave SIGNOFF OPEN: 25 groups passed (setup +9.1 ps and hold +6.7 ps, both estimates for
+the SRAM views, section Long-life grade; 1,041 mW in all), and the four open items rest on the locked
+upstream bench run, written for the release's loss count, which fails at L = 10 by design. Its best verdict
+is SIGNOFF OPEN while that run stays as it is.
 
 Open items
 ==========
