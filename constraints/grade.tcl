@@ -8,20 +8,25 @@ if {[info exists ::SIGNOFF_ROLE]} {
 }
 
 # DERATES
-# Pairs are {early late}. At SS the cells carry 5% OCV times 6% aging, and the SRAMs, which have only a
-# typical view, 10% times 6%. Each factor is set once and whole, because a second set_timing_derate on
-# the same objects replaces the first instead of multiplying it.
+# Pairs are {early late}. At SS the cells carry 5% OCV times 6% aging. The SRAMs have only a typical
+# view, so they also carry the kit cells' slowest step from TT to SS (1.44) and, at FF, their fastest step
+# from TT to FF (0.747). Each factor is set once and whole, because a second set_timing_derate on the same
+# objects replaces the first instead of multiplying it.
 switch -- $grade_role {
   slow {
     set grade_cell_derate {0.95 1.113}
     set grade_net_derate {0.95 1.05}
-    set grade_sram_derate {0.90 1.166}
+    set grade_sram_derate {0.90 1.603}
   }
-  typical -
-  fast {
+  typical {
     set grade_cell_derate {0.95 1.05}
     set grade_net_derate {0.95 1.05}
     set grade_sram_derate {0.90 1.10}
+  }
+  fast {
+    set grade_cell_derate {0.95 1.05}
+    set grade_net_derate {0.95 1.05}
+    set grade_sram_derate {0.710 1.10}
   }
   default {
     error "grade.tcl: unknown corner role '$grade_role'"

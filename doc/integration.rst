@@ -128,13 +128,11 @@ layers. The script only adds constraints to the session and leaves the kit's fil
 applies the tighter of a Liberty limit and the SDC's, and derates of at least 1 late and at most 1 early
 only widen a corner, so the grade can only tighten the kit.
 
-The SRAM macros' timing views are characterized at the typical corner only (0.7 V, 25 C, operating
-conditions tt_1.0_25.0), so the grade gives them 10% late for the whole step from TT to SS with OCV, times
-the 6% aging (1.166), and 10% either way at FF. That factor is a judgement, not derived from the kit, whose
-own cells are 1.34 to 1.43 times slower at SS than at TT and take 0.76 to 0.79 of their TT delay at FF
-(``BUFx4_ASAP7_75t_L``, first table entry, rise and fall). The macros' own setup and hold checks come from
-the same view and are not derated. Every slack in these notes at SS or FF of a path that starts or ends at
-an SRAM, and with it each level's worst slack at both corners, is therefore an estimate.
+The SRAM macros' timing views are characterized at the typical corner only (0.7 V, 25 C), so their derates
+also carry the kit cells' own step from that corner: 1.603 late at SS and 0.710 early at FF (Detector plan,
+section Stage budget). The macros' own setup and hold checks come from the same view and are not derated.
+Every slack in these notes at SS or FF of a path that starts or ends at an SRAM, and with it each level's
+worst slack at both corners, is therefore an estimate.
 
 The script stops with an error for an unknown role, for a session whose time unit is not 1 ps, and when
 ``grade_sram_masters`` is not set. The hardened blocks need no entry, since their views carry no derates

@@ -422,7 +422,7 @@ derate is set once with its whole factor, because a second derate on the same ob
    * - SS, 0.63 V, 100 C (setup)
      - 1.113
      - 0.95
-     - 1.166
+     - 1.603
      - 0.90
      - 1.05
      - 0.95
@@ -430,18 +430,19 @@ derate is set once with its whole factor, because a second derate on the same ob
      - 1.05
      - 0.95
      - 1.10
-     - 0.90
+     - 0.710
      - 1.05
      - 0.95
 
 At SS the cell factor is the 5% OCV times the 6% aging derate (1.05 x 1.06), and it applies to clock cells
 as well as data cells. The SRAM macros' timing views are characterized at the typical corner only (0.7 V,
-25 C, operating conditions tt_1.0_25.0), so the grade gives them 10% late for the whole step from TT to SS
-with OCV, times the 6% aging (1.166), and 10% either way at FF. That factor is a judgement, not derived
-from the kit, whose own cells are 1.34 to 1.43 times slower at SS than at TT and take 0.76 to 0.79 of
-their TT delay at FF (``BUFx4_ASAP7_75t_L``, first table entry, rise and fall). The macros' own setup and
-hold checks come from the same view and are not derated. Every slack at SS or FF of a path that starts or
-ends at an SRAM, and with it each level's worst slack at both corners, is therefore an estimate.
+25 C, operating conditions tt_1.0_25.0). Their factors therefore also carry the kit cells' own step from
+that corner: at SS the slowest, 1.44 (1.44 x 1.05 x 1.06 = 1.603), and at FF the fastest, 0.747 (0.747 x
+0.95 = 0.710), from the first table entry of ``BUFx4_ASAP7_75t_L`` and of ``DFFHQNx1_ASAP7_75t_L``'s clock
+to output, rise and fall (1.34 to 1.44 at SS, 0.75 to 0.79 at FF). The macros' own setup and hold checks
+come from the same view and are not derated. An SRAM's real step may differ from the logic cells', so
+every slack at SS or FF of a path that starts or ends at an SRAM, and with it each level's worst slack at
+both corners, is an estimate.
 
 A stage has the period T less the setup uncertainty U. The clock network takes its share where the
 launch and capture branches part, because the launch branch is derated late and the capture branch early.
