@@ -351,7 +351,7 @@ Configuration and marker beats
    * - ``[61:59]``
      - node ID ``{chip_index, position}`` (type 0)
    * - ``[58:55]``
-     - slot number, counted modulo 16 (types 0 and 1)
+     - slot number bits 3:0 (types 0 and 1)
    * - ``[54:51]``
      - user count, 0 to 8 (type 0)
    * - ``[50:27]``
@@ -359,13 +359,16 @@ Configuration and marker beats
        gives zero LLRs (type 0)
    * - ``[26:19]``, ``[18:11]``
      - first and last PRB pair, 0 to 136, first <= last (type 0)
-   * - ``[10:1]``
+   * - ``[10:7]``
+     - slot number bits 7:4 (types 0 and 1)
+   * - ``[6:1]``
      - zero
    * - ``[0]``
      - dropped: set by the addressed node when its pending configuration was full (type 0)
 
-A slot marker has zero in every bit but its type and slot number. Slot a is later than slot b when
-(a - b) mod 16 is 1 to 7, and earlier when it is 8 to 15. Configuration words on the top coefficient
+A slot marker has zero in every bit but its type and slot number. Slot numbers are eight bits, counted
+modulo 256, and consecutive slots carry consecutive numbers. Slot a is later than slot b when
+(a - b) mod 256 is 1 to 127, and earlier when it is 128 to 255. Configuration words on the top coefficient
 stream have this layout with bit [0] clear.
 
 SerDes words
@@ -373,7 +376,7 @@ SerDes words
 
 A subcarrier is four words. Word j (0 to 3) carries data beat 2j in ``[63:0]`` and beat 2j + 1 in
 ``[127:64]``, with ``sop`` on word 0. A subcarrier that starts a slot is directly preceded by a header word
-with ``sos`` high and ``sop`` low, whose ``[3:0]`` hold the slot number and whose other bits are zero. A
+with ``sos`` high and ``sop`` low, whose ``[7:0]`` hold the slot number and whose other bits are zero. A
 word with ``valid`` low carries nothing, and gaps may fall anywhere. Only whole slots are sent, so after a
 reset or an overflow the transmit side resumes with a header word.
 

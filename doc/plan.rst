@@ -306,6 +306,12 @@ the join matches slots and not subcarriers, a void must never stand for a subcar
 is still coming, or every later sum of that slot would pair neighbours. The rules and their outcomes are
 listed in the Interface specification, section Slot alignment.
 
+Slot numbers are eight bits and count modulo 256, and a slot is later than another when the difference is
+1 to 127. A slot may hold as few as one subcarrier, so the window must cover the distance between the
+chips in subcarriers. The loss count keeps the upstream less than about 94 subcarriers behind the local
+side, and an upstream slot start that leads by more than the deskew buffer's 129 subcarriers overflows the
+buffer and never joins. Both lie inside the window.
+
 Configuration packets carry the node ID, the slot number, the user count, the modulation of each user and
 the PRB range of one slot. Each node copies the packet addressed to it into its pending configuration and
 forwards every packet. A node never stalls the chain for a packet, so one that finds the pending
@@ -369,9 +375,9 @@ Top
      - max-log LLRs for QPSK to 256-QAM
 
 The deskew buffer holds 128 subcarriers, subcarrier k at address k mod 128 and beat b in macro b, with its
-slot-start flag, slot number and resynchronization flag in a 128 x 6-bit array of flops. At W = 22 it
-absorbs 2.04 us of skew between the chips (128 subcarriers of 15.9 ns). Configuration packets do not cross
-chips, because each chip takes its own from its coefficient stream. The straps ``chain_head``,
+slot-start flag, eight-bit slot number and resynchronization flag in a 128 x 10-bit array of flops. At
+W = 22 it absorbs 2.04 us of skew between the chips (128 subcarriers of 15.9 ns). Configuration packets do
+not cross chips, because each chip takes its own from its coefficient stream. The straps ``chain_head``,
 ``chain_tail`` and ``chip_index`` set the chip's role, and node k gets the ID ``{chip_index, k}``.
 
 The SerDes has no back pressure. A deskew overflow is flagged and discarded up to the next slot header. In

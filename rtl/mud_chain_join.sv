@@ -25,7 +25,7 @@ module mud_chain_join
   input  logic [2:0]  est_user,
   input  logic        est_sos,
   input  logic        est_end,
-  input  logic [3:0]  est_slot,
+  input  logic [SLOT_BITS-1:0] est_slot,
   output logic        est_release,
 
   // configuration packets
@@ -156,7 +156,7 @@ module mud_chain_join
   logic [63:0]           local_data;
   logic                  local_pop;
   logic                  local_refill;
-  logic [5:0]            unit_tags [LOCAL_DEPTH];   // {end, sos, slot}, oldest unit first
+  logic [SLOT_BITS+1:0]  unit_tags [LOCAL_DEPTH];   // {end, sos, slot}, oldest unit first
   logic [COUNT_BITS-1:0] local_units;
   logic [COUNT_BITS-1:0] local_units_next;
   logic [COUNT_BITS-1:0] tag_write;
@@ -165,7 +165,7 @@ module mud_chain_join
   logic                  unit_start;
   logic                  tag_sos;
   logic                  tag_end;
-  logic [3:0]            tag_slot;
+  logic [SLOT_BITS-1:0]  tag_slot;
 
   assign local_refill = !head_valid[head_fill] && memory_fill[0];
   assign local_valid = head_valid[head_take_control];
@@ -183,9 +183,9 @@ module mud_chain_join
   end
 
   assign unit_complete = est_valid && est_user == 3'(USERS - 1);
-  assign tag_end = unit_tags[0][5];
-  assign tag_sos = unit_tags[0][4];
-  assign tag_slot = unit_tags[0][3:0];
+  assign tag_end = unit_tags[0][SLOT_BITS+1];
+  assign tag_sos = unit_tags[0][SLOT_BITS];
+  assign tag_slot = unit_tags[0][SLOT_BITS-1:0];
   assign tag_write = local_units - COUNT_BITS'(unit_start);
   assign local_units_next = local_units + COUNT_BITS'(unit_complete) - COUNT_BITS'(unit_start);
 
@@ -251,12 +251,12 @@ module mud_chain_join
   logic        unit_sos;
   logic        chain_known;
   logic        chain_drop;
-  logic [3:0]  chain_slot;
+  logic [SLOT_BITS-1:0] chain_slot;
   logic        join_valid;
   logic [63:0] join_chain;       // chain head, with the dropped bit of a packet
   logic [63:0] join_local;       // local head
   logic [63:0] join_sum;         // field sums of the two heads
-  logic [3:0]  join_slot;        // slot of a marker
+  logic [SLOT_BITS-1:0] join_slot; // slot of a marker
   logic [7:0][3:0] join_pick;    // one-hot source of the beat, one copy for each byte
   logic [1:0]  join_kind;
   logic        join_last;
@@ -273,11 +273,12 @@ module mud_chain_join
   logic        chain_unit;
   logic        chain_sos;
   logic        local_ready;
-  logic [3:0]  chain_slot_next;
+  logic [SLOT_BITS-1:0] chain_slot_next;
+  logic [SLOT_BITS-1:0] marker_slot;    // slot number of the chain head, if it is a marker
   logic        chain_later;      // registered: the chain slot is later than the head unit's slot
   logic        slot_equal;       // registered: the two slots are equal
   logic        finished_valid;
-  logic [3:0]  finished_slot;    // slot of the last unit that left with its end flag
+  logic [SLOT_BITS-1:0] finished_slot; // slot of the last unit that left with its end flag
   logic        chain_finished;   // registered: the chain slot is the finished slot or earlier
   logic        finished_discard;
   logic        slot_match;
@@ -308,14 +309,16 @@ module mud_chain_join
 
   // SLOT COMPARE
   // The slots are compared a cycle ahead, against each unit that can be at the head next, and the
-  // decision only selects the result. Slot a is later than slot b when (a - b) mod 16 lies in 1..7.
-  function automatic logic [1:0] slot_relation(input logic [3:0] chain, input logic [3:0] local_slot);
-    logic [3:0] difference;
+  // decision only selects the result. Slot a is later than slot b when (a - b) mod 256 lies in 1..127.
+  function automatic logic [1:0] slot_relation(input logic [SLOT_BITS-1:0] chain,
+                                               input logic [SLOT_BITS-1:0] local_slot);
+    logic [SLOT_BITS-1:0] difference;
     difference = chain - local_slot;
-    return {difference != 4'd0 && !difference[3], difference == 4'd0};
+    return {difference != '0 && !difference[SLOT_BITS-1], difference == '0};
   endfunction
 
-  assign chain_slot_next = (idle && chain_marker) ? in_data[58:55] : chain_slot;
+  assign marker_slot = {in_data[10:7], in_data[58:55]};
+  assign chain_slot_next = (idle && chain_marker) ? marker_slot : chain_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -323,15 +326,15 @@ module mud_chain_join
     end else if (unit_complete && tag_write == '0) begin
       {chain_later, slot_equal} <= slot_relation(chain_slot_next, est_slot);
     end else if (unit_start) begin
-      {chain_later, slot_equal} <= slot_relation(chain_slot_next, unit_tags[1][3:0]);
+      {chain_later, slot_equal} <= slot_relation(chain_slot_next, unit_tags[1][SLOT_BITS-1:0]);
     end else begin
-      {chain_later, slot_equal} <= slot_relation(chain_slot_next, unit_tags[0][3:0]);
+      {chain_later, slot_equal} <= slot_relation(chain_slot_next, unit_tags[0][SLOT_BITS-1:0]);
     end
   end
 
   // The finished slot changes only when a unit starts, at least eight cycles before the next decision,
   // so its compare may lag it by a cycle.
-  logic [3:0] finished_difference;
+  logic [SLOT_BITS-1:0] finished_difference;
 
   assign finished_difference = chain_slot_next - finished_slot;
 
@@ -339,7 +342,7 @@ module mud_chain_join
     if (!rst_n) begin
       chain_finished <= 1'b0;
     end else begin
-      chain_finished <= finished_valid && (finished_difference == 4'd0 || finished_difference[3]);
+      chain_finished <= finished_valid && (finished_difference == '0 || finished_difference[SLOT_BITS-1]);
     end
   end
 
@@ -400,7 +403,7 @@ module mud_chain_join
       if (idle && chain_marker) begin
         chain_known <= 1'b1;
         chain_drop <= 1'b0;
-        chain_slot <= in_data[58:55];
+        chain_slot <= marker_slot;
       end else if (discard_unit && chain_known) begin
         chain_drop <= 1'b1;
       end
@@ -481,7 +484,7 @@ module mud_chain_join
   logic [63:0] marker_data;
   logic [63:0] join_data;
 
-  assign marker_data = {CFG_MARKER, 3'b000, join_slot, 55'd0};
+  assign marker_data = {CFG_MARKER, 3'b000, join_slot[3:0], 44'd0, join_slot[7:4], 7'd0};
 
   always_comb begin
     for (int b = 0; b < 64; b++) begin

@@ -20,7 +20,7 @@ module mud_chain_sink
   output logic [63:0] tx_data,
   output logic [2:0]  tx_index,
   output logic        tx_sos,
-  output logic [3:0]  tx_slot,
+  output logic [SLOT_BITS-1:0] tx_slot,
 
   // to the normalizer
   input  logic        norm_advance,
@@ -85,7 +85,7 @@ module mud_chain_sink
   logic [23:0] next_modulation;
   logic [3:0]  active_users;
   logic [23:0] active_modulation;
-  logic [3:0]  marker_slot;
+  logic [SLOT_BITS-1:0] marker_slot;
   logic [2:0]  user;
 
   // BEAT DECODE
@@ -136,7 +136,7 @@ module mud_chain_sink
         next_valid <= 1'b1;
       end
       if (is_config && head_data[63:62] == CFG_MARKER) begin
-        marker_slot <= head_data[58:55];
+        marker_slot <= {head_data[10:7], head_data[58:55]};
       end
       if (switch_now) begin
         active_users <= pending_users;

@@ -15,7 +15,7 @@ module mud_chain_source
   input  logic        beat_last,
   input  logic        beat_sos,
   input  logic        beat_resync,
-  input  logic [3:0]  beat_slot,
+  input  logic [SLOT_BITS-1:0] beat_slot,
   input  logic        deskew_rst_n,     // read side of the deskew buffer out of reset
   input  logic        deskew_overflow,
 
@@ -45,9 +45,11 @@ module mud_chain_source
   localparam int TIMEOUT = (LOSS_WINDOWS * WINDOW + 15) / 16 * 16;
   localparam int SINK_DEPTH = 2;
 
-  // Slot numbers count modulo 16; a slot is later than another when the difference is 1 to 7.
-  function automatic logic not_earlier(input logic [3:0] slot, input logic [3:0] reference);
-    return 4'(slot - reference) < 4'd8;
+  // Slot numbers count modulo 256; a slot is later than another when the difference is 1 to 127.
+  function automatic logic not_earlier(input logic [SLOT_BITS-1:0] slot, input logic [SLOT_BITS-1:0] reference);
+    logic [SLOT_BITS-1:0] difference;
+    difference = slot - reference;
+    return !difference[SLOT_BITS-1];
   endfunction
 
   // OUTPUT REGISTER
@@ -68,7 +70,7 @@ module mud_chain_source
   logic       marker_sent;      // the slot marker for the head subcarrier has gone out
   logic       await_resync;     // entries written before a loss are dropped, slot starts too
   logic       node0_known;
-  logic [3:0] node0_slot;       // slot of the last configuration packet for node 0
+  logic [SLOT_BITS-1:0] node0_slot; // slot of the last configuration packet for node 0
   logic [1:0] sink_room;        // node 3 packets that the chain sink can still queue
 
   // CHOICE AT A UNIT BOUNDARY
@@ -209,7 +211,7 @@ module mud_chain_source
       node0_slot <= '0;
     end else if (load && send_config && config_for_node0) begin
       node0_known <= 1'b1;
-      node0_slot <= config_data[58:55];
+      node0_slot <= {config_data[10:7], config_data[58:55]};
     end
   end
 
@@ -246,7 +248,7 @@ module mud_chain_source
         out_kind <= KIND_CONFIG;
         out_last <= 1'b1;
       end else if (send_marker) begin
-        out_data <= {CFG_MARKER, 3'd0, beat_slot, 55'd0};
+        out_data <= {CFG_MARKER, 3'd0, beat_slot[3:0], 44'd0, beat_slot[7:4], 7'd0};
         out_kind <= KIND_CONFIG;
         out_last <= 1'b1;
       end else begin

@@ -1,5 +1,7 @@
 // Deskew buffer: SerDes words in the link receive clock, whole subcarriers out as chain beats in the core clock.
-module mud_deskew (
+module mud_deskew
+  import mud_pkg::*;
+(
   // LINK SIDE
   input  logic         link_clk,
   input  logic         link_rst_n,     // link_rx and core resets together
@@ -19,7 +21,7 @@ module mud_deskew (
   output logic         beat_last,
   output logic         beat_sos,
   output logic         beat_resync,     // first subcarrier written after a reset or a loss
-  output logic [3:0]   beat_slot,
+  output logic [SLOT_BITS-1:0] beat_slot,
   output logic         overflow        // one cycle per lost subcarrier start
 );
 
@@ -59,7 +61,7 @@ module mud_deskew (
 
   // FLAG ARRAY
   // Written in the link clock and read in the core clock only once the published write pointer covers the entry.
-  logic [5:0] flags [128];    // {resync, sos, slot}
+  logic [SLOT_BITS+1:0] flags [128];    // {resync, sos, slot}
 
   // ---------------------------------------------------------------- LINK SIDE
 
@@ -110,7 +112,7 @@ module mud_deskew (
   logic       discard;           // dropping words until the next header
   logic       header_pending;
   logic       resync_pending;
-  logic [3:0] slot;
+  logic [SLOT_BITS-1:0] slot;
   logic       filling;
   logic [1:0] word_index;
   logic       overflow_toggle;
@@ -145,7 +147,7 @@ module mud_deskew (
       discard <= 1'b0;
       header_pending <= 1'b1;
       resync_pending <= resync_pending || discard;
-      slot <= rx_data[3:0];
+      slot <= rx_data[SLOT_BITS-1:0];
       filling <= 1'b0;
     end else if (lose_start) begin
       discard <= 1'b1;
@@ -254,7 +256,7 @@ module mud_deskew (
   logic [3:0] outstanding;
   logic       issue;
   logic       pop;
-  logic [5:0] issue_flags;
+  logic [SLOT_BITS+1:0] issue_flags;
 
   assign issue = (write_pointer_core != read_pointer) && !outstanding[3];
   assign pop = beat_valid && beat_ready;
@@ -287,13 +289,13 @@ module mud_deskew (
   // READ PIPELINE
   logic       request_valid;
   logic [2:0] request_beat;
-  logic [5:0] request_flags;
+  logic [SLOT_BITS+1:0] request_flags;
   logic       data_valid;
   logic [2:0] data_beat;
-  logic [5:0] data_flags;
+  logic [SLOT_BITS+1:0] data_flags;
   logic       held_valid;
   logic [2:0] held_beat;
-  logic [5:0] held_flags;
+  logic [SLOT_BITS+1:0] held_flags;
   logic [7:0][63:0] memory_held;
 
   always_ff @(posedge core_clk) begin
@@ -348,13 +350,15 @@ module mud_deskew (
   // OUTPUT QUEUE AND HEAD REGISTER
   // The beat offered to the chain source sits in its own register, filled from the queue or straight from
   // the held word, so the chain source's decisions start at flops.
-  logic [72:0] queue [8];    // {beat, resync, sos, slot, data}
+  localparam int HEAD_BITS = SLOT_BITS + 69;
+
+  logic [HEAD_BITS-1:0] queue [8];    // {beat, resync, sos, slot, data}
   logic [3:0]  queue_write;
   logic [3:0]  queue_read;
   logic        queue_empty;
-  logic [72:0] held_word;
+  logic [HEAD_BITS-1:0] held_word;
   logic        head_valid;
-  logic [72:0] head;
+  logic [HEAD_BITS-1:0] head;
   logic        head_load;
   logic        take_queue;
   logic        take_held;
@@ -384,7 +388,7 @@ module mud_deskew (
   end
 
   // The head has a clock gate too, and its source is chosen by the queue alone, so that the chain source's
-  // pop reaches one gate enable rather than all 73 data inputs.
+  // pop reaches one gate enable rather than all of its data inputs.
   logic head_clk;
 
   mud_clock_gate u_head_gate (
@@ -400,7 +404,7 @@ module mud_deskew (
 
   for (genvar k = 0; k < 8; k++) begin : g_queue
     logic        entry_clk;
-    logic [72:0] entry;
+    logic [HEAD_BITS-1:0] entry;
 
     mud_clock_gate u_gate (
       .clk      (core_clk),
@@ -418,10 +422,10 @@ module mud_deskew (
 
   assign beat_valid = head_valid;
   assign beat_data = head[63:0];
-  assign beat_slot = head[67:64];
-  assign beat_sos = head[68];
-  assign beat_resync = head[69];
-  assign beat_first = head[72:70] == 3'd0;
-  assign beat_last = head[72:70] == 3'd7;
+  assign beat_slot = head[64 +: SLOT_BITS];
+  assign beat_sos = head[SLOT_BITS+64];
+  assign beat_resync = head[SLOT_BITS+65];
+  assign beat_first = head[HEAD_BITS-1 -: 3] == 3'd0;
+  assign beat_last = head[HEAD_BITS-1 -: 3] == 3'd7;
 
 endmodule

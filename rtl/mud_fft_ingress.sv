@@ -17,12 +17,12 @@ module mud_fft_ingress
   input  logic         pend_valid,
   input  logic [7:0]   pend_first,
   input  logic [7:0]   pend_last,
-  input  logic [3:0]   pend_slot,
+  input  logic [SLOT_BITS-1:0] pend_slot,
   output logic         activate,
   input  logic         act_valid,
   input  logic [7:0]   act_first,
   input  logic [7:0]   act_last,
-  input  logic [3:0]   act_slot,
+  input  logic [SLOT_BITS-1:0] act_slot,
 
   // pair fetches to the coefficient store
   output logic         fetch_request,
@@ -41,7 +41,7 @@ module mud_fft_ingress
   output logic         y_bank,
   output logic         y_sos,
   output logic         y_end,
-  output logic [3:0]   y_slot,
+  output logic [SLOT_BITS-1:0] y_slot,
   input  logic [1:0]   bank_busy
 );
 
@@ -128,12 +128,12 @@ module mud_fft_ingress
   logic        symbol_starting;
   logic [7:0]  start_first;
   logic [7:0]  start_last;
-  logic [3:0]  start_slot;
+  logic [SLOT_BITS-1:0] start_slot;
   logic        start_last_data;
   logic        start_sos;
   logic [7:0]  symbol_first;
   logic [7:0]  symbol_last;
-  logic [3:0]  symbol_slot;
+  logic [SLOT_BITS-1:0] symbol_slot;
   logic        symbol_last_data;
   logic        sos_pending;
   logic [1:0]  beat;
@@ -154,7 +154,7 @@ module mud_fft_ingress
   logic [1:0]        buffer_bank;
   logic [1:0]        buffer_sos;
   logic [1:0]        buffer_end;        // last subcarrier of the slot's last data symbol
-  logic [1:0][3:0]   buffer_slot;
+  logic [1:0][SLOT_BITS-1:0] buffer_slot;
   logic              fill_pointer;
   logic              read_pointer;
   logic              filling;

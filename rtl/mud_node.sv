@@ -129,12 +129,12 @@ module mud_node
   logic        pend_valid;
   logic [7:0]  pend_first;
   logic [7:0]  pend_last;
-  logic [3:0]  pend_slot;
+  logic [SLOT_BITS-1:0] pend_slot;
   logic        activate;
   logic        act_valid;
   logic [7:0]  act_first;
   logic [7:0]  act_last;
-  logic [3:0]  act_slot;
+  logic [SLOT_BITS-1:0] act_slot;
 
   mud_node_config u_config (
     .clk       (core_clk),
@@ -169,7 +169,7 @@ module mud_node
   logic         y_bank;
   logic         y_sos;
   logic         y_end;
-  logic [3:0]   y_slot;
+  logic [SLOT_BITS-1:0] y_slot;
   logic [1:0]   bank_busy;
 
   mud_fft_ingress u_ingress (
@@ -264,7 +264,7 @@ module mud_node
   logic              inverse_bank;
   logic              inverse_sos;
   logic              inverse_end;
-  logic [3:0]        inverse_slot;
+  logic [SLOT_BITS-1:0] inverse_slot;
 
   mud_sequencer u_sequencer (
     .clk                (core_clk),
@@ -340,7 +340,7 @@ module mud_node
   logic [2:0]  est_user;
   logic        est_sos;
   logic        est_end;
-  logic [3:0]  est_slot;
+  logic [SLOT_BITS-1:0] est_slot;
 
   mud_weight u_weight (
     .clk                (core_clk),

@@ -17,17 +17,17 @@ module mud_node_config
   output logic        pend_valid,
   output logic [7:0]  pend_first,
   output logic [7:0]  pend_last,
-  output logic [3:0]  pend_slot,
+  output logic [SLOT_BITS-1:0] pend_slot,
   input  logic        activate,
   output logic        act_valid,
   output logic [7:0]  act_first,
   output logic [7:0]  act_last,
-  output logic [3:0]  act_slot
+  output logic [SLOT_BITS-1:0] act_slot
 );
 
   logic        target;
   logic        staged_accept;
-  logic [19:0] staged_fields;
+  logic [SLOT_BITS+15:0] staged_fields;
 
   // PACKET MATCH
   // A packet is judged in the cycle it passes and written one cycle later, so the join's decision
@@ -45,7 +45,7 @@ module mud_node_config
   end
 
   always_ff @(posedge clk) begin
-    staged_fields <= {cfg_word[58:55], cfg_word[26:19], cfg_word[18:11]};
+    staged_fields <= {cfg_word[10:7], cfg_word[58:55], cfg_word[26:19], cfg_word[18:11]};
   end
 
   // PENDING CONFIGURATION
@@ -65,7 +65,7 @@ module mud_node_config
       pend_last <= '0;
       pend_slot <= '0;
     end else if (staged_accept) begin
-      pend_slot <= staged_fields[19:16];
+      pend_slot <= staged_fields[SLOT_BITS+15:16];
       pend_first <= staged_fields[15:8];
       pend_last <= staged_fields[7:0];
     end

@@ -14,6 +14,7 @@ package mud_pkg;
   localparam int USERS = 8;
   localparam int ANTENNAS = 8;
   localparam int LOCAL_DEPTH = 4;                     // local estimate FIFO, in subcarriers
+  localparam int SLOT_BITS = 8;                       // slot number, counted modulo 256
 
   // COEFFICIENT ENTRY
   localparam int PAIRS = 137;

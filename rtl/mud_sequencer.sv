@@ -13,7 +13,7 @@ module mud_sequencer
   input  logic                y_bank,
   input  logic                y_sos,
   input  logic                y_end,
-  input  logic [3:0]          y_slot,
+  input  logic [SLOT_BITS-1:0] y_slot,
   output logic [1:0]          bank_busy,
 
   // credits and bank release
@@ -35,7 +35,7 @@ module mud_sequencer
   output logic                inverse_bank,
   output logic                inverse_sos,
   output logic                inverse_end,
-  output logic [3:0]          inverse_slot
+  output logic [SLOT_BITS-1:0] inverse_slot
 );
 
   localparam int CREDIT_BITS = $clog2(LOCAL_DEPTH + 1);
@@ -47,17 +47,17 @@ module mud_sequencer
   logic       current_bank;
   logic       current_sos;
   logic       current_end;
-  logic [3:0] current_slot;
+  logic [SLOT_BITS-1:0] current_slot;
   logic       previous_valid;
   logic       previous_bank;
   logic       previous_sos;
   logic       previous_end;
-  logic [3:0] previous_slot;
+  logic [SLOT_BITS-1:0] previous_slot;
   logic       oldest_valid;
   logic       oldest_bank;
   logic       oldest_sos;
   logic       oldest_end;
-  logic [3:0] oldest_slot;
+  logic [SLOT_BITS-1:0] oldest_slot;
 
   logic [CREDIT_BITS-1:0] credits;
   logic [2:0]             bank0_users;     // subcarriers taken and not yet weighted

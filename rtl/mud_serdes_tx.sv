@@ -1,5 +1,7 @@
 // SerDes transmit FIFO: chain beats in the core clock, 128-bit words out in the link transmit clock.
-module mud_serdes_tx (
+module mud_serdes_tx
+  import mud_pkg::*;
+(
   // CORE SIDE
   input  logic         core_clk,
   input  logic         core_rst_n,     // core and link_tx resets together
@@ -8,7 +10,7 @@ module mud_serdes_tx (
   input  logic [63:0]  beat_data,
   input  logic [2:0]   beat_index,
   input  logic         beat_sos,
-  input  logic [3:0]   beat_slot,
+  input  logic [SLOT_BITS-1:0] beat_slot,
   output logic         overflow,       // one cycle per subcarrier dropped for lack of room
 
   // LINK SIDE
@@ -84,7 +86,7 @@ module mud_serdes_tx (
   logic [129:0] write_word;
 
   assign write = (accept && beat_sos) || (beat_valid && taking && beat_index[0]);
-  assign write_word = beat_index[0] ? {1'b0, beat_index == 3'd1, beat_data, low_half} : {1'b1, 1'b0, 124'd0, beat_slot};
+  assign write_word = beat_index[0] ? {1'b0, beat_index == 3'd1, beat_data, low_half} : {1'b1, 1'b0, 120'd0, beat_slot};
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin

@@ -1,5 +1,7 @@
 // Detector top: four nodes in chain order, the deskew buffer, chain source and sink, SerDes transmit and the tail demapper.
-module mud_top (
+module mud_top
+  import mud_pkg::*;
+(
   // CLOCKS AND RESETS
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -285,7 +287,7 @@ module mud_top (
   logic        deskew_last;
   logic        deskew_sos;
   logic        deskew_resync;
-  logic [3:0]  deskew_slot;
+  logic [SLOT_BITS-1:0] deskew_slot;
   logic        deskew_overflow;
 
   assign rx_port_valid = serdes_rx_valid && rx_link_rst_n;
@@ -480,7 +482,7 @@ module mud_top (
   logic [63:0] tx_beat_data;
   logic [2:0]  tx_beat_index;
   logic        tx_beat_sos;
-  logic [3:0]  tx_beat_slot;
+  logic [SLOT_BITS-1:0] tx_beat_slot;
   logic        pipe_advance;
   logic        norm_in_valid;
   logic [63:0] norm_in_data;

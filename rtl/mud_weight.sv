@@ -16,7 +16,7 @@ module mud_weight
   input  logic                  inverse_bank,
   input  logic                  inverse_sos,
   input  logic                  inverse_end,
-  input  logic [3:0]            inverse_slot,
+  input  logic [SLOT_BITS-1:0]  inverse_slot,
 
   output logic                  weight_release,
   output logic                  weight_release_bank,
@@ -26,7 +26,7 @@ module mud_weight
   output logic [2:0]            est_user,
   output logic                  est_sos,
   output logic                  est_end,
-  output logic [3:0]            est_slot
+  output logic [SLOT_BITS-1:0]  est_slot
 );
 
   // USER SEQUENCE
@@ -37,13 +37,13 @@ module mud_weight
   logic       record_bank;
   logic       record_sos;
   logic       record_end;
-  logic [3:0] record_slot;
+  logic [SLOT_BITS-1:0] record_slot;
   logic       issue;
   logic [2:0] issue_user;
   logic       issue_bank;
   logic       issue_sos;
   logic       issue_end;
-  logic [3:0] issue_slot;
+  logic [SLOT_BITS-1:0] issue_slot;
 
   assign start = x_ready & inverse_valid;
   assign issue = start | active;
@@ -103,7 +103,7 @@ module mud_weight
   logic [2:0]         operand_user;
   logic               operand_sos;
   logic               operand_end;
-  logic [3:0]         operand_slot;
+  logic [SLOT_BITS-1:0] operand_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -152,7 +152,7 @@ module mud_weight
   logic [2:0]         partial_user;
   logic               partial_sos;
   logic               partial_end;
-  logic [3:0]         partial_slot;
+  logic [SLOT_BITS-1:0] partial_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
