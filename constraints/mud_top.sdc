@@ -142,7 +142,8 @@ if {!$resets_held} {
 # CLOCK CROSSINGS
 # The deskew buffer and the transmit FIFO cross on Gray pointers through two-flop synchronizers, and
 # their words are read only once a pointer shows them written. One core cycle bounds the skew between
-# the bits of a pointer and keeps the words ahead of it.
+# the bits of a pointer and keeps the words ahead of it. It also keeps the deskew overflow toggle within
+# a cycle of the write pointer, which the read side's loss boundary counts on.
 set crossing_bound 723.38
 foreach {launch capture} {link_rx_clk core_clk core_clk link_rx_clk core_clk link_tx_clk link_tx_clk core_clk} {
   # Asynchronous crossing: bounded instead of timed against unrelated edges

@@ -428,8 +428,8 @@ All are registered in ``core_clk`` and stay set until a core reset, except ``sta
    * - ``status_rx_overflow``
      - the first word of a subcarrier found the deskew buffer full
    * - ``status_rx_lost``
-     - (level) the chain source of a non-head chip treats the upstream as lost and sends void beats, which
-       includes the time that ``core_rst_n`` is held
+     - (level) the chain source of a non-head chip is in the lost state (Deskew buffer and chain source)
+       and sends void beats, which includes the time that ``core_rst_n`` is held
    * - ``status_cfg_dropped``
      - a configuration packet with its dropped bit set reached the chain sink
    * - ``status_tx_overflow``
@@ -566,11 +566,18 @@ Deskew buffer and chain source
        chip the first users of that subcarrier carry the upstream sum and the rest the local estimate
        alone, each with its own weight sum
 
-The chain source of a non-head chip leaves reset in the lost state. It enters the lost state on a deskew
-overflow, on a receive-side reset, or when the deskew buffer has stayed empty for the loss count of core
-cycles counted from the first ``fft0`` beat that found it empty. Any entry in the buffer ends the count,
-and a gap in which ``fft0`` carries no beat does not start one. The upstream chip and the link must
-therefore deliver each subcarrier less than the loss count after the local FFT streams.
+The chain source of a non-head chip leaves reset in the lost state. In that state it sends void beats and
+discards every deskew entry that was written before the latest loss, and every entry that does not start
+a slot. It returns to the normal state at the first slot-start entry written after the latest loss.
+
+A loss is a core reset, a receive-side reset, a deskew overflow, or the loss count running out. A reset
+clears both pointers of the deskew buffer, so no entry from before it remains. After an overflow an entry
+counts as written after it when its header word arrived after the first word that found the buffer full,
+since the write side discards words up to that header. The loss count runs out when the deskew buffer has
+stayed empty for that many core cycles, counted from the first ``fft0`` beat that found it empty, and
+every entry after that is written after the loss. Any entry in the buffer ends the count, and a gap in
+which ``fft0`` carries no beat does not start one. The upstream chip and the link must therefore deliver
+each subcarrier less than the loss count after the local FFT streams.
 
 The loss count follows the lane count L and its window W = ceil(128/L): it is 93 windows rounded up to
 16 cycles, (93 W + 15) div 16 x 16, so that a tail chip whose upstream keeps its timeline through an
@@ -609,10 +616,7 @@ outage is some 85 subcarriers behind it when the loss is declared, within the de
      - 944
 
 The release (L = 6) has 2,048 cycles (1.48 us at 1382.4 MHz) and the 100 MHz derivative (L = 10) 1,216
-(0.88 us). In the lost state the chain source
-sends void beats and discards deskew entries that do not start a slot. It returns to the normal state when
-a slot-start entry reaches the head of the buffer. After an overflow or a receive-side reset that entry
-must have been written after the loss, because the slot then in progress has lost its tail.
+(0.88 us).
 
 Chain sink and SerDes transmit
 ------------------------------

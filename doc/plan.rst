@@ -375,19 +375,51 @@ Top
      - max-log LLRs for QPSK to 256-QAM
 
 The deskew buffer holds 128 subcarriers, subcarrier k at address k mod 128 and beat b in macro b, with its
-slot-start flag, eight-bit slot number and resynchronization flag in a 128 x 10-bit array of flops. At
-W = 22 it absorbs 2.04 us of skew between the chips (128 subcarriers of 15.9 ns). Configuration packets do
-not cross chips, because each chip takes its own from its coefficient stream. The straps ``chain_head``,
-``chain_tail`` and ``chip_index`` set the chip's role, and node k gets the ID ``{chip_index, k}``.
+slot-start flag and eight-bit slot number in a 128 x 9-bit array of flops. At W = 22 it absorbs 2.04 us
+of skew between the chips (128 subcarriers of 15.9 ns). Configuration packets do not cross chips, because
+each chip takes its own from its coefficient stream. The straps ``chain_head``, ``chain_tail`` and
+``chip_index`` set the chip's role, and node k gets the ID ``{chip_index, k}``.
 
 The SerDes has no back pressure. A deskew overflow is flagged and discarded up to the next slot header. In
 normal operation the chain source waits for upstream data, because the upstream copy of a subcarrier
 always arrives after the local one. It declares the upstream lost, and sends void beats, after an
 overflow, after a reset of the receive side, or when its buffer has stayed empty for the loss count
-(2,048 cycles, 1.48 us, at L = 6) while local data arrives on ``fft0``. It leaves that state at the next
-upstream slot start. After an overflow or a receive-side reset that start must have been written after the
-loss, because the slot in progress has lost its tail. On a tail chip it forwards an upstream slot only
-after inserting that slot's configuration packet for node 0, which it inserts last of the chip's four.
+(2,048 cycles, 1.48 us, at L = 6) while local data arrives on ``fft0``. It leaves that state at the first
+upstream slot start written after the latest loss, because the slot in progress at an overflow has lost its
+tail (Deskew recovery). On a tail chip it forwards an upstream slot only after inserting that slot's
+configuration packet for node 0, which it inserts last of the chip's four.
+
+Deskew recovery
+---------------
+
+After a reset, and after the loss count runs out, the buffer holds nothing from before the loss. After an
+overflow it can hold up to 129 subcarriers from before it (128 in the macros and one in the read pipeline),
+and a slot start among them must never end the lost state. The read side therefore keeps a loss boundary,
+the write pointer as it stood at the overflow, and marks every entry ahead of it as stale as it reaches the
+head. The write side does not move its pointer between the last subcarrier completed before the overflow
+and the first one written after it, so that pointer value is exactly the boundary.
+
+The boundary is taken from the synchronized write pointer at the third core edge after the overflow pulse
+rises, and is exact because of the order of the two crossings:
+
+- The overflow toggle and the published write pointer (Gray code) are both registers in ``link_rx_clk``.
+  The pointer takes the boundary value no later than the link edge e at which the toggle flips, which is
+  the case when the first word that finds the buffer full directly follows the last word of the previous
+  subcarrier.
+- Each crosses through a two-flop ``mud_sync``, within the crossing bound of one core period. Let c be the
+  first core edge after e. The toggle is seen no earlier than edge c, so the pulse rises at edge c + 2 or
+  later. The pointer reaches its first flop by edge c + 1, is held there by edge c + 2 even if that edge
+  goes metastable, and is in the binary register by edge c + 4. Sampling at the third edge after the
+  pulse (c + 5 at the earliest) therefore always sees it.
+- A subcarrier written after the overflow needs a header word and four more words, so the published
+  pointer moves again no earlier than six link cycles (7.68 ns) after e. The toggle is held by edge
+  c + 2, the pulse rises by c + 4 and the capture samples a value settled by edge c + 6, which is at most
+  seven core cycles (5.06 ns) after e.
+
+This leaves more than 2.6 ns of margin at the specified clocks, before the new value's own two flops.
+Between the pulse and the capture the head entry is held as stale, so no slot start is taken with the
+previous boundary. Overflows in a row each take a boundary, and the last one stands. The read side counts
+the stale entries down as they leave the head, so the chain source reads the stale flag from a register.
 
 Normalizer and demapper
 -----------------------
@@ -880,8 +912,9 @@ timing views give. ``link_rx_clk`` enters on the west edge and stays in the west
 The only paths between clocks are the Gray pointers of the deskew buffer and of the transmit FIFO, and the
 overflow toggle of the deskew buffer. Each crosses through a two-flop ``mud_sync``. The data words are read
 only once a pointer shows them written, so every crossing is bounded by one core period (723.38 ps) in
-place of a setup check, and has no hold check. Reset assertion is bounded by one core period in the same
-way, and its release is timed from each synchronizer's last stage.
+place of a setup check, and has no hold check. The deskew buffer's loss boundary relies on the same bound
+between its overflow toggle and its write pointer (Deskew recovery). Reset assertion is bounded by one core
+period in the same way, and its release is timed from each synchronizer's last stage.
 
 Resets
 ======

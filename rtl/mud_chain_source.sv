@@ -14,7 +14,7 @@ module mud_chain_source
   input  logic        beat_first,
   input  logic        beat_last,
   input  logic        beat_sos,
-  input  logic        beat_resync,
+  input  logic        beat_stale,
   input  logic [SLOT_BITS-1:0] beat_slot,
   input  logic        deskew_rst_n,     // read side of the deskew buffer out of reset
   input  logic        deskew_overflow,
@@ -68,7 +68,6 @@ module mud_chain_source
   logic       unit_sos;
   logic [2:0] unit_beat;
   logic       marker_sent;      // the slot marker for the head subcarrier has gone out
-  logic       await_resync;     // entries written before a loss are dropped, slot starts too
   logic       node0_known;
   logic [SLOT_BITS-1:0] node0_slot; // slot of the last configuration packet for node 0
   logic [1:0] sink_room;        // node 3 packets that the chain sink can still queue
@@ -113,10 +112,10 @@ module mud_chain_source
   assign send_void = !unit_active && !send_marked_beat && !send_config && (chain_head || lost_state || (head_starts_slot && !slot_open));
   assign forward_beat = send_unit_beat || send_marked_beat || send_plain_beat;
 
-  // The head chip drains the buffer, and a lost chain drops whole subcarriers until one starts a slot. After
-  // an overflow or a receive reset that slot start must also be one written after the loss, because the
-  // slot in progress then has lost its tail.
-  assign entry_fresh = head_starts_slot && (!await_resync || beat_resync);
+  // The head chip drains the buffer, and a lost chain drops whole subcarriers until one starts a slot. That
+  // slot start must also have been written after the latest overflow, because the slot then in progress
+  // has lost its tail.
+  assign entry_fresh = head_starts_slot && !beat_stale;
   assign drop_beat = beat_valid && !unit_active && (chain_head || (lost_state && !entry_fresh));
   assign rejoin = lost_state && !unit_active && entry_fresh;
 
@@ -156,16 +155,6 @@ module mud_chain_source
       lost_state <= 1'b1;
     end else if (rejoin) begin
       lost_state <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      await_resync <= 1'b0;
-    end else if (deskew_overflow || !deskew_rst_n) begin
-      await_resync <= 1'b1;
-    end else if (beat_valid && beat_first && beat_resync) begin
-      await_resync <= 1'b0;
     end
   end
 

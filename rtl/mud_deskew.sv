@@ -20,7 +20,7 @@ module mud_deskew
   output logic         beat_first,
   output logic         beat_last,
   output logic         beat_sos,
-  output logic         beat_resync,     // first subcarrier written after a reset or a loss
+  output logic         beat_stale,     // written before the latest overflow
   output logic [SLOT_BITS-1:0] beat_slot,
   output logic         overflow        // one cycle per lost subcarrier start
 );
@@ -61,7 +61,7 @@ module mud_deskew
 
   // FLAG ARRAY
   // Written in the link clock and read in the core clock only once the published write pointer covers the entry.
-  logic [SLOT_BITS+1:0] flags [128];    // {resync, sos, slot}
+  logic [SLOT_BITS:0] flags [128];    // {sos, slot}
 
   // ---------------------------------------------------------------- LINK SIDE
 
@@ -111,7 +111,6 @@ module mud_deskew
   logic [7:0] write_pointer;     // subcarrier being filled
   logic       discard;           // dropping words until the next header
   logic       header_pending;
-  logic       resync_pending;
   logic [SLOT_BITS-1:0] slot;
   logic       filling;
   logic [1:0] word_index;
@@ -138,7 +137,6 @@ module mud_deskew
       write_pointer <= '0;
       discard <= 1'b1;
       header_pending <= 1'b0;
-      resync_pending <= 1'b0;
       slot <= '0;
       filling <= 1'b0;
       word_index <= '0;
@@ -146,7 +144,6 @@ module mud_deskew
     end else if (is_header) begin
       discard <= 1'b0;
       header_pending <= 1'b1;
-      resync_pending <= resync_pending || discard;
       slot <= rx_data[SLOT_BITS-1:0];
       filling <= 1'b0;
     end else if (lose_start) begin
@@ -156,7 +153,6 @@ module mud_deskew
       overflow_toggle <= !overflow_toggle;
     end else if (accept_start) begin
       header_pending <= 1'b0;
-      resync_pending <= 1'b0;
       filling <= 1'b1;
       word_index <= 2'd1;
     end else if (accept_word) begin
@@ -170,7 +166,7 @@ module mud_deskew
 
   always_ff @(posedge link_clk) begin
     if (accept_start) begin
-      flags[write_pointer[6:0]] <= {resync_pending, header_pending, slot};
+      flags[write_pointer[6:0]] <= {header_pending, slot};
     end
   end
 
@@ -256,7 +252,7 @@ module mud_deskew
   logic [3:0] outstanding;
   logic       issue;
   logic       pop;
-  logic [SLOT_BITS+1:0] issue_flags;
+  logic [SLOT_BITS:0] issue_flags;
 
   assign issue = (write_pointer_core != read_pointer) && !outstanding[3];
   assign pop = beat_valid && beat_ready;
@@ -289,13 +285,13 @@ module mud_deskew
   // READ PIPELINE
   logic       request_valid;
   logic [2:0] request_beat;
-  logic [SLOT_BITS+1:0] request_flags;
+  logic [SLOT_BITS:0] request_flags;
   logic       data_valid;
   logic [2:0] data_beat;
-  logic [SLOT_BITS+1:0] data_flags;
+  logic [SLOT_BITS:0] data_flags;
   logic       held_valid;
   logic [2:0] held_beat;
-  logic [SLOT_BITS+1:0] held_flags;
+  logic [SLOT_BITS:0] held_flags;
   logic [7:0][63:0] memory_held;
 
   always_ff @(posedge core_clk) begin
@@ -350,9 +346,9 @@ module mud_deskew
   // OUTPUT QUEUE AND HEAD REGISTER
   // The beat offered to the chain source sits in its own register, filled from the queue or straight from
   // the held word, so the chain source's decisions start at flops.
-  localparam int HEAD_BITS = SLOT_BITS + 69;
+  localparam int HEAD_BITS = SLOT_BITS + 68;
 
-  logic [HEAD_BITS-1:0] queue [8];    // {beat, resync, sos, slot, data}
+  logic [HEAD_BITS-1:0] queue [8];    // {beat, sos, slot, data}
   logic [3:0]  queue_write;
   logic [3:0]  queue_read;
   logic        queue_empty;
@@ -424,8 +420,41 @@ module mud_deskew
   assign beat_data = head[63:0];
   assign beat_slot = head[64 +: SLOT_BITS];
   assign beat_sos = head[SLOT_BITS+64];
-  assign beat_resync = head[SLOT_BITS+65];
   assign beat_first = head[HEAD_BITS-1 -: 3] == 3'd0;
   assign beat_last = head[HEAD_BITS-1 -: 3] == 3'd7;
+
+  // LOSS BOUNDARY
+  // Entries below the write pointer that stood at the overflow are stale. The pointer is taken three cycles
+  // after the overflow pulse, when it has crossed even a cycle behind the toggle, and before the next entry
+  // can have, since that needs five more link words. The head entry is the read pointer's, or the one before
+  // it while beats of that entry are still outstanding.
+  logic [1:0] capture_delay;
+  logic [7:0] head_entry;
+  logic [7:0] stale_entries;    // stale entries still to leave the head, the head entry included
+  logic [7:0] boundary_distance;
+  logic       head_done;
+
+  assign head_entry = read_pointer - 8'(outstanding > {1'b0, issue_beat});
+  assign boundary_distance = write_pointer_core - head_entry;
+  assign head_done = pop && beat_last;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      capture_delay <= '0;
+      stale_entries <= '0;
+      beat_stale <= 1'b0;
+    end else begin
+      capture_delay <= {capture_delay[0], overflow};
+      if (overflow || capture_delay[0]) begin
+        beat_stale <= 1'b1;
+      end else if (capture_delay[1]) begin
+        stale_entries <= boundary_distance - 8'(head_done);
+        beat_stale <= boundary_distance != 8'(head_done);
+      end else if (head_done && beat_stale) begin
+        stale_entries <= stale_entries - 8'd1;
+        beat_stale <= stale_entries != 8'd1;
+      end
+    end
+  end
 
 endmodule
