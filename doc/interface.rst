@@ -545,7 +545,11 @@ Deskew buffer and chain source
    * - the buffer is full when a subcarrier's first word arrives
      - overflow: ``status_rx_overflow`` is set, and words are discarded up to the next header word
    * - a header word, or a first word, arrives before the current subcarrier's fourth word
-     - the incomplete subcarrier is abandoned and the new one takes its place
+     - the incomplete subcarrier is abandoned and the new one takes its place. After a first word the new
+       entry is flagged as following a gap
+   * - an entry flagged as following a gap reaches the head of the buffer in the normal state
+     - the chain source enters the lost state and discards the entry, so the local subcarriers of the rest
+       of that slot leave alone. No status is latched
    * - a word that is neither a header nor a first word arrives outside a subcarrier
      - it is ignored
    * - the buffer is empty and the chain source is in normal state

@@ -303,8 +303,9 @@ that starts a slot is the exception. It waits for the chain's marker of its own 
 realign there instead of drifting apart for the following slots. A void beat lets one complete local estimate out alone and
 is discarded when none is waiting, so a void can never stand in front of a configuration packet. Because
 the join matches slots and not subcarriers, a void must never stand for a subcarrier whose upstream copy
-is still coming, or every later sum of that slot would pair neighbours. The rules and their outcomes are
-listed in the Interface specification, section Slot alignment.
+is still coming, or every later sum of that slot would pair neighbours. For the same reason a subcarrier
+that the link cuts short sends the chain source into the lost state up to the next slot start (Deskew
+recovery). The rules and their outcomes are listed in the Interface specification, section Slot alignment.
 
 Slot numbers are eight bits and count modulo 256, and a slot is later than another when the difference is
 1 to 127. A slot may hold as few as one subcarrier, so the window must cover the distance between the
@@ -375,10 +376,10 @@ Top
      - max-log LLRs for QPSK to 256-QAM
 
 The deskew buffer holds 128 subcarriers, subcarrier k at address k mod 128 and beat b in macro b, with its
-slot-start flag and eight-bit slot number in a 128 x 9-bit array of flops. At W = 22 it absorbs 2.04 us
-of skew between the chips (128 subcarriers of 15.9 ns). Configuration packets do not cross chips, because
-each chip takes its own from its coefficient stream. The straps ``chain_head``, ``chain_tail`` and
-``chip_index`` set the chip's role, and node k gets the ID ``{chip_index, k}``.
+slot-start flag, gap flag and eight-bit slot number in a 128 x 10-bit array of flops. At W = 22 it
+absorbs 2.04 us of skew between the chips (128 subcarriers of 15.9 ns). Configuration packets do not cross
+chips, because each chip takes its own from its coefficient stream. The straps ``chain_head``,
+``chain_tail`` and ``chip_index`` set the chip's role, and node k gets the ID ``{chip_index, k}``.
 
 The SerDes has no back pressure. A deskew overflow is flagged and discarded up to the next slot header. In
 normal operation the chain source waits for upstream data, because the upstream copy of a subcarrier
@@ -420,6 +421,13 @@ This leaves more than 2.6 ns of margin at the specified clocks, before the new v
 Between the pulse and the capture the head entry is held as stale, so no slot start is taken with the
 previous boundary. Overflows in a row each take a boundary, and the last one stands. The read side counts
 the stale entries down as they leave the head, so the chain source reads the stale flag from a register.
+
+A first word that arrives before the fourth word of the subcarrier being filled puts its own subcarrier
+in the same entry, and that entry is flagged as following a gap. The join pairs by slot, so no entry of
+that slot may be forwarded after the gap. When a flagged entry reaches the head in the normal state, the
+chain source enters the lost state, drops it and sends voids, and the local subcarriers of the rest of
+the slot leave alone. It rejoins at the next slot start. A header word that cuts a subcarrier short needs
+no flag, because the entry after it starts a slot.
 
 Normalizer and demapper
 -----------------------

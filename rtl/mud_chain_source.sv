@@ -14,6 +14,7 @@ module mud_chain_source
   input  logic        beat_first,
   input  logic        beat_last,
   input  logic        beat_sos,
+  input  logic        beat_gap,
   input  logic        beat_stale,
   input  logic [SLOT_BITS-1:0] beat_slot,
   input  logic        deskew_rst_n,     // read side of the deskew buffer out of reset
@@ -74,6 +75,7 @@ module mud_chain_source
 
   // CHOICE AT A UNIT BOUNDARY
   logic head_starts_slot;
+  logic head_after_gap;
   logic slot_open;
   logic config_for_node0;
   logic config_for_node3;
@@ -91,6 +93,7 @@ module mud_chain_source
   logic forward_beat;
 
   assign head_starts_slot = beat_valid && beat_first && beat_sos;
+  assign head_after_gap = beat_valid && beat_first && beat_gap;
   assign slot_open = node0_known && not_earlier(node0_slot, beat_slot);
   assign config_for_node0 = config_data[63:62] == CFG_NODE && config_data[61:59] == {chip_index, 2'd0};
   assign config_for_node3 = config_data[63:62] == CFG_NODE && config_data[61:59] == {chip_index, 2'd3};
@@ -104,7 +107,7 @@ module mud_chain_source
   assign send_marked_beat = !unit_active && marker_sent && beat_valid;
   assign send_config = !unit_active && !marker_sent && config_go;
   assign send_marker = !unit_active && !marker_sent && !config_go && !chain_head && !lost_state && head_starts_slot && slot_open;
-  assign send_plain_beat = !unit_active && !marker_sent && !config_go && !chain_head && !lost_state && beat_valid && !(beat_first && beat_sos);
+  assign send_plain_beat = !unit_active && !marker_sent && !config_go && !chain_head && !lost_state && beat_valid && !(beat_first && (beat_sos || beat_gap));
 
   // Voids on the head chip, while lost, and while an upstream slot start waits for its configuration, since
   // the local subcarriers still ahead of it have no upstream partner left. Otherwise a chip in step with its
@@ -126,15 +129,19 @@ module mud_chain_source
   // The upstream is lost when the deskew buffer stays empty for TIMEOUT cycles from a beat on fft0, that is,
   // while local data arrives that it does not match. The count waits for that beat, so an idle gap between
   // slots never counts. local_seen lags the beat by a cycle, and the compare makes up for it.
+  // An entry behind a subcarrier cut short on the link is a loss too, because the join pairs by slot and
+  // would sum the rest of that slot with neighbours.
   logic        starved;
   logic        local_seen;
   logic [10:0] starve_count;
   logic        timeout;
+  logic        gap_found;
   logic        lose;
 
   assign starved = !chain_head && !lost_state && !beat_valid;
   assign timeout = starved && local_seen && starve_count == 11'(TIMEOUT - 2);
-  assign lose = deskew_overflow || !deskew_rst_n || timeout;
+  assign gap_found = !chain_head && !lost_state && !unit_active && head_after_gap;
+  assign lose = deskew_overflow || !deskew_rst_n || timeout || gap_found;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !starved) begin

@@ -20,6 +20,7 @@ module mud_deskew
   output logic         beat_first,
   output logic         beat_last,
   output logic         beat_sos,
+  output logic         beat_gap,       // a subcarrier before this one was cut short
   output logic         beat_stale,     // written before the latest overflow
   output logic [SLOT_BITS-1:0] beat_slot,
   output logic         overflow        // one cycle per lost subcarrier start
@@ -61,7 +62,7 @@ module mud_deskew
 
   // FLAG ARRAY
   // Written in the link clock and read in the core clock only once the published write pointer covers the entry.
-  logic [SLOT_BITS:0] flags [128];    // {sos, slot}
+  logic [SLOT_BITS+1:0] flags [128];    // {gap, sos, slot}
 
   // ---------------------------------------------------------------- LINK SIDE
 
@@ -164,9 +165,11 @@ module mud_deskew
     end
   end
 
+  // A first word that cuts the current subcarrier short writes its entry in the same place and flags the gap,
+  // so that the chain source never pairs the entries behind it with the wrong local subcarriers.
   always_ff @(posedge link_clk) begin
     if (accept_start) begin
-      flags[write_pointer[6:0]] <= {header_pending, slot};
+      flags[write_pointer[6:0]] <= {filling, header_pending, slot};
     end
   end
 
@@ -252,7 +255,7 @@ module mud_deskew
   logic [3:0] outstanding;
   logic       issue;
   logic       pop;
-  logic [SLOT_BITS:0] issue_flags;
+  logic [SLOT_BITS+1:0] issue_flags;
 
   assign issue = (write_pointer_core != read_pointer) && !outstanding[3];
   assign pop = beat_valid && beat_ready;
@@ -285,13 +288,13 @@ module mud_deskew
   // READ PIPELINE
   logic       request_valid;
   logic [2:0] request_beat;
-  logic [SLOT_BITS:0] request_flags;
+  logic [SLOT_BITS+1:0] request_flags;
   logic       data_valid;
   logic [2:0] data_beat;
-  logic [SLOT_BITS:0] data_flags;
+  logic [SLOT_BITS+1:0] data_flags;
   logic       held_valid;
   logic [2:0] held_beat;
-  logic [SLOT_BITS:0] held_flags;
+  logic [SLOT_BITS+1:0] held_flags;
   logic [7:0][63:0] memory_held;
 
   always_ff @(posedge core_clk) begin
@@ -346,9 +349,9 @@ module mud_deskew
   // OUTPUT QUEUE AND HEAD REGISTER
   // The beat offered to the chain source sits in its own register, filled from the queue or straight from
   // the held word, so the chain source's decisions start at flops.
-  localparam int HEAD_BITS = SLOT_BITS + 68;
+  localparam int HEAD_BITS = SLOT_BITS + 69;
 
-  logic [HEAD_BITS-1:0] queue [8];    // {beat, sos, slot, data}
+  logic [HEAD_BITS-1:0] queue [8];    // {beat, gap, sos, slot, data}
   logic [3:0]  queue_write;
   logic [3:0]  queue_read;
   logic        queue_empty;
@@ -420,6 +423,7 @@ module mud_deskew
   assign beat_data = head[63:0];
   assign beat_slot = head[64 +: SLOT_BITS];
   assign beat_sos = head[SLOT_BITS+64];
+  assign beat_gap = head[SLOT_BITS+65];
   assign beat_first = head[HEAD_BITS-1 -: 3] == 3'd0;
   assign beat_last = head[HEAD_BITS-1 -: 3] == 3'd7;
 

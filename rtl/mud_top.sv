@@ -286,6 +286,7 @@ module mud_top
   logic        deskew_first;
   logic        deskew_last;
   logic        deskew_sos;
+  logic        deskew_gap;
   logic        deskew_stale;
   logic [SLOT_BITS-1:0] deskew_slot;
   logic        deskew_overflow;
@@ -308,6 +309,7 @@ module mud_top
     .beat_first  (deskew_first),
     .beat_last   (deskew_last),
     .beat_sos    (deskew_sos),
+    .beat_gap    (deskew_gap),
     .beat_stale  (deskew_stale),
     .beat_slot   (deskew_slot),
     .overflow    (deskew_overflow)
@@ -337,6 +339,7 @@ module mud_top
     .beat_first     (deskew_first),
     .beat_last      (deskew_last),
     .beat_sos       (deskew_sos),
+    .beat_gap       (deskew_gap),
     .beat_stale     (deskew_stale),
     .beat_slot      (deskew_slot),
     .deskew_rst_n   (rx_core_rst_n),
