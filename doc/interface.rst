@@ -353,7 +353,7 @@ Configuration and marker beats
    * - ``[61:59]``
      - node ID ``{chip_index, position}`` (type 0)
    * - ``[58:55]``
-     - slot number, counted modulo 16 (types 0 and 1)
+     - slot number bits 3:0 (types 0 and 1)
    * - ``[54:51]``
      - user count, 0 to 8 (type 0)
    * - ``[50:27]``
@@ -361,13 +361,16 @@ Configuration and marker beats
        gives zero LLRs (type 0)
    * - ``[26:19]``, ``[18:11]``
      - first and last PRB pair, 0 to 136, first <= last (type 0)
-   * - ``[10:1]``
+   * - ``[10:7]``
+     - slot number bits 7:4 (types 0 and 1)
+   * - ``[6:1]``
      - zero
    * - ``[0]``
      - dropped: set by the addressed node when its pending configuration was full (type 0)
 
-A slot marker has zero in every bit but its type and slot number. Slot a is later than slot b when
-(a - b) mod 16 is 1 to 7, and earlier when it is 8 to 15. Configuration words on the top coefficient
+A slot marker has zero in every bit but its type and slot number. Slot numbers are eight bits, counted
+modulo 256, and consecutive slots carry consecutive numbers. Slot a is later than slot b when
+(a - b) mod 256 is 1 to 127, and earlier when it is 128 to 255. Configuration words on the top coefficient
 stream have this layout with bit [0] clear.
 
 SerDes words
@@ -375,7 +378,7 @@ SerDes words
 
 A subcarrier is four words. Word j (0 to 3) carries data beat 2j in ``[63:0]`` and beat 2j + 1 in
 ``[127:64]``, with ``sop`` on word 0. A subcarrier that starts a slot is directly preceded by a header word
-with ``sos`` high and ``sop`` low, whose ``[3:0]`` hold the slot number and whose other bits are zero. A
+with ``sos`` high and ``sop`` low, whose ``[7:0]`` hold the slot number and whose other bits are zero. A
 word with ``valid`` low carries nothing, and gaps may fall anywhere. Only whole slots are sent, so after a
 reset or an overflow the transmit side resumes with a header word.
 
@@ -427,8 +430,8 @@ All are registered in ``core_clk`` and stay set until a core reset, except ``sta
    * - ``status_rx_overflow``
      - the first word of a subcarrier found the deskew buffer full
    * - ``status_rx_lost``
-     - (level) the chain source of a non-head chip treats the upstream as lost and sends void beats, which
-       includes the time that ``core_rst_n`` is held
+     - (level) the chain source of a non-head chip is in the lost state (Deskew buffer and chain source)
+       and sends void beats, which includes the time that ``core_rst_n`` is held
    * - ``status_cfg_dropped``
      - a configuration packet with its dropped bit set reached the chain sink
    * - ``status_tx_overflow``
@@ -547,7 +550,11 @@ up to 129 subcarriers wait before an overflow.
    * - a subcarrier's first word arrives while 129 subcarriers wait
      - overflow: ``status_rx_overflow`` is set, and words are discarded up to the next header word
    * - a header word, or a first word, arrives before the current subcarrier's fourth word
-     - the incomplete subcarrier is abandoned and the new one takes its place
+     - the incomplete subcarrier is abandoned and the new one takes its place. After a first word the new
+       entry is flagged as following a gap
+   * - an entry flagged as following a gap reaches the head of the buffer in the normal state
+     - the chain source enters the lost state and discards the entry, so the local subcarriers of the rest
+       of that slot leave alone. No status is latched
    * - a word that is neither a header nor a first word arrives outside a subcarrier
      - it is ignored
    * - the buffer is empty and the chain source is in normal state
@@ -568,11 +575,18 @@ up to 129 subcarriers wait before an overflow.
        chip the first users of that subcarrier carry the upstream sum and the rest the local estimate
        alone, each with its own weight sum
 
-The chain source of a non-head chip leaves reset in the lost state. It enters the lost state on a deskew
-overflow, on a receive-side reset, or when the deskew buffer has stayed empty for the loss count of core
-cycles counted from the first ``fft0`` beat that found it empty. Any entry in the buffer ends the count,
-and a gap in which ``fft0`` carries no beat does not start one. The upstream chip and the link must
-therefore deliver each subcarrier less than the loss count after the local FFT streams.
+The chain source of a non-head chip leaves reset in the lost state. In that state it sends void beats and
+discards every deskew entry that was written before the latest loss, and every entry that does not start
+a slot. It returns to the normal state at the first slot-start entry written after the latest loss.
+
+A loss is a core reset, a receive-side reset, a deskew overflow, or the loss count running out. A reset
+clears both pointers of the deskew buffer, so no entry from before it remains. After an overflow an entry
+counts as written after it when its header word arrived after the first word that found the buffer full,
+since the write side discards words up to that header. The loss count runs out when the deskew buffer has
+stayed empty for that many core cycles, counted from the first ``fft0`` beat that found it empty, and
+every entry after that is written after the loss. Any entry in the buffer ends the count, and a gap in
+which ``fft0`` carries no beat does not start one. The upstream chip and the link must therefore deliver
+each subcarrier less than the loss count after the local FFT streams.
 
 The loss count follows the lane count L and its window W = ceil(128/L): it is 93 windows rounded up to
 16 cycles, (93 W + 15) div 16 x 16, so that a tail chip whose upstream keeps its timeline through an
@@ -611,10 +625,7 @@ outage is some 85 subcarriers behind it when the loss is declared, within the de
      - 944
 
 The release (L = 6) has 2,048 cycles (1.48 us at 1382.4 MHz) and the 100 MHz derivative (L = 10) 1,216
-(0.88 us). In the lost state the chain source
-sends void beats and discards deskew entries that do not start a slot. It returns to the normal state when
-a slot-start entry reaches the head of the buffer. After an overflow or a receive-side reset that entry
-must have been written after the loss, because the slot then in progress has lost its tail.
+(0.88 us).
 
 Chain sink and SerDes transmit
 ------------------------------

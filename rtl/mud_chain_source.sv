@@ -14,8 +14,9 @@ module mud_chain_source
   input  logic        beat_first,
   input  logic        beat_last,
   input  logic        beat_sos,
-  input  logic        beat_resync,
-  input  logic [3:0]  beat_slot,
+  input  logic        beat_gap,
+  input  logic        beat_stale,
+  input  logic [SLOT_BITS-1:0] beat_slot,
   input  logic        deskew_rst_n,     // read side of the deskew buffer out of reset
   input  logic        deskew_overflow,
 
@@ -45,9 +46,11 @@ module mud_chain_source
   localparam int TIMEOUT = (LOSS_WINDOWS * WINDOW + 15) / 16 * 16;
   localparam int SINK_DEPTH = 2;
 
-  // Slot numbers count modulo 16; a slot is later than another when the difference is 1 to 7.
-  function automatic logic not_earlier(input logic [3:0] slot, input logic [3:0] reference);
-    return 4'(slot - reference) < 4'd8;
+  // Slot numbers count modulo 256; a slot is later than another when the difference is 1 to 127.
+  function automatic logic not_earlier(input logic [SLOT_BITS-1:0] slot, input logic [SLOT_BITS-1:0] reference);
+    logic [SLOT_BITS-1:0] difference;
+    difference = slot - reference;
+    return !difference[SLOT_BITS-1];
   endfunction
 
   // OUTPUT REGISTER
@@ -66,13 +69,13 @@ module mud_chain_source
   logic       unit_sos;
   logic [2:0] unit_beat;
   logic       marker_sent;      // the slot marker for the head subcarrier has gone out
-  logic       await_resync;     // entries written before a loss are dropped, slot starts too
   logic       node0_known;
-  logic [3:0] node0_slot;       // slot of the last configuration packet for node 0
+  logic [SLOT_BITS-1:0] node0_slot; // slot of the last configuration packet for node 0
   logic [1:0] sink_room;        // node 3 packets that the chain sink can still queue
 
   // CHOICE AT A UNIT BOUNDARY
   logic head_starts_slot;
+  logic head_after_gap;
   logic slot_open;
   logic config_for_node0;
   logic config_for_node3;
@@ -90,6 +93,7 @@ module mud_chain_source
   logic forward_beat;
 
   assign head_starts_slot = beat_valid && beat_first && beat_sos;
+  assign head_after_gap = beat_valid && beat_first && beat_gap;
   assign slot_open = node0_known && not_earlier(node0_slot, beat_slot);
   assign config_for_node0 = config_data[63:62] == CFG_NODE && config_data[61:59] == {chip_index, 2'd0};
   assign config_for_node3 = config_data[63:62] == CFG_NODE && config_data[61:59] == {chip_index, 2'd3};
@@ -103,7 +107,7 @@ module mud_chain_source
   assign send_marked_beat = !unit_active && marker_sent && beat_valid;
   assign send_config = !unit_active && !marker_sent && config_go;
   assign send_marker = !unit_active && !marker_sent && !config_go && !chain_head && !lost_state && head_starts_slot && slot_open;
-  assign send_plain_beat = !unit_active && !marker_sent && !config_go && !chain_head && !lost_state && beat_valid && !(beat_first && beat_sos);
+  assign send_plain_beat = !unit_active && !marker_sent && !config_go && !chain_head && !lost_state && beat_valid && !(beat_first && (beat_sos || beat_gap));
 
   // Voids on the head chip, while lost, and while an upstream slot start waits for its configuration, since
   // the local subcarriers still ahead of it have no upstream partner left. Otherwise a chip in step with its
@@ -111,10 +115,10 @@ module mud_chain_source
   assign send_void = !unit_active && !send_marked_beat && !send_config && (chain_head || lost_state || (head_starts_slot && !slot_open));
   assign forward_beat = send_unit_beat || send_marked_beat || send_plain_beat;
 
-  // The head chip drains the buffer, and a lost chain drops whole subcarriers until one starts a slot. After
-  // an overflow or a receive reset that slot start must also be one written after the loss, because the
-  // slot in progress then has lost its tail.
-  assign entry_fresh = head_starts_slot && (!await_resync || beat_resync);
+  // The head chip drains the buffer, and a lost chain drops whole subcarriers until one starts a slot. That
+  // slot start must also have been written after the latest overflow, because the slot then in progress
+  // has lost its tail.
+  assign entry_fresh = head_starts_slot && !beat_stale;
   assign drop_beat = beat_valid && !unit_active && (chain_head || (lost_state && !entry_fresh));
   assign rejoin = lost_state && !unit_active && entry_fresh;
 
@@ -125,15 +129,19 @@ module mud_chain_source
   // The upstream is lost when the deskew buffer stays empty for TIMEOUT cycles from a beat on fft0, that is,
   // while local data arrives that it does not match. The count waits for that beat, so an idle gap between
   // slots never counts. local_seen lags the beat by a cycle, and the compare makes up for it.
+  // An entry behind a subcarrier cut short on the link is a loss too, because the join pairs by slot and
+  // would sum the rest of that slot with neighbours.
   logic        starved;
   logic        local_seen;
   logic [10:0] starve_count;
   logic        timeout;
+  logic        gap_found;
   logic        lose;
 
   assign starved = !chain_head && !lost_state && !beat_valid;
   assign timeout = starved && local_seen && starve_count == 11'(TIMEOUT - 2);
-  assign lose = deskew_overflow || !deskew_rst_n || timeout;
+  assign gap_found = !chain_head && !lost_state && !unit_active && head_after_gap;
+  assign lose = deskew_overflow || !deskew_rst_n || timeout || gap_found;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !starved) begin
@@ -154,16 +162,6 @@ module mud_chain_source
       lost_state <= 1'b1;
     end else if (rejoin) begin
       lost_state <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      await_resync <= 1'b0;
-    end else if (deskew_overflow || !deskew_rst_n) begin
-      await_resync <= 1'b1;
-    end else if (beat_valid && beat_first && beat_resync) begin
-      await_resync <= 1'b0;
     end
   end
 
@@ -209,7 +207,7 @@ module mud_chain_source
       node0_slot <= '0;
     end else if (load && send_config && config_for_node0) begin
       node0_known <= 1'b1;
-      node0_slot <= config_data[58:55];
+      node0_slot <= {config_data[10:7], config_data[58:55]};
     end
   end
 
@@ -246,7 +244,7 @@ module mud_chain_source
         out_kind <= KIND_CONFIG;
         out_last <= 1'b1;
       end else if (send_marker) begin
-        out_data <= {CFG_MARKER, 3'd0, beat_slot, 55'd0};
+        out_data <= {CFG_MARKER, 3'd0, beat_slot[3:0], 44'd0, beat_slot[7:4], 7'd0};
         out_kind <= KIND_CONFIG;
         out_last <= 1'b1;
       end else begin

@@ -1,5 +1,7 @@
 // Detector top: four nodes in chain order, the deskew buffer, chain source and sink, SerDes transmit and the tail demapper.
-module mud_top (
+module mud_top
+  import mud_pkg::*;
+(
   // CLOCKS AND RESETS
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -284,8 +286,9 @@ module mud_top (
   logic        deskew_first;
   logic        deskew_last;
   logic        deskew_sos;
-  logic        deskew_resync;
-  logic [3:0]  deskew_slot;
+  logic        deskew_gap;
+  logic        deskew_stale;
+  logic [SLOT_BITS-1:0] deskew_slot;
   logic        deskew_overflow;
 
   assign rx_port_valid = serdes_rx_valid && rx_link_rst_n;
@@ -306,7 +309,8 @@ module mud_top (
     .beat_first  (deskew_first),
     .beat_last   (deskew_last),
     .beat_sos    (deskew_sos),
-    .beat_resync (deskew_resync),
+    .beat_gap    (deskew_gap),
+    .beat_stale  (deskew_stale),
     .beat_slot   (deskew_slot),
     .overflow    (deskew_overflow)
   );
@@ -335,7 +339,8 @@ module mud_top (
     .beat_first     (deskew_first),
     .beat_last      (deskew_last),
     .beat_sos       (deskew_sos),
-    .beat_resync    (deskew_resync),
+    .beat_gap       (deskew_gap),
+    .beat_stale     (deskew_stale),
     .beat_slot      (deskew_slot),
     .deskew_rst_n   (rx_core_rst_n),
     .deskew_overflow(deskew_overflow),
@@ -480,7 +485,7 @@ module mud_top (
   logic [63:0] tx_beat_data;
   logic [2:0]  tx_beat_index;
   logic        tx_beat_sos;
-  logic [3:0]  tx_beat_slot;
+  logic [SLOT_BITS-1:0] tx_beat_slot;
   logic        pipe_advance;
   logic        norm_in_valid;
   logic [63:0] norm_in_data;
