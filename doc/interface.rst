@@ -369,9 +369,13 @@ Configuration and marker beats
      - dropped: set by the addressed node when its pending configuration was full (type 0)
 
 A slot marker has zero in every bit but its type and slot number. Slot numbers are eight bits, counted
-modulo 256, and consecutive slots carry consecutive numbers. Slot a is later than slot b when
-(a - b) mod 256 is 1 to 127, and earlier when it is 128 to 255. Configuration words on the top coefficient
-stream have this layout with bit [0] clear.
+modulo 256, and consecutive slots carry consecutive numbers. Slot a is later than slot b when (a - b) mod
+256 is 1 to 127, and earlier when it is 128 to 255. The two chips must therefore stay fewer than 128 slots
+apart. The loss count keeps the upstream less than about 94 subcarriers behind. Its lead has no such bound,
+and an upstream that runs on while the local FFT streams pause, or while ``llr_tready`` stalls the chain
+(section LLR stream), can lead by 128 slots or more. Its slot starts are then discarded as earlier while the
+lead is 128 to 255 slots, and beyond that slots 256 apart can be summed. Configuration words on the top
+coefficient stream have this layout with bit [0] clear.
 
 SerDes words
 ------------
@@ -414,7 +418,8 @@ On the tail chip each subcarrier gives one beat for each user u below the user c
 A beat whose weight sum is zero carries zero LLRs. A chip with ``chain_tail`` low keeps ``llr_tvalid`` low.
 While ``llr_tready`` is low the tail pipeline, the chain and the FFT streams stall in turn. The SerDes
 does not stall, so on a tail chip with an upstream the deskew buffer overflows once 129 subcarriers wait
-in it (section Deskew buffer and chain source).
+in it (section Deskew buffer and chain source). The chain joins again only at a slot start that arrives
+while the upstream leads by fewer subcarriers than the buffer holds.
 
 Status outputs
 ==============
@@ -555,8 +560,10 @@ up to 129 subcarriers wait before an overflow.
    * - an entry flagged as following a gap reaches the head of the buffer in the normal state
      - the chain source enters the lost state and discards the entry, so the local subcarriers of the rest
        of that slot leave alone. No status is latched
-   * - a word that is neither a header nor a first word arrives outside a subcarrier
-     - it is ignored
+   * - a word that is neither a header nor a first word arrives outside a subcarrier, and outside a
+       discard
+     - it is ignored, and the next entry is flagged as following a gap unless a header word comes first.
+       That entry does not start a slot
    * - the buffer is empty and the chain source is in normal state
      - the chain source waits, and the nodes' joins wait with it
    * - the buffer is empty on the head chip or in the lost state

@@ -310,8 +310,10 @@ recovery). The rules and their outcomes are listed in the Interface specificatio
 Slot numbers are eight bits and count modulo 256, and a slot is later than another when the difference is
 1 to 127. A slot may hold as few as one subcarrier, so the window must cover the distance between the
 chips in subcarriers. The loss count keeps the upstream less than about 94 subcarriers behind the local
-side, and an upstream slot start that leads by more than the deskew buffer's 129 subcarriers overflows the
-buffer and never joins. Both lie inside the window.
+side. An upstream slot start that leads by more than the deskew buffer's 129 subcarriers overflows the
+buffer before the local side reaches it, and never joins, as long as the lead stays under 128 slots. An
+upstream that runs on while the local streams pause or the LLR stream stalls can take its lead beyond the
+window, so the Interface specification requires the chips to stay fewer than 128 slots apart.
 
 Configuration packets carry the node ID, the slot number, the user count, the modulation of each user and
 the PRB range of one slot. Each node copies the packet addressed to it into its pending configuration and
@@ -424,12 +426,14 @@ Between the pulse and the capture the head entry is held as stale, so no slot st
 previous boundary. Overflows in a row each take a boundary, and the last one stands. The read side counts
 the stale entries down as they leave the head, so the chain source reads the stale flag from a register.
 
-A first word that arrives before the fourth word of the subcarrier being filled puts its own subcarrier
-in the same entry, and that entry is flagged as following a gap. The join pairs by slot, so no entry of
-that slot may be forwarded after the gap. When a flagged entry reaches the head in the normal state, the
-chain source enters the lost state, drops it and sends voids, and the local subcarriers of the rest of
-the slot leave alone. It rejoins at the next slot start. A header word that cuts a subcarrier short needs
-no flag, because the entry after it starts a slot.
+A first word that arrives before the fourth word of the subcarrier being filled puts its own subcarrier in
+the same entry, and that entry is flagged as following a gap. The join pairs by slot, so no entry of that
+slot may be forwarded after the gap. When a flagged entry reaches the head in the normal state, the chain
+source enters the lost state, drops it and sends voids, and the local subcarriers of the rest of the slot
+leave alone. It rejoins at the next slot start. A header word that cuts a subcarrier short needs no flag,
+because the entry after it starts a slot. A subcarrier whose first word is missing leaves its other words
+outside a subcarrier, where they are ignored, and the next entry is flagged in the same way and never
+counts as a slot start. A subcarrier lost whole on the link leaves no trace in the buffer.
 
 Normalizer and demapper
 -----------------------

@@ -165,11 +165,25 @@ module mud_deskew
     end
   end
 
+  // A subcarrier whose first word went missing leaves its other words outside a subcarrier. They are
+  // ignored, and the next subcarrier of the same slot is flagged as following a gap.
+  logic gap_pending;
+
+  always_ff @(posedge link_clk) begin
+    if (!link_rst_n) begin
+      gap_pending <= 1'b0;
+    end else if (is_header || lose_start || accept_start) begin
+      gap_pending <= 1'b0;
+    end else if (is_continue && !filling && !discard) begin
+      gap_pending <= 1'b1;
+    end
+  end
+
   // A first word that cuts the current subcarrier short writes its entry in the same place and flags the gap,
   // so that the chain source never pairs the entries behind it with the wrong local subcarriers.
   always_ff @(posedge link_clk) begin
     if (accept_start) begin
-      flags[write_pointer[6:0]] <= {filling, header_pending, slot};
+      flags[write_pointer[6:0]] <= {filling || gap_pending, header_pending && !gap_pending, slot};
     end
   end
 
