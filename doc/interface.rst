@@ -371,10 +371,10 @@ Configuration and marker beats
 A slot marker has zero in every bit but its type and slot number. Slot numbers are eight bits, counted
 modulo 256, and consecutive slots carry consecutive numbers. Slot a is later than slot b when (a - b) mod
 256 is 1 to 127, and earlier when it is 128 to 255. The two chips must therefore stay fewer than 128 slots
-apart. The loss count keeps the upstream less than about 94 subcarriers behind. Its lead has no such bound,
-and an upstream that runs on while the local FFT streams pause, or while ``llr_tready`` stalls the chain
-(section LLR stream), can lead by 128 slots or more. Its slot starts are then discarded as earlier while the
-lead is 128 to 255 slots, and beyond that slots 256 apart can be summed. Configuration words on the top
+apart. The upstream's lag is bounded by the rule that it deliver each subcarrier within the loss count
+(section Deskew buffer and chain source), some 94 subcarriers. Its lead has no such bound. An upstream that
+runs on while the local FFT streams pause, or while ``llr_tready`` stalls the chain (section LLR stream),
+can lead by 128 slots or more, and slots 256 apart can then be summed. Configuration words on the top
 coefficient stream have this layout with bit [0] clear.
 
 SerDes words
@@ -383,8 +383,11 @@ SerDes words
 A subcarrier is four words. Word j (0 to 3) carries data beat 2j in ``[63:0]`` and beat 2j + 1 in
 ``[127:64]``, with ``sop`` on word 0. A subcarrier that starts a slot is directly preceded by a header word
 with ``sos`` high and ``sop`` low, whose ``[7:0]`` hold the slot number and whose other bits are zero. A
-word with ``valid`` low carries nothing, and gaps may fall anywhere. Only whole slots are sent, so after a
-reset or an overflow the transmit side resumes with a header word.
+word with ``valid`` low carries nothing, and gaps may fall anywhere. Only whole subcarriers are sent, except
+at a reset of the transmit side, and after a reset or an overflow the transmit side resumes with a header
+word. The link must deliver every word that it sends. The deskew buffer recognizes a subcarrier cut short
+and a subcarrier whose first word is missing (section Deskew buffer and chain source), but not a subcarrier
+lost whole or words lost across a subcarrier boundary.
 
 LLR stream
 ----------
@@ -544,7 +547,8 @@ Deskew buffer and chain source
 ------------------------------
 
 The deskew macros hold 128 subcarriers, and the read side holds one more that it has taken from them, so
-up to 129 subcarriers wait before an overflow.
+up to 129 subcarriers wait before an overflow. The write side judges the macros full by its copy of the
+read pointer, so an overflow can also come with a few subcarriers fewer waiting.
 
 .. list-table::
    :header-rows: 1
@@ -552,14 +556,18 @@ up to 129 subcarriers wait before an overflow.
 
    * - case
      - outcome
-   * - a subcarrier's first word arrives while 129 subcarriers wait
+   * - a subcarrier's first word finds the macros full, by the write side's copy of the read pointer,
+       which trails the read side by its crossing
      - overflow: ``status_rx_overflow`` is set, and words are discarded up to the next header word
    * - a header word, or a first word, arrives before the current subcarrier's fourth word
      - the incomplete subcarrier is abandoned and the new one takes its place. After a first word the new
-       entry is flagged as following a gap
+       entry is flagged as following a gap and does not start a slot, even where the abandoned one did
    * - an entry flagged as following a gap reaches the head of the buffer in the normal state
      - the chain source enters the lost state and discards the entry, so the local subcarriers of the rest
-       of that slot leave alone. No status is latched
+       of that slot leave alone. No status is latched. Such an entry never ends the lost state, because it
+       never starts a slot
+   * - a loss while a subcarrier is being forwarded
+     - the subcarrier is completed from the buffer, except at a receive-side reset (below)
    * - a word that is neither a header nor a first word arrives outside a subcarrier, and outside a
        discard
      - it is ignored, and the next entry is flagged as following a gap unless a header word comes first.
@@ -572,7 +580,8 @@ up to 129 subcarriers wait before an overflow.
      - the configuration packet goes first, between units. A packet for node 3 that must wait for a place
        at the chain sink lets the chain unit pass
    * - an upstream slot start of slot s on a non-head chip
-     - forwarded only once the last node 0 packet inserted is for slot s or later. Until then the chain
+     - forwarded only once a node 0 packet has been inserted since reset and the last one is for slot s
+       or later. Until then the chain
        source sends void beats, because the local subcarriers still ahead of that start have no upstream
        partner left
    * - the head chip
@@ -696,8 +705,8 @@ synchronizers of their own, so two ports may open a cycle apart.
      - effect
    * - ``core_rst_n`` at the node
      - clears every FULL bit, both banks' validity, the ``y`` buffers, the local FIFO, the pending and
-       active configuration and the join's ``known`` and ``drop``. The next coefficient word is a header,
-       and FFT symbols are taken and discarded up to the first that starts a slot
+       active configuration and the join's ``known``, ``drop`` and ``finished``. The next coefficient word
+       is a header, and FFT symbols are taken and discarded up to the first that starts a slot
    * - ``core_rst_n`` at the top
      - resets all four nodes as above, the slices, the distributor, the chain source (lost state), the
        chain sink, the normalizer and the demapper, and with them both pointers of the deskew buffer and

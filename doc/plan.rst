@@ -287,8 +287,9 @@ Chain link and join
 
 A chain beat is one user's partial sum (24-bit I, 24-bit Q, 16-bit weight sum), and eight beats make a
 subcarrier. Idle beats carry one-beat configuration packets and slot markers. Void beats come only from
-the chain source of a head chip or of a chip that has lost its upstream. Both ends of every chain port are registered and the receiver holds a two-entry skid buffer, so
-``ready`` is a register too.
+the chain source: on a head chip, on a chip that has lost its upstream, and while an upstream slot start
+waits for its configuration packet at node 0. Both ends of every chain port are registered and the
+receiver holds a two-entry skid buffer, so ``ready`` is a register too.
 
 The join pairs each subcarrier on the chain with the local estimate of the same subcarrier. The pairing
 cannot rely on counting, because an upstream loss, a reset of one chip or a dropped deskew entry shifts
@@ -309,11 +310,12 @@ recovery). The rules and their outcomes are listed in the Interface specificatio
 
 Slot numbers are eight bits and count modulo 256, and a slot is later than another when the difference is
 1 to 127. A slot may hold as few as one subcarrier, so the window must cover the distance between the
-chips in subcarriers. The loss count keeps the upstream less than about 94 subcarriers behind the local
-side. An upstream slot start that leads by more than the deskew buffer's 129 subcarriers overflows the
-buffer before the local side reaches it, and never joins, as long as the lead stays under 128 slots. An
-upstream that runs on while the local streams pause or the LLR stream stalls can take its lead beyond the
-window, so the Interface specification requires the chips to stay fewer than 128 slots apart.
+chips in subcarriers. The rule that the upstream deliver each subcarrier within the loss count keeps it
+less than about 94 subcarriers behind the local side. Its lead has no bound of that kind. An upstream that
+runs on while the local streams pause or the LLR stream stalls can lead by 128 slots or more, and its slot
+starts then read as earlier, are discarded at the join while a local slot start waits, and pair with a
+local slot 256 apart once the numbers meet. The Interface specification therefore requires the chips to
+stay fewer than 128 slots apart, and nothing in the design enforces it (Design review, C-3).
 
 Configuration packets carry the node ID, the slot number, the user count, the modulation of each user and
 the PRB range of one slot. Each node copies the packet addressed to it into its pending configuration and
