@@ -382,3 +382,62 @@ Findings on the 100 MHz derivative (Detector plan, section Derivative at LANES =
      - measured at L = 10: the node at 239.92 mW (run 13) and 238.32 mW with 0.43% on VDD and 0.27% on
        VSS (run 14, SIGNOFF PASS), so its grid stays; the top at 1,041 mW with 1.420% on VDD and 1.454% on
        VSS at the nodes' own power (run 14, sign-off's power and drop groups)
+
+Chain path and symbol-start repairs
+===================================
+
+Four faults were found on the RTL: a rejoin at a slot start written before the latest overflow, a
+subcarrier cut short on the link that made the rest of its slot sum neighbours, slot numbers compared
+modulo 16 across distances the documents allow, and a gap of up to 48 cycles at a symbol start after a
+short last pair. The repairs (eight-bit slot numbers, a loss boundary at the deskew read side, gap flags,
+and banks loaded in halves) were reviewed by working cases through the changed plan and specification
+before layout. The tests of the four faults are in the Verification notes, section Repairs of the chain
+path and the symbol start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C-1
+     - A first word that cuts short the first subcarrier of a slot takes its entry. Unless that entry
+       loses its slot-start flag, a lost chain source rejoins at it and the slot's later subcarriers pair
+       with their neighbours.
+     - high
+     - The rewritten entry carries the gap flag and never the slot-start flag, so it never ends the lost
+       state. The specification says so.
+     - open: no bench case cuts a slot's first subcarrier
+   * - C-2
+     - Words lost on the link that the buffer cannot see: the last word of one subcarrier with the first
+       of the next (the entry completes with the next subcarrier's beats), or a whole subcarrier in the
+       middle of a slot (later sums pair neighbours).
+     - high
+     - None in this change. The SerDes words carry only ``sop`` and ``sos``, so a word index or sequence
+       number would change the link format. The specification requires the link to deliver every word
+       and names the losses that the buffer recognizes.
+     - open
+   * - C-3
+     - An upstream that runs on while the local streams pause or ``llr_tready`` stalls can lead by 128
+       slots or more. Its slot starts read as earlier and are discarded while a local slot start waits,
+       until the numbers meet and slots 256 apart are summed.
+     - high
+     - The specification requires the chips to stay fewer than 128 slots apart. Nothing in the design
+       enforces it; a count of discards while a local slot start waits, leading to the lost state, would.
+     - open
+   * - C-4
+     - The loss count's bound of some 85 subcarriers of lag holds from zero lag. A stall that leaves the
+       tail 100 subcarriers behind, followed by an upstream outage, has the loss declared some 185
+       subcarriers behind, and the chip does not rejoin while that lag stays.
+     - medium
+     - None in this change. The plan's Upstream loss count states the bound from zero lag.
+     - open
+   * - C-5
+     - Documents: "only whole slots are sent", the overflow condition, the node reset table without
+       ``finished``, the sources of void beats, and the node 0 packet rule after reset.
+     - low
+     - Corrected in the Interface specification and the Detector plan.
+     - documents

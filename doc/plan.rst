@@ -1053,6 +1053,11 @@ that the specification allows it gives 1,776 (L = 7), 1,488 (8), 1,408 (9), 1,12
 count after the local FFT streams, that is 1.48 us at L = 6 and 0.88 us at L = 10 (Interface
 specification, section Deskew buffer and chain source).
 
+The lag of 85 subcarriers counts from a tail chip in step with its upstream. A lag that is already there
+when the outage starts, such as one left by a stall of ``llr_tready``, adds to it, and with more than
+some 43 subcarriers of earlier lag the total passes the buffer and the chip does not rejoin while it stays
+(Design review, C-4).
+
 Size, outlines and power
 ------------------------
 
