@@ -458,8 +458,10 @@ Coefficient store
    * - pair p becomes FULL
      - when its 44th word is written
    * - pair p becomes EMPTY
-     - once it has been loaded into a bank for a symbol with ``fft_tuser[1]`` high, at the latest when
-       that symbol's first subcarrier of pair p is taken
+     - once both halves of its entry have been loaded into a bank for a symbol with ``fft_tuser[1]``
+       high. The second half is in at the latest when the inverse of that symbol's first subcarrier of
+       pair p starts, two windows after the subcarrier is taken, and the pair is EMPTY within three
+       cycles of that
    * - after reset
      - every pair is EMPTY, and the stored words are not used again
 

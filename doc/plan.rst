@@ -86,7 +86,8 @@ that is 48 cycles, a little over two windows, which four credits cover.
      - 24 ``mud_sram_256x64`` wrappers, write packer, two-cycle pair reader, per-pair FULL state
    * - coefficient bank
      - ``mud_coef_bank``
-     - two 2,816-bit banks (ping-pong), read directly by the lanes and the weighting
+     - two 2,816-bit banks (ping-pong), each loaded in two halves, read directly by the lanes and the
+       weighting
    * - sequencer
      - ``mud_sequencer``
      - window counter, static schedule for L, local FIFO credits
@@ -108,10 +109,32 @@ that is 48 cycles, a little over two windows, which four credits cover.
      - pending and active configuration, node ID compare
 
 At a PRB-pair boundary the matched filter already uses the new pair while the inverse and the weighting
-still use the old one. H, the Gram inverse and the weights therefore carry separate bank selects, and a
-bank is reloaded only after the last stage that reads it has left its pair. A pair covers 24 subcarriers,
-so a bank is free for at least 12 windows before its next load is due, against the two cycles that a load
-takes.
+still use the old one. H, the Gram inverse and the weights therefore carry separate bank selects. A pair
+covers 24 subcarriers, but the last pair of a symbol may hold only one, so three pairs can be in use at
+once: the one before the last pair, still in its inverse, the last pair, and the next symbol's first
+pair. We therefore load each bank in two halves at different times:
+
+* The channel half (H) is read only in the window that takes the subcarrier. A bank is given its next
+  pair, and its channel half loaded, once no window reads that half and the bank's own pair is complete
+  and released.
+* The high half (the Gram inverse and the weights) is read in the window two later. The weighting copies
+  the record's eight weights in the cycle after that window, so the half is free once every subcarrier
+  taken before the bank's new pair has passed its inverse window. It is loaded then, and a window that
+  carries an inverse waits until the high half holds its subcarrier's pair.
+* A symbol of one pair that follows one of the same slot keeps its bank, so short one-pair symbols need
+  no loads inside a slot.
+
+A load decided in a given cycle lands at least seven cycles later, so each half counts as free from the
+last four cycles of the window that reads it. The store starts one read every six cycles, and the ingress
+requests the next half as soon as the last is granted. The tightest case is a last pair of one subcarrier
+n + 1 after subcarrier n of the pair before: the next symbol's first pair goes into n's bank, its channel
+half is ready W - 9 cycles before subcarrier n + 2 is taken, and its high half W - 8 cycles before that
+subcarrier's inverse window starts. At W = 13 that leaves 4 and 5 cycles, at W = 22 13 and 14, so the rate
+holds across every symbol start for every symbol length that the specification allows. A slot's first
+pair is not loaded ahead, but the slot's first beat waits at the ingress while the last two subcarriers
+before it are still buffered, so the same margins hold at a slot start once its configuration is pending
+and its pair is FULL. Slots of one subcarrier load both halves of a new pair for each subcarrier, two
+reads of six cycles in a window, which W = 13 and W = 22 allow.
 
 Throughput and size
 -------------------
@@ -270,12 +293,14 @@ pair fall into 24 consecutive macros and then 20 more, and one pair is read in t
 at its own address. Each macro output is registered beside the macro before it reaches the bank.
 
 The preprocessing engine writes the next slot's entries behind the sweep of the current slot's last data
-symbol. Each pair has a FULL bit. A pair becomes FULL when its 44th word is written, and becomes EMPTY once it
-has been loaded into a bank for the slot's last data symbol. The ingress loads the first pair of the next
-symbol ahead of time, and releases it only when that symbol turns out to be the last data symbol. Words of a pair are accepted only while
-the pair is EMPTY, and a bank load waits until its pair is FULL. A write therefore never overtakes the
-sweep that still needs the old entry, and a pair that the current slot does not use is written at once.
-The exact outcomes are in the Interface specification, section Coefficient store.
+symbol. Each pair has a FULL bit. A pair becomes FULL when its 44th word is written, and becomes EMPTY once
+both halves have been loaded into a bank for the slot's last data symbol. The ingress loads the first pair
+of the next symbol ahead of time, and releases it only when that symbol turns out to be the last data
+symbol. Words of a pair are accepted only while the pair is EMPTY, and a bank load waits until its pair is
+FULL. A write therefore never overtakes the sweep that still needs the old entry, and a pair that the
+current slot does not use is written at once. A waiting load holds the store's read port, so the ingress
+does not request a channel half while the other bank still owes the release of the same pair. The exact
+outcomes are in the Interface specification, section Coefficient store.
 
 The top sends the four nodes' words pair by pair (Interface specification, section Top coefficient
 stream), so the write of a pair keeps pace with the sweep. A pair's 176 words take 176 cycles of the

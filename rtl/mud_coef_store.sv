@@ -15,7 +15,7 @@ module mud_coef_store
   input  logic          fetch_request,   // held until fetch_grant
   input  logic [7:0]    fetch_pair,
   input  logic          fetch_bank,
-  input  logic          fetch_release,
+  input  logic [1:0]    fetch_halves,    // bit 0 the channel half, bit 1 the Gram-inverse half
   output logic          fetch_grant,
   output logic          fetch_done,
   input  logic          release_valid,
@@ -122,8 +122,6 @@ module mud_coef_store
   // PAIR STATE
   logic [PAIRS-1:0] full;
   logic             pair_done;
-  logic             read_clear;
-  logic [7:0]       read_pair;
   logic [7:0]       write_pair;
   logic [255:0]     full_index;
   logic             filled;
@@ -150,7 +148,7 @@ module mud_coef_store
       for (int p = 0; p < PAIRS; p++) begin
         if (filled && filled_pair == 8'(p)) begin
           full[p] <= 1'b1;
-        end else if ((read_clear && read_pair == 8'(p)) || (release_valid && release_pair == 8'(p))) begin
+        end else if (release_valid && release_pair == 8'(p)) begin
           full[p] <= 1'b0;
         end
       end
@@ -289,14 +287,13 @@ module mud_coef_store
   logic [STORE_MACROS-1:0]             read_wrap;          // macro's group lies below the start
   logic [STORE_MACROS-1:0]             read_second_cycle;  // macro is read in the second cycle
   logic [STORE_MACROS-1:0][GROUPS-1:0] read_rotate;        // start group, for each load-port word
-  logic                                read_release;
+  logic [1:0]                          read_halves;
   logic                                read_bank;
   logic [3:1]                          read_phase;
   logic                                read_idle;          // registered copy of !read_busy
 
   assign read_busy = read_first || read_second || (|read_phase);
   assign read_launch = fetch_request && fetch_armed && fetch_full && !read_busy;
-  assign read_clear = read_second && read_release;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -329,8 +326,7 @@ module mud_coef_store
         read_rotate[m] <= fetch_rotate;
       end
       read_skip <= fetch_skip;
-      read_pair <= fetch_pair;
-      read_release <= fetch_release;
+      read_halves <= fetch_halves;
       read_bank <= fetch_bank;
     end
   end
@@ -410,7 +406,7 @@ module mud_coef_store
     end
   end
 
-  assign load_valid = read_phase[2] || read_phase[3];
+  assign load_valid = (read_phase[2] && read_halves[0]) || (read_phase[3] && read_halves[1]);
   assign load_half = read_phase[3];
   assign load_bank = read_bank;
 

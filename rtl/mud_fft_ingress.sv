@@ -28,7 +28,7 @@ module mud_fft_ingress
   output logic         fetch_request,
   output logic [7:0]   fetch_pair,
   output logic         fetch_bank,
-  output logic         fetch_release,
+  output logic [1:0]   fetch_halves,
   input  logic         fetch_grant,
   input  logic         fetch_done,
   output logic         release_valid,
@@ -42,7 +42,11 @@ module mud_fft_ingress
   output logic         y_sos,
   output logic         y_end,
   output logic [3:0]   y_slot,
-  input  logic [1:0]   bank_busy
+
+  // bank halves in use by the sequencer
+  input  logic [1:0]   h_busy,
+  input  logic [1:0]   g_done,
+  output logic [1:0]   g_ready
 );
 
   localparam int SUBCARRIERS_PER_PAIR = 24;
@@ -121,7 +125,8 @@ module mud_fft_ingress
   logic        fetch_choice;
   logic        release_choice_valid;
   logic        release_choice;
-  logic        fetch_reading;
+  logic        reading_bank;      // bank and halves of the granted fetch
+  logic [1:0]  reading_halves;
 
   logic        symbol_open;
   logic        symbol_discard;
@@ -140,14 +145,19 @@ module mud_fft_ingress
   logic [4:0]  pair_count;
   logic        need_next;       // the next subcarrier starts the symbol's next pair
   logic [7:0]  current_pair;
+  logic        last_pair;       // current_pair is symbol_last
+  logic        one_pair;        // the symbol has a single pair
   logic        current_bank;
   logic        have_use;
 
-  bank_state_t [1:0] bank_state;
+  bank_state_t [1:0] bank_state;      // channel half
+  bank_state_t [1:0] high_state;      // Gram-inverse and weight half
+  logic [1:0]        high_due;        // high half to load once the older records are through
+  logic [1:0][1:0]   high_users;      // records taken and not yet through their inverse window
+  logic [1:0][1:0]   high_older;      // of those, taken before the bank's latest assignment
   logic [1:0]        bank_retired;
   logic [1:0]        bank_spec;
   logic [1:0]        bank_owed;
-  logic [1:0]        bank_release;
   logic [1:0][7:0]   bank_pair;
 
   logic [1:0]        buffer_full;
@@ -163,13 +173,20 @@ module mud_fft_ingress
 
   // BANK USE
   // Uses of PRB pairs alternate between the banks. The bank that is not current is retired once the
-  // builder leaves it, and is reassigned only when nothing still reads it. The free test is registered:
-  // a retired bank gains no new reader, so a free flag one cycle old is still true.
+  // builder leaves it, and is reassigned as soon as its channel half is no longer read and its own pair
+  // is complete and released. Its high half is loaded later, once every record taken before the
+  // assignment has passed its inverse window, because after a short last pair the inverse of the pair
+  // before still reads it. The free test is registered: a retired bank gains no new reader and owes no
+  // new load or release, so a free flag one cycle old is still true.
   logic       next_bank;
   logic [1:0] bank_referenced;
   logic [1:0] bank_free;
   logic [1:0] bank_was_free;
   logic       reassign_ready;
+  logic       reassign;
+  logic       high_assign;        // the cycle after a reassignment, for the high half
+  logic       high_bank;
+  logic [1:0] high_pending;       // the half does not yet hold the assigned pair
 
   assign next_bank = !current_bank;
 
@@ -179,7 +196,33 @@ module mud_fft_ingress
       for (int k = 0; k < 2; k++) begin
         bank_referenced[b] = bank_referenced[b] || ((buffer_full[k] || (filling && fill_pointer == k[0])) && buffer_bank[k] == b[0]);
       end
-      bank_free[b] = !bank_busy[b] && !bank_referenced[b];
+      bank_free[b] = !h_busy[b] && !bank_referenced[b];
+      high_pending[b] = high_due[b] || high_state[b] != BANK_LOADED;
+      g_ready[b] = high_older[b] != '0 || !high_pending[b];
+    end
+  end
+
+  // Records of one bank pass their inverse windows in order, so the older ones are counted down
+  // first. g_ready falls once the last older record is counted, in the fourth cycle from the end of
+  // its window, two cycles before the bank's next inverse window can start. The high half is handed to
+  // the new pair a cycle after the reassignment, since no record of the new pair exists yet.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      high_assign <= 1'b0;
+      high_bank <= 1'b0;
+      high_users <= '0;
+      high_older <= '0;
+    end else begin
+      high_assign <= reassign;
+      high_bank <= next_bank;
+      for (int b = 0; b < 2; b++) begin
+        high_users[b] <= high_users[b] + 2'(take_hold[b]) - 2'(g_done[b]);
+        if (high_assign && high_bank == b[0]) begin
+          high_older[b] <= high_users[b] - 2'(g_done[b]);
+        end else if (g_done[b] && high_older[b] != '0) begin
+          high_older[b] <= high_older[b] - 2'd1;
+        end
+      end
     end
   end
 
@@ -187,7 +230,9 @@ module mud_fft_ingress
     if (!rst_n) begin
       bank_was_free <= '0;
     end else begin
-      bank_was_free <= bank_free;
+      for (int b = 0; b < 2; b++) begin
+        bank_was_free[b] <= bank_free[b] && !high_pending[b] && (!bank_owed[b] || (release_choice_valid && release_choice == b[0]));
+      end
     end
   end
 
@@ -196,32 +241,38 @@ module mud_fft_ingress
   // SYMBOL START
   // The first beat of a symbol stays in the buffer until its configuration is active and its first
   // pair has a bank. A pair loaded ahead that the symbol does not start with is retired once loaded.
+  // A symbol of one pair that follows one of its own slot keeps the current bank.
   logic symbol_head;
   logic start_spec_match;
+  logic start_keep_match;
   logic start_settled;
   logic start_spec_stale;
   logic start_assign;
   logic start_take_spec;
+  logic start_keep;
   logic start_done;
 
   assign symbol_head = head_valid && !symbol_open && !symbol_discard && !symbol_starting;
   assign activate = symbol_head && head_user[0] && pend_valid;
   assign start_spec_stale = start_settled && !bank_retired[next_bank] && !start_spec_match;
   assign start_take_spec = start_settled && start_spec_match;
-  assign start_assign = start_settled && reassign_ready;
+  assign start_keep = start_settled && start_keep_match;
+  assign start_assign = start_settled && !start_keep_match && reassign_ready;
 
-  // The bank loaded ahead is compared with the symbol's first pair in the cycle after the symbol's
-  // configuration is taken, and decided on from the next cycle.
+  // The banks are compared with the symbol's first pair in the cycle after the symbol's configuration
+  // is taken, and decided on from the next cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_spec_match <= 1'b0;
+      start_keep_match <= 1'b0;
       start_settled <= 1'b0;
     end else begin
       start_spec_match <= bank_spec[next_bank] && bank_pair[next_bank] == start_first && !start_sos;
+      start_keep_match <= have_use && current_pair == start_first && start_first == start_last && !start_sos;
       start_settled <= symbol_starting && !start_done;
     end
   end
-  assign start_done = start_take_spec || start_assign;
+  assign start_done = start_take_spec || start_keep || start_assign;
 
   // BUILDER
   logic builder_pop;
@@ -241,15 +292,16 @@ module mud_fft_ingress
 
   // PLANNER
   // Within a symbol the next pair is loaded as soon as the other bank is free. At the last pair the
-  // first pair of the next symbol is loaded ahead, unless this is the slot's last data symbol; the
-  // next symbol confirms that guess or retires it.
+  // first pair of the next symbol is loaded ahead, unless this is the slot's last data symbol or the
+  // symbol has one pair; the next symbol confirms that guess or retires it.
   logic plan_enable;
   logic plan_next;
   logic plan_spec;
 
   assign plan_enable = have_use && !symbol_starting && reassign_ready;
-  assign plan_next = plan_enable && symbol_open && current_pair != symbol_last;
-  assign plan_spec = plan_enable && (!symbol_open || current_pair == symbol_last) && !symbol_last_data;
+  assign plan_next = plan_enable && symbol_open && !last_pair;
+  assign plan_spec = plan_enable && (!symbol_open || last_pair) && !symbol_last_data && !one_pair;
+  assign reassign = plan_next || plan_spec || start_assign;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -265,6 +317,8 @@ module mud_fft_ingress
       symbol_last <= '0;
       symbol_slot <= '0;
       symbol_last_data <= 1'b0;
+      last_pair <= 1'b0;
+      one_pair <= 1'b0;
       sos_pending <= 1'b0;
       beat <= '0;
       pair_count <= '0;
@@ -273,10 +327,11 @@ module mud_fft_ingress
       current_bank <= 1'b0;
       have_use <= 1'b0;
       bank_state <= {BANK_LOADED, BANK_LOADED};
+      high_state <= {BANK_LOADED, BANK_LOADED};
+      high_due <= '0;
       bank_retired <= 2'b11;
       bank_spec <= '0;
       bank_owed <= '0;
-      bank_release <= '0;
       bank_pair <= '0;
     end else begin
       // configuration of the coming symbol
@@ -298,19 +353,22 @@ module mud_fft_ingress
       end
 
       // first pair of the symbol
-      if (start_spec_stale && bank_state[next_bank] == BANK_LOADED) begin
+      if (start_spec_stale && bank_state[next_bank] == BANK_LOADED && high_state[next_bank] == BANK_LOADED) begin
         bank_spec[next_bank] <= 1'b0;
         bank_retired[next_bank] <= 1'b1;
+        high_due[next_bank] <= 1'b0;
       end
       if (start_take_spec) begin
         bank_spec[next_bank] <= 1'b0;
         bank_owed[next_bank] <= start_last_data;
       end
+      if (start_keep) begin
+        bank_owed[current_bank] <= start_last_data;
+      end
       if (start_assign) begin
-        bank_state[next_bank] <= BANK_WAIT;
         bank_retired[next_bank] <= 1'b0;
         bank_pair[next_bank] <= start_first;
-        bank_release[next_bank] <= start_last_data;
+        bank_owed[next_bank] <= start_last_data;
       end
       if (start_done) begin
         need_next <= 1'b0;
@@ -320,23 +378,28 @@ module mud_fft_ingress
         symbol_last <= start_last;
         symbol_slot <= start_slot;
         symbol_last_data <= start_last_data;
+        last_pair <= start_first == start_last;
+        one_pair <= start_first == start_last;
         sos_pending <= start_sos;
         current_pair <= start_first;
-        current_bank <= next_bank;
-        bank_retired[current_bank] <= 1'b1;
         have_use <= 1'b1;
         pair_count <= '0;
         beat <= '0;
+      end
+      if (start_done && !start_keep) begin
+        current_bank <= next_bank;
+        bank_retired[current_bank] <= 1'b1;
       end
 
       // building
       if (subcarrier_start) begin
         sos_pending <= 1'b0;
-        need_next <= !pair_change && pair_count == 5'(SUBCARRIERS_PER_PAIR - 1) && current_pair != symbol_last;
+        need_next <= !pair_change && pair_count == 5'(SUBCARRIERS_PER_PAIR - 1) && !last_pair;
         if (pair_change) begin
           current_bank <= next_bank;
           bank_retired[current_bank] <= 1'b1;
           current_pair <= current_pair + 8'd1;
+          last_pair <= current_pair + 8'd1 == symbol_last;
           pair_count <= 5'd1;
         end else if (pair_count != 5'(SUBCARRIERS_PER_PAIR)) begin
           pair_count <= pair_count + 5'd1;
@@ -354,19 +417,40 @@ module mud_fft_ingress
 
       // planning
       if (plan_next || plan_spec) begin
-        bank_state[next_bank] <= BANK_WAIT;
         bank_retired[next_bank] <= 1'b0;
         bank_spec[next_bank] <= !plan_next;
         bank_pair[next_bank] <= plan_next ? current_pair + 8'd1 : symbol_first;
-        bank_release[next_bank] <= plan_next && symbol_last_data;
+        bank_owed[next_bank] <= plan_next && symbol_last_data;
       end
 
-      // fetches
+      // loads
+      if (reassign) begin
+        bank_state[next_bank] <= BANK_WAIT;
+      end
+      if (high_assign) begin
+        high_due[high_bank] <= 1'b1;
+      end
+      for (int b = 0; b < 2; b++) begin
+        if (high_due[b] && high_older[b] == '0 && !(high_assign && high_bank == b[0])) begin
+          high_due[b] <= 1'b0;
+          high_state[b] <= BANK_WAIT;
+        end
+      end
       if (fetch_grant) begin
-        bank_state[fetch_bank] <= BANK_READ;
+        if (fetch_halves[0]) begin
+          bank_state[fetch_bank] <= BANK_READ;
+        end
+        if (fetch_halves[1]) begin
+          high_state[fetch_bank] <= BANK_READ;
+        end
       end
       if (fetch_done) begin
-        bank_state[fetch_bank] <= BANK_LOADED;
+        if (reading_halves[0]) begin
+          bank_state[reading_bank] <= BANK_LOADED;
+        end
+        if (reading_halves[1]) begin
+          high_state[reading_bank] <= BANK_LOADED;
+        end
       end
       if (release_choice_valid) begin
         bank_owed[release_choice] <= 1'b0;
@@ -375,30 +459,51 @@ module mud_fft_ingress
   end
 
   // FETCH AND RELEASE REQUESTS
-  // A pair that was loaded ahead without its release, and then found to belong to the slot's last
-  // data symbol, is released once its load has completed.
-  assign fetch_reading = bank_state[0] == BANK_READ || bank_state[1] == BANK_READ;
-  assign fetch_choice = bank_state[current_bank] == BANK_WAIT ? current_bank : next_bank;
-  assign fetch_choice_valid = !fetch_request && !fetch_reading && (bank_state[0] == BANK_WAIT || bank_state[1] == BANK_WAIT);
-  assign release_choice = !(bank_owed[0] && bank_state[0] == BANK_LOADED);
-  assign release_choice_valid = bank_owed[release_choice] && bank_state[release_choice] == BANK_LOADED;
+  // The next fetch is requested as soon as the last one is granted. The store starts one read at a time
+  // and reports the end of each, so the granted fetch is kept apart from the request.
+  // A pair of the slot's last data symbol is released once both halves are loaded. A fetch holds the
+  // store until its pair is FULL, so a channel half waits while the other bank still owes the release
+  // of the same pair, which the next slot's words for that pair wait for. Every other release that a
+  // fetch can depend on is made before the bank that owes it is reassigned.
+  logic [1:0] fetch_low;
+  logic [1:0] fetch_high;
+  logic [1:0] fetch_want;
+  logic [1:0] bank_loaded;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      bank_loaded[b] = bank_state[b] == BANK_LOADED && !high_pending[b];
+      fetch_low[b] = bank_state[b] == BANK_WAIT && !(bank_owed[!b[0]] && high_pending[!b[0]] && bank_pair[!b[0]] == bank_pair[b]);
+      fetch_high[b] = high_state[b] == BANK_WAIT && (bank_state[b] != BANK_WAIT || fetch_low[b]);
+      fetch_want[b] = fetch_low[b] || fetch_high[b];
+    end
+  end
+
+  assign fetch_choice = fetch_want[current_bank] ? current_bank : next_bank;
+  assign fetch_choice_valid = !fetch_request && (fetch_want[0] || fetch_want[1]);
+  assign release_choice = !(bank_owed[0] && bank_loaded[0]);
+  assign release_choice_valid = bank_owed[release_choice] && bank_loaded[release_choice];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_request <= 1'b0;
       fetch_pair <= '0;
       fetch_bank <= 1'b0;
-      fetch_release <= 1'b0;
+      fetch_halves <= '0;
+      reading_bank <= 1'b0;
+      reading_halves <= '0;
       release_valid <= 1'b0;
       release_pair <= '0;
     end else begin
       if (fetch_grant) begin
         fetch_request <= 1'b0;
+        reading_bank <= fetch_bank;
+        reading_halves <= fetch_halves;
       end else if (fetch_choice_valid) begin
         fetch_request <= 1'b1;
         fetch_pair <= bank_pair[fetch_choice];
         fetch_bank <= fetch_choice;
-        fetch_release <= bank_release[fetch_choice];
+        fetch_halves <= {fetch_high[fetch_choice], fetch_low[fetch_choice]};
       end
       release_valid <= release_choice_valid;
       if (release_choice_valid) begin

@@ -158,7 +158,7 @@ module mud_node
   logic         fetch_request;
   logic [7:0]   fetch_pair;
   logic         fetch_bank;
-  logic         fetch_release;
+  logic [1:0]   fetch_halves;
   logic         fetch_grant;
   logic         fetch_done;
   logic         release_valid;
@@ -170,7 +170,9 @@ module mud_node
   logic         y_sos;
   logic         y_end;
   logic [3:0]   y_slot;
-  logic [1:0]   bank_busy;
+  logic [1:0]   h_busy;
+  logic [1:0]   g_done;
+  logic [1:0]   g_ready;
 
   mud_fft_ingress u_ingress (
     .clk          (core_clk),
@@ -193,7 +195,7 @@ module mud_node
     .fetch_request(fetch_request),
     .fetch_pair   (fetch_pair),
     .fetch_bank   (fetch_bank),
-    .fetch_release(fetch_release),
+    .fetch_halves (fetch_halves),
     .fetch_grant  (fetch_grant),
     .fetch_done   (fetch_done),
     .release_valid(release_valid),
@@ -205,7 +207,9 @@ module mud_node
     .y_sos        (y_sos),
     .y_end        (y_end),
     .y_slot       (y_slot),
-    .bank_busy    (bank_busy)
+    .h_busy       (h_busy),
+    .g_done       (g_done),
+    .g_ready      (g_ready)
   );
 
   // COEFFICIENT STORE AND BANKS
@@ -226,7 +230,7 @@ module mud_node
     .fetch_request(fetch_request),
     .fetch_pair   (fetch_pair),
     .fetch_bank   (fetch_bank),
-    .fetch_release(fetch_release),
+    .fetch_halves (fetch_halves),
     .fetch_grant  (fetch_grant),
     .fetch_done   (fetch_done),
     .release_valid(release_valid),
@@ -251,8 +255,6 @@ module mud_node
 
   // SEQUENCER
   logic              est_release;
-  logic              weight_release;
-  logic              weight_release_bank;
   logic [255:0]      y_operand;
   logic [WINDOW-1:0] cycle_select;
   logic [WINDOW-1:0] h_select_bank0;
@@ -277,10 +279,10 @@ module mud_node
     .y_sos              (y_sos),
     .y_end              (y_end),
     .y_slot             (y_slot),
-    .bank_busy          (bank_busy),
+    .h_busy             (h_busy),
+    .g_done             (g_done),
+    .g_ready            (g_ready),
     .est_release        (est_release),
-    .weight_release     (weight_release),
-    .weight_release_bank(weight_release_bank),
     .y_operand          (y_operand),
     .cycle_select       (cycle_select),
     .h_select_bank0     (h_select_bank0),
@@ -349,13 +351,12 @@ module mud_node
     .bank1              (bank1),
     .x_result           (x_result),
     .x_ready            (x_ready),
+    .window_last        (cycle_select[WINDOW-1]),
     .inverse_valid      (inverse_valid),
     .inverse_bank       (inverse_bank),
     .inverse_sos        (inverse_sos),
     .inverse_end        (inverse_end),
     .inverse_slot       (inverse_slot),
-    .weight_release     (weight_release),
-    .weight_release_bank(weight_release_bank),
     .est_valid          (est_valid),
     .est_data           (est_data),
     .est_user           (est_user),

@@ -14,12 +14,14 @@ module mud_sequencer
   input  logic                y_sos,
   input  logic                y_end,
   input  logic [3:0]          y_slot,
-  output logic [1:0]          bank_busy,
 
-  // credits and bank release
+  // bank use
+  output logic [1:0]          h_busy,
+  output logic [1:0]          g_done,
+  input  logic [1:0]          g_ready,
+
+  // credits
   input  logic                est_release,
-  input  logic                weight_release,
-  input  logic                weight_release_bank,
 
   // schedule to the lanes
   output logic [255:0]        y_operand,
@@ -60,8 +62,6 @@ module mud_sequencer
   logic [3:0] oldest_slot;
 
   logic [CREDIT_BITS-1:0] credits;
-  logic [2:0]             bank0_users;     // subcarriers taken and not yet weighted
-  logic [2:0]             bank1_users;
 
   logic                   window_free;
   logic                   window_last;
@@ -75,12 +75,25 @@ module mud_sequencer
 
   // WINDOW START
   // A window may start in its predecessor's last cycle or when idle. It needs a free credit only when
-  // its inverse part is valid, because from there on the estimate leaves without back pressure.
+  // its inverse part is valid, because from there on the estimate leaves without back pressure, and
+  // then also the Gram-inverse half of its record's bank. That test is registered and so follows
+  // g_ready a cycle late, which the ingress allows for.
+  logic inverse_clear;
+
   assign window_last = cycle_select[WINDOW-1];
   assign window_free = window_last | ~(|cycle_select);
   assign inverse_next = previous_valid;
   assign credit_free = credits != '0;
-  assign window_start = rst_n & window_free & (credit_free | ~inverse_next) & (y_valid | current_valid | previous_valid);
+  assign window_start = rst_n & window_free & (credit_free | ~inverse_next) & inverse_clear & (y_valid | current_valid | previous_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      inverse_clear <= 1'b1;
+    else if (window_start)
+      inverse_clear <= ~current_valid | g_ready[current_bank];
+    else
+      inverse_clear <= ~previous_valid | g_ready[previous_bank];
+  end
   assign y_take = window_start & y_valid;
   assign credit_take = window_start & inverse_next;
 
@@ -190,35 +203,14 @@ module mud_sequencer
   end
 
   // BANK USE
-  logic bank0_take;
-  logic bank1_take;
-  logic bank0_release;
-  logic bank1_release;
+  // A bank half counts as read until the last four cycles of its window. A load decided then lands at
+  // least seven cycles later, after the window's last read and after the weighting has taken the
+  // weights of the inverse record.
+  localparam int READ_END = WINDOW - 4;
 
-  assign bank0_take = y_take & ~y_bank;
-  assign bank1_take = y_take & y_bank;
-  assign bank0_release = weight_release & ~weight_release_bank;
-  assign bank1_release = weight_release & weight_release_bank;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      bank0_users <= '0;
-    else if (bank0_take & ~bank0_release)
-      bank0_users <= bank0_users + 1'b1;
-    else if (bank0_release & ~bank0_take)
-      bank0_users <= bank0_users - 1'b1;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      bank1_users <= '0;
-    else if (bank1_take & ~bank1_release)
-      bank1_users <= bank1_users + 1'b1;
-    else if (bank1_release & ~bank1_take)
-      bank1_users <= bank1_users - 1'b1;
-  end
-
-  assign bank_busy[0] = bank0_users != '0;
-  assign bank_busy[1] = bank1_users != '0;
+  assign h_busy[0] = |h_select_bank0[READ_END-1:0];
+  assign h_busy[1] = |h_select_bank1[READ_END-1:0];
+  assign g_done[0] = oldest_valid & g_select_bank0[READ_END];
+  assign g_done[1] = oldest_valid & g_select_bank1[READ_END];
 
 endmodule

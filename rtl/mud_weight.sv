@@ -12,14 +12,12 @@ module mud_weight
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [287:0]          x_result,
   input  logic                  x_ready,
+  input  logic                  window_last,
   input  logic                  inverse_valid,
   input  logic                  inverse_bank,
   input  logic                  inverse_sos,
   input  logic                  inverse_end,
   input  logic [3:0]            inverse_slot,
-
-  output logic                  weight_release,
-  output logic                  weight_release_bank,
 
   output logic                  est_valid,
   output logic [63:0]           est_data,
@@ -34,13 +32,11 @@ module mud_weight
   logic       start;
   logic       active;
   logic [2:0] user;
-  logic       record_bank;
   logic       record_sos;
   logic       record_end;
   logic [3:0] record_slot;
   logic       issue;
   logic [2:0] issue_user;
-  logic       issue_bank;
   logic       issue_sos;
   logic       issue_end;
   logic [3:0] issue_slot;
@@ -48,7 +44,6 @@ module mud_weight
   assign start = x_ready & inverse_valid;
   assign issue = start | active;
   assign issue_user = start ? 3'd0 : user;
-  assign issue_bank = start ? inverse_bank : record_bank;
   assign issue_sos = start ? inverse_sos : record_sos;
   assign issue_end = start ? inverse_end : record_end;
   assign issue_slot = start ? inverse_slot : record_slot;
@@ -68,32 +63,51 @@ module mud_weight
 
   always_ff @(posedge clk) begin
     if (start) begin
-      record_bank <= inverse_bank;
       record_sos <= inverse_sos;
       record_end <= inverse_end;
       record_slot <= inverse_slot;
     end
   end
 
-  // The bank can be reloaded once the last weight has been read
+  // WEIGHT CAPTURE
+  // The weights are taken from the bank in the cycle after the inverse window, four cycles before
+  // x_ready, so that the bank's Gram-inverse half may be reloaded while the record is weighted.
+  logic             capture;
+  logic [7:0][12:0] inverse_weights;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
-      weight_release <= 1'b0;
+      capture <= 1'b0;
     else
-      weight_release <= issue & (issue_user == 3'd7);
+      capture <= window_last;
   end
 
   always_ff @(posedge clk) begin
-    weight_release_bank <= issue_bank;
+    if (capture) begin
+      for (int u = 0; u < USERS; u++)
+        inverse_weights[u] <= inverse_bank ? bank1[W_BASE+16*u+3 +: 13] : bank0[W_BASE+16*u+3 +: 13];
+    end
   end
 
   // OPERAND SELECT
-  logic [127:0] weights;
-  logic [12:0]  weight;
-  logic [35:0]  x_selected;
+  // The next capture can come W cycles later, which for W below 11 is before user 7 is issued. The
+  // later users' weights are then kept with the record.
+  logic [12:0] weight;
+  logic [35:0] x_selected;
 
-  assign weights = issue_bank ? bank1[W_BASE +: 128] : bank0[W_BASE +: 128];
-  assign weight = weights[16*issue_user+3 +: 13];
+  if (WINDOW >= 11) begin : g_direct
+    assign weight = inverse_weights[issue_user];
+  end else begin : g_record
+    logic [7:1][12:0] record_weights;
+
+    always_ff @(posedge clk) begin
+      if (start)
+        record_weights <= inverse_weights[7:1];
+    end
+
+    assign weight = start ? inverse_weights[0] : record_weights[issue_user];
+  end
+
   assign x_selected = x_result[36*issue_user +: 36];
 
   logic               operand_valid;
