@@ -134,7 +134,8 @@ holds across every symbol start for every symbol length that the specification a
 pair is not loaded ahead, but the slot's first beat waits at the ingress while the last two subcarriers
 before it are still buffered, so the same margins hold at a slot start once its configuration is pending
 and its pair is FULL. Slots of one subcarrier load both halves of a new pair for each subcarrier, two
-reads of six cycles in a window, which W = 13 and W = 22 allow.
+reads of six cycles in a window, which W = 13 and W = 22 allow. At W = 12 and 10 (L = 11 and 13, not
+built) they do not fit, and slots of one subcarrier lose up to 2 and 10 cycles at a slot start.
 
 Throughput and size
 -------------------
