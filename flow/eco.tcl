@@ -61,7 +61,7 @@ proc slow_clock_pins {} {
 
 # Where a level asks for it (block_eco_split_sides), slow loads on both sides of their driver, along the
 # axis on which the loads spread most, get a buffer for each side. One buffer at their mean would stand
-# beside the driver and leave the net as long. The release's layouts predate this.
+# beside the driver and leave the net as long.
 proc repair_clock_slew {buffer} {
   set block [ord::get_db_block]
   dict for {name iterms} [slow_clock_pins] {

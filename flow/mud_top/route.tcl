@@ -16,6 +16,10 @@ set eco_held_inputs {test_mode}                              ;# held by case ana
 set eco_held_buffer BUFx12f_ASAP7_75t_SL                     ;# drives their nets
 set eco_clock_slew 30                                        ;# ps at SS on a tree pin, 5 under the limit
 set eco_clock_buffer BUFx12f_ASAP7_75t_SL
+# Slow loads on both sides of a driver get a buffer for each side. A gated clock of the deskew's read
+# queue, with its loads on both sides of the gate, kept 35.2 ps at SS after two rounds of one buffer at
+# the loads' mean (run 18's first layout).
+set block_eco_split_sides 1
 
 # FILL
 set finish_fill_cells [concat {*}[lmap tag {L R SL} { list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag }]]
