@@ -7,8 +7,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 from model.harness import NodeBench, TopBench
-from model.node import (ENTRY_WORDS, USERS, ChainUnit, ModelError, config_word, data_beat, join_beat,
-                        symbol_pair)
+from model.node import (ENTRY_WORDS, SLOT_NUMBERS, USERS, ChainUnit, ModelError, config_slot, config_word,
+                        data_beat, join_beat, symbol_pair)
 from model.scenario import (Scenario, SlotPlan, beat_payload, cached_estimate, chain_lines, config_unit,
                             gated, llr_payload, marker_unit, rx_payload, write_file)
 from model.sim import Line, Policy
@@ -42,6 +42,8 @@ class TopCase:
         self.coef = coef
         self.serdes_rx = list(serdes_rx)
         self.workload = workload
+        self.overflow = False          # the deskew buffer may overflow
+        self.upstream_ends = False     # the loss count runs out once the upstream has sent its last word
 
 
 # SHORT SYMBOLS
@@ -203,7 +205,7 @@ def node_dr4():
 
 
 def node_range_grow():
-    plans = [SlotPlan(14, 134, 136, 2), SlotPlan(15, 3, 5, 2), SlotPlan(0, 0, 5, 1)]
+    plans = [SlotPlan(254, 134, 136, 2), SlotPlan(255, 3, 5, 2), SlotPlan(0, 0, 5, 1)]
     scenario = Scenario(103, [0, 1, 2], plans)
     chain = standard_chain(scenario, plans, [0, 1], 0)
     return NodeCase('node_range_grow', 2, plans, scenario.fft_lines(2), node_coef_lines(scenario, 2), chain)
@@ -300,9 +302,9 @@ def node_rejoin():
 
 
 def node_workload():
-    """Three slots (numbers wrap from 15 to 0) of two 72-subcarrier symbols at a mid-chain node. The last
-    three chain subcarriers are held without voids until everything ahead has left, for the hop figure."""
-    plans = [SlotPlan(15, 60, 62, 2), SlotPlan(0, 60, 62, 2, modulation=[4] * 8), SlotPlan(1, 60, 62, 2)]
+    """Three slots of two 72-subcarrier symbols at a mid-chain node. The last three chain subcarriers are held
+    without voids until everything ahead has left, for the hop figure."""
+    plans = [SlotPlan(13, 60, 62, 2), SlotPlan(14, 60, 62, 2, modulation=[4] * 8), SlotPlan(15, 60, 62, 2)]
     scenario = Scenario(107, [0, 1, 2, 3], plans)
     extras = {0: [scenario.config(0, 6), RESERVED_TYPE2], 1: [RESERVED_TYPE3], 2: [scenario.config(2, 5)]}
     chain = standard_chain(scenario, plans, [0, 1, 2], 0, extras)
@@ -481,7 +483,7 @@ def earliest_packets(case, plans, slots):
     the slot before."""
     for j in slots:
         first = next(n for n, line in enumerate(case.coef)
-                     if line.payload[0] == 4 and line.payload[2] >> 55 & 15 == plans[j].slot)
+                     if line.payload[0] == 4 and config_slot(line.payload[2]) == plans[j].slot)
         gate_line(case.coef, first, 1, fft_first_line(plans, j - 1) + 1)
 
 
@@ -505,17 +507,18 @@ def top_alone():
 def top_one_symbol():
     """Slots of one data symbol whose neighbours differ in user count and modulation, each slot's packets at
     the earliest legal time, so that the chain sink holds the next slot's configuration before the slot
-    start reaches it. On the tail chip the upstream start of slot 14 waits until the coefficient stream has
-    taken every word ahead of slot 0's packets, so node 3's packet for slot 0 meets a full queue at the
-    sink and waits in the chain source. Slot 1 carries a second packet for node 3, with eight users, which
-    node 3 drops and the sink must not use. The upstream start of slot 1 waits for that drop as the FFT
-    streams do, since upstream data at node 0 would hold the packet back."""
-    plans = [ShortPlan(13, 30, 30, [5], modulation=[4, 3, 2, 1, 4, 3, 2, 1]),
-             ShortPlan(14, 31, 31, [3], users=3, modulation=[1, 4, 2, 0, 0, 0, 0, 0]),
-             ShortPlan(15, 32, 32, [4], users=6, modulation=[3, 3, 1, 1, 4, 2, 0, 0]),
-             ShortPlan(0, 33, 33, [2], modulation=[2] * 8),
-             ShortPlan(1, 34, 34, [6], users=1, modulation=[4, 0, 0, 0, 0, 0, 0, 0]),
-             ShortPlan(2, 35, 35, [24], users=5, modulation=[1, 2, 3, 4, 1, 0, 0, 0])]
+    start reaches it. On the tail chip the upstream start of slot 11 waits until the coefficient stream has
+    taken every word ahead of slot 13's packets, so node 3's packet for slot 13 meets a full queue at the
+    sink and waits in the chain source. Slot 14 carries a second packet for node 3, with eight users, which
+    node 3 drops and the sink must not use. The upstream start of slot 14 waits for that drop as the FFT
+    streams do, since upstream data at node 0 would hold the packet back. Slot numbers stay below 16 because
+    the head chip's header words are judged to have nothing above bit 3."""
+    plans = [ShortPlan(10, 30, 30, [5], modulation=[4, 3, 2, 1, 4, 3, 2, 1]),
+             ShortPlan(11, 31, 31, [3], users=3, modulation=[1, 4, 2, 0, 0, 0, 0, 0]),
+             ShortPlan(12, 32, 32, [4], users=6, modulation=[3, 3, 1, 1, 4, 2, 0, 0]),
+             ShortPlan(13, 33, 33, [2], modulation=[2] * 8),
+             ShortPlan(14, 34, 34, [6], users=1, modulation=[4, 0, 0, 0, 0, 0, 0, 0]),
+             ShortPlan(15, 35, 35, [24], users=5, modulation=[1, 2, 3, 4, 1, 0, 0, 0])]
     scenario = ShortScenario(206, list(range(8)), plans)
     cases = []
     for chip, head, tail, name in ((0, True, False, 'top_one_symbol_head'), (1, False, True, 'top_one_symbol_tail')):
@@ -526,14 +529,14 @@ def top_one_symbol():
     tail = cases[1]
     packet = next(n for n, line in enumerate(tail.coef)
                   if line.payload[0] == 4 and line.payload[2] >> 59 & 7 == (1 << 2 | 3)
-                  and line.payload[2] >> 55 & 15 == plans[3].slot)
+                  and config_slot(line.payload[2]) == plans[3].slot)
     tail.upstream_gates = [(plans[1].slot, 3, packet), (plans[4].slot, 6, STATUS_CFG_DROPPED)]
     return tuple(cases)
 
 
 def gate_upstream_header(case, slot, source, count):
     header = next(n for n, line in enumerate(case.serdes_rx)
-                  if line.payload[0] == 1 and line.payload[2] & 15 == slot)
+                  if line.payload[0] == 1 and line.payload[2] % SLOT_NUMBERS == slot)
     gate_line(case.serdes_rx, header, source, count)
 
 

@@ -170,8 +170,10 @@ class TopBench:
         self.tail = case.chain_tail
         self.chip = case.chip_index
         self.nodes = [NodeModel(self.chip << 2 | k, 'node%d' % k) for k in range(4)]
-        self.source = top.ChainSource(self.head, self.chip)
-        self.deskew = top.Deskew()
+        upstream_ended = (lambda: self.rx.done() and not self.deskew.words) if case.upstream_ends else None
+        self.source = top.ChainSource(self.head, self.chip, upstream_ended)
+        self.deskew = top.Deskew(case.overflow)
+        self.deskew.on_overflow = lambda: self.source.lose(self.deskew)
         self.sink = top.ChainSink(self.tail, self.chip, self.source.release)
         self.sink_in = BeatAssembler()
         self.counters = Counters({
@@ -180,7 +182,7 @@ class TopBench:
             3: lambda: self.counters.get('coef'),
             4: lambda: len(self.sink.llr),
             5: lambda: len(self.sink.tx),
-        }, status=lambda bit: (self.sink.status >> bit) & 1)
+        }, status=lambda bit: (self.status() >> bit) & 1)
         self.ffts = [Driver('fft%d' % k, case.fft[k], self.counters, 'fft%d' % k,
                             self.nodes[k].fft_can_accept, self.nodes[k].fft_accept) for k in range(4)]
         self.coef = Driver('coef', case.coef, self.counters, 'coef', self.coef_can_accept, self.coef_accept)
@@ -230,9 +232,14 @@ class TopBench:
         parts.append(self.source.describe(self.deskew))
         return ", ".join(parts)
 
-    def run(self, policy):
-        run([self], policy)
+    def status(self):
         status = self.sink.status
+        if self.deskew.overflows:
+            status |= 1 << top.STATUS_RX_OVERFLOW
         if not self.head and self.source.lost:
             status |= 1 << top.STATUS_RX_LOST
-        return self.sink.llr, self.sink.tx, status
+        return status
+
+    def run(self, policy):
+        run([self], policy)
+        return self.sink.llr, self.sink.tx, self.status()

@@ -17,6 +17,7 @@ KIND_VOID = 3
 
 CFG_NODE = 0
 CFG_MARKER = 1
+SLOT_NUMBERS = 256
 
 H_BASE = 0
 G_BASE = 1536
@@ -162,14 +163,19 @@ def fft_antennas(words):
 # CONFIGURATION PACKETS
 
 def config_word(node_id, slot, users, modulation, first, last, dropped=0):
-    word = CFG_NODE << 62 | (node_id & 7) << 59 | (slot & 15) << 55 | (users & 15) << 51
+    word = CFG_NODE << 62 | (node_id & 7) << 59 | slot_field(slot) | (users & 15) << 51
     for u in range(USERS):
         word |= (modulation[u] & 7) << (27 + 3 * u)
     return word | (first & 255) << 19 | (last & 255) << 11 | (dropped & 1)
 
 
+def slot_field(slot):
+    """Slot number bits 3:0 at [58:55] and bits 7:4 at [10:7]."""
+    return (slot & 15) << 55 | (slot >> 4 & 15) << 7
+
+
 def marker_word(slot):
-    return CFG_MARKER << 62 | (slot & 15) << 55
+    return CFG_MARKER << 62 | slot_field(slot)
 
 
 def config_type(word):
@@ -181,7 +187,7 @@ def config_node(word):
 
 
 def config_slot(word):
-    return (word >> 55) & 15
+    return (word >> 55) & 15 | ((word >> 7) & 15) << 4
 
 
 def config_users(word):
@@ -197,7 +203,7 @@ def config_range(word):
 
 
 def slot_later(a, b):
-    return 1 <= (a - b) % 16 <= 7
+    return 1 <= (a - b) % SLOT_NUMBERS < SLOT_NUMBERS // 2
 
 
 class NodeConfig:

@@ -1,9 +1,10 @@
 from model.fixed import clamp, rnd, unsigned
-from model.node import (CFG_MARKER, CFG_NODE, ModelError, USERS, beat_fields, config_modulation, config_node,
-                        config_slot, config_type, config_users, marker_word)
+from model.node import (CFG_MARKER, CFG_NODE, SLOT_NUMBERS, ModelError, USERS, beat_fields, config_modulation,
+                        config_node, config_slot, config_type, config_users, marker_word)
 from model.sim import Action
 
 DESKEW_SUBCARRIERS = 128
+DESKEW_HOLD = DESKEW_SUBCARRIERS + 1
 SINK_DEPTH = 2
 NORMALIZED_MAX = 131071
 DEMAP_STEP = {1: 5793, 2: 2591, 3: 1264, 4: 628}
@@ -60,46 +61,85 @@ def llr_beat(beat, code):
 # SERDES FRAMING
 
 def header_word(slot):
-    return (1, 0, slot & 15)
+    return (1, 0, slot % SLOT_NUMBERS)
 
 
 def subcarrier_words(beats):
     return [(0, int(j == 0), beats[2 * j] | beats[2 * j + 1] << 64) for j in range(4)]
 
 
-class Deskew:
-    """Receive side: header words and four-word subcarriers into entries of eight beats."""
+class DeskewEntry:
+    def __init__(self, sos, slot, beats, epoch, gap):
+        self.sos = sos
+        self.slot = slot
+        self.beats = beats
+        self.epoch = epoch         # losses counted when the slot's header word arrived
+        self.gap = gap             # written after a subcarrier that the link cut short
 
-    def __init__(self):
+
+class Deskew:
+    """Receive side: header words and four-word subcarriers into entries of eight beats.
+
+    While the chain source takes nothing the buffer holds DESKEW_HOLD subcarriers, one of them already in the
+    read queue. An overflow raises an error unless the case expects one."""
+
+    def __init__(self, overflow_allowed=False):
+        self.overflow_allowed = overflow_allowed
         self.entries = []
-        self.synchronized = False
+        self.discarding = True
         self.next_sos = False
         self.slot = 0
         self.words = []
+        self.word_sos = False
+        self.gap = False
+        self.epoch = 0
+        self.header_epoch = 0
+        self.overflows = 0
+        self.on_overflow = lambda: None
 
     def write(self, payload):
         sos, sop, data = payload
         if sos:
-            if sop or self.words:
-                raise ModelError("header word inside a subcarrier")
-            self.synchronized = True
+            self.discarding = False
+            self.words = []
+            self.gap = False
             self.next_sos = True
-            self.slot = data & 15
+            self.slot = data % SLOT_NUMBERS
+            self.header_epoch = self.epoch
             return
-        if not self.synchronized:
+        if self.discarding:
             return
-        if sop != (not self.words):
-            raise ModelError("sop out of place on the SerDes receive side")
+        if sop:
+            if len(self.entries) >= DESKEW_HOLD:
+                self.overflow()
+                return
+            # A first word before the fourth word abandons the subcarrier, and the one that replaces it is
+            # flagged, because an upstream copy is now missing from the slot.
+            self.gap = bool(self.words)
+            self.word_sos = self.next_sos and not self.gap
+            self.next_sos = False
+            self.words = [data]
+            return
+        if not self.words:
+            return
         self.words.append(data)
         if len(self.words) == 4:
             beats = []
             for word in self.words:
                 beats += [word & (2 ** 64 - 1), word >> 64]
-            self.entries.append((self.next_sos, self.slot, beats))
-            self.next_sos = False
+            self.entries.append(DeskewEntry(self.word_sos, self.slot, beats, self.header_epoch, self.gap))
             self.words = []
-            if len(self.entries) > DESKEW_SUBCARRIERS:
-                raise ModelError("deskew overflow")
+            self.gap = False
+
+    def overflow(self):
+        if not self.overflow_allowed:
+            raise ModelError("deskew overflow")
+        self.discarding = True
+        self.words = []
+        self.next_sos = False
+        self.epoch += 1
+        self.overflows += 1
+        self.on_overflow()
 
 
 # CHAIN SOURCE
@@ -107,14 +147,18 @@ class Deskew:
 class ChainSource:
     """Order-level chain source: lost after reset until the first upstream slot start, then in step.
 
-    The time-out that declares the upstream lost (2,048 core cycles of an empty deskew buffer from a beat on
-    fft0) is a timing rule that this model does not represent; a deskew overflow raises an error instead."""
+    A loss sets the boundary to the deskew buffer's loss count, and the lost state ends only at a slot start
+    written after it. The model discards the stale entries at once and does not count the cycles that this
+    takes. The loss count (2,048 core cycles at L = 6 of an empty buffer from a beat on fft0) is a timing rule
+    that the model represents only where the case says that the upstream ends before the local streams."""
 
-    def __init__(self, head, chip):
+    def __init__(self, head, chip, upstream_ended=None):
         self.head = head
         self.chip = chip
+        self.upstream_ended = upstream_ended
         self.configs = []
         self.lost = True
+        self.boundary = 0
         self.node0_slot = None
         self.sink_room = SINK_DEPTH
 
@@ -126,6 +170,11 @@ class ChainSource:
     def release(self):
         self.sink_room += 1
 
+    def lose(self, deskew):
+        self.lost = True
+        self.boundary = deskew.epoch
+        deskew.entries = [e for e in deskew.entries if e.epoch >= self.boundary]
+
     def insert_config(self, port):
         word = self.configs.pop(0)
         if config_type(word) == CFG_NODE and config_node(word) == self.chip << 2:
@@ -135,14 +184,14 @@ class ChainSource:
         port.push((2, 1, word))
 
     def slot_open(self, slot):
-        return self.node0_slot is not None and (self.node0_slot - slot) % 16 < 8
+        return self.node0_slot is not None and (self.node0_slot - slot) % SLOT_NUMBERS < SLOT_NUMBERS // 2
 
     def forward(self, deskew, port):
-        sos, slot, beats = deskew.entries.pop(0)
-        if sos:
-            port.push((2, 1, marker_word(slot)))
-        for u, word in enumerate(beats):
-            port.push((int(sos), int(u == USERS - 1), word))
+        entry = deskew.entries.pop(0)
+        if entry.sos:
+            port.push((2, 1, marker_word(entry.slot)))
+        for u, word in enumerate(entry.beats):
+            port.push((int(entry.sos), int(u == USERS - 1), word))
 
     def actions(self, deskew, port):
         if not port.has_room() or not port.at_boundary():
@@ -154,7 +203,7 @@ class ChainSource:
                 return [Action('chain', lambda: deskew.entries.pop(0), 'source drain')]
             return [Action('idle', lambda: port.push((3, 1, 0)), 'source void')]
         if self.lost:
-            if deskew.entries and deskew.entries[0][0]:
+            if deskew.entries and deskew.entries[0].sos and deskew.entries[0].epoch >= self.boundary:
                 def rejoin():
                     self.lost = False
                 return [Action('chain', rejoin, 'source rejoin')]
@@ -162,11 +211,18 @@ class ChainSource:
                 return [Action('chain', lambda: deskew.entries.pop(0), 'source discard')]
             return [Action('idle', lambda: port.push((3, 1, 0)), 'source void')]
         if deskew.entries:
-            sos, slot, _ = deskew.entries[0]
-            if not sos or self.slot_open(slot):
+            entry = deskew.entries[0]
+            if entry.gap:
+                def lose_at_gap():
+                    self.lose(deskew)
+                    deskew.entries.pop(0)
+                return [Action('chain', lose_at_gap, 'source gap')]
+            if not entry.sos or self.slot_open(entry.slot):
                 return [Action('chain', lambda: self.forward(deskew, port), 'source forward')]
             # A slot start waiting for node 0's packet lets the local subcarriers ahead of it out alone.
             return [Action('idle', lambda: port.push((3, 1, 0)), 'source void')]
+        if self.upstream_ended is not None and self.upstream_ended():
+            return [Action('idle', lambda: self.lose(deskew), 'source loss count')]
         return []
 
     def done(self, deskew):

@@ -9,9 +9,10 @@ sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 from model import channel
 from model.fixed import rnd
-from model.node import (USERS, Entry, beat_fields, data_beat, gram_index, inverse,
-                        join_beat, local_estimate, store_location)
-from model.top import NORMALIZED_MAX, llr_beat, normalize
+from model.node import (USERS, Entry, beat_fields, config_slot, config_word, data_beat, gram_index, inverse,
+                        join_beat, local_estimate, marker_word, slot_later, store_location)
+from model.top import (DESKEW_HOLD, NORMALIZED_MAX, ChainSource, Deskew, ModelError, header_word, llr_beat,
+                       normalize, subcarrier_words)
 
 NODES = 8
 
@@ -135,6 +136,107 @@ def test_entry_packing_and_memory_map():
     assert max(rows) <= 251
     cells = {store_location(p, w) for p in range(137) for w in range(44)}
     assert len(cells) == 137 * 44
+
+
+# SLOT NUMBERS
+
+def test_slot_number_fields_and_order():
+    for slot in range(256):
+        word = config_word(5, slot, 8, [1] * USERS, 3, 4)
+        assert config_slot(word) == slot
+        assert config_slot(marker_word(slot)) == slot
+        assert marker_word(slot) & 0x7E == 0
+    assert config_word(0, 0xA5, 0, [0] * USERS, 0, 0) == 5 << 55 | 0xA << 7
+    assert header_word(0xA5) == (1, 0, 0xA5)
+    assert slot_later(0, 255) and slot_later(127, 0) and not slot_later(128, 0)
+    assert not slot_later(10, 10) and not slot_later(0, 10)
+
+
+# DESKEW BUFFER AND CHAIN SOURCE
+
+class Port:
+    def __init__(self):
+        self.beats = []
+
+    def push(self, beat):
+        self.beats.append(beat)
+
+    def has_room(self):
+        return True
+
+    def at_boundary(self):
+        return True
+
+
+def send_slot(deskew, slot, count, first_value=0):
+    deskew.write(header_word(slot))
+    for k in range(count):
+        for word in subcarrier_words([first_value + k] * USERS):
+            deskew.write(word)
+
+
+def step(source, deskew, port):
+    actions = source.actions(deskew, port)
+    assert len(actions) == 1
+    actions[0].run()
+    return actions[0].name
+
+
+def test_overflow_raises_unless_the_case_expects_it():
+    deskew = Deskew()
+    with pytest.raises(ModelError):
+        send_slot(deskew, 0, DESKEW_HOLD + 1)
+
+
+def test_rejoin_only_at_a_slot_start_written_after_the_overflow():
+    deskew = Deskew(overflow_allowed=True)
+    source = ChainSource(False, 1)
+    deskew.on_overflow = lambda: source.lose(deskew)
+    port = Port()
+    send_slot(deskew, 0, DESKEW_HOLD)
+    assert step(source, deskew, port) == 'source rejoin' and not source.lost
+    send_slot(deskew, 1, 3)
+    assert deskew.overflows == 1 and source.lost and deskew.entries == []
+    assert step(source, deskew, port) == 'source void'
+    send_slot(deskew, 2, 2)
+    assert step(source, deskew, port) == 'source rejoin'
+    assert deskew.entries[0].slot == 2 and deskew.entries[0].sos
+
+
+def test_first_word_before_the_fourth_flags_the_next_entry():
+    deskew = Deskew()
+    source = ChainSource(False, 1)
+    source.lost = False
+    source.node0_slot = 3
+    port = Port()
+    send_slot(deskew, 3, 2)
+    deskew.write(subcarrier_words([7] * USERS)[0])
+    for word in subcarrier_words([8] * USERS):
+        deskew.write(word)
+    send_slot(deskew, 4, 1, 9)
+    assert [(e.sos, e.gap) for e in deskew.entries] == [(True, False), (False, False), (False, True), (True, False)]
+    assert [step(source, deskew, port) for _ in range(3)] == ['source forward', 'source forward', 'source gap']
+    assert source.lost
+    assert step(source, deskew, port) == 'source rejoin'
+    assert deskew.entries[0].slot == 4
+
+
+def test_header_before_the_fourth_word_abandons_without_a_flag():
+    deskew = Deskew()
+    deskew.write(header_word(6))
+    deskew.write(subcarrier_words([1] * USERS)[0])
+    send_slot(deskew, 7, 1)
+    assert [(e.sos, e.slot, e.gap) for e in deskew.entries] == [(True, 7, False)]
+
+
+def test_loss_count_after_the_upstream_ends():
+    deskew = Deskew()
+    ended = [False]
+    source = ChainSource(False, 1, lambda: ended[0])
+    source.lost = False
+    assert source.actions(deskew, Port()) == []
+    ended[0] = True
+    assert step(source, deskew, Port()) == 'source loss count' and source.lost
 
 
 # GENERATED CASES
