@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import copy
 import os
 import shutil
 import sys
@@ -12,9 +13,12 @@ from model.node import (ENTRY_WORDS, SLOT_NUMBERS, USERS, ChainUnit, ModelError,
 from model.scenario import (Scenario, SlotPlan, beat_payload, cached_estimate, chain_lines, config_unit,
                             gated, llr_payload, marker_unit, rx_payload, write_file)
 from model.sim import Line, Policy
-from model.top import STATUS_CFG_DROPPED
+from model.top import STATUS_CFG_DROPPED, header_word, subcarrier_words
 
 RANDOM_RUNS = 10
+PACED_SLOT_TAIL = 38       # paced lines at the end of an overflowing slot, some 600 core cycles
+LAG_SLOTS = 10             # local slots that leave ahead of the upstream in top_slot_lag
+LAG_FILLER = 32            # paced words without a subcarrier ahead of that upstream
 RESERVED_TYPE2 = 2 << 62 | 0x123456789A
 RESERVED_TYPE3 = 3 << 62 | 0x0FEDCBA987654
 
@@ -404,16 +408,17 @@ def top_case(name, scenario, chip, head, tail, latest=(), duplicates=None, workl
     return TopCase(name, chip, head, tail, plans, fft, coef, workload=workload)
 
 
-def attach_upstream(case, tx_words):
-    """Tail side: each upstream subcarrier at most 32 subcarriers ahead of the local FFT streams."""
+def attach_upstream(case, tx_words, ahead=32):
+    """Tail side: each upstream subcarrier at most the given number of subcarriers ahead of the local FFT
+    streams."""
     lines = []
     subcarrier = 0
     opened = False
     for sos, sop, data in tx_words:
         source, count = 0, 0
         if not opened and (sos or sop):
-            if subcarrier >= 32:
-                source, count = 1, 4 * (subcarrier - 32)
+            if subcarrier >= ahead:
+                source, count = 1, 4 * (subcarrier - ahead)
             opened = True
         if sop:
             subcarrier += 1
@@ -563,6 +568,133 @@ def top_workload_pair():
             top_case('top_workload_tail', scenario, 1, False, True, workload=True))
 
 
+# UPSTREAM LOSS, CUT SUBCARRIERS, SLOT DISTANCE AND SYMBOL RATE
+
+def upstream_words(scenario, clusters):
+    """SerDes words of the partial sums that an upstream chip with the given clusters sends, slot by slot."""
+    words = []
+    for j, plan in enumerate(scenario.plans):
+        words.append(header_word(plan.slot))
+        for unit in scenario.partial_sums(clusters, j):
+            words += subcarrier_words(unit.words)
+    return words
+
+
+def slot_subset(scenario, first, last):
+    """The same draw restricted to the slots first..last (indices) of its plans."""
+    subset = copy.copy(scenario)
+    subset.plans = scenario.plans[first:last + 1]
+    subset.slots = scenario.slots[first:last + 1]
+    return subset
+
+
+def header_lines(lines):
+    return [n for n, line in enumerate(lines) if line.payload[0] == 1]
+
+
+def hold_local_streams(case, source, count):
+    for stream in case.fft:
+        gate_line(stream, 0, source, count)
+    gate_line(case.coef, 0, source, count)
+
+
+def top_overflow_rejoin():
+    """Tail chip. Before any FFT or coefficient word, the upstream sends slot 0 and slot 1 back to back, and
+    slot 1 overflows the deskew buffer, which then holds slot 0 and the start of slot 1. The last words of
+    slot 1 are paced, so that slots 2 and 3 arrive some 600 cycles after the overflow. Slots 0 and 1 must
+    leave alone and slots 2 and 3 with their upstream sums."""
+    plans = [ShortPlan(0, 10, 13, [73]), ShortPlan(1, 14, 17, [73]), SlotPlan(2, 20, 21, 1),
+             SlotPlan(3, 22, 23, 1, modulation=[2] * 8)]
+    scenario = ShortScenario(401, list(range(8)), plans)
+    case = top_case('top_overflow_rejoin', scenario, 1, False, True)
+    case.overflow = True
+    lines = [Line(word) for word in upstream_words(scenario, [0, 1, 2, 3])]
+    for line in lines[header_lines(lines)[2] - PACED_SLOT_TAIL:header_lines(lines)[2]]:
+        line.paced = True
+    case.serdes_rx = lines
+    hold_local_streams(case, 2, len(lines))
+    return case
+
+
+def top_overflow_end():
+    """Tail chip. The upstream sends two slots of 65 subcarriers before any FFT or coefficient word and
+    nothing after them. The first word of the 130th subcarrier overflows the deskew buffer, so every local
+    subcarrier must leave alone."""
+    plans = [ShortPlan(4, 30, 32, [65]), ShortPlan(5, 33, 35, [65], modulation=[4] * 8)]
+    scenario = ShortScenario(402, list(range(8)), plans)
+    case = top_case('top_overflow_end', scenario, 1, False, True)
+    case.overflow = True
+    case.serdes_rx = [Line(word) for word in upstream_words(scenario, [0, 1, 2, 3])]
+    hold_local_streams(case, 2, len(case.serdes_rx))
+    return case
+
+
+def top_cut_subcarrier():
+    """Tail chip in step with its upstream, slots of two pairs and one symbol. In slot 3 the upstream sends
+    only the first word of subcarrier 8 and goes on with subcarrier 9. Subcarriers 8 to 47 of slot 3 must
+    leave alone, and slot 4 is summed again."""
+    plans = [SlotPlan(s, 50 + 2 * s, 51 + 2 * s, 1, modulation=[1 + s % 4] * 8) for s in range(6)]
+    scenario = Scenario(403, list(range(8)), plans)
+    case = top_case('top_cut_subcarrier', scenario, 1, False, True)
+    words = upstream_words(scenario, [0, 1, 2, 3])
+    cut = header_lines([Line(word) for word in words])[3] + 1 + 4 * 8
+    attach_upstream(case, words[:cut + 1] + words[cut + 4:], ahead=10)
+    # The upstream runs ahead, so slot 4's start is back at the chain source before slot 4 starts locally.
+    for stream in case.fft:
+        gate_line(stream, fft_first_line(plans, 4), 2, header_lines(case.serdes_rx)[4] + 5)
+    return case
+
+
+def top_slot_lag():
+    """Tail chip, 22 slots of one subcarrier, each slot's packets at the earliest legal time. The upstream
+    starts once slots 0 to 9 have left alone, ten slots behind, and then keeps one slot behind fft0. Slots 0
+    to 9 of the upstream are earlier than node 0's packet when they reach it and must be discarded, and
+    slots 10 on summed with their own upstream slots."""
+    plans = [ShortPlan(s, 40 + s, 40 + s, [1], modulation=[1 + s % 4] * 8) for s in range(22)]
+    scenario = ShortScenario(404, list(range(8)), plans)
+    case = top_case('top_slot_lag', scenario, 1, False, True)
+    earliest_packets(case, plans, range(1, len(plans)))
+    # Words that carry no subcarrier go ahead of the upstream, paced, so that a stall of the FFT streams
+    # lets one of them out rather than slot 0's header.
+    filler = [Line((0, 0, n), paced=True) for n in range(LAG_FILLER)]
+    lines = [Line(word) for word in upstream_words(scenario, [0, 1, 2, 3])]
+    headers = header_lines(lines)
+    gate_line(lines, 0, 4, llr_before(plans, LAG_SLOTS))
+    for s in range(LAG_SLOTS, len(plans)):
+        count = fft_first_line(plans, s + 1) + 1 if s + 1 < len(plans) else len(case.fft[0])
+        gate_line(lines, headers[s], 1, count)
+    case.serdes_rx = filler + lines
+    for stream in case.fft:
+        gate_line(stream, fft_first_line(plans, LAG_SLOTS), 2, LAG_FILLER + 5)
+    return case
+
+
+def top_slot_ahead():
+    """Tail chip. The upstream's slots begin ten before the local chip's first slot, slots of one or two
+    subcarriers, and all of them are in the deskew buffer before the local streams start. Upstream slots 0
+    to 9 are earlier than every local slot and must be discarded, local slots 10 to 21 are summed with their
+    own upstream slots, and the local slots after the upstream's last one leave alone once the loss count
+    has run out."""
+    plans = [ShortPlan(s, 40 + s, 40 + s, [1 + s % 2], modulation=[4 - s % 4] * 8) for s in range(32)]
+    scenario = ShortScenario(405, list(range(8)), plans)
+    local = slot_subset(scenario, 10, 31)
+    case = top_case('top_slot_ahead', local, 1, False, True)
+    case.upstream_ends = True
+    case.serdes_rx = [Line(word) for word in upstream_words(slot_subset(scenario, 0, 21), [0, 1, 2, 3])]
+    hold_local_streams(case, 2, len(case.serdes_rx))
+    for stream in case.fft:
+        gate_line(stream, fft_first_line(local.plans, 12), 4, llr_before(local.plans, 12))
+    return case
+
+
+def top_symbol_rate():
+    """Head and tail chip, one slot of five symbols of 73 subcarriers on four pairs, so that the last pair of
+    every symbol holds one subcarrier. The workload figure spans four symbol starts."""
+    plans = [ShortPlan(6, 60, 63, [73] * 5)]
+    scenario = ShortScenario(406, [0, 1, 2, 3], plans)
+    return top_case('top_symbol_rate', scenario, 0, True, True, workload=True)
+
+
 # RUNS
 
 def policies():
@@ -644,7 +776,8 @@ def main():
     node_cases = [node_basic, node_dr4, node_range_grow, node_range_move, node_config, node_join, node_finished,
                   node_rejoin, node_workload, node_short_a, node_short_b, node_far_pairs, node_short_symbols]
     top_builders = [top_pair, top_dr5, top_short, top_alone, top_one_symbol, top_workload, top_upstream,
-                    top_workload_pair]
+                    top_workload_pair, top_overflow_rejoin, top_overflow_end, top_cut_subcarrier, top_slot_lag,
+                    top_slot_ahead, top_symbol_rate]
 
     if args.only is None and os.path.isdir(args.out):
         shutil.rmtree(args.out)
@@ -665,7 +798,7 @@ def main():
         cases = built if isinstance(built, tuple) else (built,)
         upstream = None
         for case in cases:
-            if not case.chain_head:
+            if not case.chain_head and not case.serdes_rx:
                 edit = getattr(case, 'upstream_edit', None)
                 attach_upstream(case, edit(upstream) if edit else upstream)
                 for gate in getattr(case, 'upstream_gates', ()):

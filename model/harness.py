@@ -14,8 +14,9 @@ HOLD_WITHOUT_VOIDS = 6
 class BeatAssembler:
     """Collects chain beats into units for the next join.
 
-    A void that reaches an empty port while the join has no local subcarrier is discarded at once, as the join
-    does within a cycle; only the order of slow events (estimates, stalls) is left free."""
+    A void that reaches a port holding no chain data while the join has no local subcarrier is discarded at
+    once, as the join does within a few cycles; only the order of slow events (estimates, stalls) is left
+    free."""
 
     def __init__(self, locals_ready=lambda: True):
         self.locals_ready = locals_ready
@@ -30,7 +31,8 @@ class BeatAssembler:
             self.units.append(ChainUnit('config', [word]))
         elif kind == KIND_VOID:
             self.check_boundary()
-            if self.units or self.locals_ready():
+            # Packets ahead of it take the join a cycle each, far less than an estimate takes.
+            if self.locals_ready() or any(unit.kind == 'data' for unit in self.units):
                 self.units.append(ChainUnit('void', [0]))
         else:
             self.partial.append(word)

@@ -6,10 +6,11 @@ from model.node import ModelError
 class Line:
     """One input line of a case: a gate and its payload."""
 
-    def __init__(self, payload, source=0, count=0):
+    def __init__(self, payload, source=0, count=0, paced=False):
         self.payload = payload
         self.source = source
         self.count = count
+        self.paced = paced         # sent at the bench's own pace, which the order model does not see
 
 
 class Counters:
@@ -25,7 +26,7 @@ class Counters:
         self.values[name] = self.get(name) + amount
 
     def gate_open(self, line):
-        if line.source == 0:
+        if line.source == 0 or line.paced:
             return True
         if line.source == 6 and self.status is not None:
             return bool(self.status(line.count))

@@ -244,6 +244,8 @@ def test_loss_count_after_the_upstream_ends():
 @pytest.mark.parametrize("only, expected", [
     ('dr', ['node_dr4', 'top_dr5_head', 'top_dr5_tail']),
     ('one_symbol', ['top_one_symbol_head', 'top_one_symbol_tail']),
+    ('top_overflow', ['top_overflow_end', 'top_overflow_rejoin']),
+    ('top_slot', ['top_slot_ahead', 'top_slot_lag']),
 ])
 def test_committed_cases_match_the_model(tmp_path, only, expected):
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
