@@ -7,7 +7,8 @@ for ``mud_top``. A bench plays test cases that the bit-exact model writes (``mod
 ``tests/cases``), drives every input stream from the case's gated lines, and compares every output beat in
 order with the model's expected lines. Nothing may leave after the last expected line, and a run stops on a
 watchdog when nothing moves. Sign-off builds both benches in Verilator and runs the plusargs entries of
-``designs/mud_node.json`` and ``designs/mud_top.json``, twelve each. The same runs pass in the project's
+``designs/mud_node.json`` and ``designs/mud_top.json``, twelve each, which is as many as sign-off takes, so a
+new case joins the case list of a run whose settings suit it. The same runs pass in the project's
 simulator.
 
 Checks in every run
@@ -44,9 +45,9 @@ Node runs
      - head position: the FFT stream paused after a slot, a configuration at the latest legal time, a
        dropped packet, a reserved packet
    * - ``+test=play +case=node_range_grow,node_range_move,node_far_pairs +seed=3``
-     - the first slot on pairs 134..136, growing and moving ranges, back-to-back slots, pairs 70..71
-       written before pairs 0..1 are loaded (their rows differ only in the top address bit), then pairs
-       116..117
+     - the first slot on pairs 134..136, growing and moving ranges, back-to-back slots with slot numbers
+       254, 255 and 0, pairs 70..71 written before pairs 0..1 are loaded (their rows differ only in the top
+       address bit), then pairs 116..117
    * - ``+test=play +case=node_dr4 +seed=4``
      - DR-4: full-scale coefficients and samples, every user's matched filter saturated up and down in I
        and in Q, saturated ``x`` and large chain sums
@@ -85,22 +86,26 @@ Top runs
 
    * - plusargs
      - what it covers
-   * - ``+test=workload +case=top_workload_tail +seed=1``
-     - a tail chip with its upstream, no gaps, the figure ``subcarrier_cycles``
-   * - ``+test=normal +case=top_pair_head +seed=2 +coef_pct=100``
+   * - ``+test=workload +case=top_workload_tail,top_symbol_rate +seed=1``
+     - a tail chip with its upstream, no gaps, then ``top_symbol_rate`` (below), whose figure
+       ``subcarrier_cycles`` is the one that sign-off judges
+   * - ``+test=normal +case=top_pair_head,top_slot_lag,top_slot_ahead +seed=2 +coef_pct=100``
      - head chip: three slots with the modulations changing per slot (DR-3) and a configuration at the
-       latest legal time, checked at ``serdes_tx``
-   * - ``+test=normal +case=top_pair_tail +seed=3 +coef_delay=400``
-     - the tail of the same scenario, fed with the head's expected words, the coefficient stream held back
+       latest legal time, checked at ``serdes_tx``. Then the upstream ten slots behind and ten slots ahead
+       (below)
+   * - ``+test=normal +case=top_pair_tail,top_cut_subcarrier +seed=3 +coef_delay=400``
+     - the tail of the same scenario, fed with the head's expected words, the coefficient stream held back.
+       Then a subcarrier cut short on the link (below)
    * - ``+test=normal +case=top_dr5_tail,top_one_symbol_tail +seed=4 +fft_pct=40 +rx_pct=60
        +llr_pct=75``
      - DR-5 sums at the normalizer's clamp on pairs 59..60, then saturated matched filters, a user without
        weight, and upstream sums that clamp I and Q. Then, from a power-on of its own, A-8: slots of one
        data symbol whose neighbours differ in user count and modulation, a third packet for node 3 held by
        the chain source, and a dropped packet for node 3
-   * - ``+test=normal +case=top_alone +seed=5 +llr_pct=50``
+   * - ``+test=normal +case=top_alone,top_overflow_rejoin,top_overflow_end +seed=5 +llr_pct=50``
      - head and tail: a user with weight sum zero, a change of user count, a dropped packet, thirty
-       one-subcarrier symbols, and packets at the earliest legal time
+       one-subcarrier symbols, and packets at the earliest legal time. Then two deskew overflows before the
+       local streams start (below)
    * - ``+test=overflow +case=top_upstream_tail +seed=6 +slot=2``
      - ``llr_tready`` held low until the deskew buffer overflows, the lost state, realignment at a later
        slot
@@ -118,6 +123,79 @@ Top runs
        over the cycles of a word crossing into the core
    * - ``+test=sweep_head +case=top_upstream_head +seed=11`` from a random start
      - each reset alone, then ``link_tx_rst_n`` and ``core_rst_n`` swept over a word crossing to the link
+
+Upstream loss, cut subcarriers, slot distance and symbol rate
+--------------------------------------------------------------
+
+These cases play in the runs above. Each one is a tail chip (``top_symbol_rate`` is head and tail) whose
+expected lines say exactly which subcarriers carry the upstream sum and which leave alone, so they run in
+the ``normal`` test, where any other mix stops the run at the first wrong LLR line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - case
+     - run
+     - what it checks
+   * - ``top_overflow_rejoin``
+     - 5
+     - before any FFT or coefficient word, the upstream sends slots 0 and 1 (73 subcarriers each, one
+       symbol on four pairs) back to back. The first word of the 130th subcarrier finds the deskew buffer
+       full, and slots 2 and 3 arrive some 600 cycles later. The chain source must stay lost through slots
+       0 and 1, which leave alone, and rejoin at slot 2, so that slots 2 and 3 carry their upstream sums
+   * - ``top_overflow_end``
+     - 5
+     - two slots of 65 subcarriers sent ahead of the local streams and nothing after them. The overflow
+       cuts the last one, and all 130 local subcarriers must leave alone
+   * - ``top_cut_subcarrier``
+     - 3
+     - slots of two pairs and one symbol, the upstream at most ten subcarriers ahead. In slot 3 the
+       upstream sends only the first word of subcarrier 8 and goes on with subcarrier 9. Subcarriers 8 to
+       47 of slot 3 must leave alone, never summed with a neighbour's upstream copy, and slot 4 is summed
+       again
+   * - ``top_slot_lag``
+     - 2
+     - 22 slots of one subcarrier with their packets at the earliest legal time. The upstream starts once
+       local slots 0 to 9 have left alone, so that node 0's last packet is for slot 10 or later when
+       upstream slot 0 reaches the chain source. Upstream slots 0 to 9 must be discarded and slots 10 to
+       21 summed with their own upstream slots, across slot number 16
+   * - ``top_slot_ahead``
+     - 2
+     - the upstream's slots 0 to 21 (one or two subcarriers each) are all in the deskew buffer before
+       the local streams start their slot 10. Upstream slots 0 to 9 must be discarded, local slots 10 to 21
+       summed with their own upstream slots, and local slots 22 to 31 leave alone once the loss count has
+       run out
+   * - ``top_symbol_rate``
+     - 1
+     - one slot of five symbols of 73 subcarriers on four pairs, so that the last pair of each symbol holds
+       one subcarrier, every beat offered and ``llr_tready`` high. Its steady window (subcarriers 16 to
+       348) spans four symbol starts, and sign-off's goal holds the figure to W (22 at L = 6, 13 at L = 10)
+
+The locked bench cannot give these inputs exactly, and the cases come as close as its gates allow:
+
+- The bench has no cycle delay for the upstream. A gate that never opens is written as source 7, and the
+  bench then sends the line only by its stall rule (one line every 16 core cycles once the FFT streams
+  have stood for 256 cycles). ``top_overflow_rejoin`` paces the last 38 words of slot 1 this way, which
+  put slot 2 685 cycles after the overflow in run 5. ``top_slot_lag`` paces 32 words that carry no
+  subcarrier ahead of its upstream, so that the stall at the start lets one of them out rather than
+  slot 0's header.
+- Slots 2 and 3 of ``top_overflow_rejoin`` have 48 subcarriers, not 73. Two slots of 73 cannot wait in
+  the buffer's 129 subcarriers for the local streams, which start only after them, and slot 3 would
+  overflow again.
+- The upstream of ``top_slot_lag`` follows the local streams by counts, not by a delay of 1,900 cycles.
+  It starts once the LLR lines of local slots 0 to 9 have left, and then sends each slot once fft0 has
+  taken the first beat of the next one. A case file holds at most 4,096 lines and a slot of one pair
+  takes 184 coefficient lines, so the case has 22 slots rather than 48. It plays in run 2, whose full
+  coefficient rate keeps every FFT stall under the bench's 256 cycles.
+- The bench asks for as many upstream header words as local slots. In ``top_slot_ahead`` the local chip
+  therefore runs ten slots past the upstream's last one, and those leave alone after the loss count.
+- The bench holds a SerDes header word to zero above bit 3, so cases on a head chip keep slot numbers
+  below 16. The wrap from 255 to 0 is checked at the node (``node_range_grow``) and the step from 15 to
+  16 at the tail.
+- Sign-off takes ``subcarrier_cycles`` from the last case of the workload run. The figure of
+  ``top_workload_tail`` is printed in the log but no longer judged by the goal. The node bench prints one
+  figure for the last case of a run, so the node has no case of its own for the rate at symbol starts.
 
 Figures
 =======
