@@ -186,8 +186,7 @@ The locked bench cannot give these inputs exactly, and the cases come as close a
 - The upstream of ``top_slot_lag`` follows the local streams by counts, not by a delay of 1,900 cycles.
   It starts once the LLR lines of local slots 0 to 9 have left, and then sends each slot once fft0 has
   taken the first beat of the next one. A case file holds at most 4,096 lines and a slot of one pair
-  takes 184 coefficient lines, so the case has 22 slots rather than 48. It plays in run 2, whose full
-  coefficient rate keeps every FFT stall under the bench's 256 cycles.
+  takes 184 coefficient lines, so the case has 22 slots rather than 48.
 - The bench asks for as many upstream header words as local slots. In ``top_slot_ahead`` the local chip
   therefore runs ten slots past the upstream's last one, and those leave alone after the loss count.
 - The bench holds a SerDes header word to zero above bit 3, so cases on a head chip keep slot numbers
@@ -201,9 +200,12 @@ Figures
 =======
 
 The coverage and mutant figures below come from the sign-off runs of run 11 (commit 3fe7a1d, the RTL of
-c137918 at ``LANES`` = 6, the node bench with ``node_rejoin`` in run 5), the same as run 10's. The CPU
-times and cycle counts come from sign-off's own runs on the RTL of 39847e2 (``signoff run
-signoff/mud_node.toml --only bench,coverage`` and the same for ``mud_top``).
+c137918 at ``LANES`` = 6, the node bench with ``node_rejoin`` in run 5), the same as run 10's, and were
+not measured again with the cases of the upstream faults and the symbol rate. The CPU times and cycle
+counts come from sign-off's bench runs with those cases on the RTL with the deskew, chain source and
+ingress repairs (``signoff run signoff/mud_node.toml --only design,bench,goals`` and the same for
+``mud_top``). At L = 10 the twelve top runs took 4.31 s and the node's 0.54 s, and both workload figures
+were 13.00.
 
 .. list-table::
    :header-rows: 1
@@ -214,10 +216,10 @@ signoff/mud_node.toml --only bench,coverage`` and the same for ``mud_top``).
      - top
      - bar
    * - Verilator CPU time of the twelve runs
-     - 1.02 s
-     - 9.56 s
+     - 0.66 s
+     - 6.93 s
      - 40 s together
-   * - ``subcarrier_cycles`` of the workload run
+   * - ``subcarrier_cycles`` of the workload run (``top_symbol_rate`` at the top)
      - 22.00
      - 22.00
      - 22
