@@ -14,8 +14,9 @@ HOLD_WITHOUT_VOIDS = 6
 class BeatAssembler:
     """Collects chain beats into units for the next join.
 
-    A void that reaches an empty port while the join has no local subcarrier is discarded at once, as the join
-    does within a cycle; only the order of slow events (estimates, stalls) is left free."""
+    A void that reaches a port holding no chain data while the join has no local subcarrier is discarded at
+    once, as the join does within a few cycles; only the order of slow events (estimates, stalls) is left
+    free."""
 
     def __init__(self, locals_ready=lambda: True):
         self.locals_ready = locals_ready
@@ -30,7 +31,8 @@ class BeatAssembler:
             self.units.append(ChainUnit('config', [word]))
         elif kind == KIND_VOID:
             self.check_boundary()
-            if self.units or self.locals_ready():
+            # Packets ahead of it take the join a cycle each, far less than an estimate takes.
+            if self.locals_ready() or any(unit.kind == 'data' for unit in self.units):
                 self.units.append(ChainUnit('void', [0]))
         else:
             self.partial.append(word)
@@ -170,8 +172,10 @@ class TopBench:
         self.tail = case.chain_tail
         self.chip = case.chip_index
         self.nodes = [NodeModel(self.chip << 2 | k, 'node%d' % k) for k in range(4)]
-        self.source = top.ChainSource(self.head, self.chip)
-        self.deskew = top.Deskew()
+        upstream_ended = (lambda: self.rx.done() and not self.deskew.words) if case.upstream_ends else None
+        self.source = top.ChainSource(self.head, self.chip, upstream_ended)
+        self.deskew = top.Deskew(case.overflow)
+        self.deskew.on_overflow = lambda: self.source.lose(self.deskew)
         self.sink = top.ChainSink(self.tail, self.chip, self.source.release)
         self.sink_in = BeatAssembler()
         self.counters = Counters({
@@ -180,7 +184,7 @@ class TopBench:
             3: lambda: self.counters.get('coef'),
             4: lambda: len(self.sink.llr),
             5: lambda: len(self.sink.tx),
-        }, status=lambda bit: (self.sink.status >> bit) & 1)
+        }, status=lambda bit: (self.status() >> bit) & 1)
         self.ffts = [Driver('fft%d' % k, case.fft[k], self.counters, 'fft%d' % k,
                             self.nodes[k].fft_can_accept, self.nodes[k].fft_accept) for k in range(4)]
         self.coef = Driver('coef', case.coef, self.counters, 'coef', self.coef_can_accept, self.coef_accept)
@@ -230,9 +234,14 @@ class TopBench:
         parts.append(self.source.describe(self.deskew))
         return ", ".join(parts)
 
-    def run(self, policy):
-        run([self], policy)
+    def status(self):
         status = self.sink.status
+        if self.deskew.overflows:
+            status |= 1 << top.STATUS_RX_OVERFLOW
         if not self.head and self.source.lost:
             status |= 1 << top.STATUS_RX_LOST
-        return self.sink.llr, self.sink.tx, status
+        return status
+
+    def run(self, policy):
+        run([self], policy)
+        return self.sink.llr, self.sink.tx, self.status()
