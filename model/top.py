@@ -74,7 +74,7 @@ class DeskewEntry:
         self.slot = slot
         self.beats = beats
         self.epoch = epoch         # losses counted when the slot's header word arrived
-        self.gap = gap             # written after a subcarrier that the link cut short
+        self.gap = gap             # written after a subcarrier cut short or without its first word
 
 
 class Deskew:
@@ -92,6 +92,7 @@ class Deskew:
         self.words = []
         self.word_sos = False
         self.gap = False
+        self.stray = False         # a word seen outside a subcarrier since the last header or first word
         self.epoch = 0
         self.header_epoch = 0
         self.overflows = 0
@@ -103,6 +104,7 @@ class Deskew:
             self.discarding = False
             self.words = []
             self.gap = False
+            self.stray = False
             self.next_sos = True
             self.slot = data % SLOT_NUMBERS
             self.header_epoch = self.epoch
@@ -114,13 +116,16 @@ class Deskew:
                 self.overflow()
                 return
             # A first word before the fourth word abandons the subcarrier, and the one that replaces it is
-            # flagged, because an upstream copy is now missing from the slot.
-            self.gap = bool(self.words)
+            # flagged, because an upstream copy is now missing from the slot. Words of a subcarrier whose
+            # first word went missing flag the next one in the same way.
+            self.gap = bool(self.words) or self.stray
             self.word_sos = self.next_sos and not self.gap
             self.next_sos = False
+            self.stray = False
             self.words = [data]
             return
         if not self.words:
+            self.stray = True
             return
         self.words.append(data)
         if len(self.words) == 4:
@@ -137,6 +142,7 @@ class Deskew:
         self.discarding = True
         self.words = []
         self.next_sos = False
+        self.stray = False
         self.epoch += 1
         self.overflows += 1
         self.on_overflow()

@@ -221,6 +221,54 @@ def test_first_word_before_the_fourth_flags_the_next_entry():
     assert deskew.entries[0].slot == 4
 
 
+def test_words_without_a_first_word_flag_the_next_entry():
+    deskew = Deskew()
+    source = ChainSource(False, 1)
+    source.lost = False
+    source.node0_slot = 3
+    port = Port()
+    send_slot(deskew, 3, 2)
+    for word in subcarrier_words([7] * USERS)[1:]:
+        deskew.write(word)
+    for word in subcarrier_words([8] * USERS):
+        deskew.write(word)
+    for word in subcarrier_words([9] * USERS):
+        deskew.write(word)
+    send_slot(deskew, 4, 1, 10)
+    assert [(e.sos, e.gap) for e in deskew.entries] == [(True, False), (False, False), (False, True), (False, False),
+                                                          (True, False)]
+    assert deskew.entries[2].beats[0] == 8
+    assert [step(source, deskew, port) for _ in range(3)] == ['source forward', 'source forward', 'source gap']
+    assert source.lost
+    assert step(source, deskew, port) == 'source discard'
+    assert step(source, deskew, port) == 'source rejoin'
+    assert deskew.entries[0].slot == 4
+
+
+def test_a_header_clears_the_flag_of_words_without_a_first_word():
+    deskew = Deskew()
+    send_slot(deskew, 3, 1)
+    for word in subcarrier_words([7] * USERS)[1:]:
+        deskew.write(word)
+    send_slot(deskew, 4, 1)
+    assert [(e.sos, e.slot, e.gap) for e in deskew.entries] == [(True, 3, False), (True, 4, False)]
+
+
+def test_a_cut_slot_start_never_ends_the_lost_state():
+    deskew = Deskew()
+    source = ChainSource(False, 1)
+    port = Port()
+    deskew.write(header_word(0))
+    deskew.write(subcarrier_words([1] * USERS)[0])
+    deskew.write(subcarrier_words([1] * USERS)[1])
+    for word in subcarrier_words([2] * USERS):
+        deskew.write(word)
+    assert [(e.sos, e.gap) for e in deskew.entries] == [(False, True)]
+    assert step(source, deskew, port) == 'source discard' and source.lost
+    send_slot(deskew, 1, 1)
+    assert step(source, deskew, port) == 'source rejoin'
+
+
 def test_header_before_the_fourth_word_abandons_without_a_flag():
     deskew = Deskew()
     deskew.write(header_word(6))
