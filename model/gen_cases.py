@@ -645,6 +645,56 @@ def top_cut_subcarrier():
     return case
 
 
+def top_missing_first_word():
+    """Tail chip in step with its upstream, slots of two pairs and one symbol. In slot 3 the upstream sends
+    subcarrier 8 without its first word and then subcarrier 9 whole. The three words arrive outside a
+    subcarrier and flag subcarrier 9's entry, so subcarriers 8 to 47 of slot 3 must leave alone, and slot 4
+    is summed again."""
+    plans = [SlotPlan(s, 60 + 2 * s, 61 + 2 * s, 1, modulation=[4 - s % 4] * 8) for s in range(5)]
+    scenario = Scenario(407, list(range(8)), plans)
+    case = top_case('top_missing_first_word', scenario, 1, False, True)
+    words = upstream_words(scenario, [0, 1, 2, 3])
+    first = header_lines([Line(word) for word in words])[3] + 1 + 4 * 8
+    attach_upstream(case, words[:first] + words[first + 1:], ahead=10)
+    for stream in case.fft:
+        gate_line(stream, fft_first_line(plans, 4), 2, header_lines(case.serdes_rx)[4] + 5)
+    return case
+
+
+def cut_slot_start(scenario, index):
+    """Upstream words with the first subcarrier of the given slot cut after two words by the first word of
+    the next one."""
+    words = upstream_words(scenario, [0, 1, 2, 3])
+    header = header_lines([Line(word) for word in words])[index]
+    return words[:header + 3] + words[header + 5:]
+
+
+def top_cut_slot_start():
+    """Tail chip in step with its upstream, slots of two pairs and one symbol. The first subcarrier of slot 3
+    is cut after two words by the first word of subcarrier 1, whose entry is flagged and does not start the
+    slot. Every local subcarrier of slot 3 must leave alone, subcarrier 0 as a slot start against a void,
+    and slot 4 is summed again."""
+    plans = [SlotPlan(s, 70 + 2 * s, 71 + 2 * s, 1, modulation=[1 + (s + 1) % 4] * 8) for s in range(5)]
+    scenario = Scenario(408, list(range(8)), plans)
+    case = top_case('top_cut_slot_start', scenario, 1, False, True)
+    attach_upstream(case, cut_slot_start(scenario, 3), ahead=10)
+    for stream in case.fft:
+        gate_line(stream, fft_first_line(plans, 4), 2, header_lines(case.serdes_rx)[4] + 5)
+    return case
+
+
+def top_cut_first_slot():
+    """The same cut in the upstream's first slot, which reaches a chain source still lost from reset. The
+    flagged entry must not end the lost state, so slot 0 leaves alone, and slots 1 to 3 are summed."""
+    plans = [SlotPlan(s, 80 + 2 * s, 81 + 2 * s, 1, modulation=[1 + (s + 2) % 4] * 8) for s in range(4)]
+    scenario = Scenario(409, list(range(8)), plans)
+    case = top_case('top_cut_first_slot', scenario, 1, False, True)
+    attach_upstream(case, cut_slot_start(scenario, 0), ahead=10)
+    for stream in case.fft:
+        gate_line(stream, fft_first_line(plans, 1), 2, header_lines(case.serdes_rx)[1] + 5)
+    return case
+
+
 def top_slot_lag():
     """Tail chip, 22 slots of one subcarrier, each slot's packets at the earliest legal time. The upstream
     starts once slots 0 to 9 have left alone, ten slots behind, and then keeps one slot behind fft0. Slots 0
@@ -777,7 +827,7 @@ def main():
                   node_rejoin, node_workload, node_short_a, node_short_b, node_far_pairs, node_short_symbols]
     top_builders = [top_pair, top_dr5, top_short, top_alone, top_one_symbol, top_workload, top_upstream,
                     top_workload_pair, top_overflow_rejoin, top_overflow_end, top_cut_subcarrier, top_slot_lag,
-                    top_slot_ahead, top_symbol_rate]
+                    top_slot_ahead, top_symbol_rate, top_missing_first_word, top_cut_slot_start, top_cut_first_slot]
 
     if args.only is None and os.path.isdir(args.out):
         shutil.rmtree(args.out)

@@ -294,6 +294,8 @@ def test_loss_count_after_the_upstream_ends():
     ('one_symbol', ['top_one_symbol_head', 'top_one_symbol_tail']),
     ('top_overflow', ['top_overflow_end', 'top_overflow_rejoin']),
     ('top_slot', ['top_slot_ahead', 'top_slot_lag']),
+    ('first', ['top_cut_first_slot', 'top_missing_first_word']),
+    ('cut_slot', ['top_cut_slot_start']),
 ])
 def test_committed_cases_match_the_model(tmp_path, only, expected):
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
