@@ -93,19 +93,22 @@ Top runs
      - head chip: three slots with the modulations changing per slot (DR-3) and a configuration at the
        latest legal time, checked at ``serdes_tx``. Then the upstream ten slots behind and ten slots ahead
        (below)
-   * - ``+test=normal +case=top_pair_tail,top_cut_subcarrier +seed=3 +coef_delay=400``
+   * - ``+test=normal +case=top_pair_tail,top_cut_subcarrier,top_missing_first_word +seed=3
+       +coef_delay=400``
      - the tail of the same scenario, fed with the head's expected words, the coefficient stream held back.
-       Then a subcarrier cut short on the link (below)
-   * - ``+test=normal +case=top_dr5_tail,top_one_symbol_tail +seed=4 +fft_pct=40 +rx_pct=60
-       +llr_pct=75``
+       Then a subcarrier cut short on the link and one without its first word (below)
+   * - ``+test=normal +case=top_dr5_tail,top_one_symbol_tail,top_cut_slot_start +seed=4 +fft_pct=40
+       +rx_pct=60 +llr_pct=75``
      - DR-5 sums at the normalizer's clamp on pairs 59..60, then saturated matched filters, a user without
        weight, and upstream sums that clamp I and Q. Then, from a power-on of its own, A-8: slots of one
        data symbol whose neighbours differ in user count and modulation, a third packet for node 3 held by
-       the chain source, and a dropped packet for node 3
-   * - ``+test=normal +case=top_alone,top_overflow_rejoin,top_overflow_end +seed=5 +llr_pct=50``
+       the chain source, and a dropped packet for node 3. Then a slot's first subcarrier cut short on a
+       paced link (below)
+   * - ``+test=normal +case=top_alone,top_overflow_rejoin,top_overflow_end,top_cut_first_slot +seed=5
+       +llr_pct=50``
      - head and tail: a user with weight sum zero, a change of user count, a dropped packet, thirty
        one-subcarrier symbols, and packets at the earliest legal time. Then two deskew overflows before the
-       local streams start (below)
+       local streams start, and a cut first slot after reset (below)
    * - ``+test=overflow +case=top_upstream_tail +seed=6 +slot=2``
      - ``llr_tready`` held low until the deskew buffer overflows, the lost state, realignment at a later
        slot
@@ -154,6 +157,23 @@ the ``normal`` test, where any other mix stops the run at the first wrong LLR li
        upstream sends only the first word of subcarrier 8 and goes on with subcarrier 9. Subcarriers 8 to
        47 of slot 3 must leave alone, never summed with a neighbour's upstream copy, and slot 4 is summed
        again
+   * - ``top_missing_first_word``
+     - 3
+     - the same kind of slots, five of them. In slot 3 the upstream sends subcarrier 8 without its first
+       word and then subcarrier 9 whole. The three words arrive outside a subcarrier and flag the entry of
+       subcarrier 9, so the chain source goes lost there. Subcarriers 8 to 47 of slot 3 must leave alone,
+       and slot 4 is summed again
+   * - ``top_cut_slot_start``
+     - 4
+     - the same kind of slots. After the header word of slot 3 the upstream sends two words of its
+       subcarrier 0 and then subcarrier 1 whole, whose entry is flagged and does not start the slot. The
+       chain source goes lost at that entry in the normal state, so every local subcarrier of slot 3 leaves
+       alone, subcarrier 0 against a void as a slot start behind its own marker, and slot 4 is summed again
+   * - ``top_cut_first_slot``
+     - 5
+     - the same cut in the upstream's first slot, slot 0 of four, which reaches a chain source still lost
+       from reset. The flagged entry must not end the lost state, so slot 0 leaves alone, and the chain
+       rejoins at slot 1, which is summed with slots 2 and 3
    * - ``top_slot_lag``
      - 2
      - 22 slots of one subcarrier with their packets at the earliest legal time. The upstream starts once
@@ -171,6 +191,29 @@ the ``normal`` test, where any other mix stops the run at the first wrong LLR li
      - one slot of five symbols of 73 subcarriers on four pairs, so that the last pair of each symbol holds
        one subcarrier, every beat offered and ``llr_tready`` high. Its steady window (subcarriers 16 to
        348) spans four symbol starts, and sign-off's goal holds the figure to W (22 at L = 6, 13 at L = 10)
+
+Each of the last three cases was seen to fail on a copy of ``mud_deskew.sv`` in the build folder, played
+in its own run with the same settings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - change to the deskew
+     - first wrong line
+   * - gap flag of every entry held at zero
+     - ``top_missing_first_word``, LLR line 1216 (slot 3, subcarrier 8, user 0), where the local
+       estimate alone is expected
+   * - an entry that cuts short a slot's first subcarrier keeps its slot start
+     - ``top_cut_slot_start``, LLR line 1536 (slot 4, subcarrier 0). ``top_cut_first_slot``, LLR line 384
+       (slot 1, subcarrier 0), after the chain source left the lost state at the flagged entry
+
+The second copy passes the twelve runs as they stood before these cases. The first copy passes
+``top_cut_slot_start`` and ``top_cut_first_slot``: with the flag at zero, the entry after the cut reaches
+node 0 as chain data that does not start the slot, against a local slot start of the same slot. The
+join then discards it and the rest of upstream slot 3 by its own slot alignment rules, and every local
+subcarrier of slot 3 still leaves alone. At the ports the flag on a slot's first subcarrier shows only in
+``status_rx_lost`` during slot 3, and the bench compares the status only at the end of a case.
 
 The locked bench cannot give these inputs exactly, and the cases come as close as its gates allow:
 
@@ -205,7 +248,8 @@ not measured again with the cases of the upstream faults and the symbol rate. Th
 counts come from sign-off's bench runs with those cases on the RTL with the deskew, chain source and
 ingress repairs (``signoff run signoff/mud_node.toml --only design,bench,goals`` and the same for
 ``mud_top``). At L = 10 the twelve top runs took 4.31 s and the node's 0.54 s, and both workload figures
-were 13.00.
+were 13.00. The cases of cut slot starts and missing first words then raised the top's time to 11.40 s at
+L = 6 and 7.32 s at L = 10 (``--only lock,design,bench``), with the workload figures unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +261,7 @@ were 13.00.
      - bar
    * - Verilator CPU time of the twelve runs
      - 0.66 s
-     - 6.93 s
+     - 11.40 s
      - 40 s together
    * - ``subcarrier_cycles`` of the workload run (``top_symbol_rate`` at the top)
      - 22.00
