@@ -410,7 +410,8 @@ path and the symbol start.
      - high
      - The rewritten entry carries the gap flag and never the slot-start flag, so it never ends the lost
        state. The specification says so.
-     - open: no bench case cuts a slot's first subcarrier
+     - covered: top bench ``test=normal`` on ``top_cut_slot_start`` and ``top_cut_first_slot`` (runs 4
+       and 5)
    * - C-2
      - Words lost on the link that the buffer cannot see: the last word of one subcarrier with the first
        of the next (the entry completes with the next subcarrier's beats), or a whole subcarrier in the

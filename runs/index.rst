@@ -3,8 +3,9 @@ Runs
 ====
 
 One row for each run that decided something. Timing is at SS with the long-life grade (cells 1.113 late,
-SRAMs 1.166, nets 1.05) and 21.7 ps of setup uncertainty against 723.38 ps. Placed figures use ideal
-clocks and placement parasitics; later runs take the flow's extracted figures after the ECO rounds. Hold is at FF. A dash means the stage did not produce the figure.
+nets 1.05, SRAMs 1.166 up to run 17 and 1.603 from run 18 on) and 21.7 ps of setup uncertainty against
+723.38 ps. Placed figures use ideal clocks and placement parasitics; later runs take the flow's extracted
+figures after the ECO rounds. Hold is at FF. A dash means the stage did not produce the figure.
 
 .. list-table::
    :header-rows: 1
