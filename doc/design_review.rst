@@ -386,13 +386,13 @@ Findings on the 100 MHz derivative (Detector plan, section Derivative at LANES =
 Chain path and symbol-start repairs
 ===================================
 
-Four faults were found on the RTL: a rejoin at a slot start written before the latest overflow, a
-subcarrier cut short on the link that made the rest of its slot sum neighbours, slot numbers compared
-modulo 16 across distances the documents allow, and a gap of up to 48 cycles at a symbol start after a
-short last pair. The repairs (eight-bit slot numbers, a loss boundary at the deskew read side, gap flags,
-and banks loaded in halves) were reviewed by working cases through the changed plan and specification
-before layout. The tests of the four faults are in the Verification notes, section Repairs of the chain
-path and the symbol start.
+Four faults were found on the RTL: a rejoin at a slot start written before the latest overflow, a subcarrier
+cut short on the link that made the rest of its slot sum neighbours, slot numbers compared modulo 16 across
+distances the documents allow, and a gap of up to 48 cycles at a symbol start after a short last pair. The
+repairs (eight-bit slot numbers, a loss boundary at the deskew read side, gap flags, and banks loaded in
+halves) were reviewed by working cases through the changed plan and specification before layout. The tests
+of the four faults are in the Verification notes, section Upstream loss, cut subcarriers, slot distance and
+symbol rate.
 
 .. list-table::
    :header-rows: 1

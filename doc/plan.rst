@@ -805,7 +805,8 @@ sets the design at about 75,000 cells a node and 325,000 in all and lets L set t
 nearest (section Throughput and size).
 
 From the freeze on, an RTL change needs a reason from a report, a review or a failing test, recorded with
-the change. Four changes have been made since, two of them for the derivative.
+the change. Nine changes have been made since, two of them for the derivative and five for a report of
+four faults found on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -831,6 +832,24 @@ the change. Four changes have been made since, two of them for the derivative.
      - the upstream loss count follows the lane count, 93 windows rounded up to 16 cycles
      - review finding D-1 (section Upstream loss count). It is 2,048 cycles at L = 6, as before, and the
        same byte-identical netlists show the release unchanged.
+   * - 750ffb7
+     - slot numbers of eight bits, later when the difference is 1 to 127
+     - numbers compared modulo 16 summed slots 16 apart when slots of a few subcarriers put more than
+       seven slots between the chips (section Chain link and join)
+   * - 214b438
+     - the deskew read side keeps a loss boundary, and the chain source rejoins only at a slot start
+       written after the latest loss
+     - the chain source rejoined at a slot start written before an overflow, so the upstream data after it
+       were lost and the chip waited for a copy that the overflow had discarded (section Deskew recovery)
+   * - c2785c7, 6063226
+     - the entry after a subcarrier cut short on the link, or after the words of one whose first word is
+       missing, is flagged, and the chain source goes lost at it
+     - the rest of the slot was summed with neighbours' upstream copies, with no status (section Deskew
+       recovery)
+   * - c36a40b
+     - each coefficient bank is loaded in two halves, and the weighting copies its weights
+     - a symbol whose last pair held one to three subcarriers cost up to 48 cycles at the next symbol
+       start (section Data flow)
 
 The outlines below are those of the final flow, built from the frozen RTL with g = 1.52 and rounded up to
 the grid (9bb9dc2), and the release run (run 9) reports them. An outline changes only with the flow and
@@ -858,6 +877,10 @@ with g = 1.60 at L = 6 (node 229.392 x 263.520 um, or 60,450 um2, and top 1077.8
      - 377,529.2
      - the top formula above at the L = 6 node: the row of four nodes with 12 um channels, the 48 um west
        strip and the 64 um east strip, at 3.009:1
+
+The repairs grew the node's scan netlist from 12,768 to 12,889 um2, and the same formula now gives the
+node 226.800 x 261.360 um (59,276.4 um2, one step of eight sites wider) and the top 1067.472 x 356.400 um
+(380,446.0 um2, 2.995:1), both inside the locked goals (run 18).
 
 Power
 =====
