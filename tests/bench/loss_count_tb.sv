@@ -37,8 +37,9 @@ module loss_count_tb;
   logic         beat_first;
   logic         beat_last;
   logic         beat_sos;
-  logic         beat_resync;
-  logic [3:0]   beat_slot;
+  logic         beat_gap;
+  logic         beat_stale;
+  logic [SLOT_BITS-1:0] beat_slot;
   logic         overflow;
   logic         config_valid = 1'b0;
   logic         config_ready;
@@ -67,7 +68,8 @@ module loss_count_tb;
     .beat_first  (beat_first),
     .beat_last   (beat_last),
     .beat_sos    (beat_sos),
-    .beat_resync (beat_resync),
+    .beat_gap    (beat_gap),
+    .beat_stale  (beat_stale),
     .beat_slot   (beat_slot),
     .overflow    (overflow)
   );
@@ -83,7 +85,8 @@ module loss_count_tb;
     .beat_first     (beat_first),
     .beat_last      (beat_last),
     .beat_sos       (beat_sos),
-    .beat_resync    (beat_resync),
+    .beat_gap       (beat_gap),
+    .beat_stale     (beat_stale),
     .beat_slot      (beat_slot),
     .deskew_rst_n   (rst_n),
     .deskew_overflow(overflow),
