@@ -5,12 +5,12 @@ set block_hardened {}
 # OUTLINE
 # Height over width, and the utilization of the final layout: cells, taps, end caps and macros over
 # the core. Repair and the clock tree add cells after the floorplan, so the outline is sized for the
-# scan netlist times block_growth. At LANES = 6 the cells grew from 12,768 um2 in the scan netlist to
-# 19,395 um2 in the final layout (1.52, run 8), mostly in buffers for the 60 ps transition limit, the
-# clock tree and hold buffers.
+# scan netlist times block_growth. At LANES = 6 the cells grew from 12,889 um2 in the scan netlist to
+# some 19,780 um2 in the final layout (1.535, run 18's first layout, which 1.52 took to 62.13%), mostly in
+# buffers for the 60 ps transition limit, the clock tree and hold buffers.
 set block_aspect 1.15
 set block_utilization 0.62
-set block_growth 1.52
+set block_growth 1.54
 
 # MACRO ARRANGEMENT
 set block_column_macros 5          ;# in each of the west and east columns
