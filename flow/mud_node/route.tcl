@@ -15,6 +15,10 @@ set eco_hold_margin 10
 set eco_port_inputs {chain_* scan_in* fft_* coef_*}  ;# inputs whose capture registers may get a later clock
 set eco_held_inputs {test_mode}                           ;# held by case analysis in the flow
 set eco_held_buffer BUFx12f_ASAP7_75t_SL                  ;# drives their nets
+# A clock pin over eco_clock_slew at SS on the extracted wires gets a buffer halfway from its driver. The
+# net into an SRAM trunk buffer reached 35.5 ps on the outline of growth 1.54 (run 18).
+set eco_clock_slew 33                                     ;# ps at SS on a tree pin, 2 under the limit
+set eco_clock_buffer BUFx12_ASAP7_75t_SL
 
 # FILL
 # Fillers of each threshold flavour, so that every gap takes the implant of its neighbours
