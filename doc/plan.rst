@@ -715,10 +715,11 @@ grid, which keeps each channel at 12 um or less.
 The 48 um west strip holds the deskew column and its logic. Its eight macros of 8.36 x 33.6 um stand in
 MY, stacked down from the north edge over 269 um with their pins towards the strip's logic. The nodes
 follow in R0, each after a 12 um channel. The 64 um east strip holds the chain sink, the SerDes transmit
-FIFO, the normalizer and the demapper below the keep-out. The nodes sit 12 um below the north edge, and
-the south strip takes the rest of the height below a 12 um channel. It holds the stream slices and the
-coefficient distributor. A soft placement blockage over the row of nodes keeps top logic out of the
-channels and leaves them to the buffers that repair puts on the wires across them.
+FIFO, the normalizer and the demapper below the keep-out. The nodes sit 12 um below the north edge, or a
+little less where that would put a node's north or south edge across a pair of the top's M6 straps
+(section Power), and the south strip takes the rest of the height below a 12 um channel. It holds the
+stream slices and the coefficient distributor. A soft placement blockage over the row of nodes keeps top
+logic out of the channels and leaves them to the buffers that repair puts on the wires across them.
 
 At the L = 6 node of 226.368 x 261.360 um the formulas give W_top = 48 + 4 x 238.368 + 64 = 1065.472 um,
 rounded up to 1065.744 um, and H_top = 355.248 um, rounded to 354.240 um (3.009:1). The node pitch is

@@ -48,6 +48,21 @@ source [file join $platform_dir openRoad make_tracks.tcl]
 set node_pitch [grid_down [expr {$node_width + $block_gap}]]
 set node_x [grid_up [expr {$block_west_strip + $block_gap}]]
 set node_y [grid_up [expr {$height - $block_gap - $node_height}]]
+
+# The core grid's M6 pairs (below) fill 0.369 to 1.041 um of each 5.4 um period. A pair across a node's
+# edge keeps pieces inside the node beside the cuts of the node's own M6 pins: on a node 263.52 um tall
+# the pair across its north edge gave 272 cut spacing faults on V6 (run 18). The row moves north on the
+# 0.048 um grid until both edges stand clear of every pair by the halo, less its last 50 nm, which the
+# south edges of every earlier layout lacked and which no fault showed.
+set m6_pitch 5.4
+set m6_offset 0.513
+proc m6_clear {y} {
+  set phase [expr {fmod($y, $::m6_pitch)}]
+  expr {$phase >= $::m6_offset + 0.528 + 0.95 && $phase <= $::m6_pitch + $::m6_offset - 0.144 - 0.95}
+}
+while {![m6_clear $node_y] || ![m6_clear [expr {$node_y + $node_height}]]} {
+  set node_y [expr {$node_y + 0.048}]
+}
 set node_origins {}
 foreach inst $nodes {
   lappend node_origins $node_x
@@ -128,7 +143,7 @@ define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
 # The M7 pitch divides the node pitch, so that every node sees the same straps, with one of each net
 # 0.272 um either side of its centre line, where sign-off's analysis puts the block's current into its M6
 # pins. At 10.8 um the straps drifted 0.768 um from node to node, and the centre of node 3's nearest ground
