@@ -19,6 +19,11 @@ and the top's ECO clock buffers of 86ceb89. The Power and Open items sections an
 arrivals come from run 11's sign-off runs too: the node's in the whole run, the top's from its second start
 on the same build at four jobs (Runs, Release 1.1 run).
 
+Run 18 changed the RTL for four faults and laid both levels out again on larger outlines (section
+Outlines and placement of the nodes, which gives run 18's), so the pin positions, scan chain lengths,
+insertion delays, flat timing and power of its layouts differ from run 11's. Run 18's layouts are not yet
+signed off at the top, and these tables are replaced from its views when they are.
+
 Hand-off views
 ==============
 
@@ -145,12 +150,13 @@ Floorplan
 Outlines and placement of the nodes
 -----------------------------------
 
-The top is 1065.744 x 354.240 um and each node 226.368 x 261.360 um. The nodes stand in R0 at
-x = 60.000, 298.368, 536.736 and 775.104 um and y = 80.880 um, at a pitch of 238.368 um, so every channel
-between two nodes, and from ``u_node0`` to the west strip, is 12.000 um. Their north edges lie 12.000 um
-below the die's. The deskew column of eight ``fakeregfile_128x64`` (MY) stands on the west edge from
-y = 85.44 to 354.24 um. ``u_node3`` ends at x = 1001.472 um, 4.272 um short of the keep-out. The
-project's floorplan check measured 61.57% utilization in the node and 65.35% in the top.
+The top is 1074.384 x 358.560 um and each node 228.528 x 263.520 um (run 18). The nodes stand in R0 at x =
+60.000, 300.528, 541.056 and 781.584 um and y = 84.096 um, at a pitch of 240.528 um, so every channel
+between two nodes, and from ``u_node0`` to the west strip, is 12.000 um. Their north edges lie 10.944 um
+below the die's, because the row moves north until the nodes' edges stand clear of the top's M6 straps
+(Detector plan, section Top outline). The deskew column of eight ``fakeregfile_128x64`` (MY) stands on the
+west edge from y = 89.76 to 358.56 um. ``u_node3`` ends at x = 1010.112 um, 4.272 um short of the keep-out.
+The project's floorplan check measured 61.12% utilization in the node and 65.32% in the top.
 
 Pins
 ----
@@ -764,7 +770,8 @@ Derivative at LANES = 10
 The 100 MHz derivative (levels ``mud_node_l10`` and ``mud_top_l10``) is the same block with the define
 ``MUD_LANES=10``. Its ports, pin edges and pin order, clocks, resets, modes, straps, scan chains and the
 keep-out are the release's, and so are the grade entry point and the form of the hand-off views. What a
-chip team must take differently is below, from run 14.
+chip team must take differently is below, from run 14, on the RTL before the repairs of run 18. Run 18
+laid both levels out again on the repaired RTL, and their sign-off has not been run on it.
 
 .. list-table::
    :header-rows: 1
