@@ -18,8 +18,11 @@ set eco_clock_slew 30                                        ;# ps at SS on a tr
 set eco_clock_buffer BUFx12f_ASAP7_75t_SL
 # Slow loads on both sides of a driver get a buffer for each side. A gated clock of the deskew's read
 # queue, with its loads on both sides of the gate, kept 35.2 ps at SS after two rounds of one buffer at
-# the loads' mean (run 18's first layout).
+# the loads' mean (run 18's first layout). A net that the split leaves driving buffers alone is a trunk,
+# and is routed again on the trunk layers: on run 18's layout a link receive leaf net kept 2.02 um of M4
+# and 1.95 um of M5 after the split.
 set block_eco_split_sides 1
+set block_eco_hold_trunks 1
 
 # FILL
 set finish_fill_cells [concat {*}[lmap tag {L R SL} { list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag }]]
