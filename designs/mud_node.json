@@ -44,10 +44,10 @@
     "plusargs": [
       "+test=play +case=node_workload +seed=1",
       "+test=play +case=node_config +seed=2",
-      "+test=play +case=node_range_grow,node_range_move,node_far_pairs +seed=3",
+      "+test=play +case=node_range_grow,node_range_move,node_far_pairs,node_short_last_pairs +seed=3",
       "+test=play +case=node_dr4 +seed=4",
       "+test=play +case=node_join,node_finished,node_rejoin +seed=5",
-      "+test=play +case=node_basic,node_config,node_short_symbols +seed=6 +busy=30",
+      "+test=play +case=node_basic,node_config,node_short_symbols,node_short_last_pairs +seed=6 +busy=30",
       "+test=play +case=node_workload +seed=7 +busy=60 +gaps",
       "+test=reset_edge +case=node_short_a,node_short_b,node_basic +seed=8 +stray=1 +scan_reset",
       "+test=reset_mid +case=node_short_b,node_short_a,node_config +seed=9 +stray=2 +verilator+rand+reset+2 +verilator+seed+9",

@@ -351,6 +351,19 @@ def node_short_symbols():
     return NodeCase('node_short_symbols', 2, plans, scenario.fft_lines(2), node_coef_lines(scenario, 2), chain)
 
 
+def node_short_last_pairs():
+    """Head position. Symbols on three pairs whose last pair holds one to three subcarriers, so that the next
+    symbol's first pair goes into the bank of the pair before the last while that pair's inverses still read
+    it, and symbol starts wait for that bank. The second slot loads the same pairs after the first slot's
+    last data symbol has released them."""
+    plans = [ShortPlan(20, 40, 42, [49, 50, 51, 49]), ShortPlan(21, 40, 42, [51, 49, 50])]
+    scenario = ShortScenario(114, [0, 1, 2], plans)
+    items = gated_units(slot_configs(scenario, 0, 0), 0, 0)
+    items += gated_units(slot_configs(scenario, 1, 0), 4, after_marker(plans, 0))
+    chain = lines_from_items(items)
+    return NodeCase('node_short_last_pairs', 2, plans, scenario.fft_lines(2), node_coef_lines(scenario, 2), chain)
+
+
 def node_short(name, seed):
     plans = [SlotPlan(seed % 16, 90, 90, 2)]
     scenario = Scenario(seed, [0, 1, 2], plans)
@@ -824,7 +837,8 @@ def main():
     args = parser.parse_args()
 
     node_cases = [node_basic, node_dr4, node_range_grow, node_range_move, node_config, node_join, node_finished,
-                  node_rejoin, node_workload, node_short_a, node_short_b, node_far_pairs, node_short_symbols]
+                  node_rejoin, node_workload, node_short_a, node_short_b, node_far_pairs, node_short_symbols,
+                  node_short_last_pairs]
     top_builders = [top_pair, top_dr5, top_short, top_alone, top_one_symbol, top_workload, top_upstream,
                     top_workload_pair, top_overflow_rejoin, top_overflow_end, top_cut_subcarrier, top_slot_lag,
                     top_slot_ahead, top_symbol_rate, top_missing_first_word, top_cut_slot_start, top_cut_first_slot]
