@@ -44,10 +44,11 @@ Node runs
    * - ``+test=play +case=node_config +seed=2``
      - head position: the FFT stream paused after a slot, a configuration at the latest legal time, a
        dropped packet, a reserved packet
-   * - ``+test=play +case=node_range_grow,node_range_move,node_far_pairs +seed=3``
+   * - ``+test=play +case=node_range_grow,node_range_move,node_far_pairs,node_short_last_pairs +seed=3``
      - the first slot on pairs 134..136, growing and moving ranges, back-to-back slots with slot numbers
        254, 255 and 0, pairs 70..71 written before pairs 0..1 are loaded (their rows differ only in the top
-       address bit), then pairs 116..117
+       address bit), then pairs 116..117. Then symbols on pairs 40..42 whose last pair holds one to three
+       subcarriers (below)
    * - ``+test=play +case=node_dr4 +seed=4``
      - DR-4: full-scale coefficients and samples, every user's matched filter saturated up and down in I
        and in Q, saturated ``x`` and large chain sums
@@ -56,10 +57,12 @@ Node runs
        In ``node_rejoin`` the chain falls out of step in mid-slot and returns: two repeated slot starts
        and a subcarrier of an earlier slot, each behind its own marker, take a local subcarrier each out
        alone, and a fresh marker of the same slot lets the rest be added
-   * - ``+test=play +case=node_basic,node_config,node_short_symbols +seed=6 +busy=30``
+   * - ``+test=play +case=node_basic,node_config,node_short_symbols,node_short_last_pairs +seed=6
+       +busy=30``
      - sparse random ``valid`` and ``ready`` on every stream, then a head position with symbols of one to
        three subcarriers whose start waits for an earlier symbol's bank, a symbol longer than its range,
-       and a slot's packets at the earliest legal time
+       and a slot's packets at the earliest legal time. Then ``node_short_last_pairs`` under the same
+       random traffic
    * - ``+test=play +case=node_workload +seed=7 +busy=60 +gaps``
      - the workload case with random gaps
    * - ``+test=reset_edge +case=node_short_a,node_short_b,node_basic +seed=8 +stray=1 +scan_reset``
@@ -76,6 +79,34 @@ Node runs
        symbol waits for its bank
    * - ``+test=play +case=node_basic,node_range_move +seed=12 +busy=95 +ready=25``
      - full input rate against a slow ``chain_out``
+
+Short last pairs
+----------------
+
+``node_short_last_pairs`` is a head position with two slots on pairs 40..42. Slot 20 has symbols of 49, 50,
+51 and 49 subcarriers and slot 21 symbols of 51, 49 and 50, so the last pair of every symbol holds one to
+three subcarriers. The next symbol's first pair (40) then goes into the bank of pair 41 while the inverses of
+pair 41 still read that bank's high half, and the symbol start waits for the bank's channel half. These
+waits take from 4 to 37 cycles in runs 3 and 6 at both lane counts, odd and even. Slot 21 loads the same
+pairs again, so they must have been released by slot 20's last data symbol and by no other. The case was
+seen to fail on copies of ``mud_fft_ingress.sv`` in the build folder with the mutants below, in runs 3 and 6
+at L = 6 and L = 10:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - change to the ingress
+     - first failure in run 3 at L = 6
+   * - ``start_last_data`` inverted, its hold path included, so that a start after an odd wait reads the
+       other flag
+     - the third word of pair 40 is accepted while the pair is FULL and no last data symbol has begun
+       (cycle 25091). The second symbol of slot 20 starts after a wait of 37 cycles, reads the flag as set and
+       releases pair 40
+   * - ``high_assign && high_bank == b[0]`` inverted in the update of ``high_older``
+     - ``expect_data`` line 393, subcarrier 0 of the second symbol, user 0 (cycle 25141). The count of
+       older records is reloaded with every record of the bank in flight and never reaches zero while the
+       new pair's records follow, so the high half keeps pair 41 and the inverse window runs on it
 
 Top runs
 ========
@@ -249,7 +280,8 @@ counts come from sign-off's bench runs with those cases on the RTL with the desk
 ingress repairs (``signoff run signoff/mud_node.toml --only design,bench,goals`` and the same for
 ``mud_top``). At L = 10 the twelve top runs took 4.31 s and the node's 0.54 s, and both workload figures
 were 13.00. The cases of cut slot starts and missing first words then raised the top's time to 11.40 s at
-L = 6 and 7.32 s at L = 10 (``--only lock,design,bench``), with the workload figures unchanged.
+L = 6 and 7.32 s at L = 10 (``--only lock,design,bench``), with the workload figures unchanged. The
+case of short last pairs raised the node's time to 1.04 s at L = 6 and 0.78 s at L = 10.
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +292,7 @@ L = 6 and 7.32 s at L = 10 (``--only lock,design,bench``), with the workload fig
      - top
      - bar
    * - Verilator CPU time of the twelve runs
-     - 0.66 s
+     - 1.04 s
      - 11.40 s
      - 40 s together
    * - ``subcarrier_cycles`` of the workload run (``top_symbol_rate`` at the top)
@@ -331,13 +363,31 @@ allows, and the reason is given in a line.
      - mutant
      - reason
    * - node
-     - ``mud_fft_ingress.sv:234``, ``bank_retired[next_bank]`` stuck at 0 in ``subcarrier_start``
-     - no output changes. The other bank is free again within five subcarriers of its last use (three
-       sequencer records and the weighting), while a pair change comes 24 subcarriers after the pair
-       began, so the planner has always reassigned that bank. A probe in every run of both benches never
-       saw the condition.
+     - ``mud_fft_ingress.sv:285``, ``bank_retired[next_bank]`` stuck at 0 in ``subcarrier_start``
+     - no output changes. A pair change comes 24 subcarriers after the pair began, and the other bank is
+       reassigned well before that. Its channel half is free after the window of its last subcarrier, its
+       high half loads once its records have passed their inverse windows, and a release that it owes
+       follows that load within three cycles. None of these waits for the current pair. A probe in every
+       node run at L = 6 and L = 10 never saw the condition, and the closest reassignment came 487 cycles
+       (L = 6) and 289 cycles (L = 10) before its pair change.
    * - node
-     - ``mud_fft_ingress.sv:469``, the reset term of ``slice_enable`` stuck at 1
+     - ``mud_fft_ingress.sv:487``, ``fetch_halves[0]`` stuck at 1
+     - only the cycles at which vectors move change. A fetch of the high half alone also reloads the channel
+       half with the same pair's words, which the store still holds FULL, because a pair is released only
+       once both halves are in. The bank's vectors wait until that load ends. Data, order and releases are
+       unchanged, and the bench checks no rate outside the workload figure, which sign-off judges as a goal
+       and not in its mutant runs. The rate did not change either: a node case of five symbols of 73
+       subcarriers on four pairs, played in the build folder, gave 22.00 and 13.00 cycles a subcarrier, as
+       the RTL does.
+   * - node
+     - ``mud_fft_ingress.sv:476``, ``bank_pair[!b[0]] == bank_pair[b]`` stuck at 1 in ``fetch_low``
+     - only the cycles at which vectors and releases move change. The channel half then waits whenever the
+       other bank owes any release, not only one of its own pair. That release follows the other bank's
+       high-half load, which does not wait for this bank, so the load is only delayed, and the words it
+       reads are the same because its pair cannot be released meanwhile. The same rate check gave 22.00
+       and 13.00.
+   * - node
+     - ``mud_fft_ingress.sv:574``, the reset term of ``slice_enable`` stuck at 1
      - no output changes in two-state simulation. Every slice of a vector buffer is written by its own beat
        before the vector is taken, since a subcarrier is always four beats, and the term only loads the
        slices during reset for the four-state check.
@@ -347,7 +397,7 @@ allows, and the reason is given in a line.
        sequencer's term selects, low from the first edge in reset, and the weighting that reads them is
        reset in the same cycle. The sums are reloaded with the bias at each first term.
    * - top
-     - ``mud_fft_ingress.sv:335``, ``!pair_change`` stuck at 1 in ``need_next`` of ``u_node1``
+     - ``mud_fft_ingress.sv:397``, ``!pair_change`` stuck at 1 in ``need_next`` of ``u_node1``
      - no output changes. A pair change always finds ``pair_count`` at 24, so the term beside it is false
        there anyway.
    * - top
@@ -358,7 +408,7 @@ allows, and the reason is given in a line.
        slot, against which the waiting local unit leaves alone in both designs. At a node's own chain input
        the marker of the same slot may come again after a discard, and node run 5 catches it there (below).
    * - top
-     - ``mud_fft_ingress.sv:283``, ``symbol_head`` stuck at 1 for ``start_last`` of ``u_node2``, and
+     - ``mud_fft_ingress.sv:338``, ``symbol_head`` stuck at 1 for ``start_last`` of ``u_node2``, and
        inverted for ``start_first`` of ``u_node1``
      - both change a slot start only when the next slot's packet is taken while the slot's first symbol
        waits for its bank. The node bench's busy run with ``node_short_symbols`` catches both. At the
@@ -377,7 +427,11 @@ RTL:
    * - ``address[7]`` of macro 20 stuck at 0
      - node run 3, ``node_far_pairs``
    * - ``start_last_data`` inverted, its hold path included
-     - node runs 6 and 11, ``node_short_symbols``
+     - node runs 3 and 6, ``node_short_last_pairs``. Since the banks load in two halves, the only start in
+       ``node_short_symbols`` that waits an odd number of cycles is that of its last data symbol, whose
+       pairs no later slot of the case loads, so runs 6 and 11 no longer catch it
+   * - ``high_assign && high_bank == b[0]`` inverted in the update of ``high_older``
+     - node runs 3 and 6, ``node_short_last_pairs``
    * - the read clear of pair 117 inverted in ``full``
      - node run 3, ``node_far_pairs`` (pairs 116..117 hang)
    * - ``read_skip`` loaded outside the idle cycles (the older ``read_launch`` enable is gone from the RTL)
