@@ -824,7 +824,8 @@ is SIGNOFF OPEN while that run stays as it is.
 Open items
 ==========
 
-Run 11 gave SIGNOFF PASS at both levels, and release 1.1 is declared from it. These items remain:
+Run 11 gave SIGNOFF PASS at both levels, and release 1.1 is declared from it; run 12 repeated it for
+release 1.2. The layouts of run 18, on the repaired RTL, leave these items open:
 
 .. list-table::
    :header-rows: 1
@@ -832,15 +833,20 @@ Run 11 gave SIGNOFF PASS at both levels, and release 1.1 is declared from it. Th
 
    * - item
      - figure
+   * - the top's whole sign-off
+     - not run on run 18's top. Run 18 ran sign-off's groups other than coverage, mutants and DRC on it
+       (section Runs, Repairs of the chain path and the symbol start), and CI's function groups gave the
+       top's coverage and mutants on the same RTL
+   * - flat timing of the chip
+     - -17.2 ps at SS on LLR outputs, against the mean clock arrival of the whole chip, 21.4 ps earlier than
+       the top's own (``tb/pending``)
+   * - DRC deck over the node's target windows
+     - 12 markers of V1.S.4 in the node's south pin band (``tb/pending``)
    * - DRC windows of the node
      - the sign-off command's DRC group draws 125 of the node's 621 windows and reaches few of the 188
-       along the SRAM pin edges, the north-row channels and the pin bands (135 over 36 seeds; six draws
-       run, all clean, reached 76). The
-       project's deck check over all 188 found no marker of a judged rule on run 11's node; it judges the
-       routing layers' rules only. The row stands in ``tb/pending``.
-   * - one uninterrupted run
-     - the top's sign-off of run 11 ran a second time on the same build at four jobs, after the kernel
-       stopped it for memory at six; ``make signoff`` now takes four jobs for the top.
+       along the SRAM pin edges, the north-row channels and the pin bands. The row stands in
+       ``tb/pending``, and the project's deck over all 188 stands in
+   * - the derivative at L = 10
+     - laid out again on the repaired RTL in run 18, not signed off on it
    * - locked limits
-     - the lock check was N/A at both levels, because a clean checkout has no locked copy beside it to
-       compare with
+     - the lock check is N/A in a clean checkout, which has no locked copy beside it to compare with

@@ -273,15 +273,14 @@ The locked bench cannot give these inputs exactly, and the cases come as close a
 Figures
 =======
 
-The coverage and mutant figures below come from the sign-off runs of run 11 (commit 3fe7a1d, the RTL of
-c137918 at ``LANES`` = 6, the node bench with ``node_rejoin`` in run 5), the same as run 10's, and were
-not measured again with the cases of the upstream faults and the symbol rate. The CPU times and cycle
-counts come from sign-off's bench runs with those cases on the RTL with the deskew, chain source and
-ingress repairs (``signoff run signoff/mud_node.toml --only design,bench,goals`` and the same for
-``mud_top``). At L = 10 the twelve top runs took 4.31 s and the node's 0.54 s, and both workload figures
-were 13.00. The cases of cut slot starts and missing first words then raised the top's time to 11.40 s at
-L = 6 and 7.32 s at L = 10 (``--only lock,design,bench``), with the workload figures unchanged. The
-case of short last pairs raised the node's time to 1.04 s at L = 6 and 0.78 s at L = 10.
+The coverage and mutant figures below come from sign-off's function groups in a CI run of 8485801 on a clean
+checkout (run 18; ``signoff run signoff/mud_node.toml --only lock,design,bench,coverage,mutants`` and the
+same for ``mud_top``), the RTL with the deskew, chain source and ingress repairs. The node's case of short
+last pairs came after that run. It catches two of the node's five survivors when they are applied by hand
+(section Known weaknesses), but sign-off's mutant run has not been made with it, so the node's counts below
+are those without it. The top's CPU time is that CI run's, and the node's comes from its bench run with the
+case of short last pairs (0.78 s at L = 10). At L = 10 the twelve top runs took 4.31 s before the last three
+top cases were added, and both workload figures were 13.00.
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +292,7 @@ case of short last pairs raised the node's time to 1.04 s at L = 6 and 0.78 s at
      - bar
    * - Verilator CPU time of the twelve runs
      - 1.04 s
-     - 11.40 s
+     - 9.61 s
      - 40 s together
    * - ``subcarrier_cycles`` of the workload run (``top_symbol_rate`` at the top)
      - 22.00
@@ -304,20 +303,20 @@ case of short last pairs raised the node's time to 1.04 s at L = 6 and 0.78 s at
      -
      - 4
    * - line coverage
-     - 99.65% (847 of 850)
-     - 99.52% (1465 of 1472)
+     - 99.55% (888 of 892)
+     - 99.48% (1520 of 1528)
      - 90%
    * - branch coverage
-     - 99.68% (307 of 308)
-     - 99.43% (521 of 524)
+     - 99.69% (325 of 326)
+     - 99.45% (545 of 548)
      - 90%
    * - mutants caught, all modules
-     - 29 of 30
+     - 27 of 30
      - 29 of 30
      - 26 of 30
    * - mutants caught, control logic
-     - 20 of 20
-     - 16 of 20
+     - 18 of 20
+     - 18 of 20
      - 14 of 20
 
 At ``LANES`` = 10 (run 14, RTL of d4f2eca with ``MUD_LANES=10``) the node's sign-off gave the same figures
@@ -335,16 +334,16 @@ RTL of d4f2eca). It gave the release top's figures: lines 99.52% (1,465 of 1,472
 survivors below (the same draw). Whether the locked upstream run would reach a point that the eleven do not
 is not known.
 
-No coverage point is excluded. The points that no run reaches are these:
+No coverage point is excluded. The points that no run reaches are these (lines of the RTL of 8485801):
 
-- ``mud_fft_ingress.sv:301``, a speculative bank found stale at a symbol start. It is reached only when a
+- ``mud_fft_ingress.sv:356``, a speculative bank found stale at a symbol start. It is reached only when a
   slot ends without a symbol that has ``fft_tuser[1]`` high, because the early load is made only in a
   symbol that is not the slot's last data symbol.
-- ``mud_fft_ingress.sv:351`` at the top, the end of a symbol that is discarded for want of a
+- ``mud_fft_ingress.sv:414`` at the top, the end of a symbol that is discarded for want of a
   configuration. The top bench never offers such a symbol; the node's stray symbols after a reset reach it.
 - ``mud_reset_sync.sv:23`` at the top, the test-mode side of the reset synchronizer, since every top run
   holds ``test_mode`` low. The node's test-mode phase reaches it.
-- ``mud_serdes_tx.sv:103``, a transmit FIFO without room outside a discard. The link drains four words in
+- ``mud_serdes_tx.sv:105``, a transmit FIFO without room outside a discard. The link drains four words in
   5.12 ns while a subcarrier arrives every 15.9 ns (22 core cycles), so the FIFO cannot fill with both
   clocks at their periods.
 
@@ -353,7 +352,8 @@ Known weaknesses
 
 A mutant that survives the benches is answered with a better test, never by a change of the design. The
 survivors below have none. Most change no output at all under the inputs that the Interface specification
-allows, and the reason is given in a line.
+allows, and the reason is given in a line. The top's rows are the survivors of the CI run of 8485801 (run
+18), and the node's those of the same run that the case of short last pairs does not catch.
 
 .. list-table::
    :header-rows: 1
@@ -386,32 +386,23 @@ allows, and the reason is given in a line.
        high-half load, which does not wait for this bank, so the load is only delayed, and the words it
        reads are the same because its pair cannot be released meanwhile. The same rate check gave 22.00
        and 13.00.
-   * - node
-     - ``mud_fft_ingress.sv:574``, the reset term of ``slice_enable`` stuck at 1
-     - no output changes in two-state simulation. Every slice of a vector buffer is written by its own beat
-       before the vector is taken, since a subcarrier is always four beats, and the term only loads the
-       slices during reset for the four-state check.
    * - top
      - ``mud_node.sv:69``, ``u_node2.accumulate_rst_n`` stuck at 1
      - no output changes. The accumulators' reset clears only ``finish`` and ``x_ready``, which follow the
        sequencer's term selects, low from the first edge in reset, and the weighting that reads them is
        reset in the same cycle. The sums are reloaded with the bias at each first term.
    * - top
-     - ``mud_fft_ingress.sv:397``, ``!pair_change`` stuck at 1 in ``need_next`` of ``u_node1``
-     - no output changes. A pair change always finds ``pair_count`` at 24, so the term beside it is false
-       there anyway.
-   * - top
-     - ``mud_chain_join.sv:357``, ``discard_unit && !tag_sos`` stuck at 0 in ``start_alone`` of
+     - ``mud_chain_join.sv:360``, ``discard_unit && !tag_sos`` stuck at 0 in ``start_alone`` of
        ``u_node0``
      - not reachable at node 0 of a chip. The chain source forwards chain data only from a slot start
        behind its marker, so after a discard the next chain unit that node 0 could add belongs to a later
        slot, against which the waiting local unit leaves alone in both designs. At a node's own chain input
        the marker of the same slot may come again after a discard, and node run 5 catches it there (below).
    * - top
-     - ``mud_fft_ingress.sv:338``, ``symbol_head`` stuck at 1 for ``start_last`` of ``u_node2``, and
-       inverted for ``start_first`` of ``u_node1``
-     - both change a slot start only when the next slot's packet is taken while the slot's first symbol
-       waits for its bank. The node bench's busy run with ``node_short_symbols`` catches both. At the
+     - ``mud_fft_ingress.sv:338``, ``symbol_head`` stuck at 1 for ``start_last`` of ``u_node2``
+     - it changes a slot start only when the next slot's packet is taken while the slot's first symbol
+       waits for its bank. The node bench's busy run with ``node_short_symbols`` caught it before the
+       banks were loaded in halves, and has not been tried with it since. At the
        top the packet reaches nodes 1 and 2 some 20 cycles after the gate (coefficient relay, chain
        source and two hops), after the 5 to 16 cycles that the first symbol waits in ``top_alone``.
 

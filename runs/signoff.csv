@@ -1,19 +1,19 @@
 name,figure,value
 mud_node,bench_chain_hop_cycles,3
 mud_node,bench_subcarrier_cycles,22
-mud_node,cell_area_um2,19372
-mud_node,core_area_um2,59163.5
-mud_node,die_area_um2,59163.5
-mud_node,excepted_endpoints,17499
+mud_node,cell_area_um2,19751.2
+mud_node,core_area_um2,60221.7
+mud_node,die_area_um2,60221.7
+mud_node,excepted_endpoints,17708
 mud_node,exceptions,8
-mud_node,hold_slack_ns,0.010536
+mud_node,hold_slack_ns,0.012038
 mud_node,max_delays_ns,3.6169
 mud_node,period_ns,0.72338
-mud_node,power_mw,213.264
-mud_node,setup_slack_ns,0.014444
-mud_node,synth_cells,73259
-mud_node,timed_endpoints,56185
-mud_node,wire_length_um,896770
+mud_node,power_mw,214.779
+mud_node,setup_slack_ns,0.012923
+mud_node,synth_cells,73994
+mud_node,timed_endpoints,56812
+mud_node,wire_length_um,897247
 mud_node_l10,bench_chain_hop_cycles,3
 mud_node_l10,bench_subcarrier_cycles,13
 mud_node_l10,cell_area_um2,23315.8
