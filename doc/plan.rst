@@ -879,9 +879,10 @@ with g = 1.60 at L = 6 (node 229.392 x 263.520 um, or 60,450 um2, and top 1077.8
      - the top formula above at the L = 6 node: the row of four nodes with 12 um channels, the 48 um west
        strip and the 64 um east strip, at 3.009:1
 
-The repairs grew the node's scan netlist from 12,768 to 12,889 um2, and the same formula now gives the
-node 226.800 x 261.360 um (59,276.4 um2, one step of eight sites wider) and the top 1067.472 x 356.400 um
-(380,446.0 um2, 2.995:1), both inside the locked goals (run 18).
+The repairs grew the node's scan netlist from 12,768 to 12,889 um2, and its final cells 1.535 times, which
+took the outline of g = 1.52 to 62.13% utilization. With g = 1.54, as at L = 10, the formula gives the node
+228.528 x 263.520 um (60,221.7 um2, 1:1.153) and the top 1074.384 x 358.560 um (385,231.1 um2, 2.996:1),
+both inside the locked goals (run 18).
 
 Power
 =====

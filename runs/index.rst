@@ -324,3 +324,49 @@ figures after the ECO rounds. Hold is at FF. A dash means the stage did not prod
      - 0
      - -
      - :doc:`017_node_drc_windows_again`
+   * - 18
+     - mud_node
+     - 3fa436b (repairs; SRAM derate from the kit)
+     - final layout, growth 1.54, node ECO on clock slew; whole sign-off: SIGNOFF PASS, 27 passed; the
+       project's deck: 12 markers of V1.S.4 in the south pin band
+     - +12.9
+     - 0
+     - +12.0
+     - 6 tracks
+     - 0
+     - 19,751
+     - :doc:`018_repairs_relayout`
+   * - 18
+     - mud_top
+     - 3fa436b
+     - final layout, nodes moved north off the M6 pairs, ECO split and trunk hold; sign-off without
+       coverage, mutants and DRC: nine groups passed before the kernel stopped it for memory; flat timing -17.2 ps on LLR outputs
+     - +3.8 (flow)
+     - 0
+     - +9.2 (flow)
+     - 0
+     - 0
+     - -
+     - :doc:`018_repairs_relayout`
+   * - 18
+     - mud_node_l10
+     - 3fa436b (MUD_LANES=10)
+     - final layout on the frozen outline, flow only
+     - +12.2 (flow)
+     - 0
+     - +12.1 (flow)
+     - 18 tracks
+     - 0
+     - -
+     - :doc:`018_repairs_relayout`
+   * - 18
+     - mud_top_l10
+     - 3fa436b (MUD_LANES=10)
+     - final layout on the frozen outline, flow only
+     - +25.5 (flow)
+     - 0
+     - +5.7 (flow)
+     - 1 track
+     - 0
+     - -
+     - :doc:`018_repairs_relayout`
