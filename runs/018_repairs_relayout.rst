@@ -3,8 +3,8 @@ Repairs of the chain path and the symbol start
 ===================================================
 
 Run 18 lays out both levels at both lane counts again after five RTL changes for four faults found on
-the RTL (README, section RTL freeze), and after the grade's SRAM derates were derived from the kit, and
-signs off the release's levels in one ``make signoff``. The repairs are eight-bit slot numbers (750ffb7),
+the RTL (README, section RTL freeze), and after the grade's SRAM derates were derived from the kit. It was
+meant to sign off the release's levels in one ``make signoff``; section Sign-off says what ran. The repairs are eight-bit slot numbers (750ffb7),
 the deskew read side's loss boundary (214b438), the gap flags of a subcarrier cut short or missing its
 first word (c2785c7, 6063226) and the coefficient banks loaded in two halves (c36a40b). Their tests are in
 the Verification notes, section Upstream loss, cut subcarriers, slot distance and symbol rate.
@@ -18,7 +18,7 @@ judgement. The kit's own cells are slower by more: the first table entry of ``BU
 (rise) and 1.43 (fall) times its TT delay at SS, and ``DFFHQNx1_ASAP7_75t_L``'s clock to output 1.40 and
 1.44; at FF they take 0.76 to 0.79 and 0.75 to 0.76 of it. Before any change we timed the release's routed
 layouts, rebuilt from committed files at 990d176, once with the grade and once with the SRAM factors
-replaced by the kit's worst step (1.44 x 1.05 x 1.06 = 1.592 late at SS, with 0.95 early; 0.76 x 0.95 =
+replaced by the kit's step (1.43 x 1.05 x 1.06 = 1.592 late at SS, with 0.95 early; 0.76 x 0.95 =
 0.722 early at FF, with 1.05 late), in one timing session for each corner on the final netlist and
 parasitics:
 
@@ -32,15 +32,16 @@ parasitics:
     top,  FF, kit step    hold from SRAMs +124.0, into SRAMs +16.7
 
 Only one path of the release, a read of the coefficient store in the node, would have missed, by 0.3 ps.
-``constraints/grade.tcl`` now gives the SRAMs the kit's worst step on top of the grade: 1.603 late at SS
+``constraints/grade.tcl`` now gives the SRAMs the kit's worst step (1.44 at SS) on top of the grade: 1.603 late at SS
 (1.44 x 1.05 x 1.06) and 0.710 early at FF (0.747 x 0.95), and the layouts of this run are timed against
 it. An SRAM's real step can differ from the logic cells', so the slack figures stay estimates.
 
 Layouts
 =======
 
-Every level was built by ``make`` with eight threads on cores 0 to 7 from its scripts. Three layouts of
-the release's node came before the one that stands, each stopped at a miss of our own checks:
+The release's levels were built by ``make`` with eight threads on cores 0 to 7, but as noted below. Two
+layouts of the release's node and three of its top came before those that stand, each stopped at a miss
+of our own checks or of the router:
 
 - With the release's growth of 1.52 the repaired node's outline came out one step wider, 226.800 x
   261.360 um, and its final layout at 62.13% utilization against the 62% target (``make signoff``
@@ -63,7 +64,7 @@ the release's node came before the one that stands, each stopped at a miss of ou
   of M4 and 1.95 um of M5: the split had left it driving buffers alone, which makes it a trunk. The top's
   ECO now routes such nets again on M6-M7, as the derivative's top does, and the check passes.
 
-The layouts that stand, all routed with no router DRC violation:
+The layouts that stand, all routed with no router DRC violation, with the flow's timing after its ECO rounds:
 
 .. list-table::
    :header-rows: 1
