@@ -273,14 +273,13 @@ The locked bench cannot give these inputs exactly, and the cases come as close a
 Figures
 =======
 
-The coverage and mutant figures below come from sign-off's function groups in a CI run of 8485801 on a clean
-checkout (run 18; ``signoff run signoff/mud_node.toml --only lock,design,bench,coverage,mutants`` and the
-same for ``mud_top``), the RTL with the deskew, chain source and ingress repairs. The node's case of short
-last pairs came after that run. It catches two of the node's five survivors when they are applied by hand
-(section Known weaknesses), but sign-off's mutant run has not been made with it, so the node's counts below
-are those without it. The top's CPU time is that CI run's, and the node's comes from its bench run with the
-case of short last pairs (0.78 s at L = 10). At L = 10 the twelve top runs took 4.31 s before the last three
-top cases were added, and both workload figures were 13.00.
+The coverage, mutant and CPU figures below come from sign-off's function groups in a CI run of 91ebf2a on a
+clean checkout (run 18; ``signoff run signoff/mud_node.toml --only lock,design,bench,coverage,mutants`` and
+the same for ``mud_top``), the RTL with the deskew, chain source and ingress repairs and every case of this
+section and of the short last pairs. The CI run of 8485801, before the case of short last pairs, caught 27
+of the node's 30 mutants and 18 of 20 in control, and the case of short last pairs catches two more. At L =
+10 the twelve top runs took 4.31 s before the last three top cases were added, and both workload figures
+were 13.00.
 
 .. list-table::
    :header-rows: 1
@@ -291,8 +290,8 @@ top cases were added, and both workload figures were 13.00.
      - top
      - bar
    * - Verilator CPU time of the twelve runs
-     - 1.04 s
-     - 9.61 s
+     - 1.14 s
+     - 7.94 s
      - 40 s together
    * - ``subcarrier_cycles`` of the workload run (``top_symbol_rate`` at the top)
      - 22.00
@@ -311,11 +310,11 @@ top cases were added, and both workload figures were 13.00.
      - 99.45% (545 of 548)
      - 90%
    * - mutants caught, all modules
-     - 27 of 30
+     - 28 of 30
      - 29 of 30
      - 26 of 30
    * - mutants caught, control logic
-     - 18 of 20
+     - 19 of 20
      - 18 of 20
      - 14 of 20
 
@@ -352,8 +351,7 @@ Known weaknesses
 
 A mutant that survives the benches is answered with a better test, never by a change of the design. The
 survivors below have none. Most change no output at all under the inputs that the Interface specification
-allows, and the reason is given in a line. The top's rows are the survivors of the CI run of 8485801 (run
-18), and the node's those of the same run that the case of short last pairs does not catch.
+allows, and the reason is given in a line. The rows are the survivors of the CI run of 91ebf2a (run 18).
 
 .. list-table::
    :header-rows: 1

@@ -147,9 +147,10 @@ then run one after another on the clean checkout, brought up to 8485801 and 3fa4
        (20.4 GB in its largest process), with the final CI dry run beside it, before placement, macros,
        routing, power, IR drop, LVS, corners, parasitics, slack, clocks, electrical and the SDC groups
        reported
-   * - CI dry run (clean checkout, empty HOME, only PATH set)
-     - 8485801
-     - exit 0 in 1,242 s; the function groups gave the coverage and mutant figures of both levels
+   * - CI dry runs (clean checkout, empty HOME, only PATH set)
+     - 8485801, 91ebf2a
+     - exit 0 in 1,242 s and in 1,076 s. The second's function groups give the coverage and mutant figures
+       of both levels (Verification notes): node 28 of 30 and 19 of 20 in control, top 29 of 30 and 18 of 20
 
 From the node's run:
 
@@ -177,6 +178,6 @@ The project's DRC deck found 12 markers of V1.S.4 (the corner-to-corner spacing 
 end-cap and one without, 27 nm) in one strip of the node's south pin band, x = 129.8 to 135.8 um and
 y = 3.7 to 6.9 um. Sign-off's DRC group passed on its own 125 windows, and the router reported none. They are not yet diagnosed and stand in ``tb/pending``.
 
-Not run in this session: the top's coverage, mutants and DRC groups in sign-off (CI's function groups
-gave the first two on the same RTL), any sign-off of the derivative's levels on the repaired RTL, and
-the node's sign-off mutant run with the case of short last pairs, which came after it.
+Not run in this session: the top's DRC group, its coverage and mutants in a whole sign-off run (CI's
+function groups gave those two on the same RTL), and any sign-off of the derivative's levels on the
+repaired RTL.
