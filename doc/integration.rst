@@ -834,9 +834,10 @@ release 1.2. The layouts of run 18, on the repaired RTL, leave these items open:
    * - item
      - figure
    * - the top's whole sign-off
-     - not run on run 18's top. Run 18 ran sign-off's groups other than coverage, mutants and DRC on it
-       (section Runs, Repairs of the chain path and the symbol start), and CI's function groups gave the
-       top's coverage and mutants on the same RTL
+     - not run on run 18's top. Run 18 ran fourteen of sign-off's groups on it, all passed (slack +3.4 ps
+       at SS, +9.2 ps hold at FF), but power, IR drop, LVS, routing, DRC and the SDC groups did not report
+       (Runs, Repairs of the chain path and the symbol start); CI's function groups gave the top's coverage
+       and mutants on the same RTL
    * - flat timing of the chip
      - -17.2 ps at SS on LLR outputs, against the mean clock arrival of the whole chip, 21.4 ps earlier than
        the top's own (``tb/pending``)

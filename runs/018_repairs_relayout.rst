@@ -147,6 +147,11 @@ then run one after another on the clean checkout, brought up to 8485801 and 3fa4
        (20.4 GB in its largest process), with the final CI dry run beside it, before placement, macros,
        routing, power, IR drop, LVS, corners, parasitics, slack, clocks, electrical and the SDC groups
        reported
+   * - the top, ``--only slack,electrical,clocks,parasitics,corners,sdc,constrained,exceptions`` (alone)
+     - 3fa436b
+     - parasitics, electrical, slack and corners passed after 30 min 46 s (setup +3.4 ps at SS in
+       ``func``, at ``g_fft[3].u_slice.main_data[1]``; hold +9.2 ps at FF in ``shift``); the run was
+       stopped at the session's end before clocks and the SDC groups reported
    * - CI dry runs (clean checkout, empty HOME, only PATH set)
      - 8485801, 91ebf2a
      - exit 0 in 1,242 s and in 1,076 s. The second's function groups give the coverage and mutant figures

@@ -340,7 +340,7 @@ figures after the ECO rounds. Hold is at FF. A dash means the stage did not prod
      - mud_top
      - 3fa436b
      - final layout, nodes moved north off the M6 pairs, ECO split and trunk hold; sign-off without
-       coverage, mutants and DRC: nine groups passed before the kernel stopped it for memory; flat timing -17.2 ps on LLR outputs
+       coverage, mutants and DRC: nine groups passed before the kernel stopped it for memory, then slack (+3.4 ps), electrical, parasitics and corners; flat timing -17.2 ps on LLR outputs
      - +3.8 (flow)
      - 0
      - +9.2 (flow)
