@@ -834,7 +834,7 @@ release 1.2. The layouts of run 18, on the repaired RTL, leave these items open:
    * - item
      - figure
    * - the top's whole sign-off
-     - not run on run 18's top. Run 18 ran fourteen of sign-off's groups on it, all passed (slack +3.4 ps
+     - not run on run 18's top. Run 18 ran thirteen of sign-off's groups on it, all passed (slack +3.4 ps
        at SS, +9.2 ps hold at FF), but power, IR drop, LVS, routing, DRC and the SDC groups did not report
        (Runs, Repairs of the chain path and the symbol start); CI's function groups gave the top's coverage
        and mutants on the same RTL
