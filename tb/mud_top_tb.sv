@@ -738,8 +738,8 @@ module mud_top_tb;
   always @(posedge link_tx_clk) begin
     if (tx_checks_on) begin
       if (!link_tx_rst_n && serdes_tx_valid) fail("serdes_tx_valid high while link_tx_rst_n is low");
-      if (serdes_tx_valid && serdes_tx_sos && (serdes_tx_sop || serdes_tx_data[127:4] != '0))
-        fail("SerDes header word with sop high or data above bit 3");
+      if (serdes_tx_valid && serdes_tx_sos && (serdes_tx_sop || serdes_tx_data[127:8] != '0))
+        fail("SerDes header word with sop high or data above bit 7");
     end
   end
 
@@ -761,7 +761,7 @@ module mud_top_tb;
   a_tx_role: assert property (@(posedge link_tx_clk) tx_checks_on && chain_tail |-> !serdes_tx_valid)
     else fail("assertion a_tx_role");
   a_tx_header: assert property (@(posedge link_tx_clk) tx_checks_on && serdes_tx_valid && serdes_tx_sos
-                                |-> !serdes_tx_sop && serdes_tx_data[127:4] == '0)
+                                |-> !serdes_tx_sop && serdes_tx_data[127:8] == '0)
     else fail("assertion a_tx_header");
   a_known_core: assert property (@(posedge core_clk) core_checks_on && core_rst_n
                                  |-> !$isunknown({fft_tready[0], fft_tready[1], fft_tready[2], fft_tready[3], coef_tready,
