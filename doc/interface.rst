@@ -566,8 +566,9 @@ read pointer, so an overflow can also come with a few subcarriers fewer waiting.
        entry is flagged as following a gap and does not start a slot, even where the abandoned one did
    * - an entry flagged as following a gap reaches the head of the buffer in the normal state
      - the chain source enters the lost state and discards the entry, so the local subcarriers of the rest
-       of that slot leave alone. No status is latched. Such an entry never ends the lost state, because it
-       never starts a slot
+       of that slot leave alone, and those of the next slot too when its first one is complete before that
+       slot's start reaches the head of the buffer. No status is latched. Such an entry never ends the lost
+       state, because it never starts a slot. Only faulty link input leads to a gap
    * - a loss while a subcarrier is being forwarded
      - the subcarrier is completed from the buffer, except at a receive-side reset (below)
    * - a word that is neither a header nor a first word arrives outside a subcarrier, and outside a

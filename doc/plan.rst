@@ -458,7 +458,8 @@ A first word that arrives before the fourth word of the subcarrier being filled 
 the same entry, and that entry is flagged as following a gap. The join pairs by slot, so no entry of that
 slot may be forwarded after the gap. When a flagged entry reaches the head in the normal state, the chain
 source enters the lost state, drops it and sends voids, and the local subcarriers of the rest of the slot
-leave alone. It rejoins at the next slot start. A header word that cuts a subcarrier short needs no flag,
+leave alone. The chain joins again at the next slot start, or at the one after it when the local side
+has begun that slot first. A header word that cuts a subcarrier short needs no flag,
 because the entry after it starts a slot. A subcarrier whose first word is missing leaves its other words
 outside a subcarrier, where they are ignored, and the next entry is flagged in the same way and never
 counts as a slot start. A subcarrier lost whole on the link leaves no trace in the buffer.
