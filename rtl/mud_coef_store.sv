@@ -242,7 +242,9 @@ module mud_coef_store
 
   // FETCH LOOKUP
   // The ingress holds a request stable until it is granted, so the lookups below are valid from the
-  // second cycle of a request.
+  // second cycle of a request. The registered FULL bit leaves out a release of the pair in its own
+  // cycle, and a launch waits while a release of the pair is on the port, so that no read is judged
+  // against a FULL bit that a release is about to clear. A fill only shows a cycle late.
   logic [7:0]        fetch_row0;
   logic [7:0]        fetch_row1;
   logic [7:0]        fetch_row2;
@@ -254,7 +256,9 @@ module mud_coef_store
   logic [START_BITS-4:0] fetch_start;
   logic                  read_busy;
   logic                  read_launch;
+  logic                  release_match;    // a release of the fetch's pair in this cycle
 
+  assign release_match = release_valid && release_pair == fetch_pair;
   assign fetch_start = START_TABLE[START_BITS*fetch_pair + 3 +: START_BITS - 3];
 
   always_ff @(posedge clk) begin
@@ -262,7 +266,7 @@ module mud_coef_store
       fetch_full <= 1'b0;
       fetch_armed <= 1'b0;
     end else begin
-      fetch_full <= full_index[fetch_pair];
+      fetch_full <= full_index[fetch_pair] && !release_match;
       fetch_armed <= fetch_request && !read_launch && !fetch_grant;
     end
   end
@@ -293,7 +297,7 @@ module mud_coef_store
   logic                                read_idle;          // registered copy of !read_busy
 
   assign read_busy = read_first || read_second || (|read_phase);
-  assign read_launch = fetch_request && fetch_armed && fetch_full && !read_busy;
+  assign read_launch = fetch_request && fetch_armed && fetch_full && !release_match && !read_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
