@@ -48,7 +48,7 @@
       "+test=play +case=node_workload +seed=1",
       "+test=play +case=node_config +seed=2",
       "+test=play +case=node_range_grow,node_range_move,node_far_pairs,node_short_last_pairs +seed=3",
-      "+test=play +case=node_dr4 +seed=4",
+      "+test=play +case=node_dr4,node_pair_reload +seed=4",
       "+test=play +case=node_join,node_finished,node_rejoin +seed=5",
       "+test=play +case=node_basic,node_config,node_short_symbols,node_short_last_pairs +seed=6 +busy=30",
       "+test=play +case=node_workload +seed=7 +busy=60 +gaps",

@@ -78,7 +78,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +case=top_workload_tail,top_symbol_rate +seed=1",
-      "+test=normal +case=top_pair_head,top_slot_lag,top_slot_ahead +seed=2 +coef_pct=100",
+      "+test=normal +case=top_pair_head,top_slot_lag,top_slot_ahead,top_pair_reload +seed=2 +coef_pct=100",
       "+test=normal +case=top_pair_tail,top_cut_subcarrier,top_missing_first_word +seed=3 +coef_delay=400",
       "+test=normal +case=top_dr5_tail,top_one_symbol_tail,top_cut_slot_start +seed=4 +fft_pct=40 +rx_pct=60 +llr_pct=75",
       "+test=normal +case=top_alone,top_overflow_rejoin,top_overflow_end,top_cut_first_slot +seed=5 +llr_pct=50",

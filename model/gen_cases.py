@@ -364,6 +364,29 @@ def node_short_last_pairs():
     return NodeCase('node_short_last_pairs', 2, plans, scenario.fft_lines(2), node_coef_lines(scenario, 2), chain)
 
 
+def reload_plans(count):
+    """Slots of one data symbol on one pair, two slots to a pair, one or two subcarriers."""
+    return [ShortPlan(s, 20 + 5 * (s // 2), 20 + 5 * (s // 2), [1 + s // 2 % 2], modulation=[1 + s % 4] * 8)
+            for s in range(count)]
+
+
+def node_pair_reload():
+    """Mid-chain position. Each pair serves two slots in turn, and each slot's packets come at the earliest
+    legal time, ahead of the slot before on the chain. The FFT stream waits for the coefficient words, so
+    the second slot's load of a pair is requested in the cycle in which the first slot's load releases it,
+    and must wait for the second slot's own words."""
+    plans = reload_plans(22)
+    scenario = ShortScenario(115, [0, 1, 2], plans)
+    items = gated_units(slot_configs(scenario, 0, 0), 0, 0)
+    for j in range(len(plans)):
+        if j + 1 < len(plans):
+            items += gated_units(slot_configs(scenario, j + 1, 0), 1, fft_first_line(plans, j) + 1)
+        items.append((marker_unit(plans[j].slot), 0, 0))
+        items += [(u, 0, 0) for u in scenario.partial_sums([0, 1], j)]
+    chain = lines_from_items(items)
+    return NodeCase('node_pair_reload', 2, plans, scenario.fft_lines(2), node_coef_lines(scenario, 2), chain)
+
+
 def node_short(name, seed):
     plans = [SlotPlan(seed % 16, 90, 90, 2)]
     scenario = Scenario(seed, [0, 1, 2], plans)
@@ -750,6 +773,24 @@ def top_slot_ahead():
     return case
 
 
+def top_pair_reload():
+    """Tail chip, the slots of node_pair_reload with each slot's packets at the earliest legal time. The
+    upstream sends slot s once the coefficient stream has taken the packets of slot s + 1, so that those
+    packets never wait behind upstream subcarriers at a join. Node 3 then holds the packet of an odd slot
+    before the even slot's pair turns FULL, and requests the pair again in the cycle of its release."""
+    plans = reload_plans(22)
+    scenario = ShortScenario(410, list(range(8)), plans)
+    case = top_case('top_pair_reload', scenario, 1, False, True)
+    earliest_packets(case, plans, range(1, len(plans)))
+    words = upstream_words(scenario, [0, 1, 2, 3])
+    attach_upstream(case, words, ahead=len(words))
+    packets = [n for n, line in enumerate(case.coef) if line.payload[0] == 4]
+    headers = header_lines(case.serdes_rx)
+    for s in range(1, len(plans) - 1):
+        gate_line(case.serdes_rx, headers[s], 3, packets[4 * (s + 1)] + 4)
+    return case
+
+
 def top_symbol_rate():
     """Head and tail chip, one slot of five symbols of 73 subcarriers on four pairs, so that the last pair of
     every symbol holds one subcarrier. The workload figure spans four symbol starts."""
@@ -838,10 +879,11 @@ def main():
 
     node_cases = [node_basic, node_dr4, node_range_grow, node_range_move, node_config, node_join, node_finished,
                   node_rejoin, node_workload, node_short_a, node_short_b, node_far_pairs, node_short_symbols,
-                  node_short_last_pairs]
+                  node_short_last_pairs, node_pair_reload]
     top_builders = [top_pair, top_dr5, top_short, top_alone, top_one_symbol, top_workload, top_upstream,
                     top_workload_pair, top_overflow_rejoin, top_overflow_end, top_cut_subcarrier, top_slot_lag,
-                    top_slot_ahead, top_symbol_rate, top_missing_first_word, top_cut_slot_start, top_cut_first_slot]
+                    top_slot_ahead, top_symbol_rate, top_missing_first_word, top_cut_slot_start, top_cut_first_slot,
+                    top_pair_reload]
 
     if args.only is None and os.path.isdir(args.out):
         shutil.rmtree(args.out)

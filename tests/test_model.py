@@ -296,6 +296,7 @@ def test_loss_count_after_the_upstream_ends():
     ('top_slot', ['top_slot_ahead', 'top_slot_lag']),
     ('first', ['top_cut_first_slot', 'top_missing_first_word']),
     ('cut_slot', ['top_cut_slot_start']),
+    ('pair_reload', ['node_pair_reload', 'top_pair_reload']),
 ])
 def test_committed_cases_match_the_model(tmp_path, only, expected):
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
