@@ -49,9 +49,10 @@ Node runs
        254, 255 and 0, pairs 70..71 written before pairs 0..1 are loaded (their rows differ only in the top
        address bit), then pairs 116..117. Then symbols on pairs 40..42 whose last pair holds one to three
        subcarriers (below)
-   * - ``+test=play +case=node_dr4 +seed=4``
+   * - ``+test=play +case=node_dr4,node_pair_reload +seed=4``
      - DR-4: full-scale coefficients and samples, every user's matched filter saturated up and down in I
-       and in Q, saturated ``x`` and large chain sums
+       and in Q, saturated ``x`` and large chain sums. Then 22 short slots that load each pair twice
+       (below)
    * - ``+test=play +case=node_join,node_finished,node_rejoin +seed=5``
      - the slot alignment rules of the join, markers, voids, discards and chain data of a finished slot.
        In ``node_rejoin`` the chain falls out of step in mid-slot and returns: two repeated slot starts
@@ -108,6 +109,36 @@ at L = 6 and L = 10:
        older records is reloaded with every record of the bank in flight and never reaches zero while the
        new pair's records follow, so the high half keeps pair 41 and the inverse window runs on it
 
+Pair reload
+-----------
+
+``node_pair_reload`` is node 2 of chip 0 with the sums of nodes 0 and 1 on its chain input. It plays 22
+slots of one data symbol on one pair. Slots 2k and 2k + 1 share pair 20 + 5k, and each slot's entry is
+drawn afresh, so an entry of the slot before gives a wrong sum. Slots 4m and 4m + 1 have one subcarrier
+and slots 4m + 2 and 4m + 3 two. The packets of slot s + 1 come on the chain ahead of slot s's marker and
+are gated on the FFT port's first beat of slot s, the earliest legal time. The FFT stream therefore always
+waits for the coefficient words, and the timeline in the node runs as follows, with t the cycle in which
+slot 2k's words make pair p FULL:
+
+- at t + 2 and t + 8 the store launches the two halves of p into one bank for slot 2k,
+- at t + 16 the ingress releases p and, in the same cycle, requests p into the other bank for slot 2k + 1,
+  whose packet and first beat are already waiting,
+- slot 2k + 1's own 44 words of p are accepted only after the release, and the load must wait for them.
+
+On the RTL of a9096d4 the store judged that request against a FULL bit registered a cycle earlier, before
+the release had cleared it, and launched the load at t + 17. Slot 2k + 1 was then detected with slot 2k's
+entry, no status showed it, and p stayed FULL with words that no load read. Run 4 stopped at
+``expect_data`` line 10, user 0 of slot 1's only subcarrier, at cycle 2835 at L = 6 and at cycle 1932 at
+L = 10, with the same line::
+
+   expect_data line 10: expected {kind 1, last 0, ff9b6d0060d50c25}, seen {kind 1, last 0, ffd6a7001b7604e3}
+
+The seen value is the chain sum plus node 2's estimate with slot 0's entry, as the model gives it. Played
+alone, the case failed first in slot 1 with ``+busy`` of 30, 70 and 100, and at 70 also in slot 3 before
+the bench's limit of 20 errors, at both lane counts. With the store's fetch judged against a FULL bit
+that leaves out a release of the same pair in its own cycle, the twelve runs pass at L = 6 and L = 10.
+The case adds some 2,100 cycles to run 4 (4,673 in all at L = 6).
+
 Top runs
 ========
 
@@ -120,10 +151,11 @@ Top runs
    * - ``+test=workload +case=top_workload_tail,top_symbol_rate +seed=1``
      - a tail chip with its upstream, no gaps, then ``top_symbol_rate`` (below), whose figure
        ``subcarrier_cycles`` is the one that sign-off judges
-   * - ``+test=normal +case=top_pair_head,top_slot_lag,top_slot_ahead +seed=2 +coef_pct=100``
+   * - ``+test=normal +case=top_pair_head,top_slot_lag,top_slot_ahead,top_pair_reload +seed=2
+       +coef_pct=100``
      - head chip: three slots with the modulations changing per slot (DR-3) and a configuration at the
-       latest legal time, checked at ``serdes_tx``. Then the upstream ten slots behind and ten slots ahead
-       (below)
+       latest legal time, checked at ``serdes_tx``. Then the upstream ten slots behind and ten slots ahead,
+       and each pair loaded by two slots in turn (below)
    * - ``+test=normal +case=top_pair_tail,top_cut_subcarrier,top_missing_first_word +seed=3
        +coef_delay=400``
      - the tail of the same scenario, fed with the head's expected words, the coefficient stream held back.
@@ -269,6 +301,30 @@ The locked bench cannot give these inputs exactly, and the cases come as close a
 - Sign-off takes ``subcarrier_cycles`` from the last case of the workload run. The figure of
   ``top_workload_tail`` is printed in the log but no longer judged by the goal. The node bench prints one
   figure for the last case of a run, so the node has no case of its own for the rate at symbol starts.
+
+Pair reload at the top
+----------------------
+
+``top_pair_reload`` plays in run 2. It is a tail chip with its upstream, on 22 slots of the same shape as
+``node_pair_reload`` (drawn anew), and every slot is summed. Each slot's packets are gated at the earliest
+legal time, once every FFT port has taken the first beat of the slot before, and the upstream sends slot
+s's header word only once the coefficient stream has taken the packets of slot s + 1. The packets then
+never wait at a join behind an upstream subcarrier whose local estimate is not ready. Node 3, whose words
+come last in each slot, holds the packet of slot 2k + 1 when its words of slot 2k make the pair FULL, and
+its release of the pair and its request for slot 2k + 1 fall in the same cycle, 16 cycles later, as at the
+node.
+
+With the upstream gated on the FFT streams alone, as in the other tail cases, or paced by the bench's
+stall rule, the packets reached node 3 100 cycles or more after its pair turned FULL, and the case passed
+on the RTL of a9096d4 in run 2 at L = 6. With the gate above, run 2 stopped on that RTL at LLR line 32,
+user 0 of slot 3's first subcarrier, at L = 6 and at L = 10::
+
+   LLR line 32: expected 00e1be7f4995b81be, seen 017fdf0d5a27981dc
+
+Played alone with the settings of runs 3, 4 and 5, the case stopped in slots 19, 5 and 9 at L = 6 and in
+slots 9, 3 and 5 at L = 10, each time in an odd slot. With the store's fix the twelve top runs pass at
+L = 6, and at L = 10 every run but the locked upstream run in ``tb/pending``. The case adds some 4,600
+core cycles to run 2 (27,670 in all at L = 6).
 
 Figures
 =======
