@@ -300,7 +300,9 @@ of the next symbol ahead of time, and releases it only when that symbol turns ou
 symbol. Words of a pair are accepted only while the pair is EMPTY, and a bank load waits until its pair is
 FULL. A write therefore never overtakes the sweep that still needs the old entry, and a pair that the
 current slot does not use is written at once. A waiting load holds the store's read port, so the ingress
-does not request a channel half while the other bank still owes the release of the same pair. The exact
+does not request a channel half while the other bank still owes the release of the same pair. The store
+judges a load against the FULL bit with a release of the same pair in that cycle already applied, so a
+load requested together with the release waits for the next slot's words. The exact
 outcomes are in the Interface specification, section Coefficient store.
 
 The top sends the four nodes' words pair by pair (Interface specification, section Top coefficient
