@@ -19,10 +19,11 @@ and the top's ECO clock buffers of 86ceb89. The Power and Open items sections an
 arrivals come from run 11's sign-off runs too: the node's in the whole run, the top's from its second start
 on the same build at four jobs (Runs, Release 1.1 run).
 
-Run 18 changed the RTL for four faults and laid both levels out again on larger outlines (section
-Outlines and placement of the nodes, which gives run 18's), so the pin positions, scan chain lengths,
-insertion delays, flat timing and power of its layouts differ from run 11's. Run 18's layouts are not yet
-signed off at the top, and these tables are replaced from its views when they are.
+Runs 18 and 19 changed the RTL for five faults and laid both levels out again on larger outlines
+(section Outlines and placement of the nodes), so the pin positions, scan chain lengths, insertion delays,
+flat timing and power of the layouts that stand differ from run 11's. Run 19 signed off both levels
+(Runs, Pair reload repair and the release's sign-off), and its views have not yet replaced the tables of
+run 11 below. Its main figures are in the README's targets table.
 
 Hand-off views
 ==============
@@ -150,7 +151,7 @@ Floorplan
 Outlines and placement of the nodes
 -----------------------------------
 
-The top is 1074.384 x 358.560 um and each node 228.528 x 263.520 um (run 18). The nodes stand in R0 at x =
+The top is 1074.384 x 358.560 um and each node 228.528 x 263.520 um (runs 18 and 19). The nodes stand in R0 at x =
 60.000, 300.528, 541.056 and 781.584 um and y = 84.096 um, at a pitch of 240.528 um, so every channel
 between two nodes, and from ``u_node0`` to the west strip, is 12.000 um. Their north edges lie 10.944 um
 below the die's, because the row moves north until the nodes' edges stand clear of the top's M6 straps
@@ -770,8 +771,9 @@ Derivative at LANES = 10
 The 100 MHz derivative (levels ``mud_node_l10`` and ``mud_top_l10``) is the same block with the define
 ``MUD_LANES=10``. Its ports, pin edges and pin order, clocks, resets, modes, straps, scan chains and the
 keep-out are the release's, and so are the grade entry point and the form of the hand-off views. What a
-chip team must take differently is below, from run 14, on the RTL before the repairs of run 18. Run 18
-laid both levels out again on the repaired RTL, and their sign-off has not been run on it.
+chip team must take differently is below. The outlines and places are those of run 19, on the repaired
+RTL, and the power figures those of run 14, on the RTL before the repairs, since the derivative's sign-off
+has not been run on the repaired RTL.
 
 .. list-table::
    :header-rows: 1
@@ -790,14 +792,14 @@ laid both levels out again on the repaired RTL, and their sign-off has not been 
      - 128 subcarriers, 1,664 cycles (1.20 us) of skew between the chips
      - 128 subcarriers, 2,816 cycles (2.04 us)
    * - top outline
-     - 1117.584 x 371.520 um (415,204.8 um2)
-     - 1065.744 x 354.240 um
+     - 1119.312 x 373.680 um (418,264.5 um2)
+     - 1074.384 x 358.560 um
    * - node outline and places
-     - 239.328 x 276.480 um, at x = 60.000, 311.328, 562.656 and 813.984 um, y = 83.040 um
-     - 226.368 x 261.360 um
+     - 239.760 x 276.480 um, at x = 60.000, 311.760, 563.520 and 815.280 um, y = 88.416 um
+     - 228.528 x 263.520 um
    * - keep-out
-     - x = 1057.584 to 1117.584 um, y = 311.520 to 371.520 um
-     - x = 1005.744 to 1065.744 um
+     - x = 1059.312 to 1119.312 um, y = 313.680 to 373.680 um
+     - x = 1014.384 to 1074.384 um
    * - pins
      - the same edges and order; the positions follow the new outline and node places (each FFT stream
        under its node), as the derivative's abstract gives them
@@ -825,7 +827,8 @@ Open items
 ==========
 
 Run 11 gave SIGNOFF PASS at both levels, and release 1.1 is declared from it; run 12 repeated it for
-release 1.2. The layouts of run 18, on the repaired RTL, leave these items open:
+release 1.2. Run 19 gave SIGNOFF PASS at both levels on the repaired RTL, in one ``make signoff`` with
+every check of our own passed. These items stay open:
 
 .. list-table::
    :header-rows: 1
@@ -833,21 +836,15 @@ release 1.2. The layouts of run 18, on the repaired RTL, leave these items open:
 
    * - item
      - figure
-   * - the top's whole sign-off
-     - not run on run 18's top. Run 18 ran thirteen of sign-off's groups on it, all passed (slack +3.4 ps
-       at SS, +9.2 ps hold at FF), but power, IR drop, LVS, routing, DRC and the SDC groups did not report
-       (Runs, Repairs of the chain path and the symbol start); CI's function groups gave the top's coverage
-       and mutants on the same RTL
-   * - flat timing of the chip
-     - -17.2 ps at SS on LLR outputs, against the mean clock arrival of the whole chip, 21.4 ps earlier than
-       the top's own (``tb/pending``)
-   * - DRC deck over the node's target windows
-     - 12 markers of V1.S.4 in the node's south pin band (``tb/pending``)
+   * - V1.S.4 in the node
+     - 8 markers in the project's deck over the node's target windows (x = 76.2 to 78.3 um, y = 8.2 to
+       9.3 um) and 4 in sign-off's own draw (x = 82.5 to 85.2 um, y = 11.2 um), a rule that sign-off
+       counts among those that stock blocks break and does not judge. Not diagnosed
    * - DRC windows of the node
      - the sign-off command's DRC group draws 125 of the node's 621 windows and reaches few of the 188
        along the SRAM pin edges, the north-row channels and the pin bands. The row stands in
        ``tb/pending``, and the project's deck over all 188 stands in
    * - the derivative at L = 10
-     - laid out again on the repaired RTL in run 18, not signed off on it
+     - laid out again on the repaired RTL in run 19, not signed off on it
    * - locked limits
      - the lock check is N/A in a clean checkout, which has no locked copy beside it to compare with

@@ -329,10 +329,10 @@ core cycles to run 2 (27,670 in all at L = 6).
 Figures
 =======
 
-The coverage, mutant and CPU figures below come from sign-off's function groups in a CI run of 91ebf2a on a
-clean checkout (run 18; ``signoff run signoff/mud_node.toml --only lock,design,bench,coverage,mutants`` and
-the same for ``mud_top``), the RTL with the deskew, chain source and ingress repairs and every case of this
-section and of the short last pairs. The CI run of 8485801, before the case of short last pairs, caught 27
+The coverage and mutant figures below come from the whole sign-off of both levels in run 19, on the RTL
+with the store's repair and every case of this section. The CI run of 91ebf2a (run 18; ``signoff run
+signoff/mud_node.toml --only lock,design,bench,coverage,mutants`` and the same for ``mud_top``), before the
+store's repair and the pair reload cases, gave the same figures, and the CPU times below are from it. The CI run of 8485801, before the case of short last pairs, caught 27
 of the node's 30 mutants and 18 of 20 in control, and the case of short last pairs catches two more. At L =
 10 the twelve top runs took 4.31 s before the last three top cases were added, and both workload figures
 were 13.00.
@@ -407,7 +407,8 @@ Known weaknesses
 
 A mutant that survives the benches is answered with a better test, never by a change of the design. The
 survivors below have none. Most change no output at all under the inputs that the Interface specification
-allows, and the reason is given in a line. The rows are the survivors of the CI run of 91ebf2a (run 18).
+allows, and the reason is given in a line. The rows are the survivors of the CI run of 91ebf2a (run 18),
+and run 19's sign-off left the same six.
 
 .. list-table::
    :header-rows: 1

@@ -370,3 +370,47 @@ figures after the ECO rounds. Hold is at FF. A dash means the stage did not prod
      - 0
      - -
      - :doc:`018_repairs_relayout`
+   * - 19
+     - mud_node
+     - c4c66ba (load judged against FULL with a same-cycle release applied)
+     - final layout; whole sign-off in one make signoff: SIGNOFF PASS, 28 passed; own checks passed
+     - +19.4
+     - 0
+     - +10.5
+     - 1 track
+     - 0
+     - 19,381
+     - :doc:`019_pair_reload_signoff`
+   * - 19
+     - mud_top
+     - c4c66ba
+     - final layout; whole sign-off in the same make signoff: SIGNOFF PASS, 29 passed; flat timing +9.4 ps
+     - +11.8
+     - 0
+     - +7.7
+     - 2 tracks
+     - 0
+     - 7,865
+     - :doc:`019_pair_reload_signoff`
+   * - 19
+     - mud_node_l10
+     - c4c66ba (MUD_LANES=10)
+     - final layout, one step wider than frozen (239.760 x 276.480 um), flow only
+     - +12.6 (flow)
+     - 0
+     - +11.9 (flow)
+     - 33 tracks
+     - 0
+     - -
+     - :doc:`019_pair_reload_signoff`
+   * - 19
+     - mud_top_l10
+     - c4c66ba (MUD_LANES=10)
+     - final layout, 1119.312 x 373.680 um, flow only
+     - +15.9 (flow)
+     - 0
+     - +6.7 (flow)
+     - 1 track
+     - 0
+     - -
+     - :doc:`019_pair_reload_signoff`
