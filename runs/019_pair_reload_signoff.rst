@@ -166,7 +166,7 @@ windows found 4 markers of V1.S.4 this time (x = 82.5 to 85.2 um, y = 11.2 um) a
 the 14 that stock blocks break too, so the check now lists V1.S.4 as a stock rule and passes. In run 18
 sign-off's draw held no marker of the rule, so the check judged it and failed. The markers are real on
 both layouts and were not diagnosed. The row ``drc_deck_node`` leaves ``tb/pending``, and the markers are
-listed under Known weaknesses here and in the README.
+listed in the README's status and among the integration notes' open items.
 
 .. code-block:: text
 
