@@ -178,3 +178,9 @@ Not run
 
 The derivative's sign-off on the repaired RTL: ``make l10-signoff`` takes about 3.5 hours and could not
 follow the release's run in this session.
+
+After the release's run, the derivative's node was signed off alone with ``make signoff-mud_node_l10`` on
+cores 0 to 6 at four jobs, beside the CI dry run of 355cead. Every group that reported passed (26, among
+them slack, DRC on its drawn windows, IR drop, power and mutants, with the release node's three survivors),
+and the run was stopped at the session's end after 1 h 26 min, before the routing and goal groups
+reported. It gives no verdict, and its figures were not recorded.
