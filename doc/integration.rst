@@ -10,20 +10,11 @@ north-east keep-out, and times the chip with the views below under the long-life
 
 These notes give what the chip needs at the boundary. The ports, stream formats and reset behaviour are
 specified in the Interface specification, and the floorplan, clocking and budgets are derived in the
-Detector plan. The sections from Hand-off views to Port budgets come from run 11, the whole
-``make signoff`` run of 3fe7a1d in a clean checkout (the RTL of c137918, ``LANES`` = 6). Their tables and
-figures are read from its hand-off views, its final layouts and logs, the project's checks of those
-layouts and the flat timing of the chip. Run 11 includes the floorplan changes of run 10 (the node's SRAMs
-moved by up to 1.35 um, new M7 and M8 supply straps at the top and V3 to V5 obstructions over the nodes)
-and the top's ECO clock buffers of 86ceb89. The Power and Open items sections and the mean register
-arrivals come from run 11's sign-off runs too: the node's in the whole run, the top's from its second start
-on the same build at four jobs (Runs, Release 1.1 run).
-
-Runs 18 and 19 changed the RTL for five faults and laid both levels out again on larger outlines
-(section Outlines and placement of the nodes), so the pin positions, scan chain lengths, insertion delays,
-flat timing and power of the layouts that stand differ from run 11's. Run 19 signed off both levels
-(Runs, Pair reload repair and the release's sign-off), and its views have not yet replaced the tables of
-run 11 below. Its main figures are in the README's targets table.
+Detector plan. The release's figures and tables, from Hand-off views to Open items, come from run 19: the
+layouts of the RTL of c4c66ba (``LANES`` = 6) and the whole ``make signoff`` run of 7abc8f1 in a clean
+checkout that signed off both levels (Runs, Pair reload repair and the release's sign-off). They are read
+from its hand-off views, final layouts and logs, its sign-off reports, the project's checks of those
+layouts and the flat timing of the chip.
 
 Hand-off views
 ==============
@@ -55,8 +46,8 @@ Hand-off views
 The node's LEF and timing views are copies of ``build/mud_node/mud_node.lef`` and
 ``mud_node_{slow,typical,fast}.lib``, the files that the top was laid out and timed with. The views
 target checks their SHA-256 sums against those that the top's floorplan stamp records, and fails when the
-top was built with other files. In run 11 the three files that the stamp records (the LEF and the slow
-and fast views) matched it, and all four were equal to the node's own files.
+top was built with other files. The three files that the stamp records (the LEF and the slow and fast
+views) match it, and all four are equal to the node's own files.
 
 Timing views
 ------------
@@ -94,7 +85,7 @@ Netlists and parasitics
 The physical cells are the fillers (``FILLER`` and ``FILLERxp5`` in each threshold flavour) and the tap
 cells (``TAPCELL_ASAP7_75t_L``), which also serve as end caps. No decap cells are placed.
 
-.. list-table:: Instances in the netlists of run 11
+.. list-table:: Instances in the netlists
    :header-rows: 1
 
    * - level
@@ -102,13 +93,13 @@ cells (``TAPCELL_ASAP7_75t_L``), which also serve as end caps. No decap cells ar
      - with physical cells
      - of which fill and taps
    * - ``mud_node``
-     - 154,581 (24 SRAMs)
-     - 868,907
-     - 707,374 and 6,952
+     - 150,796 (24 SRAMs)
+     - 900,753
+     - 742,953 and 7,004
    * - ``mud_top``
-     - 50,767 (4 nodes, 8 SRAMs)
-     - 4,147,728
-     - 4,078,239 and 18,722
+     - 55,476 (4 nodes, 8 SRAMs)
+     - 4,249,060
+     - 4,174,412 and 19,172
 
 Each node counts as one instance of the top.
 
@@ -151,164 +142,285 @@ Floorplan
 Outlines and placement of the nodes
 -----------------------------------
 
-The top is 1074.384 x 358.560 um and each node 228.528 x 263.520 um (runs 18 and 19). The nodes stand in R0 at x =
+The top is 1074.384 x 358.560 um and each node 228.528 x 263.520 um. The nodes stand in R0 at x =
 60.000, 300.528, 541.056 and 781.584 um and y = 84.096 um, at a pitch of 240.528 um, so every channel
 between two nodes, and from ``u_node0`` to the west strip, is 12.000 um. Their north edges lie 10.944 um
 below the die's, because the row moves north until the nodes' edges stand clear of the top's M6 straps
 (Detector plan, section Top outline). The deskew column of eight ``fakeregfile_128x64`` (MY) stands on the
 west edge from y = 89.76 to 358.56 um. ``u_node3`` ends at x = 1010.112 um, 4.272 um short of the keep-out.
-The project's floorplan check measured 61.12% utilization in the node and 65.32% in the top.
+The project's floorplan check measured 60.51% utilization in the node and 65.30% in the top on the final
+layouts.
 
 Pins
 ----
 
 ``scripts/handoff_tables.py pins build/<level>/views/<level>.lef`` lists the pins by edge from the
-abstract. The tables below are its output for the views of run 11, with positions in um from the
-south-west corner of the level. Every signal pin is on M4 on the west and east edges and on M5 on the
-south edge. Where a group is not evenly spaced, the table gives its least spacing.
+abstract. The tables below are its output for the views, with positions in um from the south-west corner
+of the level. Every signal pin is on M4 on the west and east edges and on M5 on the south edge. Where a
+group is not evenly spaced, the table gives its least spacing.
 
-.. list-table:: ``mud_node`` signal pins (run 11)
+.. list-table:: ``mud_node`` signal pins
    :header-rows: 1
 
    * - edge
      - pins
      - count
+     - direction
+     - layer
      - position along the edge (um)
      - pitch (um)
    * - west
-     - ``scan_in[15:0]``
+     - ``scan_in``
      - 16
+     - input
+     - M4
      - 1.020 to 3.900
      - 0.192
    * - west
      - ``chain_in_*``
      - 69
+     - input, output
+     - M4
      - 4.092 to 17.148
      - 0.192
    * - east
-     - ``scan_out[15:0]``
+     - ``scan_out``
      - 16
+     - output
+     - M4
      - 1.020 to 3.900
      - 0.192
    * - east
      - ``chain_out_*``
      - 69
+     - input, output
+     - M4
      - 4.092 to 17.148
      - 0.192
    * - south
-     - ``node_id[2:0]``
+     - ``node_id``
      - 3
-     - 55.500 to 55.692
-     - 0.096
-   * - south
-     - ``core_rst_n``, ``test_mode``
-     - 2
-     - 59.148, 59.532
-     - -
-   * - south
-     - ``fft_*``
-     - 69
-     - 61.164 to 101.964
-     - 0.096 least
+     - input
+     - M5
+     - 70.188 to 70.668
+     - spread, 0.096 at least
    * - south
      - ``coef_*``
      - 67
-     - 69.036 to 124.332
-     - 0.096 least
+     - input, output
+     - M5
+     - 72.300 to 124.332
+     - spread, 0.096 at least
    * - south
-     - ``scan_en``
+     - ``fft_*``
+     - 69
+     - input, output
+     - M5
+     - 72.396 to 83.148
+     - spread, 0.096 at least
+   * - south
+     - ``core_rst_n``
      - 1
-     - 111.180
+     - input
+     - M5
+     - 77.388
+     - -
+   * - south
+     - ``test_mode``
+     - 1
+     - input
+     - M5
+     - 77.484
      - -
    * - south
      - ``core_clk``
      - 1
-     - 113.196
+     - input
+     - M5
+     - 114.252
+     - -
+   * - south
+     - ``scan_en``
+     - 1
+     - input
+     - M5
+     - 114.732
      - -
 
-The ``fft_*`` and ``coef_*`` pins interleave from 69.036 to 101.964 um. ``core_clk`` lies at the
-middle of the edge.
+The ``fft_*`` pins (72.396 to 83.148 um) lie among the ``coef_*`` pins, which run on to 124.332 um, and
+``core_rst_n`` and ``test_mode`` among both. ``core_clk`` lies at the middle of the edge.
 
 Each ``chain_out`` and ``scan_out`` pin lies at the height of its ``chain_in`` or ``scan_in`` partner, so
-in the top the pins of neighbouring nodes face each other straight across the channel, between y = 81.90
-and 98.03 um of the top.
+in the top the pins of neighbouring nodes face each other straight across the channel, between y = 85.116
+and 101.244 um of the top.
 
-.. list-table:: ``mud_top`` signal pins (run 11)
+.. list-table:: ``mud_top`` signal pins
    :header-rows: 1
 
    * - edge
      - pins
      - count
+     - direction
+     - layer
      - position along the edge (um)
      - pitch (um)
    * - west
      - ``serdes_rx_*``
      - 131
-     - 70.764 to 83.436
+     - input
+     - M4
+     - 75.084 to 87.756
      - 0.096
    * - west
-     - ``link_rx_clk``, ``link_rx_rst_n``
-     - 2
-     - 73.452, 80.844
+     - ``link_rx_clk``
+     - 1
+     - input
+     - M4
+     - 77.100
+     - -
+   * - west
+     - ``link_rx_rst_n``
+     - 1
+     - input
+     - M4
+     - 84.588
      - -
    * - east
      - ``serdes_tx_*``
      - 131
-     - 54.540 to 101.484
-     - 0.096 least
+     - output
+     - M4
+     - 59.052 to 108.588
+     - spread, 0.096 at least
    * - east
-     - ``link_tx_rst_n``, ``link_tx_clk``
-     - 2
-     - 74.220, 77.388
+     - ``link_tx_rst_n``
+     - 1
+     - input
+     - M4
+     - 75.660
+     - -
+   * - east
+     - ``link_tx_clk``
+     - 1
+     - input
+     - M4
+     - 82.764
      - -
    * - east
      - ``llr_*``
      - 70
-     - 117.516 to 148.716
-     - 0.096 least
+     - input, output
+     - M4
+     - 110.412 to 158.796
+     - spread, 0.096 at least
    * - south
-     - ``scan_in[19:0]``
+     - ``scan_in``
      - 20
-     - 0.780 to 66.252
-     - 0.096 least
+     - input
+     - M5
+     - 0.780 to 65.292
+     - spread, 0.096 at least
    * - south
-     - ``chain_head``, ``chip_index``, ``chain_tail``
-     - 3
-     - 41.772, 499.884, 1017.612
+     - ``chain_head``
+     - 1
+     - input
+     - M5
+     - 41.004
      - -
    * - south
      - ``status_*``
      - 5
-     - 42.540 to 1027.212
-     - 1.920 least
+     - output
+     - M5
+     - 41.868 to 1035.948
+     - spread, 1.440 at least
    * - south
      - ``coef_*``
      - 70
-     - 89.388 to 118.764
-     - 0.096 least
+     - input, output
+     - M5
+     - 98.508 to 126.828
+     - spread, 0.096 at least
    * - south
-     - ``fft0_*`` to ``fft3_*``
-     - 69 each
-     - 124.716 to 160.812, 367.884 to 398.988, 600.972 to 637.356, 843.084 to 875.436
-     - 0.096 least
+     - ``fft0_*``
+     - 69
+     - input, output
+     - M5
+     - 131.916 to 141.804
+     - spread, 0.096 at least
    * - south
-     - ``core_rst_n``, ``scan_en``, ``test_mode``
-     - 3
-     - 452.556, 650.604, 1025.196
+     - ``fft1_*``
+     - 69
+     - input, output
+     - M5
+     - 372.012 to 383.148
+     - spread, 0.096 at least
+   * - south
+     - ``core_rst_n``
+     - 1
+     - input
+     - M5
+     - 462.348
      - -
    * - south
-     - ``scan_out[19:0]``
+     - ``scan_out``
      - 20
-     - 467.532 to 1002.060
-     - 0.096 least
+     - output
+     - M5
+     - 465.420 to 1010.892
+     - spread, 0.096 at least
+   * - south
+     - ``chip_index``
+     - 1
+     - input
+     - M5
+     - 512.076
+     - -
    * - south
      - ``core_clk``
      - 1
-     - 532.860
+     - input
+     - M5
+     - 537.180
+     - -
+   * - south
+     - ``fft2_*``
+     - 69
+     - input, output
+     - M5
+     - 612.492 to 623.340
+     - spread, 0.096 at least
+   * - south
+     - ``scan_en``
+     - 1
+     - input
+     - M5
+     - 617.484
+     - -
+   * - south
+     - ``fft3_*``
+     - 69
+     - input, output
+     - M5
+     - 853.068 to 864.108
+     - spread, 0.096 at least
+   * - south
+     - ``chain_tail``
+     - 1
+     - input
+     - M5
+     - 1030.092
+     - -
+   * - south
+     - ``test_mode``
+     - 1
+     - input
+     - M5
+     - 1036.908
      - -
 
 The ``link_rx_clk`` and ``link_rx_rst_n`` pins lie among the ``serdes_rx_*`` pins, and the
-``link_tx_*`` pins among the ``serdes_tx_*`` pins. The north edge and the east edge above y = 148.72 um
+``link_tx_*`` pins among the ``serdes_tx_*`` pins. The north edge and the east edge above y = 158.796 um
 carry no pins, so none lies along the keep-out.
 
 Supply
@@ -316,35 +428,59 @@ Supply
 
 The node's supply pins are its M6 straps, which run east to west across the whole node.
 
-.. list-table:: ``mud_node`` supply pins (run 11)
+.. list-table:: ``mud_node`` supply pins
    :header-rows: 1
 
    * - pin
      - layer
-     - straps
+     - shapes
      - width (um)
      - pitch (um)
-     - centres, y (um)
+     - centres (um)
+   * - ``VDD``
+     - M1
+     - 190 stubs at the edge (95 east, 95 west)
+     - -
+     - -
+     - -
+   * - ``VDD``
+     - M2
+     - 190 stubs at the edge (95 east, 95 west)
+     - -
+     - -
+     - -
    * - ``VDD``
      - M6
-     - 49
+     - 49 straps, east-west
      - 0.288
      - 5.400
      - 0.897 to 260.097
    * - ``VSS``
+     - M1
+     - 190 stubs at the edge (94 east, 2 south, 94 west)
+     - -
+     - -
+     - -
+   * - ``VSS``
+     - M2
+     - 190 stubs at the edge (94 east, 2 south, 94 west)
+     - -
+     - -
+     - -
+   * - ``VSS``
      - M6
-     - 49
+     - 49 straps, east-west
      - 0.288
      - 5.400
      - 0.513 to 259.713
 
-The abstract also marks the ends of the M1 and M2 rails at the west and east edges as supply pins (91 of
-each net on each edge). The top reaches the node's M6 straps from M7 straps (0.544 um, north to
-south) at a pitch of 9.932 um for each net, the node pitch divided by 24, so that every node sees the same
-straps, with one strap of each net 0.272 um either side of its centre line. Their cuts down to M6 are set
-with a cut pitch of 0.34 x 0.08 um, because the default arrays break the kit deck's V6 spacing. The top's
-straps below M7 stop 1 um short of each node, since the abstract leaves the node's edge band open for pin
-access and a strap there would put its cuts beside those of the node's own M6 pins. The top draws no cut
+The abstract also marks the ends of the M1 and M2 rails at the edges as supply pins, as the table gives.
+The top reaches the node's M6 straps from M7 straps (0.544 um, north to south) at a pitch of 10.022 um for
+each net, the node pitch divided by 24, so that every node sees the same straps, with one strap of each
+net 0.272 um either side of its centre line. Their cuts down to M6 are set with a cut pitch of 0.34 x
+0.08 um, because the default arrays break the kit deck's V6 spacing. The top's straps below M7 stop 1 um
+short of each node, since the abstract leaves the node's edge band open for pin access and a strap there
+would put its cuts beside those of the node's own M6 pins. The top draws no cut
 below M6 inside a node: it reaches every node pin on the pin's own layer from outside, because the
 abstract's pin shape takes in the node's own wire up to the node's via, and a via of the top on it stood
 closer than the kit deck's 33 nm V4 spacing to the node's.
@@ -356,38 +492,86 @@ pins, where the bumps land. The sign-off IR analysis feeds each net over the who
 it does not model the bump checkerboard of the Detector plan (section Power), and the drop along M9 from
 a bump to the straps around it has not been measured.
 
-.. list-table:: ``mud_top`` supply pins (run 11)
+.. list-table:: ``mud_top`` supply pins
    :header-rows: 1
 
    * - pin
      - layer
-     - straps
+     - shapes
      - width (um)
      - pitch (um)
-     - centres, x (um)
+     - centres (um)
+   * - ``VDD``
+     - M1
+     - 716 stubs at the edge (553 east, 163 west)
+     - -
+     - -
+     - -
+   * - ``VDD``
+     - M2
+     - 716 stubs at the edge (553 east, 163 west)
+     - -
+     - -
+     - -
+   * - ``VDD``
+     - M6
+     - 123 stubs at the edge (56 east, 67 west)
+     - -
+     - -
+     - -
+   * - ``VDD``
+     - M8
+     - 142 stubs at the edge (71 east, 71 west)
+     - -
+     - -
+     - -
    * - ``VDD``
      - M9
-     - 106
+     - 107 straps, north-south
      - 1.600
      - 10.000
-     - 5.200 to 1055.200
+     - 5.200 to 1065.200
+   * - ``VSS``
+     - M1
+     - 716 stubs at the edge (552 east, 2 south, 162 west)
+     - -
+     - -
+     - -
+   * - ``VSS``
+     - M2
+     - 716 stubs at the edge (552 east, 2 south, 162 west)
+     - -
+     - -
+     - -
+   * - ``VSS``
+     - M6
+     - 123 stubs at the edge (56 east, 67 west)
+     - -
+     - -
+     - -
+   * - ``VSS``
+     - M8
+     - 144 stubs at the edge (72 east, 72 west)
+     - -
+     - -
+     - -
    * - ``VSS``
      - M9
-     - 107
+     - 108 straps, north-south
      - 1.600
      - 10.000
-     - 2.000 to 1062.000
+     - 2.000 to 1072.000
 
-The abstract also marks where the M1, M2, M6 and M8 straps meet the die's west and east edges as supply
-pins.
+The abstract also marks where the M1, M2, M6 and M8 straps meet the die's edges as supply pins, as the
+table gives.
 
 Keep-out
 --------
 
-The keep-out is the 60 x 60 um square at the north-east corner, from x = 1005.744 to 1065.744 um and
-y = 294.240 to 354.240 um. It holds no rows, cells or pins of the top and no shape on M1 to M7, so the
+The keep-out is the 60 x 60 um square at the north-east corner, from x = 1014.384 to 1074.384 um and
+y = 298.560 to 358.560 um. It holds no rows, cells or pins of the top and no shape on M1 to M7, so the
 aging and process monitor can take the cells and M1 to M7 there. Only the top's M8 and M9 supply straps
-cross it. The project's keep-out check read 1,861,134 wires, vias and pin shapes on M1 to M7 and found
+cross it. The project's keep-out check read 2,022,005 wires, vias and pin shapes on M1 to M7 and found
 none of them, and no cell, inside it.
 
 Clocks
@@ -436,25 +620,25 @@ arrival at the top's own registers in its sign-off timing (functional mode), fro
      - TT
      - FF
    * - ``mud_node`` ``core_clk``, mean register arrival (ps)
-     - 251.2
-     - 191.5
-     - 163.2
+     - 238.5
+     - 181.1
+     - 153.9
    * - ``mud_top`` ``core_clk``, mean arrival at the top's registers (ps)
-     - 485.7
-     - 370.5
-     - 316.3
+     - 474.8
+     - 362.2
+     - 308.9
    * - ``mud_top`` ``link_rx_clk``, mean arrival at the top's registers (ps)
-     - 173.2
-     - 129.8
-     - 109.2
+     - 204.0
+     - 156.2
+     - 133.8
    * - ``mud_top`` ``link_tx_clk``, mean arrival at the top's registers (ps)
-     - 77.8
-     - 58.1
-     - 48.6
+     - 87.3
+     - 65.8
+     - 55.9
 
 The timing views carry the tree delay from each clock pin to the registers without derates.
-``scripts/handoff_tables.py clocks`` reads it from the views. The ranges below cover rise and fall at
-input slews from 0 to 40 ps, for the views of run 11.
+``scripts/handoff_tables.py clocks`` reads it from the views, and the table below is its output. The
+ranges cover rise and fall at input slews from 0 to 40 ps.
 
 .. list-table::
    :header-rows: 1
@@ -463,54 +647,54 @@ input slews from 0 to 40 ps, for the views of run 11.
      - clock pin
      - early tree delay (ps)
      - late tree delay (ps)
-   * - ``mud_node_slow``
+   * - mud_node_slow
      - ``core_clk``
-     - 221.8 to 243.3
-     - 265.2 to 294.5
-   * - ``mud_node_typical``
+     - 211.7 to 232.8
+     - 250.9 to 277.7
+   * - mud_node_typical
      - ``core_clk``
-     - 174.7 to 190.2
-     - 209.1 to 228.1
-   * - ``mud_node_fast``
+     - 165.9 to 180.5
+     - 198.3 to 217.2
+   * - mud_node_fast
      - ``core_clk``
-     - 148.4 to 159.7
-     - 179.8 to 194.1
-   * - ``mud_top_slow``
+     - 139.9 to 151.2
+     - 170.2 to 184.8
+   * - mud_top_slow
      - ``core_clk``
-     - 436.7 to 471.9
-     - 512.6 to 554.3
-   * - ``mud_top_slow``
+     - 433.6 to 468.7
+     - 514.3 to 554.2
+   * - mud_top_slow
      - ``link_rx_clk``
-     - 154.2 to 173.4
-     - 168.9 to 189.1
-   * - ``mud_top_slow``
+     - 183.7 to 204.7
+     - 217.7 to 241.3
+   * - mud_top_slow
      - ``link_tx_clk``
-     - 61.5 to 76.0
-     - 66.3 to 80.6
-   * - ``mud_top_typical``
+     - 73.5 to 88.2
+     - 80.5 to 95.3
+   * - mud_top_typical
      - ``core_clk``
-     - 345.4 to 368.5
-     - 402.6 to 429.2
-   * - ``mud_top_typical``
+     - 342.6 to 365.0
+     - 404.2 to 431.0
+   * - mud_top_typical
      - ``link_rx_clk``
-     - 119.5 to 133.0
-     - 132.4 to 147.5
-   * - ``mud_top_typical``
+     - 145.1 to 160.3
+     - 172.7 to 190.2
+   * - mud_top_typical
      - ``link_tx_clk``
-     - 48.2 to 58.9
-     - 52.0 to 62.7
-   * - ``mud_top_fast``
+     - 57.3 to 68.4
+     - 63.1 to 74.5
+   * - mud_top_fast
      - ``core_clk``
-     - 295.9 to 312.0
-     - 344.2 to 364.4
-   * - ``mud_top_fast``
+     - 290.6 to 306.1
+     - 345.4 to 365.9
+   * - mud_top_fast
      - ``link_rx_clk``
-     - 101.0 to 110.7
-     - 112.8 to 125.4
-   * - ``mud_top_fast``
+     - 124.3 to 136.6
+     - 149.1 to 163.4
+   * - mud_top_fast
      - ``link_tx_clk``
-     - 41.2 to 49.5
-     - 44.4 to 52.9
+     - 48.8 to 57.8
+     - 54.0 to 63.4
 
 The top's ``core_clk`` tree drives the four nodes' clock pins and the top's own registers. The tree
 builder takes each node's clock pin as a sink with the insertion delay that the node's timing view gives,
@@ -518,9 +702,11 @@ so the top's registers are balanced with the registers inside the nodes. The des
 are sinks of the same trees, balanced with the registers, and inside the node the SRAMs hang on the
 register tree. Trunks run on M6 and M7 at the top, with tree buffers about 60 um apart. Where a routed
 tree net of the top reads more than 30 ps of slew at SS on its extracted wires, the ECO puts one buffer
-halfway to its slow loads. In run 11 it buffered four such nets. On the final layouts the project's clock
-checks read at most 33.0 ps of slew at a clock pin of the node and 30.0 ps in the top at SS (26.4 and
-23.0 ps at FF), against 35 ps, and found every trunk on its two layers.
+halfway to the mean of its slow loads on each side of the driver, and a net left driving buffers alone is
+routed again on the trunk layers. In these layouts it buffered eleven such nets with 17 buffers. On the
+final layouts the project's clock checks read at most 32.6 ps of slew at a clock pin of the node and
+29.9 ps in the top at SS (27.1 and 26.4 ps at FF), against 35 ps, and found every trunk on its two
+layers.
 
 ``link_rx_clk`` enters on the west edge and stays in the west strip with the deskew buffer's write side.
 ``link_tx_clk`` enters on the east edge and stays in the east strip with the transmit FIFO's read side.
@@ -567,7 +753,7 @@ Top chains 0 to 15 run through the four nodes in chain order: ``scan_in[k]`` of 
 ``u_node0``'s ``scan_in[k]``, each node's ``scan_out[k]`` feeds the next node's ``scan_in[k]`` across the
 channel, and ``u_node3``'s ``scan_out[k]`` is the top's ``scan_out[k]``. The scan flops have an inverted
 output only, so a chain can invert, as the table gives. The lengths below were traced from the final
-netlists of run 11 by ``scripts/check_layout.py scan-chains``.
+netlists by ``scripts/check_layout.py scan-chains``.
 
 .. list-table::
    :header-rows: 1
@@ -576,43 +762,43 @@ netlists of run 11 by ``scripts/check_layout.py scan-chains``.
      - clock
      - flops
      - inverts
-   * - node 0 to 14
+   * - node 0 to 6, 8 to 14
      - ``core_clk``
-     - 1,091 each
+     - 1,104 each
+     - no
+   * - node 7, 15
+     - ``core_clk``
+     - 1,105 each
      - yes
-   * - node 15
+   * - top 0 to 6, 8 to 14, through the nodes
      - ``core_clk``
-     - 1,092
+     - 4,416 each
      - no
-   * - top 0 to 14, through the nodes
+   * - top 7, 15, through the nodes
      - ``core_clk``
-     - 4,364 each
-     - no
-   * - top 15, through the nodes
-     - ``core_clk``
-     - 4,368
+     - 4,420 each
      - no
    * - top 16, 17
      - ``core_clk``
-     - 3,770 each
-     - no
+     - 3,805 each
+     - yes
    * - top 18
      - ``link_rx_clk``
-     - 1,085
+     - 1,601
      - yes
    * - top 19
      - ``link_tx_clk``
      - 151
      - yes
 
-The longest chain takes 4,368 shift cycles, 43.7 us at 100 MHz. The scan shift simulation of run 11
+The longest chain takes 4,420 shift cycles, 44.2 us at 100 MHz. The project's scan shift simulation
 shifted patterns through every chain of both levels' final netlists with no wrong bit.
 
 Port budgets
 ============
 
 Each budget is the delay outside the level, as a share of the period of the port's clock, as the SDC of
-each mode in the views of run 11 sets it. Every port counts from the mean clock arrival at the level's
+each mode in the views sets it. Every port counts from the mean clock arrival at the level's
 registers, except the SerDes ports. The minimum delay is 0 on every port with a budget, so each keeps its
 hold check.
 
@@ -663,10 +849,10 @@ A chain hop runs from one node's ``chain_out`` register to the next node's ``cha
 core cycle. The two nodes' budgets leave the channel its share of the stage. At SS each node keeps 267.7 ps
 of derated delay inside, the clock derates across the boundary take 50.5 ps, and the 12 um channel has
 115.8 ps for wire, buffers and the skew between the two nodes (Detector plan, section Node port budgets).
-Flat timing of the whole chip on the final netlists and parasitics of run 11 (``make check-flat-timing``)
-met every path in both modes at both corners, and every path through the nodes' ``chain_in`` pins.
+Flat timing of the whole chip on the final netlists and parasitics (``make check-flat-timing``) met
+every path in both modes at both corners, and every path through the nodes' ``chain_in`` pins.
 
-.. list-table:: Worst slack of the chip, flat timing of run 11 (ps, estimates, section Long-life grade)
+.. list-table:: Worst slack of the chip, flat timing (ps, estimates, section Long-life grade)
    :header-rows: 1
 
    * - mode
@@ -675,17 +861,20 @@ met every path in both modes at both corners, and every path through the nodes' 
      - setup, FF
      - hold, FF
    * - ``func``
-     - +13.0
-     - +24.0
-     - +170.0
-     - +13.0
+     - +9.4
+     - +29.2
+     - +169.3
+     - +10.4
    * - ``shift``
-     - +189.0
-     - +21.6
-     - +471.4
-     - +8.8
+     - +187.2
+     - +17.8
+     - +482.3
+     - +8.1
 
-.. list-table:: Worst paths through each node's ``chain_in`` pins, ``func``, flat timing of run 11 (ps)
+The worst setup path in ``func`` at SS ends at the ``coef_tready`` output, from the coefficient reset
+synchronizer, against the chip's mean clock arrival.
+
+.. list-table:: Worst paths through each node's ``chain_in`` pins, ``func``, flat timing (ps)
    :header-rows: 1
 
    * - node
@@ -694,34 +883,37 @@ met every path in both modes at both corners, and every path through the nodes' 
      - setup, FF
      - hold, FF
    * - ``u_node0``, from the chain source
-     - +128.8
-     - +103.2
-     - +403.7
-     - +65.4
+     - +78.5
+     - +144.8
+     - +363.5
+     - +71.4
    * - ``u_node1``
-     - +222.1
-     - +123.4
-     - +454.5
-     - +81.9
+     - +191.9
+     - +88.8
+     - +438.6
+     - +61.2
    * - ``u_node2``
-     - +241.8
-     - +143.2
-     - +463.3
-     - +90.7
+     - +223.4
+     - +111.6
+     - +452.2
+     - +71.2
    * - ``u_node3``
-     - +230.0
-     - +132.0
-     - +458.0
-     - +85.8
+     - +192.8
+     - +89.8
+     - +439.8
+     - +62.4
 
-Timed with the node's views instead, as the top's sign-off times it, the hops between nodes read 24.0 ps
-more setup slack and 30.5 to 30.6 ps more hold slack at SS, and 11.0 to 11.1 ps and 11.1 ps more at FF.
-That is about the derates' spread on the node's inner path and capture clock, which lie inside a
-view's setup and hold checks at its pins, where the cell derates of the level above do not reach them.
-The paths between the chain source and ``u_node0`` read within 2.5 ps of flat timing. Over the whole chip
-in ``func`` the views read 8.6 ps less setup slack and 7.0 ps more hold slack than flat timing at SS, and
-1.4 ps more setup slack and 3.7 ps more hold slack at FF. In ``shift`` they agree within 0.1 ps. We
-therefore take the chain hops from flat timing.
+The pins take in ``chain_in_ready``, so ``u_node0``'s worst setup path runs from its ready output back to
+a clock gate of the deskew buffer.
+
+Timed with the node's views instead, as the top's sign-off times it, the hops between nodes read 24.1 to
+24.3 ps more setup slack and 27.8 to 28.0 ps more hold slack at SS, and 10.9 to 11.0 ps and 9.7 to 9.8 ps
+more at FF. That is about the derates' spread on the node's inner path and capture clock, which lie inside
+a view's setup and hold checks at its pins, where the cell derates of the level above do not reach them.
+The paths between the chain source and ``u_node0`` read within 2.3 ps of flat timing, except hold at FF,
+10.2 ps more. Over the whole chip in ``func`` the views read 5.3 ps more setup slack and 6.6 ps more hold
+slack than flat timing at SS, and 5.7 ps more setup slack and the same hold slack at FF. In ``shift`` the
+worst slacks agree. We therefore take the chain hops from flat timing.
 ``make check-views`` sets the two side by side in ``build/checks/views/comparison.rpt`` and fails when a
 report or one of its sections is missing.
 
@@ -734,13 +926,13 @@ its own sign-off run's power through its pins.
 
 The specification sets SRAM power at 2.5 mW for each ``fakeram_256x64`` and 2.0 mW for each
 ``fakeregfile_128x64``. The sign-off power adds that figure to what the SRAM's Liberty view gives for the
-workload, so each SRAM counts at the sum. In the node's run 11 the 24 SRAMs come to 152.40 mW: 92.40 mW
+workload, so each SRAM counts at the sum. In the node's sign-off the 24 SRAMs come to 152.41 mW: 92.40 mW
 from their Liberty views (3.85 mW each, 3.72 mW of it internal and 0.13 mW leakage) and 60.00 mW from the
-specification's 2.5 mW each. The node's 213.26 mW holds both parts, and both levels' IR analyses were made
+specification's 2.5 mW each. The node's 216.33 mW holds both parts, and both levels' IR analyses were made
 at it, so the drops below are for the sum. For the chip's power budget we recommend the sign-off figures,
 since the supply was judged at them. They are conservative for the SRAMs: the view's figure for
 ``fakeram_256x64`` is a model of the kit's placeholder memory, and the specification's 2.5 mW alone would
-put a node at 120.86 mW.
+put a node at 123.93 mW.
 
 .. list-table::
    :header-rows: 1
@@ -749,21 +941,21 @@ put a node at 120.86 mW.
      - value
      - source
    * - node power at the workload
-     - 213.26 mW: 152.40 mW in the 24 SRAMs (92.40 mW from their views, 60.00 mW added), 3.52 mW
+     - 216.33 mW: 152.41 mW in the 24 SRAMs (92.40 mW from their views, 60.00 mW added), 3.67 mW
        leakage
-     - node sign-off of run 11, the node bench's workload run (7,843 ns) at TT
+     - node sign-off, the node bench's workload run (7,843 ns) at TT
    * - top power at the workload
-     - 936.65 mW in all, with the four nodes at 213.26 mW each
-     - top sign-off of run 11, each node at its own run's 213.26 mW
+     - 949.72 mW in all, with the four nodes at 216.33 mW each
+     - top sign-off, each node at its own run's 216.33 mW
    * - static IR drop, node
-     - 0.483% on VDD (3.38 mV), 0.352% on VSS (2.46 mV)
-     - node sign-off of run 11, against the 0.7% share
+     - 0.369% on VDD (2.58 mV), 0.482% on VSS (3.37 mV)
+     - node sign-off, against the 0.7% share
    * - static IR drop, top
-     - 1.384% on VDD (9.69 mV), 1.444% on VSS (10.1 mV), both worst at the deskew SRAMs on the west edge
-     - top sign-off of run 11, against the 1.8% share, fed over the M9 supply pins
+     - 1.400% on VDD (9.80 mV), 1.403% on VSS (9.82 mV), both worst at the deskew SRAMs on the west edge
+     - top sign-off, against the 1.8% share, fed over the M9 supply pins
    * - SLVT share of cells
-     - node 18.5% (28,633 of 154,557), top 12.4% (6,310 of 50,755), chip 18.1% (120,842 of 668,983)
-     - the project's SLVT check on the final layouts of run 11, against 32%
+     - node 27.5% (41,434 of 150,772), top 10.5% (5,848 of 55,464), chip 26.1% (171,584 of 658,552)
+     - the project's SLVT check on the final layouts, against 32%
 
 Derivative at LANES = 10
 ========================
