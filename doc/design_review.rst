@@ -381,7 +381,9 @@ Findings on the 100 MHz derivative (Detector plan, section Derivative at LANES =
        1.16 W at the top.
      - measured at L = 10: the node at 239.92 mW (run 13) and 238.32 mW with 0.43% on VDD and 0.27% on
        VSS (run 14, SIGNOFF PASS), so its grid stays; the top at 1,041 mW with 1.420% on VDD and 1.454% on
-       VSS at the nodes' own power (run 14, sign-off's power and drop groups)
+       VSS at the nodes' own power (run 14, sign-off's power and drop groups); on the repaired RTL the
+       node at 241.73 mW with 0.456% and 0.340% (SIGNOFF PASS) and the top at 1,054.4 mW with 1.402% and
+       1.448% (run 20)
 
 Chain path and symbol-start repairs
 ===================================

@@ -963,9 +963,9 @@ Derivative at LANES = 10
 The 100 MHz derivative (levels ``mud_node_l10`` and ``mud_top_l10``) is the same block with the define
 ``MUD_LANES=10``. Its ports, pin edges and pin order, clocks, resets, modes, straps, scan chains and the
 keep-out are the release's, and so are the grade entry point and the form of the hand-off views. What a
-chip team must take differently is below. The outlines and places are those of run 19, on the repaired
-RTL, and the power figures those of run 14, on the RTL before the repairs, since the derivative's sign-off
-has not been run on the repaired RTL.
+chip team must take differently is below. The outlines and places are those of run 19's layouts on the
+RTL of c4c66ba, and the verdicts, timing, power and drops those of their sign-off in run 20 (Runs,
+Derivative at LANES = 10: sign-off on the repaired RTL).
 
 .. list-table::
    :header-rows: 1
@@ -985,42 +985,41 @@ has not been run on the repaired RTL.
      - 128 subcarriers, 2,816 cycles (2.04 us)
    * - top outline
      - 1119.312 x 373.680 um (418,264.5 um2)
-     - 1074.384 x 358.560 um
+     - 1074.384 x 358.560 um (385,231.1 um2)
    * - node outline and places
      - 239.760 x 276.480 um, at x = 60.000, 311.760, 563.520 and 815.280 um, y = 88.416 um
-     - 228.528 x 263.520 um
+     - 228.528 x 263.520 um, at x = 60.000, 300.528, 541.056 and 781.584 um, y = 84.096 um
    * - keep-out
      - x = 1059.312 to 1119.312 um, y = 313.680 to 373.680 um
-     - x = 1014.384 to 1074.384 um
+     - x = 1014.384 to 1074.384 um, y = 298.560 to 358.560 um
    * - pins
      - the same edges and order; the positions follow the new outline and node places (each FFT stream
        under its node), as the derivative's abstract gives them
      - as in section Pins
    * - power at the workload
-     - node 238.32 mW (sign-off, run 14); top 1,041 mW in all (sign-off's power group, run 14)
-     - node 213.26 mW, top 936.65 mW
+     - node 241.73 mW; top 1,054.41 mW in all, with the four nodes at 241.73 mW each
+     - node 216.33 mW, top 949.72 mW
    * - supply grid
-     - M7 straps at 4.986 um over each node (a pair centred on the node's centre line), 10.053 um over
+     - M7 straps at 4.995 um over each node (a pair centred on the node's centre line), 10.070 um over
        the strips; M8 and M9 as in the release
-     - M7 at 9.932 um over the whole die
+     - M7 at 10.022 um over the whole die
    * - static IR drop
-     - node 0.43% VDD, 0.27% VSS; top 1.420% VDD, 1.454% VSS, both at the deskew column (nodes at most
-       1.21% and 0.90%)
-     - node 0.48% / 0.35%, top 1.38% / 1.44%
+     - node 0.456% VDD, 0.340% VSS; top 1.402% VDD, 1.448% VSS, both at the deskew column
+     - node 0.37% VDD, 0.48% VSS; top 1.40% VDD, 1.40% VSS, at the deskew column
 
 The derivative's views are built under ``build/mud_node_l10`` and ``build/mud_top_l10`` by the same rules as
-the release's. The derivative's node is signed off (SIGNOFF PASS, run 14). The top's whole sign-off run in
-one piece (run 16) gave SIGNOFF OPEN: 25 groups passed (setup +9.1 ps and hold +6.7 ps, both estimates for
-the SRAM views, section Long-life grade; 1,041 mW in all), and the four open items rest on the locked
-upstream bench run, written for the release's loss count, which fails at L = 10 by design. Its best verdict
-is SIGNOFF OPEN while that run stays as it is.
+the release's. The derivative's node is signed off (SIGNOFF PASS, 28 passed; setup +14.6 ps at SS, hold
++11.8 ps in ``shift`` at FF). The top gives SIGNOFF OPEN: 25 groups passed (setup +12.4 ps at SS, hold
++6.6 ps in ``shift`` at FF; estimates for the SRAM views, section Long-life grade), and the four open items
+rest on the locked upstream bench run, written for the release's loss count, which fails at L = 10 by
+design. Its best verdict is SIGNOFF OPEN while that run stays as it is. The mean ``core_clk`` arrival at
+the registers at SS is 262.2 ps in the node and 504.9 ps at the top's own registers.
 
 Open items
 ==========
 
-Run 11 gave SIGNOFF PASS at both levels, and release 1.1 is declared from it; run 12 repeated it for
-release 1.2. Run 19 gave SIGNOFF PASS at both levels on the repaired RTL, in one ``make signoff`` with
-every check of our own passed. These items stay open:
+The release's levels are signed off (SIGNOFF PASS at both, in one ``make signoff`` with every check of
+our own passed). These items stay open:
 
 .. list-table::
    :header-rows: 1
@@ -1037,6 +1036,10 @@ every check of our own passed. These items stay open:
        along the SRAM pin edges, the north-row channels and the pin bands. The row stands in
        ``tb/pending``, and the project's deck over all 188 stands in
    * - the derivative at L = 10
-     - laid out again on the repaired RTL in run 19, not signed off on it
+     - the top's sign-off is SIGNOFF OPEN on the locked upstream bench run (above). Flat timing of the
+       chip misses by 0.3 ps at SS on ``llr_tvalid``, from the east reset synchronizer, against the mean
+       clock arrival of the whole chip (the top's sign-off meets the path with +92.1 ps); the project's
+       deck finds 12 markers of V1.S.4 in the node's south pin band (x = 64.4 to 66.2 um and 108.8 to
+       111.1 um, y = 4.8 to 6.6 um). Both stand in ``tb/pending``, not repaired
    * - locked limits
      - the lock check is N/A in a clean checkout, which has no locked copy beside it to compare with

@@ -1138,6 +1138,11 @@ from the row of four nodes with the release's strips and 12 um channels.
      - 415,204.8 um2
      - every channel 12 um, node 3 clear of the keep-out by 4.3 um
 
+On the repaired RTL of c4c66ba synthesis at L = 10 gives 93,491 node cells and 25,968 top cells, and the
+floorplan widens the node by eight sites more. The outlines that stand (run 19's layouts, signed off in run
+20) are the node 239.760 x 276.480 um (66,288.8 um2, utilization 61.21%) and the top 1119.312 x 373.680 um
+(418,264.5 um2), with node 3 clear of the keep-out by 4.3 um.
+
 The chain's head registers, which drive ``chain_out`` and take ``chain_out_ready`` on their load enables,
 stand beside their pins on the node's east edge. Left to the placer at L = 10 they stood with the join's
 logic, 180 um from their pins, and the flow missed the hop's outside budget by 15.7 ps (run 13).
@@ -1148,7 +1153,8 @@ scales with W. The node is expected at 237 to 255 mW, against 213 mW at L = 6, a
 at L = 10 are measured before any change to its grid, a grid changes only where its own drop misses, and
 the top's grid is judged at the node's measured power. Run 14 measured the node at 238.32 mW with 0.43% on
 VDD and 0.27% on VSS, so its grid is the release's, and the top at 1,041 mW with 1.420% on VDD and 1.454%
-on VSS, each node at its own run's power.
+on VSS, each node at its own run's power. On the repaired RTL run 20 measured the node at 241.73 mW with
+0.456% on VDD and 0.340% on VSS, and the top at 1,054.4 mW with 1.402% on VDD and 1.448% on VSS.
 
 Verification
 ============

@@ -374,16 +374,16 @@ were 13.00.
      - 18 of 20
      - 14 of 20
 
-At ``LANES`` = 10 (run 14, RTL of d4f2eca with ``MUD_LANES=10``) the node's sign-off gave the same figures
-as at L = 6: lines 99.65% (847 of 850), branches 99.68% (307 of 308), 29 of 30 mutants and 20 of 20 in
-control, with the same survivor. At the top, sign-off measures coverage only when every run passes, and the
-locked upstream run fails at L = 10 by design (``tb/pending``), so sign-off does not measure the top's
-coverage at L = 10. Its mutants are not measured by sign-off either: its mutant run stops when a bench run
-fails with no mutant on (run 14). Both stay open in the derivative's sign-off.
+At ``LANES`` = 10 (run 20, RTL of c4c66ba with ``MUD_LANES=10``) the node's sign-off gave the same figures
+as at L = 6: lines 99.55% (888 of 892), branches 99.69% (325 of 326), 28 of 30 mutants and 19 of 20 in
+control, with the same three surviving mutations. At the top, sign-off measures coverage only when every
+run passes, and the locked upstream run fails at L = 10 by design (``tb/pending``), so sign-off does not
+measure the top's coverage at L = 10. Its mutants are not measured by sign-off either: its mutant run stops
+when a bench run fails with no mutant on (run 20). Both stay open in the derivative's sign-off.
 
 As a measurement, not a sign-off, ``make l10-top-measure`` runs sign-off's coverage and mutants groups on the
 top at L = 10 with the other eleven runs (``signoff/measure/mud_top_l10_no_upstream.toml``; run 15, on the
-RTL of d4f2eca). It gave the release top's figures: lines 99.52% (1,465 of 1,472), branches 99.43% (521 of
+RTL of d4f2eca, before the repairs; it has not been run on the repaired RTL). It gave the release top's figures: lines 99.52% (1,465 of 1,472), branches 99.43% (521 of
 524), the same three branch points unreached (``mud_fft_ingress.sv:301`` and ``:351``,
 ``mud_serdes_tx.sv:103``), 29 of 30 mutants caught and 16 of 20 in control, with the release top's five
 survivors below (the same draw). Whether the locked upstream run would reach a point that the eleven do not

@@ -414,3 +414,27 @@ figures after the ECO rounds. Hold is at FF. A dash means the stage did not prod
      - 0
      - -
      - :doc:`019_pair_reload_signoff`
+   * - 20
+     - mud_node_l10
+     - c4c66ba (MUD_LANES=10; layout of run 19)
+     - whole sign-off in one make l10-signoff with --record: SIGNOFF PASS, 28 passed; own checks at L = 10:
+       DRC deck 12 V1.S.4 markers (pending)
+     - +14.6
+     - 0
+     - +11.8
+     - 33 tracks
+     - 0
+     - 61.21% of the core
+     - :doc:`020_derivative_signoff`
+   * - 20
+     - mud_top_l10
+     - c4c66ba (MUD_LANES=10; layout of run 19)
+     - whole sign-off in the same make l10-signoff: SIGNOFF OPEN, 25 passed, open only the four items of
+       the locked upstream run; flat timing of the chip -0.3 ps on llr_tvalid (pending)
+     - +12.4
+     - 0
+     - +6.6
+     - 1 track
+     - 0
+     - -
+     - :doc:`020_derivative_signoff`

@@ -16,19 +16,19 @@ mud_node,timed_endpoints,56812
 mud_node,wire_length_um,877715
 mud_node_l10,bench_chain_hop_cycles,3
 mud_node_l10,bench_subcarrier_cycles,13
-mud_node_l10,cell_area_um2,23315.8
-mud_node_l10,core_area_um2,66169.4
-mud_node_l10,die_area_um2,66169.4
-mud_node_l10,excepted_endpoints,19098
+mud_node_l10,cell_area_um2,23501
+mud_node_l10,core_area_um2,66288.8
+mud_node_l10,die_area_um2,66288.8
+mud_node_l10,excepted_endpoints,19299
 mud_node_l10,exceptions,8
-mud_node_l10,hold_slack_ns,0.011355
+mud_node_l10,hold_slack_ns,0.011828
 mud_node_l10,max_delays_ns,3.6169
 mud_node_l10,period_ns,0.72338
-mud_node_l10,power_mw,238.318
-mud_node_l10,setup_slack_ns,0.019501
-mud_node_l10,synth_cells,92375
-mud_node_l10,timed_endpoints,60982
-mud_node_l10,wire_length_um,1.04467e+06
+mud_node_l10,power_mw,241.734
+mud_node_l10,setup_slack_ns,0.014567
+mud_node_l10,synth_cells,93491
+mud_node_l10,timed_endpoints,61585
+mud_node_l10,wire_length_um,1.06469e+06
 mud_top,bench_subcarrier_cycles,22
 mud_top,cell_area_um2,7864.89
 mud_top,core_area_um2,385231
@@ -44,16 +44,16 @@ mud_top,synth_cells,26095
 mud_top,timed_endpoints,31726
 mud_top,wire_length_um,396976
 mud_top_l10,bench_subcarrier_cycles,13
-mud_top_l10,cell_area_um2,7482.25
-mud_top_l10,core_area_um2,415205
-mud_top_l10,die_area_um2,415205
-mud_top_l10,excepted_endpoints,9634
+mud_top_l10,cell_area_um2,7927.29
+mud_top_l10,core_area_um2,418265
+mud_top_l10,die_area_um2,418265
+mud_top_l10,excepted_endpoints,10236
 mud_top_l10,exceptions,10
-mud_top_l10,hold_slack_ns,0.006693
+mud_top_l10,hold_slack_ns,0.006608
 mud_top_l10,max_delays_ns,3.6169
 mud_top_l10,period_ns,0.72338
-mud_top_l10,power_mw,1041.02
-mud_top_l10,setup_slack_ns,0.009124
-mud_top_l10,synth_cells,23993
-mud_top_l10,timed_endpoints,29968
-mud_top_l10,wire_length_um,371362
+mud_top_l10,power_mw,1054.41
+mud_top_l10,setup_slack_ns,0.012381
+mud_top_l10,synth_cells,25968
+mud_top_l10,timed_endpoints,31726
+mud_top_l10,wire_length_um,398599
