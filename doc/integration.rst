@@ -1008,9 +1008,9 @@ Derivative at LANES = 10: sign-off on the repaired RTL).
      - node 0.37% VDD, 0.48% VSS; top 1.40% VDD, 1.40% VSS, at the deskew column
 
 The derivative's views are built under ``build/mud_node_l10`` and ``build/mud_top_l10`` by the same rules as
-the release's. The derivative's node is signed off (SIGNOFF PASS, 28 passed; setup +14.6 ps at SS, hold
-+11.8 ps in ``shift`` at FF). The top gives SIGNOFF OPEN: 25 groups passed (setup +12.4 ps at SS, hold
-+6.6 ps in ``shift`` at FF; estimates for the SRAM views, section Long-life grade), and the four open items
+the release's. The derivative's node is signed off (SIGNOFF PASS, 28 passed; setup +14.6 ps at SS and
+hold +11.8 ps in ``shift`` at FF). The top gives SIGNOFF OPEN: 25 groups passed (setup +12.4 ps at SS and
+hold +6.6 ps in ``shift`` at FF; estimates for the SRAM views, section Long-life grade), and the four open items
 rest on the locked upstream bench run, written for the release's loss count, which fails at L = 10 by
 design. Its best verdict is SIGNOFF OPEN while that run stays as it is. The mean ``core_clk`` arrival at
 the registers at SS is 262.2 ps in the node and 504.9 ps at the top's own registers.
